@@ -1,0 +1,326 @@
+==============================================================================
+ interface.rst  Ports, registers and ordering rules of the slice
+==============================================================================
+
+1 Top-level ports
+=================
+
+The slice's ports are listed below. Times refer to section 3 of the
+specification, and widths are in bits.
+
++---------------+-----+-------+---------+-------+------------------------------------+
+| Port          | Dir | Width | Clock   | Side  | Use                                |
++===============+=====+=======+=========+=======+====================================+
+| clk           | in  | 1     |         | south | core clock, 800 MHz                |
++---------------+-----+-------+---------+-------+------------------------------------+
+| rst_n         | in  | 1     | async   | south | core reset, active low             |
++---------------+-----+-------+---------+-------+------------------------------------+
+| in_valid      | in  | 1     | clk     | west  | beat valid                         |
++---------------+-----+-------+---------+-------+------------------------------------+
+| in_data       | in  | 192   | clk     | west  | lane l, sample i at [(6l+i)*8 +: 8]|
++---------------+-----+-------+---------+-------+------------------------------------+
+| out_valid     | out | 1     | clk     | east  | decision beat valid                |
++---------------+-----+-------+---------+-------+------------------------------------+
+| out_data      | out | 48    | clk     | east  | lane l, symbol i at [(6l+i)*2 +: 2]|
++---------------+-----+-------+---------+-------+------------------------------------+
+| axi_clk       | in  | 1     |         | north | AXI clock, 400 MHz, clk / 2        |
++---------------+-----+-------+---------+-------+------------------------------------+
+| axi_rst_n     | in  | 1     | axi_clk | north | AXI reset, active low              |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_awaddr  | in  | 12    | axi_clk | north | write address                      |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_awprot  | in  | 3     | axi_clk | north | ignored                            |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_awvalid | in  | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_awready | out | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_wdata   | in  | 32    | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_wstrb   | in  | 4     | axi_clk | north | byte strobes                       |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_wvalid  | in  | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_wready  | out | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_bresp   | out | 2     | axi_clk | north | OKAY (0) or SLVERR (2)             |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_bvalid  | out | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_bready  | in  | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_araddr  | in  | 12    | axi_clk | north | read address                       |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_arprot  | in  | 3     | axi_clk | north | ignored                            |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_arvalid | in  | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_arready | out | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_rdata   | out | 32    | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_rresp   | out | 2     | axi_clk | north | OKAY (0) or SLVERR (2)             |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_rvalid  | out | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| s_axi_rready  | in  | 1     | axi_clk | north |                                    |
++---------------+-----+-------+---------+-------+------------------------------------+
+| scan_en       | in  | 1     |         | south | scan shift enable                  |
++---------------+-----+-------+---------+-------+------------------------------------+
+| test_mode     | in  | 1     |         | south | test mode                          |
++---------------+-----+-------+---------+-------+------------------------------------+
+| scan_in       | in  | 44    | chain   | south | one bit per chain                  |
++---------------+-----+-------+---------+-------+------------------------------------+
+| scan_out      | out | 44    | chain   | south | one bit per chain                  |
++---------------+-----+-------+---------+-------+------------------------------------+
+
+``in_valid`` and ``in_data`` are sampled in every cycle. No ready signal is
+returned: the slice accepts a beat in every cycle while it runs and drops
+beats at all other times (core reset, idle, start-up and drain).
+
+2 Partition ports
+=================
+
+Every partition data port is registered inside the partition. ``rst_n`` of
+a partition is a synchronous, active-low reset driven from a register of the
+top. The groups' ports are listed below.
+
++--------------+-----+-------+-------------------------------------------------+
+| Port         | Dir | Width | Use                                             |
++==============+=====+=======+=================================================+
+| clk, rst_n   | in  | 1     | core clock, synchronous reset                   |
++--------------+-----+-------+-------------------------------------------------+
+| cfg_group    | in  | 2     | group index, a constant strap                   |
++--------------+-----+-------+-------------------------------------------------+
+| smp_start    | in  | 1     | symbol 0 of a pair                              |
++--------------+-----+-------+-------------------------------------------------+
+| smp_data     | in  | 64    | slot s, lane l at [(4s+l)*8 +: 8]               |
++--------------+-----+-------+-------------------------------------------------+
+| tbl_valid    | in  | 1     | table write                                     |
++--------------+-----+-------+-------------------------------------------------+
+| tbl_lane     | in  | 2     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+| tbl_table    | in  | 2     | 0 level, 1 crosstalk, 2 threshold               |
++--------------+-----+-------+-------------------------------------------------+
+| tbl_entry    | in  | 4     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+| tbl_value    | in  | 8     | integer part of the accumulator, or threshold   |
++--------------+-----+-------+-------------------------------------------------+
+| dec_valid    | out | 1     | decision beat valid                             |
++--------------+-----+-------+-------------------------------------------------+
+| dec_data     | out | 48    | as out_data, zero when dec_valid is low         |
++--------------+-----+-------+-------------------------------------------------+
+| scan_en      | in  | 1     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+| test_mode    | in  | 1     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+| scan_in      | in  | 8     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+| scan_out     | out | 8     |                                                 |
++--------------+-----+-------+-------------------------------------------------+
+
+At a group's input register, ``smp_start`` is high in cycle *S(g, k)* and
+``smp_data`` holds symbol *j* in cycle *S* + *j*, so the window former's
+output register holds them one cycle earlier.
+
+The window former's ports are listed below.
+
++------------------+-----+-------+---------------------------------------------+
+| Port             | Dir | Width | Use                                         |
++==================+=====+=======+=============================================+
+| clk, rst_n       | in  | 1     | core clock, synchronous reset               |
++------------------+-----+-------+---------------------------------------------+
+| in_valid         | in  | 1     | from the west pins                          |
++------------------+-----+-------+---------------------------------------------+
+| in_data          | in  | 192   | from the west pins                          |
++------------------+-----+-------+---------------------------------------------+
+| smp_start        | out | 4     | group g at bit g                            |
++------------------+-----+-------+---------------------------------------------+
+| smp_data         | out | 256   | group g at [64g +: 64]                      |
++------------------+-----+-------+---------------------------------------------+
+| tbl_valid        | out | 1     | broadcast to all groups                     |
++------------------+-----+-------+---------------------------------------------+
+| tbl_lane         | out | 2     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| tbl_table        | out | 2     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| tbl_entry        | out | 4     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| tbl_value        | out | 8     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| cfg_enable       | in  | 1     | CTRL.ENABLE                                 |
++------------------+-----+-------+---------------------------------------------+
+| cfg_mu           | in  | 16    | lane l at [4l +: 4]                         |
++------------------+-----+-------+---------------------------------------------+
+| cfg_adapt        | in  | 4     | lane l at bit l                             |
++------------------+-----+-------+---------------------------------------------+
+| cfg_threshold    | in  | 96    | lane l, entry i at [(3l+i)*8 +: 8]          |
++------------------+-----+-------+---------------------------------------------+
+| cfg_table_req    | in  | 1     | one table access, a one-cycle pulse         |
++------------------+-----+-------+---------------------------------------------+
+| cfg_table_write  | in  | 1     | held with the request                       |
++------------------+-----+-------+---------------------------------------------+
+| cfg_table_addr   | in  | 8     | word 0 to 255                               |
++------------------+-----+-------+---------------------------------------------+
+| cfg_table_wdata  | in  | 16    |                                             |
++------------------+-----+-------+---------------------------------------------+
+| sts_table_ack    | out | 1     | access done, a one-cycle pulse              |
++------------------+-----+-------+---------------------------------------------+
+| sts_table_rdata  | out | 16    | read data, valid with the acknowledge       |
++------------------+-----+-------+---------------------------------------------+
+| sts_running      | out | 1     | STATUS.RUNNING                              |
++------------------+-----+-------+---------------------------------------------+
+| sts_starting     | out | 1     | STATUS.STARTING                             |
++------------------+-----+-------+---------------------------------------------+
+| sts_draining     | out | 1     | STATUS.DRAINING                             |
++------------------+-----+-------+---------------------------------------------+
+| sts_table_ready  | out | 1     | STATUS.TABLE_READY                          |
++------------------+-----+-------+---------------------------------------------+
+| sts_erasure      | out | 1     | one pulse per accepted erased beat          |
++------------------+-----+-------+---------------------------------------------+
+| sts_error_valid  | out | 1     | one LMS update with a valid sample          |
++------------------+-----+-------+---------------------------------------------+
+| sts_error_lane   | out | 2     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| sts_error_mag    | out | 8     | min(\|e\| >> 8, 255)                        |
++------------------+-----+-------+---------------------------------------------+
+| scan_en          | in  | 1     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| test_mode        | in  | 1     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| scan_in          | in  | 8     |                                             |
++------------------+-----+-------+---------------------------------------------+
+| scan_out         | out | 8     |                                             |
++------------------+-----+-------+---------------------------------------------+
+
+A table access is one request at a time. The top raises ``cfg_table_req``
+for one cycle with the write flag, address and data, which stay stable until
+``sts_table_ack``. A core reset cancels a pending request without an
+acknowledge.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at byte addresses aligned to 4. Bits not listed
+read 0 and ignore writes. A write updates only the bytes whose ``WSTRB`` bit
+is set, except the table words (section 3.2). Every register that is not
+marked otherwise resets to the value shown on a core reset and keeps its
+value across an AXI reset.
+
++---------------+-------------------+--------+-------------+-------------------------------------+
+| Address       | Name              | Access | Reset       | Contents                            |
++===============+===================+========+=============+=====================================+
+| 0x000         | CTRL              | RW     | 0           | [0] ENABLE                          |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x004         | STATUS            | RO     | 0           | [0] RUNNING, [1] STARTING,          |
+|               |                   |        |             | [2] DRAINING, [3] TABLE_READY       |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x008         | ID                | RO     | 0x4D4C0102  | constant                            |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x00C         | ERASURES          | RO     | 0           | accepted erased beats, wraps        |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x010         | STAT_CLEAR        | WO     | 0           | [0] write 1 to clear all statistics |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x014         | LATENCY           | RO     | 290         | latency in cycles                   |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x020 + 4l    | LANE_CFG[l]       | RW     | 0x00000006  | [3:0] MU, [8] ADAPT                 |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x030 + 4l    | LANE_THR[l]       | RW     | 0x004000C0  | [7:0] T0, [15:8] T1, [23:16] T2     |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x040 + 4l    | LMS_ERROR[l]      | RO     | 0           | sum of sts_error_mag, wraps         |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x100 + 16l   | HISTOGRAM[l][v]   | RO     | 0           | delivered decisions of value v on   |
+| + 4v          |                   |        |             | lane l, wraps                       |
++---------------+-------------------+--------+-------------+-------------------------------------+
+| 0x400 + 4a    | TABLE[a]          | RW     | see 3.2     | [15:0] word a of the 256x32         |
++---------------+-------------------+--------+-------------+-------------------------------------+
+
+3.1 Statistics
+--------------
+
+``ERASURES`` counts beats accepted with ``in_valid`` low. Beats of the
+drain are not counted. ``HISTOGRAM[l][v]`` counts the decisions equal to
+*v* on lane *l* in every beat delivered with ``out_valid`` high, six per
+beat. ``LMS_ERROR[l]`` adds ``sts_error_mag`` for every LMS update of lane
+*l* whose sample is not erased, whether or not ``ADAPT`` is set. A write of
+1 to ``STAT_CLEAR[0]`` clears all statistics, and an event in the same
+cycle as the clear is not counted.
+
+``ERASURES`` is exact at every read, so a testbench that holds ``in_valid``
+low from the enable until its first valid beat can read the time-base index
+of that beat from it.
+
+3.2 Table words
+---------------
+
+``TABLE[a]`` reads and writes word *a* of the 256x32 through the window
+former (specification section 6.2). Bits [31:16] read 0. A write needs
+``WSTRB[1:0]`` = 11 and takes bits [15:0]. A write with any other strobe
+pattern is answered with SLVERR and has no effect. After a core reset every
+word holds the default table once ``STATUS.TABLE_READY`` is set. Until then
+a table access waits.
+
+3.3 Responses
+-------------
+
+A response is OKAY, except SLVERR for an unmapped address (read data 0), a
+table write with partial strobes, and an access that a core reset flushed.
+A write to a read-only register is ignored and answered OKAY.
+
+The response time is measured in ``axi_clk`` cycles from the address
+handshake to the response valid. It is at most 8 for a register and, while
+the detector runs, 16 for a table word. During table initialization or a
+start-up copy a table access waits for it to end, which takes under 300
+``clk`` cycles.
+
+4 Ordering rules
+================
+
+The outcome where two requests meet on one address or resource is listed
+below.
+
++-------------------------------------------+-----------------------------------------+
+| Case                                      | Outcome                                 |
++===========================================+=========================================+
+| AXI read and write presented in the same  | The slave serves one access at a time.  |
+| ``axi_clk`` cycle, to any addresses       | The write is served first, so a read of |
+|                                           | the same register returns the new value.|
++-------------------------------------------+-----------------------------------------+
+| AXI table access and an LMS update of the | The access takes the next AXI phase of  |
+| same word                                 | the 8-cycle frame. A write that falls   |
+|                                           | between the LMS read and write-back     |
+|                                           | waits for phase 6, so the AXI value     |
+|                                           | remains. A read returns the word as the |
+|                                           | array holds it in its phase.            |
++-------------------------------------------+-----------------------------------------+
+| Table broadcast and a trellis read of the | The trellis reads the old value up to   |
+| same entry                                | cycle t + 2 and the new one from t + 3, |
+|                                           | where t is the accumulator write.       |
++-------------------------------------------+-----------------------------------------+
+| Read and write of one address in the same | The read returns the old word. The      |
+| cycle on a two-port macro                 | schedules never do it, which testbench  |
+|                                           | assertions check.                       |
++-------------------------------------------+-----------------------------------------+
+| The two reorder writes of a pair          | The earlier window's word is written    |
+|                                           | first, the later window's one cycle     |
+|                                           | later.                                  |
++-------------------------------------------+-----------------------------------------+
+| Start-up copy and AXI table access        | The access waits for the copy to end.   |
++-------------------------------------------+-----------------------------------------+
+| ``CTRL.ENABLE`` set during the drain      | The start-up begins when the drain ends.|
++-------------------------------------------+-----------------------------------------+
+| ``LANE_THR`` written while running        | Used from the next start-up.            |
++-------------------------------------------+-----------------------------------------+
+| ``LANE_CFG`` written while running        | Used from a frame that begins within 16 |
+|                                           | ``clk`` cycles of the write's response. |
++-------------------------------------------+-----------------------------------------+
+| Access in the first ``axi_clk`` cycle     | Accepted. A table access then waits for |
+| after a core reset ends                   | the table initialization.               |
++-------------------------------------------+-----------------------------------------+
+| Access in the first ``axi_clk`` cycle     | Accepted when no access is pending on   |
+| after an AXI reset ends                   | the core side, otherwise held until it  |
+|                                           | completes.                              |
++-------------------------------------------+-----------------------------------------+
+| Core reset while an access is pending     | SLVERR for that access; ready signals   |
+|                                           | low until the core reset ends.          |
++-------------------------------------------+-----------------------------------------+

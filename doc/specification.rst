@@ -1,0 +1,514 @@
+==============================================================================
+ specification.rst  Crosstalk-aware MLSE detector slice
+==============================================================================
+
+.. contents::
+   :depth: 1
+   :local:
+
+1 Design
+========
+
+The slice detects four deskewed PAM4 lanes of a 400G WDM optical link
+jointly. Every cycle it accepts six 8-bit equalized samples per lane on the
+west edge and delivers six 2-bit hard decisions per lane on the east edge,
+after a fixed latency of 290 cycles. Each lane is cut into overlapping
+windows of 128 symbols, and each window is decoded by a 4-state Viterbi
+trellis whose branch metrics subtract a crosstalk term selected by the
+tentative decisions of both neighbor lanes. Level and crosstalk tables are
+adapted by a decision-directed LMS estimator. Configuration, tables and
+statistics are reached over a 32-bit AXI4-Lite port on the north edge.
+
+The chip carries twelve slices, each of which takes a contiguous share of
+the four 53 GBd lanes. One slice delivers 4.8 GBd per lane, so twelve slices
+carry 57.6 GBd and the input stream has gaps (``in_valid`` low) in about 8%
+of cycles. A gap carries no symbol.
+
+The slice is built as three levels in ASAP7 at 800 MHz. The table below
+lists them with the size measured at the first synthesis (section 10).
+
++-------------+-------------------+------------------------------------------+
+| Level       | Instances         | Contents                                 |
++=============+===================+==========================================+
+| mlse_slice  | top               | AXI4-Lite slave, register file,          |
+|             |                   | statistics, decision merge, resets       |
++-------------+-------------------+------------------------------------------+
+| mlse_window | u_window          | input stage, window buffer (8 macros),   |
+|             |                   | readers, LMS estimator and its 256x32    |
++-------------+-------------------+------------------------------------------+
+| mlse_group  | u_group0 to       | table registers, 8 trellises, survivor   |
+|             | u_group3          | store (2 macros), traceback, reorder     |
+|             |                   | (1 macro)                                |
++-------------+-------------------+------------------------------------------+
+
+The number of window slots per group is the package parameter ``SLOTS``.
+It is 2, which the throughput target needs. The RTL is written for
+``SLOTS = 2`` and stops at elaboration for any other value. Section 2.4
+states what ``SLOTS = 1`` would do.
+
+2 Stream and windows
+====================
+
+2.1 Samples and erasures
+------------------------
+
+A sample is an 8-bit two's complement number. The code -128 is reserved as
+the erasure code. The input stage writes -128 into every sample of a beat
+that arrives with ``in_valid`` low, and clips a valid sample of -128 to -127.
+An erased sample is one whose code is -128. Since ``in_valid`` qualifies a
+whole beat, all 24 samples of a beat are erased together.
+
+An erased sample is a gap in the stream, not a lost symbol: the symbols on
+either side of it are adjacent on the line. The trellis therefore holds its
+path metrics across an erased sample, and the LMS estimator skips it.
+
+2.2 Time base
+-------------
+
+The time base counts cycles from the first cycle in which the input stage
+accepts beats. Time-base cycle *n* is the cycle in which beat *n* is present
+on ``in_data``. While the detector runs, a beat is accepted in every cycle,
+and a beat with ``in_valid`` low is accepted as an erased beat. Every other
+cycle number in this document is a time-base cycle, counted at the same
+place.
+
+Beat *n* carries symbols 6\ *n* to 6\ *n* + 5 of every lane. Lane *l*,
+sample *i* is ``in_data[(6l+i)*8 +: 8]``.
+
+2.3 Windows and slots
+---------------------
+
+A window is 128 symbols long, and windows start every 96 symbols. Window *w*
+covers symbols 96\ *w* to 96\ *w* + 127, which are beats 16\ *w* to
+16\ *w* + 21. Its first 12 symbols are warm-up and its last 20 are traceback
+convergence. Only symbols 96\ *w* + 12 to 96\ *w* + 107 are delivered, which
+are exactly output beats 16\ *w* + 2 to 16\ *w* + 17. The kept ranges of
+consecutive windows tile the stream with no gap or overlap. Output beats 0
+and 1 belong to no window and are never valid.
+
+Window *w* is decoded by group *g* = (*w* / 2) mod 4 in slot *s* = *w* mod 2.
+Pair *k* of group *g* is windows *w0* = 8\ *k* + 2\ *g* (slot 0) and
+*w0* + 1 (slot 1). Both slots of a group run in lockstep, so all eight
+trellises of a group process the same symbol index in every cycle.
+
+2.4 SLOTS = 1
+-------------
+
+With one slot per group only four windows are in flight per lane. The slice
+would then take a beat in every second cycle, deliver 3 decisions per lane
+per cycle, and have a latency figure of its own. This configuration is not
+built.
+
+3 Fixed schedule
+================
+
+3.1 Pair start
+--------------
+
+The first 8-sample word of window *w* + 1 is complete with beat
+16\ *w* + 17. Pair *k* of group *g* starts in cycle
+
+    *S(g, k)* = 128\ *k* + 34\ *g* + 26
+
+which is the cycle in which symbol 0 of both windows is held in the group's
+sample input register. Symbol *j* (0 to 127) is held there in cycle
+*S* + *j*. The term 34\ *g* is the 32-cycle spacing of the groups plus a
+2-cycle stagger, which puts the buffer fetches of the four groups on
+different cycles modulo 8.
+
+3.2 Latency
+-----------
+
+Output beat *n* is on ``out_valid`` and ``out_data`` in cycle *n* + 290 for
+every lane, every symbol and every group. ``out_valid`` in cycle *n* + 290
+equals the ``in_valid`` of accepted beat *n*. ``out_data`` is zero whenever
+``out_valid`` is low. The budget below follows the first kept symbol of the
+earlier window of a pair in group 3, which starts latest. Every other window
+is ready earlier and waits in its reorder buffer.
+
++-------------------------------------------------------------+--------+
+| Step                                                        | Cycles |
++=============================================================+========+
+| First kept beat to completion of the later window's word 0  | 15     |
++-------------------------------------------------------------+--------+
+| Input register, gather, buffer write and read, reader,      | 9      |
+| channel registers on both sides                             |        |
++-------------------------------------------------------------+--------+
+| Group stagger (group 3)                                     | 6      |
++-------------------------------------------------------------+--------+
+| Slicer, branch metrics, add-compare-select                  | 3      |
++-------------------------------------------------------------+--------+
+| Forward pass to symbol 127                                  | 128    |
++-------------------------------------------------------------+--------+
+| Best state and traceback to symbol 12                       | 116    |
++-------------------------------------------------------------+--------+
+| Reorder write and read, gearbox, decision register, margin  | 11     |
++-------------------------------------------------------------+--------+
+| Top input register, merge and east output register          | 2      |
++-------------------------------------------------------------+--------+
+| Total                                                       | 290    |
++-------------------------------------------------------------+--------+
+
+The group's decision register holds output beat *n* in cycle *n* + 288 and
+the top's input register in cycle *n* + 289. The latency does not depend on
+the outline, since every register that the narrower channels of revision B
+would need is already present.
+
+3.3 Throughput
+--------------
+
+Each window yields 96 decisions per lane for every 16 beats of the stream,
+and eight windows are in flight per lane, so the slice delivers 6 decisions
+per lane per cycle (6,000 per 1,000 cycles, 4.8 GBd per lane at 800 MHz).
+
+4 Trellis
+=========
+
+4.1 Tables
+----------
+
+Each lane has three tables of 8-bit two's complement entries:
+
+- level *L[4p + c]*: the expected sample for symbol *c* after symbol *p*;
+- crosstalk *X[4a + b]*: the term added by the left neighbor's symbol *a*
+  and the right neighbor's symbol *b*;
+- thresholds *T[0]* < *T[1]* < *T[2]* of the tentative slicer.
+
+Symbols are PAM4 indices 0 to 3, from the lowest level to the highest. The
+lane to the left of lane *l* is *l* - 1 and the lane to the right is
+*l* + 1. Lane 0 has no left neighbor and lane 3 no right neighbor. The
+missing field is 0, so an edge lane uses and adapts 4 of its 16 crosstalk
+entries.
+
+4.2 One symbol
+--------------
+
+For a sample *x* of lane *l* at symbol index *j* that is not erased:
+
+1. Tentative decision: *d* = [*x* >= *T[0]*] + [*x* >= *T[1]*] +
+   [*x* >= *T[2]*], compared as signed numbers.
+2. Crosstalk index: *a* = *d* of lane *l* - 1 and *b* = *d* of lane *l* + 1
+   at the same symbol index, or 0 where the neighbor is missing.
+3. *z* = *x* - *X[4a + b]*, exact (range -255 to 255).
+4. Branch metrics for every predecessor *p* and state *c*:
+   *bm(p, c)* = min(\|*z* - *L[4p + c]*\|, 255).
+5. Path metrics are 10-bit numbers taken modulo 1024. A candidate is
+   *cand(p, c)* = (*PM[p]* + *bm(p, c)*) mod 1024. For each state *c* the
+   new metric is the least of its four candidates, where *u* is less than
+   *v* when (*u* - *v*) mod 1024 >= 512. On a tie the lowest *p* wins. The
+   winning *p* is the survivor of state *c*.
+
+For an erased sample the path metrics hold, and the survivor of every state
+is the state itself. The spread of the metrics never exceeds 255, so the
+modulo comparison is exact.
+
+Before symbol 0 of a window every path metric is 0.
+
+4.3 Traceback
+-------------
+
+After symbol 127 the best state *s127* is the least path metric, lowest
+state on a tie. Then *s(j-1)* = survivor of state *s(j)* at symbol *j*, for
+*j* = 127 down to 13. The decision for symbol *j* of the window is *s(j)*,
+and decisions 12 to 107 are delivered. An erased symbol gets the decision of
+the next valid symbol, but lies in a beat whose ``out_valid`` is low, so it
+is never delivered.
+
+4.4 When tables are read
+------------------------
+
+Symbol *j* of pair *k* in group *g* is sliced in cycle *S* + *j*, and its
+crosstalk and level entries are read in cycle *S* + *j* + 1 (section 3.1).
+A table register that is written in cycle *t* by the table channel (section
+6.3) shows its new value from cycle *t* + 3, where *t* is the cycle in which
+the window former writes the accumulator to the 256x32.
+
+5 Group internals
+=================
+
+5.1 Survivor store
+------------------
+
+Each trellis gives 4 states x 2 bits per symbol, so the eight trellises of a
+group fill one 64-bit word per symbol: trellis *t* = 4\ *s* + *l*, state
+*c* at bits [8\ *t* + 2\ *c* +: 2]. Two 128x64 macros alternate by pair.
+One is written at addresses 0 to 127 during the forward pass of a pair
+while the other is read from address 127 down to 13 for the traceback of
+the previous pair, one word per cycle, for all trellises at once.
+
+5.2 Reorder
+-----------
+
+Traceback yields decisions in reverse order. One 64x64 macro turns them back
+into stream order and holds each window until its beats are due. A word
+holds 8 symbols of 4 lanes (lane *l*, symbol *i* at [16\ *i* + 2\ *l* +: 2]
+of a window's word), 12 words per window, double-buffered by pair. The two
+windows of a pair complete a word in the same cycle. The macro has one write
+port, so the earlier window's word is written first and the later window's
+word one cycle later. A gearbox turns three 8-symbol words into four
+6-symbol beats.
+
+5.3 Decision channel
+--------------------
+
+Group *g* delivers beats 128\ *k* + 32\ *g* + 2 to 128\ *k* + 32\ *g* + 33
+of pair *k*, 32 of every 128 cycles. The decision register holds beat *n* in
+cycle *n* + 288. ``dec_valid`` is high when the beat was not erased, and
+``dec_data`` is zero whenever ``dec_valid`` is low. A group's index comes
+from its ``cfg_group`` strap, since all four are instances of one hardened
+block.
+
+6 Window former
+===============
+
+6.1 Window buffer and readers
+-----------------------------
+
+The input stage registers the beat, applies the erasure code and gathers
+6-sample beats into 8-sample words, three words for every four beats. Word
+*q* of lane *l* holds symbols 8\ *q* to 8\ *q* + 7 (symbol *i* of the word
+at bits [8\ *i* +: 8]).
+
+Each lane has two 128x64 banks. Window *w* lives in bank *w* mod 2 at
+addresses 16 x ((*w* / 2) mod 8) + 0 to 15. The four words that windows *w*
+and *w* + 1 share are written to both banks. A word is written once per
+bank, and at most one word per lane is complete in any cycle.
+
+There is one reader per group, slot and lane (32 in all). A reader fetches
+one word every 8 cycles and shifts out one sample per cycle. The readers of
+one bank belong to the four groups. Since *S(g, k)* is 2\ *g* + 2 modulo 8,
+the fetches of the four groups fall on different cycles modulo 8, and a read
+port serves at most one fetch in a cycle. The longest span between the
+write and the last read of a word is under 160 cycles, against 256 cycles
+before the same address is written again.
+
+6.2 LMS estimator
+-----------------
+
+The master tables are 16-bit two's complement accumulators with 8 fraction
+bits, held in one 256x32 macro in bits [15:0] of each word (bits [31:16]
+are written as 0). Word *a* = 32\ *l* + 16\ *table* + *entry* holds lane
+*l*'s level (*table* 0) or crosstalk (*table* 1) entry. Words 128 + *a* hold
+the software's start-up table in the same layout. The integer part of an
+accumulator is its bits [15:8].
+
+The estimator runs in frames of 8 cycles. Frame *f* spans cycles
+8\ *f* + 4 to 8\ *f* + 11, and its phase *φ* is cycle 8\ *f* + 4 + *φ*.
+The macro's single port is used by phase as follows.
+
++-------+------------------------------------------------+
+| Phase | Use                                            |
++=======+================================================+
+| 0     | LMS read of the level word                     |
++-------+------------------------------------------------+
+| 1     | LMS read of the crosstalk word                 |
++-------+------------------------------------------------+
+| 2, 3  | AXI table access                               |
++-------+------------------------------------------------+
+| 4     | LMS write of the level word                    |
++-------+------------------------------------------------+
+| 5     | LMS write of the crosstalk word                |
++-------+------------------------------------------------+
+| 6, 7  | AXI table access                               |
++-------+------------------------------------------------+
+
+Frame *f* updates lane *l* = *f* mod 4 from sample *i* = (*f* / 4) mod 6 of
+beat 8\ *f*. With *x* that sample, *c* its tentative decision, *a* and *b*
+the neighbors' tentative decisions of the same symbol (0 where missing), and
+*p* the tentative decision of the last sample of lane *l* that was not
+erased (0 after the time base starts):
+
+    *e* = 256\ *x* - *Xacc[4a + b]* - *Lacc[4p + c]*   (18-bit)
+
+    *Lacc* ← sat16(*Lacc* + (*e* >>> *MU*)), *Xacc* ← sat16(*Xacc* + (*e* >>> *MU*))
+
+where >>> is an arithmetic shift and sat16 clamps to -32768 to 32767. Both
+words are written back in every frame. They are written unchanged when *x*
+is erased or the lane's ``ADAPT`` bit is 0. *MU* and ``ADAPT`` are sampled
+in phase 0. *p* is updated from every sample of lane *l* that is not erased,
+whether or not a frame uses it.
+
+An AXI access is performed in the first AXI phase after it reaches the
+window former. An AXI write to a word that the current frame has read and
+not yet written back waits for phase 6, so the AXI value is the one that
+remains. While the detector is idle, an AXI access is performed in the
+cycle after it arrives.
+
+6.3 Table channel
+-----------------
+
+Every write to an accumulator word (0 to 127), by the LMS, an AXI write or
+the start-up copy, is broadcast to all four groups in the cycle after the
+write as (lane, table, entry, bits [15:8]), whether or not the value
+changed. Slicer thresholds go on the same channel as table 2, entries 0 to
+2, at the end of the start-up copy. Each group's table register set
+registers the channel at its boundary and writes the entry, so the new value
+is in use from the third cycle after the accumulator write.
+
+6.4 Start-up, enable and drain
+------------------------------
+
+After a core reset the group table registers hold the default table, and the
+window former writes the default table into all 256 words of the 256x32, one
+word per cycle, before it accepts an AXI table access or a start-up. The
+default table is: level *L[4p + c]* = (-96, -32, 32, 96)[*c*]; crosstalk 0;
+thresholds -64, 0 and 64. Accumulator words hold these values times 256.
+
+When ``CTRL.ENABLE`` is set and the table is ready, the start-up copy reads
+words 128 to 255 and writes them to words 0 to 127 in order, with their
+broadcasts, and then broadcasts the 12 thresholds of the ``LANE_THR``
+registers, which the LMS slicer also uses from then on. The input stage then
+starts accepting beats at time-base cycle 0. The copy takes under 300
+cycles.
+
+When ``CTRL.ENABLE`` is cleared while running, the input stage stops
+accepting beats, and samples presented from then on are dropped. The time
+base continues with erased beats until every window that holds an accepted
+beat has delivered its output, which is 320 cycles after the last accepted
+beat. Pairs start only while a pair holds an accepted beat. The detector
+then becomes idle. Setting ``CTRL.ENABLE`` during the drain takes effect
+when the drain ends, so a new start-up never changes tables under a pair in
+progress. The next start-up restarts the time base at 0.
+
+7 Resets and clocks
+===================
+
+7.1 Clocks
+----------
+
+``clk`` is the 800 MHz core clock. ``axi_clk`` is ``clk`` divided by two
+outside the slice, with its rising edges on rising edges of ``clk``. The
+slice receives ``axi_clk`` at its north edge, and the two are timed as one
+synchronous pair. The skew between the two clock pins at the slice boundary
+must stay within 20 ps in both directions. The constraints add it to the
+uncertainty of every path between the clocks, for setup and for hold.
+
+In scan shift both pins carry the 100 MHz shift clock, since the chip's
+clock unit bypasses its divider in test mode.
+
+7.2 Core reset
+--------------
+
+``rst_n`` is asynchronous and active low. It is synchronized in the core
+domain, and the synchronized reset is stretched to at least 4 ``clk``
+cycles, so the AXI slave always samples it. All resets inside the slice are
+synchronous. The core reset flushes the datapath, clears the configuration
+and ``CTRL.ENABLE``, clears the statistics, restarts the table
+initialization and returns every group's tables to the default.
+
+While the core is in reset, the AXI slave holds its ready signals low. An
+access that it accepted before it saw the reset is answered with SLVERR, so
+no access is left without a response. Samples presented during the core
+reset are dropped.
+
+7.3 AXI reset
+-------------
+
+``axi_rst_n`` is active low and synchronous to ``axi_clk``. It returns the
+slave to idle at the first ``axi_clk`` edge of the reset, and leaves the
+configuration and the traffic untouched. After it ends, the slave keeps its
+ready signals low until the core side holds no pending access. The reply to
+a read that was pending is discarded. A write that had already been passed
+to the core completes.
+
+8 Test
+======
+
+Every flip-flop is on a scan chain of at most 600 flops, and no chain mixes
+the two clocks. Each level has its own chains. The group has 8 chains, the
+window former 8, and the top 3 on ``clk`` and 1 on ``axi_clk``. At the top
+level, ``scan_in[8g +: 8]`` feeds group *g*, ``scan_in[32 +: 8]`` the window
+former, ``scan_in[40 +: 3]`` the top's ``clk`` chains and ``scan_in[43]`` its
+``axi_clk`` chain. ``scan_out`` is numbered alike. Scan flops replace the
+plain flops after the floorplan and are stitched by location, so the RTL
+ties its scan outputs low.
+
++-------+---------+---------+--------------------------------------------+
+| Mode  | clk     | axi_clk | Held by case analysis                      |
++=======+=========+=========+============================================+
+| func  | 1.25 ns | 2.5 ns  | scan_en = 0, test_mode = 0                 |
++-------+---------+---------+--------------------------------------------+
+| shift | 10 ns   | 10 ns   | scan_en = 1, test_mode = 1, resets inactive|
++-------+---------+---------+--------------------------------------------+
+
+Clock gates are ICGx1 cells behind the ``mlse_clock_gate`` wrapper, with the
+test enable on ``scan_en``. They gate the group table registers (by lane and
+table, forced open in reset), the top's register file and statistics, and
+the LMS estimator.
+
+9 Targets
+=========
+
+Timing is signed off at SS 0.63 V 100 C for setup and at SS and FF for
+hold, with 5% OCV, 35 ps setup and 8 ps hold uncertainty. The port budgets
+are 560 ps of input delay on the west, 500 ps of output delay on the east
+and 1.25 ns on the AXI4-Lite ports. SLVT cells stay at or below 32% of the
+cells of each level. The static IR-drop limit of 3% per rail is shared: 2%
+for the top and 1% inside each partition.
+
+9.1 Partition port budgets
+--------------------------
+
+Every partition port is registered on both sides of the boundary. Of the
+1.25 ns period, 0.55 ns is given to the sending partition (clock to its
+output pin), 0.15 ns to the top's wire between the pins, and 0.55 ns less
+setup and uncertainty to the receiving partition. Each partition is
+therefore constrained with 0.70 ns of input delay and 0.70 ns of output
+delay on its data ports, against ``clk``. The ``cfg_group`` strap is
+constant and is timed like the other inputs.
+
+10 Size
+=======
+
+The plan's estimates are 9,000 cells for the top, 19,000 for the window
+former and 22,000 for each group, 116,000 in all, with 21 macros. The
+figures measured at the first synthesis replace them in this section and in
+the floorplan of section 11.
+
+11 Floorplan
+============
+
+The data flows west to east through three columns: the window former as a
+tall strip on the west edge, the four groups stacked north to south in the
+middle, and the top's merge strip on the east edge. The top's register strip
+runs along the north edge under the AXI4-Lite pins.
+
+The first sizes below take an average cell of 0.11 um\ :sup:`2` and the
+macros' LEF areas, at 50% utilization in revision A and up to 56% in
+revision B, at the same widths.
+
++----------------+---------------------+------------------+------------------+
+| Region         | Cells + macros (um2)| Rev A shape (um) | Rev B shape (um) |
++================+=====================+==================+==================+
+| u_window       | 2,100 + 2,598       | 48 x 196         | 48 x 176         |
++----------------+---------------------+------------------+------------------+
+| u_group (each) | 2,420 + 796         | 140 x 46         | 140 x 41.04      |
++----------------+---------------------+------------------+------------------+
+| West channel   |                     | 12 wide          | 10 wide          |
++----------------+---------------------+------------------+------------------+
+| East channel   |                     | 12 wide          | 10 wide          |
++----------------+---------------------+------------------+------------------+
+| East strip     | about 300           | 7 x 196          | 11 x 176         |
++----------------+---------------------+------------------+------------------+
+| North channel  |                     | 12 tall          | 10 tall          |
++----------------+---------------------+------------------+------------------+
+| North strip    | about 700           | 219 x 8          | 219 x 12.3       |
++----------------+---------------------+------------------+------------------+
+| Die            |                     | 219 x 216        | 219 x 198.5      |
++----------------+---------------------+------------------+------------------+
+
+The group column stands on the south edge and is 4 x 46 + 3 x 4 = 196 um
+tall in revision A. Groups are 4 um apart, since no top-level signal runs
+between them. West and east pins stay below 170 um, clear of the north 8%
+(17.3 um) that revision B gives up, so they keep their exact places in both
+outlines. The sample channel of group *g* leaves the window former at the
+height of group *g*, so its wires only cross the west channel.
+
+Macros face their pin edge (all pins on one vertical edge, on M4) toward
+the logic that uses them. In the window former the lane buffers stand in
+two columns with the lane logic between them, and the 256x32 sits in the
+middle band beside the LMS estimator. In a group the two survivor macros
+face each other across the traceback logic, and the reorder macro faces the
+decision channel logic at the east edge. Partitions route on M1 to M6 with
+their supply pins on M6, and the top routes on M1 to M7 and joins the
+partitions' M6 grid from M7 straps.
