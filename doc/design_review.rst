@@ -1,0 +1,117 @@
+==============================================================================
+ design_review.rst  Faults found in the slice plan and their fixes
+==============================================================================
+
+The plan of the slice was reviewed twice against the requirements, by
+readers who had no part in it. They worked concrete cases through the plan
+for normal operation, limits, errors, resets and mode changes, and
+recomputed its budgets. Each fault below was shown with a failing case, and
+the fix is now part of the specification. The last column names the
+testbench run, assertion or check that covers it. Bench runs are named by
+their ``+test`` plusarg (see the testbench notes).
+
+1 First review
+==============
+
+The table below lists the faults of the first review.
+
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| No. | Failing case                                 | Severity | Fix                                          | Covered by                  |
++=====+==============================================+==========+==============================================+=============================+
+| R1  | One LMS update is two reads and two writes   | serious  | An 8-cycle frame with four LMS phases and    | bench run ``table``         |
+|     | every 4 cycles, so the single-port 256x32 is |          | four AXI phases. An AXI write to a word      |                             |
+|     | busy in every cycle: an AXI table read never |          | between its LMS read and write-back waits    |                             |
+|     | answers, and an AXI write landing between an |          | for phase 6, so the AXI value remains.       |                             |
+|     | LMS read and its write-back is lost.         |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R2  | Entries were broadcast only when their       | serious  | Every accumulator write is broadcast,        | bench run ``startup``;      |
+|     | integer part changed, and gated table        |          | changed or not. Group tables reset to the    | four-state reset check      |
+|     | registers never saw the reset, so a group    |          | default table with their gates forced open.  |                             |
+|     | could keep a stale entry after start-up or   |          | Beats are accepted only after the start-up   |                             |
+|     | after a core reset.                          |          | copy and its broadcast.                      |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R3  | A read accepted just after rst_n fell is     | serious  | The slave answers every access that a core   | bench runs ``core_reset``,  |
+|     | flushed by the core reset and RVALID never   |          | reset flushed with SLVERR. axi_rst_n is      | ``axi_reset``,              |
+|     | rises. With a synchronized axi_rst_n, RVALID |          | synchronous to axi_clk.                      | ``first_access``            |
+|     | stays high for two cycles of reset.          |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R4  | Buffer words hold 8 samples of 8 bits, so an | serious  | The input stage writes the reserved code     | bench run ``erasures``      |
+|     | erased beat had no marker and was decoded    |          | -128 for an erased sample and clips a valid  |                             |
+|     | and delivered as valid.                      |          | -128 to -127. out_valid is in_valid delayed  |                             |
+|     |                                              |          | by the latency.                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R5  | At SLOTS = 1 every odd window had no slot.   | serious  | The schedule is written in SLOTS. At         | specification 2.4; the RTL  |
+|     |                                              |          | SLOTS = 1 the slice would take a beat every  | stops at elaboration for    |
+|     |                                              |          | second cycle. The throughput target needs    | SLOTS other than 2          |
+|     |                                              |          | SLOTS = 2, which is built.                   |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R6  | Groups 32 cycles apart fetch in the same     | serious  | Group g starts 2g cycles later. The pair     | window-buffer assertions in |
+|     | cycle modulo 8, so four readers hit one read |          | start counts from the completion of the      | every bench run             |
+|     | port together.                               |          | later window's first word.                   |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R7  | The latency budget was inconsistent (277 to  | minor    | One budget table, 290 cycles, at most 300.   | latency measured on every   |
+|     | 298 cycles in different places).             |          |                                              | symbol in every bench run   |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R8  | The two windows of a pair complete a reorder | minor    | The earlier window's word is written first   | reorder assertion; bench    |
+|     | word in the same cycle, and the 64x64 has    |          | and the later one a cycle after.             | run ``workload``            |
+|     | one write port.                              |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R9  | Revision B did not add up: with a 176 um     | serious  | Revision B coordinates are given with a      | floorplan check on both     |
+|     | group column and an 8 um north strip the     |          | 12.3 um north strip and an 11 um east strip. | outlines                    |
+|     | north channel is 14.7 um against 10.         |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R10 | 139 x 46 um gives 50.3% utilization and      | minor    | Groups are 140 um wide, 46 um tall in        | utilization check on each   |
+|     | 139 x 41 um gives 56.4%, both over target.   |          | revision A and 41.04 um in revision B.       | placed partition            |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R11 | axi_clk is divided outside, so in shift it   | minor    | In test mode the chip's clock unit bypasses  | scan shift simulation of    |
+|     | would run at 20 ns and its chain would get   |          | its divider, and both pins carry the 100 MHz | every chain                 |
+|     | half the pulses.                             |          | shift clock.                                 |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R12 | Edge lanes have one neighbor, but the        | minor    | The missing neighbor's field is 0, so an     | bench run ``workload`` with |
+|     | crosstalk table is indexed by two.           |          | edge lane uses and adapts 4 of its 16        | crosstalk on every lane     |
+|     |                                              |          | entries.                                     |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| R13 | A phase counter restarted by the core reset  | minor    | Requests cross as levels held for a whole    | bench run ``first_access``, |
+|     | can come back out of phase with axi_clk, and |          | axi_clk period or with a phase from an       | reset released on each clk  |
+|     | a one-cycle strobe is missed.                |          | axi_clk register.                            | phase                       |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+
+2 Second review
+===============
+
+The table below lists the cases of the second review. Each held for the
+plan, and each is fixed in the specification.
+
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| No. | Failing case                                 | Severity | Fix                                          | Covered by                  |
++=====+==============================================+==========+==============================================+=============================+
+| S1  | A gap in in_valid carries no symbol, but     | serious  | An erased sample holds the path metrics and  | bench runs ``workload`` and |
+|     | zero branch metrics for six erased symbols   |          | stores every state as its own predecessor.   | ``erasures``, whose channel |
+|     | make every state equally likely, so the      |          | The LMS keeps the last valid symbol as its   | stops during gaps           |
+|     | previous symbol is forgotten at every gap,   |          | previous symbol.                             |                             |
+|     | and the LMS adapts the entry of code -128.   |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| S2  | After an AXI reset alone, the reply to an    | serious  | After an AXI reset the ready signals stay    | bench run ``axi_reset``     |
+|     | old table read still in the core answers the |          | low until the core side holds no pending     |                             |
+|     | next access.                                 |          | access. The old reply is discarded, and a    |                             |
+|     |                                              |          | write already passed to the core completes.  |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| S3  | The clk and axi_clk pins arrive through      | serious  | The skew between the pins is specified at    | constraints of the top in   |
+|     | different branches of the chip's tree, but   |          | 20 ps at most, and added as inter-clock      | both modes                  |
+|     | the crossing was timed with no skew, so a    |          | uncertainty for setup and hold in both       |                             |
+|     | 40 ps late axi_clk breaks hold.              |          | directions.                                  |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| S4  | Clearing the enable in traffic stranded      | serious  | The time base continues with erased beats    | bench run ``drain``         |
+|     | accepted beats, and enabling again changed   |          | until every accepted beat has left. The      |                             |
+|     | tables under pairs still in progress.        |          | start-up and the new time base wait for the  |                             |
+|     |                                              |          | drain to end.                                |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| S5  | Enabling after power-up copied random SRAM   | serious  | After a core reset the window former writes  | bench run ``startup``       |
+|     | words into the master tables, so the default |          | the default table into every word of the     | (random memory at start)    |
+|     | table was never used.                        |          | 256x32 before it accepts a table access or a |                             |
+|     |                                              |          | start-up.                                    |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+| S6  | A core reset one clk cycle long is missed by | serious  | The synchronized core reset is stretched to  | bench run ``short_reset``   |
+|     | the AXI slave, which then waits forever for  |          | at least 4 clk cycles.                       |                             |
+|     | the reply to a flushed access.               |          |                                              |                             |
++-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
