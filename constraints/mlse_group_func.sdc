@@ -1,0 +1,65 @@
+# ==============================================================================
+#  mlse_group_func.sdc  Functional mode constraints of a lane group
+# ==============================================================================
+
+# Times in ps, capacitances in fF (units of the ASAP7 libraries).
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
+
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The register files have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Functional mode holds scan shift and test mode off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set_load 5  [get_ports dec_*]
+set_load 10 [get_ports scan_out*]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the mean clock arrival at the registers
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+set core_clock [at_mean_arrival clk]
+
+# Every port is registered on both sides of the boundary. Of the 1250 ps
+# period the sender gets 550 ps and the top's wire 150 ps, so each side
+# sees 700 ps outside. The strap cfg_group and the synchronous reset are
+# timed alike.
+set channel_inputs [get_ports {rst_n cfg_group* smp_* tbl_*}]
+set_input_delay  {*}$core_clock -max 700 $channel_inputs
+set_input_delay  {*}$core_clock -min 0   $channel_inputs
+set_output_delay {*}$core_clock -max 700 [get_ports dec_*]
+set_output_delay {*}$core_clock -min 0   [get_ports dec_*]
+
+# Scan pins get the channel budgets here, and the shift mode holds their own.
+set_input_delay  {*}$core_clock -max 700 [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 700 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
