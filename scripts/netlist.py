@@ -1,0 +1,95 @@
+# ==============================================================================
+#  netlist.py  Cell instances of structural Verilog netlists
+# ==============================================================================
+
+import re
+from collections import Counter
+from pathlib import Path
+
+KIT_CELL = re.compile(r"^(?P<base>\w+)_ASAP7_75t_(?P<flavour>R|L|SL|SRAM)$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+MACROS = re.compile(r"^(fakeram\w*|fakeregfile\w*)$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+
+
+class NetlistError(Exception):
+    pass
+
+
+def modules(path):
+    """{module: Counter of instantiated cell or module names} of one netlist file."""
+    text = Path(path).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    found, current = {}, None
+    for statement in re.split(r";|\bendmodule\b", text):
+        statement = statement.strip()
+        if not statement:
+            continue
+        header = re.match(r"module\s+(\\\S+|\w+)", statement)
+        if header:
+            current = header[1]
+            found[current] = Counter()
+            continue
+        if current is None:
+            continue
+        instance = re.match(r"(\\\S+|\$?[\w$]+)\s*(#\s*\(.*?\)\s*)?(\\\S+|\w+)\s*\(", statement, re.S)
+        if instance and instance[1] not in KEYWORDS:
+            found[current][instance[1]] += 1
+    if not found:
+        raise NetlistError(f"{path}: no module")
+    return found
+
+
+def top_of(found, path):
+    """The one module that no other module of the file instantiates."""
+    used = {name for cells in found.values() for name in cells}
+    tops = [name for name in found if name not in used]
+    if len(tops) != 1:
+        raise NetlistError(f"{path}: {len(tops)} top modules ({', '.join(tops) or 'none'})")
+    return tops[0]
+
+
+def flat_cells(found, top):
+    """Counter of leaf cells under the top, with inner modules of the file flattened."""
+    total = Counter()
+    for name, count in found[top].items():
+        if name in found:
+            for leaf, inner in flat_cells(found, name).items():
+                total[leaf] += inner * count
+        else:
+            total[name] += count
+    return total
+
+
+def kind_of(cell, levels=()):
+    """One of: level, macro, physical, buffer, tie, flop, latch, clock_gate, logic, generic, unknown."""
+    if cell in levels:
+        return "level"
+    if MACROS.match(cell):
+        return "macro"
+    if cell.startswith("$") or cell.startswith("\\$"):
+        return "generic"
+    match = KIT_CELL.match(cell)
+    if not match:
+        return "unknown"
+    base = match["base"]
+    if base.startswith(("TAPCELL", "FILLER", "DECAP")):
+        return "physical"
+    if base.startswith(("BUF", "HB")):
+        return "buffer"
+    if base.startswith("TIE"):
+        return "tie"
+    if base.startswith(("DFF", "SDF")):
+        return "flop"
+    if base.startswith(("DHL", "DLL")):
+        return "latch"
+    if base.startswith("ICG"):
+        return "clock_gate"
+    return "logic"
+
+
+def flavour_of(cell):
+    match = KIT_CELL.match(cell)
+    return FLAVOURS[match["flavour"]] if match else None
