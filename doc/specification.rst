@@ -217,11 +217,13 @@ is never delivered.
 4.4 When tables are read
 ------------------------
 
-Symbol *j* of pair *k* in group *g* is sliced in cycle *S* + *j*, and its
-crosstalk and level entries are read in cycle *S* + *j* + 1 (section 3.1).
-A table register that is written in cycle *t* by the table channel (section
-6.3) shows its new value from cycle *t* + 3, where *t* is the cycle in which
-the window former writes the accumulator to the 256x32.
+Let *t* be the cycle in which the window former writes an accumulator to
+the 256x32 (section 6.3). Symbol *j* of pair *k* in group *g* is sliced with
+the thresholds in use in cycle *S* + *j*, and takes its crosstalk and level
+entries as they are in cycle *S* + *j* + 1 (section 3.1), where an entry is
+in use from cycle *t* + 3. Symbol *j* therefore sees a write of cycle *t*
+exactly when *t* <= *S* + *j* - 2. How the group pipelines the tables
+behind this rule is free.
 
 5 Group internals
 =================
@@ -241,7 +243,7 @@ the previous pair, one word per cycle, for all trellises at once.
 
 Traceback yields decisions in reverse order. One 64x64 macro turns them back
 into stream order and holds each window until its beats are due. A word
-holds 8 symbols of 4 lanes (lane *l*, symbol *i* at [16\ *i* + 2\ *l* +: 2]
+holds 8 symbols of 4 lanes (lane *l*, symbol *i* at [16\ *l* + 2\ *i* +: 2]
 of a window's word), 12 words per window, double-buffered by pair. The two
 windows of a pair complete a word in the same cycle. The macro has one write
 port, so the earlier window's word is written first and the later window's
