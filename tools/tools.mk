@@ -70,14 +70,14 @@ lint_rtl = $(SYNTH) lint --top $(1) $(foreach box,$(2),--blackbox $(box)) \
            --ours macros/fakeregfile_128x64.v --ours macros/fakeregfile_64x64.v \
            --ours macros/fakeram7_256x32.v --ours tools/cell_stubs.v --empty-blackboxes $(3)
 
-lint_sim = $(VERILATOR) --lint-only --timing -Wno-fatal --top-module $(1) $(2) $(CELL_MODELS)
+lint_sim = $(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wno-fatal --top-module $(1) $(2) $(CELL_MODELS)
 
 # ------------------------------------------------------------------------------
 # Bench
 # ------------------------------------------------------------------------------
 
 # $(1) top, $(2) sources, $(3) build folder
-build_bench = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+build_bench = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
               --top-module $(1) --Mdir $(3) -o sim $(2) $(CELL_MODELS) > $(3)/build.log 2>&1 \
               || (tail -30 $(3)/build.log; exit 1)
 
