@@ -1,0 +1,141 @@
+# ==============================================================================
+#  Makefile  Build and checks of the MLSE detector slice
+# ==============================================================================
+
+# Tool commands live in tools/tools.mk, the layout flow in tools/layout.mk.
+# Both read the variables below: for each level L, the RTL files FILES_L,
+# the constraints SDC_L_MODE and the netlists and layouts under BUILD/L.
+
+BUILD   ?= build
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+
+LEVELS  := mlse_group mlse_window mlse_slice
+MODES   := func shift
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+DESIGN_mlse_slice  := design.json
+DESIGN_mlse_window := designs/mlse_window.json
+DESIGN_mlse_group  := designs/mlse_group.json
+
+design_field = $(shell $(PYTHON) scripts/design_field.py $(1) $(2))
+
+# The top is synthesized with its partitions as black boxes, whose views
+# come from their own layouts.
+BLACKBOXES_mlse_slice := mlse_window mlse_group
+EXTRA_CLOCKS_mlse_slice := axi_clk
+
+define level_variables
+FILES_$(1)          := $$(call design_field,$$(DESIGN_$(1)),files)
+SDC_$(1)_func       := constraints/$(1)_func.sdc
+SDC_$(1)_shift      := constraints/$(1)_shift.sdc
+SYNTH_NETLIST_$(1)  := $(BUILD)/$(1)/synth.v
+FLOORPLAN_DEF_$(1)  := $(BUILD)/$(1)/floorplan.def
+PLACED_DEF_$(1)     := $(BUILD)/$(1)/placed.def
+PLACED_NETLIST_$(1) := $(BUILD)/$(1)/placed.v
+FINAL_DEF_$(1)      := $(BUILD)/$(1)/final.def
+FINAL_GDS_$(1)      := $(BUILD)/$(1)/final.gds
+FINAL_NETLIST_$(1)  := $(BUILD)/$(1)/final.v
+ABSTRACT_LEF_$(1)   := $(BUILD)/$(1)/$(1).lef
+TIMING_LIBS_$(1)    := $(foreach corner,slow typical fast,$(BUILD)/$(1)/$(1)_$(corner).lib)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_variables,$(level))))
+
+MACRO_MODELS := macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v macros/fakeram7_256x32.v
+
+BENCH_TOP   = $(call design_field,design.json,bench.top)
+BENCH_FILES = $(call design_field,design.json,bench.files)
+
+.PHONY: all rtl lint bench synth synth-group synth-window synth-top cells \
+        equiv-group equiv-group-synth equiv-window-synth signoff-design signoff-early \
+        $(foreach level,$(LEVELS),signoff-early-$(level)) \
+        check-scripts ci clean
+
+all: synth
+
+include tools/tools.mk
+-include tools/layout.mk
+
+# ------------------------------------------------------------------------------
+# RTL and bench
+# ------------------------------------------------------------------------------
+
+rtl: lint
+
+lint:
+	$(call lint_rtl,mlse_group,,$(FILES_mlse_group))
+	$(call lint_rtl,mlse_window,,$(FILES_mlse_window))
+	$(call lint_rtl,mlse_slice,,$(FILES_mlse_slice))
+	$(call lint_sim,mlse_slice,$(FILES_mlse_slice) $(MACRO_MODELS))
+
+$(BUILD)/rtl_bench/sim: $(FILES_mlse_slice) $(BENCH_FILES) $(MACRO_MODELS) design.json
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(call build_bench,$(BENCH_TOP),$(FILES_mlse_slice) $(MACRO_MODELS) $(BENCH_FILES),$(@D))
+
+bench: $(BUILD)/rtl_bench/sim
+	$(PYTHON) scripts/run_bench.py --design design.json --binary $< --logs $(BUILD)/rtl_bench/runs
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth-group:  $(SYNTH_NETLIST_mlse_group)
+synth-window: $(SYNTH_NETLIST_mlse_window)
+synth-top:    $(SYNTH_NETLIST_mlse_slice)
+synth: synth-group synth-window synth-top cells
+
+# Cells of each level and of the slice, and the SLVT share of each level
+cells: $(SYNTH_NETLIST_mlse_group) $(SYNTH_NETLIST_mlse_window) $(SYNTH_NETLIST_mlse_slice)
+	$(PYTHON) scripts/cell_count.py --limits signoff $^
+	$(PYTHON) scripts/vt_share.py $^
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The placed group, scan stitched, against its RTL
+equiv-group: $(PLACED_NETLIST_mlse_group)
+	$(call run_equiv,mlse_group,$<,$(BUILD)/mlse_group/equiv)
+
+equiv-group-synth: $(SYNTH_NETLIST_mlse_group)
+	$(call run_equiv,mlse_group,$<,$(BUILD)/mlse_group/equiv_synth)
+
+equiv-window-synth: $(SYNTH_NETLIST_mlse_window)
+	$(call run_equiv,mlse_window,$<,$(BUILD)/mlse_window/equiv_synth)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-design:
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
+
+# Constraints of every level, on the placed group where it exists and on
+# the synthesized netlists otherwise
+early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(SYNTH_NETLIST_$(1)))
+
+signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
+
+signoff-early-%: $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# The scripts pass a good netlist and must fail on each bad one.
+check-scripts:
+	$(PYTHON) scripts/cell_count.py tests/cases/netlist_small.v
+	$(PYTHON) scripts/vt_share.py tests/cases/netlist_small.v
+	! $(PYTHON) scripts/cell_count.py tests/cases/netlist_unmapped.v
+	! $(PYTHON) scripts/vt_share.py tests/cases/netlist_slvt_heavy.v
+	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth* $(BUILD)/$(level)/stages $(BUILD)/$(level)/equiv*) $(BUILD)/rtl_bench

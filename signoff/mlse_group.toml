@@ -1,0 +1,74 @@
+# ==============================================================================
+#  mlse_group.toml  Sign-off configuration of a lane group
+# ==============================================================================
+
+include = "signoff/mlse_group.limits.toml"
+design = "designs/mlse_group.json"
+
+[files]
+synth = "build/mlse_group/synth.v"
+def = "build/mlse_group/final.def"
+gds = "build/mlse_group/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_group_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition's own budgets (specification section 9.1): 0.70 ns outside
+# on every port in functional mode, and the slice's 4 ns on scan ports in
+# shift.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Survivor store
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# Reorder buffer
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# ------------------------------------------------------------------------------
+# Logic added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by place, so the RTL ties scan_out low"

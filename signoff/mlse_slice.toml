@@ -1,0 +1,113 @@
+# ==============================================================================
+#  mlse_slice.toml  Sign-off configuration of the slice top
+# ==============================================================================
+
+include = "signoff/mlse_slice.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two outside the slice, with rising edges on
+# rising edges of clk, and the constraints time the two as one pair.
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/mlse_slice/synth.v"
+def = "build/mlse_slice/final.def"
+gds = "build/mlse_slice/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Ports that the specification gives no budget in a mode: the scan pins in
+# functional mode get the data port budgets, and the clocks, axi_rst_n and,
+# in shift, the data ports get the functional ones.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Hardened partitions and macros
+# ------------------------------------------------------------------------------
+
+# Views of the partitions from their own layouts
+[[macro]]
+name = "mlse_window"
+lef = "build/mlse_window/mlse_window.lef"
+gds = "build/mlse_window/final.gds"
+lib = { slow = "build/mlse_window/mlse_window_slow.lib", typical = "build/mlse_window/mlse_window_typical.lib", fast = "build/mlse_window/mlse_window_fast.lib" }
+
+[[macro]]
+name = "mlse_group"
+lef = "build/mlse_group/mlse_group.lef"
+gds = "build/mlse_group/final.gds"
+lib = { slow = "build/mlse_group/mlse_group_slow.lib", typical = "build/mlse_group/mlse_group_typical.lib", fast = "build/mlse_group/mlse_group_fast.lib" }
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Logic added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by place, so the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters the two-flop synchronizer of u_reset"
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "the AXI4-Lite protection bits carry no meaning for the slave, which ignores them"

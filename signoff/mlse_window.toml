@@ -1,0 +1,80 @@
+# ==============================================================================
+#  mlse_window.toml  Sign-off configuration of the window former
+# ==============================================================================
+
+include = "signoff/mlse_window.limits.toml"
+design = "designs/mlse_window.json"
+
+[files]
+synth = "build/mlse_window/synth.v"
+def = "build/mlse_window/final.def"
+gds = "build/mlse_window/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_window_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_window_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition's own budgets (specification section 9.1): 0.70 ns outside
+# on the channel ports in functional mode, and the slice's 4 ns on scan
+# ports in shift. The west samples come straight from the slice's pins,
+# with 0.56 ns outside the slice and 0.04 ns for the top's port buffer.
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Window buffer, two banks a lane
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# LMS master tables
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Logic added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by place, so the RTL ties scan_out low"
