@@ -462,10 +462,29 @@ constant and is timed like the other inputs.
 10 Size
 =======
 
-The plan's estimates are 9,000 cells for the top, 19,000 for the window
-former and 22,000 for each group, 116,000 in all, with 21 macros. The
-figures measured at the first synthesis replace them in this section and in
-the floorplan of section 11.
+The plan estimated 9,000 cells for the top, 19,000 for the window former
+and 22,000 for each group, 116,000 in all, with 21 macros. The first
+placement of every level at ``SLOTS = 2`` gives the figures below (placed
+cells include taps and the scan enable tree, before the clock tree).
+
++----------------+-------------+--------------+--------------------+---------+
+| Level          | Plan cells  | Placed cells | Cell area (um2)    | Flops   |
++================+=============+==============+====================+=========+
+| mlse_group     | 22,000      | 21,351       | 3,057              | 3,206   |
++----------------+-------------+--------------+--------------------+---------+
+| mlse_window    | 19,000      | 12,268       | 2,026              |         |
++----------------+-------------+--------------+--------------------+---------+
+| mlse_slice     | 9,000       | 6,007        | 850                | 1,407   |
++----------------+-------------+--------------+--------------------+---------+
+| Slice in all   | 116,000     | 103,679      |                    |         |
++----------------+-------------+--------------+--------------------+---------+
+
+The count is 11% under the plan, mostly in the window former and the top,
+whose logic is smaller than estimated. The cell area is larger than planned,
+because a cell averages 0.143 um\ :sup:`2` against the plan's 0.11 and
+about a sixth of the cells are scan flops of 0.36 um\ :sup:`2`. The group
+outline of the plan (140 x 46 um) would place at 61%, so the floorplan of
+section 11 is sized from these figures.
 
 11 Floorplan
 ============
@@ -475,36 +494,43 @@ tall strip on the west edge, the four groups stacked north to south in the
 middle, and the top's merge strip on the east edge. The top's register strip
 runs along the north edge under the AXI4-Lite pins.
 
-The first sizes below take an average cell of 0.11 um\ :sup:`2` and the
-macros' LEF areas, at 50% utilization in revision A and up to 56% in
-revision B, at the same widths.
+The shapes below are sized from the placed cell areas of section 10 and the
+macros' LEF areas. A group holds 3,892 um\ :sup:`2` of cells, taps and
+macros, and the clock tree and hold repair are expected to add about 8%.
+At 170 x 52 um it places at 46% and should end below 50% in revision A. In
+revision B the groups keep their width and shrink to 45 um, about 51% at
+placement and under the 56% limit after the tree.
 
 +----------------+---------------------+------------------+------------------+
 | Region         | Cells + macros (um2)| Rev A shape (um) | Rev B shape (um) |
 +================+=====================+==================+==================+
-| u_window       | 2,100 + 2,598       | 48 x 196         | 48 x 176         |
+| u_window       | 2,026 + 2,598       | 48 x 220         | 48 x 192         |
 +----------------+---------------------+------------------+------------------+
-| u_group (each) | 2,420 + 796         | 140 x 46         | 140 x 41.04      |
+| u_group (each) | 3,096 + 796         | 170 x 52         | 170 x 45         |
 +----------------+---------------------+------------------+------------------+
 | West channel   |                     | 12 wide          | 10 wide          |
 +----------------+---------------------+------------------+------------------+
 | East channel   |                     | 12 wide          | 10 wide          |
 +----------------+---------------------+------------------+------------------+
-| East strip     | about 300           | 7 x 196          | 11 x 176         |
+| East strip     | about 300           | 7 x 220          | 11 x 192         |
 +----------------+---------------------+------------------+------------------+
 | North channel  |                     | 12 tall          | 10 tall          |
 +----------------+---------------------+------------------+------------------+
-| North strip    | about 700           | 219 x 8          | 219 x 12.3       |
+| North strip    | about 550           | 249 x 8          | 249 x 18.8       |
 +----------------+---------------------+------------------+------------------+
-| Die            |                     | 219 x 216        | 219 x 198.5      |
+| Die            |                     | 249 x 240        | 249 x 220.8      |
 +----------------+---------------------+------------------+------------------+
 
-The group column stands on the south edge and is 4 x 46 + 3 x 4 = 196 um
-tall in revision A. Groups are 4 um apart, since no top-level signal runs
-between them. West and east pins stay below 170 um, clear of the north 8%
-(17.3 um) that revision B gives up, so they keep their exact places in both
-outlines. The sample channel of group *g* leaves the window former at the
-height of group *g*, so its wires only cross the west channel.
+The group column stands on the south edge and is 4 x 52 + 3 x 4 = 220 um
+tall in revision A, and 4 x 45 + 3 x 4 = 192 um in revision B. Groups are
+4 um apart, since no top-level signal runs between them. The die keeps its
+width of 48 + 12 + 170 + 12 + 7 = 249 um, so the east pins keep their x.
+Revision B gives up the north 8% (19.2 um) of revision A's height. West and
+east pins stay below 170 um, inside the window former's and the east
+strip's span in both outlines, so they keep their exact places. The sample
+channel of group *g* leaves the window former at the height of group *g*, so
+its wires only cross the west channel. The group column stands on the die's
+south edge, so a group's clock, reset and scan pins are on its north edge.
 
 Macros face their pin edge (all pins on one vertical edge, on M4) toward
 the logic that uses them. In the window former the lane buffers stand in
