@@ -1,0 +1,98 @@
+// ============================================================================
+//  mlse_survivor_store.sv  Survivor store: two 128x64 macros, ping-pong by pair
+// ============================================================================
+//
+//  Specification section 5.1. One 64-bit word per symbol holds the survivors
+//  of all eight trellises: trellis t = 4s + l, state c at [8t + 2c +: 2].
+//  The forward pass of a pair writes addresses 0 to 127 of the macro of its
+//  bank; the traceback of the previous pair reads the other macro from
+//  address 127 down to 13 at the same time. The banks alternate with every
+//  pair start (mlse_group), so they also alternate after an idle gap.
+//
+//  The read data leave the macro one cycle after the read (rd_data is the
+//  word read in the previous cycle, selected by the bank of that read).
+//
+// ============================================================================
+
+module mlse_survivor_store
+  import mlse_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,       // synchronous, active high (assertions)
+
+  // Forward pass
+  input  logic        wr_en,
+  input  logic        wr_bank,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+
+  // Traceback
+  input  logic        rd_en,
+  input  logic        rd_bank,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  logic [1:0]  we, re;
+  logic [63:0] rdata [2];
+  logic        rd_bank_q;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    assign we[b] = wr_en && (wr_bank == 1'(b));
+    assign re[b] = rd_en && (rd_bank == 1'(b));
+
+    mlse_ram_2p_128x64 u_ram (
+      .clk           (clk),
+      .write_enable  (we[b]),
+      .write_address (wr_addr),
+      .write_data    (wr_data),
+      .read_enable   (re[b]),
+      .read_address  (rd_addr),
+      .read_data     (rdata[b])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_en) rd_bank_q <= rd_bank;
+  end
+
+  assign rd_data = rd_bank_q ? rdata[1] : rdata[0];
+
+  // --------------------------------------------------------------------------
+  //  Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Bank of the last pair whose forward pass has completed (address 127)
+  logic done_bank, done_any;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_any <= 1'b0;
+    end else if (wr_en && (wr_addr == 7'd127)) begin
+      done_any  <= 1'b1;
+      done_bank <= wr_bank;
+    end
+  end
+
+  // Ping-pong: the traceback never reads the macro that the forward pass
+  // writes in the same cycle ...
+  a_pingpong: assert property (@(posedge clk) disable iff (reset)
+    (wr_en && rd_en) |-> (wr_bank != rd_bank))
+    else $error("survivor store: traceback reads the bank that the forward pass writes");
+
+  // ... and it reads the macro of the previous pair, whose forward pass has
+  // completed
+  a_prev_pair: assert property (@(posedge clk) disable iff (reset)
+    rd_en |-> (done_any && (rd_bank == done_bank)))
+    else $error("survivor store: traceback reads a bank other than the previous pair's");
+
+  // No read and write of one address of one macro in the same cycle
+  for (genvar b = 0; b < 2; b++) begin : g_chk
+    a_same_addr: assert property (@(posedge clk) disable iff (reset)
+      !(we[b] && re[b] && (wr_addr == rd_addr)))
+      else $error("survivor store: read and write of one address of macro %0d", b);
+  end
+`endif
+
+endmodule
