@@ -1,0 +1,310 @@
+// ============================================================================
+//  mlse_axi_slave.sv  AXI4-Lite slave, axi_clk domain
+// ============================================================================
+//
+//  The slave serves one access at a time. Every output is a register.
+//
+//  Arbitration. While idle and free, AWREADY and WREADY are high, so a write
+//  is taken at once. When a read is presented without a write (AWVALID and
+//  WVALID low), ARREADY is raised for the next cycle instead, and the read
+//  is taken then. A write and a read presented in the same cycle are thus
+//  served write first. AW and W may arrive in either order; each is taken
+//  once.
+//
+//  Request to the core. A complete access is passed to the clk domain as a
+//  four-phase handshake of levels: req rises with the access held in the
+//  payload registers, the register file raises core_ack with the response
+//  held, req falls when core_ack is seen, and core_ack falls when req is
+//  seen low. req is an axi_clk register, so it is held for whole axi_clk
+//  periods and the clk side sees it on both clk edges of each period;
+//  core_ack and core_busy are clk registers that stay up until the slave
+//  has seen them. The slave is free for a new access when the core side
+//  reports core_busy low (no access pending, core_ack low) and the core is
+//  not in reset.
+//
+//  Core reset (rst_axi of mlse_reset, sampled on axi_clk). While it is high
+//  the ready signals are low. An access that was accepted and not yet
+//  answered (waiting for the core, or a write whose address or data was
+//  taken) is answered with SLVERR; a write still missing its other half is
+//  completed after the reset and then answered with SLVERR. A response that
+//  is already valid is kept.
+//
+//  AXI reset (axi_rst_n, synchronous). At the first edge of the reset the
+//  slave returns to idle: readies, req, BVALID and RVALID low. The core side
+//  completes what it holds (a write passed to it takes effect), sees req low
+//  and ends; the reply is discarded. After the reset the readies stay low
+//  until core_busy is low.
+// ============================================================================
+
+module mlse_axi_slave (
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+
+  // AXI4-Lite slave port
+  input  logic [11:0] s_axi_awaddr,
+  input  logic [2:0]  s_axi_awprot,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:0] s_axi_araddr,
+  input  logic [2:0]  s_axi_arprot,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  // Request to the clk domain (axi_clk registers, held while req is high)
+  output logic        req,
+  output logic        req_write,
+  output logic [9:0]  req_addr,          // byte address [11:2]
+  output logic [31:0] req_wdata,
+  output logic [3:0]  req_wstrb,
+
+  // From the clk domain (clk registers)
+  input  logic        core_rst,          // core reset, stretched
+  input  logic        core_busy,         // an access is pending on the core side
+  input  logic        core_ack,          // response held
+  input  logic [31:0] core_rdata,
+  input  logic        core_err
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  typedef enum logic [2:0] {
+    S_IDLE,        // no access; write readies up when free
+    S_RSEL,        // read chosen; ARREADY up
+    S_WCOL,        // part of a write taken; readies up for the rest
+    S_CORE,        // req up, waiting for core_ack
+    S_BRESP,       // BVALID up
+    S_RRESP        // RVALID up
+  } state_t;
+
+  // Protection is ignored; the address bits below the word are too.
+  logic unused_ok;
+  assign unused_ok = ^{s_axi_awprot, s_axi_arprot, s_axi_awaddr[1:0], s_axi_araddr[1:0]};
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  state_t      state_q,   state_d;
+  logic        aw_have_q, aw_have_d;     // write address taken
+  logic        w_have_q,  w_have_d;      // write data taken
+  logic        flushed_q, flushed_d;     // core reset seen during the write
+  logic        awready_q, awready_d;
+  logic        wready_q,  wready_d;
+  logic        arready_q, arready_d;
+  logic        req_q,     req_d;
+  logic        write_q,   write_d;
+  logic [9:0]  addr_q,    addr_d;
+  logic [31:0] wdata_q,   wdata_d;
+  logic [3:0]  wstrb_q,   wstrb_d;
+  logic        bvalid_q,  bvalid_d;
+  logic [1:0]  bresp_q,   bresp_d;
+  logic        rvalid_q,  rvalid_d;
+  logic [1:0]  rresp_q,   rresp_d;
+  logic [31:0] rdata_q,   rdata_d;
+
+  // --------------------------------------------------------------------------
+  // Next state
+  // --------------------------------------------------------------------------
+
+  logic hs_aw, hs_w, hs_ar;
+  logic free;
+  logic aw_now, w_now, fl_now;
+
+  always_comb begin
+    hs_aw = s_axi_awvalid & awready_q;
+    hs_w  = s_axi_wvalid  & wready_q;
+    hs_ar = s_axi_arvalid & arready_q;
+    free  = ~core_rst & ~core_busy;
+
+    aw_now = aw_have_q | hs_aw;
+    w_now  = w_have_q  | hs_w;
+    fl_now = flushed_q | (core_rst & (aw_now | w_now));
+
+    state_d   = state_q;
+    aw_have_d = aw_have_q;
+    w_have_d  = w_have_q;
+    flushed_d = flushed_q;
+    awready_d = 1'b0;
+    wready_d  = 1'b0;
+    arready_d = 1'b0;
+    req_d     = req_q;
+    write_d   = write_q;
+    addr_d    = addr_q;
+    wdata_d   = wdata_q;
+    wstrb_d   = wstrb_q;
+    bvalid_d  = bvalid_q;
+    bresp_d   = bresp_q;
+    rvalid_d  = rvalid_q;
+    rresp_d   = rresp_q;
+    rdata_d   = rdata_q;
+
+    // Capture on the handshakes; AW and AR are never taken together.
+    if (hs_aw) addr_d = s_axi_awaddr[11:2];
+    if (hs_ar) addr_d = s_axi_araddr[11:2];
+    if (hs_w) begin
+      wdata_d = s_axi_wdata;
+      wstrb_d = s_axi_wstrb;
+    end
+
+    unique case (state_q)
+      S_IDLE, S_WCOL: begin
+        if (aw_now && w_now) begin
+          // The write is complete.
+          write_d   = 1'b1;
+          aw_have_d = 1'b0;
+          w_have_d  = 1'b0;
+          flushed_d = 1'b0;
+          if (fl_now) begin
+            bvalid_d = 1'b1;
+            bresp_d  = RESP_SLVERR;
+            state_d  = S_BRESP;
+          end else begin
+            req_d   = 1'b1;
+            state_d = S_CORE;
+          end
+        end else if (aw_now || w_now) begin
+          // Half of a write; wait for the other half.
+          aw_have_d = aw_now;
+          w_have_d  = w_now;
+          flushed_d = fl_now;
+          state_d   = S_WCOL;
+          awready_d = ~aw_now & ~core_rst;
+          wready_d  = ~w_now  & ~core_rst;
+        end else begin
+          state_d = S_IDLE;
+          if (free) begin
+            if (s_axi_awvalid || s_axi_wvalid || !s_axi_arvalid) begin
+              awready_d = 1'b1;
+              wready_d  = 1'b1;
+            end else begin
+              arready_d = 1'b1;
+              state_d   = S_RSEL;
+            end
+          end
+        end
+      end
+
+      S_RSEL: begin
+        if (hs_ar) begin
+          write_d = 1'b0;
+          if (core_rst) begin
+            rvalid_d = 1'b1;
+            rresp_d  = RESP_SLVERR;
+            rdata_d  = '0;
+            state_d  = S_RRESP;
+          end else begin
+            req_d   = 1'b1;
+            state_d = S_CORE;
+          end
+        end else begin
+          arready_d = free;
+        end
+      end
+
+      S_CORE: begin
+        if (core_rst || core_ack) begin
+          req_d = 1'b0;
+          if (write_q) begin
+            bvalid_d = 1'b1;
+            bresp_d  = (core_rst || core_err) ? RESP_SLVERR : RESP_OKAY;
+            state_d  = S_BRESP;
+          end else begin
+            rvalid_d = 1'b1;
+            rresp_d  = (core_rst || core_err) ? RESP_SLVERR : RESP_OKAY;
+            rdata_d  = core_rst ? '0 : core_rdata;
+            state_d  = S_RRESP;
+          end
+        end
+      end
+
+      S_BRESP: begin
+        if (s_axi_bready) begin
+          bvalid_d = 1'b0;
+          state_d  = S_IDLE;
+        end
+      end
+
+      S_RRESP: begin
+        if (s_axi_rready) begin
+          rvalid_d = 1'b0;
+          state_d  = S_IDLE;
+        end
+      end
+
+      default: state_d = S_IDLE;
+    endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // State registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      state_q   <= S_IDLE;
+      aw_have_q <= 1'b0;
+      w_have_q  <= 1'b0;
+      flushed_q <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      arready_q <= 1'b0;
+      req_q     <= 1'b0;
+      bvalid_q  <= 1'b0;
+      rvalid_q  <= 1'b0;
+    end else begin
+      state_q   <= state_d;
+      aw_have_q <= aw_have_d;
+      w_have_q  <= w_have_d;
+      flushed_q <= flushed_d;
+      awready_q <= awready_d;
+      wready_q  <= wready_d;
+      arready_q <= arready_d;
+      req_q     <= req_d;
+      bvalid_q  <= bvalid_d;
+      rvalid_q  <= rvalid_d;
+    end
+  end
+
+  // Payload and response fields: no reset, qualified by the flags above.
+  always_ff @(posedge axi_clk) begin
+    write_q <= write_d;
+    addr_q  <= addr_d;
+    wdata_q <= wdata_d;
+    wstrb_q <= wstrb_d;
+    bresp_q <= bresp_d;
+    rresp_q <= rresp_d;
+    rdata_q <= rdata_d;
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  assign s_axi_awready = awready_q;
+  assign s_axi_wready  = wready_q;
+  assign s_axi_arready = arready_q;
+  assign s_axi_bvalid  = bvalid_q;
+  assign s_axi_bresp   = bresp_q;
+  assign s_axi_rvalid  = rvalid_q;
+  assign s_axi_rresp   = rresp_q;
+  assign s_axi_rdata   = rdata_q;
+
+  assign req       = req_q;
+  assign req_write = write_q;
+  assign req_addr  = addr_q;
+  assign req_wdata = wdata_q;
+  assign req_wstrb = wstrb_q;
+
+endmodule

@@ -1,0 +1,66 @@
+// ============================================================================
+//  mlse_merge.sv  Decision merge and east output register
+// ============================================================================
+//
+//  Each group delivers 32 of every 128 beats, and the four groups deliver on
+//  different cycles. The group's decision register holds output beat n in
+//  cycle n + 288; the boundary registers here hold it in cycle n + 289; the
+//  valid beats are ORed and the east output register holds beat n in cycle
+//  n + 290. A group's data counts only with its valid, so out_data is zero
+//  whenever out_valid is low.
+// ============================================================================
+
+module mlse_merge
+  import mlse_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst,          // core reset, active high
+
+  input  logic [GROUPS-1:0]          dec_valid,    // group g at bit g
+  input  logic [GROUPS*OUT_BITS-1:0] dec_data,     // group g at [OUT_BITS*g +: OUT_BITS]
+
+  output logic                       out_valid,
+  output logic [OUT_BITS-1:0]        out_data
+);
+
+  // Boundary registers (cycle n + 289)
+  logic [GROUPS-1:0]   valid_q;
+  logic [OUT_BITS-1:0] data_q [GROUPS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      data_q[g] <= dec_data[OUT_BITS*g +: OUT_BITS];
+    end
+  end
+
+  // Merge and east output register (cycle n + 290)
+  logic [OUT_BITS-1:0] merged;
+
+  always_comb begin
+    merged = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      merged |= data_q[g] & {OUT_BITS{valid_q[g]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= |valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= merged;
+  end
+
+endmodule
