@@ -1,0 +1,313 @@
+# ============================================================================
+#  scan.tcl  Scan flop swap, stitching and enable tree
+# ============================================================================
+
+# Plain flop to scan flop, by drive strength. DFFHQx4 has Q where SDFHx4 has
+# QN, so its D input gets an inverter to keep the register's polarity.
+proc scan_master_for {name} {
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    return [list SDFHx${drive}_ASAP7_75t_$vt 0]
+  }
+  if {[regexp {^DFFHQx4_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+    return [list SDFHx4_ASAP7_75t_$vt 1]
+  }
+  if {[regexp {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} $name -> drive vt]} {
+    return [list SDFLx${drive}_ASAP7_75t_$vt 0]
+  }
+  return {}
+}
+
+proc port_net {block port} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc is_flop_master {master} {
+  return [regexp {^(DFF|SDF)} [$master getName]]
+}
+
+# Swap every plain flop for its scan twin, enable on the scan_en port
+proc scan_swap_flops {enable_port} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [port_net $block $enable_port]
+  set swapped 0
+  set inverted 0
+  set refused {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_flop_master $master]} {
+      continue
+    }
+    set twin [scan_master_for [$master getName]]
+    if {$twin eq {}} {
+      if {[$master findMTerm SI] eq "NULL"} {
+        lappend refused "[$inst getName] ([$master getName])"
+      }
+      continue
+    }
+    lassign $twin twin_name invert
+
+    # The scan twin has more pins, so the instance is made anew under its name
+    set name [$inst getName]
+    set nets [dict create]
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [$term getSigType] ni {POWER GROUND}} {
+        dict set nets [[$term getMTerm] getName] [$term getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+    dict for {pin net} $nets {
+      if {$pin eq "Q"} {
+        set pin QN
+      }
+      [$inst findITerm $pin] connect $net
+    }
+    if {$invert} {
+      set vt [lindex [split $twin_name _] end]
+      set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] "${name}_scan_inv"]
+      set inverted_net [odb::dbNet_create $block "${name}_scan_d"]
+      set data_net [dict get $nets D]
+      [$inst findITerm D] disconnect
+      [$inverter findITerm A] connect $data_net
+      [$inverter findITerm Y] connect $inverted_net
+      [$inst findITerm D] connect $inverted_net
+      incr inverted
+    }
+    [$inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  if {[llength $refused] > 0} {
+    error "scan: flops without a scan twin: [join $refused {, }]"
+  }
+  puts "scan: $swapped flops swapped to scan flops, $inverted with an inverter on D"
+}
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach name {CLK A} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      return {}
+    }
+    set net [$next getNet]
+  }
+  return {}
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] findMTerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Serpentine order over strips across the block's shorter side
+proc serpentine_order {flops strip} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set units [$block getDefUnits]
+  set wide  [expr {[$die dx] >= [$die dy]}]
+  set strip [expr {int($strip * $units)}]
+  set keyed {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$wide} {
+      set band [expr {$x / $strip}]
+      set along [expr {$band % 2 ? -$y : $y}]
+    } else {
+      set band [expr {$y / $strip}]
+      set along [expr {$band % 2 ? -$x : $x}]
+    }
+    lappend keyed [list $band $along [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+# Output port freed of the tie cell that the RTL put on it
+proc free_output_port {block port} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return $bterm
+  }
+  $bterm disconnect
+  set loads 0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  return $bterm
+}
+
+# Stitch by location. Each entry of domains is {clock first_port chains}.
+proc scan_stitch {domains max_length sync_pattern} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    set clock [clock_port_of [$inst findITerm CLK]]
+    dict lappend by_clock $clock $inst
+  }
+  set known {}
+  foreach domain $domains {
+    lappend known [lindex $domain 0]
+  }
+  dict for {clock insts} $by_clock {
+    if {$clock ni $known} {
+      error "scan: [llength $insts] flops on clock '$clock', which has no chains"
+    }
+  }
+
+  set report {}
+  foreach domain $domains {
+    lassign $domain clock first chains
+    set flops {}
+    if {[dict exists $by_clock $clock]} {
+      set flops [serpentine_order [dict get $by_clock $clock] 4.0]
+    }
+    set count [llength $flops]
+    if {$count > $chains * $max_length} {
+      error "scan: $count flops on $clock need more than $chains chains of $max_length"
+    }
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set begin [expr {$chain * $count / $chains}]
+      set end   [expr {($chain + 1) * $count / $chains - 1}]
+      set members [lrange $flops $begin $end]
+
+      # A synchronizer's first stage may not end a chain
+      while {[llength $members] > 1 && [string match $sync_pattern [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+      }
+
+      set port_index [expr {$first + $chain}]
+      set previous [port_net $block "scan_in\[$port_index\]"]
+      foreach inst $members {
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $output connect $previous
+        }
+      }
+      set out_port [free_output_port $block "scan_out\[$port_index\]"]
+      $out_port connect $previous
+      lappend report [list $port_index $clock [llength $members]]
+    }
+  }
+  foreach line $report {
+    puts [format "scan: chain %2d  %-8s %4d flops" {*}$line]
+  }
+}
+
+# Buffer tree on the scan enable, by location, at most fanout sinks a buffer
+proc scan_enable_tree {enable_port buffer fanout} {
+  set db     [ord::get_db]
+  set block  [ord::get_db_block]
+  set master [$db findMaster $buffer]
+  set net    [port_net $block $enable_port]
+  set level  0
+  set tree   {}
+  while {1} {
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend sinks $term
+      }
+    }
+    if {[llength $sinks] <= $fanout} {
+      break
+    }
+    set insts [lsort -unique [lmap term $sinks {$term getInst}]]
+    set ordered [serpentine_order $insts 6.0]
+    set groups [expr {([llength $ordered] + $fanout - 1) / $fanout}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $ordered [expr {$group * $fanout}] [expr {($group + 1) * $fanout - 1}]]
+      set name "scan_en_buf_${level}_$group"
+      set buf [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block "${name}_out"]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        foreach term [$inst getITerms] {
+          if {[$term getNet] eq $net && [$term isInputSignal]} {
+            $term disconnect
+            $term connect $out
+          }
+        }
+        set box [$inst getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      [$buf findITerm A] connect $net
+      [$buf findITerm Y] connect $out
+      set n [llength $members]
+      $buf setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
+      $buf setPlacementStatus PLACED
+      lappend tree $buf $out
+    }
+    incr level
+  }
+
+  # Kept as built: the placer's repairs would otherwise rebuild the tree
+  foreach {buf out} $tree {
+    set_dont_touch [get_cells [$buf getName]]
+    set_dont_touch [get_nets [$out getName]]
+  }
+  puts "scan: enable tree of $level levels, [expr {[llength $tree] / 2}] buffers, on $enable_port"
+}

@@ -1,0 +1,48 @@
+# ============================================================================
+#  views.tcl  Abstract and timing view of a placed partition
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/$level/setup.tcl
+
+set view $::env(VIEW)
+read_db $build_dir/placed.odb
+
+# Abstract: every layer in use is blocked over the die, pins and supply
+# straps stay open
+proc write_abstract {} {
+  global build_dir level
+  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+}
+
+# One corner a session. The SDC loses its driving cells, which the model
+# would otherwise count into every arc from an input, and the OCV derate,
+# which the top applies to the model's arcs itself.
+proc write_corner_view {corner} {
+  global build_dir level corner_names
+  read_corners [list $corner]
+  set name [dict get $corner_names $corner]
+  set view_sdc $build_dir/views_$name.sdc
+  set source [open $::env(SDC_FILE)]
+  set target [open $view_sdc w]
+  foreach line [split [read $source] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+  read_constraints $view_sdc
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  estimate_parasitics -placement
+  write_timing_model -corner $corner -library_name ${level}_$name -cell_name $level \
+    $build_dir/${level}_$name.lib
+}
+
+if {$view eq "abstract"} {
+  write_abstract
+} else {
+  write_corner_view $view
+}

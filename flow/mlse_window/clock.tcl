@@ -1,0 +1,7 @@
+# ============================================================================
+#  clock.tcl  mlse_window clock wire settings
+# ============================================================================
+
+# Clock wires are estimated on M5, at under half the resistance of the
+# kit's default clock wire
+set_wire_rc -clock -layer M5
