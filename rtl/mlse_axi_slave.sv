@@ -263,6 +263,8 @@ module mlse_axi_slave (
       req_q     <= 1'b0;
       bvalid_q  <= 1'b0;
       rvalid_q  <= 1'b0;
+      bresp_q   <= 2'b00;
+      rresp_q   <= 2'b00;
     end else begin
       state_q   <= state_d;
       aw_have_q <= aw_have_d;
@@ -274,17 +276,17 @@ module mlse_axi_slave (
       req_q     <= req_d;
       bvalid_q  <= bvalid_d;
       rvalid_q  <= rvalid_d;
+      bresp_q   <= bresp_d;
+      rresp_q   <= rresp_d;
     end
   end
 
-  // Payload and response fields: no reset, qualified by the flags above.
+  // Payload and read data: no reset, qualified by the flags above.
   always_ff @(posedge axi_clk) begin
     write_q <= write_d;
     addr_q  <= addr_d;
     wdata_q <= wdata_d;
     wstrb_q <= wstrb_d;
-    bresp_q <= bresp_d;
-    rresp_q <= rresp_d;
     rdata_q <= rdata_d;
   end
 
