@@ -1,0 +1,211 @@
+# ==============================================================================
+#  checks.mk  The project's own checks: four-state reset, scan shift, flat timing
+# ==============================================================================
+
+# Included by the Makefile after tools.mk and layout.mk, whose BUILD, PYTHON,
+# PNR, CELL_MODELS, MACRO_MODELS and FILES_mlse_slice it reads where they are
+# set; it also runs alone (make -f Makefile -f tools/checks.mk TARGET).
+#
+#   reset-check          four-state simulation of the slice's RTL (Poppy): no
+#                        control output is unknown once reset has acted
+#   reset-check-bad      the same check on a copy of the RTL with a deliberate
+#                        bug (tests/cases/reset_check_bad.patch): must fail
+#   scan-shift LEVEL=L   trace and shift every scan chain of a stitched
+#                        netlist of L (mlse_group, mlse_window, or mlse_slice
+#                        with its partitions' netlists)
+#   scan-shift-all       scan-shift of the three levels
+#   scan-shift-bad       the scan check on the cases in tests/cases: the good
+#                        one passes, each bad one fails for its own fault
+#   flat-timing          setup at SS and hold at SS and FF, in func and shift
+#                        modes, across the whole hierarchy (laypnr)
+#
+# Each check's last line is its verdict; every failure, a missing input or
+# tool, a crash or a time-out included, exits non-zero.
+
+BUILD          ?= build
+PYTHON         ?= python3
+PNR            ?= laypnr
+POPPY          ?= poppy
+YOSYS          ?= yosys
+VERILATOR      ?= verilator
+CHECK_THREADS  ?= 3
+CHECK_TIMEOUT  ?= 1800
+CHECKS_DIR     ?= $(BUILD)/checks
+
+# Where the layout flow writes each level's stages (BUILD/LEVEL/STAGE.v)
+LAYOUT_BUILD   ?= $(BUILD)
+
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+CHECK_LIB_DIR  := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_ICG_MODEL ?= $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_MACROS   ?= $(or $(MACRO_MODELS),macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v macros/fakeram7_256x32.v)
+
+.PHONY: reset-check reset-check-bad scan-shift scan-shift-all scan-shift-bad flat-timing check-tools
+
+# Every tool that the checks call must be there
+check-tools:
+	@for tool in $(POPPY) $(YOSYS) $(PNR) $(PYTHON) timeout patch; do \
+	  command -v $$tool > /dev/null || { echo "checks: $$tool is not installed"; exit 1; }; done
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+# The slice's RTL: design.json's list where there is one, else rtl/ with the
+# package first
+RESET_CHECK_RTL   ?= $(or $(FILES_mlse_slice),rtl/mlse_pkg.sv $(filter-out rtl/mlse_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RESET_CHECK_BENCH := tb/mlse_reset_check_tb.sv
+RESET_CHECK_TOP   := mlse_reset_check_tb
+RESET_CHECK_SEED  ?= 1
+RESET_CHECK_CYCLES ?= 400
+RESET_CHECK_BUG   := tests/cases/reset_check_bad.patch
+
+# $(1) folder, $(2) root of a patched copy or empty, $(3) extra judge options.
+# Poppy runs four-state. The RTL's own concurrent assertions are left out
+# (--no-assert): in four states their 'disable iff (reset)' does not hold
+# while the reset is still unknown in the first cycles, which is not what
+# this check judges.
+define reset_check_run
+	@mkdir -p $(1)
+	$(PYTHON) scripts/reset_check.py files --rtl $(RESET_CHECK_RTL) \
+	  --models $(CHECK_MACROS) $(CHECK_ICG_MODEL) --bench $(RESET_CHECK_BENCH) \
+	  $(if $(2),--root $(2)) --out $(1)/files.f
+	@command -v $(POPPY) > /dev/null || { echo "reset-check: $(POPPY) is not installed"; exit 1; }
+	status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1)/files.f --top $(RESET_CHECK_TOP) \
+	  --seed $(RESET_CHECK_SEED) --threads $(CHECK_THREADS) --no-assert +cycles=$(RESET_CHECK_CYCLES) \
+	  > $(1)/sim.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/reset_check.py judge --log $(1)/sim.log --status $$status $(3)
+endef
+
+reset-check:
+	$(call reset_check_run,$(CHECKS_DIR)/reset_check,,)
+
+reset-check-bad:
+	@rm -rf $(CHECKS_DIR)/reset_check_bad && mkdir -p $(CHECKS_DIR)/reset_check_bad/copy
+	cp -r rtl $(CHECKS_DIR)/reset_check_bad/copy/rtl
+	head -1 $(RESET_CHECK_BUG)
+	patch -p1 -d $(CHECKS_DIR)/reset_check_bad/copy < $(RESET_CHECK_BUG)
+	$(call reset_check_run,$(CHECKS_DIR)/reset_check_bad,$(CHECKS_DIR)/reset_check_bad/copy,--expect-unknown s_axi_bvalid)
+
+# ------------------------------------------------------------------------------
+# Cell models for gate-level simulation
+# ------------------------------------------------------------------------------
+
+# Functional models of every kit cell in the three flavours, from Liberty
+# (read_liberty without -lib). It leaves the clock gate out: scan_shift.py
+# writes that model, and empty ones for the physical cells.
+CHECK_MODEL_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CHECK_CELL_MODELS := $(CHECKS_DIR)/cells/liberty_cells.v
+
+$(CHECK_CELL_MODELS): tools/checks.mk
+	@mkdir -p $(@D)
+	@for lib in $(CHECK_MODEL_LIBS); do test -f $$lib || { echo "checks: missing $$lib"; exit 1; }; done
+	timeout $(CHECK_TIMEOUT) $(YOSYS) -q -l $(@D)/yosys.log \
+	  -p "read_liberty -ignore_miss_func -ignore_miss_dir $(CHECK_MODEL_LIBS); write_verilog -noattr $@.tmp" \
+	  || { tail -20 $(@D)/yosys.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# The stitched netlist of a level: its latest stage, or SCAN_NETLISTS
+SCAN_STAGES     ?= final route cts placed
+SCAN_MAX_LENGTH ?= 600
+SCAN_PERIOD_NS  ?= 10
+SCAN_SIM        ?= poppy
+scan_stage_netlist = $(firstword $(foreach stage,$(SCAN_STAGES),$(wildcard $(LAYOUT_BUILD)/$(1)/$(stage).v)))
+scan_partitions_mlse_slice := mlse_group mlse_window
+scan_level_netlists = $(foreach level,$(1) $(scan_partitions_$(1)),\
+  $(or $(call scan_stage_netlist,$(level)),MISSING:$(LAYOUT_BUILD)/$(level)/{$(subst $() ,$(comma),$(SCAN_STAGES))}.v))
+comma := ,
+
+# The simulator's command in the bench's folder $(1), on the netlists $(2)
+scan_sim_poppy = cd $(1) && timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) \
+  --top scan_shift_tb --seed 1 scan_shift_tb.v $(abspath $(2) $(CHECK_CELL_MODELS) $(CHECK_MACROS)) \
+  support_cells.v > sim.log 2>&1
+scan_sim_verilator = cd $(1) && timeout $(CHECK_TIMEOUT) $(VERILATOR) --binary --timing --timescale 1ns/1ps \
+  -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) --build-jobs $(CHECK_THREADS) \
+  --top-module scan_shift_tb --Mdir obj -o sim scan_shift_tb.v \
+  $(abspath $(2) $(CHECK_CELL_MODELS) $(CHECK_MACROS)) support_cells.v > build.log 2>&1 \
+  && timeout $(CHECK_TIMEOUT) ./obj/sim > sim.log 2>&1
+
+# $(1) level or case name, $(2) top module, $(3) netlists, $(4) folder,
+# $(5) the longest chain allowed: one shell command
+scan_shift_cmd = { case "$(3)" in *MISSING:*) echo "scan-shift: no stitched netlist: $(filter MISSING:%,$(3))"; \
+  echo "SCAN SHIFT FAIL"; exit 1;; esac; } && \
+  rm -rf $(4) && mkdir -p $(4) && \
+  $(PYTHON) scripts/scan_shift.py prepare --level $(1) --top $(2) --netlist $(3) \
+    --models $(CHECK_CELL_MODELS) $(CHECK_MACROS) --out $(4) --max-length $(5) --period-ns $(SCAN_PERIOD_NS) && \
+  { status=0; ( $(call scan_sim_$(SCAN_SIM),$(4),$(3)) ) || status=$$?; \
+    $(PYTHON) scripts/scan_shift.py judge --out $(4) --log $(4)/sim.log --sim-status $$status; }
+
+scan-shift: $(CHECK_CELL_MODELS)
+	@case "$(LEVEL)" in mlse_group|mlse_window|mlse_slice) ;; \
+	  *) echo "scan-shift: give LEVEL=mlse_group, mlse_window or mlse_slice"; exit 1;; esac
+	@echo "scan-shift: $(LEVEL) (bench and logs in $(CHECKS_DIR)/scan_shift/$(LEVEL))"
+	@$(call scan_shift_cmd,$(LEVEL),$(LEVEL),$(call scan_level_netlists,$(LEVEL)),$(CHECKS_DIR)/scan_shift/$(LEVEL),$(SCAN_MAX_LENGTH))
+
+scan-shift-all: $(CHECK_CELL_MODELS)
+	$(foreach level,mlse_group mlse_window mlse_slice,@echo "scan-shift: $(level) (bench and logs in $(CHECKS_DIR)/scan_shift/$(level))"$(newline)@$(call scan_shift_cmd,$(level),$(level),$(call scan_level_netlists,$(level)),$(CHECKS_DIR)/scan_shift/$(level),$(SCAN_MAX_LENGTH))$(newline))
+
+# The cases: a good netlist, which must pass; a broken chain and a chain
+# that mixes clk and axi_clk flops, each of which must fail and name its
+# fault; and the good netlist against a limit of 3 flops a chain.
+SCAN_CASES := $(CHECKS_DIR)/scan_cases
+expect_scan_fault = { echo "scan-shift-bad: $(1) was not caught"; exit 1; }
+
+scan-shift-bad: $(CHECK_CELL_MODELS)
+	@rm -rf $(SCAN_CASES) && mkdir -p $(SCAN_CASES)
+	@echo "scan-shift-bad: the good case"
+	@$(call scan_shift_cmd,scan_chain_good,scan_case,tests/cases/scan_chain_good.v,$(SCAN_CASES)/good,$(SCAN_MAX_LENGTH))
+	@echo "scan-shift-bad: the broken case (log in $(SCAN_CASES)/broken.log)"
+	@! ( $(call scan_shift_cmd,scan_chain_broken,scan_case,tests/cases/scan_chain_broken.v,$(SCAN_CASES)/broken,$(SCAN_MAX_LENGTH)) ) \
+	  > $(SCAN_CASES)/broken.log 2>&1 || $(call expect_scan_fault,the broken chain)
+	@grep "chain 0: broken after" $(SCAN_CASES)/broken.log || $(call expect_scan_fault,the break in the netlist)
+	@grep "chain 0: scan_out shows the pattern at no length" $(SCAN_CASES)/broken.log \
+	  || $(call expect_scan_fault,the break in simulation)
+	@echo "scan-shift-bad: the mixed case (log in $(SCAN_CASES)/mixed.log)"
+	@! ( $(call scan_shift_cmd,scan_chain_mixed,scan_case,tests/cases/scan_chain_mixed.v,$(SCAN_CASES)/mixed,$(SCAN_MAX_LENGTH)) ) \
+	  > $(SCAN_CASES)/mixed.log 2>&1 || $(call expect_scan_fault,the chain of two clocks)
+	@grep "chain 1: mixes clocks axi_clk, clk" $(SCAN_CASES)/mixed.log || $(call expect_scan_fault,the mixed clocks)
+	@echo "scan-shift-bad: the long case (log in $(SCAN_CASES)/long.log)"
+	@! ( $(call scan_shift_cmd,scan_chain_long,scan_case,tests/cases/scan_chain_good.v,$(SCAN_CASES)/long,3) ) \
+	  > $(SCAN_CASES)/long.log 2>&1 || $(call expect_scan_fault,the chain over the limit)
+	@grep "chain 0: 4 flops, over the limit of 3" $(SCAN_CASES)/long.log || $(call expect_scan_fault,the length limit)
+	@for case in broken mixed long; do echo "--- $$case:"; grep "^scan-shift: \|SCAN SHIFT" $(SCAN_CASES)/$$case.log; done
+	@echo "scan-shift-bad: the good case passes; the broken chain, the mixed clocks and the long chain fail"
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+FLAT_DIR    := $(CHECKS_DIR)/flat_timing
+FLAT_STAGES ?= final route cts placed
+flat_session = echo "flat-timing: $(2) (log in $(FLAT_DIR)/$(2).log)"; FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) FLAT_STAGES="$(FLAT_STAGES)" \
+  FLAT_THREADS=$(CHECK_THREADS) $(1) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
+  > $(FLAT_DIR)/$(2).log 2>&1 || { tail -30 $(FLAT_DIR)/$(2).log; \
+  grep -q "^FLAT TIMING FAIL" $(FLAT_DIR)/$(2).log || echo "FLAT TIMING FAIL"; exit 1; }
+
+flat-timing:
+	@command -v $(PNR) > /dev/null || { echo "flat-timing: $(PNR) is not installed"; exit 1; }
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@$(call flat_session,FLAT_TASK=plan,plan)
+	@grep "^flat-timing:" $(FLAT_DIR)/plan.log
+	$(foreach level,mlse_slice mlse_group mlse_window,@$(call flat_session,FLAT_TASK=estimate FLAT_LEVEL=$(level),estimate_$(level))$(newline))
+	$(foreach mode,func shift,$(foreach corner,ss ff,@$(call flat_session,FLAT_TASK=time FLAT_MODE=$(mode) FLAT_CORNER=$(corner),$(mode)_$(corner))$(newline)))
+	@FLAT_TASK=summary FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) timeout $(CHECK_TIMEOUT) \
+	  $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/summary.log 2>&1; status=$$?; \
+	  sed -n '/^Flat timing of/,$$p' $(FLAT_DIR)/summary.log; \
+	  grep -q "^FLAT TIMING" $(FLAT_DIR)/summary.log || { tail -20 $(FLAT_DIR)/summary.log; echo "FLAT TIMING FAIL"; }; \
+	  exit $$status
+
+define newline
+
+
+endef
