@@ -51,6 +51,11 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Synthesis keeps no margin of its own and spends spare time on area, so a
+# late derate 5% above the sign-off one leaves room for what placement and
+# the clock tree lose.
+set_timing_derate -late 1.10
+
 # Clock gates are instantiated by hand; one whose enable is constant must
 # stay too.
 set gates [get_cells -quiet -hierarchical *u_icg]

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Included by the Makefile, which sets BUILD, the levels and, for each
-# level L, FILES_L (its RTL), BLACKBOXES_L and SDC_L_func.
+# level L, FILES_L (its RTL), BLACKBOXES_L, SYNTH_VIEWS_L (timing views of
+# the black boxes, where they exist) and SDC_L_func.
 
 SYNTH         ?= gatesyn
 EQUIV         ?= eqcheck
@@ -54,7 +55,7 @@ $(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) tools/synth.tcl
 	SYNTH_FILES="$(FILES_$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
 	SYNTH_SDC=$(SDC_$*_func) \
-	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_LIBS="$(SYNTH_LIBS) $(SYNTH_VIEWS_$*)" \
 	SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -66,11 +67,11 @@ $(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) tools/synth.tcl
 
 # Elaboration and the synthesis reader's rules for hand-written RTL, with
 # the macros and the kit cells as black boxes
-lint_rtl = $(SYNTH) lint --top $(1) $(foreach box,$(2),--blackbox $(box)) \
+lint_rtl = $(SYNTH) lint --rules chip --top $(1) $(foreach box,$(2),--blackbox $(box)) \
            --ours macros/fakeregfile_128x64.v --ours macros/fakeregfile_64x64.v \
            --ours macros/fakeram7_256x32.v --ours tools/cell_stubs.v --empty-blackboxes $(3)
 
-lint_sim = $(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wno-fatal --top-module $(1) $(2) $(CELL_MODELS)
+lint_sim = $(VERILATOR) --lint-only --timing -Wno-fatal --top-module $(1) $(2) tools/cell_stubs.v
 
 # ------------------------------------------------------------------------------
 # Bench
