@@ -23,9 +23,10 @@ DESIGN_mlse_group  := designs/mlse_group.json
 
 design_field = $(shell $(PYTHON) scripts/design_field.py $(1) $(2))
 
-# The top is synthesized with its partitions as black boxes, whose views
-# come from their own layouts.
-BLACKBOXES_mlse_slice := mlse_window mlse_group
+# The top is synthesized with its partitions as black boxes, timed by the
+# slow views of their layouts once these exist.
+BLACKBOXES_mlse_slice  := mlse_window mlse_group
+SYNTH_VIEWS_mlse_slice  = $(wildcard $(BUILD)/mlse_window/mlse_window_slow.lib $(BUILD)/mlse_group/mlse_group_slow.lib)
 EXTRA_CLOCKS_mlse_slice := axi_clk
 
 define level_variables
