@@ -57,6 +57,8 @@
     "files": [
       "model/mlse_model.sv",
       "tb/mlse_channel.sv",
+      "tb/mlse_tb_if.sv",
+      "tb/mlse_bench.sv",
       "tb/mlse_slice_tb.sv"
     ],
     "inc": [],

@@ -45,6 +45,8 @@
       "rtl/mlse_slice.sv",
       "model/mlse_model.sv",
       "tb/mlse_channel.sv",
+      "tb/mlse_tb_if.sv",
+      "tb/mlse_bench.sv",
       "tb/mlse_slice_tb.sv"
     ],
     "inc": [],

@@ -63,6 +63,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# The window former's table memory, which the slice's bench needs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
 # ------------------------------------------------------------------------------
 # Logic added after synthesis
 # ------------------------------------------------------------------------------

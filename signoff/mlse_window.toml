@@ -69,6 +69,11 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["macros/fakeram7_256x32.v"]
 
+# The groups' reorder buffer, which the slice's bench needs
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
 # ------------------------------------------------------------------------------
 # Logic added after synthesis
 # ------------------------------------------------------------------------------
