@@ -120,8 +120,11 @@ early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(SYNTH_NET
 
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
-signoff-early-%: $(BUILD)/%/synth.v
-	$(SIGNOFF) run signoff/$*.toml --early $(call early_input,$*)
+define early_rule
+signoff-early-$(1): $(SYNTH_NETLIST_$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $$(call early_input,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # ------------------------------------------------------------------------------
 # Own checks
