@@ -54,13 +54,11 @@ module mlse_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_data  <= '0;
     end else begin
       out_valid <= |valid_q;
+      out_data  <= merged;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    out_data <= merged;
   end
 
 endmodule
