@@ -144,7 +144,7 @@ module mlse_group
 `ifndef SYNTHESIS
   // Pairs start 128 cycles apart or more (section 3.1), so the forward pass
   // of a pair has ended when the next one starts
-  a_pair_spacing: assert property (@(posedge clk) disable iff (reset)
+  a_pair_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     start_q |-> !f_busy)
     else $error("group: pair start less than 128 cycles after the previous one");
 `endif

@@ -175,11 +175,11 @@ module mlse_reorder
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  a_same_addr: assert property (@(posedge clk) disable iff (reset)
+  a_same_addr: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(wr_en && rd_en && (wr_addr == rd_addr)))
     else $error("reorder: read and write of one address in the same cycle");
 
-  a_no_restart: assert property (@(posedge clk) disable iff (reset)
+  a_no_restart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     start |-> !busy)
     else $error("reorder: a new pair arrives while the read-out is busy");
 `endif

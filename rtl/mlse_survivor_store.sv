@@ -77,19 +77,19 @@ module mlse_survivor_store
 
   // Ping-pong: the traceback never reads the macro that the forward pass
   // writes in the same cycle ...
-  a_pingpong: assert property (@(posedge clk) disable iff (reset)
+  a_pingpong: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (wr_en && rd_en) |-> (wr_bank != rd_bank))
     else $error("survivor store: traceback reads the bank that the forward pass writes");
 
   // ... and it reads the macro of the previous pair, whose forward pass has
   // completed
-  a_prev_pair: assert property (@(posedge clk) disable iff (reset)
+  a_prev_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rd_en |-> (done_any && (rd_bank == done_bank)))
     else $error("survivor store: traceback reads a bank other than the previous pair's");
 
   // No read and write of one address of one macro in the same cycle
   for (genvar b = 0; b < 2; b++) begin : g_chk
-    a_same_addr: assert property (@(posedge clk) disable iff (reset)
+    a_same_addr: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(we[b] && re[b] && (wr_addr == rd_addr)))
       else $error("survivor store: read and write of one address of macro %0d", b);
   end

@@ -212,16 +212,16 @@ module mlse_traceback
   // The two reorder writes of a pair are never in the same cycle: a word of
   // the earlier window is written first, the later window's word of the same
   // index one cycle later, and no new pair of words is due before that.
-  a_reorder_pair_apart: assert property (@(posedge clk) disable iff (reset)
+  a_reorder_pair_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(word_done && pend1))
     else $error("traceback: two reorder writes of a pair in one cycle");
 
-  a_reorder_order: assert property (@(posedge clk) disable iff (reset)
+  a_reorder_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (ro_wr_en && !ro_wr_addr[4]) |=> (ro_wr_en && ro_wr_addr[4]
                                       && (ro_wr_addr[3:0] == $past(ro_wr_addr[3:0]))))
     else $error("traceback: the later window's word does not follow the earlier one");
 
-  a_no_restart: assert property (@(posedge clk) disable iff (reset)
+  a_no_restart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     start |-> !busy)
     else $error("traceback: a new pair arrives while the traceback is busy");
 `endif

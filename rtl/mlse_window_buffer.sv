@@ -89,17 +89,17 @@ module mlse_window_buffer
 
   // A read port serves one address per cycle: no same-address read and write
   // in one cycle on a bank
-  a_no_rw_clash: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_rw_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ren |-> (rw_clash == '0));
 
   // Every read finds the word of the window it reads: written in this run and
   // not overwritten before this read
-  a_word_live: assert property (@(posedge clk) disable iff (!rst_n)
+  a_word_live: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ren |-> (rd_tag_ok == '1));
 
   // A shared word goes to both banks in the same cycle: the secondary write
   // (window w - 1) never comes without the primary one
-  a_sec_primary: assert property (@(posedge clk) disable iff (!rst_n)
+  a_sec_primary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (word_wen != '0) |-> word_wen[word_w[0]]);
 `endif
 

@@ -210,13 +210,13 @@ module mlse_window_control
 
 `ifndef SYNTHESIS
   // A read port serves at most one fetch in a cycle
-  a_one_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_fetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(fetch));
   // Exactly one state
-  a_onehot_state: assert property (@(posedge clk) disable iff (!rst_n)
+  a_onehot_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot({st_init, st_idle, st_start, st_run, st_drain}));
   // Readers load only in the time base
-  a_load_tb: assert property (@(posedge clk) disable iff (!rst_n)
+  a_load_tb: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ren |-> tb_act);
 `endif
 
