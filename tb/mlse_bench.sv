@@ -1,0 +1,1895 @@
+// ============================================================================
+//  mlse_bench.sv  The slice's testbench: traffic, AXI master, model checks, runs
+// ============================================================================
+//
+//  Conventions. The bench drives and samples at falling edges of clk. Cycle P
+//  is the clk cycle that ends with rising edge number P: a beat driven for
+//  cycle P is sampled by the design at edge P, and rec_ov[P] / rec_od[P] are
+//  the outputs that the design shows during cycle P. Time-base cycle n
+//  (specification 2.2) is absolute cycle P0 + n, P0 being read from the
+//  ERASURES register (interface 3.1).
+//
+//  Checks. (a) every output beat against the model (model/mlse_model.sv),
+//  out_valid and out_data in every cycle; (b) the symbol error rate against
+//  the transmitted symbols; (c) the k-th valid output beat leaves exactly
+//  LATENCY cycles after the k-th accepted valid input beat, measured; AXI
+//  responses, response times, register contents and statistics.
+//
+//  The bench lives in a class (reached through a virtual interface), so that
+//  the simulator compiles its tasks as functions instead of inlining them.
+// ============================================================================
+
+package mlse_bench_pkg;
+
+  import mlse_pkg::*;
+  import mlse_model_pkg::*;
+  import mlse_channel_pkg::*;
+
+  localparam int MAXC       = 90000;  // recorded cycles
+  localparam int GRACE      = 12;     // cycles after a core reset edge not judged strictly
+  localparam int REG_BOUND  = 8;      // axi_clk cycles (interface 3.3)
+  localparam int TBL_BOUND  = 16;
+  localparam int WAIT_BOUND = 200;    // table access waiting for init or copy
+  localparam int DMAX       = 40;     // forwarding delays searched (clk cycles)
+
+  typedef struct {
+    bit           v;
+    logic [191:0] d;
+    logic [47:0]  t;
+  } beat_t;
+
+  typedef struct {
+    bit   write;
+    int   addr;       // byte address
+    int   data;       // write data or read data
+    int   strb;
+    int   h;          // cycle of the address handshake edge
+    int   rc;         // cycle of the edge where the response was taken
+    int   resp;
+    int   seg;        // segment running at the handshake, else -1
+  } acc_t;
+
+  class seg_c;
+    int  id;
+    int  P0;
+    int  N;                 // accepted beats
+    int  nrec;              // beats given to the model
+    bit  aborted;
+    int  R;                 // cycle of the core reset edge
+    int  first_P;           // cycle of the first valid beat
+    int  mu [4];
+    bit  adapt [4];
+    int  thr [4][3];
+    int  ram0 [256];
+    bit  ram0_from_prev;
+    int  E_base;
+    bit  ser_on;
+    real ser_bound;
+    int  rb [256];
+    bit  rb_have [256];
+    int  final_ram [256];
+    bit  checked;
+    int  decisions;
+    int  sym_errors;
+    int  dis_h, dis_rc;     // the access that cleared CTRL.ENABLE
+    int  E_cut;             // ERASURES after the cut
+    int  drain_end;
+    int  start_seen;
+    bit  starting_seen;
+  endclass
+
+  class mlse_bench;
+
+    virtual mlse_tb_if vif;
+
+    // --------------------------------------------------------------------------
+    //  Bench state
+    // --------------------------------------------------------------------------
+    string       test_name = "workload";
+    int          seed = 1;
+    int          errors = 0;
+    int          wd_limit = MAXC - 16;
+    mlse_channel ch;
+    mlse_prng    rng;        // bench decisions
+    mlse_prng    jrng;       // junk data and gaps
+
+    // records, indexed by cycle
+    logic         rec_iv [];
+    logic [191:0] rec_id [];
+    logic [47:0]  rec_tx [];
+    logic         rec_ov [];
+    logic [47:0]  rec_od [];
+    // expectation: kind 0 zero, 1 model, 2 not judged, 3 model or zero
+    logic         exp_ov [];
+    logic [47:0]  exp_od [];
+    byte          exp_kind [];
+
+    function void fail(string msg);
+      errors++;
+      if (errors <= 40) $display("BENCH ERROR [cycle %0d] %s", vif.cyc, msg);
+      else if (errors == 41) $display("BENCH ERROR ... further errors counted only");
+    endfunction
+
+    function void note(string msg);
+      $display("NOTE [cycle %0d] %s", vif.cyc, msg);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    //  Traffic generator (drives in_valid / in_data at falling edges)
+    // --------------------------------------------------------------------------
+
+    int     tmode        = 0;      // 0 idle, 1 traffic
+    int     gap_ppm      = 80000;  // random gaps
+    int     nogap_until  = 0;      // absolute cycle
+    int     nogap_from   = -1;     // gap-free stretch [nogap_from, nogap_to)
+    int     nogap_to     = -1;
+    bit     gapfn_on     = 0;      // structured erasures (run erasures)
+    int     look         = 0;      // lookahead of generated beats
+    beat_t  fut_q [$];
+    int     gen_P        = 0;
+    int     seg_P0_now   = -1;     // time base of the running segment (for gaps)
+    int     seg_first_P  = -1;     // cycle of the first valid beat of a segment
+
+    // latency monitor
+    bit     lat_push_en  = 0;
+    int     lat_q [$];
+    int     lat_meas     = -1;
+    int     lat_checked  = 0;
+    int     lat_clear_at = -1;
+
+    // core reset bookkeeping
+    int     rst_low_since = 0;
+
+    function logic [191:0] junk_beat();
+      logic [191:0] d;
+      for (int q = 0; q < 6; q++) d[32 * q +: 32] = jrng.next32();
+      // some erasure-like and clip-like codes as well
+      if (jrng.chance(300000)) d[7:0] = 8'h80;
+      return d;
+    endfunction
+
+    // structured gaps of the erasures run, n = time-base beat
+    function bit forced_gap(int n);
+      int w, r, sel;
+      if (n < 40) return 0;
+      w   = n / 16;
+      r   = n % 16;
+      sel = w % 16;
+      case (sel)
+        0:  return r == 0 || r == 1;                 // window start, pair start
+        1:  return r == 2;                           // first kept beat
+        2:  return r == 5;                           // last beat of window w-1
+        3:  return r >= 3 && r <= 14;                // long run inside a window
+        4:  return r == 0;                           // pair start (even window)
+        5:  return r == 1 || r == 17 % 16;           // kept boundary (16w+17)
+        6:  return r >= 4;                           // run across window boundary
+        7:  return r <= 11;                          //  ... 28 erased beats
+        8:  return (r % 2) == 0;                     // isolated valid beats
+        9:  return r == 15;
+        10: return r == 0 || r == 2 || r == 5;
+        11: return r == 6 || r == 7;
+        12: return 0;
+        13: return r == 1;
+        14: return r >= 0 && r <= 5;                 // whole boundary region
+        default: return 0;
+      endcase
+    endfunction
+
+    function beat_t gen_beat(int P);
+      beat_t b;
+      bit v;
+      if (P < nogap_until || (P >= nogap_from && P < nogap_to)) v = 1;
+      else if (gapfn_on && seg_P0_now >= 0 && P >= seg_P0_now)
+        v = !forced_gap(P - seg_P0_now) && !jrng.chance(gap_ppm);
+      else v = !jrng.chance(gap_ppm);
+      b.v = v;
+      if (v) ch.next_beat(b.d, b.t);
+      else begin
+        b.d = junk_beat();
+        b.t = '0;
+      end
+      return b;
+    endfunction
+
+    // peek the beat that will be driven in cycle P (P >= next driven cycle)
+    function bit peek_beat(int P, output bit v, output logic [191:0] d);
+      int idx;
+      v = 0;
+      d = '0;
+      if (P <= vif.cyc) begin
+        v = rec_iv[P];
+        d = rec_id[P];
+        return 1;
+      end
+      idx = P - (vif.cyc + 1);
+      if (idx >= fut_q.size()) return 0;
+      v = fut_q[idx].v;
+      d = fut_q[idx].d;
+      return 1;
+    endfunction
+
+    function void on_negedge_drive();
+      int P;
+      beat_t b;
+      P = vif.cyc + 1;
+      if (P < MAXC) begin
+        // outputs of cycle P
+        rec_ov[P] = vif.out_valid;
+        rec_od[P] = vif.out_data;
+        if (lat_clear_at >= 0 && P >= lat_clear_at) begin
+          lat_q.delete();
+          lat_clear_at = -1;
+        end
+        if (vif.out_valid === 1'b1 && exp_kind[P] != 2) begin     // not before reset acted
+          if (lat_q.size() == 0) begin
+            fail($sformatf("valid output beat in cycle %0d with no accepted input beat", P));
+          end else begin
+            int pin, l;
+            pin = lat_q.pop_front();
+            l = P - pin;
+            if (lat_meas < 0) begin
+              lat_meas = l;
+              note($sformatf("measured latency %0d cycles (input cycle %0d, output cycle %0d)", l, pin, P));
+            end
+            if (l != LATENCY || l != lat_meas)
+              fail($sformatf("latency %0d (input cycle %0d, output cycle %0d), expected %0d",
+                             l, pin, P, LATENCY));
+            lat_checked++;
+          end
+        end
+        // beat of cycle P
+        if (tmode == 0) begin
+          fut_q.delete();
+          b.v = 0;
+          b.d = junk_beat();
+          b.t = '0;
+        end else begin
+          if (fut_q.size() == 0) gen_P = P;
+          while (fut_q.size() <= look) begin
+            fut_q.push_back(gen_beat(gen_P));
+            gen_P++;
+          end
+          b = fut_q.pop_front();
+        end
+        vif.in_valid  = b.v;
+        vif.in_data   = b.d;
+        rec_iv[P] = b.v;
+        rec_id[P] = b.d;
+        rec_tx[P] = b.t;
+        if (b.v && lat_push_en) lat_q.push_back(P);
+        if (b.v && lat_push_en && seg_first_P < 0) seg_first_P = P;
+        if (vif.rst_n === 1'b0) rst_low_since++;
+        else rst_low_since = 0;
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    //  AXI4-Lite master
+    // --------------------------------------------------------------------------
+    //  Drive slot: the falling edge of clk right after an axi_clk rising edge.
+    //  Sample slot: the falling edge of clk right before the next one; the
+    //  handshake happens at the following rising edge, cycle cyc + 1.
+
+    acc_t  acc_log [$];
+    int    r_out = 0;           // outstanding read responses
+    int    b_out = 0;
+    bit    axi_judge = 0;       // spurious responses are judged
+    int    cur_seg = -1;        // segment whose table accesses go to the model
+    bit    tbl_slow = 1;        // a table access may wait for init / copy
+    int    max_rt_reg = 0, max_rt_tbl = 0;
+    int    last_h = 0;
+    bit    axi_now = 0;         // next access starts in this drive slot
+
+    task drive_slot();
+      do @(negedge vif.clk); while (vif.axi_clk !== 1'b1);
+    endtask
+
+    task sample_slot();
+      do @(negedge vif.clk); while (vif.axi_clk !== 1'b0);
+    endtask
+
+    task clk_wait(int n);
+      repeat (n) @(negedge vif.clk);
+    endtask
+
+    // spurious responses, seen at drive slots
+    function void on_negedge_axi();
+      if (vif.axi_clk === 1'b1 && axi_judge && vif.axi_rst_n === 1'b1) begin
+        if (vif.rvalid === 1'b1 && r_out == 0) fail("RVALID with no read outstanding");
+        if (vif.bvalid === 1'b1 && b_out == 0) fail("BVALID with no write outstanding");
+        if (vif.rvalid === 1'bx || vif.bvalid === 1'bx || vif.arready === 1'bx || vif.awready === 1'bx || vif.wready === 1'bx)
+          fail("AXI handshake output unknown");
+      end
+      // ready signals low while the core is in reset (after the synchronizer)
+      if (vif.axi_clk === 1'b0 && rst_low_since >= 8) begin
+        if (vif.arready === 1'b1 || vif.awready === 1'b1 || vif.wready === 1'b1)
+          fail("AXI ready high while the core is in reset");
+      end
+    endfunction
+
+    task ar_send(input int addr, output int h);
+      int n;
+      n = 0;
+      h = -1;
+      if (!(axi_now && vif.axi_clk === 1'b1)) drive_slot();
+      axi_now = 0;
+      vif.araddr  = addr[11:0];
+      vif.arvalid = 1'b1;
+      forever begin
+        sample_slot();
+        if (vif.arready === 1'b1) begin
+          h = vif.cyc + 1;
+          r_out++;
+          break;
+        end
+        if (++n > 2000) begin
+          fail($sformatf("read 0x%03x: no ARREADY", addr));
+          break;
+        end
+      end
+      drive_slot();
+      vif.arvalid = 1'b0;
+    endtask
+
+    task r_recv(output logic [31:0] d, output logic [1:0] resp, output int rc);
+      int n;
+      n = 0;
+      vif.rready = 1'b1;
+      rc = -1;
+      d = 'x;
+      resp = 'x;
+      forever begin
+        sample_slot();
+        if (vif.rvalid === 1'b1) begin
+          d    = vif.rdata;
+          resp = vif.rresp;
+          rc   = vif.cyc + 1;
+          break;
+        end
+        if (++n > 2000) begin
+          fail("read: no RVALID");
+          break;
+        end
+      end
+      drive_slot();
+      if (rc >= 0 && r_out > 0) r_out--;
+      vif.rready = 1'b0;
+    endtask
+
+    task aw_send(input int addr, input logic [31:0] d, input logic [3:0] s, output int h);
+      bit a, w;
+      int n;
+      a = 0; w = 0; n = 0; h = -1;
+      if (!(axi_now && vif.axi_clk === 1'b1)) drive_slot();
+      axi_now = 0;
+      vif.awaddr  = addr[11:0];
+      vif.awvalid = 1'b1;
+      vif.wdata   = d;
+      vif.wstrb   = s;
+      vif.wvalid  = 1'b1;
+      forever begin
+        bit ha, hw;
+        sample_slot();
+        ha = vif.awvalid && vif.awready === 1'b1;
+        hw = vif.wvalid && vif.wready === 1'b1;
+        if (ha) begin a = 1; h = vif.cyc + 1; end
+        if (hw) w = 1;
+        if (a && w) b_out++;
+        drive_slot();
+        if (ha) vif.awvalid = 1'b0;
+        if (hw) vif.wvalid = 1'b0;
+        if (a && w) break;
+        if (++n > 2000) begin
+          fail($sformatf("write 0x%03x: no AWREADY/WREADY", addr));
+          vif.awvalid = 1'b0;
+          vif.wvalid = 1'b0;
+          break;
+        end
+      end
+    endtask
+
+    task b_recv(output logic [1:0] resp, output int rc);
+      int n;
+      n = 0;
+      vif.bready = 1'b1;
+      rc = -1;
+      resp = 'x;
+      forever begin
+        sample_slot();
+        if (vif.bvalid === 1'b1) begin
+          resp = vif.bresp;
+          rc   = vif.cyc + 1;
+          break;
+        end
+        if (++n > 2000) begin
+          fail("write: no BVALID");
+          break;
+        end
+      end
+      drive_slot();
+      if (rc >= 0 && b_out > 0) b_out--;
+      vif.bready = 1'b0;
+    endtask
+
+    function void check_rt(bit write, int addr, int h, int rc);
+      int rt, bound;
+      if (h < 0 || rc < 0) return;
+      rt = (rc - h) / 2;
+      if (addr < 'h400) begin
+        bound = REG_BOUND;
+        if (rt > max_rt_reg) max_rt_reg = rt;
+      end else begin
+        bound = tbl_slow ? WAIT_BOUND : TBL_BOUND;
+        if (!tbl_slow && rt > max_rt_tbl) max_rt_tbl = rt;
+      end
+      if (rt > bound)
+        fail($sformatf("%s 0x%03x: response after %0d axi_clk cycles, bound %0d",
+                       write ? "write" : "read", addr, rt, bound));
+    endfunction
+
+    function void log_acc(bit write, int addr, int d, int s, int h, int rc, int resp);
+      acc_t a;
+      a.write = write;
+      a.addr  = addr;
+      a.data  = d;
+      a.strb  = s;
+      a.h     = h;
+      a.rc    = rc;
+      a.resp  = resp;
+      a.seg   = (addr >= 'h400) ? cur_seg : -1;
+      acc_log.push_back(a);
+      last_h  = h;
+    endfunction
+
+    task axi_read(input int addr, output logic [31:0] d, output logic [1:0] resp);
+      int h, rc;
+      ar_send(addr, h);
+      r_recv(d, resp, rc);
+      check_rt(0, addr, h, rc);
+      log_acc(0, addr, d, 0, h, rc, resp);
+    endtask
+
+    task axi_write(input int addr, input logic [31:0] d, input logic [3:0] s,
+                             output logic [1:0] resp);
+      int h, rc;
+      aw_send(addr, d, s, h);
+      b_recv(resp, rc);
+      check_rt(1, addr, h, rc);
+      log_acc(1, addr, d, s, h, rc, resp);
+    endtask
+
+    // read and compare
+    task rd_expect(input int addr, input logic [31:0] exp, input logic [1:0] exp_resp = 2'b00,
+                             input logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] d;
+      logic [1:0] r;
+      axi_read(addr, d, r);
+      if (r !== exp_resp)
+        fail($sformatf("read 0x%03x: RRESP %0d, expected %0d", addr, r, exp_resp));
+      else if ((d & mask) !== (exp & mask))
+        fail($sformatf("read 0x%03x: 0x%08x, expected 0x%08x", addr, d, exp));
+    endtask
+
+    task wr_expect(input int addr, input logic [31:0] d, input logic [3:0] s = 4'hF,
+                             input logic [1:0] exp_resp = 2'b00);
+      logic [1:0] r;
+      axi_write(addr, d, s, r);
+      if (r !== exp_resp)
+        fail($sformatf("write 0x%03x = 0x%08x strb %b: BRESP %0d, expected %0d", addr, d, s, r, exp_resp));
+    endtask
+
+    task rd_value(input int addr, output logic [31:0] d);
+      logic [1:0] r;
+      axi_read(addr, d, r);
+      if (r !== 2'b00) fail($sformatf("read 0x%03x: RRESP %0d", addr, r));
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Shadow of configuration, table and statistics
+    // --------------------------------------------------------------------------
+    int          sh_ram [256];
+    int          sh_mu [4];
+    bit          sh_adapt [4];
+    int          sh_thr [4][3];
+    bit          sh_enable = 0;
+    int unsigned exp_erasures = 0;
+    int unsigned exp_lms [4];
+    int unsigned exp_hist [4][4];
+
+    function void shadow_reset();
+      for (int a = 0; a < 256; a++) sh_ram[a] = default_word(a);
+      for (int l = 0; l < 4; l++) begin
+        sh_mu[l] = 6;
+        sh_adapt[l] = 0;
+        sh_thr[l][0] = -64; sh_thr[l][1] = 0; sh_thr[l][2] = 64;
+      end
+      sh_enable = 0;
+      stats_reset();
+    endfunction
+
+    function void stats_reset();
+      exp_erasures = 0;
+      for (int l = 0; l < 4; l++) begin
+        exp_lms[l] = 0;
+        for (int v = 0; v < 4; v++) exp_hist[l][v] = 0;
+      end
+    endfunction
+
+    function logic [31:0] thr_reg(int l);
+      return {8'h00, 8'(sh_thr[l][2]), 8'(sh_thr[l][1]), 8'(sh_thr[l][0])};
+    endfunction
+
+    task set_lane_cfg(int l, int mu, bit adapt);
+      wr_expect(REG_LANE_CFG + 4 * l, {23'd0, adapt, 4'd0, 4'(mu)});
+      sh_mu[l] = mu;
+      sh_adapt[l] = adapt;
+    endtask
+
+    task set_lane_thr(int l, int t0, int t1, int t2);
+      sh_thr[l][0] = t0; sh_thr[l][1] = t1; sh_thr[l][2] = t2;
+      wr_expect(REG_LANE_THR + 4 * l, thr_reg(l));
+    endtask
+
+    // idle table write (the detector idle or waiting), kept in the shadow
+    task tbl_write_idle(int a, int v);
+      wr_expect(REG_TABLE + 4 * a, {16'h0000, 16'(v)}, 4'b0011);
+      sh_ram[a] = v & 16'hFFFF;
+    endtask
+
+    // start-up table that matches the channel
+    task program_matched_startup();
+      for (int l = 0; l < 4; l++)
+        for (int e = 0; e < 16; e++) begin
+          tbl_write_idle(128 + 32 * l + e, ch.level_word(l, e));
+          tbl_write_idle(128 + 32 * l + 16 + e, ch.xtalk_word(l, e));
+        end
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Segments: one time base each
+    // --------------------------------------------------------------------------
+
+    seg_c segs [$];
+    int   tot_decisions = 0, tot_sym_err = 0, tot_beats = 0;
+    int   ser_decisions = 0, ser_errors = 0;
+
+    function seg_c new_segment();
+      seg_c s;
+      s = new();
+      s.id = segs.size();
+      s.P0 = -1;
+      s.N = 0;
+      s.nrec = 0;
+      s.aborted = 0;
+      s.R = -1;
+      for (int l = 0; l < 4; l++) begin
+        s.mu[l] = sh_mu[l];
+        s.adapt[l] = sh_adapt[l];
+        for (int t = 0; t < 3; t++) s.thr[l][t] = sh_thr[l][t];
+      end
+      for (int a = 0; a < 256; a++) begin
+        s.ram0[a] = sh_ram[a];
+        s.rb_have[a] = 0;
+      end
+      s.ram0_from_prev = 0;
+      s.E_base = exp_erasures;
+      s.ser_on = 0;
+      s.ser_bound = 1.0;
+      s.checked = 0;
+      s.dis_h = -1;
+      s.dis_rc = -1;
+      s.drain_end = -1;
+      segs.push_back(s);
+      return s;
+    endfunction
+
+    // Set CTRL.ENABLE, wait for the time base, start traffic and align
+    task start_segment(seg_c s, int settle = 0, bit no_enable_write = 0);
+      logic [31:0] st, er;
+      int n, P_first;
+      if (!no_enable_write) begin
+        tbl_slow = 1;
+        wr_expect(REG_CTRL, 32'h1, 4'b0001);
+        sh_enable = 1;
+      end
+      // wait for RUNNING; the start-up copy shows STARTING on the way
+      n = 0;
+      s.starting_seen = 0;
+      forever begin
+        rd_value(REG_STATUS, st);
+        if (st[1] === 1'b1) s.starting_seen = 1;
+        if (st[0] === 1'b1) break;
+        if (++n > 500) begin
+          fail("STATUS.RUNNING never set after CTRL.ENABLE");
+          break;
+        end
+      end
+      s.start_seen = vif.cyc;
+      if (n > 0 && !s.starting_seen) fail("STATUS.STARTING never seen before STATUS.RUNNING");
+      if (st[1] === 1'b1 || st[2] === 1'b1) fail($sformatf("STATUS 0x%08x when running", st));
+      clk_wait(16 + settle);
+      // in_valid low until the first valid beat, then valid for a while
+      seg_first_P = -1;
+      lat_push_en = 1;
+      nogap_until = vif.cyc + 1 + 160;
+      tmode = 1;
+      n = 0;
+      while (seg_first_P < 0 && n < 1000) begin
+        @(negedge vif.clk);
+        n++;
+      end
+      P_first = seg_first_P;
+      clk_wait(8);
+      s.first_P = P_first;
+      rd_value(REG_ERASURES, er);
+      n = int'(er) - s.E_base;
+      s.P0 = P_first - n;
+      seg_P0_now = s.P0;
+      note($sformatf("segment %0d: first valid beat in cycle %0d is time-base beat %0d, time base 0 = cycle %0d",
+                     s.id, P_first, n, s.P0));
+      if (n < 2) fail($sformatf("first valid beat is time-base beat %0d (ERASURES %0d, base %0d)", n, er, s.E_base));
+      if (s.P0 > s.start_seen + 2)
+        note($sformatf("STATUS.RUNNING read in cycle %0d, before the time base started (cycle %0d)", s.start_seen, s.P0));
+      cur_seg = s.id;
+      tbl_slow = 0;
+    endtask
+
+    // Clear CTRL.ENABLE in traffic; traffic goes on for traffic_after cycles
+    task stop_cut(seg_c s, int traffic_after = 24);
+      logic [1:0] r;
+      logic [31:0] er;
+      int h, rc;
+      aw_send(REG_CTRL, 32'h0, 4'b0001, h);
+      b_recv(r, rc);
+      check_rt(1, REG_CTRL, h, rc);
+      log_acc(1, REG_CTRL, 0, 1, h, rc, r);
+      if (r !== 2'b00) fail("CTRL write: error response");
+      sh_enable = 0;
+      s.dis_h = h;
+      s.dis_rc = rc;
+      clk_wait(traffic_after);
+      tmode = 0;
+      clk_wait(8);
+      cur_seg = -1;
+      rd_value(REG_ERASURES, er);
+      s.E_cut = int'(er);
+    endtask
+
+    // After the outputs of the cut are out: number of accepted beats
+    task stop_resolve(seg_c s);
+      int target, cnt, n_lo, n_hi, N, last_out;
+      target = s.E_cut - s.E_base;
+      cnt = 0;
+      n_lo = -1;
+      n_hi = -1;
+      for (int k = 0; s.P0 + k <= vif.cyc && s.P0 + k < MAXC; k++) begin
+        if (cnt == target) begin
+          if (n_lo < 0) n_lo = k;
+          n_hi = k;
+        end
+        if (rec_iv[s.P0 + k] !== 1'b1) cnt++;
+        if (cnt > target) break;
+      end
+      if (n_lo < 0) begin
+        fail($sformatf("ERASURES %0d matches no cut of the segment (base %0d)", s.E_cut, s.E_base));
+        n_lo = s.dis_h - s.P0;
+        n_hi = n_lo;
+      end
+      last_out = s.P0 + n_hi + LATENCY + 4;
+      while (vif.cyc < last_out) @(negedge vif.clk);
+      N = n_lo;
+      while (N < n_hi && rec_ov[s.P0 + N + LATENCY] === 1'b1) N++;
+      s.N = N;
+      s.nrec = N + 330;
+      tot_beats += N;
+      note($sformatf("segment %0d: CTRL.ENABLE cleared (handshake cycle %0d = time base %0d), %0d beats accepted, ERASURES %0d",
+                     s.id, s.dis_h, s.dis_h - s.P0, N, s.E_cut));
+      if (N < s.dis_h - s.P0 - 2 || N > s.dis_rc - s.P0 + 40)
+        fail($sformatf("cut at beat %0d outside the CTRL write (time base %0d .. %0d)",
+                       N, s.dis_h - s.P0, s.dis_rc - s.P0));
+      // what is left in the latency queue is what was dropped
+      begin
+        int dropped;
+        dropped = 0;
+        for (int k = N; s.P0 + k <= vif.cyc && s.P0 + k < MAXC; k++) if (rec_iv[s.P0 + k] === 1'b1) dropped++;
+        if (lat_q.size() != dropped)
+          fail($sformatf("%0d valid beats have not left, %0d were presented after the cut",
+                         lat_q.size(), dropped));
+        lat_q.delete();
+        lat_push_en = 0;
+      end
+    endtask
+
+    task stop_segment(seg_c s, int traffic_after = 24);
+      stop_cut(s, traffic_after);
+      stop_resolve(s);
+      wait_idle(s);
+    endtask
+
+    task wait_idle(seg_c s);
+      logic [31:0] st;
+      int n, last;
+      last = s.P0 + s.N - 1;
+      n = 0;
+      forever begin
+        rd_value(REG_STATUS, st);
+        if (st[2] !== 1'b1 && st[0] !== 1'b1 && st[1] !== 1'b1) break;
+        if (++n > 400) begin
+          fail("the detector never became idle after the drain");
+          break;
+        end
+      end
+      s.drain_end = vif.cyc;
+      if (vif.cyc < last + DRAIN_CYCLES - 24)
+        fail($sformatf("idle in cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
+                       vif.cyc, vif.cyc - last, DRAIN_CYCLES));
+      if (vif.cyc > last + DRAIN_CYCLES + 60)
+        fail($sformatf("idle only in cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
+                       vif.cyc, vif.cyc - last, DRAIN_CYCLES));
+      if (st[3] !== 1'b1) fail($sformatf("STATUS 0x%08x after the drain: TABLE_READY low", st));
+    endtask
+
+    // abort by a core reset: the edge in cycle R
+    function void abort_segment(seg_c s, int R);
+      s.aborted = 1;
+      s.R = R;
+      s.N = R - s.P0;
+      if (s.N < 0) s.N = 0;
+      s.nrec = s.N + 330;
+      tot_beats += s.N;
+      cur_seg = -1;
+    endfunction
+
+    // Read back table words into the segment (detector idle)
+    task readback(seg_c s, int lo, int hi);
+      logic [31:0] d;
+      for (int a = lo; a <= hi; a++) begin
+        rd_value(REG_TABLE + 4 * a, d);
+        if (d[31:16] !== 16'h0) fail($sformatf("TABLE[%0d] bits 31:16 = 0x%04x", a, d[31:16]));
+        s.rb[a] = int'(d[15:0]);
+        s.rb_have[a] = 1;
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Model check of one segment
+    // --------------------------------------------------------------------------
+    function mlse_engine make_engine(seg_c s, int dw, int drl, int drh, bit trellis,
+                                               ref acc_t wl [$], ref acc_t rl [$]);
+      mlse_engine e;
+      e = new();
+      for (int l = 0; l < 4; l++) begin
+        e.mu[l] = s.mu[l];
+        e.adapt[l] = s.adapt[l];
+        for (int t = 0; t < 3; t++) e.thr[l][t] = s.thr[l][t];
+      end
+      for (int a = 0; a < 256; a++) e.ram[a] = s.ram0[a];
+      e.start_copy();
+      e.set_beats(s.nrec);
+      for (int n = 0; n < s.nrec; n++) begin
+        int P;
+        P = s.P0 + n;
+        if (P < MAXC && P <= vif.cyc) begin
+          e.bvld[n] = (rec_iv[P] === 1'b1);
+          e.bdat[n] = rec_id[P];
+        end else begin
+          e.bvld[n] = 0;
+          e.bdat[n] = '0;
+        end
+      end
+      e.nacc = s.N;
+      for (int i = 0; i < wl.size(); i++) begin
+        tacc_t t;
+        t.write = 1;
+        t.addr  = (wl[i].addr - 'h400) / 4;
+        t.data  = wl[i].data & 16'hFFFF;
+        t.h     = wl[i].h - s.P0;
+        t.id    = i;
+        e.writes.push_back(t);
+      end
+      for (int i = 0; i < rl.size(); i++) begin
+        tacc_t t;
+        t.write = 0;
+        t.addr  = (rl[i].addr - 'h400) / 4;
+        t.data  = 0;
+        t.h     = rl[i].h - s.P0;
+        t.id    = i;
+        e.reads.push_back(t);
+      end
+      e.d_write = dw;
+      e.d_read_lo = drl;
+      e.d_read_hi = drh;
+      e.do_trellis = trellis;
+      return e;
+    endfunction
+
+    function int span_end(seg_c s);
+      int se;
+      se = s.P0 + LATENCY + s.nrec;
+      if (s.aborted && se > s.R) se = s.R;
+      if (se > vif.cyc + 1) se = vif.cyc + 1;
+      if (se > MAXC) se = MAXC;
+      return se;
+    endfunction
+
+    function int out_mismatches(seg_c s, mlse_engine e, int limit);
+      int mm, se;
+      mm = 0;
+      se = span_end(s);
+      for (int n = 0; n < s.nrec; n++) begin
+        int P;
+        P = s.P0 + LATENCY + n;
+        if (P >= se) break;
+        if (rec_ov[P] !== e.exp_vld[n] || rec_od[P] !== e.exp_dat[n]) begin
+          mm++;
+          if (mm >= limit) break;
+        end
+      end
+      return mm;
+    endfunction
+
+    function void check_segment(seg_c s);
+      acc_t wl [$];
+      acc_t rl [$];
+      mlse_engine e, best;
+      int best_mm, best_dw, best_dr, nd, chosen_dw, chosen_dr;
+      int dmax_w, dmax_r;
+      bit found;
+      string sig_seen [$];
+      if (s.checked) return;
+      s.checked = 1;
+      if (s.ram0_from_prev && s.id > 0) begin
+        for (int a = 0; a < 256; a++) s.ram0[a] = segs[s.id - 1].final_ram[a];
+      end
+      // table accesses of this segment that reached the model
+      foreach (acc_log[i]) begin
+        if (acc_log[i].seg != s.id || acc_log[i].addr < 'h400) continue;
+        if (acc_log[i].write) begin
+          if (acc_log[i].resp == 0 && (acc_log[i].strb & 3) == 3) wl.push_back(acc_log[i]);
+          else if (acc_log[i].resp == 0)
+            fail($sformatf("table write 0x%03x with strobes %b answered OKAY", acc_log[i].addr, acc_log[i].strb[3:0]));
+        end else if (acc_log[i].resp == 0) rl.push_back(acc_log[i]);
+      end
+      // the delay can't exceed the response
+      dmax_w = DMAX;
+      foreach (wl[i]) if (wl[i].rc - wl[i].h - 1 < dmax_w) dmax_w = wl[i].rc - wl[i].h - 1;
+      dmax_r = DMAX;
+      foreach (rl[i]) if (rl[i].rc - rl[i].h - 1 < dmax_r) dmax_r = rl[i].rc - rl[i].h - 1;
+      if (wl.size() == 0) dmax_w = 0;
+      if (rl.size() == 0) dmax_r = 0;
+      if (dmax_w < 0) dmax_w = 0;
+      if (dmax_r < 0) dmax_r = 0;
+      nd = dmax_r + 1;
+      found = 0;
+      best = null;
+      best_mm = 1 << 30;
+      best_dw = 0;
+      best_dr = -1;
+      chosen_dr = -1;
+      for (int dw = 0; dw <= dmax_w && !found; dw++) begin
+        int dr_ok;
+        string sig;
+        bit rb_ok;
+        e = make_engine(s, dw, 0, dmax_r, 0, wl, rl);
+        e.run(s.nrec);
+        // landing vector and reads
+        sig = "";
+        foreach (e.write_land[i]) sig = {sig, $sformatf("%0d,", e.write_land[i])};
+        if (e.write_land.size() != wl.size()) continue;
+        dr_ok = -1;
+        for (int dr = 0; dr <= dmax_r; dr++) begin
+          bit ok;
+          ok = 1;
+          foreach (rl[r])
+            if (e.read_val[r * nd + dr] != (rl[r].data & 16'hFFFF) || (rl[r].data >>> 16) != 0) ok = 0;
+          if (ok) begin
+            dr_ok = dr;
+            break;
+          end
+        end
+        rb_ok = 1;
+        if (!s.aborted)
+          for (int a = 0; a < 256; a++) if (s.rb_have[a] && s.rb[a] != e.ram[a]) rb_ok = 0;
+        if (dr_ok < 0 || !rb_ok) begin
+          if (best == null) begin
+            best = e;
+            best_dw = dw;
+          end
+          continue;
+        end
+        sig = {sig, $sformatf("|%0d", dr_ok >= 0)};
+        begin
+          bit seen;
+          seen = 0;
+          foreach (sig_seen[i]) if (sig_seen[i] == sig) seen = 1;
+          if (seen) continue;
+          sig_seen.push_back(sig);
+        end
+        e = make_engine(s, dw, 0, dmax_r, 1, wl, rl);
+        e.run(s.nrec);
+        begin
+          int mm;
+          mm = out_mismatches(s, e, (wl.size() > 0) ? 1 : 1 << 30);
+          if (mm == 0) begin
+            found = 1;
+            best = e;
+            best_dw = dw;
+            best_dr = dr_ok;
+          end else if (mm < best_mm || best_dr < 0) begin
+            best_mm = mm;
+            best = e;
+            best_dw = dw;
+            best_dr = dr_ok;
+          end
+        end
+      end
+      if (best == null) begin
+        best = make_engine(s, 0, 0, dmax_r, 1, wl, rl);
+        best.run(s.nrec);
+      end else if (!best.do_trellis) begin
+        best = make_engine(s, best_dw, 0, dmax_r, 1, wl, rl);
+        best.run(s.nrec);
+      end
+      e = best;
+      if (wl.size() > 0 || rl.size() > 0) begin
+        int waited;
+        waited = 0;
+        foreach (e.write_waited[i]) if (e.write_waited[i]) waited++;
+        note($sformatf("segment %0d: %0d table writes, %0d table reads while running; %s forwarding delay %0d (write), %0d (read); %0d writes waited for phase 6",
+                       s.id, wl.size(), rl.size(), found ? "explained with" : "NOT explained, closest", best_dw, best_dr, waited));
+      end
+      if (!found) begin
+        if (best_dr < 0 && rl.size() > 0) begin
+          // show the reads that no delay explains
+          int shown;
+          shown = 0;
+          foreach (rl[r]) begin
+            bit any;
+            any = 0;
+            for (int dr = 0; dr < nd; dr++) if (e.read_val[r * nd + dr] == (rl[r].data & 16'hFFFF)) any = 1;
+            if (!any && shown < 6) begin
+              shown++;
+              fail($sformatf("segment %0d: TABLE[%0d] read (handshake time base %0d) returned 0x%04x; model at delays 0..%0d: 0x%04x .. 0x%04x",
+                             s.id, (rl[r].addr - 'h400) / 4, rl[r].h - s.P0, rl[r].data, nd - 1,
+                             e.read_val[r * nd], e.read_val[r * nd + nd - 1]));
+            end
+          end
+        end
+        if (!s.aborted) begin
+          int shown;
+          shown = 0;
+          for (int a = 0; a < 256; a++)
+            if (s.rb_have[a] && s.rb[a] != e.ram[a] && shown < 8) begin
+              shown++;
+              fail($sformatf("segment %0d: TABLE[%0d] after the drain 0x%04x, model 0x%04x (delay %0d)",
+                             s.id, a, s.rb[a], e.ram[a], best_dw));
+            end
+        end
+        if (wl.size() > 0 || rl.size() > 0)
+          fail($sformatf("segment %0d: no forwarding delay 0..%0d explains the outputs, reads and table", s.id, dmax_w));
+      end
+      // expectations into the global arrays
+      begin
+        int se;
+        se = span_end(s);
+        for (int n = 0; n < s.nrec; n++) begin
+          int P;
+          P = s.P0 + LATENCY + n;
+          if (P >= MAXC) break;
+          if (s.aborted && P >= s.R + GRACE) break;
+          exp_ov[P] = e.exp_vld[n];
+          exp_od[P] = e.exp_dat[n];
+          exp_kind[P] = (s.aborted && P >= s.R) ? 3 : 1;
+        end
+      end
+      // statistics and symbol errors (outputs as observed, judged above)
+      s.decisions = 0;
+      s.sym_errors = 0;
+      begin
+        int se;
+        se = span_end(s);
+        for (int n = 0; n < s.nrec; n++) begin
+          int P;
+          P = s.P0 + LATENCY + n;
+          if (P >= se) break;
+          if (rec_ov[P] === 1'b1) begin
+            for (int q = 0; q < 24; q++) begin
+              int v;
+              v = int'(rec_od[P][2 * q +: 2]);
+              if (!s.aborted) exp_hist[q / 6][v]++;
+              s.decisions++;
+              if (rec_od[P][2 * q +: 2] !== rec_tx[s.P0 + n][2 * q +: 2]) s.sym_errors++;
+            end
+          end
+        end
+      end
+      if (!s.aborted) begin
+        for (int l = 0; l < 4; l++) exp_lms[l] += e.lms_err[l];
+        exp_erasures += e.erasures;
+        for (int a = 0; a < 256; a++) s.final_ram[a] = e.ram[a];
+        for (int a = 0; a < 256; a++) sh_ram[a] = e.ram[a];
+      end
+      tot_decisions += s.decisions;
+      tot_sym_err += s.sym_errors;
+      if (s.ser_on) begin
+        real ser;
+        ser_decisions += s.decisions;
+        ser_errors += s.sym_errors;
+        ser = (s.decisions > 0) ? real'(s.sym_errors) / real'(s.decisions) : 1.0;
+        note($sformatf("segment %0d: %0d decisions, %0d symbol errors, SER %0.3e at SNR %0.1f dB (bound %0.1e)",
+                       s.id, s.decisions, s.sym_errors, ser, ch.snr_db, s.ser_bound));
+        if (s.decisions < 1000) fail($sformatf("segment %0d: only %0d decisions", s.id, s.decisions));
+        if (ser > s.ser_bound)
+          fail($sformatf("segment %0d: SER %0.3e above the bound %0.1e", s.id, ser, s.ser_bound));
+      end else
+        note($sformatf("segment %0d: %0d decisions, %0d symbol errors (no bound: tables not matched)",
+                       s.id, s.decisions, s.sym_errors));
+      note($sformatf("segment %0d: LMS frames with a valid sample %0d/%0d/%0d/%0d, %0d changed a word, %0d erased beats accepted",
+                     s.id, e.lms_updates[0], e.lms_updates[1], e.lms_updates[2], e.lms_updates[3],
+                     e.lms_changes, e.erasures));
+    endfunction
+
+    // Statistics registers against the expectation (detector idle)
+    task check_stats();
+      rd_expect(REG_ERASURES, exp_erasures);
+      for (int l = 0; l < 4; l++) rd_expect(REG_LMS_ERROR + 4 * l, exp_lms[l]);
+      for (int l = 0; l < 4; l++)
+        for (int v = 0; v < 4; v++) rd_expect(REG_HISTOGRAM + 16 * l + 4 * v, exp_hist[l][v]);
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Resets
+    // --------------------------------------------------------------------------
+    // mark the outputs around a core reset edge in cycle R
+    function void reset_marks(int R);
+      for (int P = R; P < R + GRACE && P < MAXC; P++)
+        if (exp_kind[P] == 0) exp_kind[P] = 3;
+      lat_clear_at = R + GRACE;
+      lat_push_en = 0;
+    endfunction
+
+    // core reset: low for 'cycles' clk cycles, released so that the first
+    // rising edge that sees it high is an axi_clk edge (phase 0) or not (1)
+    task core_reset(int cycles, int phase = 0);
+      int R;
+      @(negedge vif.clk);
+      vif.rst_n = 1'b0;
+      R = vif.cyc + 1;
+      if (cur_seg >= 0) abort_segment(segs[cur_seg], R);
+      note($sformatf("core reset low from cycle %0d for %0d cycles", R, cycles));
+      reset_marks(R);
+      tbl_slow = 1;
+      repeat (cycles - 1) @(negedge vif.clk);
+      if (cycles > 1)
+        while ((phase == 0) ? (vif.axi_clk !== 1'b0) : (vif.axi_clk !== 1'b1)) @(negedge vif.clk);
+      else
+        @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+      shadow_reset();
+    endtask
+
+    // AXI reset for n axi_clk cycles
+    task axi_reset(int n);
+      drive_slot();
+      vif.axi_rst_n = 1'b0;
+      repeat (n) drive_slot();
+      vif.axi_rst_n = 1'b1;
+      r_out = 0;
+      b_out = 0;
+    endtask
+
+    task wait_table_ready();
+      logic [31:0] st;
+      int n;
+      n = 0;
+      forever begin
+        rd_value(REG_STATUS, st);
+        if (st[3] === 1'b1) break;
+        if (++n > 300) begin
+          fail("STATUS.TABLE_READY never set after reset");
+          break;
+        end
+      end
+      tbl_slow = 0;
+    endtask
+
+    task initial_reset();
+      vif.rst_n = 1'b0;
+      vif.axi_rst_n = 1'b0;
+      for (int P = 0; P < MAXC; P++) begin
+        exp_kind[P] = 0;
+        exp_ov[P] = 1'b0;
+        exp_od[P] = '0;
+        rec_ov[P] = 1'b0;
+        rec_od[P] = '0;
+        rec_iv[P] = 1'b0;
+        rec_id[P] = '0;
+        rec_tx[P] = '0;
+      end
+      for (int P = 0; P < GRACE + 2; P++) exp_kind[P] = 2;
+      shadow_reset();
+      repeat (20) @(negedge vif.clk);
+      while (vif.axi_clk !== 1'b1) @(negedge vif.clk);
+      vif.rst_n = 1'b1;
+      vif.axi_rst_n = 1'b1;
+      axi_judge = 1;
+      tbl_slow = 1;
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Final comparison of every recorded cycle
+    // --------------------------------------------------------------------------
+    task final_compare();
+      int shown, last;
+      shown = 0;
+      last = (vif.cyc < MAXC) ? vif.cyc : MAXC - 1;
+      for (int P = 1; P <= last; P++) begin
+        bit bad;
+        logic ev;
+        logic [47:0] ed;
+        if (exp_kind[P] == 2) continue;
+        ev = (exp_kind[P] == 0) ? 1'b0 : exp_ov[P];
+        ed = (exp_kind[P] == 0) ? 48'h0 : exp_od[P];
+        bad = (rec_ov[P] !== ev) || (rec_od[P] !== ed);
+        if (bad && exp_kind[P] == 3 && rec_ov[P] === 1'b0 && rec_od[P] === 48'h0) bad = 0;
+        if (bad) begin
+          shown++;
+          if (shown <= 12) begin
+            string where;
+            where = "";
+            foreach (segs[i]) begin
+              int n;
+              n = P - LATENCY - segs[i].P0;
+              if (segs[i].P0 >= 0 && n >= 0 && n < segs[i].nrec) begin
+                int w, g, k, sl;
+                w = (n >= 2) ? (n - 2) / 16 : -1;
+                g = (w >= 0) ? (w / 2) % 4 : -1;
+                k = (w >= 0) ? w / 8 : -1;
+                sl = (w >= 0) ? w % 2 : -1;
+                where = $sformatf(" (segment %0d, output beat %0d, window %0d, group %0d, pair %0d, slot %0d, symbols j %0d..%0d)",
+                                  i, n, w, g, k, sl, 6 * n - 96 * w, 6 * n - 96 * w + 5);
+              end
+            end
+            fail($sformatf("cycle %0d: out_valid %b out_data %012x, expected %b %012x%s",
+                           P, rec_ov[P], rec_od[P], ev, ed, where));
+            if (rec_ov[P] === 1'b1 && ev === 1'b1)
+              for (int q = 0; q < 24; q++)
+                if (rec_od[P][2 * q +: 2] !== ed[2 * q +: 2])
+                  $display("    lane %0d symbol %0d: design %0d, model %0d", q / 6, q % 6,
+                           rec_od[P][2 * q +: 2], ed[2 * q +: 2]);
+          end
+        end
+      end
+      if (shown > 12) fail($sformatf("%0d output cycles differ from the model in all", shown));
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  Runs
+    // --------------------------------------------------------------------------
+    // ---- common set-ups ------------------------------------------------------
+
+    // channel with ISI and crosstalk, start-up table matched to it, per-lane
+    // thresholds and LMS step
+    task setup_matched(int mu0, bit adapt, real snr = 19.0);
+      ch.isi = 0.15;
+      ch.xt = 0.05;
+      ch.set_snr(snr);
+      wait_table_ready();
+      for (int l = 0; l < 4; l++) set_lane_cfg(l, mu0 + l, adapt);
+      for (int l = 0; l < 4; l++) set_lane_thr(l, -64 + l, l - 1, 64 - l);
+      program_matched_startup();
+    endtask
+
+    // configuration registers against the shadow
+    task check_config();
+      rd_expect(REG_CTRL, {31'd0, sh_enable});
+      for (int l = 0; l < 4; l++) begin
+        rd_expect(REG_LANE_CFG + 4 * l, {23'd0, sh_adapt[l], 4'd0, 4'(sh_mu[l])});
+        rd_expect(REG_LANE_THR + 4 * l, thr_reg(l));
+      end
+    endtask
+
+    // reset values of every register but TABLE and STATUS
+    task check_reset_values();
+      rd_expect(REG_CTRL, 0);
+      rd_expect(REG_ID, ID_VALUE);
+      rd_expect(REG_ERASURES, 0);
+      rd_expect(REG_STAT_CLEAR, 0);
+      rd_expect(REG_LATENCY, LATENCY);
+      for (int l = 0; l < 4; l++) begin
+        rd_expect(REG_LANE_CFG + 4 * l, 32'h0000_0006);
+        rd_expect(REG_LANE_THR + 4 * l, 32'h0040_00C0);
+        rd_expect(REG_LMS_ERROR + 4 * l, 0);
+        for (int v = 0; v < 4; v++) rd_expect(REG_HISTOGRAM + 16 * l + 4 * v, 0);
+      end
+    endtask
+
+    // frame f's level and crosstalk words, from the beats driven or queued
+    function bit frame_words(seg_c s, int f, output int la, output int xa);
+      int n, l, i, x, c, a, b, p;
+      bit v;
+      logic [191:0] d;
+      la = 0;
+      xa = 0;
+      if (f < 0) return 0;
+      n = 8 * f;
+      l = f % 4;
+      i = (f / 4) % 6;
+      if (!peek_beat(s.P0 + n, v, d)) return 0;
+      x = input_sample(v, d[(6 * l + i) * 8 +: 8]);
+      c = slice3(x, s.thr[l][0], s.thr[l][1], s.thr[l][2]);
+      a = (l > 0) ? slice3(input_sample(v, d[(6 * (l - 1) + i) * 8 +: 8]), s.thr[l-1][0], s.thr[l-1][1], s.thr[l-1][2]) : 0;
+      b = (l < 3) ? slice3(input_sample(v, d[(6 * (l + 1) + i) * 8 +: 8]), s.thr[l+1][0], s.thr[l+1][1], s.thr[l+1][2]) : 0;
+      p = 0;
+      if (v && i > 0) p = slice3(input_sample(1, d[(6 * l + i - 1) * 8 +: 8]), s.thr[l][0], s.thr[l][1], s.thr[l][2]);
+      else
+        for (int k = n - 1; k >= 0; k--) begin
+          bit vk;
+          logic [191:0] dk;
+          if (!peek_beat(s.P0 + k, vk, dk)) break;
+          if (vk) begin
+            p = slice3(input_sample(1, dk[(6 * l + 5) * 8 +: 8]), s.thr[l][0], s.thr[l][1], s.thr[l][2]);
+            break;
+          end
+        end
+      la = 32 * l + 4 * p + c;
+      xa = 32 * l + 16 + 4 * a + b;
+      return 1;
+    endfunction
+
+    // the next axi_clk edge at which a handshake can happen if the slave is ready
+    function int next_handshake();
+      int e;
+      e = vif.cyc + 1;
+      if (!e[0]) e++;             // next axi edge (odd)
+      return e + 2;               // valid driven after it, taken at the following edge
+    endfunction
+
+    // ---- run: workload --------------------------------------------------------
+    task run_workload();
+      seg_c s;
+      int from, cnt;
+      setup_matched(6, 1);
+      gap_ppm = 80000;
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 1.0e-3;
+      start_segment(s);
+      clk_wait(2500);
+      nogap_from = vif.cyc + 1;
+      nogap_to = nogap_from + 1100;
+      clk_wait(1100);
+      clk_wait(5200);
+      stop_segment(s);
+      readback(s, 0, 127);
+      check_segment(s);
+      check_stats();
+      check_config();
+      // throughput over 1000 cycles of the gap-free stretch
+      from = nogap_from + 50 + LATENCY;
+      cnt = 0;
+      for (int P = from; P < from + 1000; P++) if (rec_ov[P] === 1'b1) cnt += 6;
+      $display("FIGURE lane_decisions_per_kcycle %0d", cnt);
+      begin
+        int vb, tot;
+        vb = 0;
+        tot = 0;
+        for (int P = s.P0 + LATENCY + 200; P < s.P0 + LATENCY + s.N; P++) begin
+          tot++;
+          if (rec_ov[P] === 1'b1) vb++;
+        end
+        note($sformatf("with gaps: %0d decisions per lane per 1000 cycles, %0d per 1000 accepted beats",
+                       (6000 * vb) / tot, 6000));
+      end
+    endtask
+
+    // ---- run: erasures ----------------------------------------------------------
+    task run_erasures();
+      seg_c s;
+      setup_matched(7, 1);
+      ch.m128_ppm = 1000;
+      gap_ppm = 40000;
+      gapfn_on = 1;
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 5.0e-3;
+      start_segment(s);
+      clk_wait(6200);
+      stop_segment(s);
+      gapfn_on = 0;
+      readback(s, 0, 127);
+      check_segment(s);
+      check_stats();
+    endtask
+
+    // ---- run: core_reset --------------------------------------------------------
+    task run_core_reset();
+      seg_c s1, s2;
+      logic [31:0] d;
+      setup_matched(6, 1);
+      s1 = new_segment();
+      s1.ser_on = 1;
+      s1.ser_bound = 1.0e-3;
+      start_segment(s1);
+      clk_wait(2600 + rng.below(200));
+      // the core reset alone, traffic going on through it
+      core_reset(7, rng.below(2));
+      clk_wait(120);
+      tmode = 0;
+      check_segment(s1);
+      check_reset_values();
+      rd_value(REG_STATUS, d);
+      if (d[2:0] !== 3'b000 || d[31:4] !== 0) fail($sformatf("STATUS 0x%08x after a core reset", d));
+      // the table holds the default again, also the words written before
+      for (int a = 0; a < 256; a += 9) rd_expect(REG_TABLE + 4 * a, default_word(a));
+      tbl_slow = 0;
+      rd_expect(REG_TABLE + 4 * 128, default_word(128));
+      rd_expect(REG_TABLE + 4 * 255, default_word(255));
+      // restart
+      setup_matched(5, 1);
+      s2 = new_segment();
+      s2.ser_on = 1;
+      s2.ser_bound = 1.0e-3;
+      start_segment(s2);
+      clk_wait(2600);
+      stop_segment(s2);
+      readback(s2, 0, 127);
+      check_segment(s2);
+      check_stats();
+    endtask
+
+    // ---- run: axi_reset ---------------------------------------------------------
+    task run_axi_reset();
+      seg_c s;
+      int h, rc;
+      logic [31:0] d;
+      logic [1:0] r;
+      // A: table read pending during the table initialization, AXI reset
+      ar_send(REG_TABLE + 4 * 5, h);
+      clk_wait(10);
+      axi_reset(2);
+      axi_now = 1;
+      rd_expect(REG_ID, ID_VALUE);               // first axi_clk cycle after it
+      rd_expect(REG_LATENCY, LATENCY);
+      // B: table write pending during the initialization, AXI reset
+      core_reset(8);
+      aw_send(REG_TABLE + 4 * 130, 32'h0000_1234, 4'b0011, h);
+      clk_wait(12);
+      axi_reset(3);
+      sh_ram[130] = 16'h1234;
+      axi_now = 1;
+      rd_expect(REG_ID, ID_VALUE);
+      wait_table_ready();
+      rd_expect(REG_TABLE + 4 * 130, 32'h0000_1234);
+      rd_expect(REG_TABLE + 4 * 131, default_word(131));
+      // C: traffic, AXI resets with RVALID high and with a table read pending
+      setup_matched(6, 1);
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 1.0e-3;
+      start_segment(s);
+      clk_wait(800);
+      for (int i = 0; i < 3; i++) begin
+        int n;
+        // a read left with RVALID high
+        ar_send(REG_LANE_CFG + 4 * i, h);
+        n = 0;
+        vif.rready = 1'b0;
+        do begin
+          sample_slot();
+          n++;
+        end while (vif.rvalid !== 1'b1 && n < 40);
+        if (vif.rvalid !== 1'b1) fail("RVALID never rose");
+        repeat (2 + i) sample_slot();
+        if (vif.rvalid !== 1'b1) fail("RVALID fell without RREADY");
+        axi_reset(1 + i);
+        // an access in the first axi_clk cycle after the reset
+        axi_now = 1;
+        rd_expect(REG_LANE_CFG + 4 * i, {23'd0, sh_adapt[i], 4'd0, 4'(sh_mu[i])});
+        clk_wait(200 + rng.below(100));
+        // a table read pending at the AXI reset: its reply is discarded
+        ar_send(REG_TABLE + 4 * (32 * i + 5), h);
+        axi_reset(1);
+        axi_now = (i != 1);
+        rd_expect(REG_ID, ID_VALUE);
+        rd_expect(REG_LANE_THR + 4 * i, thr_reg(i));
+        clk_wait(300 + rng.below(100));
+      end
+      check_config();
+      rd_value(REG_STATUS, d);
+      if (d[0] !== 1'b1) fail($sformatf("STATUS 0x%08x while running", d));
+      clk_wait(600);
+      stop_segment(s);
+      readback(s, 0, 127);
+      check_segment(s);
+      check_stats();
+    endtask
+
+    // ---- run: reset_access ------------------------------------------------------
+    task run_reset_access();
+      int h, rc;
+      logic [31:0] d;
+      logic [1:0] r;
+      wait_table_ready();
+      // an access in the first axi_clk cycle after each core reset, the reset
+      // released on both clk phases relative to axi_clk
+      for (int ph = 0; ph < 2; ph++)
+        for (int k = 0; k < 4; k++) begin
+          core_reset(6 + rng.below(4), ph);
+          axi_now = (ph == 1);        // released in a drive slot: start now
+          case (k)
+            0: rd_expect(REG_ID, ID_VALUE);
+            1: begin
+                 wr_expect(REG_LANE_CFG + 8, 32'h0000_010A);
+                 sh_mu[2] = 10;
+                 sh_adapt[2] = 1;
+                 rd_expect(REG_LANE_CFG + 8, 32'h0000_010A);
+               end
+            2: rd_expect(REG_TABLE + 4 * (140 + ph), default_word(140 + ph));
+            3: begin
+                 wr_expect(REG_TABLE + 4 * (141 + ph), 32'h0000_5A5A + ph, 4'b0011);
+                 sh_ram[141 + ph] = 16'h5A5A + ph;
+                 wait_table_ready();
+                 rd_expect(REG_TABLE + 4 * (141 + ph), 32'h0000_5A5A + ph);
+                 rd_expect(REG_TABLE + 4 * (13 + ph), default_word(13 + ph));
+               end
+          endcase
+          tbl_slow = 1;
+        end
+      // an access in the first axi_clk cycle after an AXI reset
+      wait_table_ready();
+      axi_reset(2);
+      axi_now = 1;
+      rd_expect(REG_ID, ID_VALUE);
+      axi_reset(1);
+      axi_now = 1;
+      wr_expect(REG_LANE_THR, 32'h0050_10B0);
+      axi_reset(2);
+      rd_expect(REG_ID, ID_VALUE);
+      sh_thr[0][0] = -80; sh_thr[0][1] = 16; sh_thr[0][2] = 80;
+      rd_expect(REG_LANE_THR, 32'h0050_10B0);
+      // a one-cycle core reset while a table access waits (initialization)
+      for (int k = 0; k < 2; k++) begin
+        core_reset(6);
+        if (k == 0) ar_send(REG_TABLE + 4 * 7, h);
+        else aw_send(REG_TABLE + 4 * 8, 32'h0000_7777, 4'b0011, h);
+        clk_wait(10 + 7 * k);
+        core_reset(1);
+        if (k == 0) begin
+          r_recv(d, r, rc);
+          if (r !== 2'b10) fail($sformatf("table read flushed by a core reset: RRESP %0d", r));
+          if (rc >= 0) note($sformatf("flushed read answered after %0d axi_clk cycles", (rc - h) / 2));
+        end else begin
+          b_recv(r, rc);
+          if (r !== 2'b10) fail($sformatf("table write flushed by a core reset: BRESP %0d", r));
+          if (rc >= 0) note($sformatf("flushed write answered after %0d axi_clk cycles", (rc - h) / 2));
+        end
+      end
+      wait_table_ready();
+      rd_expect(REG_TABLE + 4 * 8, default_word(8));
+      // a one-cycle core reset while a table access waits for the start-up copy
+      for (int k = 0; k < 2; k++) begin
+        wait_table_ready();
+        wr_expect(REG_CTRL, 32'h1, 4'b0001);
+        if (k == 0) ar_send(REG_TABLE + 4 * 130, h);
+        else aw_send(REG_TABLE + 4 * 20, 32'h0000_3333, 4'b0011, h);
+        clk_wait(6);
+        core_reset(1);
+        if (k == 0) begin
+          r_recv(d, r, rc);
+          if (r !== 2'b10) fail($sformatf("table read flushed by a core reset in the start-up: RRESP %0d", r));
+        end else begin
+          b_recv(r, rc);
+          if (r !== 2'b10) fail($sformatf("table write flushed by a core reset in the start-up: BRESP %0d", r));
+        end
+      end
+      check_reset_values();
+      wait_table_ready();
+      rd_expect(REG_TABLE + 4 * 20, default_word(20));
+      rd_value(REG_STATUS, d);
+      if (d !== 32'h8) fail($sformatf("STATUS 0x%08x when idle", d));
+    endtask
+
+    // ---- run: table_access ------------------------------------------------------
+    task run_table_access();
+      seg_c s;
+      int nt;
+      setup_matched(6, 1);
+      look = 80;
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 1.0e-2;     // with deliberate large table steps
+      start_segment(s);
+      clk_wait(600);
+      nt = 0;
+      for (int i = 0; i < 108; i++) begin
+        int kind, he, off, f, la, xa, a, v;
+        logic [31:0] d;
+        logic [1:0] r;
+        kind = (i < 64) ? 0 : (i < 84) ? 1 : (i < 96) ? 2 : 3;
+        if (kind == 3) begin
+          // a large step of a crosstalk entry of a middle lane, restored
+          // later: the first symbol that uses it shows the t + 3 rule
+          int l, e, w0;
+          l = 1 + rng.below(2);
+          e = rng.below(16);
+          a = 32 * l + 16 + e;
+          w0 = ch.xtalk_word(l, e);
+          v = s16(w0) + (rng.below(2) ? 1 : -1) * (20480 + rng.below(10240));
+          wr_expect(REG_TABLE + 4 * a, v & 16'hFFFF, 4'b0011);
+          clk_wait(40 + rng.below(80));
+          wr_expect(REG_TABLE + 4 * a, w0, 4'b0011);
+          clk_wait(rng.below(40));
+          continue;
+        end
+        he = next_handshake();
+        off = (kind == 0) ? (i / 2) % 32 : rng.below(32);
+        f = (he - s.P0 + off - FRAME_OFFSET) / 8;
+        if (!frame_words(s, f, la, xa)) begin
+          la = rng.below(128);
+          xa = la;
+        end else nt++;
+        a = (i % 2 == 0) ? la : xa;
+        case (kind)
+          0: begin
+               if (a % 32 < 16) v = ch.level_word(a / 32, a % 16) + (rng.below(2) ? 1 : -1) * (512 + rng.below(768));
+               else v = ch.xtalk_word(a / 32, a % 16) + (rng.below(2) ? 1 : -1) * (512 + rng.below(512));
+               wr_expect(REG_TABLE + 4 * a, {rng.next32() & 32'hFFFF_0000} | (v & 16'hFFFF), 4'b0011 | 4'(rng.below(4) << 2));
+               if (rng.below(2)) rd_value(REG_TABLE + 4 * a, d);
+             end
+          1: rd_value(REG_TABLE + 4 * a, d);
+          default: begin
+            case (rng.below(4))
+              0: wr_expect(REG_TABLE + 4 * (128 + rng.below(128)), rng.next32(), 4'b1111);
+              1: wr_expect(REG_TABLE + 4 * a, 32'h0000_7FFF, 4'(1 << rng.below(4)), 2'b10);
+              2: rd_value(REG_TABLE + 4 * (128 + rng.below(128)), d);
+              default: rd_value(REG_TABLE + 4 * rng.below(256), d);
+            endcase
+          end
+        endcase
+        clk_wait(rng.below(12));
+      end
+      note($sformatf("%0d of 96 table accesses aimed at the words of a frame", nt));
+      clk_wait(800);
+      stop_segment(s);
+      look = 0;
+      readback(s, 0, 255);
+      check_segment(s);
+      check_stats();
+    endtask
+
+    // ---- run: startup -----------------------------------------------------------
+    task run_startup();
+      seg_c s1, s2;
+      // random start-up words (some at the limits), thresholds and LMS steps
+      ch.isi = 0.15;
+      ch.xt = 0.05;
+      ch.set_snr(19.0);
+      wait_table_ready();
+      for (int a = 128; a < 256; a++) begin
+        int v;
+        case (rng.below(8))
+          0: v = 16'h7F00 | rng.below(256);
+          1: v = 16'h8000 | rng.below(256);
+          2, 3: v = ((a % 32 < 16) ? ch.level_word((a / 32) % 4, a % 16) : ch.xtalk_word((a / 32) % 4, a % 16))
+                    + rng.below(4096) - 2048;
+          default: v = rng.next32();
+        endcase
+        tbl_write_idle(a, v & 16'hFFFF);
+      end
+      for (int l = 0; l < 4; l++) begin
+        int t0, t1, t2;
+        t0 = -100 + rng.below(60);
+        t1 = -20 + rng.below(40);
+        t2 = 40 + rng.below(60);
+        set_lane_thr(l, t0, t1, t2);
+        set_lane_cfg(l, (l == 0) ? 0 : rng.below(16), (l != 3) ? 1 : rng.below(2));
+      end
+      // the group tables must be the integer parts of what the RAM holds
+      for (int a = 128; a < 256; a += 5) rd_expect(REG_TABLE + 4 * a, sh_ram[a]);
+      s1 = new_segment();
+      start_segment(s1);
+      clk_wait(2600);
+      stop_segment(s1);
+      readback(s1, 0, 255);
+      check_segment(s1);
+      check_stats();
+      // extreme tables, no adaptation: saturated branch metrics and ties
+      for (int a = 128; a < 256; a++) begin
+        int v;
+        case (rng.below(4))
+          0: v = 16'h7F00 | rng.below(256);
+          1: v = 16'h8000 | rng.below(256);
+          default: v = rng.next32();
+        endcase
+        tbl_write_idle(a, v & 16'hFFFF);
+      end
+      for (int l = 0; l < 4; l++) begin
+        set_lane_thr(l, -90 + rng.below(180), -90 + rng.below(180), -90 + rng.below(180));
+        set_lane_cfg(l, rng.below(16), 0);
+      end
+      ch.set_snr(4.0);
+      s1 = new_segment();
+      start_segment(s1);
+      clk_wait(1800);
+      stop_segment(s1);
+      readback(s1, 0, 127);
+      check_segment(s1);
+      check_stats();
+      // core reset, then software sets only the enable: default table
+      core_reset(9, 1);
+      ch.isi = 0.0;
+      ch.xt = 0.0;
+      ch.set_snr(19.0);
+      s2 = new_segment();
+      s2.ser_on = 1;
+      s2.ser_bound = 1.0e-3;
+      start_segment(s2);
+      clk_wait(2600);
+      stop_segment(s2);
+      readback(s2, 0, 127);
+      check_segment(s2);
+      check_stats();
+    endtask
+
+    // ---- run: registers ---------------------------------------------------------
+    task run_registers();
+      seg_c s;
+      logic [31:0] d, d2;
+      logic [1:0] r;
+      int unmapped [$];
+      // reset values, before and after the table initialization
+      check_reset_values();
+      rd_value(REG_STATUS, d);
+      if (d[2:0] !== 3'b000 || d[31:4] !== 0) fail($sformatf("STATUS 0x%08x after reset", d));
+      unmapped = '{'h018, 'h01C, 'h050, 'h054, 'h0FC, 'h140, 'h200, 'h3FC, 'h800, 'h804, 'hC00, 'hFFC};
+      for (int i = 0; i < 6; i++) unmapped.push_back('h050 + 4 * rng.below(44));
+      for (int i = 0; i < 6; i++) unmapped.push_back('h140 + 4 * rng.below(176));
+      for (int i = 0; i < 6; i++) unmapped.push_back('h800 + 4 * rng.below(512));
+      foreach (unmapped[i]) rd_expect(unmapped[i], 0, 2'b10);
+      wait_table_ready();
+      rd_expect(REG_STATUS, 32'h8);
+      for (int a = 0; a < 256; a++) rd_expect(REG_TABLE + 4 * a, default_word(a));
+      // unmapped writes
+      foreach (unmapped[i]) if (i % 2 == 0) wr_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, 2'b10);
+      // read-only registers ignore writes
+      wr_expect(REG_STATUS, 32'hFFFF_FFFF);
+      wr_expect(REG_ID, 32'h0);
+      wr_expect(REG_ERASURES, 32'h1234);
+      wr_expect(REG_LATENCY, 32'h0);
+      for (int l = 0; l < 4; l++) wr_expect(REG_LMS_ERROR + 4 * l, 32'h55);
+      for (int q = 0; q < 16; q++) wr_expect(REG_HISTOGRAM + 4 * q, 32'h77);
+      check_reset_values();
+      rd_expect(REG_STATUS, 32'h8);
+      // CTRL: strobes and unlisted bits (never enabling here)
+      wr_expect(REG_CTRL, 32'h1, 4'b0000);
+      wr_expect(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
+      wr_expect(REG_CTRL, 32'hFFFF_FFFE, 4'b1111);
+      rd_expect(REG_CTRL, 0);
+      rd_expect(REG_STATUS, 32'h8);
+      // LANE_CFG and LANE_THR: every lane, every byte strobe
+      for (int l = 0; l < 4; l++) begin
+        int a;
+        a = REG_LANE_CFG + 4 * l;
+        wr_expect(a, 32'hFFFF_FFFF);
+        rd_expect(a, 32'h0000_010F);
+        wr_expect(a, 32'h0000_0000, 4'b0001);
+        rd_expect(a, 32'h0000_0100);
+        wr_expect(a, 32'h0000_0000, 4'b0010);
+        rd_expect(a, 32'h0000_0000);
+        wr_expect(a, 32'hFFFF_FFFF, 4'b1100);
+        rd_expect(a, 32'h0000_0000);
+        wr_expect(a, 32'h0000_0105 + l, 4'b0011);
+        rd_expect(a, 32'h0000_0105 + l);
+        sh_mu[l] = 5 + l;
+        sh_adapt[l] = 1;
+        a = REG_LANE_THR + 4 * l;
+        wr_expect(a, 32'h1122_3344, 4'b0101);
+        rd_expect(a, 32'h0022_0044);
+        wr_expect(a, 32'hAABB_CCDD, 4'b1010);
+        rd_expect(a, 32'h0022_CC44);
+        wr_expect(a, 32'hFFFF_FFFF, 4'b0000);
+        rd_expect(a, 32'h0022_CC44);
+        wr_expect(a, 32'hFF40_00C0);
+        rd_expect(a, 32'h0040_00C0);
+        sh_thr[l][0] = -64; sh_thr[l][1] = 0; sh_thr[l][2] = 64;
+      end
+      // table words: strobes
+      for (int k = 0; k < 16; k++) begin
+        logic [3:0] sb;
+        sb = 4'(k);
+        if (sb[1:0] == 2'b11) continue;
+        wr_expect(REG_TABLE + 4 * (3 + k), 32'h1357_9BDF, sb, 2'b10);
+      end
+      for (int k = 0; k < 16; k++) rd_expect(REG_TABLE + 4 * (3 + k), default_word(3 + k));
+      wr_expect(REG_TABLE + 4 * 200, 32'hABCD_1234, 4'b0011);
+      rd_expect(REG_TABLE + 4 * 200, 32'h0000_1234);
+      wr_expect(REG_TABLE + 4 * 201, 32'hABCD_8765, 4'b0111);
+      rd_expect(REG_TABLE + 4 * 201, 32'h0000_8765);
+      wr_expect(REG_TABLE + 4 * 202, 32'hFFFF_FFFF, 4'b1111);
+      rd_expect(REG_TABLE + 4 * 202, 32'h0000_FFFF);
+      for (int a = 200; a < 203; a++) tbl_write_idle(a, default_word(a));
+      // a write and a read presented in the same axi_clk cycle
+      for (int i = 0; i < 2; i++) begin
+        logic [31:0] nv;
+        nv = (i == 0) ? 32'h0038_F8C8 : 32'h0040_00C0;
+        fork
+          wr_expect(REG_LANE_THR + 8, nv);
+          begin
+            rd_value(REG_LANE_THR + 8, d2);
+          end
+        join
+        if (d2 !== nv) fail($sformatf("read beside a write of LANE_THR[2]: 0x%08x, expected the new 0x%08x", d2, nv));
+      end
+      fork
+        wr_expect(REG_TABLE + 4 * 77, 32'h0000_4242, 4'b0011);
+        rd_value(REG_TABLE + 4 * 77, d2);
+      join
+      if (d2 !== 32'h0000_4242) fail($sformatf("read beside a write of TABLE[77]: 0x%08x", d2));
+      tbl_write_idle(77, default_word(77));
+      check_config();
+      // statistics from a short run on the default table, then STAT_CLEAR
+      ch.isi = 0.0;
+      ch.xt = 0.0;
+      ch.set_snr(19.0);
+      gap_ppm = 120000;
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 1.0e-3;
+      start_segment(s);
+      rd_value(REG_STATUS, d);
+      if (d[0] !== 1'b1 || d[3] !== 1'b1) fail($sformatf("STATUS 0x%08x while running", d));
+      rd_expect(REG_CTRL, 1);
+      clk_wait(1600);
+      stop_segment(s);
+      rd_expect(REG_STATUS, 32'h8);
+      readback(s, 0, 127);
+      check_segment(s);
+      check_stats();
+      wr_expect(REG_STAT_CLEAR, 32'h0);
+      wr_expect(REG_STAT_CLEAR, 32'h1, 4'b0000);
+      wr_expect(REG_STAT_CLEAR, 32'hFFFF_FFFE, 4'b1111);
+      check_stats();
+      wr_expect(REG_STAT_CLEAR, 32'h1, 4'b0001);
+      stats_reset();
+      check_stats();
+      rd_expect(REG_STAT_CLEAR, 0);
+      check_config();
+    endtask
+
+    // ---- run: enable --------------------------------------------------------------
+    task run_enable();
+      seg_c s1, s2;
+      logic [31:0] d;
+      setup_matched(6, 1);
+      s1 = new_segment();
+      s1.ser_on = 1;
+      s1.ser_bound = 1.0e-3;
+      start_segment(s1);
+      clk_wait(1200);
+      // start-up words and thresholds for the next start-up, while running
+      for (int l = 0; l < 4; l++) set_lane_thr(l, -66 + 2 * l, 2 - l, 62 + l);
+      for (int i = 0; i < 24; i++) begin
+        int a;
+        a = 128 + rng.below(128);
+        if (a % 32 < 16) wr_expect(REG_TABLE + 4 * a, ch.level_word((a / 32) % 4, a % 16) + rng.below(512) - 256, 4'b0011);
+        else wr_expect(REG_TABLE + 4 * a, ch.xtalk_word((a / 32) % 4, a % 16) + rng.below(512) - 256, 4'b0011);
+      end
+      clk_wait(400);
+      // clear the enable in traffic
+      stop_cut(s1, 40 + rng.below(40));
+      clk_wait(40);
+      rd_value(REG_STATUS, d);
+      if (d[2] !== 1'b1) fail($sformatf("STATUS 0x%08x in the drain: DRAINING low", d));
+      // set it again during the drain
+      wr_expect(REG_CTRL, 32'h1, 4'b0001);
+      sh_enable = 1;
+      tbl_slow = 1;
+      stop_resolve(s1);
+      // the drain ends as before; then start-up and the new time base
+      begin
+        int n, last;
+        last = s1.P0 + s1.N - 1;
+        n = 0;
+        forever begin
+          rd_value(REG_STATUS, d);
+          if (d[2] !== 1'b1) break;
+          if (++n > 400) begin
+            fail("DRAINING never fell");
+            break;
+          end
+        end
+        s1.drain_end = vif.cyc;
+        if (vif.cyc < last + DRAIN_CYCLES - 24 || vif.cyc > last + DRAIN_CYCLES + 60)
+          fail($sformatf("drain ended in cycle %0d, %0d cycles after the last accepted beat", vif.cyc, vif.cyc - last));
+      end
+      check_segment(s1);
+      s2 = new_segment();
+      s2.ram0_from_prev = 0;      // the shadow holds the checked table
+      s2.E_base = s1.E_cut;
+      s2.ser_on = 1;
+      s2.ser_bound = 1.0e-3;
+      start_segment(s2, 0, 1);
+      if (s2.P0 < s1.P0 + s1.N - 1 + DRAIN_CYCLES)
+        fail($sformatf("new time base in cycle %0d, before the drain ended (last beat cycle %0d)",
+                       s2.P0, s1.P0 + s1.N - 1));
+      if (s2.P0 > s1.drain_end + 300 + 40)
+        fail($sformatf("start-up took %0d cycles after the drain", s2.P0 - s1.drain_end));
+      clk_wait(1800);
+      stop_segment(s2);
+      readback(s2, 0, 127);
+      check_segment(s2);
+      check_stats();
+      check_config();
+    endtask
+
+    // ---- dispatch -------------------------------------------------------------
+    task run_test(string t);
+      case (t)
+        "workload":     begin wd_limit = 40000; run_workload(); end
+        "erasures":     begin wd_limit = 30000; run_erasures(); end
+        "core_reset":   begin wd_limit = 40000; run_core_reset(); end
+        "axi_reset":    begin wd_limit = 40000; run_axi_reset(); end
+        "reset_access": begin wd_limit = 40000; run_reset_access(); end
+        "table_access": begin wd_limit = 40000; run_table_access(); end
+        "startup":      begin wd_limit = 40000; run_startup(); end
+        "registers":    begin wd_limit = 40000; run_registers(); end
+        "enable":       begin wd_limit = 40000; run_enable(); end
+        default: fail($sformatf("unknown test %s", t));
+      endcase
+    endtask
+
+    // --------------------------------------------------------------------------
+    //  The run
+    // --------------------------------------------------------------------------
+    function new(virtual mlse_tb_if i);
+      vif = i;
+      rec_iv   = new[MAXC];
+      rec_id   = new[MAXC];
+      rec_tx   = new[MAXC];
+      rec_ov   = new[MAXC];
+      rec_od   = new[MAXC];
+      exp_ov   = new[MAXC];
+      exp_od   = new[MAXC];
+      exp_kind = new[MAXC];
+    endfunction
+
+    task main(real period_ns);
+      string t;
+      if ($value$plusargs("test=%s", t)) test_name = t;
+      if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      ch   = new(64'(seed) * 64'd1000003 + 64'd17);
+      rng  = new(64'(seed) * 64'd7919 + 64'd5);
+      jrng = new(64'(seed) * 64'd104729 + 64'd3);
+      $display("BENCH test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+      initial_reset();
+      run_test(test_name);
+      // let the outputs settle before the last comparison
+      tmode = 0;
+      clk_wait(LATENCY + 40);
+      foreach (segs[i]) if (!segs[i].checked) check_segment(segs[i]);
+      final_compare();
+      begin
+        int d0, d1;
+        if ($value$plusargs("dump_from=%d", d0)) begin
+          if (!$value$plusargs("dump_to=%d", d1)) d1 = d0 + 20;
+          for (int P = d0; P <= d1 && P < MAXC; P++)
+            $display("DUMP cycle %0d: in %b %048x | out %b %012x | expected kind %0d %b %012x",
+                     P, rec_iv[P], rec_id[P], rec_ov[P], rec_od[P], exp_kind[P], exp_ov[P], exp_od[P]);
+        end
+      end
+      if (lat_meas >= 0) $display("FIGURE latency_cycles %0d", lat_meas);
+      $display("FIGURE cycles %0d", vif.cyc);
+      $display("SUMMARY test=%s cycles=%0d beats=%0d decisions=%0d symbol_errors=%0d latency_checked_beats=%0d max_rt_reg=%0d max_rt_table=%0d",
+               test_name, vif.cyc, tot_beats, tot_decisions, tot_sym_err, lat_checked, max_rt_reg, max_rt_tbl);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $error("%0d failures", errors);
+        $display("BENCH FAIL");
+      end
+    endtask
+
+  endclass
+
+endpackage

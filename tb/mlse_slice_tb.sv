@@ -1,0 +1,126 @@
+// ============================================================================
+//  mlse_slice_tb.sv  Self-checking testbench of the whole slice
+// ============================================================================
+//
+//  One instance of the design, dut. Runs are selected by +test=NAME (see
+//  tb/README.rst); +seed=N seeds the channel and the bench's generators;
+//  +period_ns=R sets the clk period. axi_clk is clk / 2, generated here with
+//  its rising edges on rising edges of clk. The bench itself is the class of
+//  tb/mlse_bench.sv.
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module mlse_slice_tb;
+
+  import mlse_bench_pkg::*;
+
+  mlse_tb_if tif ();
+
+  // --------------------------------------------------------------------------
+  //  Clocks
+  // --------------------------------------------------------------------------
+  real period_ns = 1.25;
+
+  initial begin : clocks
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    half = period_ns / 2.0;
+    tif.cyc     = 0;
+    tif.clk     = 1'b0;
+    tif.axi_clk = 1'b0;
+    #(half);
+    forever begin
+      tif.cyc     = tif.cyc + 1;
+      tif.clk     = 1'b1;
+      tif.axi_clk = tif.cyc[0];       // rises on odd edges of clk
+      #(half);
+      tif.clk     = 1'b0;
+      #(half);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  //  Design
+  // --------------------------------------------------------------------------
+  initial begin
+    tif.rst_n     = 1'b0;
+    tif.axi_rst_n = 1'b0;
+    tif.in_valid  = 1'b0;
+    tif.in_data   = '0;
+    tif.awaddr    = '0;
+    tif.awvalid   = 1'b0;
+    tif.wdata     = '0;
+    tif.wstrb     = '0;
+    tif.wvalid    = 1'b0;
+    tif.bready    = 1'b0;
+    tif.araddr    = '0;
+    tif.arvalid   = 1'b0;
+    tif.rready    = 1'b0;
+  end
+
+  mlse_slice dut (
+    .clk           (tif.clk),
+    .rst_n         (tif.rst_n),
+    .in_valid      (tif.in_valid),
+    .in_data       (tif.in_data),
+    .out_valid     (tif.out_valid),
+    .out_data      (tif.out_data),
+    .axi_clk       (tif.axi_clk),
+    .axi_rst_n     (tif.axi_rst_n),
+    .s_axi_awaddr  (tif.awaddr),
+    .s_axi_awprot  (3'b000),
+    .s_axi_awvalid (tif.awvalid),
+    .s_axi_awready (tif.awready),
+    .s_axi_wdata   (tif.wdata),
+    .s_axi_wstrb   (tif.wstrb),
+    .s_axi_wvalid  (tif.wvalid),
+    .s_axi_wready  (tif.wready),
+    .s_axi_bresp   (tif.bresp),
+    .s_axi_bvalid  (tif.bvalid),
+    .s_axi_bready  (tif.bready),
+    .s_axi_araddr  (tif.araddr),
+    .s_axi_arprot  (3'b000),
+    .s_axi_arvalid (tif.arvalid),
+    .s_axi_arready (tif.arready),
+    .s_axi_rdata   (tif.rdata),
+    .s_axi_rresp   (tif.rresp),
+    .s_axi_rvalid  (tif.rvalid),
+    .s_axi_rready  (tif.rready),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (44'd0),
+    .scan_out      ()
+  );
+
+  // --------------------------------------------------------------------------
+  //  Bench
+  // --------------------------------------------------------------------------
+  mlse_bench bench;
+
+  always @(negedge tif.clk) begin
+    if (bench != null && tif.cyc > 0) begin     // not the X to 0 step at time 0
+      bench.on_negedge_drive();
+      bench.on_negedge_axi();
+    end
+  end
+
+  initial begin : watchdog
+    forever begin
+      @(negedge tif.clk);
+      if (bench != null)
+        if (tif.cyc >= bench.wd_limit) break;
+    end
+    $display("BENCH ERROR watchdog: %0d cycles", tif.cyc);
+    $error("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    bench = new(tif);
+    bench.main(period_ns);
+    $finish;
+  end
+
+endmodule
