@@ -18,7 +18,7 @@ The table below lists the faults of the first review.
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
 | No. | Failing case                                 | Severity | Fix                                          | Covered by                  |
 +=====+==============================================+==========+==============================================+=============================+
-| R1  | One LMS update is two reads and two writes   | serious  | An 8-cycle frame with four LMS phases and    | bench run ``table``         |
+| R1  | One LMS update is two reads and two writes   | serious  | An 8-cycle frame with four LMS phases and    | bench run ``table_access``  |
 |     | every 4 cycles, so the single-port 256x32 is |          | four AXI phases. An AXI write to a word      |                             |
 |     | busy in every cycle: an AXI table read never |          | between its LMS read and write-back waits    |                             |
 |     | answers, and an AXI write landing between an |          | for phase 6, so the AXI value remains.       |                             |
@@ -32,7 +32,7 @@ The table below lists the faults of the first review.
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
 | R3  | A read accepted just after rst_n fell is     | serious  | The slave answers every access that a core   | bench runs ``core_reset``,  |
 |     | flushed by the core reset and RVALID never   |          | reset flushed with SLVERR. axi_rst_n is      | ``axi_reset``,              |
-|     | rises. With a synchronized axi_rst_n, RVALID |          | synchronous to axi_clk.                      | ``first_access``            |
+|     | rises. With a synchronized axi_rst_n, RVALID |          | synchronous to axi_clk.                      | ``reset_access``            |
 |     | stays high for two cycles of reset.          |          |                                              |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
 | R4  | Buffer words hold 8 samples of 8 bits, so an | serious  | The input stage writes the reserved code     | bench run ``erasures``      |
@@ -71,7 +71,7 @@ The table below lists the faults of the first review.
 |     | crosstalk table is indexed by two.           |          | edge lane uses and adapts 4 of its 16        | crosstalk on every lane     |
 |     |                                              |          | entries.                                     |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
-| R13 | A phase counter restarted by the core reset  | minor    | Requests cross as levels held for a whole    | bench run ``first_access``, |
+| R13 | A phase counter restarted by the core reset  | minor    | Requests cross as levels held for a whole    | bench run ``reset_access``, |
 |     | can come back out of phase with axi_clk, and |          | axi_clk period or with a phase from an       | reset released on each clk  |
 |     | a one-cycle strobe is missed.                |          | axi_clk register.                            | phase                       |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
@@ -101,7 +101,7 @@ plan, and each is fixed in the specification.
 |     | the crossing was timed with no skew, so a    |          | uncertainty for setup and hold in both       |                             |
 |     | 40 ps late axi_clk breaks hold.              |          | directions.                                  |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
-| S4  | Clearing the enable in traffic stranded      | serious  | The time base continues with erased beats    | bench run ``drain``         |
+| S4  | Clearing the enable in traffic stranded      | serious  | The time base continues with erased beats    | bench run ``enable``        |
 |     | accepted beats, and enabling again changed   |          | until every accepted beat has left. The      |                             |
 |     | tables under pairs still in progress.        |          | start-up and the new time base wait for the  |                             |
 |     |                                              |          | drain to end.                                |                             |
@@ -111,7 +111,7 @@ plan, and each is fixed in the specification.
 |     | table was never used.                        |          | 256x32 before it accepts a table access or a |                             |
 |     |                                              |          | start-up.                                    |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
-| S6  | A core reset one clk cycle long is missed by | serious  | The synchronized core reset is stretched to  | bench run ``short_reset``   |
+| S6  | A core reset one clk cycle long is missed by | serious  | The synchronized core reset is stretched to  | bench run ``reset_access``  |
 |     | the AXI slave, which then waits forever for  |          | at least 4 clk cycles.                       |                             |
 |     | the reply to a flushed access.               |          |                                              |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
