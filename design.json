@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/mlse_slice/setup.tcl",
     "sdc": [
       "constraints/mlse_slice_func.sdc"
     ]

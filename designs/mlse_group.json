@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/mlse_group/setup.tcl",
     "sdc": [
       "constraints/mlse_group_func.sdc"
     ]

@@ -72,7 +72,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
+    "config": "flow/mlse_window/setup.tcl",
     "sdc": [
       "constraints/mlse_window_func.sdc"
     ]
