@@ -1,36 +1,6 @@
 // ============================================================================
 //  mlse_model.sv  Bit-exact reference model of the MLSE detector slice
 // ============================================================================
-//
-//  Written from doc/specification.rst and doc/interface.rst alone.
-//
-//  All cycle numbers inside the engine are time-base cycles (specification
-//  2.2): beat n is on in_data in cycle n, output beat n leaves in cycle
-//  n + LATENCY.  The engine is stepped one time-base cycle at a time and
-//  models, per cycle:
-//    - the input stage: erasure code for in_valid low, -128 clipped to -127;
-//    - the LMS estimator frames (6.2): frame f spans cycles 8f+4 .. 8f+11,
-//      reads the level word in phase 0 and the crosstalk word in phase 1,
-//      writes them back in phases 4 and 5, sample i = (f/4) mod 6 of beat 8f
-//      of lane f mod 4, e = 256x - Xacc - Lacc, sat16, arithmetic shift MU;
-//    - AXI table accesses in phases 2, 3, 6, 7; a write to a word that the
-//      current frame has read and not yet written back waits for phase 6;
-//    - the table channel (6.3): a 256x32 write of an accumulator word in
-//      cycle t is in use by the trellises from cycle t + 3;
-//    - the trellises (4.2): pair k of group g starts at
-//      S = 128k + 34g + 26, symbol j is sliced in cycle S + j and its level
-//      and crosstalk entries are read in cycle S + j + 1; 10-bit modulo path
-//      metrics, lowest predecessor on a tie, erased symbols hold;
-//    - traceback (4.3) and the kept symbols 12 .. 107 of every window.
-//
-//  The AXI write landing cycle depends on when the top forwards the access
-//  to the window former, which the documents leave to the design within the
-//  response bound (interface 3.3).  The bench therefore gives every access
-//  its handshake cycle and the engine applies a forwarding delay D (clk
-//  cycles from the handshake edge to the arrival at the window former); the
-//  bench searches D and requires one D that explains every output beat and
-//  every read of the run.
-// ============================================================================
 
 package mlse_model_pkg;
 
@@ -89,7 +59,7 @@ package mlse_model_pkg;
     return v >>> sh;
   endfunction
 
-  // Default contents of word a (0..255) of the 256x32 (specification 6.4)
+  // Default contents of word a (0..255) of the 256x32
   function automatic int default_word(int a);
     int entry;
     int table_sel;
@@ -98,14 +68,14 @@ package mlse_model_pkg;
     entry     = a & 15;
     if (table_sel == 1) return 0;
     case (entry & 3)
-      0: return 16'hA000;   // -96 * 256
-      1: return 16'hE000;   // -32 * 256
-      2: return 16'h2000;   //  32 * 256
-      default: return 16'h6000; // 96 * 256
+      0:       return 16'hA000;   // -96 * 256
+      1:       return 16'hE000;   // -32 * 256
+      2:       return 16'h2000;   //  32 * 256
+      default: return 16'h6000;   //  96 * 256
     endcase
   endfunction
 
-  // Window arithmetic (specification 2.3, 3.1)
+  // Window arithmetic
   function automatic int pair_start(int g, int k);
     return 128 * k + 34 * g + 26;
   endfunction
@@ -140,31 +110,35 @@ package mlse_model_pkg;
   // --------------------------------------------------------------------------
   //  The engine
   // --------------------------------------------------------------------------
+  // Cycle numbers inside the engine are time-base cycles.
   class mlse_engine;
 
-    // ---- configuration of a time base (set before start())
+    // Time-base configuration, set before start_copy()
     int  thr [4][3];          // LANE_THR captured at the start-up
     int  mu [4];
     bit  adapt [4];
     int  ram [256];           // 256x32 words [15:0] before the start-up copy
 
-    // ---- input beats (time-base indexed)
+    // Input beats by time-base cycle
     int  nbeats;              // beats recorded
     int  nacc;                // beats >= nacc were not accepted (drain)
     bit  bvld [];
     logic [191:0] bdat [];
 
-    // ---- table accesses while running
+    // Table accesses while running. The engine applies a forwarding delay in
+    // clk cycles from the handshake to the window former, because the
+    // documents leave it to the design. The bench searches for one delay that
+    // explains the whole run.
     tacc_t writes [$];        // in handshake order
     tacc_t reads [$];
-    int  d_write;             // forwarding delay of writes (clk cycles)
+    int  d_write;             // forwarding delay of writes
     int  d_read_lo, d_read_hi; // delays evaluated for reads
 
-    // ---- options
+    // Options
     bit  do_trellis;
     bit  verbose;
 
-    // ---- results
+    // Results
     bit   exp_vld [];
     logic [47:0] exp_dat [];
     int   dec_ready [];         // cycle in which beat's decisions were complete
@@ -177,7 +151,7 @@ package mlse_model_pkg;
     int   lms_changes;          // frames that changed a word
     int   erasures;
 
-    // ---- state
+    // State
     int   gtab [4][2][16];      // group table registers (integer parts)
     bcast_t bq [$];
     int   xs [];                // [n*24 + l*6 + i]
@@ -187,7 +161,7 @@ package mlse_model_pkg;
     int   pm [4][2][4][4];      // group, slot, lane, state
     bit [7:0] surv [4][2][4][128];
 
-    // frame state
+    // Frame state
     int   fr_la, fr_xa, fr_lv, fr_xv, fr_nl, fr_nx;
     bit   fr_ok;
 
@@ -200,8 +174,11 @@ package mlse_model_pkg;
       nbeats     = 0;
       nacc       = 0;
       for (int l = 0; l < 4; l++) begin
-        thr[l][0] = -64; thr[l][1] = 0; thr[l][2] = 64;
-        mu[l] = 6; adapt[l] = 0;
+        thr[l][0] = -64;
+        thr[l][1] = 0;
+        thr[l][2] = 64;
+        mu[l]     = 6;
+        adapt[l]  = 0;
       end
       for (int a = 0; a < 256; a++) ram[a] = default_word(a);
     endfunction
@@ -213,7 +190,7 @@ package mlse_model_pkg;
       nacc   = n;
     endfunction
 
-    // ------------------------------------------------------------------
+    // Table channel write of word a in cycle t
     local function void push_bcast(int t, int a);
       bcast_t b;
       b.apply = t + TABLE_DELAY;
@@ -230,7 +207,7 @@ package mlse_model_pkg;
     endfunction
 
     // ------------------------------------------------------------------
-    //  Start-up copy (6.4): words 128..255 to 0..127, group tables follow
+    //  Start-up copy of words 128..255 to 0..127 and the group tables
     // ------------------------------------------------------------------
     function void start_copy();
       for (int a = 0; a < 128; a++) ram[a] = ram[128 + a];
@@ -266,7 +243,7 @@ package mlse_model_pkg;
       end
     endfunction
 
-    // sample of lane l, symbol m (stream index); erased beyond the record
+    // Sample of lane l at stream symbol m, erased beyond the record
     local function int smp_x(int m, int l);
       int n;
       n = m / 6;
@@ -274,6 +251,7 @@ package mlse_model_pkg;
       return xs[n * 24 + l * 6 + (m % 6)];
     endfunction
 
+    // Tentative decision of lane l at stream symbol m
     local function int smp_d(int m, int l);
       int n;
       n = m / 6;
@@ -310,7 +288,8 @@ package mlse_model_pkg;
       int l, e, de, mag, nl, nx;
       l = f % 4;
       if (!fr_ok) begin
-        fr_nl = fr_lv; fr_nx = fr_xv;
+        fr_nl = fr_lv;
+        fr_nx = fr_xv;
         return;
       end
       e = 256 * smp_x_frame(f) - s16(fr_xv) - s16(fr_lv);
@@ -323,10 +302,12 @@ package mlse_model_pkg;
         nl = sat16(s16(fr_lv) + de) & 16'hFFFF;
         nx = sat16(s16(fr_xv) + de) & 16'hFFFF;
       end else begin
-        nl = fr_lv; nx = fr_xv;
+        nl = fr_lv;
+        nx = fr_xv;
       end
       if (nl != fr_lv || nx != fr_xv) lms_changes++;
-      fr_nl = nl; fr_nx = nx;
+      fr_nl = nl;
+      fr_nx = nx;
     endfunction
 
     local function int smp_x_frame(int f);
@@ -456,7 +437,7 @@ package mlse_model_pkg;
 
       for (int c = 0; c < ncyc; c++) begin
         int f, ph;
-        // table channel: entries in use from t + 3
+        // Table channel
         while (bq.size() > 0 && bq[0].apply <= c) begin
           gtab[bq[0].lane][bq[0].tsel][bq[0].entry] = bq[0].value;
           void'(bq.pop_front());
@@ -465,6 +446,7 @@ package mlse_model_pkg;
           f  = (c - FRAME_OFFSET) >> 3;
           ph = (c - FRAME_OFFSET) & 7;
         end else begin
+          // Phases 4 to 7 of the frame before frame 0
           f  = -1;
           ph = c + 4;
         end
@@ -512,7 +494,7 @@ package mlse_model_pkg;
             end
           end
         endcase
-        // trellises
+        // Trellises
         if (do_trellis) begin
           for (int g = 0; g < 4; g++) begin
             int rel, k, j;

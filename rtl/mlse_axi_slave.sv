@@ -1,40 +1,6 @@
 // ============================================================================
 //  mlse_axi_slave.sv  AXI4-Lite slave, axi_clk domain
 // ============================================================================
-//
-//  The slave serves one access at a time. Every output is a register.
-//
-//  Arbitration. While idle and free, AWREADY and WREADY are high, so a write
-//  is taken at once. When a read is presented without a write (AWVALID and
-//  WVALID low), ARREADY is raised for the next cycle instead, and the read
-//  is taken then. A write and a read presented in the same cycle are thus
-//  served write first. AW and W may arrive in either order; each is taken
-//  once.
-//
-//  Request to the core. A complete access is passed to the clk domain as a
-//  four-phase handshake of levels: req rises with the access held in the
-//  payload registers, the register file raises core_ack with the response
-//  held, req falls when core_ack is seen, and core_ack falls when req is
-//  seen low. req is an axi_clk register, so it is held for whole axi_clk
-//  periods and the clk side sees it on both clk edges of each period;
-//  core_ack and core_busy are clk registers that stay up until the slave
-//  has seen them. The slave is free for a new access when the core side
-//  reports core_busy low (no access pending, core_ack low) and the core is
-//  not in reset.
-//
-//  Core reset (rst_axi of mlse_reset, sampled on axi_clk). While it is high
-//  the ready signals are low. An access that was accepted and not yet
-//  answered (waiting for the core, or a write whose address or data was
-//  taken) is answered with SLVERR; a write still missing its other half is
-//  completed after the reset and then answered with SLVERR. A response that
-//  is already valid is kept.
-//
-//  AXI reset (axi_rst_n, synchronous). At the first edge of the reset the
-//  slave returns to idle: readies, req, BVALID and RVALID low. The core side
-//  completes what it holds (a write passed to it takes effect), sees req low
-//  and ends; the reply is discarded. After the reset the readies stay low
-//  until core_busy is low.
-// ============================================================================
 
 module mlse_axi_slave (
   input  logic        axi_clk,
@@ -61,7 +27,7 @@ module mlse_axi_slave (
   output logic        s_axi_rvalid,
   input  logic        s_axi_rready,
 
-  // Request to the clk domain (axi_clk registers, held while req is high)
+  // Four-phase request to the clk domain (axi_clk registers)
   output logic        req,
   output logic        req_write,
   output logic [9:0]  req_addr,          // byte address [11:2]
@@ -88,7 +54,7 @@ module mlse_axi_slave (
     S_RRESP        // RVALID up
   } state_t;
 
-  // Protection is ignored; the address bits below the word are too.
+  // Unused protection and byte address bits
   logic unused_ok;
   assign unused_ok = ^{s_axi_awprot, s_axi_arprot, s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
@@ -126,8 +92,13 @@ module mlse_axi_slave (
     hs_aw = s_axi_awvalid & awready_q;
     hs_w  = s_axi_wvalid  & wready_q;
     hs_ar = s_axi_arvalid & arready_q;
-    free  = ~core_rst & ~core_busy;
 
+    // A new access waits until the core side holds none, also after an AXI
+    // reset that left an access pending there.
+    free = ~core_rst & ~core_busy;
+
+    // A write that a core reset meets half taken is completed after the
+    // reset and then answered with SLVERR.
     aw_now = aw_have_q | hs_aw;
     w_now  = w_have_q  | hs_w;
     fl_now = flushed_q | (core_rst & (aw_now | w_now));
@@ -150,7 +121,7 @@ module mlse_axi_slave (
     rresp_d   = rresp_q;
     rdata_d   = rdata_q;
 
-    // Capture on the handshakes; AW and AR are never taken together.
+    // Payload capture (AW and AR are never taken together)
     if (hs_aw) addr_d = s_axi_awaddr[11:2];
     if (hs_ar) addr_d = s_axi_araddr[11:2];
     if (hs_w) begin
@@ -161,7 +132,7 @@ module mlse_axi_slave (
     unique case (state_q)
       S_IDLE, S_WCOL: begin
         if (aw_now && w_now) begin
-          // The write is complete.
+          // Write complete
           write_d   = 1'b1;
           aw_have_d = 1'b0;
           w_have_d  = 1'b0;
@@ -175,7 +146,7 @@ module mlse_axi_slave (
             state_d = S_CORE;
           end
         end else if (aw_now || w_now) begin
-          // Half of a write; wait for the other half.
+          // Half a write taken
           aw_have_d = aw_now;
           w_have_d  = w_now;
           flushed_d = fl_now;
@@ -184,6 +155,8 @@ module mlse_axi_slave (
           wready_d  = ~w_now  & ~core_rst;
         end else begin
           state_d = S_IDLE;
+          // Writes go first. ARREADY is raised a cycle later, and only for a
+          // read presented alone.
           if (free) begin
             if (s_axi_awvalid || s_axi_wvalid || !s_axi_arvalid) begin
               awready_d = 1'b1;
@@ -281,7 +254,7 @@ module mlse_axi_slave (
     end
   end
 
-  // Payload and read data: no reset, qualified by the flags above.
+  // Payload and read data, not reset
   always_ff @(posedge axi_clk) begin
     write_q <= write_d;
     addr_q  <= addr_d;

@@ -1,79 +1,46 @@
 // ============================================================================
-//  mlse_group.sv  Hardened partition: one group of two window slots
-// ============================================================================
-//
-//  Specification sections 2 to 5, 7 and 8; interface sections 2 and 4. Four
-//  identical instances; the group index comes from the cfg_group strap.
-//
-//  Every port is registered at the boundary, rst_n included: the group
-//  enters and leaves its synchronous reset one cycle after the port (the
-//  window former starts no pair within hundreds of cycles of a reset), and
-//  the reset tree starts from a register of its own. The schedule of a pair follows
-//  its start alone, so a pair is taken every 128 cycles forever and also
-//  after any idle gap (the time base restarts after a drain). S is the cycle
-//  in which smp_start is in the input register (S = 128k + 34g + 26 on the
-//  time base) and symbol j of both windows is there in cycle S + j:
-//
-//    S + j          slicer (thresholds read)                  mlse_trellis
-//    S + j + 1      crosstalk and level entries read, z       mlse_trellis
-//    S + j + 2      branch metrics                            mlse_trellis
-//    S + j + 3      add-compare-select                        mlse_trellis
-//    S + j + 4      survivor word j written                   mlse_survivor_store
-//    T0 = S + 131   best state; traceback reads 127 .. 13     mlse_traceback
-//    S + 249 - 8q, S + 250 - 8q
-//                   reorder word q of slot 0, then slot 1     mlse_traceback
-//    S + 251        hand-over to the read-out                 mlse_reorder
-//    S + 261 - 2g + m   read of the reorder word for beat m   mlse_reorder
-//    S + 264 - 2g + m   beat m of the pair in the decision register
-//
-//  With the decision register holding output beat n in cycle n + 288, beat
-//  m of pair k is output beat 128k + 32g + 2 + m (m < 16 from slot 0).
-//
-//  A table write on the tbl_ ports (the window former's output register
-//  holds it in cycle t + 1, t being the accumulator write) is in the
-//  boundary register in t + 2 and in the table register in t + 3.
-//
-//  dec_valid is high for a beat none of whose samples was erased; the
-//  erasure of a beat is collected from the samples of its slot in the input
-//  register. Scan chains are stitched after the floorplan: scan_out is tied
-//  low here. test_mode has no use inside the group.
-//
+//  mlse_group.sv  Group partition with two window slots
 // ============================================================================
 
 module mlse_group
   import mlse_pkg::*;
 (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic [1:0]                   cfg_group,
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic [1:0]                       cfg_group,
 
-  input  logic                         smp_start,
+  // Sample channel
+  input  logic                             smp_start,
   input  logic [TRELLISES*SAMPLE_BITS-1:0] smp_data,
 
-  input  logic                         tbl_valid,
-  input  logic [1:0]                   tbl_lane,
-  input  logic [1:0]                   tbl_table,
-  input  logic [3:0]                   tbl_entry,
-  input  logic [7:0]                   tbl_value,
+  // Table channel
+  input  logic                             tbl_valid,
+  input  logic [1:0]                       tbl_lane,
+  input  logic [1:0]                       tbl_table,
+  input  logic [3:0]                       tbl_entry,
+  input  logic [7:0]                       tbl_value,
 
-  output logic                         dec_valid,
-  output logic [OUT_BITS-1:0]          dec_data,
+  // Decision channel
+  output logic                             dec_valid,
+  output logic [OUT_BITS-1:0]              dec_data,
 
-  input  logic                         scan_en,
-  input  logic                         test_mode,
-  input  logic [GROUP_CHAINS-1:0]      scan_in,
-  output logic [GROUP_CHAINS-1:0]      scan_out
+  // Test
+  input  logic                             scan_en,
+  input  logic                             test_mode,
+  input  logic [GROUP_CHAINS-1:0]          scan_in,
+  output logic [GROUP_CHAINS-1:0]          scan_out
 );
 
   if (SLOTS != 2) begin : g_slots_check
     $error("mlse_group is written for SLOTS = 2");
   end
 
-  // Cycle offsets from S + j (see the header)
+  // Stages after S + j, the cycle in which symbol j is in the input register
   localparam int ACS_STAGE   = 3;            // add-compare-select
   localparam int WR_STAGE    = 4;            // survivor write
-  // Read-out counter base: the traceback hands over in T0 + 120 with
-  // T0 = S + WR_STAGE + 127; beat 0 is read in S + 261 - 2g.
+
+  // Read-out counter base. The traceback hands over in T0 + 120, where
+  // T0 = S + WR_STAGE + 127, and beat 0 is read in S + 261 - 2g.
   localparam int RO_LOAD     = 3 + WR_STAGE;
 
   // --------------------------------------------------------------------------
@@ -90,6 +57,9 @@ module mlse_group
   logic [3:0]                        tbl_entry_q;
   logic [7:0]                        tbl_value_q;
 
+  // rst_n is registered like every other port and delays the reset by a
+  // cycle. This is harmless because no pair starts within hundreds of cycles
+  // of a reset.
   always_ff @(posedge clk) begin
     reset       <= !rst_n;
     group_q     <= cfg_group;
@@ -102,6 +72,7 @@ module mlse_group
     tbl_value_q <= tbl_value;
   end
 
+  // Tied low until the scan chains are stitched after the floorplan
   assign scan_out = '0;
 
   logic unused_ok;
@@ -110,6 +81,9 @@ module mlse_group
   // --------------------------------------------------------------------------
   //  Forward-pass control
   // --------------------------------------------------------------------------
+
+  // The pair schedule follows smp_start alone and holds after an idle gap
+  // too.
 
   // Stage 0: symbol j0 of the pair is in the input register
   logic       f_busy;       // symbols 1 to 127
@@ -142,8 +116,7 @@ module mlse_group
   end
 
 `ifndef SYNTHESIS
-  // Pairs start 128 cycles apart or more (section 3.1), so the forward pass
-  // of a pair has ended when the next one starts
+  // Pairs start at least 128 cycles apart
   a_pair_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     start_q |-> !f_busy)
     else $error("group: pair start less than 128 cycles after the previous one");
@@ -169,8 +142,7 @@ module mlse_group
     end
   end
 
-  // First symbol of a window in the stage before the ACS (registered again
-  // inside each trellis)
+  // First symbol of a window, one stage before the ACS
   logic first_pre;
   assign first_pre = act_q[ACS_STAGE-1] && (j_q[ACS_STAGE-1] == 7'd0);
 
@@ -234,9 +206,9 @@ module mlse_group
   //  Trellises: t = 4s + l
   // --------------------------------------------------------------------------
 
-  logic [1:0]                  d1   [TRELLISES];
+  logic [1:0]                     d1 [TRELLISES];
   logic [TRELLISES*4*PM_BITS-1:0] pm_all;
-  logic [63:0]                 surv_word;
+  logic [63:0]                    surv_word;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     for (genvar l = 0; l < LANES; l++) begin : g_lane

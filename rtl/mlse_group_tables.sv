@@ -1,51 +1,27 @@
 // ============================================================================
 //  mlse_group_tables.sv  Table register set of a group
 // ============================================================================
-//
-//  Specification sections 4.1, 4.4, 6.3 and 6.4. Per lane 16 level entries,
-//  16 crosstalk entries and 3 slicer thresholds of 8 bits, two's complement.
-//
-//  The table channel is registered at the group boundary by mlse_group (the
-//  wr_* inputs hold a broadcast in cycle t + 2, where t is the cycle of the
-//  accumulator write in the window former). The entry is written at the end
-//  of that cycle, so the new value is in the register, and in use, from
-//  cycle t + 3. Table 2 carries the thresholds in entries 0 to 2; its other
-//  entries and table 3 are ignored.
-//
-//  Each lane and table has its own clock gate (12 in all) through
-//  mlse_clock_gate, with the test enable on scan_en. A gate opens for a
-//  write to its lane and table, and is forced open while in reset, when the
-//  registers load the default table of section 6.4: level L[4p + c] =
-//  (-96, -32, 32, 96)[c], crosstalk 0, thresholds -64, 0 and 64. The write
-//  is also qualified inside the gated domain, so the registers hold their
-//  value whenever the gate is open for another reason (scan_en).
-//
-//  Level writes are applied one cycle late. The trellis reads the level
-//  entries one cycle after the crosstalk entries, so a symbol sees exactly
-//  the same writes as if both were read in one cycle.
-//
-// ============================================================================
 
 module mlse_group_tables
   import mlse_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     reset,     // synchronous, active high
-  input  logic                     scan_en,
+  input  logic                       clk,
+  input  logic                       reset,     // synchronous, active high
+  input  logic                       scan_en,
 
-  input  logic                     wr_valid,
-  input  logic [1:0]               wr_lane,
-  input  logic [1:0]               wr_table,
-  input  logic [3:0]               wr_entry,
-  input  logic [7:0]               wr_value,
+  // Table channel, registered at the group boundary
+  input  logic                       wr_valid,
+  input  logic [1:0]                 wr_lane,
+  input  logic [1:0]                 wr_table,
+  input  logic [3:0]                 wr_entry,
+  input  logic [7:0]                 wr_value,
 
-  output logic [LANES-1:0][16*8-1:0] lvl_rd,  // lane l, L[e] at [8e +: 8],
-                                              // written one cycle late
-  output logic [LANES-1:0][16*8-1:0] xtalk,   // lane l, X[e] at [8e +: 8]
-  output logic [LANES-1:0][3*8-1:0]  thresh   // lane l, T[i] at [8i +: 8]
+  output logic [LANES-1:0][16*8-1:0] lvl_rd,    // lane l, L[e] at [8e +: 8], written a cycle late
+  output logic [LANES-1:0][16*8-1:0] xtalk,     // lane l, X[e] at [8e +: 8]
+  output logic [LANES-1:0][3*8-1:0]  thresh     // lane l, T[i] at [8i +: 8]
 );
 
-  // Default table, section 6.4
+  // Default table
   function automatic logic [16*8-1:0] default_level();
     logic [16*8-1:0] v;
     for (int e = 0; e < 16; e++) v[8*e +: 8] = DEFAULT_LEVEL[e % 4];
@@ -61,7 +37,9 @@ module mlse_group_tables
   localparam logic [16*8-1:0] LEVEL_RESET  = default_level();
   localparam logic [3*8-1:0]  THRESH_RESET = default_thresh();
 
-  // Delayed level write
+  // Level writes are applied one cycle late, because the trellis reads the
+  // level entries one cycle after the crosstalk entries. A symbol then sees
+  // exactly the writes that it would see if both were read together.
   logic       level_write;
   logic [1:0] level_lane;
   logic [3:0] level_entry;
@@ -90,6 +68,8 @@ module mlse_group_tables
     assign hit_thresh = wr_valid && (wr_lane == 2'(l)) && (wr_table == TABLE_THRESHOLD)
                         && (wr_entry < 4'd3);
 
+    // The gates are forced open in reset to load the default table. Writes
+    // are qualified again behind the gate, because scan_en also opens it.
     mlse_clock_gate u_cg_level (
       .clk         (clk),
       .enable      (reset || hit_level),

@@ -1,23 +1,6 @@
 // ============================================================================
 //  mlse_input_stage.sv  West input register, erasure code and word gather
 // ============================================================================
-//
-//  Cycle n is the time-base cycle in which beat n is on in_data.
-//
-//  n      beat n on the port, captured by the input register at the end of n
-//  n + 1  stage 1: input register, erasure substitution (beat_*), gather
-//  n + 2  stage 2: the gathered word (word_*), written into the window buffer
-//
-//  Erasure: a beat that is not accepted, or accepted with in_valid low, is
-//  replaced by the erasure code -128 in every sample. A valid -128 becomes
-//  -127.
-//
-//  Gather: beats 4m .. 4m + 3 of a lane carry words 3m .. 3m + 2, which are
-//  complete with beats 4m + 1, 4m + 2 and 4m + 3. Word q = 12 w + i belongs to
-//  window w as word i (0 .. 11) and, for i < 4 and w >= 1, to window w - 1 as
-//  word i + 12. Window w lives in bank w mod 2 at 16 ((w / 2) mod 8) + 0 .. 15,
-//  so a shared word is written to both banks in the same cycle.
-// ============================================================================
 
 module mlse_input_stage
   import mlse_pkg::*;
@@ -32,13 +15,13 @@ module mlse_input_stage
   input  logic                         tb_act,       // n is a time-base cycle
   input  logic [11:0]                  tb_n,         // n mod 4096
   input  logic                         tb_ge16,      // n >= 16
-  // Stage 1 (cycle n + 1): registered beat n after erasure substitution
+  // Stage 1: beat n in cycle n + 1, erasures substituted
   output logic [IN_BITS-1:0]           beat_smp,
   output logic                         beat_tb,      // beat n is in the time base
   output logic                         beat_ok,      // accepted and not erased
   output logic                         beat_fb,      // n mod 8 = 0 (frame beat)
   output logic [LANES-1:0]             beat_fl,      // one-hot n / 8 mod 4
-  // Stage 2 (cycle n + 2): gathered word and its bank writes
+  // Stage 2: gathered word and bank writes in cycle n + 2
   output logic [LANES*WORD_BITS-1:0]   word_data,    // lane l at [64 l +: 64]
   output logic [SLOTS-1:0]             word_wen,     // write enable of bank b
   output logic [SLOTS*7-1:0]           word_waddr,   // address in bank b
@@ -52,6 +35,7 @@ module mlse_input_stage
   // --------------------------------------------------------------------------
   // Input register (beat n, captured at the end of cycle n)
   // --------------------------------------------------------------------------
+
   logic [IN_BITS-1:0] in_data_q;
   logic               in_valid_q;
   logic               acc_q;
@@ -85,6 +69,7 @@ module mlse_input_stage
   // --------------------------------------------------------------------------
   // Erasure substitution and clipping
   // --------------------------------------------------------------------------
+
   logic ok1;
   assign ok1 = acc_q & in_valid_q;
 
@@ -109,6 +94,7 @@ module mlse_input_stage
   // --------------------------------------------------------------------------
   // Gather: previous beat and word register
   // --------------------------------------------------------------------------
+
   logic [IN_BITS-1:0]         prev_q;
   logic [LANES*WORD_BITS-1:0] word_q;
   logic [LANES*WORD_BITS-1:0] word_d;
@@ -129,8 +115,8 @@ module mlse_input_stage
   logic [3:0] wi_d;
   assign wi_d = {1'b0, n_q[3:2], 1'b0} + {2'b00, n_q[3:2]} + {2'b00, n_q[1:0]} - 4'd1;
 
-  // Bank writes: primary (window w, bank w mod 2, word i) and secondary
-  // (window w - 1, the other bank, word i + 12)
+  // Bank writes. Words 0 to 3 of window w go to the other bank in the same
+  // cycle as well, because they are also words 12 to 15 of window w - 1.
   logic       wv_d, ws_d;
   logic [2:0] wprev;                         // ((w - 1) mod 16) / 2
   logic [6:0] addr_p, addr_s;

@@ -1,48 +1,6 @@
 // ============================================================================
 //  mlse_lms.sv  LMS estimator, 256x32 port schedule and table channel
 // ============================================================================
-//
-//  Master tables: one 256x32 macro, bits [15:0] of word a = 32 l + 16 t + e
-//  (t 0 level, 1 crosstalk) hold a 16-bit accumulator with 8 fraction bits;
-//  words 128 + a hold the start-up table. Bits [31:16] are written as 0.
-//
-//  Frame f spans time-base cycles 8 f + 4 .. 8 f + 11 (phase 0 .. 7) and
-//  updates lane l = f mod 4 from sample i = (f / 4) mod 6 of beat 8 f:
-//
-//    8 f + 1  R1: select sample i of every lane and sample i - 1 of lane l
-//    8 f + 2  R2: slicers; level word 32 l + 4 p + c, crosstalk 32 l + 16 +
-//             4 a + b; these registers serve the whole frame
-//    phase 0  read the level word; sample MU and ADAPT of lane l
-//    phase 1  read the crosstalk word; Lacc on the read data: t = 256 x - Lacc
-//    phase 2  Xacc on the read data: e = t - Xacc; t >>> MU, Xacc >>> MU and
-//             the borrow [t mod 2^MU < Xacc mod 2^MU]                  (AXI)
-//    phase 3  Lnew = sat16(Lacc + (e >>> MU)), or Lacc unchanged        (AXI)
-//    phase 4  write the level word; Xnew = sat16(Xacc + (e >>> MU)) or Xacc
-//    phase 5  write the crosstalk word
-//    phase 6, 7                                                        (AXI)
-//
-//  The words are written unchanged when x is erased or ADAPT is 0. p is the
-//  decision of the last sample of lane l that was not erased (0 after the
-//  start of the time base). sts_error_* pulses in the cycle after phase 3 for
-//  a frame whose sample is not erased, with min(|e| >> 8, 255).
-//
-//  Phase = (n - 4) mod 8 in time-base cycle n; port use is tied to the time
-//  base, so nothing of a frame happens after the last time-base cycle. The
-//  frame datapath runs on a clock gated by the time base and the start-up.
-//
-//  Table access: the request is performed in the first cycle after it reaches
-//  the window former (cfg_table_req at the port in cycle t, performed in the
-//  first usable cycle >= t + 1): any cycle while idle, an AXI phase while the
-//  time base runs, and no cycle during the initialization and the start-up.
-//  A write in phase 2 or 3 to a word that the current frame has read waits
-//  for phase 6. sts_table_ack follows a write by one cycle and a read by two.
-//
-//  Every write to words 0 .. 127 is broadcast on the table channel, whose
-//  output register holds it in the cycle after the write. The start-up copy
-//  reads word 128 + j in cycle 2 j and writes word j in cycle 2 j + 3 of the
-//  start-up (j = 0 .. 127), then the 12 thresholds are broadcast (channel
-//  register in cycles 259 .. 270 of the start-up, lane-major).
-// ============================================================================
 
 module mlse_lms
   import mlse_pkg::*;
@@ -90,8 +48,9 @@ module mlse_lms
   localparam int LANE_BITS = BEAT_SAMPLES * SAMPLE_BITS;   // 48
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Slicer and arithmetic
   // --------------------------------------------------------------------------
+
   function automatic logic [1:0] slice(input logic [7:0] x, input logic [23:0] thr);
     logic [1:0] d;
     d = 2'd0;
@@ -113,6 +72,8 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Phase decode
   // --------------------------------------------------------------------------
+
+  // Phase p is tb_ph[(p + 4) mod 8], because frames start in time-base cycle 4.
   logic ph0, ph1, ph2, ph3, ph4, ph5, ph6, ph7;
   assign ph0 = tb_ph[4];
   assign ph1 = tb_ph[5];
@@ -126,6 +87,7 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Gated clock of the estimator datapath
   // --------------------------------------------------------------------------
+
   logic lclk;
   mlse_clock_gate u_cg (
     .clk         (clk),
@@ -137,6 +99,7 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // 256x32 macro
   // --------------------------------------------------------------------------
+
   logic        ram_ce;
   logic        ram_we;
   logic [7:0]  ram_addr;
@@ -160,6 +123,7 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Initialization and start-up counters
   // --------------------------------------------------------------------------
+
   logic [7:0]  ic_q;       // initialization word
   logic [8:0]  cc_q;       // start-up cycle
   logic        crd_q;      // copy read data on the port
@@ -169,13 +133,13 @@ module mlse_lms
   logic [6:0]  cwa_q;      // copy write word
   logic        start_done_pre;
 
-  localparam int CPY_LAST_RD = 2 * 127;              // 254
-  localparam int CPY_LAST_WR = 2 * 127 + 3;          // 257
-  localparam int THR_FIRST   = CPY_LAST_WR + 1;      // 258
+  // Start-up copy reads word 128 + j in cycle 2j and writes word j in 2j + 3
+  localparam int CPY_LAST_RD = 2 * 127;                     // 254
+  localparam int CPY_LAST_WR = 2 * 127 + 3;                 // 257
+  localparam int THR_FIRST   = CPY_LAST_WR + 1;             // 258
   localparam int THR_LAST    = THR_FIRST + 3 * LANES - 1;   // 269
 
-  // Decodes of the start-up cycle, registered from the next cycle number
-  // (valid while st_start is set)
+  // Start-up cycle decodes, registered one cycle ahead
   logic [8:0]  cc_nx;
   logic        f_crd_q, f_cwr_q, f_thr_q, f_done_q, f_pre_q;
   assign cc_nx = st_start ? cc_q + 9'd1 : 9'd0;
@@ -187,6 +151,7 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Frame pipeline (gated clock)
   // --------------------------------------------------------------------------
+
   logic [24*LANES-1:0] thr_q;            // LMS slicer thresholds
   logic [1:0]          last5_q [LANES];  // decision of the last valid sample
   logic [BEAT_SAMPLES-1:0] fi_q;         // one-hot sample index (f / 4) mod 6
@@ -209,6 +174,7 @@ module mlse_lms
   logic                r2_ok;
   logic [1:0]          r2_lane;
 
+  // Frame arithmetic
   logic [3:0]          mu_q;
   logic                ad_q;
   logic [15:0]         lacc_q;
@@ -271,9 +237,10 @@ module mlse_lms
     r2_p = (r1_ipos && r1_ok) ? d_p : r1_pb;
   end
 
-  // Error step, with the crosstalk word arriving late from the macro in
-  // phase 2: (t - X) >>> MU = (t >>> MU) - (X >>> MU) - [t mod 2^MU < X mod 2^MU]
-  // The shifts and the borrow are registered in phase 2, the sums follow.
+  // The step is split as (t - X) >>> MU = (t >>> MU) - (X >>> MU) - borrow,
+  // with borrow = [t mod 2^MU < X mod 2^MU], because the crosstalk word
+  // arrives late in phase 2. The shifts and the borrow are registered in
+  // phase 2, and the sums follow.
   logic [17:0] x18;
   logic [14:0] mask_q;                   // 2^MU - 1, from phase 1
   logic [17:0] esh_d;
@@ -288,14 +255,14 @@ module mlse_lms
   assign upd   = ad_q & r2_ok;
 
   always_ff @(posedge lclk) begin
-    // Start-up: restart the frame numbering and the previous-symbol registers
+    // Frame restart outside the time base
     if (!tb_act) begin
       fi_q <= BEAT_SAMPLES'(1);
       v1_q <= 1'b0;
       v2_q <= 1'b0;
       for (int l = 0; l < LANES; l++) last5_q[l] <= 2'd0;
     end else begin
-      // Previous symbol: every sample that is not erased
+      // Previous symbol of each lane
       if (beat_tb && beat_ok)
         for (int l = 0; l < LANES; l++)
           last5_q[l] <= slice(smp5[l], thr_q[24*l +: 24]);
@@ -304,7 +271,7 @@ module mlse_lms
       v1_q <= beat_fb;
       if (v1_q) v2_q <= 1'b1;
     end
-    // The thresholds that the start-up broadcasts
+    // LMS slicer thresholds
     if (st_start && start_done_pre) thr_q <= cfg_threshold;
 
     // R1
@@ -334,7 +301,7 @@ module mlse_lms
       lacc_q <= rd16;
       t_q    <= {{2{r2_x[7]}}, r2_x, 8'h00} - sext16(rd16);
     end
-    // Phase 2: crosstalk word on the read data, error and the parts of its step
+    // Phase 2: crosstalk word, error and step parts
     if (ph2) begin
       xacc_q <= rd16;
       e_q    <= t_q - x18;
@@ -342,18 +309,19 @@ module mlse_lms
       xsh_q  <= $signed(x18) >>> mu_q;
       brw_q  <= (t_q[14:0] & mask_q) < (x18[14:0] & mask_q);
     end
-    // Phase 3: new level accumulator (written in phase 4) and the step
+    // Phase 3: new level word and step
     if (ph3) begin
       lnew_q <= upd ? sat16(l_sum) : lacc_q;
       esh_q  <= esh_d;
     end
-    // Phase 4: new crosstalk accumulator (written in phase 5)
+    // Phase 4: new crosstalk word
     if (ph4) xnew_q <= upd ? sat16(x_sum) : xacc_q;
   end
 
   // --------------------------------------------------------------------------
   // Port schedule
   // --------------------------------------------------------------------------
+
   logic s_init, s_crd, s_cwr, s_lrd, s_xrd, s_lwr, s_xwr, s_axi;
   logic lms_on;
   logic axi_slot;
@@ -373,6 +341,9 @@ module mlse_lms
   assign thr_bc   = st_start & f_thr_q;
 
   assign axi_slot = st_idle | (tb_act & (ph2 | ph3 | ph6 | ph7));
+
+  // An AXI write to a word that the frame has read and not yet written back
+  // waits for phase 6, because the AXI value must be the one that remains.
   assign hazard   = (ph2 | ph3) & lms_on &
                     ((cfg_table_addr == {1'b0, r2_la}) | (cfg_table_addr == {1'b0, r2_xa}));
   assign a_pend   = cfg_table_req | a_pend_q;
@@ -398,6 +369,7 @@ module mlse_lms
   // --------------------------------------------------------------------------
   // Free-running registers: counters, table access, channel, statistics
   // --------------------------------------------------------------------------
+
   logic        rdp_q;
   logic        bc;
   logic [7:0]  thr_v;
@@ -460,7 +432,7 @@ module mlse_lms
     end
     if (crd_q) cpy_q <= rd16;
     if (rdp_q) sts_table_rdata <= rd16;
-    // Table channel: the write of this cycle, or a threshold
+    // Table channel register
     if (thr_bc) begin
       tbl_lane  <= tl_q;
       tbl_table <= TABLE_THRESHOLD;
@@ -472,7 +444,7 @@ module mlse_lms
       tbl_entry <= ram_addr[3:0];
       tbl_value <= ram_wd[15:8];
     end
-    // Statistics of the update in phase 3
+    // LMS error statistics
     sts_error_lane <= r2_lane;
     sts_error_mag  <= (e_mag > 10'd255) ? 8'hFF : e_mag[7:0];
   end
@@ -481,7 +453,7 @@ module mlse_lms
   // One user of the port in every cycle
   a_port_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({s_init, s_crd, s_cwr, s_lrd, s_xrd, s_lwr, s_xwr, s_axi}));
-  // A table access only after the initialization, never during the start-up
+  // No table access in the initialization or start-up
   a_axi_when: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s_axi |-> !st_init && !st_start);
   // An AXI write never lands between the LMS read and write-back of its word

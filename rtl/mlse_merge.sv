@@ -1,14 +1,6 @@
 // ============================================================================
 //  mlse_merge.sv  Decision merge and east output register
 // ============================================================================
-//
-//  Each group delivers 32 of every 128 beats, and the four groups deliver on
-//  different cycles. The group's decision register holds output beat n in
-//  cycle n + 288; the boundary registers here hold it in cycle n + 289; the
-//  valid beats are ORed and the east output register holds beat n in cycle
-//  n + 290. A group's data counts only with its valid, so out_data is zero
-//  whenever out_valid is low.
-// ============================================================================
 
 module mlse_merge
   import mlse_pkg::*;

@@ -1,12 +1,5 @@
 // ============================================================================
-//  mlse_reader.sv  One reader (group, slot, lane): word in, one sample a cycle
-// ============================================================================
-//
-//  The reader loads the 8-sample word that its bank returns at the end of the
-//  cycle in which load is high (every 8 cycles during a pair) and then shifts
-//  by one sample per cycle. Its lowest sample is the sample channel's output
-//  register, so symbol 8 i + j of the window is on smp in the j-th cycle after
-//  the load of word i. Zeros shift in behind the word.
+//  mlse_reader.sv  Window word reader, one sample per cycle
 // ============================================================================
 
 module mlse_reader

@@ -1,27 +1,6 @@
 // ============================================================================
 //  mlse_register_file.sv  Register file and core side of the AXI crossing
 // ============================================================================
-//
-//  clk domain. Serves the requests of mlse_axi_slave one at a time:
-//
-//    cycle 1  req_s samples req (an axi_clk register, held for whole axi_clk
-//             periods); the payload and its address decode are registered
-//             from the slave's registers while idle.
-//    cycle 2  IDLE with req_s: start (EXEC).
-//    cycle 3  EXEC: registers are written (clock gated, byte strobes), the
-//             statistics clear is pulsed, the read multiplexers register
-//             their result; a table word is requested from the window former.
-//    cycle 4  RSP: the response is registered and core_ack raised (a table
-//             access first waits in TBL for sts_table_ack).
-//    DONE     core_ack is held until req_s is seen low, then IDLE.
-//
-//  core_busy is high from the start until core_ack has fallen. A core reset
-//  returns all of it to IDLE, drops core_ack and cancels a table request.
-//
-//  Partition ports are registers: cfg_* are the configuration registers
-//  themselves or the table request registers, and the window former's
-//  status outputs are registered at the boundary before use.
-// ============================================================================
 
 module mlse_register_file
   import mlse_pkg::*;
@@ -141,6 +120,8 @@ module mlse_register_file
     dec_table    = (req_addr[9:8] == W_TABLE[9:8]);
   end
 
+  // req is sampled without a synchronizer, because axi_clk and clk are timed
+  // as one synchronous pair.
   always_ff @(posedge clk) begin
     if (rst) begin
       req_s <= 1'b0;
@@ -234,8 +215,8 @@ module mlse_register_file
   end
 
   // LANE_CFG and LANE_THR
-  logic [LANES-1:0][3:0]    lane_mu;
-  logic [LANES-1:0]         lane_adapt;
+  logic [LANES-1:0][3:0]      lane_mu;
+  logic [LANES-1:0]           lane_adapt;
   logic [LANES-1:0][2:0][7:0] lane_thr;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -316,7 +297,7 @@ module mlse_register_file
     end
   end
 
-  // Held from the request until the acknowledge (loaded only at a request).
+  // Request payload, held until the acknowledge
   always_ff @(posedge clk) begin
     if (exec && table_ok) begin
       cfg_table_write <= p_write;
@@ -357,7 +338,7 @@ module mlse_register_file
   always_ff @(posedge clk) begin
     if (state_q == C_RSP) begin
       core_rdata <= p_write ? '0 : (local_rdata_q | stat_rdata);
-      core_err   <= ~d_mapped | d_table;       // d_table here: strobes refused
+      core_err   <= ~d_mapped | d_table;       // a table access here had partial strobes
     end else if (state_q == C_TBL && tbl_ack_q) begin
       core_rdata <= p_write ? '0 : {16'b0, tbl_rdata_q};
       core_err   <= 1'b0;

@@ -1,70 +1,45 @@
 // ============================================================================
 //  mlse_reorder.sv  Reorder macro, gearbox and decision register
 // ============================================================================
-//
-//  Specification sections 5.2 and 5.3. The 64x64 macro holds 12 words per
-//  window, double-buffered by pair: address {pair bank, slot, q}. The
-//  traceback writes the words (earlier window first, the later window's one
-//  cycle later); this module reads them back in stream order and turns three
-//  8-symbol words into four 6-symbol beats.
-//
-//  Read-out of a pair. The traceback hands the pair over in cycle H (done).
-//  The read-out counter is loaded with LOAD_BASE + 2g, so that beat m (0 to
-//  31; m < 16 from slot 0) is in the decision register in cycle
-//  S + 264 - 2g + m, where the decision register holds output beat n in
-//  cycle n + 288. With c the counter value (c = 16 + m in beat m's read):
-//
-//    c = 16 + m      read of word 3r + u, m = 4r + u, u = 0 to 2 (none at
-//                    u = 3), slot m / 16
-//    c = 17 + m      the word leaves the macro and is registered (cur)
-//    c = 18 + m      gearbox; the decision register loads beat m
-//
-//  Gearbox, lane l, with cur the word registered last and prev the one
-//  before it (lane l, symbol i of a word at [16l + 2i +: 2]):
-//    u = 0  cur 0..5          u = 1  prev 6..7, cur 0..3
-//    u = 2  prev 4..7, cur 0..1   u = 3  cur 2..7
-//
-//  dec_valid is high when the beat was not erased; dec_data is 0 whenever
-//  dec_valid is low, also outside the 32 beats of a pair.
-//
-// ============================================================================
 
 module mlse_reorder
   import mlse_pkg::*;
 #(
   parameter int LOAD_BASE = 6
 )(
-  input  logic                clk,
-  input  logic                reset,        // synchronous, active high
-  input  logic [1:0]          group,        // cfg_group, registered
+  input  logic                      clk,
+  input  logic                      reset,        // synchronous, active high
+  input  logic [1:0]                group,        // cfg_group, registered
 
   // Write port (traceback)
-  input  logic                wr_en,
-  input  logic [5:0]          wr_addr,
-  input  logic [63:0]         wr_data,
+  input  logic                      wr_en,
+  input  logic [5:0]                wr_addr,
+  input  logic [63:0]               wr_data,
 
   // Hand-over of a pair from the traceback
-  input  logic                start,
-  input  logic                bank,
+  input  logic                      start,
+  input  logic                      bank,
   input  logic [2*WINDOW_BEATS-1:0] beat_valid,   // beat m not erased
 
   // Decision register
-  output logic                dec_valid,
-  output logic [OUT_BITS-1:0] dec_data
+  output logic                      dec_valid,
+  output logic [OUT_BITS-1:0]       dec_data
 );
 
-  localparam int C_FIRST = 16;
+  localparam int C_FIRST = 16;                               // read of beat 0
   localparam int C_LAST  = C_FIRST + 2*WINDOW_BEATS - 1;     // 47
 
   // --------------------------------------------------------------------------
   //  Read-out counter
   // --------------------------------------------------------------------------
 
-  logic       busy;
-  logic [5:0] c;
-  logic       obank;
+  logic                      busy;
+  logic [5:0]                c;
+  logic                      obank;
   logic [2*WINDOW_BEATS-1:0] ovalid;
 
+  // The counter starts at LOAD_BASE + 2g, which takes the 2-cycle group
+  // stagger out of the output timing.
   always_ff @(posedge clk) begin
     if (reset) begin
       busy <= 1'b0;
@@ -91,10 +66,10 @@ module mlse_reorder
   logic [5:0] rd_addr;
   logic [3:0] q0;
 
-  assign beat0 = busy && (c >= 6'(C_FIRST)) && (c <= 6'(C_LAST));
-  assign m0    = 5'(c - 6'(C_FIRST));
-  // q = 3r + u
-  assign q0    = {1'b0, m0[3:2], 1'b0} + {2'b00, m0[3:2]} + {2'b00, m0[1:0]};
+  // Word q = 3r + u for beat m = 4r + u, none for u = 3
+  assign beat0   = busy && (c >= 6'(C_FIRST)) && (c <= 6'(C_LAST));
+  assign m0      = 5'(c - 6'(C_FIRST));
+  assign q0      = {1'b0, m0[3:2], 1'b0} + {2'b00, m0[3:2]} + {2'b00, m0[1:0]};
   assign rd_en   = beat0 && (m0[1:0] != 2'd3);
   assign rd_addr = {obank, m0[4], q0};
 
@@ -118,8 +93,8 @@ module mlse_reorder
   //  Read pipeline and gearbox
   // --------------------------------------------------------------------------
 
-  logic       beat1, beat2, rd1;
-  logic [4:0] m1, m2;
+  logic        beat1, beat2, rd1;
+  logic [4:0]  m1, m2;
   logic [63:0] cur, prev;
 
   always_ff @(posedge clk) begin
@@ -140,6 +115,7 @@ module mlse_reorder
     end
   end
 
+  // Gearbox, three 8-symbol words into four 6-symbol beats
   logic [OUT_BITS-1:0] beat;
 
   always_comb begin

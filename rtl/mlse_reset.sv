@@ -1,23 +1,5 @@
 // ============================================================================
-//  mlse_reset.sv  Core reset: synchronizer, stretch and distribution
-// ============================================================================
-//
-//  rst_n is asynchronous and active low. It enters a two-flop synchronizer
-//  (mlse_sync) on clk. The synchronized reset is stretched so that it lasts
-//  at least 4 clk cycles: a synchronized low of N cycles gives a stretched
-//  reset of N + 3 cycles, so the AXI slave, whose clock is clk / 2, samples
-//  it on at least two of its edges.
-//
-//  The stretched reset is then distributed through one register per
-//  destination: each partition gets its own synchronous, active-low reset,
-//  and the top's own logic gets active-high copies. All copies load the same
-//  value on the same edge, so every destination enters and leaves reset on
-//  the same clk edge. rst_axi is the copy that the AXI slave samples on
-//  axi_clk; it is equal to rst_regs, the reset of the register file that
-//  serves the AXI requests, which the request handshake relies on.
-//
-//  Latency from a falling rst_n that is caught by the synchronizer to the
-//  distributed resets: 4 clk edges (2 synchronizer, 1 stretch, 1 distribution).
+//  mlse_reset.sv  Core reset synchronizer, stretch and distribution
 // ============================================================================
 
 module mlse_reset (
@@ -48,6 +30,9 @@ module mlse_reset (
   // Stretch to at least 4 cycles
   // --------------------------------------------------------------------------
 
+  // A synchronized low of N cycles gives N + 3 cycles of reset, because the
+  // AXI slave on clk / 2 must sample it on at least two of its edges.
+
   logic [2:0] history_n;             // the last three synchronized values
   logic       stretched;             // active high
 
@@ -59,6 +44,9 @@ module mlse_reset (
   // --------------------------------------------------------------------------
   // Distribution registers
   // --------------------------------------------------------------------------
+
+  // Every copy loads on the same edge. rst_axi must stay equal to rst_regs,
+  // because the request handshake with the register file relies on it.
 
   always_ff @(posedge clk) begin
     rst_window_n <= ~stretched;

@@ -1,23 +1,6 @@
 // ============================================================================
 //  mlse_slice.sv  Top level of the crosstalk-aware MLSE detector slice
 // ============================================================================
-//
-//  The top holds the AXI4-Lite slave (axi_clk), the register file, the
-//  statistics, the decision merge and the core reset (clk), and instantiates
-//  the window former u_window and the groups u_group0 to u_group3.
-//
-//  Every partition port that the top drives or reads is a register of the
-//  top: the partition resets (mlse_reset), cfg_* (mlse_register_file),
-//  sts_* (boundary registers in mlse_register_file and mlse_statistics) and
-//  dec_* (boundary registers in mlse_merge). The sample and table channels
-//  run from partition to partition without a top register, and in_valid and
-//  in_data go from the west pins straight to u_window.
-//
-//  Scan: scan_in[8g +: 8] feeds group g, scan_in[32 +: 8] the window former,
-//  scan_in[40 +: 3] the top's clk chains and scan_in[43] its axi_clk chain;
-//  scan_out alike. The top's own chains are stitched after the floorplan, so
-//  their outputs are tied low here.
-// ============================================================================
 
 module mlse_slice
   import mlse_pkg::*;
@@ -210,6 +193,8 @@ module mlse_slice
   // Window former
   // --------------------------------------------------------------------------
 
+  // The sample and table channels run between the partitions without a top
+  // register, and the west pins go straight to u_window.
   logic [GROUPS-1:0]           smp_start;
   logic [GROUPS*WORD_BITS-1:0] smp_data;
   logic                        tbl_valid;
@@ -351,9 +336,10 @@ module mlse_slice
   );
 
   // --------------------------------------------------------------------------
-  // The top's own scan chains: tied low in RTL
+  // Top scan chains
   // --------------------------------------------------------------------------
 
+  // Tied low until the scan chains are stitched after the floorplan
   assign scan_out[TOP_SCAN +: TOP_CHAINS] = '0;
 
   logic unused_scan_in;

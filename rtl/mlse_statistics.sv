@@ -1,31 +1,6 @@
 // ============================================================================
 //  mlse_statistics.sv  ERASURES, LMS_ERROR and HISTOGRAM counters
 // ============================================================================
-//
-//  All counters are 32 bits and wrap. They are cleared by the core reset and
-//  by the STAT_CLEAR pulse of the register file. Each is an
-//  mlse_stat_counter (low byte, registered carry, 24-bit high part), so no
-//  carry runs over 32 bits in one cycle. Each group of counters sits behind
-//  its own clock gate (mlse_clock_gate, test enable on scan_en): ERASURES,
-//  LMS_ERROR by lane, HISTOGRAM by lane, and the read register. A gate opens
-//  for an event, a pending carry, a clear or the reset.
-//
-//  Event time. An erasure or LMS event counts at the cycle in which it is in
-//  the boundary register here; a delivered beat counts at the cycle in which
-//  it is in the east output register. The clear pulse (cycle T) is delayed
-//  along with each kind of event, so an event of cycle T is not counted and
-//  every later event is.
-//
-//    ERASURES      boundary register -> counter
-//    LMS_ERROR[l]  boundary register -> counter of lane l
-//    HISTOGRAM     east output register -> per-lane counts of each value
-//                  (0 to 6) -> counters
-//
-//  Reads: the selected counter's parts are registered at the edge that ends
-//  the register file's EXEC cycle (rd_en) and completed (hi + pend) on the
-//  way to the response register, so a read is exact: the count of every
-//  event before that edge, taken whole in one cycle.
-// ============================================================================
 
 module mlse_statistics
   import mlse_pkg::*;
@@ -57,10 +32,10 @@ module mlse_statistics
   // Boundary registers
   // --------------------------------------------------------------------------
 
-  logic       er_q;
-  logic       ev_q;
-  logic [1:0] el_q;
-  logic [7:0] em_q;
+  logic       er_q;   // erasure
+  logic       ev_q;   // LMS error valid
+  logic [1:0] el_q;   // LMS error lane
+  logic [7:0] em_q;   // LMS error magnitude
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -97,6 +72,8 @@ module mlse_statistics
     end
   end
 
+  // The clear pulse is delayed along with the beat, which leaves out the
+  // events of the clear cycle and counts every later one.
   always_ff @(posedge clk) begin
     if (rst) begin
       h_valid <= 1'b0;
@@ -107,7 +84,7 @@ module mlse_statistics
     end
   end
 
-  // Unqualified: h_valid tells whether the counts are used.
+  // Counts of the delivered beat, used only with h_valid
   always_ff @(posedge clk) begin
     h_count <= count;
   end
@@ -115,10 +92,6 @@ module mlse_statistics
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  //
-  //  Each counter is an mlse_stat_counter (low byte, registered carry, high
-  //  part). Its gate opens for an event, for its pending carry, for a clear
-  //  and for the reset, and its increment is zero without an event.
 
   // ERASURES
   logic [23:0] er_hi;
@@ -196,10 +169,10 @@ module mlse_statistics
   // --------------------------------------------------------------------------
   // Read register
   // --------------------------------------------------------------------------
-  //
-  //  hi, pend and lo of the selected counter are registered together at the
-  //  end of the EXEC cycle; the value is completed here, combinationally,
-  //  for the register file's response register.
+
+  // The parts of the selected counter are registered together at the end of
+  // the EXEC cycle and added on the way to the response, which keeps a read
+  // exact.
 
   logic [23:0] rd_hi_mux,  rd_hi_q;
   logic        rd_pend_mux, rd_pend_q;

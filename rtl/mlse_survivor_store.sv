@@ -1,17 +1,5 @@
 // ============================================================================
-//  mlse_survivor_store.sv  Survivor store: two 128x64 macros, ping-pong by pair
-// ============================================================================
-//
-//  Specification section 5.1. One 64-bit word per symbol holds the survivors
-//  of all eight trellises: trellis t = 4s + l, state c at [8t + 2c +: 2].
-//  The forward pass of a pair writes addresses 0 to 127 of the macro of its
-//  bank; the traceback of the previous pair reads the other macro from
-//  address 127 down to 13 at the same time. The banks alternate with every
-//  pair start (mlse_group), so they also alternate after an idle gap.
-//
-//  The read data leave the macro one cycle after the read (rd_data is the
-//  word read in the previous cycle, selected by the bank of that read).
-//
+//  mlse_survivor_store.sv  Two 128x64 survivor macros, ping-pong by pair
 // ============================================================================
 
 module mlse_survivor_store
@@ -52,6 +40,7 @@ module mlse_survivor_store
     );
   end
 
+  // Bank of the previous read, whose word leaves the macro now
   always_ff @(posedge clk) begin
     if (rd_en) rd_bank_q <= rd_bank;
   end
@@ -75,19 +64,17 @@ module mlse_survivor_store
     end
   end
 
-  // Ping-pong: the traceback never reads the macro that the forward pass
-  // writes in the same cycle ...
+  // Traceback and forward pass on different macros
   a_pingpong: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (wr_en && rd_en) |-> (wr_bank != rd_bank))
     else $error("survivor store: traceback reads the bank that the forward pass writes");
 
-  // ... and it reads the macro of the previous pair, whose forward pass has
-  // completed
+  // Traceback reads the previous pair's macro
   a_prev_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     rd_en |-> (done_any && (rd_bank == done_bank)))
     else $error("survivor store: traceback reads a bank other than the previous pair's");
 
-  // No read and write of one address of one macro in the same cycle
+  // No same-address read and write
   for (genvar b = 0; b < 2; b++) begin : g_chk
     a_same_addr: assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(we[b] && re[b] && (wr_addr == rd_addr)))

@@ -1,31 +1,6 @@
 // ============================================================================
 //  mlse_traceback.sv  Best state, traceback and reorder word assembly
 // ============================================================================
-//
-//  Specification sections 4.3, 5.1 and 5.2. Cycle T0 is the cycle in which
-//  the trellis registers hold the path metrics after symbol 127 (start).
-//  In cycle T0 + n:
-//
-//    n = 0         best state of each trellis: least metric, lowest state on
-//                  a tie; it is s(127)
-//    n = 1..115    survivor read of address 128 - n (127 down to 13) from the
-//                  bank of the pair; the word arrives in cycle n + 1
-//    n = 2..116    s(j - 1) = survivor of state s(j) in word j, j = 129 - n;
-//                  the state register holds s(j) in cycle 129 - j
-//    n = 22..117   decisions s(107) .. s(12) shift into the word assembly
-//    n = 117 - 8q  word q (0 to 11) of both windows complete: the earlier
-//                  window's word is written to the reorder macro in the next
-//                  cycle, the later window's one cycle after that
-//    n = 120       done: the reorder read-out stage takes over the pair
-//
-//  The stage spans 120 cycles, so it is free again for the next pair, which
-//  comes 128 cycles or more later.
-//
-//  Reorder word of a window (12 per window): kept symbols 8q to 8q + 7
-//  (window symbols 12 + 8q to 19 + 8q); lane l, symbol i at [16l + 2i +: 2].
-//  Reorder address: {pair bank, slot, q}.
-//
-// ============================================================================
 
 module mlse_traceback
   import mlse_pkg::*;
@@ -33,7 +8,7 @@ module mlse_traceback
   input  logic                            clk,
   input  logic                            reset,      // synchronous, active high
 
-  input  logic                            start,      // T0
+  input  logic                            start,      // T0, metrics of symbol 127 on pm
   input  logic                            bank,       // survivor bank of the pair
   input  logic [TRELLISES*4*PM_BITS-1:0]  pm,         // trellis t, PM[c] at [40t + 10c +: 10]
 
@@ -53,11 +28,12 @@ module mlse_traceback
   output logic                            done_bank
 );
 
-  localparam int N_READ_FIRST  = 1;
+  // Step cycles n after T0. Word q of both windows completes in n = 117 - 8q.
+  localparam int N_READ_FIRST  = 1;      // survivor reads, address 127 down to 13
   localparam int N_READ_LAST   = 115;
-  localparam int N_STEP_FIRST  = 2;
+  localparam int N_STEP_FIRST  = 2;      // traceback steps
   localparam int N_STEP_LAST   = 116;
-  localparam int N_SHIFT_FIRST = 22;
+  localparam int N_SHIFT_FIRST = 22;     // decisions 107 down to 12 shift in
   localparam int N_SHIFT_LAST  = 117;
   localparam int N_WORD_FIRST  = 29;     // word 11
   localparam int N_LAST        = 119;
@@ -66,6 +42,8 @@ module mlse_traceback
   //  Stage counter
   // --------------------------------------------------------------------------
 
+  // The stage spans 120 cycles, which leaves it free for the next pair 128
+  // or more cycles later.
   logic       busy;
   logic [6:0] n;
   logic       tbank;
@@ -142,8 +120,7 @@ module mlse_traceback
   //  Word assembly and reorder writes
   // --------------------------------------------------------------------------
 
-  // Per trellis the decisions of the 7 symbols before the current one, the
-  // highest symbol index (i = 7 of the word) at the top
+  // Previous 7 decisions per trellis, highest symbol index at the top
   logic [13:0] asm_q [TRELLISES];
 
   always_ff @(posedge clk) begin
@@ -209,9 +186,7 @@ module mlse_traceback
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // The two reorder writes of a pair are never in the same cycle: a word of
-  // the earlier window is written first, the later window's word of the same
-  // index one cycle later, and no new pair of words is due before that.
+  // Reorder writes of a pair one cycle apart, earlier window first
   a_reorder_pair_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(word_done && pend1))
     else $error("traceback: two reorder writes of a pair in one cycle");

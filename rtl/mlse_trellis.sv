@@ -1,38 +1,5 @@
 // ============================================================================
-//  mlse_trellis.sv  One 4-state trellis: slicer, crosstalk select, branch
-//                   metrics and one-cycle add-compare-select
-// ============================================================================
-//
-//  Specification sections 4.1 and 4.2. One instance per slot and lane. All
-//  eight trellises of a group work on the same symbol index in every cycle.
-//  Symbol j of the pair passes the stages below in the cycles that follow
-//  (S is the pair start, section 3.1):
-//
-//    S + j          stage 0   the sample is in the group input register;
-//                             slicer, thresholds read
-//    S + j + 1      stage 1   crosstalk select from the neighbours'
-//                             tentative decisions, crosstalk entry read,
-//                             z = x - X; the level entries are read too:
-//                             the table set copies them into its level read
-//                             register (lvl_rd) at the end of this cycle
-//    S + j + 2      stage 2   16 branch metrics from z and lvl_rd
-//    S + j + 3      ACS       add-compare-select, path metrics and
-//                             survivors registered at its end
-//
-//  The path metric and survivor registers therefore hold the result of
-//  symbol j in cycle S + j + 4, where the group writes the survivor word.
-//
-//  Arithmetic, bit-exact:
-//    d         = [x >= T0] + [x >= T1] + [x >= T2]       (signed compares)
-//    z         = x - X[4a + b]                            (9 bits, exact)
-//    bm(p, c)  = min(|z - L[4p + c]|, 255)                (8 bits)
-//    cand(p,c) = (PM[p] + bm(p, c)) mod 1024
-//    u < v    <=> ((u - v) mod 1024) >= 512
-//    PM'[c]    = least cand(p, c), lowest p on a tie; survivor = that p
-//  An erased sample (code -128) holds the metrics and stores the identity
-//  survivors. Before symbol 0 of a window every metric is 0 (first symbol
-//  flag, registered here from first2).
-//
+//  mlse_trellis.sv  One 4-state trellis with crosstalk select
 // ============================================================================
 
 module mlse_trellis
@@ -40,18 +7,17 @@ module mlse_trellis
 (
   input  logic                   clk,
 
-  // Stage 0: the sample in the group input register, the lane's thresholds
+  // Stage 0: sample and thresholds
   input  logic [SAMPLE_BITS-1:0] x0,
   input  logic [3*8-1:0]         thr,        // T[i] at [8i +: 8]
   output logic [1:0]             d1,         // tentative decision, stage 1
 
-  // Stage 1: the neighbours' tentative decisions (0 where missing) and the
-  // lane's tables
-  input  logic [1:0]             a1,         // left neighbour, lane l - 1
-  input  logic [1:0]             b1,         // right neighbour, lane l + 1
+  // Stage 1: neighbour decisions and crosstalk table
+  input  logic [1:0]             a1,         // left neighbour, lane l - 1, else 0
+  input  logic [1:0]             b1,         // right neighbour, lane l + 1, else 0
   input  logic [16*8-1:0]        xtab,       // X[e] at [8e +: 8]
 
-  // Stage 2: the lane's level entries as held in the previous cycle
+  // Stage 2: level table as held in the previous cycle
   input  logic [16*8-1:0]        lvl_rd,     // L[e] at [8e +: 8]
   input  logic                   first2,     // symbol 0 of a window in stage 2
 
@@ -156,8 +122,8 @@ module mlse_trellis
       l21 = less(cand[2], cand[1]);
       l31 = less(cand[3], cand[1]);
       l32 = less(cand[3], cand[2]);
-      // Predecessor p wins if it is less than every lower one and no higher
-      // one is less than it: the lowest p among the least candidates.
+      // Predecessor p wins when it is less than every lower one and no higher
+      // one is less than it, which gives the lowest p on a tie.
       w0 = !l10 && !l20 && !l30;
       w1 =  l10 && !l21 && !l31;
       w2 =  l20 &&  l21 && !l32;

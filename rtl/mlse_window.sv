@@ -1,93 +1,56 @@
 // ============================================================================
-//  mlse_window.sv  Window former partition: input stage, window buffer,
-//                  readers, LMS estimator and its 256x32
-// ============================================================================
-//
-//  Every port is registered inside the partition: in_valid and in_data by the
-//  input stage, rst_n and the cfg_ inputs here, and every output comes from a
-//  register. Cycle numbers are time-base cycles (specification 2.2): cycle n
-//  is the one in which beat n is on in_data.
-//
-//  Sample channel of group g: the reader output registers hold symbol j of
-//  pair k in cycle S + j - 1, S = 128 k + 34 g + 26, with smp_start[g] high
-//  together with symbol 0. Slot s, lane l at smp_data[64 g + (4 s + l) 8 +: 8].
-//
-//  Table channel: the output register holds a write to an accumulator word in
-//  the cycle after the write.
-//
-//  Cycle contract at the ports (cycles counted where the port is sampled):
-//    rst_n high from cycle R0        sts_table_ready from R0 + 257 (after 256
-//                                    initialization writes)
-//    cfg_enable high from cycle E,   start-up in E + 2 .. E + 271 (copy, then
-//    detector idle and ready         thresholds in the channel register in
-//                                    T0 - 11 .. T0), beat 0 in T0 = E + 272
-//    beat n accepted                 if cfg_enable was high in cycle n - 1
-//    cfg_enable low from cycle D     last accepted beat n_last = D - T0; the
-//                                    time base ends with n_last + 320, then
-//                                    one idle cycle, then a new start-up if
-//                                    cfg_enable is high
-//    cfg_table_req in cycle t        performed in the first usable cycle
-//                                    >= t + 1 (any while idle, phases 2, 3, 6
-//                                    and 7 while the time base runs, none in
-//                                    the initialization and start-up);
-//                                    sts_table_ack one cycle after a write,
-//                                    two after a read (with sts_table_rdata)
-//    accepted beat n, in_valid low   sts_erasure in n + 2
-//    frame f (sample not erased)     sts_error_* in 8 f + 8
-//    sts_running/starting/draining   the state of the same cycle; the cycle
-//                                    that first sees cfg_enable low counts as
-//                                    running
+//  mlse_window.sv  Window former partition
 // ============================================================================
 
 module mlse_window
   import mlse_pkg::*;
 (
-  input  logic                              clk,
-  input  logic                              rst_n,
+  input  logic                                    clk,
+  input  logic                                    rst_n,
   // West input
-  input  logic                              in_valid,
-  input  logic [IN_BITS-1:0]                in_data,
+  input  logic                                    in_valid,
+  input  logic [IN_BITS-1:0]                      in_data,
   // Sample channels to the groups
-  output logic [GROUPS-1:0]                 smp_start,
+  output logic [GROUPS-1:0]                       smp_start,
   output logic [GROUPS*TRELLISES*SAMPLE_BITS-1:0] smp_data,
   // Table channel to the groups
-  output logic                              tbl_valid,
-  output logic [1:0]                        tbl_lane,
-  output logic [1:0]                        tbl_table,
-  output logic [3:0]                        tbl_entry,
-  output logic [7:0]                        tbl_value,
+  output logic                                    tbl_valid,
+  output logic [1:0]                              tbl_lane,
+  output logic [1:0]                              tbl_table,
+  output logic [3:0]                              tbl_entry,
+  output logic [7:0]                              tbl_value,
   // Configuration from the top
-  input  logic                              cfg_enable,
-  input  logic [4*LANES-1:0]                cfg_mu,
-  input  logic [LANES-1:0]                  cfg_adapt,
-  input  logic [24*LANES-1:0]               cfg_threshold,
-  input  logic                              cfg_table_req,
-  input  logic                              cfg_table_write,
-  input  logic [7:0]                        cfg_table_addr,
-  input  logic [15:0]                       cfg_table_wdata,
+  input  logic                                    cfg_enable,
+  input  logic [4*LANES-1:0]                      cfg_mu,
+  input  logic [LANES-1:0]                        cfg_adapt,
+  input  logic [24*LANES-1:0]                     cfg_threshold,
+  input  logic                                    cfg_table_req,
+  input  logic                                    cfg_table_write,
+  input  logic [7:0]                              cfg_table_addr,
+  input  logic [15:0]                             cfg_table_wdata,
   // Status to the top
-  output logic                              sts_table_ack,
-  output logic [15:0]                       sts_table_rdata,
-  output logic                              sts_running,
-  output logic                              sts_starting,
-  output logic                              sts_draining,
-  output logic                              sts_table_ready,
-  output logic                              sts_erasure,
-  output logic                              sts_error_valid,
-  output logic [1:0]                        sts_error_lane,
-  output logic [7:0]                        sts_error_mag,
+  output logic                                    sts_table_ack,
+  output logic [15:0]                             sts_table_rdata,
+  output logic                                    sts_running,
+  output logic                                    sts_starting,
+  output logic                                    sts_draining,
+  output logic                                    sts_table_ready,
+  output logic                                    sts_erasure,
+  output logic                                    sts_error_valid,
+  output logic [1:0]                              sts_error_lane,
+  output logic [7:0]                              sts_error_mag,
   // Test
-  input  logic                              scan_en,
-  input  logic                              test_mode,
-  input  logic [WINDOW_CHAINS-1:0]          scan_in,
-  output logic [WINDOW_CHAINS-1:0]          scan_out
+  input  logic                                    scan_en,
+  input  logic                                    test_mode,
+  input  logic [WINDOW_CHAINS-1:0]                scan_in,
+  output logic [WINDOW_CHAINS-1:0]                scan_out
 );
 
   if (SLOTS != 2) begin : g_slots_check
     $error("mlse_window is written for SLOTS = 2");
   end
 
-  // Scan chains are stitched after the floorplan
+  // Tied low until the scan chains are stitched after the floorplan
   assign scan_out = '0;
 
   logic unused_test;
@@ -96,6 +59,7 @@ module mlse_window
   // --------------------------------------------------------------------------
   // Reset and configuration input registers
   // --------------------------------------------------------------------------
+
   logic                rst_q;
   logic                en_q;
   logic [4*LANES-1:0]  mu_q;
@@ -121,6 +85,7 @@ module mlse_window
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
+
   logic              st_init, st_idle, st_start;
   logic              tb_act, tb_start, accept, tb_ge16;
   logic [11:0]       tb_n;
@@ -160,6 +125,7 @@ module mlse_window
   // --------------------------------------------------------------------------
   // Input stage
   // --------------------------------------------------------------------------
+
   logic [IN_BITS-1:0]         beat_smp;
   logic                       beat_tb, beat_ok;
   logic                       beat_fb;
@@ -193,25 +159,27 @@ module mlse_window
   // --------------------------------------------------------------------------
   // Window buffer
   // --------------------------------------------------------------------------
+
   logic [LANES*SLOTS*WORD_BITS-1:0] rdata;
 
   mlse_window_buffer u_buffer (
-    .clk       (clk),
-    .rst_n     (rst_q),
-    .tb_start  (tb_start),
+    .clk        (clk),
+    .rst_n      (rst_q),
+    .tb_start   (tb_start),
     .word_data  (word_data),
     .word_wen   (word_wen),
     .word_waddr (word_waddr),
     .word_w     (word_w),
-    .ren       (ren),
-    .raddr     (raddr),
-    .rd_w0     (rd_w0),
-    .rdata     (rdata)
+    .ren        (ren),
+    .raddr      (raddr),
+    .rd_w0      (rd_w0),
+    .rdata      (rdata)
   );
 
   // --------------------------------------------------------------------------
   // Readers: group g, slot s, lane l from bank s of lane l
   // --------------------------------------------------------------------------
+
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -228,6 +196,7 @@ module mlse_window
   // --------------------------------------------------------------------------
   // LMS estimator and table port
   // --------------------------------------------------------------------------
+
   mlse_lms u_lms (
     .clk             (clk),
     .rst_n           (rst_q),

@@ -1,30 +1,6 @@
 // ============================================================================
 //  mlse_window_control.sv  Start-up, time base, drain and pair schedule
 // ============================================================================
-//
-//  States (one-hot):
-//    INIT   after a core reset: the LMS unit writes the default table into all
-//           256 words (init_done on the last word), then TABLE_READY
-//    IDLE   no time base; table accesses are served at once
-//    START  start-up copy and threshold broadcast (start_done on the last
-//           cycle); RUN follows if CTRL.ENABLE is still set, else IDLE
-//    RUN    time base running, a beat accepted in every cycle with ENABLE
-//    DRAIN  time base running with erased beats, 320 cycles after the last
-//           accepted beat n_last, then IDLE (and START if ENABLE is set)
-//
-//  tb_n is the time-base cycle n (mod 4096) during RUN and DRAIN; it is 0 in
-//  the first RUN cycle. A cycle of RUN with ENABLE low is the first cycle of
-//  the drain (its beat is not accepted).
-//
-//  Pair schedule: pair k of group g starts in S = 128 k + 34 g + 26 (symbol 0
-//  in the group's input register). Word i (0 .. 15) of both windows is read
-//  from the banks in cycle R = S - 3 + 8 i (read enable and address from
-//  registers), the readers load the read data at the end of R + 1, so the
-//  reader's output register holds symbol 8 i in cycle S - 1 + 8 i. The
-//  decision for a fetch is made in R - 1. A pair starts only if beat 16 w0
-//  (w0 = 8 k + 2 g) was accepted, i.e. 16 w0 <= n_last; the flag is taken in
-//  cycle 128 k + 32 g.
-// ============================================================================
 
 module mlse_window_control
   import mlse_pkg::*;
@@ -48,7 +24,7 @@ module mlse_window_control
   output logic               ren,
   output logic [6:0]         raddr,
   output logic [7:0]         rd_w0,
-  // Reader load strobes (registered): read data valid, load at the end
+  // Reader loads (registered), read data valid in that cycle
   output logic [GROUPS-1:0]  load,
   // Sample channel start (output register)
   output logic [GROUPS-1:0]  smp_start,
@@ -62,11 +38,12 @@ module mlse_window_control
   // --------------------------------------------------------------------------
   // State machine
   // --------------------------------------------------------------------------
-  logic       st_run;
-  logic       st_drain;
-  logic       ready_q;
-  logic [8:0] dcnt_q;
-  logic       n_init, n_idle, n_start, n_run, n_drain, n_ready;
+
+  logic        st_run;
+  logic        st_drain;
+  logic        ready_q;
+  logic [8:0]  dcnt_q;                 // drain cycles left
+  logic        n_init, n_idle, n_start, n_run, n_drain, n_ready;
   logic [11:0] n_tb;
 
   always_comb begin
@@ -136,19 +113,22 @@ module mlse_window_control
       else if (st_drain)  dcnt_q <= dcnt_q - 9'd1;
       // Time base
       tb_start <= n_run & ~st_run;
-      tb_n  <= n_tb;
-      tb_ph <= 8'd1 << n_tb[2:0];
+      tb_n     <= n_tb;
+      tb_ph    <= 8'd1 << n_tb[2:0];
       if (!tb_act)                  tb_ge16 <= 1'b0;
       else if (tb_n[3:0] == 4'd15)  tb_ge16 <= 1'b1;
     end
   end
 
+  // A RUN cycle with ENABLE low is already the first drain cycle, and its
+  // beat is not accepted.
   assign tb_act = st_run | st_drain;
   assign accept = st_run & en;
 
   // --------------------------------------------------------------------------
   // Pair schedule
   // --------------------------------------------------------------------------
+
   logic [GROUPS-1:0] flag_q;    // beat 128 k + 32 g accepted
   logic [GROUPS-1:0] act_q;     // pair of group g in progress
   logic [GROUPS-1:0] fetch;     // group g fetches in the next cycle
@@ -161,7 +141,7 @@ module mlse_window_control
     ra_d = '0;
     w0_d = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      // x = (R - 1) - (S - 4) = 128 k + 8 i in the cycle before fetch i
+      // x = 128 k + 8 i in the cycle before fetch i, which reads in S - 3 + 8 i
       x[g]     = tb_n - 12'(34 * g + PAIR_OFFSET - 4);
       first[g] = (x[g][6:3] == 4'd0);
       fetch[g] = tb_act && (x[g][2:0] == 3'd0) && (first[g] ? flag_q[g] : act_q[g]);

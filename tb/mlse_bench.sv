@@ -1,22 +1,5 @@
 // ============================================================================
-//  mlse_bench.sv  The slice's testbench: traffic, AXI master, model checks, runs
-// ============================================================================
-//
-//  Conventions. The bench drives and samples at falling edges of clk. Cycle P
-//  is the clk cycle that ends with rising edge number P: a beat driven for
-//  cycle P is sampled by the design at edge P, and rec_ov[P] / rec_od[P] are
-//  the outputs that the design shows during cycle P. Time-base cycle n
-//  (specification 2.2) is absolute cycle P0 + n, P0 being read from the
-//  ERASURES register (interface 3.1).
-//
-//  Checks. (a) every output beat against the model (model/mlse_model.sv),
-//  out_valid and out_data in every cycle; (b) the symbol error rate against
-//  the transmitted symbols; (c) the k-th valid output beat leaves exactly
-//  LATENCY cycles after the k-th accepted valid input beat, measured; AXI
-//  responses, response times, register contents and statistics.
-//
-//  The bench lives in a class (reached through a virtual interface), so that
-//  the simulator compiles its tasks as functions instead of inlining them.
+//  mlse_bench.sv  Testbench class with traffic, AXI master, checks and runs
 // ============================================================================
 
 package mlse_bench_pkg;
@@ -27,17 +10,19 @@ package mlse_bench_pkg;
 
   localparam int MAXC       = 90000;  // recorded cycles
   localparam int GRACE      = 12;     // cycles after a core reset edge not judged strictly
-  localparam int REG_BOUND  = 8;      // axi_clk cycles (interface 3.3)
-  localparam int TBL_BOUND  = 16;
+  localparam int REG_BOUND  = 8;      // response bounds, axi_clk cycles
+  localparam int TBL_BOUND  = 16;     // table word while running
   localparam int WAIT_BOUND = 200;    // table access waiting for init or copy
   localparam int DMAX       = 40;     // forwarding delays searched (clk cycles)
 
+  // Driven beat and its transmitted symbols
   typedef struct {
     bit           v;
     logic [191:0] d;
     logic [47:0]  t;
   } beat_t;
 
+  // AXI access as logged
   typedef struct {
     bit   write;
     int   addr;       // byte address
@@ -49,6 +34,7 @@ package mlse_bench_pkg;
     int   seg;        // segment running at the handshake, else -1
   } acc_t;
 
+  // One time base of the run
   class seg_c;
     int  id;
     int  P0;
@@ -78,6 +64,8 @@ package mlse_bench_pkg;
     bit  starting_seen;
   endclass
 
+  // A class rather than a module, because the simulator inlines module tasks
+  // but compiles class tasks as functions.
   class mlse_bench;
 
     virtual mlse_tb_if vif;
@@ -93,13 +81,15 @@ package mlse_bench_pkg;
     mlse_prng    rng;        // bench decisions
     mlse_prng    jrng;       // junk data and gaps
 
-    // records, indexed by cycle
+    // Records by cycle P, the clk cycle that ends with rising edge P. The
+    // bench drives and samples at falling edges, and a beat driven for cycle
+    // P is sampled by the design at edge P.
     logic         rec_iv [];
     logic [191:0] rec_id [];
     logic [47:0]  rec_tx [];
     logic         rec_ov [];
     logic [47:0]  rec_od [];
-    // expectation: kind 0 zero, 1 model, 2 not judged, 3 model or zero
+    // Expectation, kind 0 zero, 1 model, 2 not judged, 3 model or zero
     logic         exp_ov [];
     logic [47:0]  exp_od [];
     byte          exp_kind [];
@@ -130,25 +120,25 @@ package mlse_bench_pkg;
     int     seg_P0_now   = -1;     // time base of the running segment (for gaps)
     int     seg_first_P  = -1;     // cycle of the first valid beat of a segment
 
-    // latency monitor
+    // Latency monitor
     bit     lat_push_en  = 0;
     int     lat_q [$];
     int     lat_meas     = -1;
     int     lat_checked  = 0;
     int     lat_clear_at = -1;
 
-    // core reset bookkeeping
+    // Core reset bookkeeping
     int     rst_low_since = 0;
 
     function logic [191:0] junk_beat();
       logic [191:0] d;
       for (int q = 0; q < 6; q++) d[32 * q +: 32] = jrng.next32();
-      // some erasure-like and clip-like codes as well
+      // Some erasure codes as well
       if (jrng.chance(300000)) d[7:0] = 8'h80;
       return d;
     endfunction
 
-    // structured gaps of the erasures run, n = time-base beat
+    // Structured gaps of the erasures run, n = time-base beat
     function bit forced_gap(int n);
       int w, r, sel;
       if (n < 40) return 0;
@@ -191,7 +181,7 @@ package mlse_bench_pkg;
       return b;
     endfunction
 
-    // peek the beat that will be driven in cycle P (P >= next driven cycle)
+    // Beat of cycle P, driven or queued
     function bit peek_beat(int P, output bit v, output logic [191:0] d);
       int idx;
       v = 0;
@@ -213,7 +203,7 @@ package mlse_bench_pkg;
       beat_t b;
       P = vif.cyc + 1;
       if (P < MAXC) begin
-        // outputs of cycle P
+        // Outputs of cycle P
         rec_ov[P] = vif.out_valid;
         rec_od[P] = vif.out_data;
         if (lat_clear_at >= 0 && P >= lat_clear_at) begin
@@ -237,7 +227,7 @@ package mlse_bench_pkg;
             lat_checked++;
           end
         end
-        // beat of cycle P
+        // Beat of cycle P
         if (tmode == 0) begin
           fut_q.delete();
           b.v = 0;
@@ -266,9 +256,10 @@ package mlse_bench_pkg;
     // --------------------------------------------------------------------------
     //  AXI4-Lite master
     // --------------------------------------------------------------------------
-    //  Drive slot: the falling edge of clk right after an axi_clk rising edge.
-    //  Sample slot: the falling edge of clk right before the next one; the
-    //  handshake happens at the following rising edge, cycle cyc + 1.
+
+    // Signals are driven at the falling clk edge after a rising axi_clk edge.
+    // They are sampled at the falling clk edge before the next rising axi_clk
+    // edge, which completes the handshake in cycle cyc + 1.
 
     acc_t  acc_log [$];
     int    r_out = 0;           // outstanding read responses
@@ -292,7 +283,7 @@ package mlse_bench_pkg;
       repeat (n) @(negedge vif.clk);
     endtask
 
-    // spurious responses, seen at drive slots
+    // Spurious responses, seen at drive slots
     function void on_negedge_axi();
       if (vif.axi_clk === 1'b1 && axi_judge && vif.axi_rst_n === 1'b1) begin
         if (vif.rvalid === 1'b1 && r_out == 0) fail("RVALID with no read outstanding");
@@ -300,7 +291,7 @@ package mlse_bench_pkg;
         if (vif.rvalid === 1'bx || vif.bvalid === 1'bx || vif.arready === 1'bx || vif.awready === 1'bx || vif.wready === 1'bx)
           fail("AXI handshake output unknown");
       end
-      // ready signals low while the core is in reset (after the synchronizer)
+      // Readies low while the core is in reset
       if (vif.axi_clk === 1'b0 && rst_low_since >= 8) begin
         if (vif.arready === 1'b1 || vif.awready === 1'b1 || vif.wready === 1'b1)
           fail("AXI ready high while the core is in reset");
@@ -359,7 +350,10 @@ package mlse_bench_pkg;
     task aw_send(input int addr, input logic [31:0] d, input logic [3:0] s, output int h);
       bit a, w;
       int n;
-      a = 0; w = 0; n = 0; h = -1;
+      a = 0;
+      w = 0;
+      n = 0;
+      h = -1;
       if (!(axi_now && vif.axi_clk === 1'b1)) drive_slot();
       axi_now = 0;
       vif.awaddr  = addr[11:0];
@@ -372,7 +366,10 @@ package mlse_bench_pkg;
         sample_slot();
         ha = vif.awvalid && vif.awready === 1'b1;
         hw = vif.wvalid && vif.wready === 1'b1;
-        if (ha) begin a = 1; h = vif.cyc + 1; end
+        if (ha) begin
+          a = 1;
+          h = vif.cyc + 1;
+        end
         if (hw) w = 1;
         if (a && w) b_out++;
         drive_slot();
@@ -458,7 +455,7 @@ package mlse_bench_pkg;
       log_acc(1, addr, d, s, h, rc, resp);
     endtask
 
-    // read and compare
+    // Read and compare
     task rd_expect(input int addr, input logic [31:0] exp, input logic [1:0] exp_resp = 2'b00,
                              input logic [31:0] mask = 32'hFFFF_FFFF);
       logic [31:0] d;
@@ -501,7 +498,9 @@ package mlse_bench_pkg;
       for (int l = 0; l < 4; l++) begin
         sh_mu[l] = 6;
         sh_adapt[l] = 0;
-        sh_thr[l][0] = -64; sh_thr[l][1] = 0; sh_thr[l][2] = 64;
+        sh_thr[l][0] = -64;
+        sh_thr[l][1] = 0;
+        sh_thr[l][2] = 64;
       end
       sh_enable = 0;
       stats_reset();
@@ -526,17 +525,19 @@ package mlse_bench_pkg;
     endtask
 
     task set_lane_thr(int l, int t0, int t1, int t2);
-      sh_thr[l][0] = t0; sh_thr[l][1] = t1; sh_thr[l][2] = t2;
+      sh_thr[l][0] = t0;
+      sh_thr[l][1] = t1;
+      sh_thr[l][2] = t2;
       wr_expect(REG_LANE_THR + 4 * l, thr_reg(l));
     endtask
 
-    // idle table write (the detector idle or waiting), kept in the shadow
+    // Table write while idle, kept in the shadow
     task tbl_write_idle(int a, int v);
       wr_expect(REG_TABLE + 4 * a, {16'h0000, 16'(v)}, 4'b0011);
       sh_ram[a] = v & 16'hFFFF;
     endtask
 
-    // start-up table that matches the channel
+    // Start-up table matched to the channel
     task program_matched_startup();
       for (int l = 0; l < 4; l++)
         for (int e = 0; e < 16; e++) begin
@@ -592,7 +593,7 @@ package mlse_bench_pkg;
         wr_expect(REG_CTRL, 32'h1, 4'b0001);
         sh_enable = 1;
       end
-      // wait for RUNNING; the start-up copy shows STARTING on the way
+      // Wait for RUNNING, with STARTING on the way
       n = 0;
       s.starting_seen = 0;
       forever begin
@@ -608,7 +609,7 @@ package mlse_bench_pkg;
       if (n > 0 && !s.starting_seen) fail("STATUS.STARTING never seen before STATUS.RUNNING");
       if (st[1] === 1'b1 || st[2] === 1'b1) fail($sformatf("STATUS 0x%08x when running", st));
       clk_wait(16 + settle);
-      // in_valid low until the first valid beat, then valid for a while
+      // in_valid low until the first valid beat, then a gap-free stretch
       seg_first_P = -1;
       lat_push_en = 1;
       nogap_until = vif.cyc + 1 + 160;
@@ -621,6 +622,9 @@ package mlse_bench_pkg;
       P_first = seg_first_P;
       clk_wait(8);
       s.first_P = P_first;
+
+      // ERASURES counts the time-base beats before the first valid one, which
+      // places time-base cycle 0.
       rd_value(REG_ERASURES, er);
       n = int'(er) - s.E_base;
       s.P0 = P_first - n;
@@ -634,7 +638,7 @@ package mlse_bench_pkg;
       tbl_slow = 0;
     endtask
 
-    // Clear CTRL.ENABLE in traffic; traffic goes on for traffic_after cycles
+    // Clear CTRL.ENABLE while traffic goes on for traffic_after cycles
     task stop_cut(seg_c s, int traffic_after = 24);
       logic [1:0] r;
       logic [31:0] er;
@@ -655,7 +659,7 @@ package mlse_bench_pkg;
       s.E_cut = int'(er);
     endtask
 
-    // After the outputs of the cut are out: number of accepted beats
+    // Accepted beats of a cut segment, once its outputs are out
     task stop_resolve(seg_c s);
       int target, cnt, n_lo, n_hi, N, last_out;
       target = s.E_cut - s.E_base;
@@ -687,7 +691,7 @@ package mlse_bench_pkg;
       if (N < s.dis_h - s.P0 - 2 || N > s.dis_rc - s.P0 + 40)
         fail($sformatf("cut at beat %0d outside the CTRL write (time base %0d .. %0d)",
                        N, s.dis_h - s.P0, s.dis_rc - s.P0));
-      // what is left in the latency queue is what was dropped
+      // Dropped beats left in the latency queue
       begin
         int dropped;
         dropped = 0;
@@ -729,7 +733,7 @@ package mlse_bench_pkg;
       if (st[3] !== 1'b1) fail($sformatf("STATUS 0x%08x after the drain: TABLE_READY low", st));
     endtask
 
-    // abort by a core reset: the edge in cycle R
+    // Segment ended by a core reset edge in cycle R
     function void abort_segment(seg_c s, int R);
       s.aborted = 1;
       s.R = R;
@@ -841,7 +845,7 @@ package mlse_bench_pkg;
       if (s.ram0_from_prev && s.id > 0) begin
         for (int a = 0; a < 256; a++) s.ram0[a] = segs[s.id - 1].final_ram[a];
       end
-      // table accesses of this segment that reached the model
+      // Table accesses of the segment
       foreach (acc_log[i]) begin
         if (acc_log[i].seg != s.id || acc_log[i].addr < 'h400) continue;
         if (acc_log[i].write) begin
@@ -850,7 +854,7 @@ package mlse_bench_pkg;
             fail($sformatf("table write 0x%03x with strobes %b answered OKAY", acc_log[i].addr, acc_log[i].strb[3:0]));
         end else if (acc_log[i].resp == 0) rl.push_back(acc_log[i]);
       end
-      // the delay can't exceed the response
+      // Delays bounded by the response
       dmax_w = DMAX;
       foreach (wl[i]) if (wl[i].rc - wl[i].h - 1 < dmax_w) dmax_w = wl[i].rc - wl[i].h - 1;
       dmax_r = DMAX;
@@ -872,7 +876,7 @@ package mlse_bench_pkg;
         bit rb_ok;
         e = make_engine(s, dw, 0, dmax_r, 0, wl, rl);
         e.run(s.nrec);
-        // landing vector and reads
+        // Write landing cycles and reads
         sig = "";
         foreach (e.write_land[i]) sig = {sig, $sformatf("%0d,", e.write_land[i])};
         if (e.write_land.size() != wl.size()) continue;
@@ -940,7 +944,7 @@ package mlse_bench_pkg;
       end
       if (!found) begin
         if (best_dr < 0 && rl.size() > 0) begin
-          // show the reads that no delay explains
+          // Reads that no delay explains
           int shown;
           shown = 0;
           foreach (rl[r]) begin
@@ -968,7 +972,7 @@ package mlse_bench_pkg;
         if (wl.size() > 0 || rl.size() > 0)
           fail($sformatf("segment %0d: no forwarding delay 0..%0d explains the outputs, reads and table", s.id, dmax_w));
       end
-      // expectations into the global arrays
+      // Expected outputs
       begin
         int se;
         se = span_end(s);
@@ -982,7 +986,7 @@ package mlse_bench_pkg;
           exp_kind[P] = (s.aborted && P >= s.R) ? 3 : 1;
         end
       end
-      // statistics and symbol errors (outputs as observed, judged above)
+      // Statistics and symbol errors of the observed outputs
       s.decisions = 0;
       s.sym_errors = 0;
       begin
@@ -1040,7 +1044,7 @@ package mlse_bench_pkg;
     // --------------------------------------------------------------------------
     //  Resets
     // --------------------------------------------------------------------------
-    // mark the outputs around a core reset edge in cycle R
+    // Outputs around a core reset edge in cycle R
     function void reset_marks(int R);
       for (int P = R; P < R + GRACE && P < MAXC; P++)
         if (exp_kind[P] == 0) exp_kind[P] = 3;
@@ -1048,8 +1052,9 @@ package mlse_bench_pkg;
       lat_push_en = 0;
     endfunction
 
-    // core reset: low for 'cycles' clk cycles, released so that the first
-    // rising edge that sees it high is an axi_clk edge (phase 0) or not (1)
+    // Core reset, low for 'cycles' clk cycles. Phase 0 releases it so that
+    // the first rising edge that sees it high is an axi_clk edge, phase 1 so
+    // that it is not.
     task core_reset(int cycles, int phase = 0);
       int R;
       @(negedge vif.clk);
@@ -1166,10 +1171,9 @@ package mlse_bench_pkg;
     // --------------------------------------------------------------------------
     //  Runs
     // --------------------------------------------------------------------------
-    // ---- common set-ups ------------------------------------------------------
+    // Common set-ups
 
-    // channel with ISI and crosstalk, start-up table matched to it, per-lane
-    // thresholds and LMS step
+    // Channel with ISI and crosstalk, matched start-up table, lane settings
     task setup_matched(int mu0, bit adapt, real snr = 19.0);
       ch.isi = 0.15;
       ch.xt = 0.05;
@@ -1180,7 +1184,7 @@ package mlse_bench_pkg;
       program_matched_startup();
     endtask
 
-    // configuration registers against the shadow
+    // Configuration registers against the shadow
     task check_config();
       rd_expect(REG_CTRL, {31'd0, sh_enable});
       for (int l = 0; l < 4; l++) begin
@@ -1189,7 +1193,7 @@ package mlse_bench_pkg;
       end
     endtask
 
-    // reset values of every register but TABLE and STATUS
+    // Reset values of every register but TABLE and STATUS
     task check_reset_values();
       rd_expect(REG_CTRL, 0);
       rd_expect(REG_ID, ID_VALUE);
@@ -1204,7 +1208,7 @@ package mlse_bench_pkg;
       end
     endtask
 
-    // frame f's level and crosstalk words, from the beats driven or queued
+    // Level and crosstalk words of frame f
     function bit frame_words(seg_c s, int f, output int la, output int xa);
       int n, l, i, x, c, a, b, p;
       bit v;
@@ -1237,7 +1241,7 @@ package mlse_bench_pkg;
       return 1;
     endfunction
 
-    // the next axi_clk edge at which a handshake can happen if the slave is ready
+    // Earliest handshake edge of a new access
     function int next_handshake();
       int e;
       e = vif.cyc + 1;
@@ -1245,7 +1249,7 @@ package mlse_bench_pkg;
       return e + 2;               // valid driven after it, taken at the following edge
     endfunction
 
-    // ---- run: workload --------------------------------------------------------
+    // Workload run
     task run_workload();
       seg_c s;
       int from, cnt;
@@ -1265,7 +1269,7 @@ package mlse_bench_pkg;
       check_segment(s);
       check_stats();
       check_config();
-      // throughput over 1000 cycles of the gap-free stretch
+      // Throughput over 1000 cycles of the gap-free stretch
       from = nogap_from + 50 + LATENCY;
       cnt = 0;
       for (int P = from; P < from + 1000; P++) if (rec_ov[P] === 1'b1) cnt += 6;
@@ -1283,7 +1287,7 @@ package mlse_bench_pkg;
       end
     endtask
 
-    // ---- run: erasures ----------------------------------------------------------
+    // Erasures run
     task run_erasures();
       seg_c s;
       setup_matched(7, 1);
@@ -1302,7 +1306,7 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
-    // ---- run: core_reset --------------------------------------------------------
+    // Core reset run
     task run_core_reset();
       seg_c s1, s2;
       logic [31:0] d;
@@ -1312,7 +1316,7 @@ package mlse_bench_pkg;
       s1.ser_bound = 1.0e-3;
       start_segment(s1);
       clk_wait(2600 + rng.below(200));
-      // the core reset alone, traffic going on through it
+      // Core reset alone, traffic going on
       core_reset(7, rng.below(2));
       clk_wait(120);
       tmode = 0;
@@ -1320,12 +1324,12 @@ package mlse_bench_pkg;
       check_reset_values();
       rd_value(REG_STATUS, d);
       if (d[2:0] !== 3'b000 || d[31:4] !== 0) fail($sformatf("STATUS 0x%08x after a core reset", d));
-      // the table holds the default again, also the words written before
+      // Default table again, also in the words written before
       for (int a = 0; a < 256; a += 9) rd_expect(REG_TABLE + 4 * a, default_word(a));
       tbl_slow = 0;
       rd_expect(REG_TABLE + 4 * 128, default_word(128));
       rd_expect(REG_TABLE + 4 * 255, default_word(255));
-      // restart
+      // Restart
       setup_matched(5, 1);
       s2 = new_segment();
       s2.ser_on = 1;
@@ -1338,20 +1342,20 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
-    // ---- run: axi_reset ---------------------------------------------------------
+    // AXI reset run
     task run_axi_reset();
       seg_c s;
       int h, rc;
       logic [31:0] d;
       logic [1:0] r;
-      // A: table read pending during the table initialization, AXI reset
+      // AXI reset with a table read pending in the initialization
       ar_send(REG_TABLE + 4 * 5, h);
       clk_wait(10);
       axi_reset(2);
       axi_now = 1;
       rd_expect(REG_ID, ID_VALUE);               // first axi_clk cycle after it
       rd_expect(REG_LATENCY, LATENCY);
-      // B: table write pending during the initialization, AXI reset
+      // AXI reset with a table write pending in the initialization
       core_reset(8);
       aw_send(REG_TABLE + 4 * 130, 32'h0000_1234, 4'b0011, h);
       clk_wait(12);
@@ -1362,7 +1366,7 @@ package mlse_bench_pkg;
       wait_table_ready();
       rd_expect(REG_TABLE + 4 * 130, 32'h0000_1234);
       rd_expect(REG_TABLE + 4 * 131, default_word(131));
-      // C: traffic, AXI resets with RVALID high and with a table read pending
+      // AXI resets in traffic, with RVALID high and with a table read pending
       setup_matched(6, 1);
       s = new_segment();
       s.ser_on = 1;
@@ -1371,7 +1375,7 @@ package mlse_bench_pkg;
       clk_wait(800);
       for (int i = 0; i < 3; i++) begin
         int n;
-        // a read left with RVALID high
+        // Read left with RVALID high
         ar_send(REG_LANE_CFG + 4 * i, h);
         n = 0;
         vif.rready = 1'b0;
@@ -1383,11 +1387,11 @@ package mlse_bench_pkg;
         repeat (2 + i) sample_slot();
         if (vif.rvalid !== 1'b1) fail("RVALID fell without RREADY");
         axi_reset(1 + i);
-        // an access in the first axi_clk cycle after the reset
+        // Access in the first axi_clk cycle after the reset
         axi_now = 1;
         rd_expect(REG_LANE_CFG + 4 * i, {23'd0, sh_adapt[i], 4'd0, 4'(sh_mu[i])});
         clk_wait(200 + rng.below(100));
-        // a table read pending at the AXI reset: its reply is discarded
+        // Table read pending at the AXI reset, reply discarded
         ar_send(REG_TABLE + 4 * (32 * i + 5), h);
         axi_reset(1);
         axi_now = (i != 1);
@@ -1405,18 +1409,18 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
-    // ---- run: reset_access ------------------------------------------------------
+    // Reset access run
     task run_reset_access();
       int h, rc;
       logic [31:0] d;
       logic [1:0] r;
       wait_table_ready();
-      // an access in the first axi_clk cycle after each core reset, the reset
-      // released on both clk phases relative to axi_clk
+      // Access in the first axi_clk cycle after each core reset, released on
+      // both clk phases
       for (int ph = 0; ph < 2; ph++)
         for (int k = 0; k < 4; k++) begin
           core_reset(6 + rng.below(4), ph);
-          axi_now = (ph == 1);        // released in a drive slot: start now
+          axi_now = (ph == 1);        // released in a drive slot
           case (k)
             0: rd_expect(REG_ID, ID_VALUE);
             1: begin
@@ -1436,7 +1440,7 @@ package mlse_bench_pkg;
           endcase
           tbl_slow = 1;
         end
-      // an access in the first axi_clk cycle after an AXI reset
+      // Access in the first axi_clk cycle after an AXI reset
       wait_table_ready();
       axi_reset(2);
       axi_now = 1;
@@ -1446,9 +1450,11 @@ package mlse_bench_pkg;
       wr_expect(REG_LANE_THR, 32'h0050_10B0);
       axi_reset(2);
       rd_expect(REG_ID, ID_VALUE);
-      sh_thr[0][0] = -80; sh_thr[0][1] = 16; sh_thr[0][2] = 80;
+      sh_thr[0][0] = -80;
+      sh_thr[0][1] = 16;
+      sh_thr[0][2] = 80;
       rd_expect(REG_LANE_THR, 32'h0050_10B0);
-      // a one-cycle core reset while a table access waits (initialization)
+      // One-cycle core reset while a table access waits for the initialization
       for (int k = 0; k < 2; k++) begin
         core_reset(6);
         if (k == 0) ar_send(REG_TABLE + 4 * 7, h);
@@ -1467,7 +1473,7 @@ package mlse_bench_pkg;
       end
       wait_table_ready();
       rd_expect(REG_TABLE + 4 * 8, default_word(8));
-      // a one-cycle core reset while a table access waits for the start-up copy
+      // One-cycle core reset while a table access waits for the start-up copy
       for (int k = 0; k < 2; k++) begin
         wait_table_ready();
         wr_expect(REG_CTRL, 32'h1, 4'b0001);
@@ -1490,7 +1496,7 @@ package mlse_bench_pkg;
       if (d !== 32'h8) fail($sformatf("STATUS 0x%08x when idle", d));
     endtask
 
-    // ---- run: table_access ------------------------------------------------------
+    // Table access run
     task run_table_access();
       seg_c s;
       int nt;
@@ -1508,8 +1514,8 @@ package mlse_bench_pkg;
         logic [1:0] r;
         kind = (i < 64) ? 0 : (i < 84) ? 1 : (i < 96) ? 2 : 3;
         if (kind == 3) begin
-          // a large step of a crosstalk entry of a middle lane, restored
-          // later: the first symbol that uses it shows the t + 3 rule
+          // Large step of a middle lane's crosstalk entry, restored later.
+          // The first symbol that uses it shows the t + 3 rule.
           int l, e, w0;
           l = 1 + rng.below(2);
           e = rng.below(16);
@@ -1558,10 +1564,10 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
-    // ---- run: startup -----------------------------------------------------------
+    // Start-up run
     task run_startup();
       seg_c s1, s2;
-      // random start-up words (some at the limits), thresholds and LMS steps
+      // Random start-up words, thresholds and LMS steps
       ch.isi = 0.15;
       ch.xt = 0.05;
       ch.set_snr(19.0);
@@ -1585,7 +1591,7 @@ package mlse_bench_pkg;
         set_lane_thr(l, t0, t1, t2);
         set_lane_cfg(l, (l == 0) ? 0 : rng.below(16), (l != 3) ? 1 : rng.below(2));
       end
-      // the group tables must be the integer parts of what the RAM holds
+      // Start-up words read back
       for (int a = 128; a < 256; a += 5) rd_expect(REG_TABLE + 4 * a, sh_ram[a]);
       s1 = new_segment();
       start_segment(s1);
@@ -1594,7 +1600,7 @@ package mlse_bench_pkg;
       readback(s1, 0, 255);
       check_segment(s1);
       check_stats();
-      // extreme tables, no adaptation: saturated branch metrics and ties
+      // Extreme tables without adaptation, for saturated metrics and ties
       for (int a = 128; a < 256; a++) begin
         int v;
         case (rng.below(4))
@@ -1616,7 +1622,7 @@ package mlse_bench_pkg;
       readback(s1, 0, 127);
       check_segment(s1);
       check_stats();
-      // core reset, then software sets only the enable: default table
+      // Core reset and only CTRL.ENABLE, for the default table
       core_reset(9, 1);
       ch.isi = 0.0;
       ch.xt = 0.0;
@@ -1632,13 +1638,13 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
-    // ---- run: registers ---------------------------------------------------------
+    // Registers run
     task run_registers();
       seg_c s;
       logic [31:0] d, d2;
       logic [1:0] r;
       int unmapped [$];
-      // reset values, before and after the table initialization
+      // Reset values before and after the table initialization
       check_reset_values();
       rd_value(REG_STATUS, d);
       if (d[2:0] !== 3'b000 || d[31:4] !== 0) fail($sformatf("STATUS 0x%08x after reset", d));
@@ -1650,9 +1656,9 @@ package mlse_bench_pkg;
       wait_table_ready();
       rd_expect(REG_STATUS, 32'h8);
       for (int a = 0; a < 256; a++) rd_expect(REG_TABLE + 4 * a, default_word(a));
-      // unmapped writes
+      // Unmapped writes
       foreach (unmapped[i]) if (i % 2 == 0) wr_expect(unmapped[i], 32'hFFFF_FFFF, 4'hF, 2'b10);
-      // read-only registers ignore writes
+      // Writes to read-only registers
       wr_expect(REG_STATUS, 32'hFFFF_FFFF);
       wr_expect(REG_ID, 32'h0);
       wr_expect(REG_ERASURES, 32'h1234);
@@ -1661,13 +1667,13 @@ package mlse_bench_pkg;
       for (int q = 0; q < 16; q++) wr_expect(REG_HISTOGRAM + 4 * q, 32'h77);
       check_reset_values();
       rd_expect(REG_STATUS, 32'h8);
-      // CTRL: strobes and unlisted bits (never enabling here)
+      // CTRL strobes and unlisted bits, never enabling
       wr_expect(REG_CTRL, 32'h1, 4'b0000);
       wr_expect(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
       wr_expect(REG_CTRL, 32'hFFFF_FFFE, 4'b1111);
       rd_expect(REG_CTRL, 0);
       rd_expect(REG_STATUS, 32'h8);
-      // LANE_CFG and LANE_THR: every lane, every byte strobe
+      // LANE_CFG and LANE_THR byte strobes
       for (int l = 0; l < 4; l++) begin
         int a;
         a = REG_LANE_CFG + 4 * l;
@@ -1692,9 +1698,11 @@ package mlse_bench_pkg;
         rd_expect(a, 32'h0022_CC44);
         wr_expect(a, 32'hFF40_00C0);
         rd_expect(a, 32'h0040_00C0);
-        sh_thr[l][0] = -64; sh_thr[l][1] = 0; sh_thr[l][2] = 64;
+        sh_thr[l][0] = -64;
+        sh_thr[l][1] = 0;
+        sh_thr[l][2] = 64;
       end
-      // table words: strobes
+      // Table word strobes
       for (int k = 0; k < 16; k++) begin
         logic [3:0] sb;
         sb = 4'(k);
@@ -1709,7 +1717,7 @@ package mlse_bench_pkg;
       wr_expect(REG_TABLE + 4 * 202, 32'hFFFF_FFFF, 4'b1111);
       rd_expect(REG_TABLE + 4 * 202, 32'h0000_FFFF);
       for (int a = 200; a < 203; a++) tbl_write_idle(a, default_word(a));
-      // a write and a read presented in the same axi_clk cycle
+      // Write and read in the same axi_clk cycle
       for (int i = 0; i < 2; i++) begin
         logic [31:0] nv;
         nv = (i == 0) ? 32'h0038_F8C8 : 32'h0040_00C0;
@@ -1728,7 +1736,7 @@ package mlse_bench_pkg;
       if (d2 !== 32'h0000_4242) fail($sformatf("read beside a write of TABLE[77]: 0x%08x", d2));
       tbl_write_idle(77, default_word(77));
       check_config();
-      // statistics from a short run on the default table, then STAT_CLEAR
+      // Statistics of a short run, then STAT_CLEAR
       ch.isi = 0.0;
       ch.xt = 0.0;
       ch.set_snr(19.0);
@@ -1757,7 +1765,7 @@ package mlse_bench_pkg;
       check_config();
     endtask
 
-    // ---- run: enable --------------------------------------------------------------
+    // Enable run
     task run_enable();
       seg_c s1, s2;
       logic [31:0] d;
@@ -1767,7 +1775,7 @@ package mlse_bench_pkg;
       s1.ser_bound = 1.0e-3;
       start_segment(s1);
       clk_wait(1200);
-      // start-up words and thresholds for the next start-up, while running
+      // Next start-up's words and thresholds, written while running
       for (int l = 0; l < 4; l++) set_lane_thr(l, -66 + 2 * l, 2 - l, 62 + l);
       for (int i = 0; i < 24; i++) begin
         int a;
@@ -1776,17 +1784,17 @@ package mlse_bench_pkg;
         else wr_expect(REG_TABLE + 4 * a, ch.xtalk_word((a / 32) % 4, a % 16) + rng.below(512) - 256, 4'b0011);
       end
       clk_wait(400);
-      // clear the enable in traffic
+      // Enable cleared in traffic
       stop_cut(s1, 40 + rng.below(40));
       clk_wait(40);
       rd_value(REG_STATUS, d);
       if (d[2] !== 1'b1) fail($sformatf("STATUS 0x%08x in the drain: DRAINING low", d));
-      // set it again during the drain
+      // Enable set again in the drain
       wr_expect(REG_CTRL, 32'h1, 4'b0001);
       sh_enable = 1;
       tbl_slow = 1;
       stop_resolve(s1);
-      // the drain ends as before; then start-up and the new time base
+      // Drain end, then start-up and the new time base
       begin
         int n, last;
         last = s1.P0 + s1.N - 1;
@@ -1823,18 +1831,45 @@ package mlse_bench_pkg;
       check_config();
     endtask
 
-    // ---- dispatch -------------------------------------------------------------
+    // Dispatch
     task run_test(string t);
       case (t)
-        "workload":     begin wd_limit = 40000; run_workload(); end
-        "erasures":     begin wd_limit = 30000; run_erasures(); end
-        "core_reset":   begin wd_limit = 40000; run_core_reset(); end
-        "axi_reset":    begin wd_limit = 40000; run_axi_reset(); end
-        "reset_access": begin wd_limit = 40000; run_reset_access(); end
-        "table_access": begin wd_limit = 40000; run_table_access(); end
-        "startup":      begin wd_limit = 40000; run_startup(); end
-        "registers":    begin wd_limit = 40000; run_registers(); end
-        "enable":       begin wd_limit = 40000; run_enable(); end
+        "workload": begin
+          wd_limit = 40000;
+          run_workload();
+        end
+        "erasures": begin
+          wd_limit = 30000;
+          run_erasures();
+        end
+        "core_reset": begin
+          wd_limit = 40000;
+          run_core_reset();
+        end
+        "axi_reset": begin
+          wd_limit = 40000;
+          run_axi_reset();
+        end
+        "reset_access": begin
+          wd_limit = 40000;
+          run_reset_access();
+        end
+        "table_access": begin
+          wd_limit = 40000;
+          run_table_access();
+        end
+        "startup": begin
+          wd_limit = 40000;
+          run_startup();
+        end
+        "registers": begin
+          wd_limit = 40000;
+          run_registers();
+        end
+        "enable": begin
+          wd_limit = 40000;
+          run_enable();
+        end
         default: fail($sformatf("unknown test %s", t));
       endcase
     endtask
@@ -1864,7 +1899,7 @@ package mlse_bench_pkg;
       $display("BENCH test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
       initial_reset();
       run_test(test_name);
-      // let the outputs settle before the last comparison
+      // Outputs settle before the final comparison
       tmode = 0;
       clk_wait(LATENCY + 40);
       foreach (segs[i]) if (!segs[i].checked) check_segment(segs[i]);

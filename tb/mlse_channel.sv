@@ -1,19 +1,6 @@
 // ============================================================================
 //  mlse_channel.sv  Seeded PAM4 channel of the slice's testbench
 // ============================================================================
-//
-//  Per lane an independent uniform PAM4 symbol stream. The received sample of
-//  lane l for symbol c after symbol p, with neighbour symbols a (lane l - 1)
-//  and b (lane l + 1) at the same index, is
-//
-//      y = A[c] + isi * A[p] + xt * (A[a] + A[b]) + n,   A = (-96,-32,32,96)
-//
-//  with the missing neighbour of an edge lane left out, n Gaussian with
-//  variance 5120 / 10^(snr_db / 10) (5120 is the mean power of A), rounded to
-//  the nearest integer and clipped to -128 .. 127 (so -128 occurs as a valid
-//  sample and the slice clips it to -127). The symbol stream advances only
-//  with a valid beat: a gap carries no symbol.
-// ============================================================================
 
 package mlse_channel_pkg;
 
@@ -55,11 +42,12 @@ package mlse_channel_pkg;
       return real'(next32()) / 4294967296.0;
     endfunction
 
-    // parts per million
+    // Chance in parts per million
     function bit chance(int ppm);
       return below(1000000) < ppm;
     endfunction
 
+    // Standard normal, Box-Muller
     function real gauss();
       real u1, u2;
       u1 = uniform();
@@ -69,6 +57,7 @@ package mlse_channel_pkg;
     endfunction
   endclass
 
+  // Uniform PAM4 per lane with ISI, crosstalk and Gaussian noise
   class mlse_channel;
     real      isi;
     real      xt;
@@ -81,7 +70,10 @@ package mlse_channel_pkg;
 
     function new(longint unsigned seed);
       rng = new(seed);
-      lvl[0] = -96; lvl[1] = -32; lvl[2] = 32; lvl[3] = 96;
+      lvl[0] = -96;
+      lvl[1] = -32;
+      lvl[2] = 32;
+      lvl[3] = 96;
       for (int l = 0; l < 4; l++) prev[l] = 0;
       isi = 0.0;
       xt = 0.0;
@@ -89,11 +81,13 @@ package mlse_channel_pkg;
       set_snr(30.0);
     endfunction
 
+    // 5120 is the mean power of the four levels
     function void set_snr(real db);
       snr_db = db;
       sigma = $sqrt(5120.0 / $pow(10.0, db / 10.0));
     endfunction
 
+    // Symbol c after p, neighbours a and b, missing ones left out
     function real mean_level(int l, int p, int c, int a, int b);
       real y;
       y = lvl[c] + isi * lvl[p];
@@ -102,7 +96,8 @@ package mlse_channel_pkg;
       return y;
     endfunction
 
-    // One beat of 6 symbols per lane
+    // One beat of 6 symbols per lane. It is drawn only for a valid beat,
+    // because a gap carries no symbol.
     function void next_beat(output logic [191:0] data, output logic [47:0] tx);
       int sym [4];
       data = '0;
@@ -115,6 +110,7 @@ package mlse_channel_pkg;
           y = mean_level(l, prev[l], sym[l], (l > 0) ? sym[l-1] : 0, (l < 3) ? sym[l+1] : 0)
               + sigma * rng.gauss();
           q = (y >= 0.0) ? int'($floor(y + 0.5)) : -int'($floor(-y + 0.5));
+          // Clipped to 8 bits, with -128 left as a valid sample
           if (q > 127) q = 127;
           if (q < -128) q = -128;
           if (m128_ppm > 0 && rng.chance(m128_ppm)) q = -128;

@@ -1,29 +1,5 @@
 // ============================================================================
-//  mlse_reset_check_tb.sv  Four-state check: no control output is unknown
-//                          once reset has acted
-// ============================================================================
-//
-//  A bench of its own, for a four-state simulator (Poppy). Every register
-//  starts unknown. Both resets are asserted from time 0 with every input at
-//  a known value (scan_en and test_mode 0, AXI valids and readies 0, no
-//  sample beats), held for RESET_CYCLES clk cycles, and released (rst_n
-//  first, axi_rst_n two cycles later, as a system would). From cycle
-//  CHECK_FROM, by which both resets have acted (the core reset is four clk
-//  edges behind rst_n, the AXI reset acts at the first axi_clk edge), every
-//  control output must be 0 or 1 at every falling clk edge, until
-//  +cycles=N cycles (default 400) after the release:
-//
-//    out_valid, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp,
-//    s_axi_arready, s_axi_rvalid, s_axi_rresp
-//
-//  and out_data must be known while out_valid is low.
-//
-//  Clocks as in the main bench: clk 1.25 ns, axi_clk = clk / 2 with its
-//  rising edges on rising edges of clk.
-//
-//  The last line is RESET CHECK PASS, or RESET CHECK FAIL after an $error,
-//  which makes the simulator exit non-zero. A watchdog ends a run that does
-//  not finish with $fatal.
+//  mlse_reset_check_tb.sv  Four-state check of the outputs after reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -33,7 +9,7 @@ module mlse_reset_check_tb;
   localparam real HALF_NS      = 0.625;   // clk 1.25 ns
   localparam int  RESET_CYCLES = 24;      // both resets held this long
   localparam int  AXI_LAG      = 2;       // axi_rst_n released this much later
-  localparam int  CHECK_FROM   = 12;      // first judged cycle, resets still held
+  localparam int  CHECK_FROM   = 12;      // first judged cycle, resets acted but still held
   localparam int  MAX_REPORTS  = 20;      // unknowns printed in full
 
   // --------------------------------------------------------------------------

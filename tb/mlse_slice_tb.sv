@@ -1,13 +1,6 @@
 // ============================================================================
 //  mlse_slice_tb.sv  Self-checking testbench of the whole slice
 // ============================================================================
-//
-//  One instance of the design, dut. Runs are selected by +test=NAME (see
-//  tb/README.rst); +seed=N seeds the channel and the bench's generators;
-//  +period_ns=R sets the clk period. axi_clk is clk / 2, generated here with
-//  its rising edges on rising edges of clk. The bench itself is the class of
-//  tb/mlse_bench.sv.
-// ============================================================================
 
 `timescale 1ns/1ps
 
