@@ -111,3 +111,22 @@ reason = "the core reset pin is asynchronous and enters the two-flop synchronize
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the AXI4-Lite protection bits carry no meaning for the slave, which ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers lie at addresses aligned to 4 bytes, so the two low address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "no writable register has a bit in the top byte (interface section 3), so its data and strobe are ignored"
+
+# ------------------------------------------------------------------------------
+# Mutants
+# ------------------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "mlse_clock_gate"
+reason = "the wrapper holds only the kit's clock gate, whose model needs its timing-check wires, which are lost when the RTL is read for mutation"

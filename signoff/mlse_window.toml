@@ -83,3 +83,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched by place, so the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Allowed structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the window former has no logic that test mode changes; the port keeps the partitions' interfaces alike"
