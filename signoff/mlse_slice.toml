@@ -130,3 +130,22 @@ reason = "no writable register has a bit in the top byte (interface section 3), 
 [[mutants.keep]]
 module = "mlse_clock_gate"
 reason = "the wrapper holds only the kit's clock gate, whose model needs its timing-check wires, which are lost when the RTL is read for mutation"
+
+# ------------------------------------------------------------------------------
+# Faults of the top's own logic
+# ------------------------------------------------------------------------------
+
+# The mutant runs of the top stall in the simulator with no mutant on (see the
+# pending list), so these planted faults in the top's own modules stand in.
+
+[[fault]]
+patch = "tests/faults/flushed_read_okay.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/merge_drops_group3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/histogram_miscount.patch"
+fails = "bench"
