@@ -51,7 +51,7 @@ BENCH_TOP   = $(call design_field,design.json,bench.top)
 BENCH_FILES = $(call design_field,design.json,bench.files)
 
 .PHONY: all rtl lint bench synth synth-group synth-window synth-top cells \
-        equiv-group equiv-group-synth equiv-window-synth signoff-design signoff-early \
+        equiv-group equiv-group-synth equiv-window-synth equiv-top-synth signoff-design signoff-early \
         $(foreach level,$(LEVELS),signoff-early-$(level)) \
         check-scripts ci clean
 
@@ -106,6 +106,10 @@ equiv-group-synth: $(SYNTH_NETLIST_mlse_group)
 
 equiv-window-synth: $(SYNTH_NETLIST_mlse_window)
 	$(call run_equiv,mlse_window,$<,$(BUILD)/mlse_window/equiv_synth)
+
+# The top with its partitions as boxes, compared at their pins
+equiv-top-synth: $(SYNTH_NETLIST_mlse_slice)
+	$(call run_equiv,mlse_slice,$<,$(BUILD)/mlse_slice/equiv_synth)
 
 # ------------------------------------------------------------------------------
 # Sign-off
