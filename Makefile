@@ -59,6 +59,7 @@ all: synth
 
 include tools/tools.mk
 -include tools/layout.mk
+-include tools/checks.mk
 
 # ------------------------------------------------------------------------------
 # RTL and bench

@@ -1,31 +1,6 @@
 # ==============================================================================
 #  flat_timing.tcl  Flat timing of the slice across its partitions
 # ==============================================================================
-#
-#  Run by the router (laypnr, OpenROAD's commands), one session a task:
-#
-#    FLAT_TASK=plan      picks each level's latest stage with a netlist
-#                        (FLAT_STAGES, default "final route cts placed"),
-#                        and its parasitics: a SPEF of that stage (per corner
-#                        or one for all), else an estimate from the stage's
-#                        database, else none. Writes plan.tcl.
-#    FLAT_TASK=estimate  FLAT_LEVEL=L: estimates L's parasitics from its
-#                        placed or routed database into a SPEF.
-#    FLAT_TASK=time      FLAT_MODE=func|shift, FLAT_CORNER=ss|ff: reads the
-#                        kit's Liberty of that corner (RVT, LVT, SLVT) and the
-#                        macros', each level's netlist, links mlse_slice,
-#                        reads the top's SPEF and each partition's with
-#                        read_spef -path INSTANCE, the top's SDC of the mode,
-#                        and records worst slack, TNS and violating endpoints
-#                        (setup at SS, hold at SS and FF) and the worst paths
-#                        that cross a partition's boundary.
-#    FLAT_TASK=summary   prints the table of all sessions, and fails when a
-#                        slack is negative or a session's result is missing.
-#
-#  FLAT_BUILD is the layout's build folder (BUILD/LEVEL/STAGE.v ...) and
-#  FLAT_OUT this check's own. Every task exits 1 on a failure, with a line
-#  that names it; the summary ends with FLAT TIMING PASS or FLAT TIMING FAIL.
-#  One corner a session, as sign-off times them.
 
 set levels {mlse_slice mlse_group mlse_window}
 set instances {mlse_slice {} mlse_group {u_group0 u_group1 u_group2 u_group3} mlse_window {u_window}}

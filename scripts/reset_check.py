@@ -2,17 +2,6 @@
 # ==============================================================================
 #  reset_check.py  File list and verdict of the four-state reset check
 # ==============================================================================
-#
-#  files  writes the simulator's file list: the RTL (the package first), the
-#         macro models, the clock gate's cell model and the bench, each of
-#         which must exist. --root maps the RTL into a patched copy.
-#  judge  reads the simulator's log of tb/mlse_reset_check_tb.sv. Every line
-#         must be one that the bench or the simulator's warnings print; the
-#         run passes only with exit status 0, a summary line for each of the
-#         nine outputs, and RESET CHECK PASS last. With --expect-unknown NAME
-#         the run must instead fail, with NAME among the unknown outputs, and
-#         not by a time-out or a crash: that is the check seen failing on a
-#         deliberate bug.
 
 import argparse
 import re

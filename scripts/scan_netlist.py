@@ -1,17 +1,6 @@
 # ==============================================================================
 #  scan_netlist.py  Connectivity of structural Verilog netlists, flattened
 # ==============================================================================
-#
-#  Reads gate-level netlists (OpenROAD's write_verilog, gatesyn's output) and
-#  behavioural models' port lists, and flattens a top module into leaf cell
-#  instances whose pins sit on global nets. Used by scan_shift.py.
-#
-#  What a netlist may hold: modules with port lists, input/output/inout/wire
-#  declarations with [msb:lsb] ranges, instances with named connections
-#  (.PIN(expr)) whose expressions are nets, bits, part selects, sized
-#  constants and concatenations, and assign statements between such
-#  expressions. Anything else in a netlist module is an error that names the
-#  file and line: a line that can't be read fails the check.
 
 import re
 from pathlib import Path

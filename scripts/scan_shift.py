@@ -2,24 +2,6 @@
 # ==============================================================================
 #  scan_shift.py  Scan chains of a stitched netlist: trace, bench and verdict
 # ==============================================================================
-#
-#  prepare  reads the stitched netlist of a level (and, for the top, the
-#           partitions' netlists), flattens it, and follows each chain from
-#           scan_in[k] through the scan flops' SI pins (and any buffers,
-#           inverters or lockup latches between them) to scan_out[k]. It
-#           checks that every chain ends on its own scan_out, holds at most
-#           --max-length flops, and takes all its flops from one clock port;
-#           that every flop of the level is on a chain; and writes a bench
-#           that shifts a known pattern through all chains at once with
-#           scan_en = 1, test_mode = 1 and every clock at --period-ns.
-#  judge    reads the simulator's log and checks, chain by chain, that
-#           scan_out shows the pattern (0011 repeated, then a walking one)
-#           after exactly as many cycles as the chain has flops, with the
-#           polarity that its inversions give (ASAP7's SDFH flops have only
-#           QN, so each flop inverts).
-#
-#  Both exit 1 on any failure, with a line that names it, and print
-#  SCAN SHIFT PASS or SCAN SHIFT FAIL last.
 
 import argparse
 import json
