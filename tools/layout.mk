@@ -1,19 +1,26 @@
 # ============================================================================
-#  layout.mk  Floorplan, placement, views and pictures of the three levels
+#  layout.mk  Layout of the three levels, from floorplan to GDS
 # ============================================================================
 
-# Included by the Makefile after tools.mk. For a level L the stages write
-# BUILD/L/floorplan.{odb,def,v} and BUILD/L/placed.{odb,def,v}, a partition's
-# views BUILD/L/L.lef and BUILD/L/L_{slow,typical,fast}.lib, and the picture
-# BUILD/L/L_placed.png.
+# Included by the Makefile after tools.mk. For a level L each stage reads
+# the database of the one before and writes BUILD/L/STAGE.{odb,def,v}:
+# floorplan, placed, cts, groute, routed and final. final.gds is merged
+# from final.def and the cells' layouts, a partition's views BUILD/L/L.lef
+# and BUILD/L/L_{slow,typical,fast}.lib come from its final database, and
+# BUILD/L/L_{placed,final}.png are its pictures. Make restarts from the
+# first stage whose inputs changed.
 
 BUILD         ?= build
 PYTHON        ?= python3
 PNR           ?= laypnr
 PNR_THREADS   ?= 4
+PNR_HOOKS     ?= tools/layout_hooks.tcl
 PICTURE_TOOL  ?= openroad
+GDS_TOOL      ?= klayout
+FLOW_HOME     ?= /opt/orfs/flow
 
 LAYOUT_PARTITIONS := mlse_group mlse_window
+LAYOUT_STAGES     := floorplan placed cts groute routed final
 
 synth_target_mlse_group  := synth-group
 synth_target_mlse_window := synth-window
@@ -23,58 +30,128 @@ short_name_mlse_group  := group
 short_name_mlse_window := window
 short_name_mlse_slice  := top
 
+# Script of each stage, and the stage it reads
+script_floorplan := floorplan
+script_placed    := place
+script_cts       := cts
+script_groute    := groute
+script_routed    := route
+script_final     := final
+previous_placed  := floorplan
+previous_cts     := placed
+previous_groute  := cts
+previous_routed  := groute
+previous_final   := routed
+
 layout_sdc    = $(or $(LAYOUT_SDC_$(1)),$(SDC_$(1)_func),constraints/$(1)_func.sdc)
-layout_common := $(wildcard flow/common/*.tcl)
+
+# Scripts that each stage of level L runs, beside the shared ones
+layout_shared := flow/common/kit.tcl flow/common/pins.tcl flow/common/outline.tcl $(wildcard $(PNR_HOOKS))
+stage_extra_floorplan := flow/common/pdn.tcl flow/common/scan.tcl flow/LEVEL/floorplan.tcl
+stage_extra_placed    := flow/common/scan.tcl flow/LEVEL/eco.tcl flow/LEVEL/clock.tcl
+stage_extra_cts       := flow/LEVEL/clock.tcl
+stage_scripts = flow/common/$(script_$(2)).tcl flow/$(1)/setup.tcl $(layout_shared) \
+                $(subst LEVEL,$(1),$(stage_extra_$(2)))
 
 # One stage a session: LEVEL, BUILD_DIR and SDC_FILE select the level, and
 # the thread count is pinned. $(3) adds variables, $(4) names the log.
 pnr_run = cd $(CURDIR) && mkdir -p $(BUILD)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call layout_sdc,$(1)) \
-  PNR_THREADS=$(PNR_THREADS) $(3) \
+  PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(3) \
   $(PNR) -exit flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
   || (tail -n 40 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1)
 
 # ----------------------------------------------------------------------------
-# Floorplan, placement, picture and check of one level
+# Kit layouts for the merge
 # ----------------------------------------------------------------------------
 
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+KIT_CELL_LEF := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_SRAM_LEF := $(foreach sram,fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32,$(KIT_DIR)/lef/$(sram).lef)
+KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAMs are fakes without a layout, so their cells stay empty
+GDS_ALLOW_EMPTY := fake.*
+
+# ----------------------------------------------------------------------------
+# Stages, pictures and checks of one level
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) stage
+define stage_rule
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(previous_$(2)).odb $(wildcard $(call layout_sdc,$(1))) \
+    $(call stage_scripts,$(1),$(2))
+	$(call pnr_run,$(1),$(script_$(2)))
+
+$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb
+endef
+
+# $(1) level, $(2) views or layouts of the partitions it holds
 define level_rules
-.PHONY: floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1)
-.PHONY: floorplan-$(short_name_$(1)) place-$(short_name_$(1))
-.PHONY: picture-$(short_name_$(1)) check-floorplan-$(short_name_$(1))
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
+.PHONY: picture-$(1) check-floorplan-$(1) check-final-$(1)
+.PHONY: floorplan-$(short_name_$(1)) place-$(short_name_$(1)) cts-$(short_name_$(1))
+.PHONY: groute-$(short_name_$(1)) route-$(short_name_$(1)) final-$(short_name_$(1))
+.PHONY: gds-$(short_name_$(1)) picture-$(short_name_$(1))
+.PHONY: check-floorplan-$(short_name_$(1)) check-final-$(short_name_$(1))
 
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
-place-$(1): $(BUILD)/$(1)/placed.odb
-picture-$(1): $(BUILD)/$(1)/$(1)_placed.png
+place-$(1):     $(BUILD)/$(1)/placed.odb
+cts-$(1):       $(BUILD)/$(1)/cts.odb
+groute-$(1):    $(BUILD)/$(1)/groute.odb
+route-$(1):     $(BUILD)/$(1)/routed.odb
+final-$(1):     $(BUILD)/$(1)/final.odb
+gds-$(1):       $(BUILD)/$(1)/final.gds
+picture-$(1):   $(BUILD)/$(1)/$(1)_placed.png $(BUILD)/$(1)/$(1)_final.png
+
 floorplan-$(short_name_$(1)): floorplan-$(1)
-place-$(short_name_$(1)): place-$(1)
-picture-$(short_name_$(1)): picture-$(1)
+place-$(short_name_$(1)):     place-$(1)
+cts-$(short_name_$(1)):       cts-$(1)
+groute-$(short_name_$(1)):    groute-$(1)
+route-$(short_name_$(1)):     route-$(1)
+final-$(short_name_$(1)):     final-$(1)
+gds-$(short_name_$(1)):       gds-$(1)
+picture-$(short_name_$(1)):   picture-$(1)
 check-floorplan-$(short_name_$(1)): check-floorplan-$(1)
+check-final-$(short_name_$(1)):     check-final-$(1)
 
 # A missing netlist is made by the synthesis target
 $(BUILD)/$(1)/floorplan.odb: $(wildcard $(BUILD)/$(1)/synth.v) $(wildcard $(call layout_sdc,$(1))) \
-    $(layout_common) $(wildcard flow/$(1)/*.tcl) $(2)
+    $(call stage_scripts,$(1),floorplan) $(2)
 	@test -f $(BUILD)/$(1)/synth.v || $(MAKE) $(synth_target_$(1))
 	$(call pnr_run,$(1),floorplan)
 
-$(BUILD)/$(1)/floorplan.def: $(BUILD)/$(1)/floorplan.odb
+$(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/floorplan.v: $(BUILD)/$(1)/floorplan.odb
 
-$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/floorplan.odb
-	$(call pnr_run,$(1),place)
+$(BUILD)/$(1)/$(1)_%.png: $(BUILD)/$(1)/%.def flow/common/picture.tcl flow/$(1)/setup.tcl
+	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$$* PNR_THREADS=$(PNR_THREADS) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(PNR_THREADS) -exit flow/common/picture.tcl \
+	  > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/logs/picture_$$*.log; exit 1)
 
-$(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.odb
+# GDS: the final DEF with the cells' layouts, and those of the partitions
+# at the top. The technology file is written beside the DEF, since its
+# LEF paths count from the DEF's folder.
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(3)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/final.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(4)
+	cd $(CURDIR) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz \
+	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(KIT_CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(BUILD)/$(1)/final.gds -rd tech_file=$(BUILD)/$(1)/final.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || (rm -f $(BUILD)/$(1)/final.gds; tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1)
 
-$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
-	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PNR_THREADS=$(PNR_THREADS) \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit flow/common/picture.tcl \
-	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/logs/picture.log; exit 1)
-
-check-floorplan-$(1): $(BUILD)/$(1)/placed.odb
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1)
+
+check-final-$(1): $(BUILD)/$(1)/final.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1) --stage final
 endef
 
 # ----------------------------------------------------------------------------
-# Views of a placed partition
+# Views of a routed partition
 # ----------------------------------------------------------------------------
 
 # The abstract, then each corner in a session of its own, so that no
@@ -84,7 +161,8 @@ define partition_views
 views-$(1): $(BUILD)/$(1)/$(1)_slow.lib
 views-$(short_name_$(1)): views-$(1)
 
-$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/placed.odb flow/common/views.tcl
+$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl flow/$(1)/setup.tcl \
+    $(layout_shared) $(wildcard $(call layout_sdc,$(1)))
 	$(call pnr_run,$(1),views,VIEW=abstract,_abstract)
 	$(call pnr_run,$(1),views,VIEW=ff,_fast)
 	$(call pnr_run,$(1),views,VIEW=tt,_typical)
@@ -94,11 +172,15 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.li
 endef
 
 slice_views := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/$(p)_slow.lib)
+slice_gds   := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/final.gds)
+slice_lefs  := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call partition_views,$(p))))
-$(eval $(call level_rules,mlse_group,))
-$(eval $(call level_rules,mlse_window,))
-$(eval $(call level_rules,mlse_slice,$(slice_views)))
+$(eval $(call level_rules,mlse_group,,,))
+$(eval $(call level_rules,mlse_window,,,))
+$(eval $(call level_rules,mlse_slice,$(slice_views),$(slice_gds),$(slice_lefs)))
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES)),\
+  $(eval $(call stage_rule,$(level),$(stage)))))
 
 # ----------------------------------------------------------------------------
 # The floorplan check against a bad case
