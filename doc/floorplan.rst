@@ -1,56 +1,62 @@
 ==============================================================================
- floorplan.rst  Floorplan, pins, power grid and scan of the three levels
+ floorplan.rst  Layout of the three levels, from floorplan to GDS
 ==============================================================================
 
 1 Outline
 =========
 
 The slice is laid out as the revision A outline of the specification
-(section 11). Each partition keeps one row and two sites free at its edges,
-so that no cell reaches past its boundary. The top's rows fill its die,
-since the window former and u_group3 stand on its west and south edges and
-a macro must lie inside the core.
+(section 11). The partition sizes, the channels and strips of the slice and
+the track grid are set in one place, the outline file of the flow. The die
+of the slice, the partition origins, the cores and the macro places of every
+level are derived from them.
 
-+-------------+-------------+-----------------------------+-------------+-------------+
-| Level       | Die (um)    | Core (um)                   | Rows x sites| Core (um2)  |
-+=============+=============+=============================+=============+=============+
-| mlse_group  | 140 x 46    | (0.108, 0.27) (139.86, 45.9)| 169 x 2588  | 6,376.9     |
-+-------------+-------------+-----------------------------+-------------+-------------+
-| mlse_window | 48 x 196    | (0.108, 0.27) (47.898,      | 724 x 885   | 9,342.0     |
-|             |             | 195.75)                     |             |             |
-+-------------+-------------+-----------------------------+-------------+-------------+
-| mlse_slice  | 219 x 216   | (0, 0) (218.97, 216)        | 800 x 4055  | 47,297.5    |
-+-------------+-------------+-----------------------------+-------------+-------------+
+Each partition keeps one row and two sites free at its edges, so that no
+cell reaches past its boundary. The top's rows fill its die, since the
+window former and u_group3 stand on its west and south edges and a macro
+must lie inside the core.
 
-Partitions route on M2 to M6 (clock on M4 to M6), and the top on M2 to M7
-(clock on M4 to M7). Pins of the north and south edges are on M5, those of
-the west and east edges on M4, centred on the kit's tracks.
++-------------+-------------+---------------------------------+--------------+-------------+
+| Level       | Die (um)    | Core (um)                       | Rows x sites | Core (um2)  |
++=============+=============+=================================+==============+=============+
+| mlse_group  | 170 x 52    | (0.108, 0.27) (169.884, 51.57)  | 190 x 3144   | 8,709.5     |
++-------------+-------------+---------------------------------+--------------+-------------+
+| mlse_window | 48 x 220    | (0.108, 0.27) (47.844, 219.51)  | 812 x 884    | 10,465.6    |
++-------------+-------------+---------------------------------+--------------+-------------+
+| mlse_slice  | 249 x 240   | (0, 0) (248.994, 239.76)        | 888 x 4611   | 59,698.8    |
++-------------+-------------+---------------------------------+--------------+-------------+
+
+Partitions route on M2 to M6 (clock on M4 to M6) and reach their cells'
+pins on M1, and the top routes on M2 to M7 (clock on M4 to M7). Pins of the
+north and south edges are on M5, those of the west and east edges on M4,
+centred on the kit's tracks.
 
 2 Partitions in the slice
 =========================
 
 The partitions are hard macros in R0. Their origins lie on the 0.048 um
-pitch of M4 and M5, so that a partition's pins stay on the top's tracks,
-and the groups stand 4.016 um apart.
+pitch of M4 and M5, so that a partition's pins stay on the top's tracks.
+The groups stand 56.016 um apart, 52 um and the 4 um gap rounded up to that
+pitch, so the group column ends at 220.048 um.
 
 +-------------+-------------------+--------------------------------------+
 | Instance    | Origin (um)       | Neighbours                           |
 +=============+===================+======================================+
 | u_window    | (0, 0)            | west and south die edges             |
 +-------------+-------------------+--------------------------------------+
-| u_group0    | (60, 150.048)     | north channel above                  |
+| u_group0    | (60, 168.048)     | north channel above                  |
 +-------------+-------------------+--------------------------------------+
-| u_group1    | (60, 100.032)     |                                      |
+| u_group1    | (60, 112.032)     |                                      |
 +-------------+-------------------+--------------------------------------+
-| u_group2    | (60, 50.016)      |                                      |
+| u_group2    | (60, 56.016)      |                                      |
 +-------------+-------------------+--------------------------------------+
 | u_group3    | (60, 0)           | south die edge                       |
 +-------------+-------------------+--------------------------------------+
 
-The west channel (x 48 to 60) and the east channel (x 200 to 212) are
-12 um wide, and the north channel (y 196.048 to 208) is 11.952 um tall.
-The top's own cells stand in the east strip (x 212 to 219), in the north
-strip (y 208 to 216) and in the channels. The gaps between the groups hold
+The west channel (x 48 to 60) and the east channel (x 230 to 242) are
+12 um wide, and the north channel (y 220.048 to 232) is 11.952 um tall.
+The top's own cells stand in the east strip (x 242 to 249), in the north
+strip (y 232 to 240) and in the channels. The gaps between the groups hold
 no rows.
 
 3 Macros
@@ -59,37 +65,44 @@ no rows.
 Every SRAM has all its pins on one vertical edge, on M4, which faces the
 logic that uses it. Each macro has a keep-out of 2 um on all sides, in
 which no row is left. Macros stand on the M4 pitch of 0.048 um in y, so
-that their pins lie on tracks, and every row piece beside a macro is at
-least 14 um long, so that it takes a tap.
+that their pins lie on tracks.
+
+In x, each macro stands where its column of pins lies midway between two
+M5 tracks (the pin centre at 0.036 um plus a multiple of 0.048 um). A via on
+a pin needs an M4 patch for the minimum area, which reaches the macro's own
+supply rails 0.024 um behind the pins, and with no M5 track over a pin the
+router leaves every pin on M4 (run 2026-12-22-mlse_window-route).
 
 +-------------+-----------------------------+----------------------+--------+-----------+
 | Level       | Macro                       | Origin (um)          | Orient | Pins face |
 +=============+=============================+======================+========+===========+
-| mlse_group  | survivor bank 0 (128x64)    | (60.048, 12.288)     | MY     | east      |
+| mlse_group  | survivor bank 0 (128x64)    | (75.352, 17.952)     | MY     | east      |
 +-------------+-----------------------------+----------------------+--------+-----------+
-| mlse_group  | survivor bank 1 (128x64)    | (86.994, 12.288)     | R0     | west      |
+| mlse_group  | survivor bank 1 (128x64)    | (106.824, 17.952)    | R0     | west      |
 +-------------+-----------------------------+----------------------+--------+-----------+
-| mlse_group  | reorder buffer (64x64)      | (113.994, 17.856)    | MY     | east      |
+| mlse_group  | reorder buffer (64x64)      | (138.28, 23.568)     | MY     | east      |
 +-------------+-----------------------------+----------------------+--------+-----------+
-| mlse_window | lane l bank 0 (128x64)      | (1.08, y\ :sub:`l`)  | MY     | east      |
+| mlse_window | lane l bank 0 (128x64)      | (1.096, y\ :sub:`l`) | MY     | east      |
 +-------------+-----------------------------+----------------------+--------+-----------+
-| mlse_window | lane l bank 1 (128x64)      | (38.556, y\ :sub:`l`)| R0     | west      |
+| mlse_window | lane l bank 1 (128x64)      | (38.472, y\ :sub:`l`)| R0     | west      |
 +-------------+-----------------------------+----------------------+--------+-----------+
-| mlse_window | LMS table RAM (256x32)      | (19.818, 77.04)      | MY     | east      |
+| mlse_window | LMS table RAM (256x32)      | (19.768, 88.896)     | MY     | east      |
 +-------------+-----------------------------+----------------------+--------+-----------+
 
-In a group the survivor banks face each other across an 18.6 um channel
-that holds the traceback logic, and the reorder buffer faces the 17.5 um
-band of decision channel logic at the east edge. All three stand flush with
-the north core edge, so the band under them runs the full width from the
-sample pins to the decision pins. The trellises fill the west 58 um.
+In a group the macros stand flush with the north core edge, and the logic
+between them keeps fixed shares of the free width: the trellises 52%, the
+traceback between the survivor banks 16%, the band in front of the reorder
+buffer 16%, and the decision channel logic at the east edge the rest
+(23.2 um). The band under the macros runs the full width from the sample
+pins to the decision pins.
 
 In the window former the lane banks stand in two columns, bank 0 at the
-west and bank 1 at the east, with 29.1 um of lane logic between them. The
-bottom edges y\ :sub:`l` of lanes 0 to 3 are 0.288, 37.92, 124.512 and
-162.144 um, which leaves 4 um between the two lanes of each half and a
-middle band from 71.52 to 124.512 um. The 256x32 stands in the middle of
-that band, with the LMS estimator on both sides of it.
+west and bank 1 at the east, with 29.0 um of lane logic between them. Lanes
+0 and 1 stand 1 um above the south core edge and lanes 2 and 3 1 um below
+the north one, 4 um apart within each pair. Their bottom edges
+y\ :sub:`l` are 1.296, 38.928, 147.264 and 184.896 um. The 256x32 stands in
+the middle of the band from 72.528 to 147.264 um, with the LMS estimator
+on both sides of it.
 
 The macros are found by master name and taken in instance name order, so
 that lane and bank follow the RTL's generate indices.
@@ -110,15 +123,16 @@ sample and table wires cross the west channel straight.
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_group  | east  | dec_valid, dec_data[0:47]                | y 1.98 to 11.196           |
 +-------------+-------+------------------------------------------+----------------------------+
-| mlse_group  | north | clk, rst_n, cfg_group, scan_en,          | x 125.004 to 137.1,        |
+| mlse_group  | north | clk, rst_n, cfg_group, scan_en,          | x 155.004 to 167.1,        |
 |             |       | test_mode, scan_in, scan_out             | 0.576 apart                |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_window | west  | in_valid, in_data[0:191]                 | y 3.996 to 160.668,        |
 |             |       |                                          | 0.816 apart                |
 +-------------+-------+------------------------------------------+----------------------------+
-| mlse_window | east  | smp_start[g], smp_data[64g+:64]          | level with u_group\ *g*    |
+| mlse_window | east  | smp_start[g], smp_data[64g+:64]          | level with u_group\ *g*,   |
+|             |       |                                          | y 1.98 to 182.316          |
 +-------------+-------+------------------------------------------+----------------------------+
-| mlse_window | east  | tbl_*                                    | y 114.492 to 117.564,      |
+| mlse_window | east  | tbl_*                                    | y 126.492 to 129.564,      |
 |             |       |                                          | level with u_group1        |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_window | east  | clk, rst_n, scan_en, test_mode, scan_in, | y 24.012 to 31.308,        |
@@ -139,20 +153,24 @@ sample and table wires cross the west channel straight.
 | mlse_slice  | south | clk, rst_n, scan_en, test_mode,          | x 49.02 to 58.14 (west     |
 |             |       | scan_in/scan_out 32 to 39 in pairs       | channel), 0.48 apart       |
 +-------------+-------+------------------------------------------+----------------------------+
-| mlse_slice  | south | scan_in/scan_out 0 to 31, then 40 to 43, | x 201.0 to 218.04 (east    |
-|             |       | in pairs                                 | channel), 0.24 apart       |
+| mlse_slice  | south | scan_in/scan_out 0 to 31, then 40 to 43, | x 230.988 to 248.028 (east |
+|             |       | in pairs                                 | channel and strip), 0.24   |
+|             |       |                                          | apart                      |
 +-------------+-------+------------------------------------------+----------------------------+
 
 The group's clock, reset, strap and scan pins are on its north edge, since
 the south edge of u_group3 is the die's edge, where no top-level wire can
-reach it. They sit at the east end, nearest the east channel that brings
-the groups' scan chains. The window former's clock, reset and scan pins
-face the west channel between the sample channels of u_group3 and u_group2.
-Every west and east pin of the slice lies below 170 um, within the span of
-the partitions.
+reach it. They sit at the east end, 3 um from the east channel, which holds
+the top's cells that drive them. The window former's clock, reset and scan
+pins face the west channel between the sample channels of u_group3 and
+u_group2. Every west and east pin of the slice lies below 170 um, within
+the span of the partitions.
 
 The slice's sample inputs take the metal of the window former's west pins,
-which lie on the die's edge, so those nets need no top-level wire.
+which lie on the die's edge, so those nets need no top-level wire. Their
+nets are dont_touch at the top, since a cell on them could only be reached
+over the window former. Every other port of the top that switches gets a
+BUFx4 of its own before the timing-driven placement.
 
 5 Power grid
 ============
@@ -176,11 +194,12 @@ which lie on the die's edge, so those nets need no top-level wire.
 
 The SRAMs' M4 supply rails join the M5 straps above them. At the top the
 M7 straps join each partition's M6 straps. The M6 to M7 via arrays have a
-cut pitch of 0.08 um, since the kit's default arrays break the V6 spacing
-rule.
+cut pitch of 0.08 um (0.048 um between cuts), since the kit's default
+arrays break the V6 spacing rule of 0.045 um. No layer above M7 is used.
 
 Tap cells (TAPCELL_ASAP7_75t_R) stand every 25 um in each row and at both
-ends of every row piece.
+ends of every row piece. After the detailed route every gap in the rows is
+filled with FILLER and FILLERxp5 cells of the three threshold voltages.
 
 6 Scan
 ======
@@ -190,15 +209,16 @@ floorplan. SDFH has only an inverted output, so each chain inverts at every
 stage. After a first placement, the flops of each clock are ordered along
 a serpentine over 4 um strips across the level's shorter side and cut into
 chains of equal length. A synchronizer's first stage never ends a chain.
-The enable scan_en drives a buffer tree of BUFx4 cells, at most 24 loads
-each, built by location and kept through placement.
+The enable scan_en is buffered by the electrical repair of the
+timing-driven placement, like any net of high fanout, within the cells'
+slew and capacitance limits.
 
 +-------------+---------+--------+--------------------------+-----------------+
 | Level       | Clock   | Chains | Ports                    | Flops per chain |
 +=============+=========+========+==========================+=================+
 | mlse_group  | clk     | 8      | scan_in/scan_out[0:7]    | 400 to 401      |
 +-------------+---------+--------+--------------------------+-----------------+
-| mlse_window | clk     | 8      | scan_in/scan_out[0:7]    | 421 to 422      |
+| mlse_window | clk     | 8      | scan_in/scan_out[0:7]    | 427 to 428      |
 +-------------+---------+--------+--------------------------+-----------------+
 | mlse_slice  | clk     | 3      | scan_in/scan_out[40:42]  | 446             |
 +-------------+---------+--------+--------------------------+-----------------+
@@ -208,50 +228,216 @@ each, built by location and kept through placement.
 The slice connects the partitions' chains to scan_in[8g+:8] for u_group\ *g*
 and scan_in[32+:8] for the window former, and scan_out alike.
 
-7 Results after placement
-=========================
+7 Clock trees
+=============
 
-The figures below are from the placement run of 22 December 2026 on the
-netlists synthesized that day by ``make synth-group``, ``synth-window`` and
-``synth-top``. Timing is at SS with ideal clocks, the constraints of each
-level's functional mode and 5% OCV, and wire loads estimated from the
-placement. The partitions' views in the slice come from the same run.
-Utilization counts standard cells, taps and macros over the core.
+Every tree is built of BUFx12_ASAP7_75t_R cells, with clock wires estimated
+on M5, whose resistance is under half that of the kit's default clock wire.
+The skew is bounded to 40 ps, well inside the 5% of the period around the
+mean arrival from which the port budgets count, and the slew at register
+clock pins to 60 ps, the sign-off's limit at TT. The builder reports at
+most 61 ps, and the extracted wires read 56 to 62 ps at SS, which is
+slower than TT. The tree's nets get no non-default rule.
 
-+--------------------------+--------------+--------------+--------------+
-| Figure                   | mlse_group   | mlse_window  | mlse_slice   |
-+==========================+==============+==============+==============+
-| Netlist (MD5, first      | 35fc5438     | e6acb841     | df2e9179     |
-| eight digits)            |              |              |              |
-+--------------------------+--------------+--------------+--------------+
-| Placed cells             | 21,351       | 12,268       | 6,007        |
-+--------------------------+--------------+--------------+--------------+
-| Cell area (um2)          | 3,057.2      | 1,976.7      | 941.6        |
-+--------------------------+--------------+--------------+--------------+
-| Macro area (um2)         | 795.9        | 2,598.3      | 35,168.0     |
-+--------------------------+--------------+--------------+--------------+
-| Utilization              | 61.0%        | 49.5%        | 76.6%        |
-+--------------------------+--------------+--------------+--------------+
-| Scan flops               | 3,206        | 3,369        | 1,424        |
-+--------------------------+--------------+--------------+--------------+
-| Setup WNS at SS (ns)     | +0.055       | +0.158       | +0.101       |
-+--------------------------+--------------+--------------+--------------+
-| Setup TNS at SS (ns)     | 0            | 0            | 0            |
-+--------------------------+--------------+--------------+--------------+
-| Hold WNS at SS (ps)      | -6.9         | -6.7         | -7.6         |
-+--------------------------+--------------+--------------+--------------+
-| Hold WNS at FF (ps)      | -7.5         | -6.6         | -6.5         |
-+--------------------------+--------------+--------------+--------------+
+The SRAMs' clock pins come off before the tree is built, so that the
+builder does not clock them on a macro tree of their own, far ahead of the
+flops. Each SRAM then gets a BUFx12 of its own beside its clock pins, fed
+from the net that feeds the leaf buffer nearest to it. It is clocked at the
+depth of the flops and loads no leaf of theirs (run
+2026-12-22-mlse_window-cts).
 
-The worst setup path of the group runs from a level table register
-(u_tables) to a branch metric register of a trellis, and that of the window
-former from the step size register of the LMS estimator to its shifted
-error register. In the slice it is the feedthrough from scan_in[0] to the
-pin of u_group0, which the functional constraints give the channel budget.
-The hold misses are the 8 ps of hold uncertainty on paths with ideal
-clocks, and are left to hold repair behind the clock tree.
+At the top the clk tree waits for the latency inside the partitions, which
+their timing views give (about 260 ps at SS), so the top's own registers
+are clocked near 600 ps. axi_clk runs in step with clk (specification,
+section 7.1), and its tree, which drives top registers alone, would end
+near 130 ps. After the tree, a chain of BUFx4 cells goes in at the root of
+axi_clk, one at a time, until the mean arrival at its registers at SS meets
+that of clk (run 2026-12-22-mlse_slice-cts).
 
-The group misses the 50% target of revision A. Its cells and macros need
-about 7,800 um2 of core at 50%, against the 6,377 um2 of the 140 x 46 um
-outline, which is 140 x 56 um at the same width. The window former meets
-the target.
++-------------+---------+-------+-----------------------+---------------------+-----------+
+| Level       | Clock   | Sinks | Tree buffers          | Latency at SS (ps)  | Skew (ps) |
++=============+=========+=======+=======================+=====================+===========+
+| mlse_group  | clk     | 3,206 | 95, 3 for the SRAMs   | 256 to 286          | 29        |
++-------------+---------+-------+-----------------------+---------------------+-----------+
+| mlse_window | clk     | 3,421 | 72, 9 for the SRAMs   | 254 to 273          | 19        |
++-------------+---------+-------+-----------------------+---------------------+-----------+
+| mlse_slice  | clk     | 1,343 | 125                   | 434 to 725          |           |
++-------------+---------+-------+-----------------------+---------------------+-----------+
+| mlse_slice  | axi_clk | 86    | 7, 18 in the root     | 128 to 133, before  | 4         |
+|             |         |       | chain                 | the root chain      |           |
++-------------+---------+-------+-----------------------+---------------------+-----------+
+
+The latencies and skews are the builder's own figures. The top's clk
+figure spans the partitions' clock pins, which the tree drives about
+260 ps ahead of the top's registers.
+
+8 Timing repair
+===============
+
+Behind the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the mean clock arrival at the
+registers. Since that mean is taken when the constraints are read, each
+stage reads them again once its wires are estimated or extracted, and
+times with those wires once more, as the sign-off does.
+
+The functional constraints hold scan_en at 0, which leaves the shift paths
+untimed. Every repair and report runs with scan_en and test_mode free, so
+that the scan inputs get hold repair at SS and FF together with the
+functional paths. Their setup at the functional period is trivially met.
+
+Setup and hold are repaired at SS and FF together, with 5% OCV, after the
+tree on estimated wires, after the global route on its wires, and after the
+detailed route on extracted wires. No repair swaps pins or rebuilds logic.
+The partitions are repaired for a hold margin of 10 ps, since flat timing
+reads their paths a few picoseconds worse than the block alone, and the top
+for 5 ps.
+
+The window former's sample inputs get 30 ps more. The top can put no cell
+on them, and its deeper clock tree, with OCV on the whole of it and no
+credit for the shared root at a reference pin, reads their hold some 25 ps
+worse at FF than the window former alone (run 2026-12-22-mlse_slice-route).
+In the window's repairs their -min input delay is lowered by 30 ps. The
+reports read the plain constraints.
+
+9 Routing and finishing
+=======================
+
+The global route must end without overflow, or the flow stops with the
+congestion report and the database of the failed route. After the repair
+on its wires, the detailed route starts only if setup is within 25 ps (2%
+of the period) and hold within 5 ps at both corners. The detailed route
+follows the global route's guides, which the database keeps.
+
+After the detailed route the flow repairs setup and hold on extracted
+wires and routes what changed again (run 2026-12-22-mlse_group-route), then
+checks the design rules and antennas. The kit has no antenna rules, so the
+antenna check reads none. Fillers follow. The database, DEF and netlist of
+the final stage are written ahead of extraction, which drops the router's
+patches, and the netlist leaves out the fillers.
+
+The GDS is merged by KLayout from the final DEF and the kit's cell layouts,
+with a copy of the kit's technology file beside the DEF, since its LEF
+paths count from the DEF's folder. The SRAMs are fakes without a layout,
+so cells whose name starts with fake may stay empty. The top's GDS takes
+the partitions' final GDS for their cells.
+
+10 Views of the partitions
+==========================
+
+The top reads each partition as an abstract LEF and three timing views,
+all from the partition's final database. The abstract blocks every layer
+in use over the die, and leaves the pins and the supply straps open. Each
+corner's view is written in a session that loads that corner alone, on
+extracted wires and with the built tree, so that no corner's delays reach
+another corner's view. Its constraints are the functional SDC without the
+set_driving_cell lines, which the model would otherwise count into every
+arc from an input, and without the OCV derate, which the top applies to
+the model's arcs. The scan enable is left free, so that the views keep the
+scan paths for the top's shift mode.
+
+11 Stages
+=========
+
+Each stage of a level reads the database of the stage before and writes
+its own database, DEF and netlist, a timing report and its figures. Make
+restarts from the first stage whose scripts, settings or constraints
+changed. Every run uses 4 threads.
+
++-------------+----------------------------------------+------------------------------+
+| Stage       | Work                                   | Make target (level or short) |
++=============+========================================+==============================+
+| floorplan   | outline, macros, pins, grid, taps,     | floorplan-group, -window,    |
+|             | scan flops                             | -top                         |
++-------------+----------------------------------------+------------------------------+
+| placed      | stitching, port buffers (top), timed   | place-*                      |
+|             | placement, electrical repair           |                              |
++-------------+----------------------------------------+------------------------------+
+| cts         | clock tree, SRAM clock buffers,        | cts-*                        |
+|             | axi_clk chain (top), repair            |                              |
++-------------+----------------------------------------+------------------------------+
+| groute      | global route, repair                   | groute-*                     |
++-------------+----------------------------------------+------------------------------+
+| routed      | detailed route, repair, checks         | route-*                      |
++-------------+----------------------------------------+------------------------------+
+| final       | fillers, checks, final DEF and netlist | final-*                      |
++-------------+----------------------------------------+------------------------------+
+| final.gds   | GDS merge                              | gds-*                        |
++-------------+----------------------------------------+------------------------------+
+| views       | abstract LEF, slow, typical and fast   | views-group, views-window    |
+|             | Liberty of a partition                 |                              |
++-------------+----------------------------------------+------------------------------+
+
+``picture-*`` draws the placed and the final level, and
+``check-floorplan-*`` and ``check-final-*`` hold the placed and the final
+DEF to the floorplan, the utilization limit and the scan chains.
+
+12 Results
+==========
+
+The figures below are from the layout runs of 22 December 2026 that follow
+the last change of the flow, on the netlists synthesized that day (MD5 1f4c0f7c for the group, 9a5c37cf for the window
+former, 7ebb506b for the top). Utilization counts standard cells, taps and
+macros over the core. Cells leave out taps and fillers. Timing is that of
+the flow, on estimated wires after the tree and the global route and on
+extracted wires after the detailed route, with the functional constraints
+and the scan enable free. Hold is the worse of SS and FF.
+
++--------------------------------+--------------+--------------+--------------+
+| Figure                         | mlse_group   | mlse_window  | mlse_slice   |
++================================+==============+==============+==============+
+| Utilization, placed            | 45.0%        | 44.7%        | 78.7%        |
++--------------------------------+--------------+--------------+--------------+
+| Utilization, final             | 46.2%        | 47.3%        | 79.1%        |
++--------------------------------+--------------+--------------+--------------+
+| Cells, final                   | 22,621       | 15,703       | 8,489        |
++--------------------------------+--------------+--------------+--------------+
+| Cell area, final (um2)         | 3,184.0      | 2,288.3      | 1,183.2      |
++--------------------------------+--------------+--------------+--------------+
+| Setup WNS at SS, tree (ps)     | +65.5        | +151.6       | +116.2       |
++--------------------------------+--------------+--------------+--------------+
+| Hold WNS at SS / FF, tree (ps) | +25.1 / +9.9 | +28.1 / +10.0| +24.5 / +9.1 |
++--------------------------------+--------------+--------------+--------------+
+| Setup WNS at SS, global route  | +62.9        | +155.7       | +101.2       |
+| (ps)                           |              |              |              |
++--------------------------------+--------------+--------------+--------------+
+| Hold WNS at SS / FF, global    | +38.4 / +11.0| +24.5 / +11.9| +17.7 / +9.8 |
+| route (ps)                     |              |              |              |
++--------------------------------+--------------+--------------+--------------+
+| Setup WNS at SS, detailed      | +72.5        | +161.9       | +71.9        |
+| route (ps)                     |              |              |              |
++--------------------------------+--------------+--------------+--------------+
+| Hold WNS at SS / FF, detailed  | +28.0 / +10.8| +35.9 / +16.3| +31.3 / +13.9|
+| route (ps)                     |              |              |              |
++--------------------------------+--------------+--------------+--------------+
+| Setup TNS at SS (ns)           | 0            | 0            | 0            |
++--------------------------------+--------------+--------------+--------------+
+| Global route overflow          | 0            | 0            | 0            |
++--------------------------------+--------------+--------------+--------------+
+| Router violations, final       | 0            | 0            | 0            |
++--------------------------------+--------------+--------------+--------------+
+| Antenna violations             | 0            | 0            | 0            |
++--------------------------------+--------------+--------------+--------------+
+| Hold buffers (tree, global     | 643, 259, 0  | 2,235, 385,  | 767, 1,242,  |
+| route, detailed route)         |              | 366          | 110          |
++--------------------------------+--------------+--------------+--------------+
+
+Most of the window former's hold buffers sit in front of its SRAM inputs,
+which ask for about 50 ps of hold at every corner, and on its input ports.
+Most of the top's sit on the paths between clk and axi_clk, which share no
+clock path and so carry the full OCV of both trees beside 28 ps of hold
+uncertainty. The detailed route of the group met its hold margin, and its
+repair changed nothing.
+
+A run of the sign-off's slack and electrical checks on these layouts read
+the figures below. Every item passed but the top's port_buffers, on the 193
+sample inputs, which meet the window former's pins with no buffer of the top
+between them, and the open rows for slack and electrical, under which
+nothing fails any more.
+
++--------------------------------+--------------+--------------+--------------+
+| Sign-off figure                | mlse_group   | mlse_window  | mlse_slice   |
++================================+==============+==============+==============+
+| Setup slack (ps)               | +82.5        | +174.8       | +100.6       |
++--------------------------------+--------------+--------------+--------------+
+| Hold slack (ps)                | +11.2        | +15.6        | +13.0        |
++--------------------------------+--------------+--------------+--------------+

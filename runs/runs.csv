@@ -2,3 +2,28 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,c3599f5,mlse_group,synthesis,1,,,,,2778
 2026-12-22,c3599f5,mlse_window,synthesis,30,,,,,1670
 2026-12-22,c3599f5,mlse_slice,synthesis,0,,,,,787
+2026-12-22,,mlse_window,routed,187.1,0,3.8,0,2,
+2026-12-22,,mlse_window,routed,194.8,0,-24.8,0,2,
+2026-12-22,,mlse_window,routed,104.0,0,4.0,0,609,
+2026-12-22,,mlse_window,routed,153.0,0,-12.3,0,0,
+2026-12-22,,mlse_window,routed,165.2,0,11.5,0,0,
+2026-12-22,,mlse_group,routed,37.3,0,4.4,0,0,
+2026-12-22,,mlse_group,routed,37.3,0,13.0,0,0,
+2026-12-22,,mlse_slice,cts,14.8,0,1.4,,,1093
+2026-12-22,,mlse_slice,cts,68.1,0,9.9,,,
+2026-12-22,,mlse_slice,routed,80.9,0,12.5,0,0,
+2026-12-22,,mlse_slice,routed,145.2,0,-10.5,0,0,
+2026-12-22,,mlse_slice,routed,34.8,0,12.9,0,0,
+2026-12-22,,mlse_slice,routed,26.9,0,12.3,0,0,
+2026-12-22,,mlse_group,placed,56.6,0,-7.1,,,3084
+2026-12-22,,mlse_group,cts,65.5,0,9.9,,,3161
+2026-12-22,,mlse_group,groute,62.9,0,11.0,0,,3184
+2026-12-22,,mlse_group,final,72.5,0,10.8,0,0,3184
+2026-12-22,,mlse_window,placed,140.5,0,-7.3,,,2016
+2026-12-22,,mlse_window,cts,151.6,0,10.0,,,2219
+2026-12-22,,mlse_window,groute,155.7,0,11.9,0,,2259
+2026-12-22,,mlse_window,final,161.9,0,16.3,0,0,2288
+2026-12-22,,mlse_slice,placed,80.2,0,20.9,,,960
+2026-12-22,,mlse_slice,cts,116.2,0,9.1,,,1066
+2026-12-22,,mlse_slice,groute,101.2,0,9.8,0,,1174
+2026-12-22,,mlse_slice,final,71.9,0,13.9,0,0,1183

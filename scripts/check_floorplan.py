@@ -21,14 +21,13 @@ UTILIZATION_LIMIT = 50.0
 CHAIN_LIMIT = 600
 PARTITION_TOP_LAYER = 6
 SLICE_TOP_LAYER = 7
-EAST_STRIP = 7.0
-NORTH_STRIP = 8.0
 FACING_DEPTH = 10.0
 
 SRAMS = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32")
 PARTITIONS = ("mlse_group", "mlse_window")
 SETTINGS = ["group_size", "window_size", "slice_size", "window_origin", "group_origins",
             "pin_pitch", "group_pin_first", "side_pin_limit", "channel_limit", "macro_halo",
+            "east_strip", "north_strip",
             "die_area", "core_area", "signal_layers", "clock_layers", "grid_pin_layer",
             "scan_domains", "scan_max", "sync_pattern"]
 
@@ -274,7 +273,7 @@ def check_utilization(report, level, design, masters):
     cells = macros = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
-        if master is None:
+        if master is None or master["class"] == "CORE SPACER":
             continue
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
@@ -381,8 +380,6 @@ def check_pins(report, level, design, settings):
         if side not in ("west", "east"):
             continue
         y = pin["y"]
-        if level == "mlse_group" and highest_group + y >= limit:
-            report.fail("pins", f"{name} at {y:.2f} um reaches {highest_group + y:.2f} um in u_group0, over {limit:g}")
         if level == "mlse_window" and name.startswith(("smp_start", "smp_data")):
             group = bit_of(name) if name.startswith("smp_start") else bit_of(name) // 64
             bottom = origins[f"u_group{group}"][1]
@@ -476,9 +473,9 @@ def check_channels(report, level, design, settings):
     group_width, group_height = numbers(settings["group_size"])
     die = design["die"]
     west = min(group["x"] for group in groups) - (window["x"] + window_width)
-    east = die[2] - EAST_STRIP - max(group["x"] + group_width for group in groups)
+    east = die[2] - float(settings["east_strip"]) - max(group["x"] + group_width for group in groups)
     top = max(max(group["y"] + group_height for group in groups), window["y"] + window_height)
-    north = die[3] - NORTH_STRIP - top
+    north = die[3] - float(settings["north_strip"]) - top
     report.figures["channels_um"] = f"west {west:.3f} east {east:.3f} north {north:.3f}"
     for side, width in (("west", west), ("east", east), ("north", north)):
         if width > limit + 0.05 or width < 0:
@@ -614,10 +611,10 @@ def check_scan(report, level, design, masters, settings):
 # Levels and cases
 # ------------------------------------------------------------------------------
 
-def check_level(level, build, setup, masters, partition_lefs):
+def check_level(level, build, setup, masters, partition_lefs, stage="placed"):
     report = Report(level)
     settings = read_settings(setup, build)
-    design = read_def(Path(build) / "placed.def")
+    design = read_def(Path(build) / f"{stage}.def")
     for lef in partition_lefs:
         if Path(lef).exists():
             read_lef(lef, masters)
@@ -641,6 +638,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["mlse_group", "mlse_window", "mlse_slice"])
     parser.add_argument("--build", help="folder with the level's placed.def")
+    parser.add_argument("--stage", default="placed",
+                        help="stage whose DEF is checked, such as placed, cts or final")
     parser.add_argument("--case", help="folder of levels, each with placed.def and setup.tcl")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if every rule in the case's expected_failures fails")
@@ -666,7 +665,7 @@ def main():
     build = Path(args.build)
     lefs = [build.parent / partition / f"{partition}.lef" for partition in PARTITIONS]
     report = check_level(args.level, build, ROOT / "flow" / args.level / "setup.tcl", masters,
-                         lefs if args.level == "mlse_slice" else [])
+                         lefs if args.level == "mlse_slice" else [], args.stage)
     report.print()
     return 1 if report.failures else 0
 

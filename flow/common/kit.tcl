@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set vt_tags      {R L SL}
 set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+set filler_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -64,12 +65,82 @@ proc read_constraints {sdc} {
   source $platform_dir/setRC.tcl
 }
 
-# Stage outputs
+# Stage outputs. The netlist leaves out the fillers, which have no logic.
 proc write_stage {stage} {
-  global build_dir
-  write_db     $build_dir/$stage.odb
-  write_def    $build_dir/$stage.def
-  write_verilog $build_dir/$stage.v
+  global build_dir filler_cells
+  write_db      $build_dir/$stage.odb
+  write_def     $build_dir/$stage.def
+  write_verilog -remove_cells $filler_cells $build_dir/$stage.v
+}
+
+# Stage inputs: the previous stage's database at SS and FF, with the
+# level's constraints and layers. Behind the clock tree the port budgets
+# count from the mean clock arrival, which the SDC's helper finds once
+# ::clock_tree_built is set.
+proc load_stage {stage} {
+  global build_dir block_views dont_use_cells signal_layers clock_layers
+  file mkdir $build_dir/reports
+  read_db $build_dir/$stage.odb
+  read_corners {ss ff} $block_views
+  if {$stage in {floorplan placed}} {
+    read_constraints $::env(SDC_FILE)
+  } else {
+    tree_constraints
+  }
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+# Timing on the parasitics that the arguments make. The constraints are
+# read again on them, since the port budgets take the mean clock arrival of
+# the moment they are read, and the parasitics once more behind them, as
+# the sign-off reads them.
+proc settle_timing {args} {
+  {*}$args
+  tree_constraints
+  free_scan_enable
+  {*}$args
+}
+
+# The functional SDC holds scan_en at 0, which leaves the shift paths
+# untimed. Repairs run with the enable free, so that the scan inputs get
+# hold repair at both corners; their setup at the functional period is
+# trivially met.
+proc free_scan_enable {} {
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]] > 0} {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
+# Inputs that the level above cannot buffer get a hold margin of their own
+# in the repairs: their -min input delay is lowered by it. Entries of
+# port_hold_margins are {clock ports margin}.
+proc tighten_port_holds {} {
+  foreach {clock ports margin} $::port_hold_margins {
+    set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $ports]
+  }
+}
+
+# Hooks of the router's own commands, where the make flow names a file
+proc run_hook {name args} {
+  if {![info exists ::env(PNR_HOOKS)] || $::env(PNR_HOOKS) eq ""} {
+    return {}
+  }
+  if {[info commands hook_$name] eq ""} {
+    source $::env(PNR_HOOKS)
+  }
+  if {[info commands hook_$name] eq ""} {
+    return {}
+  }
+  return [hook_$name {*}$args]
 }
 
 # Macro instances of one master, in name order
@@ -111,8 +182,22 @@ proc json_object {pairs} {
   return "{[join $fields {, }]}"
 }
 
-# Placement figures for the floorplan check and the datasheet
-proc write_place_metrics {file} {
+# Violations in a report of the design rule checker
+proc violation_count {report} {
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trimleft $line]]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# Figures of a stage for the checks, the run records and the datasheet.
+# extra holds further pairs, such as overflow or DRC counts.
+proc write_metrics {stage {extra {}}} {
   set block [ord::get_db_block]
   set units [$block getDefUnits]
   set area_unit [expr {double($units) * $units}]
@@ -127,12 +212,13 @@ proc write_place_metrics {file} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $area_unit}]
+    set type [$master getType]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
       incr macros
-    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
       set tap_area [expr {$tap_area + $area}]
-    } else {
+    } elseif {$type ne "CORE_SPACER"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
       if {[$master findMTerm SI] ne "NULL"} {
@@ -145,6 +231,7 @@ proc write_place_metrics {file} {
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
 
   set setup_ss [worst_paths ss max 20]
+  set setup_ff [worst_paths ff max 1]
   set hold_ss  [worst_paths ss min 5]
   set hold_ff  [worst_paths ff min 5]
   set paths {}
@@ -152,9 +239,14 @@ proc write_place_metrics {file} {
     lassign $path start end slack
     lappend paths [json_object [list start $start end $end slack_ns $slack]]
   }
-  set figures [json_object [list \
+  set hold_paths {}
+  foreach path [lsort -real -index 2 [concat $hold_ss $hold_ff]] {
+    lassign $path start end slack
+    lappend hold_paths [json_object [list start $start end $end slack_ns $slack]]
+  }
+  set figures [json_object [concat [list \
     level           $::level \
-    stage           placed \
+    stage           $stage \
     netlist_md5     [lindex [exec md5sum $::build_dir/synth.v] 0] \
     date            [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] \
     die_area_um2    [format %.2f $die_area] \
@@ -167,12 +259,29 @@ proc write_place_metrics {file} {
     macros          $macros \
     scan_flops      $flops \
     setup_wns_ss_ns [lindex $setup_ss 0 2] \
-    setup_tns_ss_ns [format %.4f [expr {[sta::total_negative_slack_cmd max] * 1e9}]] \
+    setup_tns_ss_ns [format %.4f [expr {[total_negative_slack -max -corner ss] / 1000.0}]] \
+    setup_wns_ff_ns [lindex $setup_ff 0 2] \
     hold_wns_ss_ns  [lindex $hold_ss 0 2] \
-    hold_wns_ff_ns  [lindex $hold_ff 0 2]]]
-  set figures "[string range $figures 0 end-1], \"worst_paths_ss\": \[[join $paths {, }]\]\}"
-  set channel [open $file w]
+    hold_wns_ff_ns  [lindex $hold_ff 0 2]] $extra]]
+  set figures "[string range $figures 0 end-1], \"worst_paths_ss\": \[[join $paths {, }]\], \"worst_hold\": \[[join $hold_paths {, }]\]\}"
+  file mkdir $::build_dir/reports
+  set channel [open $::build_dir/reports/${stage}_metrics.json w]
   puts $channel $figures
   close $channel
-  puts "metrics: utilization [format %.1f $utilization]% cells $cells setup WNS [lindex $setup_ss 0 2] ns"
+  puts "metrics: $stage utilization [format %.1f $utilization]% cells $cells\
+    setup WNS [lindex $setup_ss 0 2] ns hold WNS [lindex $hold_ss 0 2] / [lindex $hold_ff 0 2] ns $extra"
+}
+
+# Timing report of a stage: worst paths at SS, ends of setup at SS and FF,
+# ends of hold at SS and FF
+proc report_stage_timing {stage} {
+  file mkdir $::build_dir/reports
+  set report $::build_dir/reports/${stage}_timing.rpt
+  report_checks -path_delay max -corner ss -group_path_count 10 -fields {slew cap} -digits 1 > $report
+  report_checks -path_delay max -corner ss -group_path_count 20 -format end -digits 1 >> $report
+  report_checks -path_delay max -corner ff -group_path_count 5 -format end -digits 1 >> $report
+  report_checks -path_delay min -corner ss -group_path_count 5 -fields {slew cap} -digits 1 >> $report
+  report_checks -path_delay min -corner ss -group_path_count 20 -format end -digits 1 >> $report
+  report_checks -path_delay min -corner ff -group_path_count 20 -format end -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

@@ -1,5 +1,5 @@
 # ============================================================================
-#  scan.tcl  Scan flop swap, stitching and enable tree
+#  scan.tcl  Scan flop swap and stitching
 # ============================================================================
 
 # Plain flop to scan flop, by drive strength. DFFHQx4 has Q where SDFHx4 has
@@ -253,61 +253,4 @@ proc scan_stitch {domains max_length sync_pattern} {
   foreach line $report {
     puts [format "scan: chain %2d  %-8s %4d flops" {*}$line]
   }
-}
-
-# Buffer tree on the scan enable, by location, at most fanout sinks a buffer
-proc scan_enable_tree {enable_port buffer fanout} {
-  set db     [ord::get_db]
-  set block  [ord::get_db_block]
-  set master [$db findMaster $buffer]
-  set net    [port_net $block $enable_port]
-  set level  0
-  set tree   {}
-  while {1} {
-    set sinks {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lappend sinks $term
-      }
-    }
-    if {[llength $sinks] <= $fanout} {
-      break
-    }
-    set insts [lsort -unique [lmap term $sinks {$term getInst}]]
-    set ordered [serpentine_order $insts 6.0]
-    set groups [expr {([llength $ordered] + $fanout - 1) / $fanout}]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lrange $ordered [expr {$group * $fanout}] [expr {($group + 1) * $fanout - 1}]]
-      set name "scan_en_buf_${level}_$group"
-      set buf [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block "${name}_out"]
-      set sum_x 0
-      set sum_y 0
-      foreach inst $members {
-        foreach term [$inst getITerms] {
-          if {[$term getNet] eq $net && [$term isInputSignal]} {
-            $term disconnect
-            $term connect $out
-          }
-        }
-        set box [$inst getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      [$buf findITerm A] connect $net
-      [$buf findITerm Y] connect $out
-      set n [llength $members]
-      $buf setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
-      $buf setPlacementStatus PLACED
-      lappend tree $buf $out
-    }
-    incr level
-  }
-
-  # Kept as built: the placer's repairs would otherwise rebuild the tree
-  foreach {buf out} $tree {
-    set_dont_touch [get_cells [$buf getName]]
-    set_dont_touch [get_nets [$out getName]]
-  }
-  puts "scan: enable tree of $level levels, [expr {[llength $tree] / 2}] buffers, on $enable_port"
 }

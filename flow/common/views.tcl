@@ -1,5 +1,5 @@
 # ============================================================================
-#  views.tcl  Abstract and timing view of a placed partition
+#  views.tcl  Abstract and timing views of a routed partition
 # ============================================================================
 
 source [file join [file dirname [info script]] kit.tcl]
@@ -7,7 +7,7 @@ source $flow_dir/common/pins.tcl
 source $flow_dir/$level/setup.tcl
 
 set view $::env(VIEW)
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # Abstract: every layer in use is blocked over the die, pins and supply
 # straps stay open
@@ -16,11 +16,13 @@ proc write_abstract {} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
 }
 
-# One corner a session. The SDC loses its driving cells, which the model
-# would otherwise count into every arc from an input, and the OCV derate,
-# which the top applies to the model's arcs itself.
+# One corner a session, on extracted wires and the built tree. The SDC
+# loses its driving cells, which the model would otherwise count into
+# every arc from an input, and the OCV derate, which the top applies to
+# the model's arcs itself. The scan enable is left free, so that the
+# model keeps the scan paths for the top's shift mode.
 proc write_corner_view {corner} {
-  global build_dir level corner_names
+  global build_dir level corner_names platform_dir
   read_corners [list $corner]
   set name [dict get $corner_names $corner]
   set view_sdc $build_dir/views_$name.sdc
@@ -33,10 +35,13 @@ proc write_corner_view {corner} {
   }
   close $source
   close $target
+  set ::clock_tree_built 1
   read_constraints $view_sdc
+  set_propagated_clock [all_clocks]
+  free_scan_enable
   set_timing_derate -early 1.0
   set_timing_derate -late 1.0
-  estimate_parasitics -placement
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   write_timing_model -corner $corner -library_name ${level}_$name -cell_name $level \
     $build_dir/${level}_$name.lib
 }

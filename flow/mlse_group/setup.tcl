@@ -4,10 +4,10 @@
 
 source [file join [file dirname [file dirname [info script]]] common outline.tcl]
 
-# Outline: one row and two sites kept free at the edges, so that no cell
-# reaches past the boundary
+# Outline
 set die_area  [list 0 0 {*}$group_size]
-set core_area {0.108 0.27 139.86 45.9}
+set core_area [inset_core $group_size]
+lassign $core_area core_x_low core_y_low core_x_high core_y_high
 
 # Layers
 set signal_layers  M2-M6
@@ -24,12 +24,27 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block_lefs     {}
 set block_views    {}
 
-# Macros, left edge x: survivor banks in name order, then the reorder buffer.
-# All stand flush with the north core edge, on the M4 pin pitch.
-set survivor_x   {60.048 86.994}
-set survivor_y   12.288
-set reorder_x    113.994
-set reorder_y    17.856
+# Macros, west to east: survivor banks in name order, then the reorder
+# buffer. The logic between them takes these shares of the free width:
+# trellises, traceback, reorder, and the decision channel the rest. All
+# stand flush with the north core edge, on the M4 pin pitch, with their pin
+# columns midway between M5 tracks (MY puts the pins on the east edge).
+set regfile_width    8.36
+set survivor_height  33.6
+set reorder_height   28.0
+set band_shares      {0.52 0.16 0.16}
+set east_pins_offset [expr {$regfile_width - 0.024}]
+set free_width [expr {$core_x_high - $core_x_low - 3 * $regfile_width}]
+lassign [lmap share $band_shares {expr {$share * $free_width}}] trellis_band traceback_band reorder_band
+set survivor_west_x [between_tracks [snap_down [expr {$core_x_low + $trellis_band}] $site_width] \
+  $east_pins_offset]
+set survivor_east_x [between_tracks \
+  [snap_down [expr {$survivor_west_x + $regfile_width + $traceback_band}] $site_width] 0]
+set survivor_x [list $survivor_west_x $survivor_east_x]
+set survivor_y [snap_down [expr {$core_y_high - $survivor_height}] $track_pitch]
+set reorder_x  [between_tracks \
+  [snap_down [expr {$survivor_east_x + $regfile_width + $reorder_band}] $site_width] $east_pins_offset]
+set reorder_y  [snap_down [expr {$core_y_high - $reorder_height}] $track_pitch]
 
 # Pins: samples and tables west, decisions east, clock, reset, strap and
 # scan north at the east end, where u_group3 is clear of the die's south edge
@@ -38,15 +53,21 @@ set west_pins [concat smp_start [bus_bits smp_data 64] tbl_valid [bus_bits tbl_l
 set east_pins  [concat dec_valid [bus_bits dec_data 48]]
 set north_pins [concat clk rst_n [bus_bits cfg_group 2] scan_en test_mode \
   [bus_bits scan_in 8] [bus_bits scan_out 8]]
-set north_first 125.0
 set north_pitch 0.576
+set north_first [expr {$group_width - 15.0}]
 
 # Scan: {clock first_port chains}
-set scan_domains  {{clk 0 8}}
-set scan_max      600
-set sync_pattern  {*sync*stage?0?*}
-set scan_enable_fanout 24
+set scan_domains {{clk 0 8}}
+set scan_max     600
+set sync_pattern {*sync*stage?0?*}
 
-# Placement
-set place_density 0.62
-set picture_width   1400
+# Placement and repair. Hold is repaired with a margin for the partition's
+# paths, which flat timing reads a few picoseconds worse than the block
+# alone.
+set place_density     0.62
+set port_buffers      0
+set hold_margin       10
+set port_hold_margins {}
+
+# Picture
+set picture_width 800

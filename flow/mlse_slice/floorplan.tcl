@@ -13,7 +13,9 @@ foreach partition [concat [macros_of mlse_window] [macros_of mlse_group]] {
 }
 
 # Sample inputs take the metal of the window's own west pins, which lie on
-# the die's edge, so their nets need no top-level wire
+# the die's edge, so their nets need no top-level wire. No repair may put a
+# cell on them, since it could only be reached over the window, so their
+# hold margin is the window's own.
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set window [$block findInst u_window]
@@ -22,6 +24,7 @@ foreach port [concat in_valid [bus_bits in_data 192]] {
   set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
   set size   [list [expr {double([$box dx]) / $units}] [expr {double([$box dy]) / $units}]]
   place_pin -pin_name $port -layer M4 -location $centre -pin_size $size
+  set_dont_touch [get_nets $port]
 }
 
 # Pins

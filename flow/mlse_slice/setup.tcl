@@ -7,7 +7,7 @@ source [file join [file dirname [file dirname [info script]]] common outline.tcl
 # Outline: rows fill the die, since the partitions stand on its west and
 # south edges and must lie inside the core
 set die_area  [list 0 0 {*}$slice_size]
-set core_area {0 0 218.97 216}
+set core_area [list 0 0 [snap_down [lindex $slice_size 0] $site_width] [snap_down [lindex $slice_size 1] $row_height]]
 
 # Layers: the top adds M7, whose straps join the partitions' M6 grid
 set signal_layers  M2-M7
@@ -32,8 +32,9 @@ set block_views    $partitions
 
 # Pins: samples in at the window's own pins on the west edge, decisions out
 # east between the channels of u_group2 and u_group1, AXI north over the
-# register strip. South: clock, reset, test and the window's chains in the
-# west channel, the groups' and the top's own chains under the east channel.
+# register strip. South: clock, reset, test and the window's chains under
+# the west channel, the groups' and the top's own chains under the east
+# channel and strip.
 set east_pins  [concat out_valid [bus_bits out_data 48]]
 set east_first 74.0
 set east_pitch 0.48
@@ -42,13 +43,13 @@ set axi_pins [concat axi_clk axi_rst_n [bus_bits s_axi_awaddr 12] [bus_bits s_ax
   s_axi_wvalid s_axi_wready [bus_bits s_axi_bresp 2] s_axi_bvalid s_axi_bready \
   [bus_bits s_axi_araddr 12] [bus_bits s_axi_arprot 3] s_axi_arvalid s_axi_arready \
   [bus_bits s_axi_rdata 32] [bus_bits s_axi_rresp 2] s_axi_rvalid s_axi_rready]
-set axi_first 61.0
+set axi_first [expr {$group_x + 1.0}]
 set axi_pitch 1.2
 set south_west_pins [concat clk rst_n scan_en test_mode]
 for {set chain 32} {$chain < 40} {incr chain} {
   lappend south_west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set south_west_first 49.0
+set south_west_first [expr {$window_width + 1.0}]
 set south_west_pitch 0.48
 set south_east_pins {}
 for {set chain 0} {$chain < 32} {incr chain} {
@@ -57,15 +58,20 @@ for {set chain 0} {$chain < 32} {incr chain} {
 for {set chain 40} {$chain < 44} {incr chain} {
   lappend south_east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set south_east_first 201.0
+set south_east_first [expr {$group_x + $group_width + 1.0}]
 set south_east_pitch 0.24
 
 # Scan: the top's own chains, three on clk and one on axi_clk
-set scan_domains       {{clk 40 3} {axi_clk 43 1}}
-set scan_max           600
-set sync_pattern       {*sync*stage?0?*}
-set scan_enable_fanout 24
+set scan_domains {{clk 40 3} {axi_clk 43 1}}
+set scan_max     600
+set sync_pattern {*sync*stage?0?*}
 
-# Placement
-set place_density 0.62
-set picture_width 1100
+# Placement and repair. Every port that switches gets a buffer of its own,
+# but the sample inputs, whose nets stay untouched.
+set place_density     0.62
+set port_buffers      1
+set hold_margin       5
+set port_hold_margins {}
+
+# Picture
+set picture_width 800

@@ -4,9 +4,10 @@
 
 source [file join [file dirname [file dirname [info script]]] common outline.tcl]
 
-# Outline: one row and two sites kept free at the edges
+# Outline
 set die_area  [list 0 0 {*}$window_size]
-set core_area {0.108 0.27 47.898 195.75}
+set core_area [inset_core $window_size]
+lassign $core_area core_x_low core_y_low core_x_high core_y_high
 
 # Layers
 set signal_layers  M2-M6
@@ -25,11 +26,30 @@ set block_views    {}
 
 # Lane banks, left edge x and bottom y by lane: bank 0 in the west column
 # facing east, bank 1 in the east column facing west, the lane logic
-# between. The 256x32 sits in the middle band, facing the LMS logic east
-# of it. Bottom edges lie on the M4 pin pitch.
-set bank_x     {1.08 38.556}
-set bank_y     {0.288 37.92 124.512 162.144}
-set table_ram_location {19.818 77.04}
+# between. Lanes 0 and 1 stand near the south core edge and lanes 2 and 3
+# near the north one, 4 um apart, and the 256x32 sits in the middle of the
+# band between them, facing the LMS logic east of it. Bottom edges lie on
+# the M4 pin pitch, and the pin columns lie midway between M5 tracks.
+# The outer banks keep 1 um from the core edge.
+set regfile_width    8.36
+set bank_height      33.6
+set table_ram_size   {8.36 42.0}
+set bank_edge_gap    1.0
+set east_pins_offset [expr {$regfile_width - 0.024}]
+set bank_x [list [between_tracks 1.08 $east_pins_offset] \
+  [between_tracks [snap_down [expr {$core_x_high - $regfile_width - 1.0}] $site_width] 0]]
+set lane_step [snap_up [expr {$bank_height + 4.0}] $track_pitch]
+set lane_0_y  [snap_up [expr {$core_y_low + $bank_edge_gap}] $track_pitch]
+set lane_3_y  [snap_down [expr {$core_y_high - $bank_edge_gap - $bank_height}] $track_pitch]
+set bank_y [list $lane_0_y [format %.3f [expr {$lane_0_y + $lane_step}]] \
+  [format %.3f [expr {$lane_3_y - $lane_step}]] $lane_3_y]
+lassign $table_ram_size table_ram_width table_ram_height
+set middle_band [list [expr {[lindex $bank_y 1] + $bank_height}] [lindex $bank_y 2]]
+set table_ram_x [between_tracks \
+  [snap_down [expr {($core_x_low + $core_x_high - $table_ram_width) / 2}] $site_width] \
+  [expr {$table_ram_width - 0.024}]]
+set table_ram_y [snap_down [expr {([tcl::mathop::+ {*}$middle_band] - $table_ram_height) / 2}] $track_pitch]
+set table_ram_location [list $table_ram_x $table_ram_y]
 
 # Pins: samples west, each group's sample channel east at the height of
 # its group, the table channel at the height of u_group1's table pins,
@@ -52,11 +72,19 @@ set north_first 11.5
 set north_pitch 0.144
 
 # Scan: {clock first_port chains}
-set scan_domains       {{clk 0 8}}
-set scan_max           600
-set sync_pattern       {*sync*stage?0?*}
-set scan_enable_fanout 24
+set scan_domains {{clk 0 8}}
+set scan_max     600
+set sync_pattern {*sync*stage?0?*}
 
-# Placement
-set place_density 0.62
-set picture_width 500
+# Placement and repair. Hold is repaired with a margin for the partition's
+# paths, which flat timing reads a few picoseconds worse than the block
+# alone. The slice's sample inputs take the window's own west pins, so the
+# top can put no hold cell on them, and its deeper clock tree reads their
+# hold about 25 ps worse at FF than the window alone does: they get 30 ps.
+set place_density     0.62
+set port_buffers      0
+set hold_margin       10
+set port_hold_margins {clk in_* 30}
+
+# Picture
+set picture_width 240

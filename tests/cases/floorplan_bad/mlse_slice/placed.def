@@ -3,18 +3,18 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mlse_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 219000 216000 ) ;
-ROW CORE asap7sc7p5t 0 0 N DO 4055 BY 800 STEP 54 270 ;
+DIEAREA ( 0 0 ) ( 249000 240000 ) ;
+ROW CORE asap7sc7p5t 0 0 N DO 4611 BY 888 STEP 54 270 ;
 COMPONENTS 9 ;
     - u_window mlse_window + FIXED ( 0 0 ) N ;
-    - u_group0 mlse_group + FIXED ( 65000 150048 ) N ;
-    - u_group1 mlse_group + FIXED ( 65000 100032 ) N ;
-    - u_group2 mlse_group + FIXED ( 65000 50016 ) FN ;
+    - u_group0 mlse_group + FIXED ( 65000 168048 ) N ;
+    - u_group1 mlse_group + FIXED ( 65000 112032 ) N ;
+    - u_group2 mlse_group + FIXED ( 65000 56016 ) FN ;
     - u_group3 mlse_group + FIXED ( 65000 0 ) N ;
-    - core_q SDFHx1_ASAP7_75t_R + PLACED ( 100000 210060 ) N ;
-    - axi_q SDFHx1_ASAP7_75t_R + PLACED ( 110000 210060 ) N ;
-    - axi_gate ICGx1_ASAP7_75t_R + PLACED ( 120000 210060 ) N ;
-    - tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 210060 ) N ;
+    - core_q SDFHx1_ASAP7_75t_R + PLACED ( 100000 234090 ) N ;
+    - axi_q SDFHx1_ASAP7_75t_R + PLACED ( 110000 234090 ) N ;
+    - axi_gate ICGx1_ASAP7_75t_R + PLACED ( 120000 234090 ) N ;
+    - tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 234090 ) N ;
 END COMPONENTS
 PINS 6 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -24,15 +24,15 @@ PINS 6 ;
     - axi_clk + NET axi_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 61020 215958 ) N ;
+        + FIXED ( 61020 239958 ) N ;
     - scan_in[40] + NET scan_in[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 210012 42 ) N ;
+        + FIXED ( 240012 42 ) N ;
     - scan_out[40] + NET scan_out[40] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 210252 42 ) N ;
+        + FIXED ( 240252 42 ) N ;
     - in_data[0] + NET in_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )

@@ -1,0 +1,185 @@
+# ============================================================================
+#  cts.tcl  Clock tree, port budgets behind it, setup and hold repair
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/$level/setup.tcl
+
+# Clock pins of the SRAMs, as {instance pin net}
+proc sram_clock_pins {} {
+  global sram_masters
+  set found {}
+  foreach master $sram_masters {
+    foreach inst [macros_of $master] {
+      foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] in {clk rclk wclk} && [$term getNet] ne "NULL"} {
+          lappend found [list $inst [[$term getMTerm] getName] [$term getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Leaf buffers of the tree on a clock net, those that drive flop clock
+# pins, as {instance x y}
+proc leaf_buffers {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set flops 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV)} $name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $name]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          lassign [$term getAvgXY] found x y
+          lappend leaves [list [$term getInst] $x $y]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Each SRAM gets a tree buffer of its own beside its clock pins, fed from
+# the net that feeds the leaf buffer nearest to it, so that it is clocked
+# with the flops at the same depth and loads no leaf of theirs
+proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set srams [dict create]
+  foreach entry $sram_clocks {
+    lassign $entry inst pin net
+    dict lappend srams [$inst getName] $entry
+  }
+  set index 0
+  dict for {name entries} $srams {
+    lassign [lindex $entries 0] inst pin net
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+    set best {}
+    foreach leaf [leaf_buffers $net] {
+      lassign $leaf leaf_buffer x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $leaf_buffer $distance]
+      }
+    }
+    set feed [[[lindex $best 0] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_sram_$index]
+    set sram_net [odb::dbNet_create $block clknet_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $sram_net
+    foreach entry $entries {
+      [$inst findITerm [lindex $entry 1]] connect $sram_net
+    }
+
+    # Beside the pin edge, clear of the keep-out, on the logic's side
+    set box  [$inst getBBox]
+    set step [expr {int(($halo + 1.0) * $units)}]
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s on %s, fed beside %s" $name [$buffer getName] [[lindex $best 0] getName]]
+    incr index
+  }
+}
+
+# A clock that runs in step with another gets a chain of buffers at its
+# root, until the mean arrival at its registers at SS meets the other's
+proc follow_clock {clock reference buffer_cell} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $clock]
+  set net   [$port getNet]
+  set box   [$port getBBox]
+  set units [$block getDefUnits]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+  set stages 0
+  set stage_delay 0.0
+  estimate_parasitics -placement
+  set gap [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $clock ss]}]
+  puts [format "clock: %s %.1f ps ahead of %s" $clock $gap $reference]
+  while {$gap > $stage_delay / 2 && $stages < 64} {
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location $place \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    incr stages
+    estimate_parasitics -placement
+    set previous $gap
+    set gap [expr {[mean_clock_arrival $reference ss] - [mean_clock_arrival $clock ss]}]
+    set stage_delay [expr {$previous - $gap}]
+  }
+  puts [format "clock: %s delayed by %d buffers, %.1f ps from %s" $clock $stages $gap $reference]
+}
+
+load_stage placed
+source $flow_dir/$level/clock.tcl
+run_hook settings
+
+# The SRAMs' clock pins come off before the tree, so that the builder
+# does not put them on a macro tree of their own, clocked far ahead of the
+# flops
+set sram_clocks [sram_clock_pins]
+foreach entry $sram_clocks {
+  lassign $entry inst pin net
+  [$inst findITerm $pin] disconnect
+}
+
+# Tree
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+hang_srams_on_tree $sram_clocks $cts_buffer $macro_halo
+global_connect
+detailed_placement
+
+# Port budgets from the built tree
+tree_constraints
+
+# The builder balances each tree alone. A top clock that runs in step with
+# the clock of the partitions, whose own latency that tree waits for, would
+# be hundreds of picoseconds early.
+foreach {clock reference} $cts_followers {
+  follow_clock $clock $reference $cts_delay_buffer
+  detailed_placement
+  tree_constraints
+}
+
+# Setup and hold at SS and FF
+settle_timing estimate_parasitics -placement
+report_clock_skew > $build_dir/reports/cts_skew.rpt
+write_metrics cts_before_repair
+tighten_port_holds
+repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement
+global_connect
+write_stage cts
+
+# Timing at SS and FF, by the level's own constraints
+settle_timing estimate_parasitics -placement
+report_clock_skew >> $build_dir/reports/cts_skew.rpt
+report_stage_timing cts
+write_metrics cts

@@ -1,0 +1,38 @@
+# ============================================================================
+#  route.tcl  Detailed route, repair on extracted wires, antenna check
+# ============================================================================
+
+source [file join [file dirname [info script]] kit.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/$level/setup.tcl
+
+load_stage groute
+source $flow_dir/$level/clock.tcl
+run_hook settings
+
+# On the guides of the global route, which the database keeps
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+
+# Timing of the detailed route
+set rules $platform_dir/rcx_patterns.rules
+settle_timing extract_parasitics -ext_model_file $rules -for_timing
+report_stage_timing routed_before_repair
+write_metrics routed_before_repair
+
+# Repair on extracted wires, where the router has a step for it
+tighten_port_holds
+run_hook routed_repair $hold_margin $rules
+
+# Checks
+set drc_report $build_dir/reports/routed_drc.rpt
+drt::check_drc -output_file $drc_report
+set drc_count [violation_count $drc_report]
+set antennas [check_antennas -report_file $build_dir/reports/routed_antenna.rpt]
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+write_stage routed
+
+settle_timing extract_parasitics -ext_model_file $rules -for_timing
+report_stage_timing routed
+write_metrics routed [list drc $drc_count antennas $antennas]
