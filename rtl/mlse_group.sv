@@ -116,8 +116,16 @@ module mlse_group
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
   // Pairs start at least 128 cycles apart
-  a_pair_spacing: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_pair_spacing: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     start_q |-> !f_busy)
     else $error("group: pair start less than 128 cycles after the previous one");
 `endif

@@ -450,14 +450,22 @@ module mlse_lms
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // One user of the port in every cycle
-  a_port_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_port_onehot: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot0({s_init, s_crd, s_cwr, s_lrd, s_xrd, s_lwr, s_xwr, s_axi}));
   // No table access in the initialization or start-up
-  a_axi_when: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_axi_when: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     s_axi |-> !st_init && !st_start);
   // An AXI write never lands between the LMS read and write-back of its word
-  a_axi_hazard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_axi_hazard: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (s_axi && cfg_table_write && (ph2 || ph3) && lms_on) |->
       (cfg_table_addr != {1'b0, r2_la}) && (cfg_table_addr != {1'b0, r2_xa}));
 `endif

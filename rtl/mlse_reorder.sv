@@ -151,11 +151,19 @@ module mlse_reorder
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  a_same_addr: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
+  a_same_addr: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(wr_en && rd_en && (wr_addr == rd_addr)))
     else $error("reorder: read and write of one address in the same cycle");
 
-  a_no_restart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_restart: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     start |-> !busy)
     else $error("reorder: a new pair arrives while the read-out is busy");
 `endif

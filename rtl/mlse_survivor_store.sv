@@ -52,6 +52,14 @@ module mlse_survivor_store
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
   // Bank of the last pair whose forward pass has completed (address 127)
   logic done_bank, done_any;
 
@@ -65,18 +73,18 @@ module mlse_survivor_store
   end
 
   // Traceback and forward pass on different macros
-  a_pingpong: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_pingpong: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (wr_en && rd_en) |-> (wr_bank != rd_bank))
     else $error("survivor store: traceback reads the bank that the forward pass writes");
 
   // Traceback reads the previous pair's macro
-  a_prev_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_prev_pair: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     rd_en |-> (done_any && (rd_bank == done_bank)))
     else $error("survivor store: traceback reads a bank other than the previous pair's");
 
   // No same-address read and write
   for (genvar b = 0; b < 2; b++) begin : g_chk
-    a_same_addr: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    a_same_addr: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
       !(we[b] && re[b] && (wr_addr == rd_addr)))
       else $error("survivor store: read and write of one address of macro %0d", b);
   end

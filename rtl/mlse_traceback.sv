@@ -186,17 +186,25 @@ module mlse_traceback
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) reset_seen <= 1'b1;
+  end
+
   // Reorder writes of a pair one cycle apart, earlier window first
-  a_reorder_pair_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_reorder_pair_apart: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     !(word_done && pend1))
     else $error("traceback: two reorder writes of a pair in one cycle");
 
-  a_reorder_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_reorder_order: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     (ro_wr_en && !ro_wr_addr[4]) |=> (ro_wr_en && ro_wr_addr[4]
                                       && (ro_wr_addr[3:0] == $past(ro_wr_addr[3:0]))))
     else $error("traceback: the later window's word does not follow the earlier one");
 
-  a_no_restart: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  a_no_restart: assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0)
     start |-> !busy)
     else $error("traceback: a new pair arrives while the traceback is busy");
 `endif

@@ -44,6 +44,14 @@ module mlse_window_buffer
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // Window tag of every word, -1 until written in this run
   int tag [SLOTS][128];
   logic [7:0] w_sec;
@@ -76,15 +84,15 @@ module mlse_window_buffer
   end
 
   // No same-address read and write on a bank
-  a_no_rw_clash: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_rw_clash: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ren |-> (rw_clash == '0));
 
   // Every read finds the word of its window
-  a_word_live: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_word_live: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ren |-> (rd_tag_ok == '1));
 
   // Secondary write only with the primary
-  a_sec_primary: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_sec_primary: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (word_wen != '0) |-> word_wen[word_w[0]]);
 `endif
 

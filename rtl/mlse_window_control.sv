@@ -189,14 +189,22 @@ module mlse_window_control
   end
 
 `ifndef SYNTHESIS
+  // Checks start once the reset has been seen, since a run may begin from
+  // any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // A read port serves at most one fetch in a cycle
-  a_one_fetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_fetch: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot0(fetch));
   // Exactly one state
-  a_onehot_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_onehot_state: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     $onehot({st_init, st_idle, st_start, st_run, st_drain}));
   // Readers load only in the time base
-  a_load_tb: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_load_tb: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ren |-> tb_act);
 `endif
 
