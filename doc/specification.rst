@@ -508,11 +508,13 @@ placement and under the 56% limit after the tree.
 +----------------+---------------------+------------------+------------------+
 | u_group (each) | 3,096 + 796         | 170 x 52         | 170 x 45         |
 +----------------+---------------------+------------------+------------------+
-| West channel   |                     | 12 wide          | 10 wide          |
+| West strip     | sample pin buffers  | 3 x 220          | 3 x 192          |
++----------------+---------------------+------------------+------------------+
+| West channel   |                     | 9 wide           | 9 wide           |
 +----------------+---------------------+------------------+------------------+
 | East channel   |                     | 12 wide          | 10 wide          |
 +----------------+---------------------+------------------+------------------+
-| East strip     | about 300           | 7 x 220          | 11 x 192         |
+| East strip     | about 300           | 7 x 220          | 9 x 192          |
 +----------------+---------------------+------------------+------------------+
 | North channel  |                     | 12 tall          | 10 tall          |
 +----------------+---------------------+------------------+------------------+
@@ -524,7 +526,11 @@ placement and under the 56% limit after the tree.
 The group column stands on the south edge and is 4 x 52 + 3 x 4 = 220 um
 tall in revision A, and 4 x 45 + 3 x 4 = 192 um in revision B. Groups are
 4 um apart, since no top-level signal runs between them. The die keeps its
-width of 48 + 12 + 170 + 12 + 7 = 249 um, so the east pins keep their x.
+width of 3 + 48 + 9 + 170 + 12 + 7 = 249 um in revision A and
+3 + 48 + 9 + 170 + 10 + 9 = 249 um in revision B, so the east pins keep
+their x. The west strip of the top's own rows holds a buffer for every
+sample pin, since a port of the slice must be buffered and the window
+former would otherwise abut the die edge.
 Revision B gives up the north 8% (19.2 um) of revision A's height. West and
 east pins stay below 170 um, inside the window former's and the east
 strip's span in both outlines, so they keep their exact places. The sample
