@@ -8,12 +8,13 @@ package mlse_bench_pkg;
   import mlse_model_pkg::*;
   import mlse_channel_pkg::*;
 
-  localparam int MAXC       = 90000;  // recorded cycles
-  localparam int GRACE      = 12;     // cycles after a core reset edge not judged strictly
-  localparam int REG_BOUND  = 8;      // response bounds, axi_clk cycles
-  localparam int TBL_BOUND  = 16;     // table word while running
-  localparam int WAIT_BOUND = 200;    // table access waiting for init or copy
-  localparam int DMAX       = 40;     // forwarding delays searched (clk cycles)
+  localparam int MAXC        = 90000;  // recorded cycles
+  localparam int GRACE       = 12;     // cycles after a core reset edge not judged strictly
+  localparam int REG_BOUND   = 8;      // response bounds, axi_clk cycles
+  localparam int TBL_BOUND   = 16;     // table word while running
+  localparam int WAIT_BOUND  = 200;    // table access waiting for init or copy
+  localparam int DMAX        = 40;     // forwarding delays searched (clk cycles)
+  localparam int DRAIN_SLACK = 4;      // STATUS staging at the drain end (clk cycles)
 
   // Driven beat and its transmitted symbols
   typedef struct {
@@ -60,6 +61,8 @@ package mlse_bench_pkg;
     int  dis_h, dis_rc;     // the access that cleared CTRL.ENABLE
     int  E_cut;             // ERASURES after the cut
     int  drain_end;
+    int  drain_h;           // handshake of the last read with DRAINING high
+    int  drain_rc;          // response of the first read with DRAINING low
     int  start_seen;
     bit  starting_seen;
   endclass
@@ -580,6 +583,8 @@ package mlse_bench_pkg;
       s.dis_h = -1;
       s.dis_rc = -1;
       s.drain_end = -1;
+      s.drain_h = -1;
+      s.drain_rc = -1;
       segs.push_back(s);
       return s;
     endfunction
@@ -706,14 +711,56 @@ package mlse_bench_pkg;
 
     task stop_segment(seg_c s, int traffic_after = 24);
       stop_cut(s, traffic_after);
+      watch_drain(s);
       stop_resolve(s);
       wait_idle(s);
     endtask
 
+    // Back-to-back STATUS reads from the cut until DRAINING falls
+    task watch_drain(seg_c s);
+      logic [31:0] st;
+      int n;
+      n = 0;
+      forever begin
+        rd_value(REG_STATUS, st);
+        if (st[2] === 1'b1) s.drain_h = acc_log[$].h;
+        else if (st[0] !== 1'b1 || s.drain_h >= 0) begin
+          s.drain_rc = acc_log[$].rc;
+          break;
+        end
+        if (++n > 400) begin
+          fail("DRAINING never fell");
+          break;
+        end
+      end
+      s.drain_end = vif.cyc;
+    endtask
+
+    // The time base ends 320 cycles after the last accepted beat. DRAINING
+    // must still be high at the handshake of every read before that cycle
+    // and low at the response of every read after it, give or take the
+    // staging of STATUS.
+    function void check_drain(seg_c s);
+      int last, fall;
+      last = s.P0 + s.N - 1;
+      fall = last + DRAIN_CYCLES;
+      if (s.drain_h < 0) begin
+        fail("DRAINING not seen after CTRL.ENABLE was cleared");
+        return;
+      end
+      note($sformatf("segment %0d: DRAINING high at a handshake %0d cycles after the last accepted beat, low at a response %0d cycles after it",
+                     s.id, s.drain_h - last, s.drain_rc - last));
+      if (s.drain_rc >= 0 && s.drain_rc < fall - DRAIN_SLACK)
+        fail($sformatf("drain over by cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
+                       s.drain_rc, s.drain_rc - last, DRAIN_CYCLES));
+      if (s.drain_h > fall + DRAIN_SLACK)
+        fail($sformatf("still draining in cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
+                       s.drain_h, s.drain_h - last, DRAIN_CYCLES));
+    endfunction
+
     task wait_idle(seg_c s);
       logic [31:0] st;
-      int n, last;
-      last = s.P0 + s.N - 1;
+      int n;
       n = 0;
       forever begin
         rd_value(REG_STATUS, st);
@@ -723,13 +770,7 @@ package mlse_bench_pkg;
           break;
         end
       end
-      s.drain_end = vif.cyc;
-      if (vif.cyc < last + DRAIN_CYCLES - 24)
-        fail($sformatf("idle in cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
-                       vif.cyc, vif.cyc - last, DRAIN_CYCLES));
-      if (vif.cyc > last + DRAIN_CYCLES + 60)
-        fail($sformatf("idle only in cycle %0d, %0d cycles after the last accepted beat (drain %0d)",
-                       vif.cyc, vif.cyc - last, DRAIN_CYCLES));
+      check_drain(s);
       if (st[3] !== 1'b1) fail($sformatf("STATUS 0x%08x after the drain: TABLE_READY low", st));
     endtask
 
@@ -1340,6 +1381,27 @@ package mlse_bench_pkg;
       readback(s2, 0, 127);
       check_segment(s2);
       check_stats();
+      // One-cycle core resets around the end of a forward pass
+      for (int k = 0; k < 8; k++) reset_at_pass_end(k);
+    endtask
+
+    // A one-cycle core reset whose pin falls 119 + offset cycles after the
+    // start of pair 1 of group 0, so that the group sees the reset in one of
+    // eight cycles around its last forward-pass symbol. Nothing of the pair
+    // may leave after the reset.
+    task reset_at_pass_end(int offset);
+      seg_c s;
+      int R;
+      wait_table_ready();
+      s = new_segment();
+      start_segment(s);
+      R = s.P0 + PAIR_PERIOD + PAIR_OFFSET + 119 + offset;
+      if (vif.cyc > R - 2) fail($sformatf("core reset for cycle %0d requested in cycle %0d", R, vif.cyc));
+      while (vif.cyc < R - 2) @(negedge vif.clk);
+      core_reset(1);
+      clk_wait(16);
+      tmode = 0;
+      check_segment(s);
     endtask
 
     // AXI reset run
@@ -1793,24 +1855,10 @@ package mlse_bench_pkg;
       wr_expect(REG_CTRL, 32'h1, 4'b0001);
       sh_enable = 1;
       tbl_slow = 1;
-      stop_resolve(s1);
       // Drain end, then start-up and the new time base
-      begin
-        int n, last;
-        last = s1.P0 + s1.N - 1;
-        n = 0;
-        forever begin
-          rd_value(REG_STATUS, d);
-          if (d[2] !== 1'b1) break;
-          if (++n > 400) begin
-            fail("DRAINING never fell");
-            break;
-          end
-        end
-        s1.drain_end = vif.cyc;
-        if (vif.cyc < last + DRAIN_CYCLES - 24 || vif.cyc > last + DRAIN_CYCLES + 60)
-          fail($sformatf("drain ended in cycle %0d, %0d cycles after the last accepted beat", vif.cyc, vif.cyc - last));
-      end
+      watch_drain(s1);
+      stop_resolve(s1);
+      check_drain(s1);
       check_segment(s1);
       s2 = new_segment();
       s2.ram0_from_prev = 0;      // the shadow holds the checked table
