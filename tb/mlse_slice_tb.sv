@@ -52,34 +52,89 @@ module mlse_slice_tb;
     tif.rready    = 1'b0;
   end
 
+  // --------------------------------------------------------------------------
+  //  Input copies
+  // --------------------------------------------------------------------------
+
+  // The bench drives the interface from a class. Some simulators do not
+  // re-evaluate logic that depends only on such writes, which a gate netlist
+  // has, so a module process copies every input 1 ps after the falling edge
+  // at which the bench drives it.
+  logic          dut_rst_n;
+  logic          dut_in_valid;
+  logic [191:0]  dut_in_data;
+  logic          dut_axi_rst_n;
+  logic [11:0]   dut_awaddr;
+  logic          dut_awvalid;
+  logic [31:0]   dut_wdata;
+  logic [3:0]    dut_wstrb;
+  logic          dut_wvalid;
+  logic          dut_bready;
+  logic [11:0]   dut_araddr;
+  logic          dut_arvalid;
+  logic          dut_rready;
+
+  always @(negedge tif.clk) begin
+    #1ps;
+    dut_rst_n     = tif.rst_n;
+    dut_in_valid  = tif.in_valid;
+    dut_in_data   = tif.in_data;
+    dut_axi_rst_n = tif.axi_rst_n;
+    dut_awaddr    = tif.awaddr;
+    dut_awvalid   = tif.awvalid;
+    dut_wdata     = tif.wdata;
+    dut_wstrb     = tif.wstrb;
+    dut_wvalid    = tif.wvalid;
+    dut_bready    = tif.bready;
+    dut_araddr    = tif.araddr;
+    dut_arvalid   = tif.arvalid;
+    dut_rready    = tif.rready;
+  end
+
+  initial begin
+    dut_rst_n     = '0;
+    dut_in_valid  = '0;
+    dut_in_data   = '0;
+    dut_axi_rst_n = '0;
+    dut_awaddr    = '0;
+    dut_awvalid   = '0;
+    dut_wdata     = '0;
+    dut_wstrb     = '0;
+    dut_wvalid    = '0;
+    dut_bready    = '0;
+    dut_araddr    = '0;
+    dut_arvalid   = '0;
+    dut_rready    = '0;
+  end
+
   mlse_slice dut (
     .clk           (tif.clk),
-    .rst_n         (tif.rst_n),
-    .in_valid      (tif.in_valid),
-    .in_data       (tif.in_data),
+    .rst_n         (dut_rst_n),
+    .in_valid      (dut_in_valid),
+    .in_data       (dut_in_data),
     .out_valid     (tif.out_valid),
     .out_data      (tif.out_data),
     .axi_clk       (tif.axi_clk),
-    .axi_rst_n     (tif.axi_rst_n),
-    .s_axi_awaddr  (tif.awaddr),
+    .axi_rst_n     (dut_axi_rst_n),
+    .s_axi_awaddr  (dut_awaddr),
     .s_axi_awprot  (3'b000),
-    .s_axi_awvalid (tif.awvalid),
+    .s_axi_awvalid (dut_awvalid),
     .s_axi_awready (tif.awready),
-    .s_axi_wdata   (tif.wdata),
-    .s_axi_wstrb   (tif.wstrb),
-    .s_axi_wvalid  (tif.wvalid),
+    .s_axi_wdata   (dut_wdata),
+    .s_axi_wstrb   (dut_wstrb),
+    .s_axi_wvalid  (dut_wvalid),
     .s_axi_wready  (tif.wready),
     .s_axi_bresp   (tif.bresp),
     .s_axi_bvalid  (tif.bvalid),
-    .s_axi_bready  (tif.bready),
-    .s_axi_araddr  (tif.araddr),
+    .s_axi_bready  (dut_bready),
+    .s_axi_araddr  (dut_araddr),
     .s_axi_arprot  (3'b000),
-    .s_axi_arvalid (tif.arvalid),
+    .s_axi_arvalid (dut_arvalid),
     .s_axi_arready (tif.arready),
     .s_axi_rdata   (tif.rdata),
     .s_axi_rresp   (tif.rresp),
     .s_axi_rvalid  (tif.rvalid),
-    .s_axi_rready  (tif.rready),
+    .s_axi_rready  (dut_rready),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
     .scan_in       (44'd0),
