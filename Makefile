@@ -53,13 +53,14 @@ BENCH_FILES = $(call design_field,design.json,bench.files)
 .PHONY: all rtl lint bench synth synth-group synth-window synth-top cells \
         equiv-group equiv-group-synth equiv-window-synth equiv-top-synth signoff-design signoff-early \
         $(foreach level,$(LEVELS),signoff-early-$(level)) \
-        check-scripts ci clean
+        check-scripts check signoff clean
 
 all: synth
 
 include tools/tools.mk
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/power.mk
 
 # ------------------------------------------------------------------------------
 # RTL and bench
@@ -143,8 +144,28 @@ check-scripts:
 	! $(PYTHON) scripts/vt_share.py tests/cases/netlist_slvt_heavy.v
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
 
-ci:
-	bash .ci/run
+# Checks of every landing, as CI runs them
+check:
+	bash scripts/check.sh
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from synthesis to GDS, the partitions' views before the top,
+# then the sign-off command on each level, one at a time, and the project's
+# own checks. A failing step does not stop the others; the target fails at
+# the end if any did.
+signoff:
+	@status=0; \
+	$(MAKE) gds-group gds-window views-group views-window gds-top picture-top || status=1; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	done; \
+	for target in check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing ir-drop-all; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth* $(BUILD)/$(level)/stages $(BUILD)/$(level)/equiv*) $(BUILD)/rtl_bench
