@@ -3,8 +3,8 @@
 ==============================================================================
 
 The mutant check ran on each level once every bench run passed on the RTL
-(commit f2afcd5). The partitions pass their bars. The top's runs stall
-before any mutant is drawn.
+(commit f2afcd5). The partitions passed their bars at once. The top's runs
+stalled before any mutant was drawn, until the testbench was changed.
 
 +-------------+----------------+-----------+----------------------------------+
 | Level       | Verdict        | Survivors | Survivor places                  |
@@ -29,20 +29,41 @@ stopped at the first AXI read:
 
 The same netlist was rebuilt outside the check and traced. The slave's
 ARREADY decode (``awvalid || wvalid || !arvalid``) is one net of that
-netlist that depends only on the testbench's inputs. The simulator's
-generated code never assigns it, so it keeps its random start value. The
-net is computed when the netlist is compiled as a top of its own, and the
-same testbench passes on the RTL, with the clock gate model from Liberty and
-with random start values. Driving the inputs through extra testbench
-processes, removing ``unique`` from the case statements and replacing the
-clock gate model changed nothing.
+netlist that depends only on inputs which the testbench's class drives
+through its interface. The simulator never re-evaluated it, so it kept its
+random start value. The RTL hid this, because its decode sits in a process
+that also reads registers. The gate-level runs of the top's netlists failed
+the same way. The testbench now copies every input of the design from a
+module process one picosecond after the falling edge at which the class
+drives it. After that change the flattened netlist passed, and the top's
+mutant check met its bars (run at commit a4ad0ae, 492 s).
 
-The item stays open as a fault of the tool. Three faults planted in the
-top's own modules (a flushed read answered OKAY, the merge losing group 3,
-the histogram counting under the wrong value) stand in, and each fails the
-bench in the check ``faults`` (3 of 3 caught, 88 s).
++-------------+-----------+-------------------------------------------------+
+| Level       | Survivors | Verdict                                         |
++=============+===========+=================================================+
+| mlse_group  | 25, 27    | not visible at the ports (below)                |
++-------------+-----------+-------------------------------------------------+
+| mlse_window | 98        | not visible at the ports (below)                |
++-------------+-----------+-------------------------------------------------+
+| mlse_slice  | 3, 98,    | not answered yet                                |
+|             | 103, 105, |                                                 |
+|             | 110       |                                                 |
++-------------+-----------+-------------------------------------------------+
 
-The five survivors of the partitions are not answered yet. The chip enable
-of the 256x32 held high changes only reads whose data is not used, so no
-test can catch it. The drain counter survivor shortens the drain by 8
-cycles, which the bench does not time exactly.
+Two partition survivors were answered with better tests. A one-cycle core
+reset is now swept across the end of a forward pass in the ``core_reset``
+run, which catches the traceback start that ignored the forward-pass
+pipeline (group 92). The drain is timed through ``STATUS`` from the last
+accepted beat, which catches a drain counter bit stuck at 0 (window 100).
+
+Three partition survivors change nothing that a port can see. The
+traceback's read phase held open (group 25) adds reads at addresses 12 to 9
+whose data is never taken, since the state register steps only during the
+read phase. The reorder write enable held high (group 27) repeats the last
+completed write with the same address and data. The 256x32 chip enable held
+high (window 98) adds reads in idle cycles whose data no register samples.
+
+Three faults planted in the top's own modules (a flushed read answered
+OKAY, the merge losing group 3, the histogram counting under the wrong
+value) are kept as faults that the bench must catch, and all three are
+caught (check ``faults``, 88 s).

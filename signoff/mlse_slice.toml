@@ -135,8 +135,7 @@ reason = "the wrapper holds only the kit's clock gate, whose model needs its tim
 # Faults of the top's own logic
 # ------------------------------------------------------------------------------
 
-# The mutant runs of the top stall in the simulator with no mutant on (see the
-# pending list), so these planted faults in the top's own modules stand in.
+# Faults in the top's own modules that the bench must catch
 
 [[fault]]
 patch = "tests/faults/flushed_read_okay.patch"
