@@ -546,3 +546,10 @@ face each other across the traceback logic, and the reorder macro faces the
 decision channel logic at the east edge. Partitions route on M1 to M6 with
 their supply pins on M6, and the top routes on M1 to M7 and joins the
 partitions' M6 grid from M7 straps.
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 67ebb6d, after the first whole sign-off runs of
+every level. From there on an RTL change needs a reason from a report, a
+review or a failing test, and is recorded in the run records.
