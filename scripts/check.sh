@@ -43,9 +43,9 @@ skip() {
 step scripts make check-scripts
 step lint make lint
 
-# Design description and bench of every level
+# Design description, bench and coverage of every level
 for level in mlse_slice mlse_window mlse_group; do
-  step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench --out "$BUILD/signoff-ci/design-$level"
+  step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
 # Mutants of the partitions, and the planted faults that stand in at the top
