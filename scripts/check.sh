@@ -48,8 +48,8 @@ for level in mlse_slice mlse_window mlse_group; do
   step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
-# Mutants of the partitions, and the planted faults that stand in at the top
-for level in mlse_group mlse_window; do
+# Mutants of every level, and the faults planted in the top's own modules
+for level in mlse_group mlse_window mlse_slice; do
   step "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$BUILD/signoff-ci/mutants-$level"
 done
 step faults-mlse_slice signoff run signoff/mlse_slice.toml --only faults --out "$BUILD/signoff-ci/faults-mlse_slice"
