@@ -61,6 +61,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include tools/checks.mk
 -include tools/power.mk
+-include tools/handoff.mk
 
 # ------------------------------------------------------------------------------
 # RTL and bench

@@ -1,23 +1,11 @@
 # ==============================================================================
-#  checks.mk  The project's own checks: four-state reset, scan shift, flat timing
+#  checks.mk  Reset, scan, flat timing and clock skew checks
 # ==============================================================================
 
 # Included by the Makefile after tools.mk and layout.mk, whose BUILD, PYTHON,
 # PNR, CELL_MODELS, MACRO_MODELS and FILES_mlse_slice it reads where they are
-# set; it also runs alone (make -f Makefile -f tools/checks.mk TARGET).
-#
-#   reset-check          four-state simulation of the slice's RTL (Poppy): no
-#                        control output is unknown once reset has acted
-#   reset-check-bad      the same check on a copy of the RTL with a deliberate
-#                        bug (tests/cases/reset_check_bad.patch): must fail
-#   scan-shift LEVEL=L   trace and shift every scan chain of a stitched
-#                        netlist of L (mlse_group, mlse_window, or mlse_slice
-#                        with its partitions' netlists)
-#   scan-shift-all       scan-shift of the three levels
-#   scan-shift-bad       the scan check on the cases in tests/cases: the good
-#                        one passes, each bad one fails for its own fault
-#   flat-timing          setup at SS and hold at SS and FF, in func and shift
-#                        modes, across the whole hierarchy (laypnr)
+# set; it also runs alone (make -f Makefile -f tools/checks.mk TARGET). The
+# timing checks read the hand-off's netlists and SPEF, which handoff.mk makes.
 #
 # Each check's last line is its verdict; every failure, a missing input or
 # tool, a crash or a time-out included, exits non-zero.
@@ -40,7 +28,8 @@ CHECK_LIB_DIR  := $(CHECK_PLATFORM)/lib/NLDM
 CHECK_ICG_MODEL ?= $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECK_MACROS   ?= $(or $(MACRO_MODELS),macros/fakeregfile_128x64.v macros/fakeregfile_64x64.v macros/fakeram7_256x32.v)
 
-.PHONY: reset-check reset-check-bad scan-shift scan-shift-all scan-shift-bad flat-timing check-tools
+.PHONY: reset-check reset-check-bad scan-shift scan-shift-all scan-shift-bad flat-timing \
+        clock-skew clock-skew-bad check-tools
 
 # Every tool that the checks call must be there
 check-tools:
@@ -77,9 +66,11 @@ define reset_check_run
 	$(PYTHON) scripts/reset_check.py judge --log $(1)/sim.log --status $$status $(3)
 endef
 
+# No control output of the slice's RTL is unknown once reset has acted
 reset-check:
 	$(call reset_check_run,$(CHECKS_DIR)/reset_check,,)
 
+# The same check on a copy of the RTL with a planted bug: must fail
 reset-check-bad:
 	@rm -rf $(CHECKS_DIR)/reset_check_bad && mkdir -p $(CHECKS_DIR)/reset_check_bad/copy
 	cp -r rtl $(CHECKS_DIR)/reset_check_bad/copy/rtl
@@ -145,6 +136,7 @@ scan_shift_cmd = { case "$(3)" in *MISSING:*) echo "scan-shift: no stitched netl
   { status=0; ( $(call scan_sim_$(SCAN_SIM),$(4),$(3)) ) || status=$$?; \
     $(PYTHON) scripts/scan_shift.py judge --out $(4) --log $(4)/sim.log --sim-status $$status; }
 
+# Trace and shift every chain of LEVEL, the slice with its partitions
 scan-shift: $(CHECK_CELL_MODELS)
 	@case "$(LEVEL)" in mlse_group|mlse_window|mlse_slice) ;; \
 	  *) echo "scan-shift: give LEVEL=mlse_group, mlse_window or mlse_slice"; exit 1;; esac
@@ -185,25 +177,90 @@ scan-shift-bad: $(CHECK_CELL_MODELS)
 # Flat timing
 # ------------------------------------------------------------------------------
 
-FLAT_DIR    := $(CHECKS_DIR)/flat_timing
-FLAT_STAGES ?= final route cts placed
-flat_session = echo "flat-timing: $(2) (log in $(FLAT_DIR)/$(2).log)"; FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) FLAT_STAGES="$(FLAT_STAGES)" \
-  FLAT_THREADS=$(CHECK_THREADS) $(1) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
+# Setup at SS and hold at SS and FF, in func and shift modes, on the whole
+# hierarchy. A level whose layout is final is timed on the hand-off's
+# netlist and SPEF, which make brings up to date first.
+FLAT_DIR     := $(CHECKS_DIR)/flat_timing
+FLAT_STAGES  ?= final routed cts placed
+HANDOFF_DIR  ?= $(BUILD)/handoff
+FLAT_LEVELS  := mlse_slice mlse_group mlse_window
+flat_handoff := $(foreach level,$(FLAT_LEVELS),$(if $(wildcard $(LAYOUT_BUILD)/$(level)/final.odb),\
+  $(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef))
+
+flat_session = echo "flat-timing: $(2) (log in $(FLAT_DIR)/$(2).log)"; FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) \
+  FLAT_STAGES="$(FLAT_STAGES)" FLAT_HANDOFF=$(HANDOFF_DIR) FLAT_THREADS=$(CHECK_THREADS) $(1) \
+  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
   > $(FLAT_DIR)/$(2).log 2>&1 || { tail -30 $(FLAT_DIR)/$(2).log; \
   grep -q "^FLAT TIMING FAIL" $(FLAT_DIR)/$(2).log || echo "FLAT TIMING FAIL"; exit 1; }
 
-flat-timing:
+flat-timing: $(flat_handoff)
 	@command -v $(PNR) > /dev/null || { echo "flat-timing: $(PNR) is not installed"; exit 1; }
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@$(call flat_session,FLAT_TASK=plan,plan)
 	@grep "^flat-timing:" $(FLAT_DIR)/plan.log
-	$(foreach level,mlse_slice mlse_group mlse_window,@$(call flat_session,FLAT_TASK=estimate FLAT_LEVEL=$(level),estimate_$(level))$(newline))
+	$(foreach level,$(FLAT_LEVELS),@$(call flat_session,FLAT_TASK=estimate FLAT_LEVEL=$(level),estimate_$(level))$(newline))
 	$(foreach mode,func shift,$(foreach corner,ss ff,@$(call flat_session,FLAT_TASK=time FLAT_MODE=$(mode) FLAT_CORNER=$(corner),$(mode)_$(corner))$(newline)))
 	@FLAT_TASK=summary FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) timeout $(CHECK_TIMEOUT) \
 	  $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/summary.log 2>&1; status=$$?; \
 	  sed -n '/^Flat timing of/,$$p' $(FLAT_DIR)/summary.log; \
 	  grep -q "^FLAT TIMING" $(FLAT_DIR)/summary.log || { tail -20 $(FLAT_DIR)/summary.log; echo "FLAT TIMING FAIL"; }; \
 	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock skew across the levels
+# ------------------------------------------------------------------------------
+
+# Insertion delay of clk and axi_clk at the registers of each level, on the
+# flat hand-off at the sign-off corners, and the skew of each partition's
+# registers against the top's. An empty SKEW_BOUND_PS keeps the script's
+# bound.
+SKEW_DIR      := $(CHECKS_DIR)/clock_skew
+SKEW_CORNERS  ?= ss tt ff
+SKEW_BOUND_PS ?=
+skew_inputs   := $(foreach level,$(FLAT_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef)
+
+# One session: $(1) variables, $(2) folder, $(3) log name
+skew_session = SKEW_HANDOFF=$(HANDOFF_DIR) SKEW_OUT=$(2) SKEW_CORNERS="$(SKEW_CORNERS)" \
+  SKEW_BOUND_PS=$(SKEW_BOUND_PS) SKEW_THREADS=$(CHECK_THREADS) $(1) \
+  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/clock_skew.tcl > $(2)/$(3).log 2>&1
+
+skew_measure = $(call skew_session,SKEW_TASK=measure SKEW_CORNER=$(1),$(SKEW_DIR),$(1)) || { tail -20 $(SKEW_DIR)/$(1).log; exit 1; }
+
+# $(1) folder: the summary's tables and verdict, or the log's tail
+skew_verdict = if grep -q "^Clock insertion" $(1)/summary.log; then sed -n '/^Clock insertion/,$$p' $(1)/summary.log; \
+  else tail -20 $(1)/summary.log; grep -q "^CLOCK SKEW" $(1)/summary.log || echo "CLOCK SKEW FAIL"; fi
+
+clock-skew: $(skew_inputs)
+	@command -v $(PNR) > /dev/null || { echo "clock-skew: $(PNR) is not installed"; exit 1; }
+	@rm -rf $(SKEW_DIR) && mkdir -p $(SKEW_DIR)
+	$(foreach corner,$(SKEW_CORNERS),@echo "clock-skew: $(corner) (log in $(SKEW_DIR)/$(corner).log)"$(newline)@$(call skew_measure,$(corner))$(newline))
+	@status=0; $(call skew_session,SKEW_TASK=summary,$(SKEW_DIR),summary) || status=$$?; \
+	  $(call skew_verdict,$(SKEW_DIR)); exit $$status
+
+# Two bad inputs, each of which must fail and name its fault: the skew
+# measured at SS against a bound of 1 ps, and a hand-off whose window former
+# has no SPEF
+SKEW_BAD := $(CHECKS_DIR)/clock_skew_bad
+expect_skew_fault = { echo "clock-skew-bad: $(1) was not caught"; exit 1; }
+
+clock-skew-bad: $(skew_inputs)
+	@rm -rf $(SKEW_BAD) && mkdir -p $(SKEW_BAD)/bound $(SKEW_BAD)/missing
+	@echo "clock-skew-bad: a bound of 1 ps (logs in $(SKEW_BAD)/bound)"
+	@$(call skew_session,SKEW_TASK=measure SKEW_CORNER=ss,$(SKEW_BAD)/bound,ss) \
+	  || { tail -20 $(SKEW_BAD)/bound/ss.log; exit 1; }
+	@! $(call skew_session,SKEW_TASK=summary SKEW_CORNERS=ss SKEW_BOUND_PS=1,$(SKEW_BAD)/bound,summary) \
+	  || $(call expect_skew_fault,the skew over the bound)
+	@grep "beyond the bound of 1 ps" $(SKEW_BAD)/bound/summary.log || $(call expect_skew_fault,the skew of each partition)
+	@echo "clock-skew-bad: no SPEF of the window former (log in $(SKEW_BAD)/missing)"
+	@for level in $(FLAT_LEVELS); do mkdir -p $(SKEW_BAD)/missing/handoff/$$level; \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$level/$$level.v $(SKEW_BAD)/missing/handoff/$$level/; done
+	@for level in mlse_slice mlse_group; do \
+	  ln -s $(abspath $(HANDOFF_DIR))/$$level/$$level.spef $(SKEW_BAD)/missing/handoff/$$level/; done
+	@! $(call skew_session,SKEW_TASK=measure SKEW_CORNER=ss SKEW_HANDOFF=$(SKEW_BAD)/missing/handoff,$(SKEW_BAD)/missing,ss) \
+	  || $(call expect_skew_fault,the missing SPEF)
+	@grep "missing SPEF of mlse_window" $(SKEW_BAD)/missing/ss.log || $(call expect_skew_fault,the name of the missing file)
+	@grep -h "^CLOCK SKEW" $(SKEW_BAD)/bound/summary.log $(SKEW_BAD)/missing/ss.log
+	@echo "clock-skew-bad: the 1 ps bound and the missing SPEF both fail"
 
 define newline
 
