@@ -31,7 +31,8 @@ proc need_file {path what} {
 
 set build     [env_or FLAT_BUILD build]
 set out       [env_or FLAT_OUT build/checks/flat_timing]
-set stages    [env_or FLAT_STAGES "final route cts placed"]
+set stages    [env_or FLAT_STAGES "final routed cts placed"]
+set handoff   [env_or FLAT_HANDOFF build/handoff]
 set sdc_dir   [env_or FLAT_SDC_DIR constraints]
 set threads   [env_or FLAT_THREADS 3]
 set cross_n   [env_or FLAT_CROSS_PATHS 200]
@@ -73,7 +74,7 @@ proc ns {seconds} {
 # ------------------------------------------------------------------------------
 
 proc task_plan {} {
-  global levels build stages out modes corners sdc_dir
+  global levels build stages out modes corners sdc_dir handoff
   file mkdir $out
   set plan {}
   set post_tree 1
@@ -91,33 +92,38 @@ proc task_plan {} {
     if {$stage in {floorplan placed synth}} {
       set post_tree 0
     }
+
+    # The final stage is timed on the hand-off's netlist and SPEF, which
+    # are extracted from its database; an earlier stage on wires estimated
+    # from its placement
     set spef {}
-    set kind none
-    foreach corner $corners {
-      foreach candidate [list $build/$level/${stage}_$corner.spef $build/$level/$stage.spef \
-                              $build/$level/parasitics/$corner.spef] {
-        if {[file isfile $candidate]} {
-          dict set spef $corner $candidate
-          set kind extracted
-          break
+    set odb {}
+    if {$stage eq "final"} {
+      set kind extracted
+      set netlist [need_file $handoff/$level/$level.v "hand-off netlist of $level (make handoff-$level)"]
+      set file [need_file $handoff/$level/$level.spef "hand-off SPEF of $level (make handoff-$level)"]
+      foreach input [list $netlist $file] {
+        if {[file mtime $input] < [file mtime $build/$level/final.odb]} {
+          fail "$input is older than $build/$level/final.odb (make handoff-$level)"
         }
       }
-    }
-    if {$kind eq "extracted" && [dict size $spef] != [llength $corners]} {
-      fail "$level: SPEF of stage $stage for [join [dict keys $spef] {, }] only"
-    }
-    set odb {}
-    if {$kind eq "none" && [file isfile $build/$level/$stage.odb]} {
+      foreach corner $corners {
+        dict set spef $corner $file
+      }
+    } elseif {[file isfile $build/$level/$stage.odb]} {
       set kind estimated
+      set netlist $build/$level/$stage.v
       set odb $build/$level/$stage.odb
       foreach corner $corners {
         dict set spef $corner $out/${level}_${stage}_estimated.spef
       }
+    } else {
+      set kind none
+      set netlist $build/$level/$stage.v
     }
-    dict set plan $level [dict create stage $stage netlist $build/$level/$stage.v \
-      parasitics $kind spef $spef odb $odb]
-    puts [format "flat-timing: %-12s stage %-8s netlist %s, parasitics %s%s" $level $stage \
-      $build/$level/$stage.v $kind [expr {$kind eq "estimated" ? " from $odb" : ""}]]
+    dict set plan $level [dict create stage $stage netlist $netlist parasitics $kind spef $spef odb $odb]
+    puts [format "flat-timing: %-12s stage %-8s netlist %s, parasitics %s%s" $level $stage $netlist $kind \
+      [expr {$kind eq "estimated" ? " from $odb" : $kind eq "extracted" ? " in [dict get $spef ss]" : ""}]]
   }
   foreach mode $modes {
     need_file $sdc_dir/mlse_slice_$mode.sdc "constraints"
@@ -277,6 +283,13 @@ proc task_time {} {
     set_propagated_clock [all_clocks]
   }
 
+  # The partitions' constraints give the SRAMs, which have a typical view
+  # only, twice the derate; the top's constraints do not reach them
+  foreach master $::sram_masters {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$master]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$master]
+  }
+
   set result [dict create mode $mode corner $corner propagated $::propagated notes $notes]
   set checks [expr {$corner eq "ss" ? {max min} : {min}}]
   foreach check $checks {
@@ -326,11 +339,14 @@ proc task_summary {} {
   dict for {level entry} $::plan {
     puts [format "  %-12s stage %-8s parasitics %-9s %s" $level [dict get $entry stage] \
       [dict get $entry parasitics] [dict get $entry netlist]]
-    if {[dict get $entry parasitics] eq "none"} {
-      puts "               (no SPEF and no database: its wires are not counted)"
+    switch -- [dict get $entry parasitics] {
+      extracted { puts "               (extracted: [dict get $entry spef ss], one model for every corner)" }
+      estimated { puts "               (estimated from the placement of [dict get $entry odb])" }
+      none      { puts "               (no SPEF and no database: its wires are not counted)" }
     }
   }
   puts "  clocks [expr {$::propagated ? {propagated} : {ideal: the levels are before their clock trees}}]"
+  puts "  SRAMs timed with their typical view at every corner, derated by 10%"
   puts ""
   puts [format "  %-5s %-6s %-5s %10s %11s %6s" mode corner check "WNS (ns)" "TNS (ns)" ends]
   set cross_lines {}
