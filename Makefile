@@ -163,7 +163,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
 	done; \
-	for target in check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing ir-drop-all; do \
+	for target in handoff check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing clock-skew ir-drop-all; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
