@@ -50,9 +50,9 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # West samples come straight from the slice's pins, which have 560 ps
-# outside. The window former abuts the west edge, so the top adds only its
-# port buffer and a few micrometres of wire, for which 40 ps are kept.
-set_input_delay {*}$core_clock -max 600 [get_ports in_*]
+# outside. The top adds its port buffer in the 3 um west strip and a few
+# micrometres of wire, up to 72 ps at SS, for which 80 ps are kept.
+set_input_delay {*}$core_clock -max 640 [get_ports in_*]
 set_input_delay {*}$core_clock -min 0   [get_ports in_*]
 
 # Every other port is registered on both sides of the boundary. Of the

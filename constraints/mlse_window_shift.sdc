@@ -59,7 +59,7 @@ set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0    [get_ports scan_out*]
 
 # Data ports keep their functional budgets against the shift clock
-set_input_delay {*}$core_clock -max 600 [get_ports in_*]
+set_input_delay {*}$core_clock -max 640 [get_ports in_*]
 set_input_delay {*}$core_clock -min 0   [get_ports in_*]
 
 set channel_inputs  [get_ports cfg_*]
