@@ -3,12 +3,15 @@
 # ============================================================================
 
 # Included by the Makefile after tools.mk. For a level L each stage reads
-# the database of the one before and writes BUILD/L/STAGE.{odb,def,v}:
+# the database of the one before and writes LAYOUT/L/STAGE.{odb,def,v}:
 # floorplan, placed, cts, groute, routed and final. final.gds is merged
-# from final.def and the cells' layouts, a partition's views BUILD/L/L.lef
-# and BUILD/L/L_{slow,typical,fast}.lib come from its final database, and
-# BUILD/L/L_{placed,final}.png are its pictures. Make restarts from the
+# from final.def and the cells' layouts, a partition's views LAYOUT/L/L.lef
+# and LAYOUT/L/L_{slow,typical,fast}.lib come from its final database, and
+# LAYOUT/L/L_{placed,final}.png are its pictures. Make restarts from the
 # first stage whose inputs changed.
+#
+# REVISION selects the outline: A lays out in BUILD, B in BUILD/revB. Both
+# start from the netlists of synthesis in BUILD/L/synth.v.
 
 BUILD         ?= build
 PYTHON        ?= python3
@@ -18,6 +21,13 @@ PNR_HOOKS     ?= tools/layout_hooks.tcl
 PICTURE_TOOL  ?= openroad
 GDS_TOOL      ?= klayout
 FLOW_HOME     ?= /opt/orfs/flow
+
+REVISION      ?= A
+REVISIONS     := A B
+ifeq ($(filter $(REVISION),$(REVISIONS)),)
+$(error REVISION is $(REVISION), not one of $(REVISIONS))
+endif
+LAYOUT        := $(if $(filter A,$(REVISION)),$(BUILD),$(BUILD)/rev$(REVISION))
 
 LAYOUT_PARTITIONS := mlse_group mlse_window
 LAYOUT_STAGES     := floorplan placed cts groute routed final
@@ -53,13 +63,15 @@ stage_extra_cts       := flow/LEVEL/clock.tcl
 stage_scripts = flow/common/$(script_$(2)).tcl flow/$(1)/setup.tcl $(layout_shared) \
                 $(subst LEVEL,$(1),$(stage_extra_$(2)))
 
-# One stage a session: LEVEL, BUILD_DIR and SDC_FILE select the level, and
-# the thread count is pinned. $(3) adds variables, $(4) names the log.
-pnr_run = cd $(CURDIR) && mkdir -p $(BUILD)/$(1)/logs && \
-  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call layout_sdc,$(1)) \
+# One stage a session: LEVEL, BUILD_DIR and SDC_FILE select the level,
+# REVISION the outline and NETLIST the synthesized netlist, and the thread
+# count is pinned. $(3) adds variables, $(4) names the log.
+pnr_run = cd $(CURDIR) && mkdir -p $(LAYOUT)/$(1)/logs && \
+  LEVEL=$(1) BUILD_DIR=$(LAYOUT)/$(1) SDC_FILE=$(call layout_sdc,$(1)) \
+  REVISION=$(REVISION) NETLIST=$(BUILD)/$(1)/synth.v \
   PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(3) \
-  $(PNR) -exit flow/common/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
-  || (tail -n 40 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1)
+  $(PNR) -exit flow/common/$(2).tcl > $(LAYOUT)/$(1)/logs/$(2)$(4).log 2>&1 \
+  || (tail -n 40 $(LAYOUT)/$(1)/logs/$(2)$(4).log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Kit layouts for the merge
@@ -80,11 +92,11 @@ GDS_ALLOW_EMPTY := fake.*
 
 # $(1) level, $(2) stage
 define stage_rule
-$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(previous_$(2)).odb $(wildcard $(call layout_sdc,$(1))) \
+$(LAYOUT)/$(1)/$(2).odb: $(LAYOUT)/$(1)/$(previous_$(2)).odb $(wildcard $(call layout_sdc,$(1))) \
     $(call stage_scripts,$(1),$(2))
 	$(call pnr_run,$(1),$(script_$(2)))
 
-$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb
+$(LAYOUT)/$(1)/$(2).def $(LAYOUT)/$(1)/$(2).v: $(LAYOUT)/$(1)/$(2).odb
 endef
 
 # $(1) level, $(2) views or layouts of the partitions it holds
@@ -96,14 +108,14 @@ define level_rules
 .PHONY: gds-$(short_name_$(1)) picture-$(short_name_$(1))
 .PHONY: check-floorplan-$(short_name_$(1)) check-final-$(short_name_$(1))
 
-floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
-place-$(1):     $(BUILD)/$(1)/placed.odb
-cts-$(1):       $(BUILD)/$(1)/cts.odb
-groute-$(1):    $(BUILD)/$(1)/groute.odb
-route-$(1):     $(BUILD)/$(1)/routed.odb
-final-$(1):     $(BUILD)/$(1)/final.odb
-gds-$(1):       $(BUILD)/$(1)/final.gds
-picture-$(1):   $(BUILD)/$(1)/$(1)_placed.png $(BUILD)/$(1)/$(1)_final.png
+floorplan-$(1): $(LAYOUT)/$(1)/floorplan.odb
+place-$(1):     $(LAYOUT)/$(1)/placed.odb
+cts-$(1):       $(LAYOUT)/$(1)/cts.odb
+groute-$(1):    $(LAYOUT)/$(1)/groute.odb
+route-$(1):     $(LAYOUT)/$(1)/routed.odb
+final-$(1):     $(LAYOUT)/$(1)/final.odb
+gds-$(1):       $(LAYOUT)/$(1)/final.gds
+picture-$(1):   $(LAYOUT)/$(1)/$(1)_placed.png $(LAYOUT)/$(1)/$(1)_final.png
 
 floorplan-$(short_name_$(1)): floorplan-$(1)
 place-$(short_name_$(1)):     place-$(1)
@@ -117,37 +129,37 @@ check-floorplan-$(short_name_$(1)): check-floorplan-$(1)
 check-final-$(short_name_$(1)):     check-final-$(1)
 
 # A missing netlist is made by the synthesis target
-$(BUILD)/$(1)/floorplan.odb: $(wildcard $(BUILD)/$(1)/synth.v) $(wildcard $(call layout_sdc,$(1))) \
+$(LAYOUT)/$(1)/floorplan.odb: $(wildcard $(BUILD)/$(1)/synth.v) $(wildcard $(call layout_sdc,$(1))) \
     $(call stage_scripts,$(1),floorplan) $(2)
 	@test -f $(BUILD)/$(1)/synth.v || $(MAKE) $(synth_target_$(1))
 	$(call pnr_run,$(1),floorplan)
 
-$(BUILD)/$(1)/floorplan.def $(BUILD)/$(1)/floorplan.v: $(BUILD)/$(1)/floorplan.odb
+$(LAYOUT)/$(1)/floorplan.def $(LAYOUT)/$(1)/floorplan.v: $(LAYOUT)/$(1)/floorplan.odb
 
-$(BUILD)/$(1)/$(1)_%.png: $(BUILD)/$(1)/%.def flow/common/picture.tcl flow/$(1)/setup.tcl
-	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE=$$* PNR_THREADS=$(PNR_THREADS) \
-	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(PNR_THREADS) -exit flow/common/picture.tcl \
-	  > $(BUILD)/$(1)/logs/picture_$$*.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/logs/picture_$$*.log; exit 1)
+$(LAYOUT)/$(1)/$(1)_%.png: $(LAYOUT)/$(1)/%.def flow/common/picture.tcl flow/$(1)/setup.tcl
+	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(LAYOUT)/$(1) REVISION=$(REVISION) STAGE=$$* \
+	  PNR_THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(PNR_THREADS) -exit flow/common/picture.tcl \
+	  > $(LAYOUT)/$(1)/logs/picture_$$*.log 2>&1 || (tail -n 20 $(LAYOUT)/$(1)/logs/picture_$$*.log; exit 1)
 
 # GDS: the final DEF with the cells' layouts, and those of the partitions
 # at the top. The technology file is written beside the DEF, since its
 # LEF paths count from the DEF's folder.
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(3)
+$(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/final.def $(3)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/final.lyt --reference-dir $(BUILD)/$(1) \
+	  --output $(LAYOUT)/$(1)/final.lyt --reference-dir $(LAYOUT)/$(1) \
 	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(4)
 	cd $(CURDIR) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz \
-	  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd design_name=$(1) -rd in_def=$(LAYOUT)/$(1)/final.def \
 	  -rd in_files="$(KIT_CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
-	  -rd out_file=$(BUILD)/$(1)/final.gds -rd tech_file=$(BUILD)/$(1)/final.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || (rm -f $(BUILD)/$(1)/final.gds; tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1)
+	  -rd out_file=$(LAYOUT)/$(1)/final.gds -rd tech_file=$(LAYOUT)/$(1)/final.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/$(1)/logs/gds.log 2>&1 \
+	  || (rm -f $(LAYOUT)/$(1)/final.gds; tail -n 20 $(LAYOUT)/$(1)/logs/gds.log; exit 1)
 
-check-floorplan-$(1): $(BUILD)/$(1)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1)
+check-floorplan-$(1): $(LAYOUT)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --revision $(REVISION) --level $(1) --build $(LAYOUT)/$(1)
 
-check-final-$(1): $(BUILD)/$(1)/final.def
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --build $(BUILD)/$(1) --stage final
+check-final-$(1): $(LAYOUT)/$(1)/final.def
+	$(PYTHON) scripts/check_floorplan.py --revision $(REVISION) --level $(1) --build $(LAYOUT)/$(1) --stage final
 endef
 
 # ----------------------------------------------------------------------------
@@ -158,22 +170,22 @@ endef
 # corner's delays reach another corner's view
 define partition_views
 .PHONY: views-$(1) views-$(short_name_$(1))
-views-$(1): $(BUILD)/$(1)/$(1)_slow.lib
+views-$(1): $(LAYOUT)/$(1)/$(1)_slow.lib
 views-$(short_name_$(1)): views-$(1)
 
-$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/final.odb flow/common/views.tcl flow/$(1)/setup.tcl \
+$(LAYOUT)/$(1)/$(1)_slow.lib: $(LAYOUT)/$(1)/final.odb flow/common/views.tcl flow/$(1)/setup.tcl \
     $(layout_shared) $(wildcard $(call layout_sdc,$(1)))
 	$(call pnr_run,$(1),views,VIEW=abstract,_abstract)
 	$(call pnr_run,$(1),views,VIEW=ff,_fast)
 	$(call pnr_run,$(1),views,VIEW=tt,_typical)
 	$(call pnr_run,$(1),views,VIEW=ss,_slow)
 
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/$(1)_slow.lib
+$(LAYOUT)/$(1)/$(1).lef $(LAYOUT)/$(1)/$(1)_typical.lib $(LAYOUT)/$(1)/$(1)_fast.lib: $(LAYOUT)/$(1)/$(1)_slow.lib
 endef
 
-slice_views := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/$(p)_slow.lib)
-slice_gds   := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/final.gds)
-slice_lefs  := $(foreach p,$(LAYOUT_PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+slice_views := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT)/$(p)/$(p)_slow.lib)
+slice_gds   := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT)/$(p)/final.gds)
+slice_lefs  := $(foreach p,$(LAYOUT_PARTITIONS),$(LAYOUT)/$(p)/$(p).lef)
 
 $(foreach p,$(LAYOUT_PARTITIONS),$(eval $(call partition_views,$(p))))
 $(eval $(call level_rules,mlse_group,,,))
@@ -183,10 +195,25 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out floorplan,$(LAYOUT_STAGES
   $(eval $(call stage_rule,$(level),$(stage)))))
 
 # ----------------------------------------------------------------------------
-# The floorplan check against a bad case
+# Revision B against revision A
 # ----------------------------------------------------------------------------
 
-# The check must refuse the case, and name each broken rule
-.PHONY: check-floorplan-case
+# The final layouts of both revisions: B's slice keeps A's west, east and
+# south pins exactly and its north pins in order, and B's levels keep its
+# utilization and channel limits
+.PHONY: check-revision
+check-revision:
+	$(PYTHON) scripts/check_floorplan.py --revision B --build $(BUILD)/revB \
+	  --reference $(BUILD) --stage final
+
+# ----------------------------------------------------------------------------
+# The floorplan checks against bad cases
+# ----------------------------------------------------------------------------
+
+# Each check must refuse its case, and name each broken rule
+.PHONY: check-floorplan-case check-revision-case
 check-floorplan-case:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail --case tests/cases/floorplan_bad
+
+check-revision-case:
+	$(PYTHON) scripts/check_floorplan.py --expect-fail --revision B --case tests/cases/revision_bad
