@@ -27,3 +27,19 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,,mlse_slice,cts,116.2,0,9.1,,,1066
 2026-12-22,,mlse_slice,groute,101.2,0,9.8,0,,1174
 2026-12-22,,mlse_slice,final,71.9,0,13.9,0,0,1183
+2026-12-22,,mlse_slice,placed,97.2,0,21.2,,,974
+2026-12-22,,mlse_slice,cts,105.7,0,7.8,,,1061
+2026-12-22,,mlse_slice,groute,95.4,0,12.7,0,,1158
+2026-12-22,,mlse_slice,final,57.1,0,9.5,0,0,1186
+2026-12-22,,mlse_group,revB-placed,57.8,0,-6.9,,,3080
+2026-12-22,,mlse_group,revB-cts,48.8,0,10.0,,,3159
+2026-12-22,,mlse_group,revB-groute,46.6,0,10.1,0,,3180
+2026-12-22,,mlse_group,revB-final,55.0,0,13.2,0,0,3196
+2026-12-22,,mlse_window,revB-placed,127.5,0,-6.7,,,2011
+2026-12-22,,mlse_window,revB-cts,176.7,0,10.1,,,2213
+2026-12-22,,mlse_window,revB-groute,171.9,0,11.5,0,,2252
+2026-12-22,,mlse_window,revB-final,181.4,0,10.1,0,0,2252
+2026-12-22,,mlse_slice,revB-placed,137.0,0,21.7,,,966
+2026-12-22,,mlse_slice,revB-cts,56.5,0,7.3,,,1079
+2026-12-22,,mlse_slice,revB-groute,95.4,0,12.4,0,,1191
+2026-12-22,,mlse_slice,revB-final,145.4,0,13.8,0,0,1199

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-#  check_floorplan.py  Placed levels against the floorplan and scan targets
+#  check_floorplan.py  Layouts against the floorplan, revision and scan targets
 # ==============================================================================
 
 import argparse
@@ -16,8 +16,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
-# Targets of the specification, revision A
-UTILIZATION_LIMIT = 50.0
+# Targets of the specification, by revision of the outline
+TARGETS = {
+    "A": {"utilization": 50.0, "channel": 12.0},
+    "B": {"utilization": 56.0, "channel": 10.0},
+}
+WEST_STRIP = 3.0
 CHAIN_LIMIT = 600
 PARTITION_TOP_LAYER = 6
 SLICE_TOP_LAYER = 7
@@ -25,9 +29,9 @@ FACING_DEPTH = 10.0
 
 SRAMS = ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_256x32")
 PARTITIONS = ("mlse_group", "mlse_window")
-SETTINGS = ["group_size", "window_size", "slice_size", "window_origin", "group_origins",
-            "pin_pitch", "group_pin_first", "side_pin_limit", "channel_limit", "macro_halo",
-            "east_strip", "north_strip",
+SETTINGS = ["outline_revision", "group_size", "window_size", "slice_size", "window_origin",
+            "group_origins", "pin_pitch", "group_pin_first", "side_pin_limit", "channel_limit",
+            "utilization_limit", "macro_halo", "strip_gap", "east_strip", "north_strip",
             "die_area", "core_area", "signal_layers", "clock_layers", "grid_pin_layer",
             "scan_domains", "scan_max", "sync_pattern"]
 
@@ -72,12 +76,12 @@ def tcl_list(text):
     return items
 
 
-def read_settings(setup, build):
+def read_settings(setup, build, revision):
     script = Path(build) / ".settings.tcl"
     script.write_text(SETTINGS_SCRIPT)
     output = subprocess.run(
         ["tclsh", str(script), str(build), str(ROOT / "flow/common/pins.tcl"), str(setup)] + SETTINGS,
-        capture_output=True, text=True, check=True).stdout
+        capture_output=True, text=True, check=True, env=dict(os.environ, REVISION=revision)).stdout
     script.unlink()
     settings = {}
     for line in output.splitlines():
@@ -267,7 +271,7 @@ def core_box(design):
     return x_low, y_low, x_high, y_high
 
 
-def check_utilization(report, level, design, masters):
+def check_utilization(report, level, design, masters, revision, prefix=""):
     x1, y1, x2, y2 = core_box(design)
     core = (x2 - x1) * (y2 - y1)
     cells = macros = 0.0
@@ -281,12 +285,13 @@ def check_utilization(report, level, design, masters):
         else:
             cells += area
     utilization = 100.0 * (cells + macros) / core
-    report.figures["core_um2"] = f"{core:.1f}"
-    report.figures["cells_um2"] = f"{cells:.1f}"
-    report.figures["macros_um2"] = f"{macros:.1f}"
-    report.figures["utilization_pct"] = f"{utilization:.1f}"
-    if level in PARTITIONS and utilization > UTILIZATION_LIMIT:
-        report.fail("utilization", f"{utilization:.1f}% of the core, over {UTILIZATION_LIMIT:g}%")
+    report.figures[f"{prefix}core_um2"] = f"{core:.1f}"
+    report.figures[f"{prefix}cells_um2"] = f"{cells:.1f}"
+    report.figures[f"{prefix}macros_um2"] = f"{macros:.1f}"
+    report.figures[f"{prefix}utilization_pct"] = f"{utilization:.1f}"
+    limit = TARGETS[revision]["utilization"]
+    if level in PARTITIONS and utilization > limit:
+        report.fail("utilization", f"{level} {utilization:.1f}% of the core, over {limit:g}%")
 
 
 def macro_boxes(design, masters):
@@ -300,6 +305,7 @@ def macro_boxes(design, masters):
 
 def check_keepouts(report, design, masters, settings):
     halo = float(settings["macro_halo"]) - 1e-3
+    strip_gap = float(settings.get("strip_gap", settings["macro_halo"])) - 1e-3
     boxes = macro_boxes(design, masters)
     x1, y1, x2, y2 = design["die"]
     names = sorted(boxes)
@@ -317,9 +323,10 @@ def check_keepouts(report, design, masters, settings):
             continue
         cell = placed_box(component, master["size"])
         for macro, box in boxes.items():
-            if (cell[0] < box[2] + halo and box[0] - halo < cell[2]
+            west = strip_gap if design["components"][macro]["master"] == "mlse_window" else halo
+            if (cell[0] < box[2] + halo and box[0] - west < cell[2]
                     and cell[1] < box[3] + halo and box[1] - halo < cell[3]):
-                report.fail("keepout", f"{name} stands within {halo:.1f} um of {macro}")
+                report.fail("keepout", f"{name} stands within the keep-out of {macro}")
 
 
 def side_of(pin, die):
@@ -358,7 +365,17 @@ def bit_of(name):
     return int(match[1]) if match else 0
 
 
-def check_pins(report, level, design, settings):
+def facing_pin(design, masters, instance, name):
+    """Centre y of an instance's pin, from its abstract, or None without one."""
+    component = design["components"].get(instance)
+    boxes = masters.get(component["master"], {}).get("boxes", {}).get(name) if component else None
+    if not boxes:
+        return None
+    x1, y1, x2, y2 = boxes[0]
+    return component["y"] + (y1 + y2) / 2
+
+
+def check_pins(report, level, design, masters, settings):
     die = design["die"]
     limit = float(settings["side_pin_limit"])
     origins = dict(zip(tcl_list(settings["group_origins"])[0::2],
@@ -391,6 +408,10 @@ def check_pins(report, level, design, settings):
             span = window_height if side == "west" else highest_group + group_height
             if y >= limit or y > span:
                 report.fail("pins", f"{name} at {y:.2f} um, over {limit:g} or beyond the partitions")
+        if level == "mlse_slice" and name.startswith("in_"):
+            window_y = facing_pin(design, masters, "u_window", name)
+            if window_y is not None and abs(window_y - y) > 1e-3:
+                report.fail("pins", f"{name} at {y:.3f} um faces u_window/{name} at {window_y:.3f} um")
 
 
 def check_orientation(report, level, design, masters):
@@ -459,10 +480,22 @@ def check_orientation(report, level, design, masters):
                 report.fail("orientation", f"{name} is turned ({design['components'][name]['orient']})")
 
 
-def check_channels(report, level, design, settings):
+def check_limits(report, settings, revision):
+    """The outline file's revision and limits against the specification's."""
+    if settings.get("outline_revision", revision) != revision:
+        report.fail("outline", f"the flow's outline is revision {settings['outline_revision']}, "
+                               f"not {revision}")
+    for name, target, rule, unit in (("utilization_limit", "utilization", "utilization", "%"),
+                                     ("channel_limit", "channel", "channels", " um")):
+        if name in settings and float(settings[name]) > TARGETS[revision][target]:
+            report.fail(rule, f"the flow's {name} is {settings[name]}{unit}, "
+                              f"over {TARGETS[revision][target]:g}{unit} in revision {revision}")
+
+
+def check_channels(report, level, design, settings, revision):
     if level != "mlse_slice":
         return
-    limit = float(settings["channel_limit"])
+    limit = TARGETS[revision]["channel"]
     components = design["components"]
     window = components.get("u_window")
     groups = [components[name] for name in components if re.fullmatch(r"u_group\d", name)]
@@ -476,7 +509,10 @@ def check_channels(report, level, design, settings):
     east = die[2] - float(settings["east_strip"]) - max(group["x"] + group_width for group in groups)
     top = max(max(group["y"] + group_height for group in groups), window["y"] + window_height)
     north = die[3] - float(settings["north_strip"]) - top
-    report.figures["channels_um"] = f"west {west:.3f} east {east:.3f} north {north:.3f}"
+    strip = window["x"] - die[0]
+    report.figures["channels_um"] = f"west strip {strip:.3f} west {west:.3f} east {east:.3f} north {north:.3f}"
+    if strip < WEST_STRIP - 1e-3 or strip > WEST_STRIP + 0.05:
+        report.fail("channels", f"west strip {strip:.3f} um, not {WEST_STRIP:g}")
     for side, width in (("west", west), ("east", east), ("north", north)):
         if width > limit + 0.05 or width < 0:
             report.fail("channels", f"{side} channel {width:.3f} um, over {limit:g}")
@@ -608,12 +644,89 @@ def check_scan(report, level, design, masters, settings):
 
 
 # ------------------------------------------------------------------------------
+# Revision B against revision A
+# ------------------------------------------------------------------------------
+
+def edge_pins(design):
+    """Signal pins as {name: (edge, x, y, layers, boxes)}."""
+    found = {}
+    for name, pin in design["pins"].items():
+        if pin["special"] or "x" not in pin:
+            continue
+        found[name] = (side_of(pin, design["die"]), pin["x"], pin["y"],
+                       tuple(pin["layers"]), tuple(pin["boxes"]))
+    return found
+
+
+def describe(entry):
+    side, x, y, layers, boxes = entry
+    width = max(box[2] - box[0] for box in boxes) if boxes else 0.0
+    height = max(box[3] - box[1] for box in boxes) if boxes else 0.0
+    return f"{side or 'inside'} ({x:.3f}, {y:.3f}) {'/'.join(layers) or 'no layer'} {width:.3f} x {height:.3f}"
+
+
+def check_revision_pins(report, reference, design):
+    old = edge_pins(reference)
+    new = edge_pins(design)
+    for name in sorted(set(old) - set(new)):
+        report.fail("pins", f"{name} is missing")
+    for name in sorted(set(new) - set(old)):
+        report.fail("pins", f"{name} is not a pin of revision A")
+
+    # West, east and south pins keep place, layer and size
+    kept = 0
+    for name, entry in sorted(old.items()):
+        if entry[0] == "north" or name not in new:
+            continue
+        moved = new[name]
+        same = (moved[0] == entry[0] and moved[3] == entry[3] and moved[4] == entry[4]
+                and abs(moved[1] - entry[1]) < 1e-4 and abs(moved[2] - entry[2]) < 1e-4)
+        if same:
+            kept += 1
+        else:
+            report.fail("pins", f"{name} is {describe(moved)}, in revision A {describe(entry)}")
+    report.figures["pins_kept"] = str(kept)
+
+    # North pins keep their order along the edge
+    def north_order(pins):
+        return [name for name, entry in sorted(pins.items(), key=lambda item: (item[1][1], item[0]))
+                if entry[0] == "north"]
+
+    old_north = north_order(old)
+    new_north = north_order(new)
+    report.figures["north_pins"] = str(len(new_north))
+    if old_north != new_north:
+        for index, (first, second) in enumerate(zip(old_north + [None] * len(new_north),
+                                                    new_north + [None] * len(old_north))):
+            if first != second:
+                report.fail("north_order", f"north pin {index} is {second or 'missing'}, "
+                                           f"in revision A {first or 'none'}")
+                break
+
+
+def check_revision(reference, build, stage, slice_setup, masters, revision):
+    report = Report("revision")
+    design = read_def(Path(build) / "mlse_slice" / f"{stage}.def")
+    check_revision_pins(report, read_def(Path(reference) / "mlse_slice" / f"{stage}.def"), design)
+    for level in PARTITIONS:
+        path = Path(build) / level / f"{stage}.def"
+        if not path.exists():
+            report.fail("utilization", f"{path} is missing")
+            continue
+        check_utilization(report, level, read_def(path), masters, revision, f"{level}_")
+    settings = read_settings(slice_setup, Path(build) / "mlse_slice", revision)
+    check_limits(report, settings, revision)
+    check_channels(report, "mlse_slice", design, settings, revision)
+    return report
+
+
+# ------------------------------------------------------------------------------
 # Levels and cases
 # ------------------------------------------------------------------------------
 
-def check_level(level, build, setup, masters, partition_lefs, stage="placed"):
+def check_level(level, build, setup, masters, partition_lefs, revision, stage="placed"):
     report = Report(level)
-    settings = read_settings(setup, build)
+    settings = read_settings(setup, build, revision)
     design = read_def(Path(build) / f"{stage}.def")
     for lef in partition_lefs:
         if Path(lef).exists():
@@ -624,11 +737,12 @@ def check_level(level, build, setup, masters, partition_lefs, stage="placed"):
             masters[partition] = {"size": tuple(numbers(settings[size])), "class": "BLOCK",
                                   "pins": {}, "boxes": {}}
     check_outline(report, level, design, settings)
-    check_utilization(report, level, design, masters)
+    check_limits(report, settings, revision)
+    check_utilization(report, level, design, masters, revision)
     check_keepouts(report, design, masters, settings)
-    check_pins(report, level, design, settings)
+    check_pins(report, level, design, masters, settings)
     check_orientation(report, level, design, masters)
-    check_channels(report, level, design, settings)
+    check_channels(report, level, design, settings, revision)
     check_layers(report, level, design, settings)
     check_scan(report, level, design, masters, settings)
     return report
@@ -640,7 +754,12 @@ def main():
     parser.add_argument("--build", help="folder with the level's placed.def")
     parser.add_argument("--stage", default="placed",
                         help="stage whose DEF is checked, such as placed, cts or final")
-    parser.add_argument("--case", help="folder of levels, each with placed.def and setup.tcl")
+    parser.add_argument("--revision", default="A", choices=sorted(TARGETS),
+                        help="outline revision of the layouts")
+    parser.add_argument("--reference", help="folder of revision A's layouts, whose slice pins "
+                                             "the revision of --build must keep")
+    parser.add_argument("--case", help="folder of levels, each with placed.def and setup.tcl, "
+                                       "and for a revision case revision A's in reference")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if every rule in the case's expected_failures fails")
     args = parser.parse_args()
@@ -649,10 +768,17 @@ def main():
     if args.case:
         case = Path(args.case)
         failed = set()
-        for folder in sorted(path for path in case.iterdir() if path.is_dir()):
-            report = check_level(folder.name, folder, folder / "setup.tcl", dict(masters), [])
+        if (case / "reference").is_dir():
+            report = check_revision(case / "reference", case, "placed", case / "mlse_slice" / "setup.tcl",
+                                    masters, args.revision)
             report.print()
-            failed |= {f"{folder.name}:{rule}" for rule in report.failures}
+            failed = {f"revision:{rule}" for rule in report.failures}
+        else:
+            for folder in sorted(path for path in case.iterdir() if path.is_dir()):
+                report = check_level(folder.name, folder, folder / "setup.tcl", dict(masters), [],
+                                     args.revision)
+                report.print()
+                failed |= {f"{folder.name}:{rule}" for rule in report.failures}
         expected = set((case / "expected_failures").read_text().split())
         if not args.expect_fail:
             return 1 if failed else 0
@@ -662,10 +788,16 @@ def main():
         print(f"case: {len(expected) - len(missed)} of {len(expected)} expected failures seen")
         return 1 if missed else 0
 
+    if args.reference:
+        report = check_revision(args.reference, args.build, args.stage,
+                                ROOT / "flow" / "mlse_slice" / "setup.tcl", masters, args.revision)
+        report.print()
+        return 1 if report.failures else 0
+
     build = Path(args.build)
     lefs = [build.parent / partition / f"{partition}.lef" for partition in PARTITIONS]
     report = check_level(args.level, build, ROOT / "flow" / args.level / "setup.tcl", masters,
-                         lefs if args.level == "mlse_slice" else [], args.stage)
+                         lefs if args.level == "mlse_slice" else [], args.revision, args.stage)
     report.print()
     return 1 if report.failures else 0
 

@@ -10,7 +10,7 @@ source $flow_dir/$level/setup.tcl
 # Netlist and constraints
 read_kit $block_lefs
 read_corners {ss ff} $block_views
-read_verilog $build_dir/synth.v
+read_verilog $netlist_file
 link_design $level
 read_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells

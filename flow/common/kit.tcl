@@ -12,6 +12,12 @@ set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
 
+# The synthesized netlist, which every revision of the outline shares
+set netlist_file $build_dir/synth.v
+if {[info exists ::env(NETLIST)]} {
+  set netlist_file $::env(NETLIST)
+}
+
 set_thread_count $::env(PNR_THREADS)
 
 # Kit views
@@ -247,7 +253,8 @@ proc write_metrics {stage {extra {}}} {
   set figures [json_object [concat [list \
     level           $::level \
     stage           $stage \
-    netlist_md5     [lindex [exec md5sum $::build_dir/synth.v] 0] \
+    netlist_md5     [lindex [exec md5sum $::netlist_file] 0] \
+    revision        $::outline_revision \
     date            [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] \
     die_area_um2    [format %.2f $die_area] \
     core_area_um2   [format %.2f $core_area] \

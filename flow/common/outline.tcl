@@ -1,8 +1,12 @@
 # ============================================================================
-#  outline.tcl  Revision A outline shared by the three levels
+#  outline.tcl  Revision A and B outlines shared by the three levels
 # ============================================================================
 
+# Revision A unless the make flow names another
 set outline_revision A
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+  set outline_revision $::env(REVISION)
+}
 
 # Kit grid: placement site and row, and the M4 and M5 track pitch on which
 # partition origins and macro bottoms lie
@@ -47,31 +51,62 @@ proc between_tracks {x pin_offset} {
   return [format %.3f [expr {$target + $track_pitch * round(($x - $target) / $track_pitch)}]]
 }
 
-# Partition outlines in microns
-set group_size  {170 52}
-set window_size {48 220}
+# ----------------------------------------------------------------------------
+# Partition outlines, channels and strips in microns
+# ----------------------------------------------------------------------------
 
-# Slice channels and strips
-set west_channel  12.0
-set east_channel  12.0
-set east_strip    7.0
-set north_channel 12.0
-set north_strip   8.0
-set group_gap     4.0
+# Revision B gives the north 8% of revision A's height to the equalizer
+# slice: shorter groups and window former, narrower channels, a taller
+# north strip. The die keeps its width.
+set outlines {
+  A {
+    group_size        {170 52}
+    window_size       {48 220}
+    west_strip        3.0
+    west_channel      9.0
+    east_channel      12.0
+    east_strip        7.0
+    north_channel     12.0
+    north_strip       8.0
+    channel_limit     12.0
+    utilization_limit 50.0
+  }
+  B {
+    group_size        {170 45}
+    window_size       {48 192}
+    west_strip        3.0
+    west_channel      9.0
+    east_channel      10.0
+    east_strip        9.0
+    north_channel     10.0
+    north_strip       18.8
+    channel_limit     10.0
+    utilization_limit 56.0
+  }
+}
+if {![dict exists $outlines $outline_revision]} {
+  error "outline: no revision $outline_revision, only [dict keys $outlines]"
+}
+dict for {name value} [dict get $outlines $outline_revision] {
+  set $name $value
+}
+set group_gap 4.0
 
-# Slice: window former, group column and east strip side by side, the
-# north channel and strip above the group column
+# Slice: west strip, window former, group column and east strip side by
+# side, the north channel and strip above the group column
 lassign $group_size group_width group_height
 lassign $window_size window_width window_height
 set column_height [expr {4 * $group_height + 3 * $group_gap}]
 set slice_size [list \
-  [format %g [expr {$window_width + $west_channel + $group_width + $east_channel + $east_strip}]] \
+  [format %g [expr {$west_strip + $window_width + $west_channel + $group_width + $east_channel + $east_strip}]] \
   [format %g [expr {$column_height + $north_channel + $north_strip}]]]
 
-# Partition origins. The groups stand 4 um apart, rounded up to the track
-# pitch, so the column ends 0.048 um into the north channel.
-set window_origin {0 0}
-set group_x    [snap_up [expr {$window_width + $west_channel}] $track_pitch]
+# Partition origins on the track pitch. The window former stands 3.024 um
+# from the west edge, and the groups stand 4 um apart, rounded up, so the
+# column ends 0.048 um (A) or 0.024 um (B) into the north channel.
+set window_x      [snap_up $west_strip $track_pitch]
+set window_origin [list $window_x 0]
+set group_x    [snap_up [expr {$west_strip + $window_width + $west_channel}] $track_pitch]
 set group_step [snap_up [expr {$group_height + $group_gap}] $track_pitch]
 set group_origins {}
 foreach index {0 1 2 3} {
@@ -79,14 +114,30 @@ foreach index {0 1 2 3} {
     [list $group_x [format %.3f [expr {(3 - $index) * $group_step}]]]
 }
 
-# Boundary pins: the group's west pins start here, and the window's sample
-# channel of group g repeats them at the height of group g
+# ----------------------------------------------------------------------------
+# Boundary pins
+# ----------------------------------------------------------------------------
+
+# The group's west pins start here, and the window's sample channel of
+# group g repeats them at the height of group g
 set pin_pitch       0.192
 set group_pin_first 2.0
 
-# Slice pins west and east stay below this height for revision B
+# Sample inputs on M4, the same row on the slice's west edge and on the
+# window former's, so that each of the slice's pins faces its own
+set sample_pins  [concat in_valid [bus_bits in_data 192]]
+set sample_first 4.0
+set sample_pitch 0.816
+
+# Slice pins west and east stay below this height in both revisions
 set side_pin_limit 170.0
 
-# Channels
-set channel_limit 12.0
-set macro_halo    2.0
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows keep 2 um from every macro. The west strip's rows keep only 0.5 um
+# from the window former, so that they hold the sample buffers and an M5
+# supply strap.
+set macro_halo 2.0
+set strip_gap  0.5

@@ -30,11 +30,11 @@ foreach partition $partitions {
 }
 set block_views    $partitions
 
-# Pins: samples in at the window's own pins on the west edge, decisions out
-# east between the channels of u_group2 and u_group1, AXI north over the
-# register strip. South: clock, reset, test and the window's chains under
-# the west channel, the groups' and the top's own chains under the east
-# channel and strip.
+# Pins: samples in on the west edge, facing the window former's own pins
+# across the west strip, decisions out east between the channels of
+# u_group2 and u_group1, AXI north over the register strip. South: clock,
+# reset, test and the window's chains under the west channel, the groups'
+# and the top's own chains under the east channel and strip.
 set east_pins  [concat out_valid [bus_bits out_data 48]]
 set east_first 74.0
 set east_pitch 0.48
@@ -49,8 +49,8 @@ set south_west_pins [concat clk rst_n scan_en test_mode]
 for {set chain 32} {$chain < 40} {incr chain} {
   lappend south_west_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set south_west_first [expr {$window_width + 1.0}]
-set south_west_pitch 0.48
+set south_west_first [expr {$window_x + $window_width + 0.5}]
+set south_west_pitch 0.384
 set south_east_pins {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend south_east_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -67,7 +67,7 @@ set scan_max     600
 set sync_pattern {*sync*stage?0?*}
 
 # Placement and repair. Every port that switches gets a buffer of its own,
-# but the sample inputs, whose nets stay untouched.
+# the sample inputs in the west strip.
 set place_density     0.62
 set port_buffers      1
 set hold_margin       5

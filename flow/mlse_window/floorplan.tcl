@@ -18,7 +18,7 @@ foreach macro [concat $banks $table_ram] {
 }
 
 # Samples in
-place_edge_pins west M4 $west_first $west_pitch $west_pins
+place_edge_pins west M4 $sample_first $sample_pitch $sample_pins
 
 # Sample channels, one per group, level with the group's own pins
 foreach {group origin} $group_origins {

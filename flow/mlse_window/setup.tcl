@@ -51,13 +51,11 @@ set table_ram_x [between_tracks \
 set table_ram_y [snap_down [expr {([tcl::mathop::+ {*}$middle_band] - $table_ram_height) / 2}] $track_pitch]
 set table_ram_location [list $table_ram_x $table_ram_y]
 
-# Pins: samples west, each group's sample channel east at the height of
-# its group, the table channel at the height of u_group1's table pins,
-# clock, reset and scan east between the channels of u_group3 and u_group2,
-# configuration and status north
-set west_pins  [concat in_valid [bus_bits in_data 192]]
-set west_first 4.0
-set west_pitch 0.816
+# Pins: samples west in the row that the slice's own pins repeat (outline
+# file), each group's sample channel east at the height of its group, the
+# table channel at the height of u_group1's table pins, clock, reset and
+# scan east between the channels of u_group3 and u_group2, configuration
+# and status north
 set control_pins [concat clk rst_n scan_en test_mode [bus_bits scan_in 8] [bus_bits scan_out 8]]
 set control_first 24.0
 set control_pitch 0.384
@@ -78,9 +76,10 @@ set sync_pattern {*sync*stage?0?*}
 
 # Placement and repair. Hold is repaired with a margin for the partition's
 # paths, which flat timing reads a few picoseconds worse than the block
-# alone. The slice's sample inputs take the window's own west pins, so the
-# top can put no hold cell on them, and its deeper clock tree reads their
-# hold about 25 ps worse at FF than the window alone does: they get 30 ps.
+# alone. The slice's deeper clock tree reads the hold of the sample inputs
+# about 25 ps worse at FF than the window alone does. They get 30 ps here,
+# so that the slice's port buffers in its narrow west strip need no hold
+# cells behind them.
 set place_density     0.62
 set port_buffers      0
 set hold_margin       10

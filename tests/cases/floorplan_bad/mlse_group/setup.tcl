@@ -12,6 +12,7 @@ set group_pin_first 2.0
 set side_pin_limit  170.0
 set channel_limit   12.0
 set macro_halo      2.0
+set strip_gap       0.5
 set east_strip      7.0
 set north_strip     8.0
 set signal_layers   M2-M7
