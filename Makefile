@@ -153,16 +153,22 @@ check:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from synthesis to GDS, the partitions' views before the top,
-# then the sign-off command on each level, one at a time, and the project's
-# own checks. A failing step does not stop the others; the target fails at
+# Every level of both outlines from synthesis to GDS, the partitions' views
+# before the top, then the sign-off command on each level and outline, one
+# at a time, and the project's own checks. A failing step does not stop the others; the target fails at
 # the end if any did.
 signoff:
 	@status=0; \
-	$(MAKE) gds-group gds-window views-group views-window gds-top picture-top || status=1; \
+	for revision in A B; do \
+	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top || status=1; \
+	done; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
 	done; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB || status=1; \
+	done; \
+	$(MAKE) check-revision || status=1; \
 	for target in handoff check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing clock-skew ir-drop-all; do \
 	  $(MAKE) $$target || status=1; \
 	done; \

@@ -457,7 +457,10 @@ output pin), 0.15 ns to the top's wire between the pins, and 0.55 ns less
 setup and uncertainty to the receiving partition. Each partition is
 therefore constrained with 0.70 ns of input delay and 0.70 ns of output
 delay on its data ports, against ``clk``. The ``cfg_group`` strap is
-constant and is timed like the other inputs.
+constant and is timed like the other inputs. The window former's sample
+ports are driven by the top's port buffers in the west strip, which take up
+to 72 ps with their wire at SS, so these ports get 560 + 80 = 640 ps of
+input delay.
 
 10 Size
 =======
@@ -530,7 +533,9 @@ width of 3 + 48 + 9 + 170 + 12 + 7 = 249 um in revision A and
 3 + 48 + 9 + 170 + 10 + 9 = 249 um in revision B, so the east pins keep
 their x. The west strip of the top's own rows holds a buffer for every
 sample pin, since a port of the slice must be buffered and the window
-former would otherwise abut the die edge.
+former would otherwise abut the die edge. Partition edges stand on the
+0.048 um track pitch, so the strip is 3.024 um and the west channel
+8.976 um.
 Revision B gives up the north 8% (19.2 um) of revision A's height. West and
 east pins stay below 170 um, inside the window former's and the east
 strip's span in both outlines, so they keep their exact places. The sample

@@ -68,6 +68,7 @@ if [ -f tools/layout.mk ]; then
   step equiv-group make equiv-group
   step floorplan-check make check-floorplan-group
   step floorplan-case make check-floorplan-case
+  step revision-case make check-revision-case
   step scan-shift-group make scan-shift LEVEL=mlse_group
 else
   skip place-group "the layout flow is not in the repository yet"

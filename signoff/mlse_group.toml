@@ -4,11 +4,18 @@
 
 include = "signoff/mlse_group.limits.toml"
 design = "designs/mlse_group.json"
+name = "mlse_group-$outline"
+
+# Revision A is built under build/, revision B under build/revB/
+# (signoff run ... -D outline=B -D layout=build/revB)
+[vars]
+outline = "A"
+layout = "build"
 
 [files]
 synth = "build/mlse_group/synth.v"
-def = "build/mlse_group/final.def"
-gds = "build/mlse_group/final.gds"
+def = "$layout/mlse_group/final.def"
+gds = "$layout/mlse_group/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

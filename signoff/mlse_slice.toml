@@ -4,15 +4,22 @@
 
 include = "signoff/mlse_slice.limits.toml"
 design = "design.json"
+name = "mlse_slice-$outline"
 
 # axi_clk is clk divided by two outside the slice, with rising edges on
 # rising edges of clk, and the constraints time the two as one pair.
 related_clocks = [["clk", "axi_clk"]]
 
+# Revision A is built under build/, revision B under build/revB/
+# (signoff run ... -D outline=B -D layout=build/revB)
+[vars]
+outline = "A"
+layout = "build"
+
 [files]
 synth = "build/mlse_slice/synth.v"
-def = "build/mlse_slice/final.def"
-gds = "build/mlse_slice/final.gds"
+def = "$layout/mlse_slice/final.def"
+gds = "$layout/mlse_slice/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -60,15 +67,17 @@ load_ff = 5
 # Views of the partitions from their own layouts
 [[macro]]
 name = "mlse_window"
-lef = "build/mlse_window/mlse_window.lef"
-gds = "build/mlse_window/final.gds"
-lib = { slow = "build/mlse_window/mlse_window_slow.lib", typical = "build/mlse_window/mlse_window_typical.lib", fast = "build/mlse_window/mlse_window_fast.lib" }
+lef = "$layout/mlse_window/mlse_window.lef"
+gds = "$layout/mlse_window/final.gds"
+report = "build/signoff/mlse_window-$outline/report.json"
+lib = { slow = "$layout/mlse_window/mlse_window_slow.lib", typical = "$layout/mlse_window/mlse_window_typical.lib", fast = "$layout/mlse_window/mlse_window_fast.lib" }
 
 [[macro]]
 name = "mlse_group"
-lef = "build/mlse_group/mlse_group.lef"
-gds = "build/mlse_group/final.gds"
-lib = { slow = "build/mlse_group/mlse_group_slow.lib", typical = "build/mlse_group/mlse_group_typical.lib", fast = "build/mlse_group/mlse_group_fast.lib" }
+lef = "$layout/mlse_group/mlse_group.lef"
+gds = "$layout/mlse_group/final.gds"
+report = "build/signoff/mlse_group-$outline/report.json"
+lib = { slow = "$layout/mlse_group/mlse_group_slow.lib", typical = "$layout/mlse_group/mlse_group_typical.lib", fast = "$layout/mlse_group/mlse_group_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]

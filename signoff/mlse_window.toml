@@ -4,11 +4,18 @@
 
 include = "signoff/mlse_window.limits.toml"
 design = "designs/mlse_window.json"
+name = "mlse_window-$outline"
+
+# Revision A is built under build/, revision B under build/revB/
+# (signoff run ... -D outline=B -D layout=build/revB)
+[vars]
+outline = "A"
+layout = "build"
 
 [files]
 synth = "build/mlse_window/synth.v"
-def = "build/mlse_window/final.def"
-gds = "build/mlse_window/final.gds"
+def = "$layout/mlse_window/final.def"
+gds = "$layout/mlse_window/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -26,14 +33,14 @@ sdc = ["constraints/mlse_window_shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# The partition's own budgets (specification section 9.1): 0.70 ns outside
-# on the channel ports in functional mode, and the slice's 4 ns on scan
-# ports in shift. The west samples come straight from the slice's pins,
-# with 0.56 ns outside the slice and 0.04 ns for the top's port buffer.
+# The partition's own budgets: 0.70 ns outside on the channel ports in
+# functional mode, and the slice's 4 ns on scan ports in shift. The west
+# samples have 0.56 ns outside the slice and 0.08 ns for the top's port
+# buffer in the west strip and its wire.
 
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.64]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
