@@ -543,6 +543,15 @@ channel of group *g* leaves the window former at the height of group *g*, so
 its wires only cross the west channel. The group column stands on the die's
 south edge, so a group's clock, reset and scan pins are on its north edge.
 
+After routing, a group holds 4,024 um\ :sup:`2` of cells, taps and macros
+(46.2% of its core) and the window former 4,950 um\ :sup:`2` (47.3%), in the
+layout runs of 22 December 2026 (Layout of the three levels, section 12). At exactly 50%
+these need 8,050 um\ :sup:`2` of core for a group (170 x 47.4 um) and
+9,900 um\ :sup:`2` for the window former (48 x 206 um). With the channels
+and strips of revision A that outline is a die of 249 x 226 um
+(56,300 um\ :sup:`2`), against 249 x 240 um (59,760 um\ :sup:`2`) as built,
+which keeps 4 points of utilization for the ECOs of the partitions.
+
 Macros face their pin edge (all pins on one vertical edge, on M4) toward
 the logic that uses them. In the window former the lane buffers stand in
 two columns with the lane logic between them, and the 256x32 sits in the
