@@ -561,6 +561,15 @@ decision channel logic at the east edge. Partitions route on M1 to M6 with
 their supply pins on M6, and the top routes on M1 to M7 and joins the
 partitions' M6 grid from M7 straps.
 
+The chip feeds the slice from its grid above M7. The slice assumes an M8
+strap of each rail crossing every M7 strap of that rail at most every
+21.6 um, which is twice the top's M7 pitch of 10.8 um: a chip mesh of that
+pitch, with a 0.544 um strap of each rail, takes about 5% of M8, and keeps
+the run of current along an M7 strap to 10.8 um either side of a feed, so
+that the drop along the top's straps stays well under its 2% share. At that
+pitch the static drop of the top is 0.27% of the supply, and that of each
+partition 0.18% (run record 2026-12-22-ir-drop).
+
 12 RTL freeze
 =============
 

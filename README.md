@@ -41,7 +41,7 @@ the project's own scripts named in the last column.
 | utilization 50% per partition | 46.2% group, 47.3% window | `make check-final-group`, `check-final-window` |
 | channels at most 12 um | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 11.952 | `make check-final-top` |
 | scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | `make check-final-*` |
-| static IR drop within 3% per rail | not measured: the sign-off power and drop checks stop on the macro power entries (pending, tool row) | `signoff/pending` |
+| static IR drop within 3% per rail | worst rail 0.175% group, 0.181% window, 0.269% top (own stand-in check; the sign-off power and drop checks stop on the macro power entries, pending tool row) | `make ir-drop-all`, run record 2026-12-22-ir-drop |
 | DRC clean | top: 18 markers of M4.S.2 in the window former's SRAM pin column, from the last whole top run before this rebuild | `signoff/pending` |
 | revision B: same west, east, south pins; north pins in order | 334 pins exact and 114 north pins in order in the earlier revision B build | `make check-revision` |
 
