@@ -45,7 +45,7 @@ mutant check met its bars (run at commit a4ad0ae, 492 s).
 +-------------+-----------+-------------------------------------------------+
 | mlse_window | 98        | not visible at the ports (below)                |
 +-------------+-----------+-------------------------------------------------+
-| mlse_slice  | 3, 98,    | not answered yet                                |
+| mlse_slice  | 3, 98,    | open: no test kills them yet (below)            |
 |             | 103, 105, |                                                 |
 |             | 110       |                                                 |
 +-------------+-----------+-------------------------------------------------+
@@ -67,3 +67,14 @@ Three faults planted in the top's own modules (a flushed read answered
 OKAY, the merge losing group 3, the histogram counting under the wrong
 value) are kept as faults that the bench must catch, and all three are
 caught (check ``faults``, 88 s).
+
+The top's five survivors stand open, seen again in the whole run
+mlse_slice-A of the rebuild of 2951260. Survivor 103 answers a read
+accepted while the core is held in reset with DECERR in place of SLVERR:
+the bench checks the SLVERR of a table read flushed by a core reset, but
+issues no read whose address handshake falls inside a held core reset.
+Survivors 3 (a path metric bit of group 0, lane 0 inverted at a memory
+read), 98 (group 1's traceback read phase held at 1), 105 (the slave's
+write-data flag under AXI reset) and 110 (group 2, lane 3 crosstalk entry
+write enable held at 1) were not traced; each is a listed weakness of the
+bench until a test kills it or a trace shows it invisible at the ports.
