@@ -27,13 +27,13 @@ the figures measured on revision A.
 
 Figures come from the rebuild of commit 2951260 on 2026-12-22: the final
 stage reports of the layout flow (`build/LEVEL/reports/final_metrics.json`),
-the whole sign-off run `mlse_group-A` (recorded in `runs/signoff.csv`) and
+the whole sign-off runs `mlse_group-A`, `mlse_window-A` and `mlse_slice-A` (recorded in `runs/signoff.csv` and runs/2026-12-22-signoff-revA.rst) and
 the project's own scripts named in the last column.
 
 | Target (revision A) | Measured | Source |
 |---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +82.5 ps group, +186.2 ps window, +56.8 ps top | sign-off run mlse_group-A; final stage reports of window and top |
-| hold at FF with 8 ps uncertainty | +11.2 ps group, +12.3 ps window, +13.1 ps top | sign-off run mlse_group-A; final stage reports |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +82.5 ps group, +198.5 ps window, +69.4 ps top | whole sign-off runs mlse_group-A, mlse_window-A, mlse_slice-A |
+| hold at FF with 8 ps uncertainty | +11.2 ps group, +14.1 ps window, +12.0 ps top | the same runs |
 | six decisions per lane per cycle | 6000 lane decisions per 1000 cycles | bench run `workload` (sign-off bench figures) |
 | fixed latency, at most 300 cycles | 290 cycles on every symbol of every lane | bench run `workload` |
 | about 116,000 placed cells, 21 SRAMs | 114,827 cells (4 x 22,621 + 15,795 + 8,548), 21 SRAMs | final stage reports |
@@ -42,15 +42,15 @@ the project's own scripts named in the last column.
 | channels at most 12 um | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 11.952 | `make check-final-top` |
 | scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | `make check-final-*` |
 | static IR drop within 3% per rail | worst rail 0.175% group, 0.181% window, 0.269% top (own stand-in check; the sign-off power and drop checks stop on the macro power entries, pending tool row) | `make ir-drop-all`, run record 2026-12-22-ir-drop |
-| DRC clean | top: 18 markers of M4.S.2 in the window former's SRAM pin column, from the last whole top run before this rebuild | `signoff/pending` |
-| revision B: same west, east, south pins; north pins in order | 334 pins exact and 114 north pins in order in the earlier revision B build | `make check-revision` |
+| DRC clean | group and window pass; top: 34 markers of M4.S.2 in the window former's SRAM pin column | run mlse_slice-A, `signoff/pending` |
+| revision B: same west, east, south pins; north pins in order; partitions at most 56%, channels at most 10 um | `check-revision` passes: pins match, utilization 53.6% group and 54.0% window, channels east 10.000 and north 9.976 um; setup +55.0/+253.1/+69.5 ps and FF hold +13.2/+15.2/+9.7 ps (group/window/top) | `make check-revision` and final stage reports of the revision B rebuild; its whole sign-off runs were not repeated in this rebuild |
 
 What is closed: RTL, bench, coverage, mutants, equivalence, timing in both
-modes, placement, routing, LVS and electrical checks of the group pass the
-whole sign-off run. What is open stands in `signoff/pending`: the power and
+modes, placement, routing, LVS and electrical checks pass the whole
+sign-off run of every level of revision A (25 or 26 checks a level). What is open stands in `signoff/pending`: the power and
 static drop checks at every level (a fault of the command with the locked
 macro power entries), the top's M4 spacing markers, and the top's levels
-item, which waits on the partitions' runs.
+item, which waits on the partitions' runs. Five mutants of the top survive the bench and stand as open bench weaknesses (runs/2026-12-22-mutants.rst).
 
 ## Use
 
