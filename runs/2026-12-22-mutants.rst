@@ -72,7 +72,8 @@ The top's five survivors stand open, seen again in the whole run
 mlse_slice-A of the rebuild of 2951260. Survivor 103 answers a read
 accepted while the core is held in reset with DECERR in place of SLVERR:
 the bench checks the SLVERR of a table read flushed by a core reset, but
-issues no read whose address handshake falls inside a held core reset.
+no read of the bench has its address handshake taken while the slave sees
+the core reset active, which is the only way into that branch.
 Survivors 3 (a path metric bit of group 0, lane 0 inverted at a memory
 read), 98 (group 1's traceback read phase held at 1), 105 (the slave's
 write-data flag under AXI reset) and 110 (group 2, lane 3 crosstalk entry

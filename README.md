@@ -47,7 +47,7 @@ the project's own scripts named in the last column.
 
 What is closed: RTL, bench, coverage, mutants, equivalence, timing in both
 modes, placement, routing, LVS and electrical checks pass the whole
-sign-off run of every level of revision A (25 or 26 checks a level). What is open stands in `signoff/pending`: the power and
+sign-off run of every level of revision A (26, 25 and 26 checks for group, window and top). What is open stands in `signoff/pending`: the power and
 static drop checks at every level (a fault of the command with the locked
 macro power entries), the top's M4 spacing markers, and the top's levels
 item, which waits on the partitions' runs. Five mutants of the top survive the bench and stand as open bench weaknesses (runs/2026-12-22-mutants.rst).
