@@ -9,8 +9,17 @@ Every level of revision A was rebuilt from synthesis to GDS and views at
 commit 2951260 (``make gds-* views-* picture-*``, four router threads a
 session), and the sign-off command ran whole on each level, one at a time,
 with ``--record`` (figures in runs/signoff.csv): mlse_group-A, then
-mlse_window-A, then mlse_slice-A. Revision B was laid out again to GDS on
-every level, but its whole runs were not repeated in this rebuild.
+mlse_window-A, then mlse_slice-A. The group's run was repeated without
+``--record`` once the stale record row was off the pending list
+(SIGNOFF OPEN, 26 passed; open: power, ir), so that the top's levels item
+reads the partitions' real state.
+
+Revision B was laid out again to GDS on every level, and ``make
+check-revision`` passes on it. Its group ran whole with ``--record``
+(mlse_group-B: SIGNOFF OPEN, 25 passed; open: power, ir; setup +63.4 ps,
+hold +13.1 ps; bench latency 290 cycles, as in revision A). The window's
+run of revision B was started next; the top's run of revision B was not
+made in this rebuild.
 
 Results
 =======

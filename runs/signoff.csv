@@ -13,6 +13,20 @@ mlse_group-A,setup_slack_ns,0.082511
 mlse_group-A,synth_cells,20839
 mlse_group-A,timed_endpoints,13437
 mlse_group-A,wire_length_um,102981
+mlse_group-B,bench_cycles,14729
+mlse_group-B,bench_lane_decisions_per_kcycle,6000
+mlse_group-B,bench_latency_cycles,290
+mlse_group-B,cell_area_um2,3195.54
+mlse_group-B,core_area_um2,7517.68
+mlse_group-B,die_area_um2,7650
+mlse_group-B,excepted_endpoints,0
+mlse_group-B,exceptions,5
+mlse_group-B,hold_slack_ns,0.013057
+mlse_group-B,period_ns,1.25
+mlse_group-B,setup_slack_ns,0.063409
+mlse_group-B,synth_cells,20839
+mlse_group-B,timed_endpoints,13437
+mlse_group-B,wire_length_um,105790
 mlse_slice-A,bench_cycles,14729
 mlse_slice-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice-A,bench_latency_cycles,290
