@@ -161,3 +161,14 @@ which stands in for every corner with the 10% derate.
 The top's abstract and Liberty models were not read back into a parent
 or compared with flat timing, and the GDS copies were not checked. The
 revision B layouts were not handed off.
+
+Rebuild of commit 2951260
+=========================
+
+After the build folder was lost, ``make handoff flat-timing clock-skew``
+ran again on the rebuilt revision A (same netlists and scripts). Flat
+timing: func SS setup +56.8 ps, SS hold +28.6 ps, FF hold +11.3 ps; shift
+SS hold +31.2 ps, FF hold +11.3 ps; no failing endpoint; FLAT TIMING PASS.
+Clock skew of each partition's clk registers against the top's, means at
+SS: groups -3.9 to -0.0 ps, window former -34.3 ps (bound 54.5 ps); at FF
+-6.4 to +7.5 ps; CLOCK SKEW PASS.

@@ -17,9 +17,10 @@ reads the partitions' real state.
 Revision B was laid out again to GDS on every level, and ``make
 check-revision`` passes on it. Its group ran whole with ``--record``
 (mlse_group-B: SIGNOFF OPEN, 25 passed; open: power, ir; setup +63.4 ps,
-hold +13.1 ps; bench latency 290 cycles, as in revision A). The window's
-run of revision B was started next; the top's run of revision B was not
-made in this rebuild.
+hold +13.1 ps; bench latency 290 cycles, as in revision A). Its window
+former followed (mlse_window-B: SIGNOFF OPEN, 25 passed; open: power, ir;
+setup +260.6 ps). The top's whole run of revision B was not made in this
+rebuild.
 
 Results
 =======

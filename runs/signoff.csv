@@ -57,3 +57,17 @@ mlse_window-A,setup_slack_ns,0.198484
 mlse_window-A,synth_cells,11269
 mlse_window-A,timed_endpoints,15653
 mlse_window-A,wire_length_um,127496
+mlse_window-B,bench_cycles,14729
+mlse_window-B,bench_lane_decisions_per_kcycle,6000
+mlse_window-B,bench_latency_cycles,290
+mlse_window-B,cell_area_um2,2282.79
+mlse_window-B,core_area_um2,9138.1
+mlse_window-B,die_area_um2,9216
+mlse_window-B,excepted_endpoints,0
+mlse_window-B,exceptions,5
+mlse_window-B,hold_slack_ns,0.014393
+mlse_window-B,period_ns,1.25
+mlse_window-B,setup_slack_ns,0.260573
+mlse_window-B,synth_cells,11269
+mlse_window-B,timed_endpoints,15653
+mlse_window-B,wire_length_um,118337

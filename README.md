@@ -43,7 +43,7 @@ the project's own scripts named in the last column.
 | scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | `make check-final-*` |
 | static IR drop within 3% per rail | worst rail 0.175% group, 0.181% window, 0.269% top (own stand-in check; the sign-off power and drop checks stop on the macro power entries, pending tool row) | `make ir-drop-all`, run record 2026-12-22-ir-drop |
 | DRC clean | group and window pass; top: 34 markers of M4.S.2 in the window former's SRAM pin column | run mlse_slice-A, `signoff/pending` |
-| revision B: same west, east, south pins; north pins in order; partitions at most 56%, channels at most 10 um | `check-revision` passes: pins match, utilization 53.6% group and 54.0% window, channels east 10.000 and north 9.976 um; setup +55.0/+253.1/+69.5 ps and FF hold +13.2/+15.2/+9.7 ps (group/window/top) | `make check-revision` and final stage reports of the revision B rebuild; its whole sign-off runs were not repeated in this rebuild |
+| revision B: same west, east, south pins; north pins in order; partitions at most 56%, channels at most 10 um | `check-revision` passes: pins match, utilization 53.6% group and 54.0% window, channels east 10.000 and north 9.976 um; setup +55.0/+253.1/+69.5 ps and FF hold +13.2/+15.2/+9.7 ps (group/window/top) | `make check-revision` and final stage reports of the revision B rebuild; whole sign-off runs mlse_group-B and mlse_window-B open only on power and ir; the top's run of revision B was not made |
 
 What is closed: RTL, bench, coverage, mutants, equivalence, timing in both
 modes, placement, routing, LVS and electrical checks pass the whole
