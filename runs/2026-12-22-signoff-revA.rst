@@ -20,7 +20,10 @@ check-revision`` passes on it. Its group ran whole with ``--record``
 hold +13.1 ps; bench latency 290 cycles, as in revision A). Its window
 former followed (mlse_window-B: SIGNOFF OPEN, 25 passed; open: power, ir;
 setup +260.6 ps). The top's whole run of revision B was not made in this
-rebuild.
+rebuild; a partial run of its placement, grid, routing, parasitics, slack,
+corners, electrical and clock checks (``--only``, no sign-off) passed all
+eight, with setup +78.0 ps and hold +8.7 ps. Its drc, lvs, equivalence,
+crossings, bench, mutants and the rest were not run on revision B.
 
 Results
 =======
