@@ -71,10 +71,17 @@ top_supply_layer = "M7"
 [limits]
 ir_drop_pct = 2.0                  # the top's share of 3% per rail; each partition has 1%
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeram7_256x32 = 1.5
+# The top holds no memory of its own; each partition's power, its memories
+# included, is taken from the partition's own run.
+
+# Outline: partitions at 50% utilization (a group's 4,024 um2 and the window
+# former's 4,950 um2 of cells, taps and macros after routing need 8,050 and
+# 9,900 um2 of core), channels of at most 12 um and the top's strips give
+# 249 x 226 um, 56,300 um2; the bound allows about 1% for rounding to rows
+# and tracks. Revision B's outline is 92% of revision A's height.
+[[goal]]
+figure = "die_area_um2"
+max = 57000
 
 # Throughput and latency
 [[goal]]

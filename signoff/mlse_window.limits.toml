@@ -24,7 +24,6 @@ top_supply_layer = "M6"
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of 3% per rail; the top has 2%
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
-macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeram7_256x32 = 1.5
+[power]                            # the memories of this level alone
+macro_mw.fakeregfile_128x64 = 2.0  # eight window buffer banks
+macro_mw.fakeram7_256x32 = 1.5     # LMS table memory
