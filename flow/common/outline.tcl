@@ -51,6 +51,36 @@ proc between_tracks {x pin_offset} {
   return [format %.3f [expr {$target + $track_pitch * round(($x - $target) / $track_pitch)}]]
 }
 
+# Nearest x from the given one, stepping one track at a time in direction
+# (-1 west, 1 east), at which a macro's pin column keeps 0.21 um from the
+# centre of every M5 supply strap (0.12 um wide, VSS 0.192 um east of VDD,
+# pitch and offset of the level's grid). A strap over the pin column gets
+# an M4-M5 via on the macro's supply rail right behind the pins, whose M4
+# enclosure then stands 31 nm from the wire end on the pin (M4.S.2).
+proc clear_of_straps {x pin_offset direction} {
+  global track_pitch core_x_low grid_m5_pitch grid_m5_offset
+  set first_straps [list [expr {$core_x_low + $grid_m5_offset}] \
+    [expr {$core_x_low + $grid_m5_offset + 0.192}]]
+  for {set step 0} {$step < 46} {incr step} {
+    set candidate [expr {$x + $direction * $step * $track_pitch}]
+    set pin [expr {$candidate + $pin_offset + 0.012}]
+    set clear 1
+    foreach first $first_straps {
+      set phase [expr {fmod($pin - $first, $grid_m5_pitch)}]
+      if {$phase < 0} {
+        set phase [expr {$phase + $grid_m5_pitch}]
+      }
+      if {min($phase, $grid_m5_pitch - $phase) < 0.21} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [format %.3f $candidate]
+    }
+  }
+  error "clear_of_straps: no place near $x"
+}
+
 # ----------------------------------------------------------------------------
 # Partition outlines, channels and strips in microns
 # ----------------------------------------------------------------------------
@@ -60,8 +90,8 @@ proc between_tracks {x pin_offset} {
 # north strip. The die keeps its width.
 set outlines {
   A {
-    group_size        {170 52}
-    window_size       {48 220}
+    group_size        {170 48.6}
+    window_size       {48 210}
     west_strip        3.0
     west_channel      9.0
     east_channel      12.0
@@ -72,14 +102,14 @@ set outlines {
     utilization_limit 50.0
   }
   B {
-    group_size        {170 45}
+    group_size        {170 43.8}
     window_size       {48 192}
     west_strip        3.0
     west_channel      9.0
     east_channel      10.0
     east_strip        9.0
     north_channel     10.0
-    north_strip       18.8
+    north_strip       11.0
     channel_limit     10.0
     utilization_limit 56.0
   }

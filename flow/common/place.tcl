@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source $flow_dir/common/pins.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/$level/setup.tcl
 
 load_stage floorplan
@@ -24,6 +25,9 @@ if {$port_buffers} {
 # Timing-driven placement. Its electrical repair also buffers the scan
 # enable, like any net of high fanout.
 global_placement -timing_driven -density $place_density
+
+# Spare cells over the core, before repair sees them
+place_spares $spare_regions clk
 
 # Electrical repair and legal placement
 estimate_parasitics -placement

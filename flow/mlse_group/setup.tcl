@@ -46,6 +46,15 @@ set reorder_x  [between_tracks \
   [snap_down [expr {$survivor_east_x + $regfile_width + $reorder_band}] $site_width] $east_pins_offset]
 set reorder_y  [snap_down [expr {$core_y_high - $reorder_height}] $track_pitch]
 
+# Spare cells: two regions in the trellis band, one in the traceback band
+# and one in the decision channel band, at mid-height
+set spare_y [expr {($core_y_low + $core_y_high) / 2}]
+set spare_regions [list \
+  [list [expr {$core_x_low + 0.25 * $trellis_band}] $spare_y] \
+  [list [expr {$core_x_low + 0.70 * $trellis_band}] $spare_y] \
+  [list [expr {$survivor_west_x + $regfile_width + 0.2 * $traceback_band}] $spare_y] \
+  [list [expr {($reorder_x + $regfile_width + $core_x_high) / 2 - 4.0}] $spare_y]]
+
 # Pins: samples and tables west, decisions east, clock, reset, strap and
 # scan north at the east end, where u_group3 is clear of the die's south edge
 set west_pins [concat smp_start [bus_bits smp_data 64] tbl_valid [bus_bits tbl_lane 2] \

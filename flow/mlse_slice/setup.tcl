@@ -5,9 +5,12 @@
 source [file join [file dirname [file dirname [info script]]] common outline.tcl]
 
 # Outline: rows fill the die, since the partitions stand on its west and
-# south edges and must lie inside the core
+# south edges and must lie inside the core. The last row ends at least
+# 0.3 um below the north edge, because the M5 stubs of the AXI pins
+# otherwise run into the vias of the top rail.
 set die_area  [list 0 0 {*}$slice_size]
-set core_area [list 0 0 [snap_down [lindex $slice_size 0] $site_width] [snap_down [lindex $slice_size 1] $row_height]]
+set core_area [list 0 0 [snap_down [lindex $slice_size 0] $site_width] \
+  [snap_down [expr {[lindex $slice_size 1] - 0.3}] $row_height]]
 
 # Layers: the top adds M7, whose straps join the partitions' M6 grid
 set signal_layers  M2-M7
@@ -60,6 +63,15 @@ for {set chain 40} {$chain < 44} {incr chain} {
 }
 set south_east_first [expr {$group_x + $group_width + 1.0}]
 set south_east_pitch 0.24
+
+# Spare cells: two regions in the register strip and two in the merge
+# strip, each row starting inside its strip
+lassign $slice_size slice_width slice_height
+set spare_regions [list \
+  [list 60.0 [expr {$slice_height - $north_strip / 2}]] \
+  [list 180.0 [expr {$slice_height - $north_strip / 2}]] \
+  [list [expr {$slice_width - $east_strip + 0.5}] [expr {$column_height / 4}]] \
+  [list [expr {$slice_width - $east_strip + 0.5}] [expr {3 * $column_height / 4}]]]
 
 # Scan: the top's own chains, three on clk and one on axi_clk
 set scan_domains {{clk 40 3} {axi_clk 43 1}}

@@ -29,15 +29,17 @@ set block_views    {}
 # between. Lanes 0 and 1 stand near the south core edge and lanes 2 and 3
 # near the north one, 4 um apart, and the 256x32 sits in the middle of the
 # band between them, facing the LMS logic east of it. Bottom edges lie on
-# the M4 pin pitch, and the pin columns lie midway between M5 tracks.
+# the M4 pin pitch, and the pin columns lie midway between M5 tracks and
+# clear of the M5 supply straps.
 # The outer banks keep 1 um from the core edge.
 set regfile_width    8.36
 set bank_height      33.6
 set table_ram_size   {8.36 42.0}
 set bank_edge_gap    1.0
 set east_pins_offset [expr {$regfile_width - 0.024}]
-set bank_x [list [between_tracks 1.08 $east_pins_offset] \
-  [between_tracks [snap_down [expr {$core_x_high - $regfile_width - 1.0}] $site_width] 0]]
+set bank_x [list \
+  [clear_of_straps [between_tracks 1.08 $east_pins_offset] $east_pins_offset 1] \
+  [clear_of_straps [between_tracks [snap_down [expr {$core_x_high - $regfile_width - 1.0}] $site_width] 0] 0 -1]]
 set lane_step [snap_up [expr {$bank_height + 4.0}] $track_pitch]
 set lane_0_y  [snap_up [expr {$core_y_low + $bank_edge_gap}] $track_pitch]
 set lane_3_y  [snap_down [expr {$core_y_high - $bank_edge_gap - $bank_height}] $track_pitch]
@@ -45,11 +47,16 @@ set bank_y [list $lane_0_y [format %.3f [expr {$lane_0_y + $lane_step}]] \
   [format %.3f [expr {$lane_3_y - $lane_step}]] $lane_3_y]
 lassign $table_ram_size table_ram_width table_ram_height
 set middle_band [list [expr {[lindex $bank_y 1] + $bank_height}] [lindex $bank_y 2]]
-set table_ram_x [between_tracks \
+set table_ram_x [clear_of_straps [between_tracks \
   [snap_down [expr {($core_x_low + $core_x_high - $table_ram_width) / 2}] $site_width] \
-  [expr {$table_ram_width - 0.024}]]
+  [expr {$table_ram_width - 0.024}]] [expr {$table_ram_width - 0.024}] 1]
 set table_ram_y [snap_down [expr {([tcl::mathop::+ {*}$middle_band] - $table_ram_height) / 2}] $track_pitch]
 set table_ram_location [list $table_ram_x $table_ram_y]
+
+# Spare cells: one region in the lane logic beside each lane's banks
+set spare_regions [lmap y $bank_y {
+  list [expr {($core_x_low + $core_x_high) / 2 - 4.0}] [expr {$y + $bank_height / 2}]
+}]
 
 # Pins: samples west in the row that the slice's own pins repeat (outline
 # file), each group's sample channel east at the height of its group, the
