@@ -19,7 +19,7 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # Targets of the specification, by revision of the outline
 TARGETS = {
     "A": {"utilization": 50.0, "channel": 12.0},
-    "B": {"utilization": 56.0, "channel": 10.0},
+    "B": {"utilization": 56.0, "channel": 10.0, "height_share": 0.92},
 }
 WEST_STRIP = 3.0
 CHAIN_LIMIT = 600
@@ -589,8 +589,18 @@ def check_scan(report, level, design, masters, settings):
                 found.extend(next_scan(net_of.get((inst, "Y")), visited + 1))
         return [item for item in found if item[0] != "PIN" or item[1].startswith("scan_out")]
 
+    def tied_low(inst, pin):
+        driver = drivers.get(net_of.get((inst, pin)))
+        return driver is not None and kind(driver[0]).startswith("TIELO")
+
+    # Spare flops for metal-only changes hold no state: data, scan input and
+    # scan enable tied low
     flops = {name for name, component in components.items()
              if "SI" in masters.get(component["master"], {}).get("pins", {})}
+    spares = {name for name in flops if name.startswith("spare_")
+              and all(tied_low(name, pin) for pin in ("D", "SI", "SE"))}
+    report.figures["spare_flops"] = str(len(spares))
+    flops -= spares
     plain = sorted(name for name, component in components.items()
                    if re.match(r"DFF|DHL|DLL", component["master"]))
     for name in plain:
@@ -704,10 +714,22 @@ def check_revision_pins(report, reference, design):
                 break
 
 
+def check_height(report, reference, design, revision):
+    old_height = reference["die"][3] - reference["die"][1]
+    new_height = design["die"][3] - design["die"][1]
+    share = TARGETS[revision].get("height_share", 1.0)
+    report.figures["height_share_pct"] = f"{100.0 * new_height / old_height:.2f}"
+    if new_height > share * old_height + 1e-6:
+        report.fail("height", f"the die is {new_height:.3f} um tall, over {100 * share:g}% "
+                              f"of revision A's {old_height:.3f} um")
+
+
 def check_revision(reference, build, stage, slice_setup, masters, revision):
     report = Report("revision")
     design = read_def(Path(build) / "mlse_slice" / f"{stage}.def")
-    check_revision_pins(report, read_def(Path(reference) / "mlse_slice" / f"{stage}.def"), design)
+    reference_design = read_def(Path(reference) / "mlse_slice" / f"{stage}.def")
+    check_revision_pins(report, reference_design, design)
+    check_height(report, reference_design, design, revision)
     for level in PARTITIONS:
         path = Path(build) / level / f"{stage}.def"
         if not path.exists():

@@ -70,6 +70,18 @@ class Chains:
                 ("CLK" in model.directions and "D" in model.directions and "SI" not in model.directions
                  and not LATCH.match(cell) and not cell.startswith(("fake", "ICG"))))
 
+    def is_spare_flop(self, index):
+        """A spare flop for metal-only changes: its data, scan input and scan
+        enable on a tie-low cell, so it holds no state of the design."""
+        if not re.search(r"(^|[./])spare_[^./]*$", self.name(index)):
+            return False
+        pins = self.pins(index)
+        for pin in ("D", "SI", "SE"):
+            drivers = self.drivers.get(pins.get(pin), [])
+            if len(drivers) != 1 or not self.cell(drivers[0][0]).startswith("TIELO"):
+                return False
+        return True
+
     def flop_output(self, index):
         pins = self.pins(index)
         if "QN" in self.flat.cells[self.cell(index)].directions:
@@ -380,7 +392,8 @@ def prepare(args):
         for index in chain["visited"]:
             on_chain.setdefault(index, []).append(chain["index"])
     errors = []
-    scan_flops = [index for index in range(len(flat.leaves)) if tracer.is_scan_flop(index)]
+    scan_flops = [index for index in range(len(flat.leaves))
+                  if tracer.is_scan_flop(index) and not tracer.is_spare_flop(index)]
     plain_flops = [index for index in range(len(flat.leaves)) if tracer.is_plain_flop(index)]
     off_chain = [index for index in scan_flops if index not in on_chain]
     shared = [index for index, where in on_chain.items() if len(where) > 1]

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mlse_slice ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 249000 220800 ) ;
+DIEAREA ( 0 0 ) ( 249000 221000 ) ;
 ROW CORE asap7sc7p5t 0 0 N DO 4611 BY 817 STEP 54 270 ;
 COMPONENTS 5 ;
     - u_window mlse_window + FIXED ( 3024 0 ) N ;
@@ -36,15 +36,15 @@ PINS 8 ;
     - axi_clk + NET axi_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 61020 220758 ) N ;
+        + FIXED ( 61020 220958 ) N ;
     - axi_rst_n + NET axi_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 63420 220758 ) N ;
+        + FIXED ( 63420 220958 ) N ;
     - s_axi_awaddr[0] + NET s_axi_awaddr[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 62220 220758 ) N ;
+        + FIXED ( 62220 220958 ) N ;
 END PINS
 NETS 0 ;
 END NETS
