@@ -169,7 +169,7 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB || status=1; \
 	done; \
 	$(MAKE) check-revision || status=1; \
-	for target in handoff check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing clock-skew ir-drop-all; do \
+	for target in handoff check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing clock-skew; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -2,7 +2,9 @@
 #  mlse_group.toml  Sign-off configuration of a lane group
 # ==============================================================================
 
-include = "signoff/mlse_group.limits.toml"
+# Feed points of the supplies, generated from the routed top of each
+# revision (make power-sources)
+include = ["signoff/mlse_group.limits.toml", "signoff/power/mlse_group-$outline.toml"]
 design = "designs/mlse_group.json"
 name = "mlse_group-$outline"
 

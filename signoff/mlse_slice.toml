@@ -2,7 +2,9 @@
 #  mlse_slice.toml  Sign-off configuration of the slice top
 # ==============================================================================
 
-include = "signoff/mlse_slice.limits.toml"
+# Feed points of the supplies, generated from the routed top of each
+# revision (make power-sources)
+include = ["signoff/mlse_slice.limits.toml", "signoff/power/mlse_slice-$outline.toml"]
 design = "design.json"
 name = "mlse_slice-$outline"
 

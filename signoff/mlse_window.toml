@@ -2,7 +2,9 @@
 #  mlse_window.toml  Sign-off configuration of the window former
 # ==============================================================================
 
-include = "signoff/mlse_window.limits.toml"
+# Feed points of the supplies, generated from the routed top of each
+# revision (make power-sources)
+include = ["signoff/mlse_window.limits.toml", "signoff/power/mlse_window-$outline.toml"]
 design = "designs/mlse_window.json"
 name = "mlse_window-$outline"
 
