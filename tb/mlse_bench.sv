@@ -117,6 +117,7 @@ package mlse_bench_pkg;
     int     nogap_from   = -1;     // gap-free stretch [nogap_from, nogap_to)
     int     nogap_to     = -1;
     bit     gapfn_on     = 0;      // structured erasures (run erasures)
+    bit     tie_probe    = 0;      // path metric ties at window ends (run startup)
     int     look         = 0;      // lookahead of generated beats
     beat_t  fut_q [$];
     int     gen_P        = 0;
@@ -168,16 +169,28 @@ package mlse_bench_pkg;
       endcase
     endfunction
 
+    // The tie probe sets every lane's window symbol 107 halfway between the
+    // default levels -96 and -32, which ties path metrics 0 and 1, and
+    // erases symbols 108 to 127 with gaps. The traceback then carries the
+    // best state chosen from the tie down to symbol 107, which is delivered.
     function beat_t gen_beat(int P);
       beat_t b;
       bit v;
-      if (P < nogap_until || (P >= nogap_from && P < nogap_to)) v = 1;
+      int m;
+      m = -1;
+      if (tie_probe && seg_P0_now >= 0 && P - seg_P0_now >= 18) m = (P - seg_P0_now - 2) % 16;
+      if (m == 15) v = 1;
+      else if (m >= 0 && m <= 3) v = 0;
+      else if (P < nogap_until || (P >= nogap_from && P < nogap_to)) v = 1;
       else if (gapfn_on && seg_P0_now >= 0 && P >= seg_P0_now)
         v = !forced_gap(P - seg_P0_now) && !jrng.chance(gap_ppm);
       else v = !jrng.chance(gap_ppm);
       b.v = v;
-      if (v) ch.next_beat(b.d, b.t);
-      else begin
+      if (v) begin
+        ch.next_beat(b.d, b.t);
+        if (m == 15)
+          for (int l = 0; l < 4; l++) b.d[(6 * l + 5) * 8 +: 8] = 8'hC0;
+      end else begin
         b.d = junk_beat();
         b.t = '0;
       end
@@ -411,6 +424,67 @@ package mlse_bench_pkg;
       vif.bready = 1'b0;
     endtask
 
+    // Write whose data goes lead axi_clk cycles ahead of its address, or
+    // behind it for a negative lead
+    task split_send(input int addr, input logic [31:0] d, input logic [3:0] s, input int lead,
+                    output int h);
+      bit a, w;
+      int k;
+      a = 0;
+      w = 0;
+      h = -1;
+      if (!(axi_now && vif.axi_clk === 1'b1)) drive_slot();
+      axi_now = 0;
+      for (k = 0; k < 2000; k++) begin
+        bit ha, hw;
+        if (!a && k >= lead) begin
+          vif.awaddr  = addr[11:0];
+          vif.awvalid = 1'b1;
+        end
+        if (!w && k >= -lead) begin
+          vif.wdata  = d;
+          vif.wstrb  = s;
+          vif.wvalid = 1'b1;
+        end
+        sample_slot();
+        ha = vif.awvalid && vif.awready === 1'b1;
+        hw = vif.wvalid && vif.wready === 1'b1;
+        if (ha) begin
+          a = 1;
+          h = vif.cyc + 1;
+        end
+        if (hw) w = 1;
+        if (a && w) b_out++;
+        drive_slot();
+        if (ha) vif.awvalid = 1'b0;
+        if (hw) vif.wvalid = 1'b0;
+        if (a && w) break;
+      end
+      if (!(a && w)) begin
+        fail($sformatf("write 0x%03x with data lead %0d: no AWREADY/WREADY", addr, lead));
+        vif.awvalid = 1'b0;
+        vif.wvalid = 1'b0;
+      end
+    endtask
+
+    // Write data alone, left without an address
+    task w_send(input logic [31:0] d, input logic [3:0] s);
+      int n;
+      n = 0;
+      if (!(axi_now && vif.axi_clk === 1'b1)) drive_slot();
+      axi_now = 0;
+      vif.wdata  = d;
+      vif.wstrb  = s;
+      vif.wvalid = 1'b1;
+      do begin
+        sample_slot();
+        n++;
+      end while (vif.wready !== 1'b1 && n < 2000);
+      if (vif.wready !== 1'b1) fail("write data alone: no WREADY");
+      drive_slot();
+      vif.wvalid = 1'b0;
+    endtask
+
     function void check_rt(bit write, int addr, int h, int rc);
       int rt, bound;
       if (h < 0 || rc < 0) return;
@@ -476,6 +550,17 @@ package mlse_bench_pkg;
       axi_write(addr, d, s, r);
       if (r !== exp_resp)
         fail($sformatf("write 0x%03x = 0x%08x strb %b: BRESP %0d, expected %0d", addr, d, s, r, exp_resp));
+    endtask
+
+    task split_write(input int addr, input logic [31:0] d, input logic [3:0] s, input int lead);
+      logic [1:0] r;
+      int h, rc;
+      split_send(addr, d, s, lead, h);
+      b_recv(r, rc);
+      check_rt(1, addr, h, rc);
+      log_acc(1, addr, d, s, h, rc, r);
+      if (r !== 2'b00)
+        fail($sformatf("write 0x%03x = 0x%08x with data lead %0d: BRESP %0d", addr, d, lead, r));
     endtask
 
     task rd_value(input int addr, output logic [31:0] d);
@@ -1428,6 +1513,13 @@ package mlse_bench_pkg;
       wait_table_ready();
       rd_expect(REG_TABLE + 4 * 130, 32'h0000_1234);
       rd_expect(REG_TABLE + 4 * 131, default_word(131));
+      // AXI reset with the data of a write taken and its address not
+      w_send(32'h0011_2233, 4'hF);
+      clk_wait(4);
+      axi_reset(1);
+      axi_now = 1;
+      set_lane_thr(3, -48, -16, 48);
+      rd_expect(REG_LANE_THR + 12, thr_reg(3));
       // AXI resets in traffic, with RVALID high and with a table read pending
       setup_matched(6, 1);
       s = new_segment();
@@ -1556,6 +1648,39 @@ package mlse_bench_pkg;
       rd_expect(REG_TABLE + 4 * 20, default_word(20));
       rd_value(REG_STATUS, d);
       if (d !== 32'h8) fail($sformatf("STATUS 0x%08x when idle", d));
+      // Register reads around a core reset edge
+      begin
+        int flushed;
+        flushed = 0;
+        for (int k = 0; k < 8; k++) read_at_reset_edge(k, flushed);
+        note($sformatf("%0d of 8 reads around a core reset edge flushed with SLVERR", flushed));
+      end
+      wait_table_ready();
+      rd_expect(REG_STATUS, 32'h8);
+    endtask
+
+    // A one-cycle core reset and a read of ID, driven offset + 1 and 6 clk
+    // cycles after the same drive slot. At offsets 3 and 4 the slave sees the
+    // reset between raising ARREADY and the address handshake. The read is
+    // answered OKAY with ID, or SLVERR when the reset flushed it.
+    task read_at_reset_edge(int offset, inout int flushed);
+      logic [31:0] d;
+      logic [1:0] r;
+      drive_slot();
+      fork
+        begin
+          clk_wait(offset);
+          core_reset(1);
+        end
+        begin
+          clk_wait(5);
+          axi_read(REG_ID, d, r);
+        end
+      join
+      if (r === 2'b10) flushed++;
+      else if (r !== 2'b00 || d !== ID_VALUE)
+        fail($sformatf("read of ID around a core reset at offset %0d: RRESP %0d, data 0x%08x",
+                       offset, r, d));
     endtask
 
     // Table access run
@@ -1628,7 +1753,7 @@ package mlse_bench_pkg;
 
     // Start-up run
     task run_startup();
-      seg_c s1, s2;
+      seg_c s1, s2, s3;
       // Random start-up words, thresholds and LMS steps
       ch.isi = 0.15;
       ch.xt = 0.05;
@@ -1697,6 +1822,18 @@ package mlse_bench_pkg;
       stop_segment(s2);
       readback(s2, 0, 127);
       check_segment(s2);
+      check_stats();
+      // Path metric ties at every window end, default table. The probe
+      // must wait for the new time base, not place its gaps by the old one.
+      seg_P0_now = -1;
+      tie_probe = 1;
+      s3 = new_segment();
+      start_segment(s3);
+      clk_wait(1300);
+      stop_segment(s3);
+      tie_probe = 0;
+      readback(s3, 0, 127);
+      check_segment(s3);
       check_stats();
     endtask
 
@@ -1797,6 +1934,18 @@ package mlse_bench_pkg;
       join
       if (d2 !== 32'h0000_4242) fail($sformatf("read beside a write of TABLE[77]: 0x%08x", d2));
       tbl_write_idle(77, default_word(77));
+      // Address and data presented apart, in either order
+      for (int lead = -3; lead <= 3; lead++) begin
+        logic [31:0] v;
+        if (lead == 0) continue;
+        v = 32'h0000_0100 | 32'(lead + 8);
+        split_write(REG_LANE_CFG + 4, v, 4'hF, lead);
+        rd_expect(REG_LANE_CFG + 4, v);
+        split_write(REG_TABLE + 4 * 90, 32'(16'h2468 + lead), 4'b0011, -lead);
+        rd_expect(REG_TABLE + 4 * 90, 32'(16'h2468 + lead));
+      end
+      set_lane_cfg(1, sh_mu[1], sh_adapt[1]);
+      tbl_write_idle(90, default_word(90));
       check_config();
       // Statistics of a short run, then STAT_CLEAR
       ch.isi = 0.0;
