@@ -14,3 +14,11 @@ read_def $build_dir/$stage.def
 save_image -width $picture_width -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {{Instances/Physical/Fill cell} false} \
   $build_dir/${level}_$stage.png
+
+# Cells and macros alone, without the wires over them
+if {$stage eq "final"} {
+  save_image -width $picture_width -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} -display_option {{Instances/Physical/Fill cell} false} \
+    $build_dir/${level}_cells.png
+}
