@@ -99,10 +99,16 @@ $(LAYOUT)/$(1)/$(2).odb: $(LAYOUT)/$(1)/$(previous_$(2)).odb $(wildcard $(call l
 $(LAYOUT)/$(1)/$(2).def $(LAYOUT)/$(1)/$(2).v: $(LAYOUT)/$(1)/$(2).odb
 endef
 
+# Signal layers of each level's congestion map
+congestion_layers_mlse_group  := M2,M3,M4,M5,M6
+congestion_layers_mlse_window := M2,M3,M4,M5,M6
+congestion_layers_mlse_slice  := M2,M3,M4,M5,M6,M7
+
 # $(1) level, $(2) views or layouts of the partitions it holds
 define level_rules
 .PHONY: floorplan-$(1) place-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) gds-$(1)
-.PHONY: picture-$(1) check-floorplan-$(1) check-final-$(1)
+.PHONY: picture-$(1) congestion-$(1) check-floorplan-$(1) check-final-$(1)
+.PHONY: congestion-$(short_name_$(1))
 .PHONY: floorplan-$(short_name_$(1)) place-$(short_name_$(1)) cts-$(short_name_$(1))
 .PHONY: groute-$(short_name_$(1)) route-$(short_name_$(1)) final-$(short_name_$(1))
 .PHONY: gds-$(short_name_$(1)) picture-$(short_name_$(1))
@@ -116,6 +122,7 @@ route-$(1):     $(LAYOUT)/$(1)/routed.odb
 final-$(1):     $(LAYOUT)/$(1)/final.odb
 gds-$(1):       $(LAYOUT)/$(1)/final.gds
 picture-$(1):   $(LAYOUT)/$(1)/$(1)_placed.png $(LAYOUT)/$(1)/$(1)_final.png
+congestion-$(1): $(LAYOUT)/$(1)/$(1)_congestion.png
 
 floorplan-$(short_name_$(1)): floorplan-$(1)
 place-$(short_name_$(1)):     place-$(1)
@@ -125,6 +132,7 @@ route-$(short_name_$(1)):     route-$(1)
 final-$(short_name_$(1)):     final-$(1)
 gds-$(short_name_$(1)):       gds-$(1)
 picture-$(short_name_$(1)):   picture-$(1)
+congestion-$(short_name_$(1)): congestion-$(1)
 check-floorplan-$(short_name_$(1)): check-floorplan-$(1)
 check-final-$(short_name_$(1)):     check-final-$(1)
 
@@ -140,6 +148,12 @@ $(LAYOUT)/$(1)/$(1)_%.png: $(LAYOUT)/$(1)/%.def flow/common/picture.tcl flow/$(1
 	cd $(CURDIR) && LEVEL=$(1) BUILD_DIR=$(LAYOUT)/$(1) REVISION=$(REVISION) STAGE=$$* \
 	  PNR_THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(PNR_THREADS) -exit flow/common/picture.tcl \
 	  > $(LAYOUT)/$(1)/logs/picture_$$*.log 2>&1 || (tail -n 20 $(LAYOUT)/$(1)/logs/picture_$$*.log; exit 1)
+
+# Map of the global route's track usage, from the guides of a route run
+# again on the saved stage
+$(LAYOUT)/$(1)/$(1)_congestion.png: $(LAYOUT)/$(1)/groute.odb flow/common/congestion.tcl scripts/congestion_map.py
+	$(call pnr_run,$(1),congestion)
+	$(PYTHON) scripts/congestion_map.py --layers $(congestion_layers_$(1)) $(LAYOUT)/$(1)/groute.guide $$@
 
 # GDS: the final DEF with the cells' layouts, and those of the partitions
 # at the top. The technology file is written beside the DEF, since its
