@@ -115,3 +115,53 @@ plan, and each is fixed in the specification.
 |     | the AXI slave, which then waits forever for  |          | at least 4 clk cycles.                       |                             |
 |     | the reply to a flushed access.               |          |                                              |                             |
 +-----+----------------------------------------------+----------+----------------------------------------------+-----------------------------+
+
+3 Closure of revision A
+=======================
+
+The faults below were found in the layouts and sign-off runs of revision A
+after the outline change, each from a failing run or check.
+
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No. | Failing case                                 | Severity | Fix                                          | Covered by                      |
++=====+==============================================+==========+==============================================+=================================+
+| C1  | The limits gave every level a power for      | serious  | Each partition lists its own memories'       | sign-off checks ``power`` and   |
+|     | every memory kind of the slice, so the power |          | powers and the top none. The top takes each  | ``ir`` of every level (run      |
+|     | check refused each level (a power for a      |          | partition's power from its own run. Feed     | record 2026-12-22-              |
+|     | macro that the layout does not hold), and    |          | points follow the chip's M8 straps every     | closure-revA)                   |
+|     | the drop was never judged by sign-off.       |          | 21.6 um over the top's M7 straps, and the    |                                 |
+|     |                                              |          | top's M7 crossings of each partition's M6    |                                 |
+|     |                                              |          | pins.                                        |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C2  | The partitions ended at 46.2% and 47.3%      | serious  | Groups 170 x 48.6 um, window former          | ``make check-final-*``; goal    |
+|     | after routing, so the die was 249 x 240 um   |          | 48 x 210 um: 49.5% and 49.7% after routing,  | ``die_area_um2`` of the top;    |
+|     | (59,760 um2) against the 56,300 um2 that 50% |          | die 249 x 226.4 um. Revision B is 91.96% of  | ``make check-revision``         |
+|     | gives.                                       |          | that height.                                 |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C3  | Where an M5 supply strap crossed the window  | serious  | Macros in the window former stand where      | the kit's M4.S.2 rule run on    |
+|     | former's east bank pin column, the grid put  |          | every pin column keeps 0.21 um from each M5  | the whole GDS of the window     |
+|     | an M4-M5 via on the SRAM's supply rail       |          | strap centre; the east bank column moved     | former and of the top (none     |
+|     | 31 nm from the signal wire on the pin        |          | 0.384 um west.                               | left); sign-off ``drc`` of      |
+|     | (M4.S.2, 48 places in the window's GDS). The |          |                                              | the top                         |
+|     | window's own DRC run sampled 36 of its       |          |                                              |                                 |
+|     | windows and missed them; the top's run hit   |          |                                              |                                 |
+|     | 34 of them.                                  |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C4  | With the shorter die the top's last row      | minor    | The top's rows end at least 0.3 um below     | router check of the top's       |
+|     | ended 0.164 um under the north edge, and the |          | the north edge.                              | final stage (0 markers);        |
+|     | AXI pins' M5 stubs broke M5 spacing to its   |          |                                              | sign-off ``routing``            |
+|     | rail vias (ten router markers).              |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C5  | The revision check did not hold revision B's | minor    | ``check-revision`` compares the heights.     | ``make check-revision-case``    |
+|     | die to 92% of revision A's height.           |          |                                              | (a die at 92.08% fails)         |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C6  | No spare cells, so a metal-only change had   | minor    | Four regions of tied spare gates and a       | ``make check-final-*``          |
+|     | no gate to reach.                            |          | spare flop in every partition and the top.   | (``spare_flops``);              |
+|     |                                              |          |                                              | specification, section 11       |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C7  | Top mutants 3, 103 and 105 survived every    | minor    | Bench tests: a path metric tie at symbol     | bench runs ``startup``,         |
+|     | bench run (a path metric bit, the flushed    |          | 107, a read swept across a core reset edge,  | ``reset_access`` and            |
+|     | read branch, the early write data flag).     |          | writes with address and data apart. 98 and   | ``registers``; sign-off         |
+|     |                                              |          | 110 change nothing at a port (testbench      | ``mutants`` of the top          |
+|     |                                              |          | notes, section 6).                           |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

@@ -8,32 +8,38 @@
 The slice is laid out in the two outlines of the specification (section
 11). Revision A is the full outline. Revision B gives the north 8% of its
 height to the equalizer slice, with shorter groups and window former and
-channels of at most 10 um. The outline file of the flow holds the
-partition sizes, the channels and strips of the slice, the limits of both
-revisions and the track grid. The die of the slice, the partition origins,
-the cores and the macro places of every level are derived from them. Make
-lays revision A out in build/ and, with ``REVISION=B``, revision B in
-build/revB/, both from the same synthesized netlists.
+channels of at most 10 um. Its die is 91.96% of revision A's height. The
+outline file of the flow holds the partition sizes, the channels and strips
+of the slice, the limits of both revisions and the track grid. The die of
+the slice, the partition origins, the cores and the macro places of every
+level are derived from them. Make lays revision A out in build/ and, with
+``REVISION=B``, revision B in build/revB/, both from the same synthesized
+netlists.
 
 Each partition keeps one row and two sites free at its edges, so that no
-cell reaches past its boundary. The top's rows fill its die, since the
-groups and the window former stand on its south edge and a macro must lie
-inside the core.
+cell reaches past its boundary. The top's rows start at the die's south and
+west edges, since the groups and the window former stand on its south edge
+and a macro must lie inside the core. They end at least 0.3 um below the
+north edge (0.41 um in revision A, 0.3 um in revision B), because the M5
+stubs of the AXI pins otherwise ran into the vias of the top row's supply
+rail, which the router reported as ten M5 spacing markers.
+
+The table gives the outline of every level.
 
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
 | Level       | Rev | Die (um)    | Core (um)                       | Rows x sites | Core (um2)  |
 +=============+=====+=============+=================================+==============+=============+
-| mlse_group  | A   | 170 x 52    | (0.108, 0.27) (169.884, 51.57)  | 190 x 3144   | 8,709.5     |
+| mlse_group  | A   | 170 x 48.6  | (0.108, 0.27) (169.884, 48.33)  | 178 x 3144   | 8,159.4     |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_group  | B   | 170 x 45    | (0.108, 0.27) (169.884, 44.55)  | 164 x 3144   | 7,517.7     |
+| mlse_group  | B   | 170 x 43.8  | (0.108, 0.27) (169.884, 43.47)  | 160 x 3144   | 7,334.3     |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_window | A   | 48 x 220    | (0.108, 0.27) (47.844, 219.51)  | 812 x 884    | 10,465.6    |
+| mlse_window | A   | 48 x 210    | (0.108, 0.27) (47.844, 209.52)  | 775 x 884    | 9,988.8     |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
 | mlse_window | B   | 48 x 192    | (0.108, 0.27) (47.844, 191.7)   | 709 x 884    | 9,138.1     |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_slice  | A   | 249 x 240   | (0, 0) (248.994, 239.76)        | 888 x 4611   | 59,698.8    |
+| mlse_slice  | A   | 249 x 226.4 | (0, 0) (248.994, 225.99)        | 837 x 4611   | 56,270.2    |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_slice  | B   | 249 x 220.8 | (0, 0) (248.994, 220.59)        | 817 x 4611   | 54,925.6    |
+| mlse_slice  | B   | 249 x 208.2 | (0, 0) (248.994, 207.9)         | 770 x 4611   | 51,765.9    |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
 
 Partitions route on M2 to M6 (clock on M4 to M6) and reach their cells'
@@ -46,20 +52,20 @@ centred on the kit's tracks.
 
 The partitions are hard macros in R0. Their origins lie on the 0.048 um
 pitch of M4 and M5, so that a partition's pins stay on the top's tracks.
-The groups stand 4 um apart, rounded up to that pitch: 56.016 um from
-origin to origin in revision A and 49.008 um in revision B, so the group
-column ends at 220.048 um and 192.024 um.
+The groups stand 4 um apart, rounded up to that pitch: 52.608 um from
+origin to origin in revision A and 47.808 um in revision B, so the group
+column ends at 206.424 um and 187.224 um. The table gives the origins.
 
 +-------------+-------------------+-------------------+------------------------------+
 | Instance    | Origin, A (um)    | Origin, B (um)    | Neighbours                   |
 +=============+===================+===================+==============================+
 | u_window    | (3.024, 0)        | (3.024, 0)        | west strip, south die edge   |
 +-------------+-------------------+-------------------+------------------------------+
-| u_group0    | (60, 168.048)     | (60, 147.024)     | north channel above          |
+| u_group0    | (60, 157.824)     | (60, 143.424)     | north channel above          |
 +-------------+-------------------+-------------------+------------------------------+
-| u_group1    | (60, 112.032)     | (60, 98.016)      |                              |
+| u_group1    | (60, 105.216)     | (60, 95.616)      |                              |
 +-------------+-------------------+-------------------+------------------------------+
-| u_group2    | (60, 56.016)      | (60, 49.008)      |                              |
+| u_group2    | (60, 52.608)      | (60, 47.808)      |                              |
 +-------------+-------------------+-------------------+------------------------------+
 | u_group3    | (60, 0)           | (60, 0)           | south die edge               |
 +-------------+-------------------+-------------------+------------------------------+
@@ -67,7 +73,8 @@ column ends at 220.048 um and 192.024 um.
 The west strip holds the port buffers of the sample inputs. Its 3 um are
 rounded up to the track pitch, so the west channel is 8.976 um wide in
 both revisions. The top's other cells stand in the east and north strips
-and in the channels. The gaps between the groups hold no rows.
+and in the channels. The gaps between the groups hold no rows. The regions
+of the slice are listed below.
 
 +---------------+-------------------------------+-------------------------------+
 | Region (um)   | Revision A                    | Revision B                    |
@@ -80,10 +87,15 @@ and in the channels. The gaps between the groups hold no rows.
 +---------------+-------------------------------+-------------------------------+
 | East strip    | x 242 to 249                  | x 240 to 249                  |
 +---------------+-------------------------------+-------------------------------+
-| North channel | y 220.048 to 232, 11.952 tall | y 192.024 to 202, 9.976 tall  |
+| North channel | y 206.424 to 218.4, 11.976    | y 187.224 to 197.2, 9.976     |
+|               | tall                          | tall                          |
 +---------------+-------------------------------+-------------------------------+
-| North strip   | y 232 to 240                  | y 202 to 220.8                |
+| North strip   | y 218.4 to 226.4              | y 197.2 to 208.2              |
 +---------------+-------------------------------+-------------------------------+
+
+The window former is taller than the group column, by 3.576 um in revision
+A and 4.776 um in revision B. From its north edge to the north strip,
+``check-final-top`` measures 8.4 um in revision A and 5.2 um in revision B.
 
 3 Macros
 ========
@@ -104,20 +116,28 @@ a pin needs an M4 patch for the minimum area, which reaches the macro's own
 supply rails 0.024 um behind the pins, and with no M5 track over a pin the
 router leaves every pin on M4 (run 2026-12-22-mlse_window-route).
 
+In the window former each pin column also keeps 0.21 um from the centre of
+every M5 supply strap, and a macro that is too close moves by one track at
+a time until it is clear. Where a strap crossed the pin column, the grid
+put an M4-M5 via on the macro's supply rail right behind the pins, whose M4
+enclosure stood 31 nm from the wire end on the pin, against the 40 nm of
+the kit's M4 spacing rule (M4.S.2). The rule moved the east bank column
+from x = 38.472 um to 38.088 um. The macros stand as follows.
+
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
 | Level       | Macro                    | Origin, A (um)       | Origin, B (um)       | Orient | Pins face |
 +=============+==========================+======================+======================+========+===========+
-| mlse_group  | survivor bank 0 (128x64) | (75.352, 17.952)     | (75.352, 10.944)     | MY     | east      |
+| mlse_group  | survivor bank 0 (128x64) | (75.352, 14.688)     | (75.352, 9.84)       | MY     | east      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
-| mlse_group  | survivor bank 1 (128x64) | (106.824, 17.952)    | (106.824, 10.944)    | R0     | west      |
+| mlse_group  | survivor bank 1 (128x64) | (106.824, 14.688)    | (106.824, 9.84)      | R0     | west      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
-| mlse_group  | reorder buffer (64x64)   | (138.28, 23.568)     | (138.28, 16.512)     | MY     | east      |
+| mlse_group  | reorder buffer (64x64)   | (138.28, 20.304)     | (138.28, 15.456)     | MY     | east      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
 | mlse_window | lane l bank 0 (128x64)   | (1.096, y\ :sub:`l`) | (1.096, y\ :sub:`l`) | MY     | east      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
-| mlse_window | lane l bank 1 (128x64)   | (38.472, y\ :sub:`l`)| (38.472, y\ :sub:`l`)| R0     | west      |
+| mlse_window | lane l bank 1 (128x64)   | (38.088, y\ :sub:`l`)| (38.088, y\ :sub:`l`)| R0     | west      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
-| mlse_window | LMS table RAM (256x32)   | (19.768, 88.896)     | (19.768, 74.976)     | MY     | east      |
+| mlse_window | LMS table RAM (256x32)   | (19.768, 83.904)     | (19.768, 74.976)     | MY     | east      |
 +-------------+--------------------------+----------------------+----------------------+--------+-----------+
 
 In a group the macros stand flush with the north core edge, and the logic
@@ -128,17 +148,18 @@ buffer 16%, and the decision channel logic at the east edge the rest
 pins to the decision pins.
 
 In the window former the lane banks stand in two columns, bank 0 at the
-west and bank 1 at the east, with 29.0 um of lane logic between them. Lanes
+west and bank 1 at the east, with 28.6 um of lane logic between them. Lanes
 0 and 1 stand 1 um above the south core edge and lanes 2 and 3 1 um below
 the north one, 4 um apart within each pair. The 256x32 stands in the
 middle of the band between lanes 1 and 2, with the LMS estimator on both
-sides of it. Revision B takes its 28 um from that band.
+sides of it. Revision B takes its 18 um from that band, and the table
+gives the lanes' places.
 
 +----------+-------------------------------------+-------------------------+
 | Revision | Bottom edges y\ :sub:`l` of lanes   | Middle band (um)        |
 |          | 0 to 3 (um)                         |                         |
 +==========+=====================================+=========================+
-| A        | 1.296, 38.928, 147.264, 184.896     | 72.528 to 147.264       |
+| A        | 1.296, 38.928, 137.28, 174.912      | 72.528 to 137.28        |
 +----------+-------------------------------------+-------------------------+
 | B        | 1.296, 38.928, 119.424, 157.056     | 72.528 to 119.424       |
 +----------+-------------------------------------+-------------------------+
@@ -170,12 +191,12 @@ differs between the revisions, the table gives A, then B.
 |             |       |                                          | 0.816 apart                |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_window | east  | smp_start[g], smp_data[64g+:64]          | level with u_group\ *g*,   |
-|             |       |                                          | y 1.98 to 182.316 (A),     |
-|             |       |                                          | 1.98 to 161.292 (B)        |
+|             |       |                                          | y 1.98 to 172.092 (A),     |
+|             |       |                                          | 1.98 to 157.692 (B)        |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_window | east  | tbl_*                                    | level with u_group1,       |
-|             |       |                                          | y 126.492 to 129.564 (A),  |
-|             |       |                                          | 112.476 to 115.548 (B)     |
+|             |       |                                          | y 119.676 to 122.748 (A),  |
+|             |       |                                          | 110.076 to 113.148 (B)     |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_window | east  | clk, rst_n, scan_en, test_mode, scan_in, | y 24.012 to 31.308,        |
 |             |       | scan_out                                 | 0.384 apart                |
@@ -191,8 +212,8 @@ differs between the revisions, the table gives A, then B.
 |             |       |                                          | 0.48 apart                 |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_slice  | north | axi_clk, axi_rst_n, s_axi_*              | x 61.02 to 196.62,         |
-|             |       |                                          | 1.2 apart, at y 240 (A) or |
-|             |       |                                          | 220.8 (B)                  |
+|             |       |                                          | 1.2 apart, at y 226.4 (A)  |
+|             |       |                                          | or 208.2 (B)               |
 +-------------+-------+------------------------------------------+----------------------------+
 | mlse_slice  | south | clk, rst_n, scan_en, test_mode,          | x 51.516 to 58.812 (west   |
 |             |       | scan_in/scan_out 32 to 39 in pairs       | channel), 0.384 apart      |
@@ -222,8 +243,8 @@ once in the outline file, so that each of the slice's sample inputs lies
 on the M4 track of the window former's pin of the same name, across the
 west strip. Every port of the top that switches gets a BUFx4 of its own
 before the timing-driven placement, the sample inputs in the west strip.
-The repairs size these buffers like any other cell, and the sample
-buffers end as BUFx2 (run 2026-12-22-mlse_slice-strip).
+The repairs size these buffers like any other cell, and in revision A of
+the layouts of commit ff10238 all 193 sample buffers end as BUFx2.
 
 5 Power grid
 ============
@@ -241,7 +262,7 @@ buffers end as BUFx2 (run 2026-12-22-mlse_slice-strip).
 | M6    | horizontal     | 0.288, pair   | 4.32          | all, cut over partitions; |
 |       | straps         | 0.096 apart   |               | supply pins of partitions |
 +-------+----------------+---------------+---------------+---------------------------+
-| M7    | vertical straps| 0.544, pair   | 10.8          | mlse_slice; supply pins   |
+| M7    | vertical straps| 0.544, pair   | 5.4           | mlse_slice; supply pins   |
 |       |                | 0.256 apart   |               |                           |
 +-------+----------------+---------------+---------------+---------------------------+
 
@@ -249,10 +270,26 @@ The SRAMs' M4 supply rails join the M5 straps above them. At the top the
 M7 straps join each partition's M6 straps. The M6 to M7 via arrays have a
 cut pitch of 0.08 um (0.048 um between cuts), since the kit's default
 arrays break the V6 spacing rule of 0.045 um. No layer above M7 is used.
+The drop solver takes a partition's current at the middle of its M6 pins,
+and with M7 straps every 10.8 um the strap over that column carried most
+of a group's current (2.05% and 2.50% of drop against the top's 2%). At
+5.4 um the top's drop is 1.61% on VDD and 1.89% on VSS (run record
+2026-12-22-closure-revA).
 
 Tap cells (TAPCELL_ASAP7_75t_R) stand every 25 um in each row and at both
 ends of every row piece. After the detailed route every gap in the rows is
 filled with FILLER and FILLERxp5 cells of the three threshold voltages.
+
+Every level holds four regions of spare cells for metal-only changes,
+placed after the global placement. Each region is a short row of twelve
+gates (two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, a
+NAND3x1, an AOI21x1 and an OAI21x1) and one SDFHx1 flop, beside a TIELOx1
+cell that holds all their inputs low. The flop's clock is on the level's
+clock root, so the tree reaches it and a change needs no new clock wire.
+The repairs may neither size nor remove the gates and tie cells. A group
+has two regions in the trellis band, one in the traceback band and one in
+the decision channel band, the window former one beside each lane's banks,
+and the top two in the north strip and two in the east strip.
 
 6 Scan
 ======
@@ -279,7 +316,8 @@ slew and capacitance limits.
 +-------------+---------+--------+--------------------------+-----------------+
 
 The slice connects the partitions' chains to scan_in[8g+:8] for u_group\ *g*
-and scan_in[32+:8] for the window former, and scan_out alike.
+and scan_in[32+:8] for the window former, and scan_out alike. The four
+spare flops of each level join no chain.
 
 7 Clock trees
 =============
@@ -289,8 +327,8 @@ on M5, whose resistance is under half that of the kit's default clock wire.
 The skew is bounded to 40 ps, well inside the 5% of the period around the
 mean arrival from which the port budgets count, and the slew at register
 clock pins to 60 ps, the sign-off's limit at TT. The builder reports at
-most 61 ps, and the extracted wires read 56 to 62 ps at SS, which is
-slower than TT. The tree's nets get no non-default rule.
+most 60.4 ps. The slew on extracted wires at SS, which is slower than TT,
+is not given for these layouts. The tree's nets get no non-default rule.
 
 The SRAMs' clock pins come off before the tree is built, so that the
 builder does not clock them on a macro tree of their own, far ahead of the
@@ -301,37 +339,42 @@ depth of the flops and loads no leaf of theirs (run
 
 At the top the clk tree waits for the latency inside the partitions, which
 their timing views give (about 260 ps at SS), so the top's own registers
-are clocked near 600 ps. axi_clk runs in step with clk (specification,
-section 7.1), and its tree, which drives top registers alone, would end
-near 130 ps. After the tree, a chain of BUFx4 cells goes in at the root of
-axi_clk, one at a time, until the mean arrival at its registers at SS meets
-that of clk (run 2026-12-22-mlse_slice-cts).
+are clocked near 510 ps in revision A and 660 ps in revision B. axi_clk
+runs in step with clk (specification, section 7.1), and its tree, which
+drives top registers alone, would end near 125 ps. After the tree, a chain
+of BUFx4 cells goes in at the root of axi_clk, one at a time, until the
+mean arrival at its registers at SS meets that of clk (run
+2026-12-22-mlse_slice-cts). In the layouts of commit ff10238 the chain
+closed a gap of 382.6 ps with 12 buffers in revision A, to within 5.6 ps,
+and one of 532.0 ps with 17 buffers in revision B, to within 2.2 ps.
+
+The table gives the builder's figures for every tree. The sinks include
+the four spare flops of each level.
 
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 | Level       | Rev | Clock   | Sinks | Tree buffers          | Latency at SS (ps)  | Skew (ps) |
 +=============+=====+=========+=======+=======================+=====================+===========+
-| mlse_group  | A   | clk     | 3,206 | 95, 3 for the SRAMs   | 256 to 286          | 29        |
+| mlse_group  | A   | clk     | 3,210 | 94, 3 for the SRAMs   | 264 to 293          | 29        |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_group  | B   | clk     | 3,206 | 97, 3 for the SRAMs   | 268 to 299          | 31        |
+| mlse_group  | B   | clk     | 3,210 | 96, 3 for the SRAMs   | 268 to 289          | 22        |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_window | A   | clk     | 3,421 | 72, 9 for the SRAMs   | 254 to 273          | 19        |
+| mlse_window | A   | clk     | 3,425 | 79, 9 for the SRAMs   | 269 to 286          | 17        |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_window | B   | clk     | 3,421 | 68, 9 for the SRAMs   | 240 to 258          | 17        |
+| mlse_window | B   | clk     | 3,425 | 75, 9 for the SRAMs   | 275 to 284          | 9         |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | clk     | 1,343 | 108                   | 457 to 748          |           |
+| mlse_slice  | A   | clk     | 1,347 | 94                    | 214 to 552          |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | clk     | 1,343 | 126                   | 387 to 717          |           |
+| mlse_slice  | B   | clk     | 1,347 | 100                   | 383 to 681          |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | axi_clk | 86    | 6, 19 in the root     | 133 to 135, before  | 3         |
+| mlse_slice  | A   | axi_clk | 86    | 5, 12 in the root     | 123 to 129, before  | 6         |
 |             |     |         |       | chain                 | the root chain      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | axi_clk | 86    | 6, 18 in the root     | 133 to 136, before  | 3         |
+| mlse_slice  | B   | axi_clk | 86    | 8, 17 in the root     | 125 to 126, before  | 1         |
 |             |     |         |       | chain                 | the root chain      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 
-The latencies and skews are the builder's own figures. The top's clk
-figure spans the partitions' clock pins, which the tree drives about
-260 ps ahead of the top's registers.
+The top's clk latency runs from the partitions' clock pins, which the tree
+reaches first, to the top's own registers.
 
 8 Timing repair
 ===============
@@ -359,9 +402,9 @@ tree, with OCV on the whole of it and no credit for the shared root at a
 reference pin, reads their hold some 25 ps worse at FF than the window
 former alone (run 2026-12-22-mlse_slice-route). In the window's repairs
 their -min input delay is lowered by 30 ps, and the reports read the plain
-constraints. With that margin the top's port buffers in the west strip
-(13 to 24 ps at FF) leave at least 55.7 ps of hold on these inputs, and the
-strip needs no hold cell (run 2026-12-22-mlse_slice-strip).
+constraints. With that margin the west strip needs no hold cell. In
+revision A of the layouts of commit ff10238 it holds the 193 port buffers
+alone, and the top meets its hold margin at both corners (section 12).
 
 9 Routing and finishing
 =======================
@@ -405,9 +448,11 @@ scan paths for the top's shift mode.
 Each stage of a level reads the database of the stage before and writes
 its own database, DEF and netlist, a timing report and its figures. Make
 restarts from the first stage whose scripts, settings or constraints
-changed. Every run uses 4 threads. Each target lays out revision A, or
-revision B with ``REVISION=B`` (for instance ``make REVISION=B final-top``,
-which builds the partitions of revision B first).
+changed. Every run uses a fixed thread count, 4 unless make is given
+another, and the layouts of commit ff10238 were run with 6. Each target
+lays out revision A, or revision B with ``REVISION=B`` (for instance
+``make REVISION=B final-top``, which builds the partitions of revision B
+first).
 
 +-------------+----------------------------------------+------------------------------+
 | Stage       | Work                                   | Make target (level or short) |
@@ -416,7 +461,8 @@ which builds the partitions of revision B first).
 |             | scan flops                             | -top                         |
 +-------------+----------------------------------------+------------------------------+
 | placed      | stitching, port buffers (top), timed   | place-*                      |
-|             | placement, electrical repair           |                              |
+|             | placement, spare cells, electrical     |                              |
+|             | repair                                 |                              |
 +-------------+----------------------------------------+------------------------------+
 | cts         | clock tree, SRAM clock buffers,        | cts-*                        |
 |             | axi_clk chain (top), repair            |                              |
@@ -433,12 +479,15 @@ which builds the partitions of revision B first).
 |             | Liberty of a partition                 |                              |
 +-------------+----------------------------------------+------------------------------+
 
-``picture-*`` draws the placed and the final level, and
-``check-floorplan-*`` and ``check-final-*`` hold the placed and the final
-DEF to the floorplan, the revision's utilization and channel limits and the
-scan chains. ``check-revision`` holds the final layouts of revision B to
-the pins of revision A and to its own limits, and ``check-floorplan-case``
-and ``check-revision-case`` run both checks on bad cases, which they must
+``picture-*`` draws the placed and the final level, and of the final level
+also its cells and macros alone. ``congestion-*`` runs the global route
+again on the saved stage, writes its guides to a file and draws a map of
+the track usage from them (section 12.3). ``check-floorplan-*`` and
+``check-final-*`` hold the placed and the final DEF to the floorplan, the
+revision's utilization and channel limits and the scan chains.
+``check-revision`` holds the final layouts of revision B to the pins of
+revision A and to its own limits, and ``check-floorplan-case`` and
+``check-revision-case`` run both checks on bad cases, which they must
 refuse.
 
 +------------------------------+-------------------------+-------------------------+
@@ -454,49 +503,48 @@ refuse.
 12 Results
 ==========
 
-The figures below are from the layout runs of 22 December 2026 that follow
-the last change of the flow, on the netlists synthesized that day (MD5
-1f4c0f7c for the group, 9a5c37cf for the window former, 7ebb506b for the
-top), which both revisions share. Utilization counts standard cells, taps
-and macros over the core. Cells leave out taps and fillers. Timing is that
-of the flow, on estimated wires after the tree and the global route and on
-extracted wires after the detailed route, with the functional constraints
-and the scan enable free.
+The figures below are from the layouts of commit 29b4341, on the netlists
+of MD5 1f4c0f7c for the group, 9a5c37cf for the window former and ffc95345
+for the top, which both revisions share. Utilization counts standard
+cells, taps and macros over the core. Cells leave out taps and fillers.
+Timing is that of the flow, on estimated wires after the tree and the
+global route and on extracted wires after the detailed route, with the
+functional constraints and the scan enable free.
 
 12.1 Revision A
 ---------------
 
-The partitions came out as in the runs before the west strip (run
-2026-12-22-mlse_slice-strip).
+All three levels of revision A went through routing and GDS with the
+figures below.
 
 +--------------------------------+--------------+--------------+--------------+
 | Figure                         | mlse_group   | mlse_window  | mlse_slice   |
 +================================+==============+==============+==============+
-| Utilization, placed            | 45.0%        | 44.7%        | 78.8%        |
+| Utilization, placed            | 48.0%        | 46.8%        | 78.7%        |
 +--------------------------------+--------------+--------------+--------------+
-| Utilization, final             | 46.2%        | 47.3%        | 79.2%        |
+| Utilization, final             | 49.5%        | 49.7%        | 79.0%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,621       | 15,703       | 8,748        |
+| Cells, final                   | 22,927       | 15,963       | 8,718        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,184.0      | 2,288.3      | 1,185.7      |
+| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,176.4      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +65.5        | +151.6       | +105.7       |
+| Setup WNS at SS, tree (ps)     | +43.8        | +68.3        | +55.2        |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +25.1 / +9.9 | +28.1 / +10.0| +26.0 / +7.8 |
+| Hold WNS at SS / FF, tree (ps) | +27.2 / +9.7 | +25.3 / +10.1| +32.5 / +8.5 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +62.9        | +155.7       | +95.4        |
+| Setup WNS at SS, global route  | +40.0        | +114.5       | +43.5        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +38.4 / +11.0| +24.5 / +11.9| +30.5 / +12.7|
+| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +36.0 / +10.1|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +72.5        | +161.9       | +57.1        |
+| Setup WNS at SS, detailed      | +47.7        | +138.8       | +50.2        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +345.5       | +354.1       | +407.1       |
+| Setup WNS at FF, detailed      | +347.3       | +315.4       | +405.2       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +28.0 / +10.8| +35.9 / +16.3| +21.9 / +9.5 |
+| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +36.9 / +10.3|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -507,73 +555,60 @@ The partitions came out as in the runs before the west strip (run
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 643, 259, 0  | 2,235, 385,  | 734, 1,157,  |
-| route, detailed route)         |              | 366          | 322          |
+| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 447, 1,471,  |
+| route, detailed route)         | 190          | 359          | 130          |
 +--------------------------------+--------------+--------------+--------------+
 
-Most of the window former's hold buffers sit in front of its SRAM inputs,
-which ask for about 50 ps of hold at every corner, and on its input ports.
-Most of the top's sit on the paths between clk and axi_clk, which share no
-clock path and so carry the full OCV of both trees beside 28 ps of hold
-uncertainty. The detailed route of the group met its hold margin, and its
-repair changed nothing.
+The hold buffers left in the final DEF were traced to the ends of their
+paths. Of the window former's 3,246, 2,026 sit on its input ports and 648
+in front of its SRAM inputs, which ask for about 50 ps of hold at every
+corner. In a top of commit ff10238, with its M7 straps every 10.8 um, about half
+of the 1,857 hold buffers sat on paths from the partitions' outputs, most
+of them to the top's clk registers, and about a quarter on paths that
+start or end on axi_clk, which shares no clock
+path with clk and so carries the full OCV of both trees beside 28 ps of
+hold uncertainty.
 
-The sign-off's slack, electrical, parasitics, placement and routing checks
-passed every item on the top, the port buffers and the parasitics of the
-sample nets included (run 2026-12-22-mlse_slice-strip). Only the open rows
-of those checks, under which nothing fails any more, were reported. The
-partitions' figures are from the run of their slack and electrical checks
-on the same layouts before the west strip.
-
-+--------------------------------+--------------+--------------+--------------+
-| Sign-off figure                | mlse_group   | mlse_window  | mlse_slice   |
-+================================+==============+==============+==============+
-| Setup slack (ps)               | +82.5        | +174.8       | +83.2        |
-+--------------------------------+--------------+--------------+--------------+
-| Hold slack (ps)                | +11.2        | +15.6        | +9.2         |
-+--------------------------------+--------------+--------------+--------------+
-| Loaded nets without parasitics |              |              | 0 of 9,685   |
-+--------------------------------+--------------+--------------+--------------+
-| Ports without a buffer         |              |              | 0            |
-+--------------------------------+--------------+--------------+--------------+
+The sign-off's figures of these layouts are in the run record
+2026-12-22-closure-revA.
 
 12.2 Revision B
 ---------------
 
-Revision B went through routing and GDS on all three levels (run
-2026-12-22-mlse_slice-revision-b). Both partitions end under its
-utilization limit of 56%, and ``check-revision`` passed on the final
-layouts, with all 334 west, east and south pins of the slice kept and its
-114 north pins in order.
+Revision B went through routing and GDS on all three levels. Both
+partitions end under its utilization limit of 56%, and ``check-revision``
+passed on the final layouts, with all 334 west, east and south pins of the
+slice kept and its 114 north pins in order. The detailed route of the group
+met its hold margin, and its repair changed nothing.
 
 +--------------------------------+--------------+--------------+--------------+
 | Figure                         | mlse_group   | mlse_window  | mlse_slice   |
 +================================+==============+==============+==============+
-| Utilization, placed            | 52.1%        | 51.0%        | 74.5%        |
+| Utilization, placed            | 53.4%        | 51.0%        | 77.5%        |
 +--------------------------------+--------------+--------------+--------------+
-| Utilization, final             | 53.6%        | 53.6%        | 74.9%        |
+| Utilization, final             | 54.7%        | 54.0%        | 77.9%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,871       | 15,255       | 8,889        |
+| Cells, final                   | 22,639       | 15,648       | 8,945        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,195.5      | 2,252.3      | 1,199.4      |
+| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,199.8      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +48.8        | +176.7       | +56.5        |
+| Setup WNS at SS, tree (ps)     | +38.3        | +128.4       | +119.3       |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +26.6 / +10.0| +24.1 / +10.1| +25.6 / +7.3 |
+| Hold WNS at SS / FF, tree (ps) | +31.5 / +10.1| +26.3 / +10.1| +18.4 / +7.1 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +46.6        | +171.9       | +95.4        |
+| Setup WNS at SS, global route  | +37.0        | +162.7       | +126.2       |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +23.5 / +10.1| +30.7 / +11.5| +37.6 / +12.4|
+| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +26.2 / +12.1|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +55.0        | +181.4       | +145.4       |
+| Setup WNS at SS, detailed      | +45.4        | +199.1       | +134.7       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +346.4       | +352.2       | +400.6       |
+| Setup WNS at FF, detailed      | +353.6       | +373.0       | +425.5       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +29.0 / +13.2| +24.9 / +10.1| +21.6 / +13.8|
+| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +24.2 / +14.6|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -584,9 +619,39 @@ layouts, with all 334 west, east and south pins of the slice kept and its
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 678, 232,    | 2,265, 382, 0| 919, 1,348,  |
-| route, detailed route)         | 187          |              | 102          |
+| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 760, 1,293,  |
+| route, detailed route)         |              | 286          | 256          |
 +--------------------------------+--------------+--------------+--------------+
 
-The sign-off reads the layouts of revision A, so none of its checks has run
-on revision B yet.
+The sign-off's figures of revision B are in the run record
+2026-12-22-closure-revA.
+
+12.3 Pictures
+-------------
+
+The pictures of the layouts of commit 29b4341 stand in doc/layout/, one
+set for each revision (REV is A or B).
+
++-------------------------------+----------------------------------------------+
+| Picture                       | Shows                                        |
++===============================+==============================================+
+| mlse_group-REV-routed.png,    | The final level with its cells, macros and   |
+| mlse_window-REV-routed.png,   | signal and clock wires, without the supply   |
+| mlse_slice-REV-routed.png     | nets and fillers. At the top the partitions  |
+|                               | are drawn as their abstracts.                |
++-------------------------------+----------------------------------------------+
+| mlse_group-REV-cells.png,     | The same level with cells and macros alone,  |
+| mlse_window-REV-cells.png,    | without wires.                               |
+| mlse_slice-REV-cells.png      |                                              |
++-------------------------------+----------------------------------------------+
+| mlse_group-REV-congestion.png | For each gcell of 0.57 um, the share of the  |
+|                               | M2 to M6 tracks that the global route's      |
+|                               | guides take, from dark blue at 0 through     |
+|                               | green at 50% to red at 100% and above.       |
++-------------------------------+----------------------------------------------+
+
+The congestion map leaves out the supply grid and the macros'
+obstructions, so it reads low over the macros. Its script gives a median
+of 35%, a 99th percentile of 92% and a highest gcell of 128% in revision A,
+and 38%, 93% and 127% in revision B. The global route itself ended without
+overflow in both revisions.

@@ -497,60 +497,74 @@ tall strip on the west edge, the four groups stacked north to south in the
 middle, and the top's merge strip on the east edge. The top's register strip
 runs along the north edge under the AXI4-Lite pins.
 
-The shapes below are sized from the placed cell areas of section 10 and the
-macros' LEF areas. A group holds 3,892 um\ :sup:`2` of cells, taps and
-macros, and the clock tree and hold repair are expected to add about 8%.
-At 170 x 52 um it places at 46% and should end below 50% in revision A. In
-revision B the groups keep their width and shrink to 45 um, about 51% at
-placement and under the 56% limit after the tree.
+The partitions are sized for 50% utilization after routing in revision A.
+Routed at 170 x 52 um and 48 x 220 um, a group held 4,024 um\ :sup:`2` of
+cells, taps and macros and the window former 4,950 um\ :sup:`2`, which at
+exactly 50% need 8,050 and 9,900 um\ :sup:`2` of core. The shapes below
+allow for the inset of each partition's core (one row and two sites at
+every edge) and for the spare cells. Revision B keeps the widths, and its
+die is at most 92% of revision A's height.
 
 +----------------+---------------------+------------------+------------------+
 | Region         | Cells + macros (um2)| Rev A shape (um) | Rev B shape (um) |
 +================+=====================+==================+==================+
-| u_window       | 2,026 + 2,598       | 48 x 220         | 48 x 192         |
+| u_window       | 2,368 + 2,598       | 48 x 210         | 48 x 192         |
 +----------------+---------------------+------------------+------------------+
-| u_group (each) | 3,096 + 796         | 170 x 52         | 170 x 45         |
+| u_group (each) | 3,239 + 796         | 170 x 48.6       | 170 x 43.8       |
 +----------------+---------------------+------------------+------------------+
-| West strip     | sample pin buffers  | 3 x 220          | 3 x 192          |
+| West strip     | sample pin buffers  | 3 x 210          | 3 x 192          |
 +----------------+---------------------+------------------+------------------+
 | West channel   |                     | 9 wide           | 9 wide           |
 +----------------+---------------------+------------------+------------------+
 | East channel   |                     | 12 wide          | 10 wide          |
 +----------------+---------------------+------------------+------------------+
-| East strip     | about 300           | 7 x 220          | 9 x 192          |
+| East strip     | about 300           | 7 x 206.4        | 9 x 187.2        |
 +----------------+---------------------+------------------+------------------+
 | North channel  |                     | 12 tall          | 10 tall          |
 +----------------+---------------------+------------------+------------------+
-| North strip    | about 550           | 249 x 8          | 249 x 18.8       |
+| North strip    | about 550           | 249 x 8          | 249 x 11         |
 +----------------+---------------------+------------------+------------------+
-| Die            |                     | 249 x 240        | 249 x 220.8      |
+| Die            |                     | 249 x 226.4      | 249 x 208.2      |
 +----------------+---------------------+------------------+------------------+
 
-The group column stands on the south edge and is 4 x 52 + 3 x 4 = 220 um
-tall in revision A, and 4 x 45 + 3 x 4 = 192 um in revision B. Groups are
-4 um apart, since no top-level signal runs between them. The die keeps its
-width of 3 + 48 + 9 + 170 + 12 + 7 = 249 um in revision A and
+The group column stands on the south edge and is 4 x 48.6 + 3 x 4 =
+206.4 um tall in revision A and 4 x 43.8 + 3 x 4 = 187.2 um in revision B.
+Groups are 4 um apart, since no top-level signal runs between them. The
+die keeps its width of 3 + 48 + 9 + 170 + 12 + 7 = 249 um in revision A and
 3 + 48 + 9 + 170 + 10 + 9 = 249 um in revision B, so the east pins keep
-their x. The west strip of the top's own rows holds a buffer for every
-sample pin, since a port of the slice must be buffered and the window
-former would otherwise abut the die edge. Partition edges stand on the
-0.048 um track pitch, so the strip is 3.024 um and the west channel
-8.976 um.
-Revision B gives up the north 8% (19.2 um) of revision A's height. West and
-east pins stay below 170 um, inside the window former's and the east
-strip's span in both outlines, so they keep their exact places. The sample
-channel of group *g* leaves the window former at the height of group *g*, so
-its wires only cross the west channel. The group column stands on the die's
-south edge, so a group's clock, reset and scan pins are on its north edge.
+their x. The die is 56,380 um\ :sup:`2` in revision A (the limit is
+57,000 um\ :sup:`2`, about 1% above the 56,300 um\ :sup:`2` that exactly
+50% gives), and revision B's 208.2 um are 91.96% of revision A's 226.4 um.
+The west strip of the top's own rows holds a buffer for every sample pin,
+since a port of the slice must be buffered and the window former would
+otherwise abut the die edge. Partition edges stand on the 0.048 um track
+pitch, so the strip is 3.024 um and the west channel 8.976 um.
 
-After routing, a group holds 4,024 um\ :sup:`2` of cells, taps and macros
-(46.2% of its core) and the window former 4,950 um\ :sup:`2` (47.3%), in the
-layout runs of 22 December 2026 (Layout of the three levels, section 12). At exactly 50%
-these need 8,050 um\ :sup:`2` of core for a group (170 x 47.4 um) and
-9,900 um\ :sup:`2` for the window former (48 x 206 um). With the channels
-and strips of revision A that outline is a die of 249 x 226 um
-(56,300 um\ :sup:`2`), against 249 x 240 um (59,760 um\ :sup:`2`) as built,
-which keeps 4 points of utilization for the ECOs of the partitions.
+West and east pins stay below 170 um, inside the window former's and the
+east strip's span in both outlines, so they keep their exact places. The
+sample channel of group *g* leaves the window former at the height of group
+*g*, so its wires only cross the west channel. The group column stands on
+the die's south edge, so a group's clock, reset and scan pins are on its
+north edge.
+
+After routing, a group holds 4,035 um\ :sup:`2` of cells, taps and macros
+(49.5% of its core) and the window former 4,966 um\ :sup:`2` (49.7%) in
+revision A, and 54.7% and 54.0% in revision B (Layout of the three levels,
+section 12).
+
+Every partition and the top hold four regions of spare cells for
+metal-only changes. A region is one tie-low cell, two each of INVx2,
+NAND2x1 and NOR2x1, one each of BUFx2, AND2x2, OR2x2, NAND3x1, AOI21x1 and
+OAI21x1, and one SDFHx1 flop, placed after global placement and counted in
+the utilization. The gates' inputs are on the region's tie cell and their
+outputs are open. The flop's data, scan input and scan enable are tied
+low and its clock is on the level's clock root, so the clock tree reaches
+it. A metal-only change disconnects a spare's inputs from the tie net and
+routes the new connections on the existing metal layers, and leaves the
+base layers as they are. The regions are at mid-height of a group's
+trellis band (two), its traceback band and its decision channel band, in
+the window former's lane logic beside each lane's banks, and in the top's
+register strip (two) and merge strip (two).
 
 Macros face their pin edge (all pins on one vertical edge, on M4) toward
 the logic that uses them. In the window former the lane buffers stand in
@@ -563,12 +577,14 @@ partitions' M6 grid from M7 straps.
 
 The chip feeds the slice from its grid above M7. The slice assumes an M8
 strap of each rail crossing every M7 strap of that rail at most every
-21.6 um, which is twice the top's M7 pitch of 10.8 um: a chip mesh of that
-pitch, with a 0.544 um strap of each rail, takes about 5% of M8, and keeps
-the run of current along an M7 strap to 10.8 um either side of a feed, so
-that the drop along the top's straps stays well under its 2% share. At that
-pitch the static drop of the top is 0.27% of the supply, and that of each
-partition 0.18% (run record 2026-12-22-ir-drop).
+21.6 um: a chip mesh of that pitch, with a 0.544 um strap of each rail,
+takes about 5% of M8. The top's M7 straps stand every 5.4 um, so that the
+current of a partition, which the drop analysis takes at the middle of its
+M6 pins, is shared by several straps. Each partition is fed at the points
+where the top's M7 straps cross its M6 pins. With these feeds the static
+drop at the workload is 0.56% in a group, 0.33% in the window former and
+1.89% at the top, on the worse rail (run record 2026-12-22-closure-revA),
+against shares of 1%, 1% and 2%.
 
 12 RTL freeze
 =============

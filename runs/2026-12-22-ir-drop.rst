@@ -5,11 +5,14 @@
 Why
 ===
 
-The sign-off command's power and static drop checks stop at every level
+The sign-off command's power and static drop checks stopped at every level
 with "power.macro_mw: fakeram7_256x32 must be a macro of the layout": the
-locked limits give a power for every SRAM kind of the slice, and each level
-holds only some of them (signoff/pending, rows mlse_*:power and mlse_*:ir).
-The project's own drop check (``make ir-drop-all``) stands in.
+locked limits then gave a power for every SRAM kind of the slice, while
+each level holds only some of them. That was a misstated limit, not a
+fault of the command. The project's own drop check (``make ir-drop-all``)
+stood in until the limits were corrected, and is retired since the
+sign-off checks run (run record 2026-12-22-closure-revA). This record is
+kept as history.
 
 Method
 ======

@@ -45,9 +45,8 @@ mutant check met its bars (run at commit a4ad0ae, 492 s).
 +-------------+-----------+-------------------------------------------------+
 | mlse_window | 98        | not visible at the ports (below)                |
 +-------------+-----------+-------------------------------------------------+
-| mlse_slice  | 3, 98,    | open: no test kills them yet (below)            |
-|             | 103, 105, |                                                 |
-|             | 110       |                                                 |
+| mlse_slice  | 98, 110   | not visible at the ports (below); 3, 103 and    |
+|             |           | 105 killed by new tests                         |
 +-------------+-----------+-------------------------------------------------+
 
 Two partition survivors were answered with better tests. A one-cycle core
@@ -68,14 +67,35 @@ OKAY, the merge losing group 3, the histogram counting under the wrong
 value) are kept as faults that the bench must catch, and all three are
 caught (check ``faults``, 88 s).
 
-The top's five survivors stand open, seen again in the whole run
-mlse_slice-A of the rebuild of 2951260. Survivor 103 answers a read
-accepted while the core is held in reset with DECERR in place of SLVERR:
-the bench checks the SLVERR of a table read flushed by a core reset, but
-no read of the bench has its address handshake taken while the slave sees
-the core reset active, which is the only way into that branch.
-Survivors 3 (a path metric bit of group 0, lane 0 inverted at a memory
-read), 98 (group 1's traceback read phase held at 1), 105 (the slave's
-write-data flag under AXI reset) and 110 (group 2, lane 3 crosstalk entry
-write enable held at 1) were not traced; each is a listed weakness of the
-bench until a test kills it or a trace shows it invisible at the ports.
+The top's five survivors of the rebuild of 2951260 were traced, and three
+got a test that kills each. Survivor 3 inverts bit 1 of path metric 1 of
+group 0, slot 0, lane 0 as the traceback reads it for its best-state
+choice. The ``startup`` run now ends with a segment in which symbol 107 of
+every window lies halfway between the default levels -96 and -32, so path
+metrics 0 and 1 tie, and symbols 108 to 127 are gaps, so the chosen state
+is delivered (the mutant gives 1 for 0 on lane 0, symbol 5, in windows 24,
+72 and 80). Survivor 103 turns the slave's flushed-read answer into OKAY
+with data 0 where the bench expected DECERR; the ``reset_access`` run now
+sweeps a register read over eight positions around a one-cycle core reset
+edge, and at offsets 3 and 4 the slave takes the address handshake while
+it sees the reset. Survivor 105 makes the slave forget write data taken
+ahead of its address; the ``registers`` run now writes with address and
+data one to three ``axi_clk`` cycles apart in both orders and reads each
+back. The AXI reset with only write data taken, added to ``axi_reset``,
+does not catch 105 alone.
+
+Survivors 98 and 110 change nothing at a port. With the read phase of
+group 1's traceback held at 1 (98), the survivor bank is read in every
+cycle at address 0 after reset and address 9 between tracebacks, and the
+bank register loads in every cycle, but the state registers take read data
+only in the step phase, where reads and bank are those of the design. The
+crosstalk entry write enable of group 2, lane 3 held at 1 (110) sits behind
+a clock gate that the reset or the same enable opens, so outside reset the
+gated clock rises only when the enable is 1 anyway; only ``scan_en`` opens
+the gate otherwise, and functional mode holds it at 0. The testbench notes
+(section 6) keep both arguments.
+
+The mutants check of the top then caught 30 of 30 drawn mutants and 18 of
+20 in control logic, against bars of 26 and 14 (run of the bench at commit
+e9c139b, 334 s), and the whole run mlse_slice-A of commit 6c26f7b passed
+it with survivors 98 and 110.

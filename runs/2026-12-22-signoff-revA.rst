@@ -32,13 +32,13 @@ Results
 | Run         | Passed  | Open or failed                                | Setup/hold  |
 |             |         |                                               | slack (ps)  |
 +=============+=========+===============================================+=============+
-| mlse_group  | 25      | power, ir (tool row); record (the pending row  | +82.5/+11.2 |
+| mlse_group  | 25      | power, ir (limit row); record (the pending row | +82.5/+11.2 |
 | -A          |         | that listed it was stale, and is removed)     |             |
 +-------------+---------+-----------------------------------------------+-------------+
-| mlse_window | 25      | power, ir (tool row)                          | +198.5/     |
+| mlse_window | 25      | power, ir (limit row)                         | +198.5/     |
 | -A          |         |                                               | +14.1       |
 +-------------+---------+-----------------------------------------------+-------------+
-| mlse_slice  | 26      | power, ir (tool row); drc (M4.S.2, 34         | +69.4/+12.0 |
+| mlse_slice  | 26      | power, ir (limit row); drc (M4.S.2, 34        | +69.4/+12.0 |
 | -A          |         | markers); levels (partitions open)            |             |
 +-------------+---------+-----------------------------------------------+-------------+
 
@@ -73,8 +73,12 @@ Diagnosis and next step
 =======================
 
 The power and drop checks stop on the locked limits' macro power entries
-at every level, a fault of the command (pending, 'tool:' rows); the
-project's own drop check stands in and passes (run record
+at every level. These runs listed that as a fault of the command, which it
+was not: the limits gave every level a power for every memory kind of the
+slice, and the check rightly refuses a power for a macro that the level's
+layout does not hold. The corrected limits give each partition its own
+memories only and the top none (run record 2026-12-22-closure-revA). The
+project's own drop check stood in meanwhile and passed (run record
 2026-12-22-ir-drop). The M4 spacing markers lie in the window former's SRAM
 pin column at the top; the window's own run drew only 36 of its 110
 windows and none of the markers. The fix belongs in the window former's

@@ -43,3 +43,27 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,,mlse_slice,revB-cts,56.5,0,7.3,,,1079
 2026-12-22,,mlse_slice,revB-groute,95.4,0,12.4,0,,1191
 2026-12-22,,mlse_slice,revB-final,145.4,0,13.8,0,0,1199
+2026-12-22,e19d128,mlse_group,placed,51.3,0,-6.7,,,3079
+2026-12-22,e19d128,mlse_group,cts,43.8,0,9.7,,,3164
+2026-12-22,e19d128,mlse_group,groute,40.0,0,10.9,0,,3183
+2026-12-22,e19d128,mlse_group,final,47.7,0,13.7,0,0,3198
+2026-12-22,e19d128,mlse_window,placed,140.9,0,-6.6,,,2020
+2026-12-22,e19d128,mlse_window,cts,68.3,0,10.1,,,2249
+2026-12-22,e19d128,mlse_window,groute,114.5,0,11.8,0,,2286
+2026-12-22,e19d128,mlse_window,final,138.8,0,14.8,0,0,2312
+2026-12-22,e19d128,mlse_slice,placed,71.8,0,21.1,,,980
+2026-12-22,e19d128,mlse_slice,cts,55.2,0,8.5,,,1040
+2026-12-22,e19d128,mlse_slice,groute,42.3,0,10.1,0,,1152
+2026-12-22,e19d128,mlse_slice,final,50.7,0,9.0,0,0,1160
+2026-12-22,e19d128,mlse_group,revB-placed,57.6,0,-6.7,,,3079
+2026-12-22,e19d128,mlse_group,revB-cts,38.3,0,10.1,,,3162
+2026-12-22,e19d128,mlse_group,revB-groute,37.0,0,11.5,0,,3181
+2026-12-22,e19d128,mlse_group,revB-final,45.4,0,10.2,0,0,3181
+2026-12-22,e19d128,mlse_window,revB-placed,148.8,0,-6.7,,,2014
+2026-12-22,e19d128,mlse_window,revB-cts,128.4,0,10.1,,,2219
+2026-12-22,e19d128,mlse_window,revB-groute,162.7,0,10.6,0,,2262
+2026-12-22,e19d128,mlse_window,revB-final,199.1,0,15.3,0,0,2286
+2026-12-22,e19d128,mlse_slice,revB-placed,180.1,0,21.4,,,976
+2026-12-22,e19d128,mlse_slice,revB-cts,56.7,0,7.1,,,1065
+2026-12-22,e19d128,mlse_slice,revB-groute,83.7,0,11.5,0,,1163
+2026-12-22,e19d128,mlse_slice,revB-final,143.5,0,11.8,0,0,1183

@@ -2,61 +2,65 @@ name,figure,value
 mlse_group-A,bench_cycles,14729
 mlse_group-A,bench_lane_decisions_per_kcycle,6000
 mlse_group-A,bench_latency_cycles,290
-mlse_group-A,cell_area_um2,3183.98
-mlse_group-A,core_area_um2,8709.51
-mlse_group-A,die_area_um2,8840
+mlse_group-A,cell_area_um2,3198.04
+mlse_group-A,core_area_um2,8159.43
+mlse_group-A,die_area_um2,8262
 mlse_group-A,excepted_endpoints,0
 mlse_group-A,exceptions,5
-mlse_group-A,hold_slack_ns,0.011214
+mlse_group-A,hold_slack_ns,0.013648
 mlse_group-A,period_ns,1.25
-mlse_group-A,setup_slack_ns,0.082511
+mlse_group-A,power_mw,26.5369
+mlse_group-A,setup_slack_ns,0.054967
 mlse_group-A,synth_cells,20839
 mlse_group-A,timed_endpoints,13437
-mlse_group-A,wire_length_um,102981
+mlse_group-A,wire_length_um,102474
 mlse_group-B,bench_cycles,14729
 mlse_group-B,bench_lane_decisions_per_kcycle,6000
 mlse_group-B,bench_latency_cycles,290
-mlse_group-B,cell_area_um2,3195.54
-mlse_group-B,core_area_um2,7517.68
-mlse_group-B,die_area_um2,7650
+mlse_group-B,cell_area_um2,3180.83
+mlse_group-B,core_area_um2,7334.32
+mlse_group-B,die_area_um2,7446
 mlse_group-B,excepted_endpoints,0
 mlse_group-B,exceptions,5
-mlse_group-B,hold_slack_ns,0.013057
+mlse_group-B,hold_slack_ns,0.011891
 mlse_group-B,period_ns,1.25
-mlse_group-B,setup_slack_ns,0.063409
+mlse_group-B,power_mw,26.5471
+mlse_group-B,setup_slack_ns,0.060372
 mlse_group-B,synth_cells,20839
 mlse_group-B,timed_endpoints,13437
-mlse_group-B,wire_length_um,105790
+mlse_group-B,wire_length_um,105202
 mlse_slice-A,bench_cycles,14729
 mlse_slice-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice-A,bench_latency_cycles,290
-mlse_slice-A,cell_area_um2,1162.7
-mlse_slice-A,core_area_um2,59698.8
-mlse_slice-A,die_area_um2,59760
+mlse_slice-A,cell_area_um2,1176.4
+mlse_slice-A,core_area_um2,56270.2
+mlse_slice-A,die_area_um2,56373.6
 mlse_slice-A,excepted_endpoints,2
 mlse_slice-A,exceptions,8
-mlse_slice-A,hold_slack_ns,0.011961
+mlse_slice-A,hold_slack_ns,0.010155
 mlse_slice-A,latency_spread_cycles,0
 mlse_slice-A,max_delays_ns,1.25
 mlse_slice-A,period_ns,1.25
-mlse_slice-A,setup_slack_ns,0.069446
-mlse_slice-A,synth_cells,5341
+mlse_slice-A,power_mw,170.911
+mlse_slice-A,setup_slack_ns,0.068733
+mlse_slice-A,synth_cells,5378
 mlse_slice-A,timed_endpoints,7419
-mlse_slice-A,wire_length_um,81980.7
+mlse_slice-A,wire_length_um,80300.2
 mlse_window-A,bench_cycles,14729
 mlse_window-A,bench_lane_decisions_per_kcycle,6000
 mlse_window-A,bench_latency_cycles,290
-mlse_window-A,cell_area_um2,2296.31
-mlse_window-A,core_area_um2,10465.6
-mlse_window-A,die_area_um2,10560
+mlse_window-A,cell_area_um2,2311.5
+mlse_window-A,core_area_um2,9988.76
+mlse_window-A,die_area_um2,10080
 mlse_window-A,excepted_endpoints,0
 mlse_window-A,exceptions,5
-mlse_window-A,hold_slack_ns,0.01414
+mlse_window-A,hold_slack_ns,0.014329
 mlse_window-A,period_ns,1.25
-mlse_window-A,setup_slack_ns,0.198484
+mlse_window-A,power_mw,62.854
+mlse_window-A,setup_slack_ns,0.150078
 mlse_window-A,synth_cells,11269
 mlse_window-A,timed_endpoints,15653
-mlse_window-A,wire_length_um,127496
+mlse_window-A,wire_length_um,123376
 mlse_window-B,bench_cycles,14729
 mlse_window-B,bench_lane_decisions_per_kcycle,6000
 mlse_window-B,bench_latency_cycles,290

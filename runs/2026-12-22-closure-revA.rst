@@ -1,0 +1,135 @@
+==============================================================================
+ 2026-12-22-closure-revA.rst  Revision A closed on the 50% outline
+==============================================================================
+
+1 Why
+=====
+
+The whole sign-off runs of the rebuild of 2951260 (run record
+2026-12-22-signoff-revA) ended open on power and drop at every level, on
+34 M4.S.2 markers at the top and on the top's levels item, with the
+partitions at 46.2% and 47.3% and a die of 59,760 um\ :sup:`2`. The
+corrected limits give each partition its own memories' power and the top
+none, and hold the die to 57,000 um\ :sup:`2`.
+
+2 Changes
+=========
+
+Each change below was judged on the layout it gave before the next was
+made. Figures are those of the flow's final stage reports, then of the
+sign-off runs in section 3.
+
++------------------------------+-------------------------------+-------------------------------+
+| Change                       | Before                        | After                         |
++==============================+===============================+===============================+
+| Groups 170 x 48.6 um, window | 46.2% and 47.3% after         | 49.5% and 49.7%; die          |
+| former 48 x 210 um           | routing; die 249 x 240 um     | 249 x 226.4 um,               |
+|                              | (59,760 um2)                  | 56,380 um2                    |
++------------------------------+-------------------------------+-------------------------------+
+| Spare cells, four regions a  | none                          | 52 cells a level, 4 spare     |
+| level                        |                               | flops each (check-final-*)    |
++------------------------------+-------------------------------+-------------------------------+
+| Window former's east bank    | 48 M4.S.2 markers in the      | none in the window's GDS nor  |
+| column 0.384 um west, clear  | window's GDS (the kit's rule  | in the top's                  |
+| of the M5 straps             | run on the whole GDS)         |                               |
++------------------------------+-------------------------------+-------------------------------+
+| Top rows end 0.3 um below    | 10 router markers (M5         | 0                             |
+| the north edge               | spacing, AXI pins to the top  |                               |
+|                              | rail's vias)                  |                               |
++------------------------------+-------------------------------+-------------------------------+
+| Top M7 straps every 5.4 um   | drop 2.05% VDD, 2.50% VSS at  | 1.61% VDD, 1.89% VSS          |
+| in place of 10.8 um          | the groups (top's share 2%)   | (--only power,ir)             |
++------------------------------+-------------------------------+-------------------------------+
+
+The M4.S.2 markers came from the window former itself. Its east bank
+column stood under an M5 supply strap, so the grid's M4-M5 via on the
+SRAM's supply rail sat right behind the pin column, 31 nm from the signal
+wire's end on the pin. The window's own run checks 36 of its windows and
+drew none of them, while the top's run sampled 34 of them. Macros in the
+window former now stand where each pin column keeps 0.21 um from the
+centre of every M5 strap.
+
+The shorter die left the top's last row 0.164 um under the north edge, and
+the router could not keep the AXI pins' M5 stubs 40 nm from that rail's
+vias. Ending the rows 0.3 um below the edge cleared all ten.
+
+The first whole run of the top on the new outline (commit 6c26f7b) passed
+29 checks and failed ir alone::
+
+    FAIL  ir           0 of 2 items passed, 750 s
+            fail drop/VDD: 2.0484 % (at most 2), 14.3 mV at u_group2 (144.996, 76.366)
+            fail drop/VSS: 2.502 % (at most 2), 17.5 mV at u_group3 (144.996, 23.374)
+
+The top's files in build/ were laid out again while that run's later
+checks read them, so only its ir result, which came before, is counted.
+
+The drop solver takes a partition's current at the middle of its M6 pins
+(x = 145 um for a group). The segment currents showed 5 to 7 mA on the
+single M7 strap over that column, fed every 21.6 um, and the M6 stubs from
+it into each pin. A strap of each rail every 5.4 um shares that current,
+and the chip's M8 feeds still cross every M7 strap every 21.6 um.
+
+3 Sign-off runs
+===============
+
+Whole runs with ``--record`` from commit 29b4341, one at a time, on the
+layouts of that commit's flow.
+
+The table below gives each run's verdict, its worst setup slack at SS and
+hold slack at FF (functional mode), its static drop and its power at the
+workload.
+
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| Run          | Verdict      | Checks | Setup (ps)  | Hold (ps)   | Drop VDD / VSS | Power     |
+|              |              | passed |             |             | (% of 0.7 V)   | (mW)      |
++==============+==============+========+=============+=============+================+===========+
+| mlse_group-A | SIGNOFF PASS | 27     | +55.0       | +13.6       | 0.56 / 0.54    | 26.5      |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| mlse_window-A| SIGNOFF PASS | 27     | +150.1      | +14.3       | 0.30 / 0.33    | 62.9      |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| mlse_slice-A | SIGNOFF PASS | 30     | +68.7       | +10.2       | 1.61 / 1.89    | 170.9     |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+
+The drop of each partition is taken from its M6 pins where the top's M7
+straps cross them, and the top's from its M7 straps every 21.6 um, where
+the chip's M8 straps cross them. A group's 0.56% and the top's 1.89% add
+to 2.45% on VSS, under the 3% per rail. The top's power counts each
+partition with its own run (26.54 mW a group, 62.85 mW the window former).
+
+Excerpts of mlse_slice-A::
+
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 115 of the die's 575 windows; --seed draws others
+    PASS  mutants      3 of 3 items passed
+            note: survivor 98 (control): rtl/mlse_traceback.sv:68: u_group1.u_traceback.rd_phase stuck at 1
+            note: survivor 110 (control): rtl/mlse_group_tables.sv:109: u_group2.u_tables.g_lane[3].hit_xtalk stuck at 1
+    PASS  levels       2 of 2 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS mlse_slice-A: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Worst paths of the runs:
+
++--------------+----------------------------------------------------------------------+
+| Run          | Path                                                                 |
++==============+======================================================================+
+| mlse_group-A | setup: ``g_slot[0].g_lane[3].u_trellis.pm_q[0][0]`` to               |
+|              | ``pm_q[3][0]`` (add-compare-select); hold at FF: trellis ``z2[2]``   |
+|              | to the scan input of lane 0's ``z2[5]``                              |
++--------------+----------------------------------------------------------------------+
+| mlse_window-A| setup: the 256x32's ``rd_out[0]`` to ``u_lms.e_q[17]``; hold at FF:  |
+|              | reader shift register ``sr_q[24]`` to ``sr_q[16]``                   |
++--------------+----------------------------------------------------------------------+
+| mlse_slice-A | setup: the histogram's ``pend`` to ``hi[23]``; hold at FF:           |
+|              | ``s_axi_awaddr[3]`` to ``u_axi.addr_q[1]``                           |
++--------------+----------------------------------------------------------------------+
+
+The whole-GDS run of the kit's M4.S.2 rule found no marker in the window
+former nor in the top, where the first run of the rebuild of 2951260 had
+34 in its sample.
+
+4 Not run
+=========
+
+NOT_RUN
