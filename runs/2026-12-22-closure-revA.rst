@@ -129,7 +129,58 @@ The whole-GDS run of the kit's M4.S.2 rule found no marker in the window
 former nor in the top, where the first run of the rebuild of 2951260 had
 34 in its sample.
 
-4 Not run
+4 Revision B
+============
+
+Revision B was laid out from the same netlists and the same flow, and
+``check-revision`` passes on the final layouts: all 334 west, east and
+south pins kept, the 114 north pins in order, the die 91.96% of revision
+A's height, the partitions at 54.7% and 54.0% and the channels at most
+10 um. Its whole runs of commit 29b4341 follow.
+
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| Run          | Verdict      | Checks | Setup (ps)  | Hold (ps)   | Drop VDD / VSS | Power     |
+|              |              | passed |             |             | (% of 0.7 V)   | (mW)      |
++==============+==============+========+=============+=============+================+===========+
+| mlse_group-B | SIGNOFF PASS | 27     | +60.4       | +11.9       | 0.55 / 0.53    | 26.5      |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| mlse_window-B| SIGNOFF PASS | 27     | +202.8      | +14.9       | 0.31 / 0.34    | 62.8      |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| mlse_slice-B | SIGNOFF FAIL | 29     | +153.9      | +13.3       | 1.76 / 2.06    | 170.9     |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+
+The top failed ir alone::
+
+    FAIL  ir           1 of 2 items passed, 969 s
+            fail drop/VSS: 2.059 % (at most 2), 14.4 mV at u_group3 (144.996, 21.214)
+
+The bottom group has feed rows only above it, and the first VSS feed row
+stands 16.2 um above the die's south edge. Two changes of the top's M7
+straps were laid out in scratch copies of revision B and judged with
+``--only power,ir`` (the partitions counted with their own runs' power).
+The change is not committed, because it alters the top of revision A too,
+whose whole run passed on commit 29b4341; it stands in signoff/pending.
+
++-------------------------------+--------------+--------------+------------------+
+| M7 straps of the top          | Drop VDD (%) | Drop VSS (%) | Setup / FF hold  |
+|                               |              |              | at final (ps)    |
++===============================+==============+==============+==================+
+| 0.544 um every 5.4 um (built) | 1.76         | 2.06         | +134.7 / +14.6   |
++-------------------------------+--------------+--------------+------------------+
+| 0.608 um every 5.4 um         | 1.66         | 1.98         | +132.8 / +14.8   |
++-------------------------------+--------------+--------------+------------------+
+| 0.544 um every 3.6 um         | 1.49         | 1.67         | +132.1 / +14.1   |
++-------------------------------+--------------+--------------+------------------+
+
+Flat timing of revision B passes in both modes (func SS setup +45.4 ps, FF
+hold +12.2 ps, shift met), and the clock skew check passes (partition
+means from -35.2 to -2.3 ps, within the 54.5 ps bound).
+
+5 Not run
 =========
 
-NOT_RUN
+The kit's whole DRC deck was started on the GDS of each revision A
+partition as a check beyond the sign-off's sample of windows; neither
+finished within 50 minutes, so it gives no result. The whole-GDS run of
+the M4.S.2 rule alone did finish (none). The hand-off views were built only
+as flat timing needs them, and their reading back was not checked.

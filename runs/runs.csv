@@ -67,3 +67,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,e19d128,mlse_slice,revB-cts,56.7,0,7.1,,,1065
 2026-12-22,e19d128,mlse_slice,revB-groute,83.7,0,11.5,0,,1163
 2026-12-22,e19d128,mlse_slice,revB-final,143.5,0,11.8,0,0,1183
+2026-12-22,29b4341,mlse_slice,placed,71.8,0,21.1,,,980
+2026-12-22,29b4341,mlse_slice,cts,55.2,0,8.5,,,1040
+2026-12-22,29b4341,mlse_slice,groute,43.5,0,10.1,0,,1167
+2026-12-22,29b4341,mlse_slice,final,50.2,0,10.3,0,0,1176
+2026-12-22,29b4341,mlse_slice,revB-placed,180.1,0,21.4,,,976
+2026-12-22,29b4341,mlse_slice,revB-cts,119.3,0,7.1,,,1065
+2026-12-22,29b4341,mlse_slice,revB-groute,126.2,0,12.1,0,,1179
+2026-12-22,29b4341,mlse_slice,revB-final,134.7,0,14.6,0,0,1200

@@ -46,6 +46,23 @@ mlse_slice-A,setup_slack_ns,0.068733
 mlse_slice-A,synth_cells,5378
 mlse_slice-A,timed_endpoints,7419
 mlse_slice-A,wire_length_um,80300.2
+mlse_slice-B,bench_cycles,14729
+mlse_slice-B,bench_lane_decisions_per_kcycle,6000
+mlse_slice-B,bench_latency_cycles,290
+mlse_slice-B,cell_area_um2,1199.79
+mlse_slice-B,core_area_um2,51765.9
+mlse_slice-B,die_area_um2,51841.8
+mlse_slice-B,excepted_endpoints,2
+mlse_slice-B,exceptions,8
+mlse_slice-B,hold_slack_ns,0.013255
+mlse_slice-B,latency_spread_cycles,0
+mlse_slice-B,max_delays_ns,1.25
+mlse_slice-B,period_ns,1.25
+mlse_slice-B,power_mw,170.929
+mlse_slice-B,setup_slack_ns,0.153934
+mlse_slice-B,synth_cells,5378
+mlse_slice-B,timed_endpoints,7419
+mlse_slice-B,wire_length_um,77233.8
 mlse_window-A,bench_cycles,14729
 mlse_window-A,bench_lane_decisions_per_kcycle,6000
 mlse_window-A,bench_latency_cycles,290
@@ -64,14 +81,15 @@ mlse_window-A,wire_length_um,123376
 mlse_window-B,bench_cycles,14729
 mlse_window-B,bench_lane_decisions_per_kcycle,6000
 mlse_window-B,bench_latency_cycles,290
-mlse_window-B,cell_area_um2,2282.79
+mlse_window-B,cell_area_um2,2285.94
 mlse_window-B,core_area_um2,9138.1
 mlse_window-B,die_area_um2,9216
 mlse_window-B,excepted_endpoints,0
 mlse_window-B,exceptions,5
-mlse_window-B,hold_slack_ns,0.014393
+mlse_window-B,hold_slack_ns,0.014863
 mlse_window-B,period_ns,1.25
-mlse_window-B,setup_slack_ns,0.260573
+mlse_window-B,power_mw,62.7678
+mlse_window-B,setup_slack_ns,0.202828
 mlse_window-B,synth_cells,11269
 mlse_window-B,timed_endpoints,15653
-mlse_window-B,wire_length_um,118337
+mlse_window-B,wire_length_um,119731

@@ -20,37 +20,46 @@ The picture is the routed top of revision A, made by `make picture-top`.
 
 ## Status
 
-The slice is **not signed off**. Every level is routed to GDS in both
-outlines, and the items that still fail stand in `signoff/pending` with
-their reasons. The table below compares the specification's targets with
-the figures measured on revision A.
+Revision A is **signed off**: the whole sign-off runs `mlse_group-A`,
+`mlse_window-A` and `mlse_slice-A` of commit 29b4341 each end SIGNOFF PASS
+(27, 27 and 30 checks), with no row of revision A in `signoff/pending`.
+Revision B is laid out to GDS from the same netlists and passes `check-
+revision`; its partitions' whole runs end SIGNOFF PASS, and its top's run
+fails only the static drop on VSS (2.06% against the top's 2%), which stands
+in `signoff/pending`.
 
-Figures come from the rebuild of commit 2951260 on 2026-12-22: the final
-stage reports of the layout flow (`build/LEVEL/reports/final_metrics.json`),
-the whole sign-off runs `mlse_group-A`, `mlse_window-A` and `mlse_slice-A` (recorded in `runs/signoff.csv` and runs/2026-12-22-signoff-revA.rst) and
-the project's own scripts named in the last column.
+The table below compares the specification's targets with the figures of
+revision A. Figures come from those whole runs (recorded in
+`runs/signoff.csv`, run record runs/2026-12-22-closure-revA.rst), the final
+stage reports of the layouts of commit 29b4341, and the project's own
+scripts named in the last column.
 
 | Target (revision A) | Measured | Source |
 |---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +82.5 ps group, +198.5 ps window, +69.4 ps top | whole sign-off runs mlse_group-A, mlse_window-A, mlse_slice-A |
-| hold at FF with 8 ps uncertainty | +11.2 ps group, +14.1 ps window, +12.0 ps top | the same runs |
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +55.0 ps group, +150.1 ps window, +68.7 ps top | whole sign-off runs |
+| hold at FF with 8 ps uncertainty | +13.6 ps group, +14.3 ps window, +10.2 ps top | the same runs |
+| flat timing of the whole slice, both modes | func SS setup +47.7 ps, FF hold +10.5 ps, shift met; partition skew means −31.9 to +22.9 ps against the 54.5 ps bound | `make flat-timing clock-skew` |
 | six decisions per lane per cycle | 6000 lane decisions per 1000 cycles | bench run `workload` (sign-off bench figures) |
 | fixed latency, at most 300 cycles | 290 cycles on every symbol of every lane | bench run `workload` |
-| about 116,000 placed cells, 21 SRAMs | 114,827 cells (4 x 22,621 + 15,795 + 8,548), 21 SRAMs | final stage reports |
-| SLVT at most 32% of cells | 0.1% group, 1.0% window, 0.0% top | `scripts/vt_share.py` on the final netlists |
-| utilization 50% per partition | 46.2% group, 47.3% window | `make check-final-group`, `check-final-window` |
-| channels at most 12 um | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 11.952 | `make check-final-top` |
+| about 116,000 placed cells, 21 SRAMs | 116,389 cells (4 x 22,927 + 15,963 + 8,718), 21 SRAMs | final stage reports |
+| SLVT at most 32% of cells | 0.1% group, 0.6% window, 0.1% top | `scripts/vt_share.py` on the final netlists |
+| utilization 50% per partition | 49.5% group, 49.7% window | `make check-final-group`, `check-final-window` |
+| die of the 50% outline, at most 57,000 um2 | 249 x 226.4 um, 56,374 um2 | goal `die_area_um2` of mlse_slice-A |
+| channels at most 12 um | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 8.400 | `make check-final-top` |
 | scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | `make check-final-*` |
-| static IR drop within 3% per rail | worst rail 0.175% group, 0.181% window, 0.269% top (own stand-in check; the sign-off power and drop checks stop on the macro power entries, pending tool row) | `make ir-drop-all`, run record 2026-12-22-ir-drop |
-| DRC clean | group and window pass; top: 34 markers of M4.S.2 in the window former's SRAM pin column | run mlse_slice-A, `signoff/pending` |
-| revision B: same west, east, south pins; north pins in order; partitions at most 56%, channels at most 10 um | `check-revision` passes: pins match, utilization 53.6% group and 54.0% window, channels east 10.000 and north 9.976 um; setup +55.0/+253.1/+69.5 ps and FF hold +13.2/+15.2/+9.7 ps (group/window/top) | `make check-revision` and final stage reports of the revision B rebuild; whole sign-off runs mlse_group-B and mlse_window-B open only on power and ir; the top's run of revision B was not made |
+| static IR drop within 3% per rail (1% partition, 2% top) | 0.56% group, 0.33% window, 1.89% top, worse rail | sign-off check `ir` of each run |
+| DRC and LVS clean | pass at every level | sign-off checks `drc`, `lvs` |
+| revision B: same west, east, south pins; north pins in order; height at most 92% of A; partitions at most 56%; channels at most 10 um | `check-revision` passes: 334 pins kept, 114 north pins in order, height 91.96%, utilization 54.7% group and 54.0% window, channels east 10.000 and north 5.200 um | `make check-revision` |
 
-What is closed: RTL, bench, coverage, mutants, equivalence, timing in both
-modes, placement, routing, LVS and electrical checks pass the whole
-sign-off run of every level of revision A (26, 25 and 26 checks for group, window and top). What is open stands in `signoff/pending`: the power and
-static drop checks at every level (a fault of the command with the locked
-macro power entries), the top's M4 spacing markers, and the top's levels
-item, which waits on the partitions' runs. Five mutants of the top survive the bench and stand as open bench weaknesses (runs/2026-12-22-mutants.rst).
+What is open: revision B's top misses the top's 2% share of static drop on
+VSS by 0.06 points. A scratch layout with the top's M7 straps every 3.6 um
+in place of 5.4 um read 1.67%; that change alters revision A's top too, so
+it waits for both tops to be signed off again (run record
+runs/2026-12-22-closure-revA.rst). The hand-off views, the integration
+notes and release 1.0 are the next work. Two mutants of the top
+(98 and 110) survive the bench; each changes nothing at any port, as the
+testbench notes (section 6) argue. Every level holds four regions of spare
+cells for metal-only changes (specification, section 11).
 
 ## Use
 
