@@ -165,3 +165,7 @@ after the outline change, each from a failing run or check.
 |     |                                              |          | 110 change nothing at a port (testbench      | ``mutants`` of the top          |
 |     |                                              |          | notes, section 6).                           |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C8  | The top of revision B read 2.06% of static   | serious  | None yet. With the top's M7 straps every     | ``signoff/pending``; run record |
+|     | drop on VSS at the bottom group (the top's   |          | 3.6 um a scratch layout read 1.67%; the      | 2026-12-22-closure-revA         |
+|     | share is 2%), whose feeds lie on one side.   |          | change must be made for both revisions.      |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
