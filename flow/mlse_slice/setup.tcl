@@ -15,8 +15,8 @@ set core_area [list 0 0 [snap_down [lindex $slice_size 0] $site_width] \
 # Layers: the top adds M7, whose straps join the partitions' M6 grid. A
 # partition's supply current enters its M6 pins in the middle of its width,
 # and at a pitch of 10.8 um the one M7 strap over that column carried most
-# of it: 2.5% of drop at the groups. A strap of each rail every 5.4 um
-# shares it.
+# of it: 2.5% of drop at the groups. A strap of each rail every 3.6 um
+# shares it, also at revision B's bottom group, which is fed from above only.
 set signal_layers  M2-M7
 set clock_layers   M4-M7
 set grid_pin_layer M7
@@ -24,7 +24,7 @@ set grid_m5_pitch  2.16
 set grid_m5_offset 1.5
 set grid_m6_pitch  4.32
 set grid_m6_offset 1.504
-set grid_m7_pitch  5.4
+set grid_m7_pitch  3.6
 set grid_m7_offset 3.0
 
 # Cells and partitions
