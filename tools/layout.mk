@@ -158,7 +158,9 @@ $(LAYOUT)/$(1)/$(1)_congestion.png: $(LAYOUT)/$(1)/groute.odb flow/common/conges
 # GDS: the final DEF with the cells' layouts, and those of the partitions
 # at the top. The technology file is written beside the DEF, since its
 # LEF paths count from the DEF's folder.
-$(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/final.def $(3)
+# The DEF is written by the final stage's recipe, so make may not see it
+# renewed; the database that the recipe names is what the GDS follows
+$(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/final.odb $(LAYOUT)/$(1)/final.def $(3)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
 	  --output $(LAYOUT)/$(1)/final.lyt --reference-dir $(LAYOUT)/$(1) \
 	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(4)
