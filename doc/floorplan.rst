@@ -262,7 +262,7 @@ the layouts of commit ff10238 all 193 sample buffers end as BUFx2.
 | M6    | horizontal     | 0.288, pair   | 4.32          | all, cut over partitions; |
 |       | straps         | 0.096 apart   |               | supply pins of partitions |
 +-------+----------------+---------------+---------------+---------------------------+
-| M7    | vertical straps| 0.544, pair   | 5.4           | mlse_slice; supply pins   |
+| M7    | vertical straps| 0.544, pair   | 3.6           | mlse_slice; supply pins   |
 |       |                | 0.256 apart   |               |                           |
 +-------+----------------+---------------+---------------+---------------------------+
 
@@ -273,8 +273,9 @@ arrays break the V6 spacing rule of 0.045 um. No layer above M7 is used.
 The drop solver takes a partition's current at the middle of its M6 pins,
 and with M7 straps every 10.8 um the strap over that column carried most
 of a group's current (2.05% and 2.50% of drop against the top's 2%). At
-5.4 um the top's drop is 1.61% on VDD and 1.89% on VSS (run record
-2026-12-22-closure-revA).
+5.4 um revision A's top met its share (1.89% on VSS), but revision B's
+bottom group, fed from above only, read 2.06%. At 3.6 um both tops meet
+it (run record 2026-12-22-closure-revA).
 
 Tap cells (TAPCELL_ASAP7_75t_R) stand every 25 um in each row and at both
 ends of every row piece. After the detailed route every gap in the rows is
@@ -503,7 +504,7 @@ refuse.
 12 Results
 ==========
 
-The figures below are from the layouts of commit 29b4341, on the netlists
+The figures below are from the layouts of commit 56b57ba, on the netlists
 of MD5 1f4c0f7c for the group, 9a5c37cf for the window former and ffc95345
 for the top, which both revisions share. Utilization counts standard
 cells, taps and macros over the core. Cells leave out taps and fillers.
@@ -524,27 +525,27 @@ figures below.
 +--------------------------------+--------------+--------------+--------------+
 | Utilization, final             | 49.5%        | 49.7%        | 79.0%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,927       | 15,963       | 8,718        |
+| Cells, final                   | 22,927       | 15,963       | 8,578        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,176.4      |
+| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,162.5      |
 +--------------------------------+--------------+--------------+--------------+
 | Setup WNS at SS, tree (ps)     | +43.8        | +68.3        | +55.2        |
 +--------------------------------+--------------+--------------+--------------+
 | Hold WNS at SS / FF, tree (ps) | +27.2 / +9.7 | +25.3 / +10.1| +32.5 / +8.5 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +40.0        | +114.5       | +43.5        |
+| Setup WNS at SS, global route  | +40.0        | +114.5       | +43.0        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +36.0 / +10.1|
+| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +30.0 / +7.0 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +47.7        | +138.8       | +50.2        |
+| Setup WNS at SS, detailed      | +47.7        | +138.8       | +49.6        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +347.3       | +315.4       | +405.2       |
+| Setup WNS at FF, detailed      | +347.3       | +315.4       | +399.4       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +36.9 / +10.3|
+| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +37.8 / +11.3|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -555,8 +556,8 @@ figures below.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 447, 1,471,  |
-| route, detailed route)         | 190          | 359          | 130          |
+| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 447, 1,343,  |
+| route, detailed route)         | 190          | 359          | 118          |
 +--------------------------------+--------------+--------------+--------------+
 
 The hold buffers left in the final DEF were traced to the ends of their
@@ -588,27 +589,27 @@ met its hold margin, and its repair changed nothing.
 +--------------------------------+--------------+--------------+--------------+
 | Utilization, final             | 54.7%        | 54.0%        | 77.9%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,639       | 15,648       | 8,945        |
+| Cells, final                   | 22,639       | 15,648       | 8,877        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,199.8      |
+| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,192.4      |
 +--------------------------------+--------------+--------------+--------------+
 | Setup WNS at SS, tree (ps)     | +38.3        | +128.4       | +119.3       |
 +--------------------------------+--------------+--------------+--------------+
 | Hold WNS at SS / FF, tree (ps) | +31.5 / +10.1| +26.3 / +10.1| +18.4 / +7.1 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +37.0        | +162.7       | +126.2       |
+| Setup WNS at SS, global route  | +37.0        | +162.7       | +114.3       |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +26.2 / +12.1|
+| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +31.2 / +11.7|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +45.4        | +199.1       | +134.7       |
+| Setup WNS at SS, detailed      | +45.4        | +199.1       | +132.1       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +353.6       | +373.0       | +425.5       |
+| Setup WNS at FF, detailed      | +353.6       | +373.0       | +416.4       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +24.2 / +14.6|
+| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +23.9 / +14.1|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -619,8 +620,8 @@ met its hold margin, and its repair changed nothing.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 760, 1,293,  |
-| route, detailed route)         |              | 286          | 256          |
+| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 760, 1,224,  |
+| route, detailed route)         |              | 286          | 257          |
 +--------------------------------+--------------+--------------+--------------+
 
 The sign-off's figures of revision B are in the run record
@@ -629,7 +630,7 @@ The sign-off's figures of revision B are in the run record
 12.3 Pictures
 -------------
 
-The pictures of the layouts of commit 29b4341 stand in doc/layout/, one
+The pictures of the layouts of commit 56b57ba stand in doc/layout/, one
 set for each revision (REV is A or B).
 
 +-------------------------------+----------------------------------------------+

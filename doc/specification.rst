@@ -578,12 +578,13 @@ partitions' M6 grid from M7 straps.
 The chip feeds the slice from its grid above M7. The slice assumes an M8
 strap of each rail crossing every M7 strap of that rail at most every
 21.6 um: a chip mesh of that pitch, with a 0.544 um strap of each rail,
-takes about 5% of M8. The top's M7 straps stand every 5.4 um, so that the
+takes about 5% of M8. The top's M7 straps stand every 3.6 um, so that the
 current of a partition, which the drop analysis takes at the middle of its
-M6 pins, is shared by several straps. Each partition is fed at the points
-where the top's M7 straps cross its M6 pins. With these feeds the static
-drop at the workload is 0.56% in a group, 0.33% in the window former and
-1.89% at the top, on the worse rail (run record 2026-12-22-closure-revA),
+M6 pins, is shared by several straps, also at the bottom group, which
+has feeds on one side only. Each partition is fed at the points where the
+top's M7 straps cross its M6 pins. With these feeds the static drop at the
+workload is 0.50% in a group, 0.29% in the window former and 1.54% at the
+top of revision A, on the worse rail (run record 2026-12-22-closure-revA),
 against shares of 1%, 1% and 2%.
 
 12 RTL freeze

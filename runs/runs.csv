@@ -75,3 +75,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,29b4341,mlse_slice,revB-cts,119.3,0,7.1,,,1065
 2026-12-22,29b4341,mlse_slice,revB-groute,126.2,0,12.1,0,,1179
 2026-12-22,29b4341,mlse_slice,revB-final,134.7,0,14.6,0,0,1200
+2026-12-22,56b57ba,mlse_slice,placed,71.8,0,21.1,,,980
+2026-12-22,56b57ba,mlse_slice,cts,55.2,0,8.5,,,1040
+2026-12-22,56b57ba,mlse_slice,groute,43.0,0,7.0,0,,1153
+2026-12-22,56b57ba,mlse_slice,final,49.6,0,11.3,0,0,1162
+2026-12-22,56b57ba,mlse_slice,revB-placed,180.1,0,21.4,,,976
+2026-12-22,56b57ba,mlse_slice,revB-cts,119.3,0,7.1,,,1065
+2026-12-22,56b57ba,mlse_slice,revB-groute,114.3,0,11.7,0,,1172
+2026-12-22,56b57ba,mlse_slice,revB-final,132.1,0,14.1,0,0,1192
