@@ -165,7 +165,7 @@ after the outline change, each from a failing run or check.
 |     |                                              |          | 110 change nothing at a port (testbench      | ``mutants`` of the top          |
 |     |                                              |          | notes, section 6).                           |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C8  | The top of revision B read 2.06% of static   | serious  | None yet. With the top's M7 straps every     | ``signoff/pending``; run record |
-|     | drop on VSS at the bottom group (the top's   |          | 3.6 um a scratch layout read 1.67%; the      | 2026-12-22-closure-revA         |
-|     | share is 2%), whose feeds lie on one side.   |          | change must be made for both revisions.      |                                 |
+| C8  | The top of revision B read 2.06% of static   | serious  | The top's M7 straps stand every 3.6 um in    | ``ir`` of mlse_slice-A and -B;  |
+|     | drop on VSS at the bottom group (the top's   |          | both revisions: 1.67% on VSS in revision B   | 2026-12-22-closure-revA         |
+|     | share is 2%), whose feeds lie on one side.   |          | and 1.54% in revision A.                     |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

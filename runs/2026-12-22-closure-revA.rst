@@ -158,8 +158,7 @@ The bottom group has feed rows only above it, and the first VSS feed row
 stands 16.2 um above the die's south edge. Two changes of the top's M7
 straps were laid out in scratch copies of revision B and judged with
 ``--only power,ir`` (the partitions counted with their own runs' power).
-The change is not committed, because it alters the top of revision A too,
-whose whole run passed on commit 29b4341; it stands in signoff/pending.
+The third change was made for both revisions (section 5).
 
 +-------------------------------+--------------+--------------+------------------+
 | M7 straps of the top          | Drop VDD (%) | Drop VSS (%) | Setup / FF hold  |
@@ -176,7 +175,55 @@ Flat timing of revision B passes in both modes (func SS setup +45.4 ps, FF
 hold +12.2 ps, shift met), and the clock skew check passes (partition
 means from -35.2 to -2.3 ps, within the 54.5 ps bound).
 
-5 Not run
+5 Straps every 3.6 um
+=====================
+
+The top's M7 straps were then set every 3.6 um in both revisions (commit
+56b57ba), and both tops were laid out again from their floorplans. Their
+first whole run stopped on lvs: the final stage had written a new database
+and DEF, but make did not stream the GDS again, so the GDS still held the
+5.4 um layout::
+
+    FAIL  lvs          0 of 3 items passed, 810 s
+            fail gds/wires: 158378 wires, vias or pins of the database are missing from the GDS
+
+The GDS now follows the final database in the make include (commit
+b962f07), both GDS files were streamed again, and both tops were run again
+whole from that commit.
+
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| Run          | Verdict      | Checks | Setup (ps)  | Hold (ps)   | Drop VDD / VSS | Power     |
+|              |              | passed |             |             | (% of 0.7 V)   | (mW)      |
++==============+==============+========+=============+=============+================+===========+
+| mlse_slice-A | SIGNOFF PASS | 30     | +68.9       | +10.7       | 1.36 / 1.54    | 170.9     |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+| mlse_slice-B | SIGNOFF PASS | 30     | +151.9      | +14.2       | 1.49 / 1.67    | 170.9     |
++--------------+--------------+--------+-------------+-------------+----------------+-----------+
+
+Flat timing and the clock skew check pass on the 3.6 um tops of both
+revisions: revision A func SS setup +47.7 ps and FF hold +11.2 ps, with
+partition skew means from -28.6 to +25.0 ps, and revision B +45.4 ps and
++12.2 ps, with means from -34.2 to -2.0 ps, all within the 54.5 ps bound.
+
+The partitions' feed points move with the top's straps. Their whole runs
+above were made with the feed points of the 5.4 um straps, on the same
+GDS and RTL; their power and drop checks were run again with the new
+points (``--only power,ir``), and pass:
+
++--------------+----------------+
+| Run          | Drop VDD / VSS |
+|              | (% of 0.7 V)   |
++==============+================+
+| mlse_group-A | 0.50 / 0.50    |
++--------------+----------------+
+| mlse_window-A| 0.28 / 0.29    |
++--------------+----------------+
+| mlse_group-B | 0.49 / 0.50    |
++--------------+----------------+
+| mlse_window-B| 0.29 / 0.28    |
++--------------+----------------+
+
+6 Not run
 =========
 
 The kit's whole DRC deck was started on the GDS of each revision A
