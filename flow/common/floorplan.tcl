@@ -30,6 +30,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 global_connect
 pdngen
+clip_grid_to_die
 
 # Scan flops in place of plain flops
 scan_swap_flops scan_en

@@ -31,3 +31,52 @@ if {[llength [concat {*}[lmap master $sram_masters {macros_of $master}]]] > 0} {
     -halo [lrepeat 4 $macro_halo]
   add_pdn_connect -grid sram -layers {M4 M5}
 }
+
+# Supply shapes that reach past the die are cut back to its edge. The
+# grid extends each strap by half a rail beyond the core, and where the
+# core meets the die (the top) that put the M7 straps and their pins 9 nm
+# outside the outline. A via there is left for the floorplan to avoid.
+proc clip_grid_to_die {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set low_x  [$die xMin]
+  set low_y  [$die yMin]
+  set high_x [$die xMax]
+  set high_y [$die yMax]
+  set clipped 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend boxes $swire $box
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend boxes $bpin $box
+        }
+      }
+    }
+    foreach {owner box} $boxes {
+      if {[$box xMin] >= $low_x && [$box yMin] >= $low_y && [$box xMax] <= $high_x && [$box yMax] <= $high_y} {
+        continue
+      }
+      if {[$box isVia]} {
+        error "supply via of $name past the die at [$box xMin] [$box yMin]"
+      }
+      set corners [list [expr {max([$box xMin], $low_x)}] [expr {max([$box yMin], $low_y)}] \
+        [expr {min([$box xMax], $high_x)}] [expr {min([$box yMax], $high_y)}]]
+      if {[string match *dbSWire* $owner]} {
+        odb::dbSBox_create $owner [$box getTechLayer] {*}$corners [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+      } else {
+        odb::dbBox_create $owner [$box getTechLayer] {*}$corners
+        odb::dbBox_destroy $box
+      }
+      incr clipped
+    }
+  }
+  puts "clip_grid_to_die: $clipped supply shapes cut back to the die"
+}

@@ -12,10 +12,18 @@ foreach partition [concat [macros_of mlse_window] [macros_of mlse_group]] {
   $partition setPlacementStatus FIRM
 }
 
+# No row on the south edge: its rails and the supply vias on them would
+# reach 23 nm past the die, into the block that abuts the slice there
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Keep-outs of the partitions, which the row cutting and the supply grid
 # take as each instance's own: the window former keeps only the strip's
 # gap on its west side
-set block [ord::get_db_block]
 set units [$block getDefUnits]
 set halo  [expr {round($macro_halo * $units)}]
 foreach partition [concat [macros_of mlse_window] [macros_of mlse_group]] {

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [file dirname [info script]]] common outline.tcl]
 
-# Outline: rows fill the die, since the partitions stand on its west and
+# Outline: the core fills the die, since the partitions stand on its west and
 # south edges and must lie inside the core. The last row ends at least
 # 0.3 um below the north edge, because the M5 stubs of the AXI pins
 # otherwise run into the vias of the top rail.
