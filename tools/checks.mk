@@ -18,10 +18,12 @@ YOSYS          ?= yosys
 VERILATOR      ?= verilator
 CHECK_THREADS  ?= 3
 CHECK_TIMEOUT  ?= 1800
-CHECKS_DIR     ?= $(BUILD)/checks
+REVISION       ?= A
+revision_tag   := $(if $(filter A,$(REVISION)),,-$(REVISION))
+CHECKS_DIR     ?= $(BUILD)/checks$(revision_tag)
 
 # Where the layout flow writes each level's stages (BUILD/LEVEL/STAGE.v)
-LAYOUT_BUILD   ?= $(BUILD)
+LAYOUT_BUILD   ?= $(if $(filter A,$(REVISION)),$(BUILD),$(BUILD)/rev$(REVISION))
 
 CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LIB_DIR  := $(CHECK_PLATFORM)/lib/NLDM
@@ -182,7 +184,7 @@ scan-shift-bad: $(CHECK_CELL_MODELS)
 # netlist and SPEF, which make brings up to date first.
 FLAT_DIR     := $(CHECKS_DIR)/flat_timing
 FLAT_STAGES  ?= final routed cts placed
-HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_DIR  ?= $(BUILD)/handoff$(revision_tag)
 FLAT_LEVELS  := mlse_slice mlse_group mlse_window
 flat_handoff := $(foreach level,$(FLAT_LEVELS),$(if $(wildcard $(LAYOUT_BUILD)/$(level)/final.odb),\
   $(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef))

@@ -10,14 +10,16 @@
 BUILD            ?= build
 PNR              ?= laypnr
 HANDOFF_THREADS  ?= 4
-HANDOFF_DIR      ?= $(BUILD)/handoff
+REVISION         ?= A
+HANDOFF_DIR      ?= $(BUILD)/handoff$(if $(filter A,$(REVISION)),,-$(REVISION))
 HANDOFF_WORK     ?= $(HANDOFF_DIR)/work
 
 # The layouts are named by their absolute paths, which no rule of the layout
 # flow matches: the hand-off takes the final layouts as they stand and never
-# starts a layout stage. A missing one stops it.
-HANDOFF_LAYOUT   ?= $(abspath $(BUILD))
-HANDOFF_REVISION ?= A
+# starts a layout stage. A missing one stops it. REVISION=B takes revision
+# B's layouts and writes build/handoff-B.
+HANDOFF_LAYOUT   ?= $(abspath $(if $(filter A,$(REVISION)),$(BUILD),$(BUILD)/rev$(REVISION)))
+HANDOFF_REVISION ?= $(REVISION)
 
 HANDOFF_LEVELS     := mlse_group mlse_window mlse_slice
 HANDOFF_PARTITIONS := mlse_group mlse_window
@@ -100,3 +102,79 @@ $(HANDOFF_DIR)/mlse_slice/mlse_slice.lef: $(HANDOFF_LAYOUT)/mlse_slice/final.odb
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach partition,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(partition))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_corner,$(corner))))
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
+# The commit and outline that the views come from, and a checksum of each
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+$(HANDOFF_DIR)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+	@{ echo "revision $(HANDOFF_REVISION)"; \
+	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow tools designs design.json macros || echo ' with local changes')"; \
+	   echo "layouts $(HANDOFF_LAYOUT)"; \
+	   cd $(HANDOFF_DIR) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(patsubst $(HANDOFF_DIR)/%,%,$(call handoff_files,$(level)))); } > $@.tmp
+	mv $@.tmp $@
+	@head -3 $@
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# Each level's LEF against its Liberty at every corner and its GDS in
+# KLayout; a timing session on each level's model alone, which every pin
+# that its netlist reads or drives must reach; and the top's netlist timed on the partitions' LEF and
+# Liberty, setup at the slow corner and hold at the slow and fast ones.
+KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+READBACK_DIR    ?= $(HANDOFF_WORK)/readback
+READBACK_LOG    = $(READBACK_DIR)/$(1).log
+
+readback_views = $(PYTHON) scripts/handoff_readback.py views --handoff $(1) --level $(2) \
+  --wrapper $(3)/$(2)_readback.v > $(3)/views_$(2).log 2>&1; status=$$?; cat $(3)/views_$(2).log; test $$status = 0
+readback_gds = $(KLAYOUT_PYTHON) scripts/handoff_readback.py gds --handoff $(1) --level $(2) \
+  > $(3)/gds_$(2).log 2>&1; status=$$?; cat $(3)/gds_$(2).log; test $$status = 0
+readback_timing = READBACK_HANDOFF=$(1) READBACK_THREADS=$(HANDOFF_THREADS) $(4) \
+  timeout 1800 $(PNR) -exit scripts/handoff_readback.tcl > $(2)/$(3).log 2>&1; status=$$?; \
+  grep -h "^handoff-readback\|^HANDOFF TIMING" $(2)/$(3).log; test $$status = 0 \
+  && grep -q "^HANDOFF TIMING PASS" $(2)/$(3).log
+
+# $(1) hand-off folder, $(2) work folder: one shell command, non-zero on any fault
+readback_all = rm -rf $(2) && mkdir -p $(2) && status=0 && \
+  { $(foreach level,$(HANDOFF_LEVELS),( $(call readback_views,$(1),$(level),$(2)) ) || status=1; \
+    ( $(call readback_gds,$(1),$(level),$(2)) ) || status=1; \
+    ( $(call readback_timing,$(1),$(2),unread_$(level),READBACK_TASK=unread READBACK_LEVEL=$(level) \
+      READBACK_CORNER=slow READBACK_UNREAD=$(2)/$(level)_unread.txt) ) || status=1; \
+    $(foreach corner,$(HANDOFF_CORNERS),( $(call readback_timing,$(1),$(2),model_$(level)_$(corner),READBACK_TASK=model \
+      READBACK_LEVEL=$(level) READBACK_CORNER=$(corner) READBACK_WRAPPER=$(2)/$(level)_readback.v \
+      READBACK_UNREAD=$(2)/$(level)_unread.txt) ) || status=1;)) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,( $(call readback_timing,$(1),$(2),top_$(mode)_$(corner),\
+      READBACK_TASK=top READBACK_MODE=$(mode) READBACK_CORNER=$(corner)) ) || status=1;)) true; } && \
+  test $$status = 0
+
+.PHONY: check-handoff check-handoff-bad
+
+check-handoff: handoff
+	@echo "check-handoff: revision $(HANDOFF_REVISION), views in $(HANDOFF_DIR) (logs in $(READBACK_DIR))"
+	@if ( $(call readback_all,$(HANDOFF_DIR),$(READBACK_DIR)) ); then echo "HANDOFF READBACK PASS"; \
+	  else echo "HANDOFF READBACK FAIL"; exit 1; fi
+
+# Damaged copies of the hand-off, each of which must fail with its fault
+# named: a LEF pin removed, the fast view replaced by the slow one, the
+# Liberty cell renamed, and the GDS moved off its outline
+HANDOFF_BAD_CASES := tests/cases/handoff_bad.tsv
+HANDOFF_BAD_DIR   ?= $(HANDOFF_WORK)/bad
+
+check-handoff-bad: handoff
+	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	@grep -v '^#' $(HANDOFF_BAD_CASES) | while IFS='	' read -r case level message; do \
+	  test -n "$$case" || continue; \
+	  $(KLAYOUT_PYTHON) scripts/handoff_readback.py damage --handoff $(HANDOFF_DIR) \
+	    --out $(HANDOFF_BAD_DIR)/$$case/handoff --case $$case --level $$level || exit 1; \
+	  if ( $(call readback_all,$(HANDOFF_BAD_DIR)/$$case/handoff,$(HANDOFF_BAD_DIR)/$$case/work) ) \
+	    > $(HANDOFF_BAD_DIR)/$$case.log 2>&1; then \
+	    echo "check-handoff-bad: $$case was not caught"; exit 1; fi; \
+	  grep -F "$$message" $(HANDOFF_BAD_DIR)/$$case.log | head -1 \
+	    || { echo "check-handoff-bad: $$case failed without naming '$$message'"; exit 1; }; \
+	done
+	@echo "check-handoff-bad: every damaged view fails"
