@@ -155,22 +155,31 @@ check:
 
 # Every level of both outlines from synthesis to GDS, the partitions' views
 # before the top, then the sign-off command on each level and outline, one
-# at a time, and the project's own checks. A failing step does not stop the others; the target fails at
-# the end if any did.
+# at a time, and the project's own checks on each outline. A failing step
+# does not stop the others; the target fails at the end if any did. The
+# runs' figures go to runs/signoff.csv, and SIGNOFF_FLAGS=--release adds
+# the release bars.
+SIGNOFF_FLAGS ?=
+OUTLINE_CHECKS := handoff check-handoff check-final-group check-final-window check-final-top \
+                  scan-shift-all flat-timing clock-skew
+
 signoff:
 	@status=0; \
 	for revision in A B; do \
 	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --record $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --record $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) check-revision || status=1; \
-	for target in handoff check-final-group check-final-window check-final-top scan-shift-all reset-check flat-timing clock-skew; do \
-	  $(MAKE) $$target || status=1; \
+	$(MAKE) reset-check || status=1; \
+	for revision in A B; do \
+	  for target in $(OUTLINE_CHECKS); do \
+	    $(MAKE) REVISION=$$revision $$target || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
