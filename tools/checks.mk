@@ -148,9 +148,10 @@ scan-shift: $(CHECK_CELL_MODELS)
 scan-shift-all: $(CHECK_CELL_MODELS)
 	$(foreach level,mlse_group mlse_window mlse_slice,@echo "scan-shift: $(level) (bench and logs in $(CHECKS_DIR)/scan_shift/$(level))"$(newline)@$(call scan_shift_cmd,$(level),$(level),$(call scan_level_netlists,$(level)),$(CHECKS_DIR)/scan_shift/$(level),$(SCAN_MAX_LENGTH))$(newline))
 
-# The cases: a good netlist, which must pass; a broken chain and a chain
-# that mixes clk and axi_clk flops, each of which must fail and name its
-# fault; and the good netlist against a limit of 3 flops a chain.
+# The cases: a good netlist, which must pass, also with a tied spare flop
+# beside it; a broken chain, a chain that mixes clk and axi_clk flops and a
+# flop named like a spare that holds data, each of which must fail and name
+# its fault; and the good netlist against a limit of 3 flops a chain.
 SCAN_CASES := $(CHECKS_DIR)/scan_cases
 expect_scan_fault = { echo "scan-shift-bad: $(1) was not caught"; exit 1; }
 
@@ -172,8 +173,16 @@ scan-shift-bad: $(CHECK_CELL_MODELS)
 	@! ( $(call scan_shift_cmd,scan_chain_long,scan_case,tests/cases/scan_chain_good.v,$(SCAN_CASES)/long,3) ) \
 	  > $(SCAN_CASES)/long.log 2>&1 || $(call expect_scan_fault,the chain over the limit)
 	@grep "chain 0: 4 flops, over the limit of 3" $(SCAN_CASES)/long.log || $(call expect_scan_fault,the length limit)
-	@for case in broken mixed long; do echo "--- $$case:"; grep "^scan-shift: \|SCAN SHIFT" $(SCAN_CASES)/$$case.log; done
-	@echo "scan-shift-bad: the good case passes; the broken chain, the mixed clocks and the long chain fail"
+	@echo "scan-shift-bad: the spare case (log in $(SCAN_CASES)/spare.log)"
+	@( $(call scan_shift_cmd,scan_chain_spare,scan_case,tests/cases/scan_chain_spare.v,$(SCAN_CASES)/spare,$(SCAN_MAX_LENGTH)) ) \
+	  > $(SCAN_CASES)/spare.log 2>&1 || { tail -5 $(SCAN_CASES)/spare.log; $(call expect_scan_fault,the tied spare flop passing); }
+	@echo "scan-shift-bad: the false spare case (log in $(SCAN_CASES)/false_spare.log)"
+	@! ( $(call scan_shift_cmd,scan_chain_false_spare,scan_case,tests/cases/scan_chain_false_spare.v,$(SCAN_CASES)/false_spare,$(SCAN_MAX_LENGTH)) ) \
+	  > $(SCAN_CASES)/false_spare.log 2>&1 || $(call expect_scan_fault,the spare flop that holds data)
+	@grep "1 scan flops on no chain, first spare_0_flop" $(SCAN_CASES)/false_spare.log \
+	  || $(call expect_scan_fault,the flop off the chains)
+	@for case in broken mixed long false_spare; do echo "--- $$case:"; grep "^scan-shift: \|SCAN SHIFT" $(SCAN_CASES)/$$case.log; done
+	@echo "scan-shift-bad: the good and spare cases pass; the broken chain, the mixed clocks, the long chain and the false spare fail"
 
 # ------------------------------------------------------------------------------
 # Flat timing
