@@ -53,7 +53,7 @@ BENCH_FILES = $(call design_field,design.json,bench.files)
 .PHONY: all rtl lint bench synth synth-group synth-window synth-top cells \
         equiv-group equiv-group-synth equiv-window-synth equiv-top-synth signoff-design signoff-early \
         $(foreach level,$(LEVELS),signoff-early-$(level)) \
-        check-scripts check signoff clean
+        check-scripts check signoff release clean
 
 all: synth
 
@@ -157,9 +157,7 @@ check:
 # before the top, then the sign-off command on each level and outline, one
 # at a time, and the project's own checks on each outline. A failing step
 # does not stop the others; the target fails at the end if any did. The
-# runs' figures go to runs/signoff.csv, and SIGNOFF_FLAGS=--release adds
-# the release bars.
-SIGNOFF_FLAGS ?=
+# runs' figures go to runs/signoff.csv.
 OUTLINE_CHECKS := handoff check-handoff check-final-group check-final-window check-final-top \
                   scan-shift-all flat-timing clock-skew
 
@@ -169,10 +167,10 @@ signoff:
 	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --record $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --record || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --record $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
 	done; \
 	$(MAKE) check-revision || status=1; \
 	$(MAKE) reset-check || status=1; \
@@ -180,6 +178,20 @@ signoff:
 	  for target in $(OUTLINE_CHECKS); do \
 	    $(MAKE) REVISION=$$revision $$target || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# The release bars on every level and outline, on the layouts of make
+# signoff and against the figures that it recorded. Each run keeps its
+# reports apart, under build/release.
+release:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD)/release/$$level-A || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --release \
+	    --out $(BUILD)/release/$$level-B || status=1; \
 	done; \
 	exit $$status
 
