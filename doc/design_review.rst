@@ -169,3 +169,10 @@ after the outline change, each from a failing run or check.
 |     | drop on VSS at the bottom group (the top's   |          | both revisions: 1.67% on VSS in revision B   | 2026-12-22-closure-revA         |
 |     | share is 2%), whose feeds lie on one side.   |          | and 1.54% in revision A.                     |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C9  | The top's south row put its rails and the    | minor    | No top row on the south edge, and supply     | ``make check-handoff`` of both  |
+|     | supply vias on them 23 nm below the die, and |          | shapes that reach past the die are cut back  | outlines: GDS outline equal to  |
+|     | its M7 strap pins 9 nm, so the abstract's    |          | to it after the grid is built.               | the LEF, no LEF pin shape past  |
+|     | supply pins lay outside its size and would   |          |                                              | its size                        |
+|     | meet a block abutting on the south. Found by |          |                                              |                                 |
+|     | the hand-off read-back.                      |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

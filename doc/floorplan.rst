@@ -17,12 +17,15 @@ level are derived from them. Make lays revision A out in build/ and, with
 netlists.
 
 Each partition keeps one row and two sites free at its edges, so that no
-cell reaches past its boundary. The top's rows start at the die's south and
-west edges, since the groups and the window former stand on its south edge
-and a macro must lie inside the core. They end at least 0.3 um below the
-north edge (0.41 um in revision A, 0.3 um in revision B), because the M5
-stubs of the AXI pins otherwise ran into the vias of the top row's supply
-rail, which the router reported as ten M5 spacing markers.
+cell reaches past its boundary. The top's core fills the die, since the
+groups and the window former stand on its south edge and a macro must lie
+inside the core. Its rows start at the west edge and one row (0.27 um)
+above the south edge, because the supply vias on the rails of a row on
+the die edge reached 23 nm past the die, into the block that abuts the
+slice there. The rows end at least 0.3 um below the north edge (0.41 um
+in revision A, 0.3 um in revision B), because the M5 stubs of the AXI pins
+otherwise ran into the vias of the top row's supply rail, which the router
+reported as ten M5 spacing markers.
 
 The table gives the outline of every level.
 
@@ -37,9 +40,9 @@ The table gives the outline of every level.
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
 | mlse_window | B   | 48 x 192    | (0.108, 0.27) (47.844, 191.7)   | 709 x 884    | 9,138.1     |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_slice  | A   | 249 x 226.4 | (0, 0) (248.994, 225.99)        | 837 x 4611   | 56,270.2    |
+| mlse_slice  | A   | 249 x 226.4 | (0, 0) (248.994, 225.99)        | 836 x 4611   | 56,270.2    |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
-| mlse_slice  | B   | 249 x 208.2 | (0, 0) (248.994, 207.9)         | 770 x 4611   | 51,765.9    |
+| mlse_slice  | B   | 249 x 208.2 | (0, 0) (248.994, 207.9)         | 769 x 4611   | 51,765.9    |
 +-------------+-----+-------------+---------------------------------+--------------+-------------+
 
 Partitions route on M2 to M6 (clock on M4 to M6) and reach their cells'
@@ -328,7 +331,7 @@ on M5, whose resistance is under half that of the kit's default clock wire.
 The skew is bounded to 40 ps, well inside the 5% of the period around the
 mean arrival from which the port budgets count, and the slew at register
 clock pins to 60 ps, the sign-off's limit at TT. The builder reports at
-most 60.4 ps. The slew on extracted wires at SS, which is slower than TT,
+most 60.8 ps. The slew on extracted wires at SS, which is slower than TT,
 is not given for these layouts. The tree's nets get no non-default rule.
 
 The SRAMs' clock pins come off before the tree is built, so that the
@@ -340,14 +343,15 @@ depth of the flops and loads no leaf of theirs (run
 
 At the top the clk tree waits for the latency inside the partitions, which
 their timing views give (about 260 ps at SS), so the top's own registers
-are clocked near 510 ps in revision A and 660 ps in revision B. axi_clk
+are clocked at a mean of 609.0 ps at SS in revision A and 592.9 ps in
+revision B (clock skew check on the extracted layouts). axi_clk
 runs in step with clk (specification, section 7.1), and its tree, which
-drives top registers alone, would end near 125 ps. After the tree, a chain
+drives top registers alone, would end near 128 ps. After the tree, a chain
 of BUFx4 cells goes in at the root of axi_clk, one at a time, until the
 mean arrival at its registers at SS meets that of clk (run
-2026-12-22-mlse_slice-cts). In the layouts of commit ff10238 the chain
-closed a gap of 382.6 ps with 12 buffers in revision A, to within 5.6 ps,
-and one of 532.0 ps with 17 buffers in revision B, to within 2.2 ps.
+2026-12-22-mlse_slice-cts). In the layouts of commit 384ffc3 the chain
+closed a gap of 537.5 ps with 17 buffers in revision A, to within 3.3 ps,
+and one of 541.1 ps with 17 buffers in revision B, to within 6.9 ps.
 
 The table gives the builder's figures for every tree. The sinks include
 the four spare flops of each level.
@@ -363,14 +367,14 @@ the four spare flops of each level.
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 | mlse_window | B   | clk     | 3,425 | 75, 9 for the SRAMs   | 275 to 284          | 9         |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | clk     | 1,347 | 94                    | 214 to 552          |           |
+| mlse_slice  | A   | clk     | 1,347 | 119                   | 383 to 686          |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | clk     | 1,347 | 100                   | 383 to 681          |           |
+| mlse_slice  | B   | clk     | 1,347 | 98                    | 392 to 690          |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | axi_clk | 86    | 5, 12 in the root     | 123 to 129, before  | 6         |
+| mlse_slice  | A   | axi_clk | 86    | 7, 17 in the root     | 127 to 130, before  | 3         |
 |             |     |         |       | chain                 | the root chain      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | axi_clk | 86    | 8, 17 in the root     | 125 to 126, before  | 1         |
+| mlse_slice  | B   | axi_clk | 86    | 8, 17 in the root     | 127 to 129, before  | 3         |
 |             |     |         |       | chain                 | the root chain      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 
@@ -504,13 +508,15 @@ refuse.
 12 Results
 ==========
 
-The figures below are from the layouts of commit 56b57ba, on the netlists
-of MD5 1f4c0f7c for the group, 9a5c37cf for the window former and ffc95345
-for the top, which both revisions share. Utilization counts standard
-cells, taps and macros over the core. Cells leave out taps and fillers.
-Timing is that of the flow, on estimated wires after the tree and the
-global route and on extracted wires after the detailed route, with the
-functional constraints and the scan enable free.
+The figures below are from the layouts of commit 384ffc3, built by
+``make signoff`` from a clean checkout, on the netlists of MD5 1f4c0f7c for
+the group, 9a5c37cf for the window former and ab1314a6 for the top, which
+both revisions share. The partitions' layouts are those of commit 56b57ba,
+and the top was synthesized anew. Utilization counts standard cells, taps
+and macros over the core. Cells leave out taps and fillers. Timing is that
+of the flow, on estimated wires after the tree and the global route and on
+extracted wires after the detailed route, with the functional constraints
+and the scan enable free.
 
 12.1 Revision A
 ---------------
@@ -521,31 +527,31 @@ figures below.
 +--------------------------------+--------------+--------------+--------------+
 | Figure                         | mlse_group   | mlse_window  | mlse_slice   |
 +================================+==============+==============+==============+
-| Utilization, placed            | 48.0%        | 46.8%        | 78.7%        |
+| Utilization, placed            | 48.0%        | 46.8%        | 78.6%        |
 +--------------------------------+--------------+--------------+--------------+
 | Utilization, final             | 49.5%        | 49.7%        | 79.0%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,927       | 15,963       | 8,578        |
+| Cells, final                   | 22,927       | 15,963       | 8,598        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,162.5      |
+| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,171.1      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +43.8        | +68.3        | +55.2        |
+| Setup WNS at SS, tree (ps)     | +43.8        | +68.3        | +44.5        |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +27.2 / +9.7 | +25.3 / +10.1| +32.5 / +8.5 |
+| Hold WNS at SS / FF, tree (ps) | +27.2 / +9.7 | +25.3 / +10.1| +22.4 / +7.5 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +40.0        | +114.5       | +43.0        |
+| Setup WNS at SS, global route  | +40.0        | +114.5       | +30.7        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +30.0 / +7.0 |
+| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +32.5 / +8.2 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +47.7        | +138.8       | +49.6        |
+| Setup WNS at SS, detailed      | +47.7        | +138.8       | +39.9        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +347.3       | +315.4       | +399.4       |
+| Setup WNS at FF, detailed      | +347.3       | +315.4       | +401.1       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +37.8 / +11.3|
+| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +36.7 / +11.0|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -556,8 +562,8 @@ figures below.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 447, 1,343,  |
-| route, detailed route)         | 190          | 359          | 118          |
+| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 646, 1,162,  |
+| route, detailed route)         | 190          | 359          | 198          |
 +--------------------------------+--------------+--------------+--------------+
 
 The hold buffers left in the final DEF were traced to the ends of their
@@ -571,7 +577,7 @@ path with clk and so carries the full OCV of both trees beside 28 ps of
 hold uncertainty.
 
 The sign-off's figures of these layouts are in the run record
-2026-12-22-closure-revA.
+2026-12-23-release (section 2).
 
 12.2 Revision B
 ---------------
@@ -589,27 +595,27 @@ met its hold margin, and its repair changed nothing.
 +--------------------------------+--------------+--------------+--------------+
 | Utilization, final             | 54.7%        | 54.0%        | 77.9%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,639       | 15,648       | 8,877        |
+| Cells, final                   | 22,639       | 15,648       | 8,674        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,192.4      |
+| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,190.9      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +38.3        | +128.4       | +119.3       |
+| Setup WNS at SS, tree (ps)     | +38.3        | +128.4       | +81.1        |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +31.5 / +10.1| +26.3 / +10.1| +18.4 / +7.1 |
+| Hold WNS at SS / FF, tree (ps) | +31.5 / +10.1| +26.3 / +10.1| +16.9 / +8.7 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +37.0        | +162.7       | +114.3       |
+| Setup WNS at SS, global route  | +37.0        | +162.7       | +75.6        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +31.2 / +11.7|
+| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +34.5 / +10.3|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +45.4        | +199.1       | +132.1       |
+| Setup WNS at SS, detailed      | +45.4        | +199.1       | +83.3        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +353.6       | +373.0       | +416.4       |
+| Setup WNS at FF, detailed      | +353.6       | +373.0       | +420.8       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +23.9 / +14.1|
+| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +17.5 / +9.3 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -620,18 +626,18 @@ met its hold margin, and its repair changed nothing.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 760, 1,224,  |
-| route, detailed route)         |              | 286          | 257          |
+| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 821, 1,142,  |
+| route, detailed route)         |              | 286          | 242          |
 +--------------------------------+--------------+--------------+--------------+
 
 The sign-off's figures of revision B are in the run record
-2026-12-22-closure-revA.
+2026-12-23-release (section 2).
 
 12.3 Pictures
 -------------
 
-The pictures of the layouts of commit 56b57ba stand in doc/layout/, one
-set for each revision (REV is A or B).
+The pictures of these layouts stand in doc/layout/, one set for each
+revision (REV is A or B).
 
 +-------------------------------+----------------------------------------------+
 | Picture                       | Shows                                        |

@@ -2,63 +2,447 @@
  integration.rst  Notes for the chip integration of the slice
 ==============================================================================
 
-1 Placement in the chip
-=======================
+The slice is one of the chip's twelve detector slices (specification,
+section 1). It abuts the equalizer on the west and the slice recombiner on
+the east. Revision A is the full outline, and revision B leaves the north of
+it to the equalizer slice while every west, east and south pin stays in
+place. Both are built from the same netlists and signed off at every level.
+Figures are those of ``make signoff`` run from a clean checkout of commit
+384ffc3: its layouts, its sign-off runs and the project's checks on them.
+The tools of each step are listed in tools/README.rst.
 
-The slice abuts the equalizer on the west and the slice recombiner on the
-east. The sample bus enters on the west edge and the decision bus leaves on
-the east edge, both below 170 um from the south edge, so the same pin
-places serve revision A and revision B. The AXI4-Lite port is on the north
-edge, and the clocks, the core reset and the scan and test pins are on the
-south edge.
+1 Outline and pins
+==================
 
-In revision B the equalizer slice to the north takes the northmost 8% of
-revision A's height. Only the north edge and the AXI4-Lite pins move, and
-the AXI4-Lite pins keep their order along the new edge.
+1.1 Die and partitions
+----------------------
+
+Places are in um from the die's south-west corner. The die's width is the
+west strip, window former, west channel, group column, east channel and
+east strip (3 + 48 + 9 + 170 + 12 + 7 = 249 um, with 10 and 9 for the last
+two in revision B). Its height is the group column, north channel and north
+strip (4 x 48.6 + 3 x 4 + 12 + 8 = 226.4 um in A, 4 x 43.8 + 3 x 4 + 10 +
+11 = 208.2 um in B), for 56,373.6 and 51,841.8 um2. The strip from revision
+B's north edge to revision A's, 18.2 um tall (8.04% of A's height), is left
+to the equalizer slice, with revision B's AXI4-Lite pins on its south edge.
+The slice's north strip, which holds the register file, moves down with the
+edge (y 197.2 to 208.2 um, against 218.4 to 226.4 um).
+
+Sizes and places below are read from the final DEFs of the top
+(build/mlse_slice/final.def and build/revB/mlse_slice/final.def). The
+partitions are FIXED hard macros in R0 (N in the DEF).
+
+==========  ===========  ============  ============  ==============  ==============
+Instance    Master       Size A (um)   Size B (um)   Origin A (um)   Origin B (um)
+==========  ===========  ============  ============  ==============  ==============
+(die)       mlse_slice   249 x 226.4   249 x 208.2   (0, 0)          (0, 0)
+u_window    mlse_window  48 x 210      48 x 192      (3.024, 0)      (3.024, 0)
+u_group0    mlse_group   170 x 48.6    170 x 43.8    (60, 157.824)   (60, 143.424)
+u_group1    mlse_group   170 x 48.6    170 x 43.8    (60, 105.216)   (60, 95.616)
+u_group2    mlse_group   170 x 48.6    170 x 43.8    (60, 52.608)    (60, 47.808)
+u_group3    mlse_group   170 x 48.6    170 x 43.8    (60, 0)         (60, 0)
+==========  ===========  ============  ============  ==============  ==============
+
+1.2 Pins
+--------
+
+Pin places are read from the PINS sections of the same two DEFs. A signal
+pin is 0.024 um wide along its edge and 0.084 um deep, centred on a track
+(0.012 um plus a multiple of 0.048 um on M4 and M5). Buses run from bit 0,
+northward on the west and east edges and eastward on the others.
+
+=====  =========================================  =====  ====================================
+Edge   Signals, in order                          Layer  Span along the edge (um)
+=====  =========================================  =====  ====================================
+West   in_valid, in_data[0:191] (193 pins)        M4     y 3.996 to 160.668, 0.816 apart
+East   out_valid, out_data[0:47] (49 pins)        M4     y 73.98 to 97.02, 0.48 apart
+North  axi_clk, axi_rst_n, then the s_axi_*       M5     x 61.02 to 196.62, 1.2 apart,
+       ports in the order of the interface               at y 226.4 (A) or 208.2 (B)
+       description, section 1 (114 pins)
+South  clk, rst_n, scan_en, test_mode, then       M5     x 51.516 to 58.812, 0.384 apart
+       scan_in[k], scan_out[k], k = 32 to 39
+South  scan_in[k], scan_out[k], k = 0 to 31,      M5     x 230.988 to 248.028, 0.24 apart
+       then k = 40 to 43
+Face   VDD, VSS supply straps over the die        M7     section 3.1
+=====  =========================================  =====  ====================================
+
+Every west and east pin lies below 170 um, inside the span of the partitions
+in both outlines. A pin-by-pin comparison of the two DEFs finds the 334
+west, east and south pins identical, and the 114 north pins at the same x,
+layer and size on the lower north edge of revision B.
+
+1.3 Layers and keep-outs
+------------------------
+
+The top routes on M1 to M7 (clocks on M4 to M7) and the partitions on M1
+to M6, with their supply pins on M6 under the top's M7 straps. The final
+DEFs of the tops hold no shape above M7, so M8 and M9 over the slice are
+the chip's, for its supply mesh (section 3) and its own wires. Each level's
+abstract blocks every layer it uses over the whole die, so the chip cannot
+route on M1 to M7 inside the slice.
+
+The slice keeps no margin inside its die, and no shape reaches past it.
+The top's rows start at the west edge and one row (0.27 um) above the south
+edge, and end 0.006 um short of the east edge and 0.41 um (A) or 0.3 um (B)
+below the north edge. Supply shapes are cut back to the die, so the M7
+straps start at y = 0. Every cell, pin, wire and via of each level lies
+inside its die, and each GDS outline equals its LEF size (section 6.3).
+The chip must keep the kit's spacing rules across the boundary to an
+abutting block. No pin keep-out is defined, so each pin must be met on its
+layer and track from outside.
 
 2 Clocks
 ========
 
-``axi_clk`` must be ``clk`` divided by two, with its rising edges on rising
-edges of ``clk``. The slice times the two as one synchronous pair, with at
-most 20 ps of skew between the ``clk`` and ``axi_clk`` pins in either
-direction. The chip's clock tree must hold that skew at the slice's
-boundary, since a larger skew breaks hold on the crossing between the AXI
-slave and the register file.
+2.1 Clock pins
+--------------
 
-In test mode the chip's clock unit must bypass its divider, so both clock
-pins carry the 100 MHz shift clock. A chain on ``axi_clk`` would otherwise
-receive half the shift pulses.
+``clk`` enters on the south edge at x = 51.516 um and ``axi_clk`` on the
+north edge at x = 61.02 um. ``axi_clk`` must be ``clk`` divided by two, with
+its rising edges on rising edges of ``clk`` (specification, section 7.1).
+The slice assumes at most 20 ps of skew between the two pins, either way,
+which the constraints add to the uncertainty of every path between the
+clocks (55 ps for setup and 28 ps for hold, against 35 and 8 ps).
 
-3 Resets
-========
+2.2 Insertion delay
+-------------------
 
-``rst_n`` is asynchronous and may be of any width. The slice synchronizes
-it and stretches it to at least four ``clk`` cycles. ``axi_rst_n`` must
-follow the AXI rule for ARESETn and be synchronous to ``axi_clk``. Either
-reset may be applied alone, with the effects given in the specification
-(section 7).
+The clock skew check (``make clock-skew``) times the flat slice on the
+hand-off netlists and SPEF with propagated clocks, from the clock pin to
+the registers' clock pins (ps). The groups row takes all four instances.
 
-4 Traffic
-=========
+======  =======  =============  ======  =====================  =====================
+Corner  Clock    Registers      Count   A: min / mean / max    B: min / mean / max
+======  =======  =============  ======  =====================  =====================
+SS      clk      top            1,342   579.4 / 609.0 / 625.5  572.9 / 592.9 / 608.3
+SS      clk      groups         12,852  583.5 / 596.3 / 620.0  550.2 / 571.5 / 614.7
+SS      clk      window former  3,434   556.4 / 565.1 / 591.7  563.5 / 572.5 / 595.8
+SS      axi_clk  top            86      648.3 / 650.4 / 651.9  650.6 / 652.0 / 653.8
+TT      clk      top            1,342   422.6 / 442.2 / 452.1  414.6 / 430.1 / 442.8
+TT      clk      groups         12,852  428.7 / 440.0 / 459.3  404.4 / 418.2 / 447.0
+TT      clk      window former  3,434   409.3 / 418.3 / 439.1  415.1 / 421.9 / 439.7
+TT      axi_clk  top            86      449.0 / 451.0 / 452.9  451.2 / 452.9 / 454.8
+FF      clk      top            1,342   328.7 / 344.9 / 353.3  322.8 / 335.6 / 346.4
+FF      clk      groups         12,852  337.1 / 348.2 / 365.6  318.7 / 328.7 / 349.1
+FF      clk      window former  3,434   323.6 / 332.6 / 349.4  327.8 / 334.0 / 348.8
+FF      axi_clk  top            86      334.7 / 337.2 / 339.2  337.2 / 338.9 / 340.9
+======  =======  =============  ======  =====================  =====================
 
-The slice accepts a beat in every cycle while it runs and returns no ready
-signal. Beats presented while it is in reset, idle, starting or draining are
-dropped. ``out_valid`` is ``in_valid`` of the accepted beat delayed by
-exactly 290 cycles on every lane, which the slice recombiner can rely on in
-both outlines. Software reads the figure from the ``LATENCY`` register.
+The check holds each partition's mean within 54.5 ps of the top's, and
+passes with differences from -43.9 to +6.3 ps (A) and -33.4 to +1.4 ps (B).
+The top's ``axi_clk`` mean lies 41.4, 8.8 and -7.7 ps after its ``clk``
+mean at SS, TT and FF in revision A, and 59.1, 22.8 and 3.3 ps after it in
+revision B. The revisions' means differ by up to 24.8 ps (the groups at SS,
+earlier in B), so the chip's tree should be balanced on the figures of the
+revision it carries.
 
-After a core reset the slice loads its default table in about 260 cycles.
-Software then writes the start-up tables (``TABLE`` words 128 to 255), the
-thresholds and the per-lane step sizes, and sets ``CTRL.ENABLE``. The
-start-up copy takes under 300 cycles, after which ``STATUS.RUNNING`` is
-set.
+2.3 Port budgets
+----------------
 
-5 Views
+The port budgets count from the mean clock arrival at the slice's own
+registers, not from its clock pins. Once the tree is built, the constraints
+name, with ``-reference_pin``, the clock pin of the top's register nearest
+the mean at every corner, and the sign-off reads them again on its own
+extraction. All ports are timed to the rising edge of their clock, and
+every input is driven by a BUFx4_ASAP7_75t_R.
+
+=============================  =======  ==========================================  ========  =========
+Ports                          Clock    Max (ps)                                    Min (ps)  Load (fF)
+=============================  =======  ==========================================  ========  =========
+in_valid, in_data (west)       clk      input 560                                   0
+out_valid, out_data (east)     clk      output 500                                  0         5
+s_axi_* inputs, axi_rst_n      axi_clk  input 1250                                  0
+s_axi_* outputs                axi_clk  output 1250                                 0         10
+scan_in[0:42], scan_out[0:42]  clk      560 in, 500 out (func), 4000 (shift)        0         10
+scan_in[43], scan_out[43]      axi_clk  560 in, 500 out (func), 4000 (shift)        0         10
+rst_n                          none     1250 to the synchronizer                    no hold
+=============================  =======  ==========================================  ========  =========
+
+When the chip's tree brings the clock to the equalizer's registers at the
+slice's mean arrival, the equalizer has 560 ps from that edge to the west
+pins, clock-to-output and wire included. The decisions reach the east pins
+at least 500 ps before the next ``clk`` edge at the slice's registers,
+which leaves those 500 ps to the recombiner. Inputs must hold until the
+edge (a -min of 0).
+
+The sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3 report
+the mean arrival that the budgets counted from (ps).
+
+============  =======  =================  =================  =================
+Run           Clock    SS                 TT                 FF
+============  =======  =================  =================  =================
+mlse_slice-A  clk      620.6              452.4              354.2
+mlse_slice-A  axi_clk  651.3              451.9              337.8
+mlse_slice-B  clk      608.0              443.5              347.3
+mlse_slice-B  axi_clk  653.6              454.1              339.9
+============  =======  =================  =================  =================
+
+These lie 0.6 to 15.1 ps above the clock skew check's means for the top's
+registers, each session having its own extraction. The port skew
+(port_skew_ns) is 17.5 ps (A) and 18.5 ps (B).
+
+3 Power
 =======
 
-Each level is delivered with its GDS, routed database, abstract LEF,
-Liberty views at the slow, typical and fast corners, netlist, SPEF and the
-constraints of both modes. A group's Liberty view is written for one corner
-per session, so the fast view carries the fast clock-to-output delays. The
-four groups are one hardened block placed four times.
+3.1 Supply feed
+---------------
+
+The top's supply pins are its vertical M7 straps, 0.544 um wide, a VSS and
+a VDD strap 0.256 um apart every 3.6 um (centres at x = 3.0 + 3.6k um and
+3.8 + 3.6k um), and one pair over the west strip (x = 1.68 and 0.848 um),
+70 of each rail. They run from y = 0 to the top of the core (225.999 um
+in A, 207.909 um in B), the west pair to 213.712 um (A) or 196.432 um (B).
+The LEF adds the west ends of the M1 and M2 rails and M6 stripes to the
+supply pins. Each partition is fed where the M7 straps cross its M6 pins.
+
+The chip must cross every M7 strap with an M8 strap of the same rail at
+most every 21.6 um (specification, section 11). A mesh of that pitch with
+0.544 um straps takes about 5% of M8. The drop figures take horizontal M8
+straps at exactly that pitch, VDD at y = 5.4 + 21.6k um and VSS at y = 16.2
++ 21.6k um, and treat the crossings as ideal supplies (769 VDD and 700 VSS
+points in A, 699 and 630 in B). The chip's own drop down to them comes on
+top.
+
+3.2 Drop and power
+------------------
+
+Figures from the sign-off runs of commit 384ffc3 named below. Power is that
+of the run test=workload in functional mode at TT (power_mw rows of
+runs/signoff.csv). Drop is static, as a share of the 0.7 V supply.
+
+=============  =================  =================  =================  =====
+Run            Power (mW)         VDD drop           VSS drop           Limit
+=============  =================  =================  =================  =====
+mlse_group-A   26.54              0.50%              0.50%              1%
+mlse_group-B   26.55              0.49%              0.50%              1%
+mlse_window-A  62.85              0.28%              0.29%              1%
+mlse_window-B  62.77              0.29%              0.28%              1%
+mlse_slice-A   171.01             1.36%              1.54%              2%
+mlse_slice-B   170.91             1.49%              1.67%              2%
+=============  =================  =================  =================  =====
+
+The top's power is the whole slice's and counts each partition at its own
+run's power (169.00 of 171.01 mW in A, 168.96 of 170.91 mW in B). Its worst
+drop lies at the middle of u_group2's M6 pins on VDD and of u_group3's on
+VSS, 10.8 mV (A) and 11.7 mV (B) on VSS. A group and the top add up to at
+most 2.17% (VSS, revision B), against the specification's 3% per rail
+(section 9). The memories are stand-in models whose power is only what
+their Liberty views state, and activity comes from a run without cell
+delays, so these figures are estimates without glitch power.
+
+4 Resets and test
+=================
+
+4.1 Resets
+----------
+
+Either reset may be applied alone (specification, sections 7.2 and 7.3).
+
+=========  =====  =====================================================================
+Port       Edge   Kind and effect
+=========  =====  =====================================================================
+rst_n      south  Asynchronous, active low, any width. Synchronized by two flops on
+                  ``clk`` and stretched to at least 4 cycles. Flushes the datapath,
+                  clears the configuration, ``CTRL.ENABLE`` and the statistics,
+                  restarts the table initialization and returns the group tables to
+                  the default. Samples are dropped. The AXI slave holds its ready
+                  signals low and answers an accepted access with SLVERR.
+axi_rst_n  north  Synchronous to ``axi_clk``, active low, by the AXI rule for ARESETn.
+                  Returns the AXI slave to idle at the first edge and leaves
+                  configuration and traffic untouched. Ready stays low until the
+                  core holds no pending access. A pending read's reply is discarded,
+                  and a write already passed to the core completes.
+=========  =====  =====================================================================
+
+4.2 Scan chains
+---------------
+
+Scan flops are stitched by place within each level, and no chain mixes the
+clocks (specification, section 8). SDFH flops have only an inverted output,
+so the data inverts at every stage and a chain of odd length returns its
+pattern inverted at ``scan_out``. Lengths are those reported by the
+placement stage and are the same in both revisions.
+
+=========  =======  ========================  ======  ==================================
+Level      Clock    Slice ports               Chains  Flops per chain
+=========  =======  ========================  ======  ==================================
+u_group g  clk      scan_in/out[8g to 8g+7]   8 each  400 (chains 0, 4), 401 others
+u_window   clk      scan_in/out[32 to 39]     8       427 (chains 0, 2, 5), 428 others
+top        clk      scan_in/out[40 to 42]     3       446
+top        axi_clk  scan_in/out[43]           1       86
+=========  =======  ========================  ======  ==================================
+
+Chain c of group g is on ``scan_in[8g + c]`` and ``scan_out[8g + c]``. The
+longest chain holds 446 flops, against the specification's 600.
+
+4.3 Shift mode
+--------------
+
+In test mode the chip's clock unit bypasses its divider, so ``clk`` and
+``axi_clk`` both carry the 100 MHz shift clock and chain 43 sees every
+pulse. The shift constraints time both clocks at 10 ns with the same 20 ps
+of pin skew, hold ``scan_en``, ``test_mode``, ``rst_n`` and ``axi_rst_n`` at
+1 (so both resets must stay inactive while shifting), and give the scan
+pins 4 ns of input and output delay against their own clock. ``test_mode``
+is 0 in functional mode and no logic reads it, since the clock gates open
+on ``scan_en``. Capture is not timed as a mode of its own.
+
+The scan shift check (``make scan-shift-all``), which traces the chains of
+each level's final netlist and shifts a pattern through them in a bench,
+passes at every level of both revisions with the lengths and polarities of
+section 4.2. The flat timing check (``make flat-timing``) meets shift setup
+by 5.40 ns (A) and 5.38 ns (B) at SS and hold by 10.9 ps (A) and 9.3 ps (B)
+at FF. The sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3
+report a shift setup slack of 5.45 ns (A) and 5.46 ns (B) at SS and a hold
+slack of 10.9 ps (A) and 9.0 ps (B) at FF.
+
+5 Operation and spare cells
+===========================
+
+5.1 Traffic, latency and registers
+----------------------------------
+
+The slice accepts a beat in every ``clk`` cycle while it runs, returns no
+ready signal and drops beats in reset, idle, start-up and drain.
+``out_valid`` in cycle n + 290 equals the ``in_valid`` of accepted beat n
+on every lane in both outlines (specification, section 3.2). The testbench
+of the sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3
+measured 290 cycles as both the smallest and the largest latency.
+
+After a core reset, software writes the start-up tables (``TABLE`` words
+128 to 255), the thresholds and the step sizes and sets ``CTRL.ENABLE``.
+The start-up copy takes under 300 cycles. The register map, responses and
+ordering rules are those of the interface description (Ports, registers and
+ordering rules of the slice), sections 3 and 4, and ``LATENCY`` reads 290.
+
+5.2 Spare cells
+---------------
+
+Every level holds four regions of spare cells, placed after global
+placement. A region is a TIELOx1 cell and, beside it, twelve gates (two
+INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, a NAND3x1, an
+AOI21x1 and an OAI21x1) and one SDFHx1 flop, all _ASAP7_75t_R cells. Every
+gate input is on the region's tie net (spare_N_low) and the outputs are
+open. The flop's D, SI and SE are tied low, its QN is open and its clock is
+on a leaf of the level's ``clk`` tree, at the top too. The spare flops join
+no scan chain. Their tie cell places (the west end of each region) are read
+from the final DEFs, in the level's own um.
+
+===========  ======  =================  =================  =========================
+Level        Region  Revision A         Revision B         Band
+===========  ======  =================  =================  =========================
+mlse_group   0       (18.9, 24.3)       (18.792, 21.87)    trellises
+mlse_group   1       (53.082, 24.3)     (52.542, 21.87)    trellises
+mlse_group   2       (88.182, 24.3)     (88.344, 21.87)    traceback
+mlse_group   3       (154.278, 24.03)   (154.386, 21.87)   decision channel
+mlse_window  0 to 3  (19.98, 18.09),    (19.98, 18.09),    lane logic of lanes
+                     (19.98, 55.62),    (19.926, 55.89),   0 to 3, beside the
+                     (20.034, 154.17),  (19.98, 136.35),   lane's banks
+                     (19.98, 191.7)     (19.926, 173.88)
+mlse_slice   0       (59.994, 222.48)   (59.994, 202.77)   north (register) strip
+mlse_slice   1       (179.982, 222.48)  (179.982, 202.77)  north (register) strip
+mlse_slice   2       (242.514, 51.57)   (240.516, 46.71)   east (merge) strip
+mlse_slice   3       (242.514, 154.71)  (240.516, 140.4)   east (merge) strip
+===========  ======  =================  =================  =========================
+
+A metal-only change disconnects a spare's inputs from its tie net and
+routes the new connections on M1 to M6 in a partition or M1 to M7 at the
+top. The layout's repairs were not allowed to size or remove the spares. A
+spare flop needs no new clock wire but stays off the chains unless the
+change stitches it. A change inside mlse_group reaches all four groups.
+
+6 Hand-off views
+================
+
+6.1 Folder
+----------
+
+``make handoff`` writes a folder ``HANDOFF_DIR/LEVEL`` for each level
+(build/handoff by default, build/handoff-B with ``REVISION=B``), with its
+logs in ``HANDOFF_DIR/work``. It takes the final layouts as they stand,
+never starts a layout stage and stops on a missing one. Each level's folder
+holds the files below.
+
+=========================================  ===============================================================
+File                                       Contents
+=========================================  ===============================================================
+LEVEL.gds                                  final GDS, the top's with the partitions' own GDS
+LEVEL.lef                                  abstract with size, pins and straps, every layer in use blocked
+LEVEL.v                                    final netlist, without fillers
+LEVEL.spef                                 parasitics extracted from the final database
+LEVEL_slow.lib, _typical.lib, _fast.lib    timing views at SS, TT and FF
+LEVEL_func.sdc, _shift.sdc                 constraints of both modes, as in constraints/
+=========================================  ===============================================================
+
+``HANDOFF_DIR/MANIFEST`` names the revision, the commit (marked "with
+local changes" when the design files differ from it) and the layouts, and
+lists a sha256 checksum of every view. ``HANDOFF_LAYOUT`` (an absolute
+path), ``HANDOFF_REVISION`` and ``HANDOFF_DIR`` can also be set on their
+own. The one SPEF serves every corner, since the kit's extraction rules
+hold one model. Its couplings, kept by net pairs, count as grounded in a
+timer that does not keep them. The netlists hold tap cells
+(TAPCELL_ASAP7_75t_R) that have no Liberty view.
+
+6.2 Liberty views
+-----------------
+
+The partitions' views are those of the layout flow, on which the top was
+built. The top's are written by the hand-off from the routed database, one
+corner a session, on extracted wires and with the built tree, and read the
+partitions' views of the same corner. Their constraints are the functional
+ones without ``set_driving_cell``, which the model would otherwise count
+into every arc from an input. The OCV derate is left to the level above,
+and the scan enable stays free, so the scan paths are kept.
+
+No view has a timing arc for ``test_mode``, which no logic reads (section
+4.3), and the top's have none for the 19 AXI inputs that the slice never
+reads (``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_awprot``,
+``s_axi_arprot``, ``s_axi_wdata[31:24]``, ``s_axi_wstrb[3]``). The read-back
+lists the unread ports of each level in
+``HANDOFF_DIR/work/readback/LEVEL_unread.txt``, and its model logs count 20
+ports without a timed path at the top.
+
+6.3 Read-back check
+-------------------
+
+``make check-handoff`` (with ``REVISION=B`` for revision B) compares each
+level's LEF with its Liberty views and its GDS, times each level's model
+alone and times the top's netlist on the partitions' LEF and Liberty views.
+It passes on both hand-offs. Every LEF holds the Liberty views' signal pins
+with the same directions, plus VDD and VSS. The slow, typical and fast views
+state a nom_voltage of 0.63, 0.7 and 0.77 V, and every LEF pin shape is
+drawn and labelled in the GDS. Below, the clk insertion (slow / typical /
+fast) is each view's clock tree arc at the middle of its table, and the
+shapes are the LEF pin shapes checked against the GDS.
+
+===========  ===  ===========  ===========  ==========================  =======  ======
+Level        Rev  LEF (um)     Signal pins  clk insertion (ps)          GDS=LEF  Shapes
+===========  ===  ===========  ===========  ==========================  =======  ======
+mlse_group   A    170 x 48.6   153          286.03 / 208.78 / 163.84    yes      175
+mlse_group   B    170 x 43.8   153          257.67 / 184.66 / 141.62    yes      173
+mlse_window  A    48 x 210     666          269.88 / 200.56 / 158.77    yes      764
+mlse_window  B    48 x 192     666          259.8 / 191.46 / 150.85     yes      754
+mlse_slice   A    249 x 226.4  448          638.18 / 472.32 / 377.19    yes      2,366
+mlse_slice   B    249 x 208.2  448          629.67 / 461.88 / 362.42    yes      2,224
+===========  ===  ===========  ===========  ==========================  =======  ======
+
+The SRAM cells (fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64)
+are empty in the GDS, because the kit's SRAMs are abstract models without
+layout. Each model, timed alone, has a timed path at every port except the
+unread ones of section 6.2. The top's netlist on its partitions' views
+meets every check with no violation (worst slack in ps, A / B).
+
+=====  =================  ===========  ==========
+Mode   Setup, slow        Hold, slow   Hold, fast
+=====  =================  ===========  ==========
+func   39.9 / 83.3        36.9 / 17.5  10.9 / 9.3
+shift  5,406.6 / 5,400.1  36.9 / 20.1  10.9 / 9.3
+=====  =================  ===========  ==========
+
+Before commit 67c4e33 the top's M7 strap pins reached 9 nm below the south
+edge, past the LEF size, which the check reports as a fault. The target
+``make check-handoff-bad`` reads back four damaged copies (a LEF pin
+removed, the fast view replaced by the slow one, the Liberty cell renamed,
+the GDS moved 1 um), each of which must fail and name its fault. It is not
+part of ``make signoff``. Run on the hand-offs of both outlines of this
+build, every damaged copy failed with its fault named.

@@ -83,3 +83,15 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-22,56b57ba,mlse_slice,revB-cts,119.3,0,7.1,,,1065
 2026-12-22,56b57ba,mlse_slice,revB-groute,114.3,0,11.7,0,,1172
 2026-12-22,56b57ba,mlse_slice,revB-final,132.1,0,14.1,0,0,1192
+2026-12-23,384ffc3,mlse_group,final,47.7,0,13.7,,0,3198
+2026-12-23,384ffc3,mlse_window,final,138.8,0,14.8,,0,2312
+2026-12-23,384ffc3,mlse_slice,placed,67.1,0,20.0,,,975
+2026-12-23,384ffc3,mlse_slice,cts,44.5,0,7.5,,,1057
+2026-12-23,384ffc3,mlse_slice,groute,30.7,0,8.2,0,,1155
+2026-12-23,384ffc3,mlse_slice,final,39.9,0,11.0,,0,1171
+2026-12-23,384ffc3,mlse_group,revB-final,45.4,0,10.2,,0,3181
+2026-12-23,384ffc3,mlse_window,revB-final,199.1,0,15.3,,0,2286
+2026-12-23,384ffc3,mlse_slice,revB-placed,86.4,0,19.9,,,971
+2026-12-23,384ffc3,mlse_slice,revB-cts,81.1,0,8.7,,,1071
+2026-12-23,384ffc3,mlse_slice,revB-groute,75.6,0,10.3,0,,1171
+2026-12-23,384ffc3,mlse_slice,revB-final,83.3,0,9.3,,0,1191

@@ -32,37 +32,37 @@ mlse_group-B,wire_length_um,105202
 mlse_slice-A,bench_cycles,14729
 mlse_slice-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice-A,bench_latency_cycles,290
-mlse_slice-A,cell_area_um2,1162.46
-mlse_slice-A,core_area_um2,56270.2
+mlse_slice-A,cell_area_um2,1171.12
+mlse_slice-A,core_area_um2,56202.9
 mlse_slice-A,die_area_um2,56373.6
 mlse_slice-A,excepted_endpoints,2
 mlse_slice-A,exceptions,8
-mlse_slice-A,hold_slack_ns,0.010666
+mlse_slice-A,hold_slack_ns,0.010921
 mlse_slice-A,latency_spread_cycles,0
 mlse_slice-A,max_delays_ns,1.25
 mlse_slice-A,period_ns,1.25
-mlse_slice-A,power_mw,170.901
-mlse_slice-A,setup_slack_ns,0.068924
-mlse_slice-A,synth_cells,5378
+mlse_slice-A,power_mw,171.01
+mlse_slice-A,setup_slack_ns,0.052391
+mlse_slice-A,synth_cells,5283
 mlse_slice-A,timed_endpoints,7419
-mlse_slice-A,wire_length_um,80048.9
+mlse_slice-A,wire_length_um,81000
 mlse_slice-B,bench_cycles,14729
 mlse_slice-B,bench_lane_decisions_per_kcycle,6000
 mlse_slice-B,bench_latency_cycles,290
-mlse_slice-B,cell_area_um2,1192.41
-mlse_slice-B,core_area_um2,51765.9
+mlse_slice-B,cell_area_um2,1190.94
+mlse_slice-B,core_area_um2,51698.6
 mlse_slice-B,die_area_um2,51841.8
 mlse_slice-B,excepted_endpoints,2
 mlse_slice-B,exceptions,8
-mlse_slice-B,hold_slack_ns,0.014192
+mlse_slice-B,hold_slack_ns,0.008997
 mlse_slice-B,latency_spread_cycles,0
 mlse_slice-B,max_delays_ns,1.25
 mlse_slice-B,period_ns,1.25
-mlse_slice-B,power_mw,170.92
-mlse_slice-B,setup_slack_ns,0.151904
-mlse_slice-B,synth_cells,5378
+mlse_slice-B,power_mw,170.908
+mlse_slice-B,setup_slack_ns,0.103096
+mlse_slice-B,synth_cells,5283
 mlse_slice-B,timed_endpoints,7419
-mlse_slice-B,wire_length_um,76871.2
+mlse_slice-B,wire_length_um,77161.7
 mlse_window-A,bench_cycles,14729
 mlse_window-A,bench_lane_decisions_per_kcycle,6000
 mlse_window-A,bench_latency_cycles,290
