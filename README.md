@@ -20,65 +20,76 @@ The picture is the routed top of revision A, made by `make picture-top`.
 
 ## Status
 
-Revision A is **signed off**: the whole sign-off runs `mlse_group-A` and
-`mlse_window-A` of commit 29b4341 (whose partition layouts and RTL are
-unchanged since, and whose power and drop checks were run again with the
-feed points of commit b962f07) and `mlse_slice-A` of commit b962f07 each end
-SIGNOFF PASS (27, 27 and 30 checks), with `signoff/pending` empty. Revision
-B is laid out to GDS from the same netlists, passes `check-revision`, and is
-signed off too: `mlse_group-B` and `mlse_window-B` of commit 29b4341 (power
-and drop run again with the new feed points) and `mlse_slice-B` of commit
-b962f07 each end SIGNOFF PASS (top setup +151.9 ps, hold +14.2 ps, drop
-1.67% on VSS).
+Version 1.0 (release notes in doc/release_notes.rst). Both outlines are
+**signed off** at every level. `make signoff`, run from a clean checkout of
+commit 384ffc3 with an empty build folder, rebuilt every level of both
+outlines from the RTL and ended with SIGNOFF PASS in all six whole runs
+(`mlse_group-A`, `mlse_window-A`, `mlse_slice-A`, `mlse_group-B`,
+`mlse_window-B`, `mlse_slice-B`: 27, 27, 30, 27, 27 and 30 checks), and
+every project check of both outlines passed. `make release` then applied
+the release bars to the same layouts, and all six runs passed them (28, 28,
+31, 28, 28 and 31 checks). `signoff/pending` is empty. The
+figures below are those of that build, recorded in `runs/signoff.csv`
+(run record runs/2026-12-23-release.rst).
 
-The table below compares the specification's targets with the figures of
-revision A. Figures come from those whole runs (recorded in
-`runs/signoff.csv`, run record runs/2026-12-22-closure-revA.rst), the final
-stage reports of the layouts of commit b962f07, and the project's own
-scripts named in the last column.
+The table below compares the specification's targets with both outlines.
+Timing is the worst functional slack at SS (setup) and FF (hold) with 5%
+OCV, and drop the worse rail at the workload.
 
-| Target (revision A) | Measured | Source |
-|---|---|---|
-| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +55.0 ps group, +150.1 ps window, +68.9 ps top | whole sign-off runs |
-| hold at FF with 8 ps uncertainty | +13.6 ps group, +14.3 ps window, +10.7 ps top | the same runs |
-| flat timing of the whole slice, both modes | func SS setup +47.7 ps, FF hold +11.2 ps, shift met; partition skew means −28.6 to +25.0 ps against the 54.5 ps bound | `make flat-timing clock-skew` |
-| six decisions per lane per cycle | 6000 lane decisions per 1000 cycles | bench run `workload` (sign-off bench figures) |
-| fixed latency, at most 300 cycles | 290 cycles on every symbol of every lane | bench run `workload` |
-| about 116,000 placed cells, 21 SRAMs | 116,249 cells (4 x 22,927 + 15,963 + 8,578), 21 SRAMs | final stage reports |
-| SLVT at most 32% of cells | 0.1% group, 0.6% window, 0.1% top | `scripts/vt_share.py` on the final netlists |
-| utilization 50% per partition | 49.5% group, 49.7% window | `make check-final-group`, `check-final-window` |
-| die of the 50% outline, at most 57,000 um2 | 249 x 226.4 um, 56,374 um2 | goal `die_area_um2` of mlse_slice-A |
-| channels at most 12 um | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 8.400 | `make check-final-top` |
-| scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | `make check-final-*` |
-| static IR drop within 3% per rail (1% partition, 2% top) | 0.50% group, 0.29% window, 1.54% top, worse rail | sign-off check `ir` (partitions: `--only power,ir` with the feed points of commit b962f07) |
-| DRC and LVS clean | pass at every level | sign-off checks `drc`, `lvs` |
-| revision B: same west, east, south pins; north pins in order; height at most 92% of A; partitions at most 56%; channels at most 10 um | `check-revision` passes: 334 pins kept, 114 north pins in order, height 91.96%, utilization 54.7% group and 54.0% window, channels east 10.000 and north 5.200 um | `make check-revision` |
+| Target | Revision A | Revision B | Source |
+|---|---|---|---|
+| 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +55.0 ps group, +150.1 ps window, +52.4 ps top | +60.4 ps, +202.8 ps, +103.1 ps | whole sign-off runs |
+| hold at FF with 8 ps uncertainty | +13.6 ps group, +14.3 ps window, +10.9 ps top | +11.9 ps, +14.9 ps, +9.0 ps | the same runs |
+| flat timing of the whole slice, both modes | func SS setup +39.9 ps, FF hold +10.9 ps, shift met | +45.4 ps, +9.3 ps, shift met | `make flat-timing` |
+| clock skew between partitions and top | means −43.9 to +6.3 ps against the 54.5 ps bound | −33.4 to +1.4 ps | `make clock-skew` |
+| six decisions per lane per cycle | 6000 lane decisions per 1000 cycles | 6000 | bench run `workload` of each run |
+| fixed latency, at most 300 cycles | 290 cycles on every symbol of every lane | 290, cycle for cycle the same | bench run `workload` of each run |
+| about 116,000 placed cells, 21 SRAMs | 116,269 cells (4 x 22,927 + 15,963 + 8,598), 21 SRAMs | 114,878 (4 x 22,639 + 15,648 + 8,674) | sign-off figure `placed_cells` |
+| SLVT at most 32% of cells | 0.1% group, 0.6% window, 0.1% top | 0.1%, 1.4%, 0.0% | `scripts/vt_share.py` on the final netlists |
+| utilization 50% per partition (B: at most 56%) | 49.5% group, 49.7% window | 54.7%, 54.0% | sign-off figure `utilisation_pct` |
+| near-square die, 50% outline at most 57,000 um2 | 249 x 226.4 um, 56,374 um2 | 249 x 208.2 um (91.96% of A's height) | goal `die_area_um2`; `make check-revision` |
+| channels at most 12 um (B: 10 um) | west 8.976 um (plus a 3.024 um buffer strip), east 12.000, north 8.400 | east 10.000, north 5.200 | `make check-final-top`, `check-revision` |
+| scan chains of at most 600 flops | longest 401 group, 428 window, 446 top | the same | `make check-final-*`, `scan-shift-all` |
+| static IR drop within 3% per rail (1% partition, 2% top) | 0.50% group, 0.29% window, 1.54% top | 0.50%, 0.29%, 1.67% | sign-off check `ir` |
+| DRC, LVS, antennas, routing | clean at every level | clean | sign-off checks |
+| revision B: west, east and south pins at A's places, north pins in order | | 334 pins kept, 114 north pins in order | `make check-revision` |
+| hand-off views read back | LEF, Liberty and GDS of every level agree; top on its partitions' views met | the same | `make check-handoff` |
 
-What is open: no sign-off item. The hand-off views, the integration notes
-and release 1.0 are the next work. Two mutants of the top (98 and 110)
-survive the bench; each changes nothing at any port, as the testbench notes
-(section 6) argue. Every level holds four regions of spare cells for metal-
-only changes (specification, section 11).
+What is open: no sign-off item. The limits of the work are listed in the
+release notes (section 3): two top mutants (98 and 110) survive the bench,
+each changing nothing at any port (testbench notes, section 6); the SRAMs
+are the kit's abstract models, typical-only and without layout, so every
+figure that involves them is an estimate; sign-off's DRC samples each
+level's GDS, and the kit's whole deck on a whole partition GDS did not
+finish in 50 minutes; capture mode is not timed as a mode of its own; the
+congestion maps are estimates from the global route's guides. Every level
+holds four regions of spare cells for metal-only changes (integration
+notes, section 5.2).
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make check` | the checks of every landing, as CI runs them (`.ci/run` calls it) |
-| `make signoff` | every level from RTL to GDS, both partitions' views, the sign-off command on each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of every level under `build/handoff/` |
+| `make signoff` | both outlines from RTL to GDS, the sign-off command on every level and outline (figures recorded), and the project's own checks on both |
+| `make release` | the sign-off command with its release bars on every level and outline |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF and SDC of every level under `build/handoff/` (`REVISION=B`: `build/handoff-B/`), with a manifest of the commit |
+| `make check-handoff` | reads the hand-off views back: LEF against Liberty and GDS, each model timed alone, the top timed on its partitions' views |
 | `make bench` | the slice testbench on the RTL, every run |
 
 The project needs the sign-off command `signoff` (version 1.6d), which
 judges every level, and the tools named in [tools/README.rst](tools/README.rst),
 which also says which tool runs each step. `build/` may be a link to a
-cache folder, and every result can be rebuilt from the committed files.
+cache folder, and every result can be rebuilt from the committed files:
+`make signoff` from an empty build takes about two and a half hours on 15
+cores, most of it in the six sign-off runs, and `make release` as long
+again for the runs alone.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (ports, registers, ordering rules), design review, floorplan, integration notes |
+| `doc/` | specification, interface (ports, registers, ordering rules), design review, floorplan, integration notes, release notes |
 | `rtl/`, `macros/` | the RTL, one module per file, and the SRAM models with the macros' LEF pins |
 | `model/`, `tb/` | the bit-exact reference model and the self-checking testbench |
 | `constraints/` | the constraints of each level in functional and scan shift modes |
