@@ -86,6 +86,18 @@ KIT_CELL_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 # The SRAMs are fakes without a layout, so their cells stay empty
 GDS_ALLOW_EMPTY := fake.*
 
+# GDS of the final DEF in folder $(1) of level $(2), with the layouts $(3)
+# and LEFs $(4) of the partitions it holds
+merge_gds = $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/final.lyt --reference-dir $(1) \
+	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(4) && \
+	cd $(CURDIR) && mkdir -p $(1)/logs && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz \
+	  -rd design_name=$(2) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(KIT_CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=$(1)/final.gds -rd tech_file=$(1)/final.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+	  || (rm -f $(1)/final.gds; tail -n 20 $(1)/logs/gds.log; exit 1)
+
 # ----------------------------------------------------------------------------
 # Stages, pictures and checks of one level
 # ----------------------------------------------------------------------------
@@ -161,15 +173,7 @@ $(LAYOUT)/$(1)/$(1)_congestion.png: $(LAYOUT)/$(1)/groute.odb flow/common/conges
 # The DEF is written by the final stage's recipe, so make may not see it
 # renewed; the database that the recipe names is what the GDS follows
 $(LAYOUT)/$(1)/final.gds: $(LAYOUT)/$(1)/final.odb $(LAYOUT)/$(1)/final.def $(3)
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $(LAYOUT)/$(1)/final.lyt --reference-dir $(LAYOUT)/$(1) \
-	  --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEF) $(4)
-	cd $(CURDIR) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(GDS_TOOL) -zz \
-	  -rd design_name=$(1) -rd in_def=$(LAYOUT)/$(1)/final.def \
-	  -rd in_files="$(KIT_CELL_GDS) $(3)" -rd seal_file= -rd layer_map= \
-	  -rd out_file=$(LAYOUT)/$(1)/final.gds -rd tech_file=$(LAYOUT)/$(1)/final.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/$(1)/logs/gds.log 2>&1 \
-	  || (rm -f $(LAYOUT)/$(1)/final.gds; tail -n 20 $(LAYOUT)/$(1)/logs/gds.log; exit 1)
+	$(call merge_gds,$(LAYOUT)/$(1),$(1),$(3),$(4))
 
 check-floorplan-$(1): $(LAYOUT)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --revision $(REVISION) --level $(1) --build $(LAYOUT)/$(1)

@@ -4,7 +4,7 @@
 
 # Included by the Makefile, which sets BUILD, the levels and, for each
 # level L, FILES_L (its RTL), BLACKBOXES_L, SYNTH_VIEWS_L (timing views of
-# the black boxes, where they exist) and SDC_L_func.
+# the black boxes) and SDC_L_func.
 
 SYNTH         ?= gatesyn
 EQUIV         ?= eqcheck
@@ -47,7 +47,7 @@ CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .SECONDEXPANSION:
 
-$(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) tools/synth.tcl
+$(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) $$(SYNTH_VIEWS_$$*) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synthesis of $* (log in $(@D)/synth.log)"
 	SYNTH_TOP=$* \
