@@ -23,10 +23,13 @@ DESIGN_mlse_group  := designs/mlse_group.json
 
 design_field = $(shell $(PYTHON) scripts/design_field.py $(1) $(2))
 
-# The top is synthesized with its partitions as black boxes, timed by the
-# slow views of their layouts once these exist.
+# The top is synthesized with its partitions as black boxes, timed by
+# committed copies of the slow views of their revision A layouts, so that
+# its netlist does not depend on what the build folder holds. make
+# synth-views renews the copies, and the top's sign-off compares them with
+# the views just built.
 BLACKBOXES_mlse_slice  := mlse_window mlse_group
-SYNTH_VIEWS_mlse_slice  = $(wildcard $(BUILD)/mlse_window/mlse_window_slow.lib $(BUILD)/mlse_group/mlse_group_slow.lib)
+SYNTH_VIEWS_mlse_slice := macros/partitions/mlse_window_slow.lib macros/partitions/mlse_group_slow.lib
 EXTRA_CLOCKS_mlse_slice := axi_clk
 
 define level_variables
@@ -62,6 +65,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include tools/power.mk
 -include tools/handoff.mk
+-include tools/eco.mk
 
 # ------------------------------------------------------------------------------
 # RTL and bench
@@ -90,6 +94,14 @@ synth-group:  $(SYNTH_NETLIST_mlse_group)
 synth-window: $(SYNTH_NETLIST_mlse_window)
 synth-top:    $(SYNTH_NETLIST_mlse_slice)
 synth: synth-group synth-window synth-top cells
+
+# Copies of the partitions' slow views for the top's synthesis
+.PHONY: synth-views
+synth-views: $(BUILD)/mlse_window/mlse_window_slow.lib $(BUILD)/mlse_group/mlse_group_slow.lib
+	@mkdir -p macros/partitions
+	for view in $^; do \
+	  { echo "/* Copy of the revision A layout's slow view of $$(basename $$view _slow.lib), written by make synth-views; the top's synthesis reads it */"; \
+	    cat $$view; } > macros/partitions/$$(basename $$view); done
 
 # Cells of each level and of the slice, and the SLVT share of each level
 cells: $(SYNTH_NETLIST_mlse_group) $(SYNTH_NETLIST_mlse_window) $(SYNTH_NETLIST_mlse_slice)

@@ -61,6 +61,7 @@ step scan-shift-bad make scan-shift-bad
 
 # Synthesis of every level, with the cell counts and the SLVT share
 step synth make synth
+step synth-frozen make check-synth-frozen
 
 # Layout of the group through global placement, and its equivalence
 if [ -f tools/layout.mk ]; then

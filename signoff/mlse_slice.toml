@@ -81,6 +81,16 @@ gds = "$layout/mlse_group/final.gds"
 report = "build/signoff/mlse_group-$outline/report.json"
 lib = { slow = "$layout/mlse_group/mlse_group_slow.lib", typical = "$layout/mlse_group/mlse_group_typical.lib", fast = "$layout/mlse_group/mlse_group_fast.lib" }
 
+# The copies of the partitions' slow views that the top's synthesis reads
+# are those of the revision A layouts
+[[rebuilt]]
+committed = "macros/partitions/mlse_window_slow.lib"
+built = "build/mlse_window/mlse_window_slow.lib"
+
+[[rebuilt]]
+committed = "macros/partitions/mlse_group_slow.lib"
+built = "build/mlse_group/mlse_group_slow.lib"
+
 # Memories inside the partitions
 [[macro]]
 name = "fakeregfile_128x64"
