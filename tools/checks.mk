@@ -51,26 +51,58 @@ RESET_CHECK_SEED  ?= 1
 RESET_CHECK_CYCLES ?= 400
 RESET_CHECK_BUG   := tests/cases/reset_check_bad.patch
 
-# $(1) folder, $(2) root of a patched copy or empty, $(3) extra judge options.
+# Routed netlists in place of the RTL: the top's first, then the partitions'
+# (mlse_window, mlse_group). Left empty, the check runs on the RTL.
+RESET_CHECK_NETLISTS ?=
+reset_check_netlists := $(strip $(RESET_CHECK_NETLISTS))
+RESET_CHECK_DIR      ?= $(CHECKS_DIR)/reset_check$(if $(reset_check_netlists),_netlist)
+
+# The netlist bad case ties off the reset of the register behind this output.
+# axi_rst_n is active low, so its pins are tied to their released value.
+RESET_CHECK_CUT_OUTPUT   := s_axi_bvalid
+RESET_CHECK_CUT_RESET    := axi_rst_n
+RESET_CHECK_CUT_RELEASED := 1
+
+# CHECK_CELL_MODELS below, named by its path because a prerequisite is
+# expanded as the rule is read
+reset_check_cells := $(CHECKS_DIR)/cells/liberty_cells.v
+
+# $(1) folder, $(2) extra judge options.
 # Poppy runs four-state. The RTL's own concurrent assertions are left out
 # (--no-assert): in four states their 'disable iff (reset)' does not hold
 # while the reset is still unknown in the first cycles, which is not what
 # this check judges.
+define reset_check_sim
+	@command -v $(POPPY) > /dev/null || { echo "reset-check: $(POPPY) is not installed"; exit 1; }
+	status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1)/files.f --top $(RESET_CHECK_TOP) \
+	  --seed $(RESET_CHECK_SEED) --threads $(CHECK_THREADS) --no-assert +cycles=$(RESET_CHECK_CYCLES) \
+	  > $(1)/sim.log 2>&1 || status=$$?; \
+	$(PYTHON) scripts/reset_check.py judge --log $(1)/sim.log --status $$status $(2)
+endef
+
+# RTL: $(1) folder, $(2) root of a patched copy or empty, $(3) extra judge options
 define reset_check_run
 	@mkdir -p $(1)
 	$(PYTHON) scripts/reset_check.py files --rtl $(RESET_CHECK_RTL) \
 	  --models $(CHECK_MACROS) $(CHECK_ICG_MODEL) --bench $(RESET_CHECK_BENCH) \
 	  $(if $(2),--root $(2)) --out $(1)/files.f
-	@command -v $(POPPY) > /dev/null || { echo "reset-check: $(POPPY) is not installed"; exit 1; }
-	status=0; timeout $(CHECK_TIMEOUT) $(POPPY) sim -f $(1)/files.f --top $(RESET_CHECK_TOP) \
-	  --seed $(RESET_CHECK_SEED) --threads $(CHECK_THREADS) --no-assert +cycles=$(RESET_CHECK_CYCLES) \
-	  > $(1)/sim.log 2>&1 || status=$$?; \
-	$(PYTHON) scripts/reset_check.py judge --log $(1)/sim.log --status $$status $(3)
+	$(call reset_check_sim,$(1),$(3))
 endef
 
-# No control output of the slice's RTL is unknown once reset has acted
-reset-check:
-	$(call reset_check_run,$(CHECKS_DIR)/reset_check,,)
+# Netlists: $(1) folder, $(2) netlists, $(3) extra judge options. The cell
+# models are those of the scan shift check, with its clock gate and physical
+# cells (support_cells.v), and the bench is the RTL's, whose scan_en and
+# test_mode stay low.
+define reset_check_netlist_run
+	@mkdir -p $(1)
+	$(PYTHON) scripts/reset_check.py netlist-files --netlists $(2) \
+	  --models $(CHECK_CELL_MODELS) $(CHECK_MACROS) --bench $(RESET_CHECK_BENCH) --out $(1)/files.f
+	$(call reset_check_sim,$(1),$(3))
+endef
+
+# No control output of the slice is unknown once reset has acted
+reset-check: $(if $(reset_check_netlists),$(reset_check_cells))
+	$(if $(reset_check_netlists),$(call reset_check_netlist_run,$(RESET_CHECK_DIR),$(reset_check_netlists),),$(call reset_check_run,$(RESET_CHECK_DIR),,))
 
 # The same check on a copy of the RTL with a planted bug: must fail
 reset-check-bad:
@@ -79,6 +111,20 @@ reset-check-bad:
 	head -1 $(RESET_CHECK_BUG)
 	patch -p1 -d $(CHECKS_DIR)/reset_check_bad/copy < $(RESET_CHECK_BUG)
 	$(call reset_check_run,$(CHECKS_DIR)/reset_check_bad,$(CHECKS_DIR)/reset_check_bad/copy,--expect-unknown s_axi_bvalid)
+
+# The netlist check on a copy of the top netlist whose register behind
+# RESET_CHECK_CUT_OUTPUT has lost its reset: must fail on that output
+.PHONY: reset-check-netlist-bad
+reset_check_bad_dir := $(if $(reset_check_netlists),$(RESET_CHECK_DIR)_bad,$(CHECKS_DIR)/reset_check_netlist_bad)
+
+reset-check-netlist-bad: $(if $(reset_check_netlists),$(reset_check_cells))
+	@test -n "$(reset_check_netlists)" || { echo "reset-check-netlist-bad: give RESET_CHECK_NETLISTS, the top's netlist first"; exit 1; }
+	@rm -rf $(reset_check_bad_dir) && mkdir -p $(reset_check_bad_dir)
+	$(PYTHON) scripts/reset_check.py cut-reset --netlist $(firstword $(reset_check_netlists)) \
+	  --models $(CHECK_CELL_MODELS) --output $(RESET_CHECK_CUT_OUTPUT) --reset $(RESET_CHECK_CUT_RESET) \
+	  --released $(RESET_CHECK_CUT_RELEASED) --out $(reset_check_bad_dir)/mlse_slice_cut.v
+	$(call reset_check_netlist_run,$(reset_check_bad_dir),$(reset_check_bad_dir)/mlse_slice_cut.v \
+	  $(wordlist 2,$(words $(reset_check_netlists)),$(reset_check_netlists)),--expect-unknown $(RESET_CHECK_CUT_OUTPUT))
 
 # ------------------------------------------------------------------------------
 # Cell models for gate-level simulation

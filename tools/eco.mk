@@ -19,7 +19,7 @@ ECO_SYNTH    := $(BUILD)/eco/synth
 ECO_LAYOUT   := $(LAYOUT)/eco
 ECO_TOP      := $(ECO_LAYOUT)/mlse_slice
 ECO_HANDOFF  := $(BUILD)/handoff-eco$(if $(filter A,$(REVISION)),,-$(REVISION))
-ECO_CHECKS   := $(BUILD)/checks-eco$(if $(filter A,$(REVISION)),,-$(REVISION))
+ECO_CHECK_DIR   := $(BUILD)/checks-eco$(if $(filter A,$(REVISION)),,-$(REVISION))
 
 eco_sources  := $(wildcard rtl/*.sv model/*.sv tb/*.sv) design.json
 
@@ -110,7 +110,7 @@ eco-start: $(ECO_TOP)/start.v
 # ------------------------------------------------------------------------------
 
 eco_make = $(MAKE) --no-print-directory REVISION=$(REVISION) HANDOFF_LAYOUT=$(abspath $(ECO_LAYOUT)) \
-  HANDOFF_DIR=$(ECO_HANDOFF) LAYOUT_BUILD=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_CHECKS)
+  HANDOFF_DIR=$(ECO_HANDOFF) LAYOUT_BUILD=$(ECO_LAYOUT) CHECKS_DIR=$(ECO_CHECK_DIR)
 
 eco-handoff: $(ECO_TOP)/final.gds
 	$(eco_make) handoff
@@ -131,3 +131,12 @@ eco-checks: $(ECO_TOP)/final.gds
 eco-check-revision:
 	$(PYTHON) scripts/check_floorplan.py --revision B --build $(BUILD)/revB/eco \
 	  --reference $(BUILD)/eco --stage final
+
+# The four-state reset check on the changed top's netlist with the
+# partitions' netlists, and its bad case: the same netlists with the reset
+# of the register behind s_axi_bvalid cut, which must fail
+eco_reset_netlists = $(ECO_TOP)/final.v $(LAYOUT)/mlse_window/final.v $(LAYOUT)/mlse_group/final.v
+
+eco-reset-check: $(ECO_TOP)/final.v
+	$(eco_make) reset-check RESET_CHECK_NETLISTS="$(eco_reset_netlists)"
+	$(eco_make) reset-check-netlist-bad RESET_CHECK_NETLISTS="$(eco_reset_netlists)"
