@@ -165,29 +165,34 @@ check:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every level of both outlines from synthesis to GDS, the partitions' views
-# before the top, then the sign-off command on each level and outline, one
-# at a time, and the project's own checks on each outline. A failing step
-# does not stop the others; the target fails at the end if any did. The
-# runs' figures go to runs/signoff.csv.
-OUTLINE_CHECKS := handoff check-handoff check-final-group check-final-window check-final-top \
-                  scan-shift-all flat-timing clock-skew
+# Every level of both outlines from synthesis to GDS, with release 1.1's
+# metal-only change of each top, the partitions' views before the tops,
+# then the sign-off command on each level and outline, one at a time, and
+# the project's own checks on each outline. A failing step does not stop
+# the others; the target fails at the end if any did. The runs' figures go
+# to runs/signoff.csv.
+OUTLINE_CHECKS     := handoff check-handoff check-final-group check-final-window check-final-top \
+                      scan-shift-all flat-timing clock-skew
+OUTLINE_ECO_CHECKS := eco-start eco-check-handoff eco-checks eco-reset-check
+SIGNOFF_RUNS       := $(LEVELS) mlse_slice_eco
 
 signoff:
 	@status=0; \
 	for revision in A B; do \
-	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top || status=1; \
+	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top \
+	    eco-src eco-synth eco-gds eco-picture || status=1; \
 	done; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --record || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  $(SIGNOFF) run signoff/$$run.toml --record || status=1; \
 	done; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  $(SIGNOFF) run signoff/$$run.toml -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
 	done; \
-	$(MAKE) check-revision || status=1; \
-	$(MAKE) reset-check || status=1; \
+	for target in check-synth-frozen check-revision eco-check-revision reset-check; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
 	for revision in A B; do \
-	  for target in $(OUTLINE_CHECKS); do \
+	  for target in $(OUTLINE_CHECKS) $(OUTLINE_ECO_CHECKS); do \
 	    $(MAKE) REVISION=$$revision $$target || status=1; \
 	  done; \
 	done; \
@@ -195,15 +200,18 @@ signoff:
 
 # The release bars on every level and outline, on the layouts of make
 # signoff and against the figures that it recorded. Each run keeps its
-# reports apart, under build/release.
+# reports apart, under build/release. RELEASE_RUNS=mlse_slice_eco limits
+# them to the changed tops.
+RELEASE_RUNS ?= $(SIGNOFF_RUNS)
+
 release:
 	@status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --release --out $(BUILD)/release/$$level-A || status=1; \
+	for run in $(RELEASE_RUNS); do \
+	  $(SIGNOFF) run signoff/$$run.toml --release --out $(BUILD)/release/$$run-A || status=1; \
 	done; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -D outline=B -D layout=$(BUILD)/revB --release \
-	    --out $(BUILD)/release/$$level-B || status=1; \
+	for run in $(RELEASE_RUNS); do \
+	  $(SIGNOFF) run signoff/$$run.toml -D outline=B -D layout=$(BUILD)/revB --release \
+	    --out $(BUILD)/release/$$run-B || status=1; \
 	done; \
 	exit $$status
 
