@@ -215,7 +215,7 @@ value across an AXI reset.
 | 0x004         | STATUS            | RO     | 0           | [0] RUNNING, [1] STARTING,          |
 |               |                   |        |             | [2] DRAINING, [3] TABLE_READY       |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x008         | ID                | RO     | 0x4D4C0102  | constant                            |
+| 0x008         | ID                | RO     | 0x4D4C0103  | constant                            |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x00C         | ERASURES          | RO     | 0           | accepted erased beats, wraps        |
 +---------------+-------------------+--------+-------------+-------------------------------------+
@@ -223,7 +223,7 @@ value across an AXI reset.
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x014         | LATENCY           | RO     | 290         | latency in cycles                   |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x020 + 4l    | LANE_CFG[l]       | RW     | 0x00000006  | [3:0] MU, [8] ADAPT                 |
+| 0x020 + 4l    | LANE_CFG[l]       | RW     | 0x00000106  | [3:0] MU, [8] ADAPT                 |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x030 + 4l    | LANE_THR[l]       | RW     | 0x004000C0  | [7:0] T0, [15:8] T1, [23:16] T2     |
 +---------------+-------------------+--------+-------------+-------------------------------------+
@@ -324,3 +324,23 @@ below.
 | Core reset while an access is pending     | SLVERR for that access; ready signals   |
 |                                           | low until the core reset ends.          |
 +-------------------------------------------+-----------------------------------------+
+
+5 Revisions
+===========
+
+Release 1.1 changes two reset values of release 1.0 by a metal-only change
+of the top. The partitions, the ports and every other register are
+unchanged, and software tells the two apart by ``ID``. The table below
+lists the values that differ.
+
++---------+-------------+----------------------+-------------------------------------+
+| Release | ``ID``      | ``LANE_CFG[l]`` reset| Behaviour after a core reset        |
++=========+=============+======================+=====================================+
+| 1.0     | 0x4D4C0102  | 0x00000006           | The estimator holds its tables      |
+|         |             |                      | until software sets ``ADAPT``.      |
++---------+-------------+----------------------+-------------------------------------+
+| 1.1     | 0x4D4C0103  | 0x00000106           | The estimator adapts every lane     |
+|         |             |                      | from the first start-up.            |
++---------+-------------+----------------------+-------------------------------------+
+
+An AXI reset alone leaves ``LANE_CFG`` as written in both releases.

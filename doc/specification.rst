@@ -394,9 +394,12 @@ clock unit bypasses its divider in test mode.
 ``rst_n`` is asynchronous and active low. It is synchronized in the core
 domain, and the synchronized reset is stretched to at least 4 ``clk``
 cycles, so the AXI slave always samples it. All resets inside the slice are
-synchronous. The core reset flushes the datapath, clears the configuration
-and ``CTRL.ENABLE``, clears the statistics, restarts the table
-initialization and returns every group's tables to the default.
+synchronous. The core reset flushes the datapath, returns the
+configuration registers to their reset values (interface description,
+section 3) and so clears ``CTRL.ENABLE``, clears the statistics, restarts
+the table initialization and returns every group's tables to the default.
+``LANE_CFG[l].ADAPT`` resets to 1 on every lane, so the estimator adapts
+from the first start-up after a core reset without a configuration write.
 
 While the core is in reset, the AXI slave holds its ready signals low. An
 access that it accepted before it saw the reset is answered with SLVERR, so
@@ -593,3 +596,15 @@ against shares of 1%, 1% and 2%.
 The RTL is frozen at commit 67ebb6d, after the first whole sign-off runs of
 every level. From there on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded in the run records.
+
+13 Revisions
+============
+
+Release 1.0 reset ``LANE_CFG[l].ADAPT`` to 0 and read 0x4D4C0102 from
+``ID``. Release 1.1 sets ``ADAPT`` on a core reset and reads 0x4D4C0103, so
+that software can tell the metal revision. The change is made in the top's
+register file alone, by a metal-only change of the released layouts
+through the top's spare cells (integration notes, section 5.2). The frozen
+RTL of release 1.0 stays as it is, and the RTL, model and testbench of 1.1
+are a patch on a copy of it. Latency, throughput and every port are
+unchanged.
