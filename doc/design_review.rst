@@ -176,3 +176,32 @@ after the outline change, each from a failing run or check.
 |     | meet a block abutting on the south. Found by |          |                                              |                                 |
 |     | the hand-off read-back.                      |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+4 Release 1.1
+=============
+
+The faults below were found in the review of release 1.0 and in the work on
+release 1.1, each with the case that shows it.
+
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No. | Failing case                                 | Severity | Fix                                          | Covered by                      |
++=====+==============================================+==========+==============================================+=================================+
+| D1  | The top's synthesis read the partitions'     | serious  | The top's synthesis reads committed copies   | ``make check-synth-frozen`` in  |
+|     | slow views only where the build folder       |          | of the partitions' revision A slow views,    | CI and ``make signoff`` (fails  |
+|     | already held them, and did not depend on     |          | a declared input; ``make synth-views``       | on the 5,383-cell netlist);     |
+|     | them. An earlier build gave 5,383 cells and  |          | renews them and sign-off's ``rebuilt``       | sign-off ``rebuilt`` of         |
+|     | a mean top insertion of 439 ps, the clean    |          | check compares them with the views just      | mlse_slice; run record          |
+|     | build 5,288 cells and 609 ps, and CI a       |          | built. An empty build, CI and make signoff   | 2026-12-23-eco                  |
+|     | third netlist without views.                 |          | give the clean build's netlist (sha256       |                                 |
+|     |                                              |          | 249851c5).                                   |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| D2  | The top's cells picture showed only the      | minor    | The picture draws the top's cells, its clock | the pictures                    |
+|     | partitions' abstracts: the top's 8,600 cells |          | tree and its spare regions in colours of     | ``mlse_slice-A-cells`` and      |
+|     | and its spare regions were under a pixel     |          | their own, and the spares that a metal-only  | ``-B-cells`` in doc/layout, the |
+|     | each and were not drawn.                     |          | change used in red.                          | ``picture:`` lines of its log   |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| D3  | The bench took the expected ``ID`` from the  | minor    | The bench of release 1.1 writes out the      | bench runs ``reset_access``,    |
+|     | RTL package, so a wrong ``ID`` in the RTL    |          | expected ``ID`` and ``LANE_CFG`` reset       | ``registers`` and               |
+|     | passed every run. A copy of the 1.1 RTL with |          | values.                                      | ``reset_adapt`` of the patched  |
+|     | the old ``ID`` passed the 1.0 bench.         |          |                                              | copy                            |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

@@ -637,7 +637,8 @@ The sign-off's figures of revision B are in the run record
 -------------
 
 The pictures of these layouts stand in doc/layout/, one set for each
-revision (REV is A or B).
+revision (REV is A or B). The top's are those of release 1.1, whose change
+is metal only.
 
 +-------------------------------+----------------------------------------------+
 | Picture                       | Shows                                        |
@@ -648,8 +649,13 @@ revision (REV is A or B).
 |                               | are drawn as their abstracts.                |
 +-------------------------------+----------------------------------------------+
 | mlse_group-REV-cells.png,     | The same level with cells and macros alone,  |
-| mlse_window-REV-cells.png,    | without wires.                               |
-| mlse_slice-REV-cells.png      |                                              |
+| mlse_window-REV-cells.png     | without wires.                               |
++-------------------------------+----------------------------------------------+
+| mlse_slice-REV-cells.png      | The top's own cells in green and its clock   |
+|                               | tree in yellow, each at least a pixel, over  |
+|                               | the partitions drawn light. Spare cells are  |
+|                               | cyan markers drawn enlarged, and the spares  |
+|                               | that release 1.1 uses are red.               |
 +-------------------------------+----------------------------------------------+
 | mlse_group-REV-congestion.png | For each gcell of 0.57 um, the share of the  |
 |                               | M2 to M6 tracks that the global route's      |

@@ -311,6 +311,9 @@ measured 290 cycles as both the smallest and the largest latency.
 
 After a core reset, software writes the start-up tables (``TABLE`` words
 128 to 255), the thresholds and the step sizes and sets ``CTRL.ENABLE``.
+From release 1.1 ``ADAPT`` is set on every lane by the core reset, so the
+estimator adapts from the first start-up unless software clears it, and
+``ID`` reads 0x4D4C0103 (0x4D4C0102 in release 1.0).
 The start-up copy takes under 300 cycles. The register map, responses and
 ordering rules are those of the interface description (Ports, registers and
 ordering rules of the slice), sections 3 and 4, and ``LATENCY`` reads 290.
@@ -350,6 +353,12 @@ routes the new connections on M1 to M6 in a partition or M1 to M7 at the
 top. The layout's repairs were not allowed to size or remove the spares. A
 spare flop needs no new clock wire but stays off the chains unless the
 change stitches it. A change inside mlse_group reaches all four groups.
+
+Release 1.1 uses two gates of the top's region 0, in both outlines: the
+OR2x2 spare_0_8 drives the four ADAPT registers' shared write term with the
+core reset, and the AND2x2 spare_0_7 clears the read term of bit 0 when
+``ID`` is read. Their nets run on M1 to M6. The other 54 spare gates and
+flops of the top, and every spare of the partitions, are still free.
 
 6 Hand-off views
 ================

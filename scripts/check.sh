@@ -48,6 +48,10 @@ for level in mlse_slice mlse_window mlse_group; do
   step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
+# The patched copy of release 1.1: its design description, bench and coverage
+step eco-src make eco-src
+step design-mlse_slice_eco signoff run signoff/mlse_slice_eco.toml --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-mlse_slice_eco"
+
 # Mutants of every level, and the faults planted in the top's own modules
 for level in mlse_group mlse_window mlse_slice; do
   step "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$BUILD/signoff-ci/mutants-$level"
