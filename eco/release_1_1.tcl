@@ -350,5 +350,10 @@ puts $channel "\n# worst slack (ps): item, setup SS before, after, hold FF befor
 foreach {item setup_before hold_before} $before {item_after setup_after hold_after} $after {
   puts $channel [format "%-44s %8s %8s %8s %8s" $item $setup_before $setup_after $hold_before $hold_after]
 }
+foreach net [list $adapt_set $read_id] {
+  set pin [net_driver_pin $net]
+  puts $channel [format "%-44s %8s %8s %8s %8s" "net [$net getName]" new [slack_through $pin max ss] \
+    new [slack_through $pin min ff]]
+}
 close $channel
 puts "eco: [llength $touched] nets routed again, DRC $drc_count, antennas $antennas"
