@@ -357,7 +357,8 @@ change stitches it. A change inside mlse_group reaches all four groups.
 Release 1.1 uses two gates of the top's region 0, in both outlines: the
 OR2x2 spare_0_8 drives the four ADAPT registers' shared write term with the
 core reset, and the AND2x2 spare_0_7 clears the read term of bit 0 when
-``ID`` is read. Their nets run on M1 to M6. The other 54 spare gates and
+``ID`` is read. The change moved wires and vias on M1 to M6 only; V6 and
+M7 are as released. The other 54 spare gates and
 flops of the top, and every spare of the partitions, are still free.
 
 6 Hand-off views

@@ -33,8 +33,8 @@ gds = "$layout/eco/mlse_slice/final.gds"
 
 # Only wires and vias change: the cells, their places, fill and the clock
 # tree are those of the released top, and so are its pins and outline. The
-# change routes its nets on M1 to M6 with the vias between them, so V6 and
-# M7, which hold the supply straps and their pins, stay as released.
+# change moves wires and vias on M1 to M6 only, and V6 and M7, which hold
+# the supply straps and their pins, stay as released.
 [frozen]
 start = "$layout/mlse_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
