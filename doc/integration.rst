@@ -9,6 +9,9 @@ it to the equalizer slice while every west, east and south pin stays in
 place. Both are built from the same netlists and signed off at every level.
 Figures are those of ``make signoff`` run from a clean checkout of commit
 384ffc3: its layouts, its sign-off runs and the project's checks on them.
+A clean build of commit 822e380 reproduced them and added version 1.1's
+metal-only change of the top (section 5, and the specification's section
+13), whose figures are the same.
 The tools of each step are listed in tools/README.rst.
 
 1 Outline and pins
@@ -383,6 +386,15 @@ LEVEL.spef                                 parasitics extracted from the final d
 LEVEL_slow.lib, _typical.lib, _fast.lib    timing views at SS, TT and FF
 LEVEL_func.sdc, _shift.sdc                 constraints of both modes, as in constraints/
 =========================================  ===============================================================
+
+Version 1.1's views come from ``make eco-handoff`` (with ``REVISION=B``
+for revision B), which writes the same files into build/handoff-eco and
+build/handoff-eco-B from the changed tops and the partitions of version
+1.0. The changed top's LEF, pins, outline and clock tree are those of 1.0,
+so an integration of 1.0 takes 1.1's views in their place without any other
+change. Their read-back (``make eco-check-handoff``) passed on both
+outlines in the clean build of commit 822e380, with the clk insertions of
+the table in section 6.3.
 
 ``HANDOFF_DIR/MANIFEST`` names the revision, the commit (marked "with
 local changes" when the design files differ from it) and the layouts, and

@@ -2,7 +2,67 @@
  release_notes.rst  Releases of the MLSE detector slice
 ==============================================================================
 
-1 Version 1.0
+1 Version 1.1
+=============
+
+Version 1.1 is version 1.0 with two reset values changed by a metal-only
+change of the top in both outlines. ``LANE_CFG[l].ADAPT`` resets to 1, so
+``LANE_CFG[l]`` resets to 0x00000106 and the estimator adapts from the
+first start-up after a core reset, and ``ID`` reads 0x4D4C0103
+(specification, section 13; interface description, section 5). The
+partitions, the ports, the pins and the outlines are those of version 1.0.
+
+The frozen RTL, bench and layout scripts of version 1.0 are unchanged, so
+``make`` still rebuilds its databases. The RTL, model and bench of 1.1 are
+the patch eco/release_1_1.patch on a copy, and the layout change is the
+script eco/release_1_1.tcl on 1.0's final top of each outline. It
+reconnects two spare gates of the top's region 0 (an OR2x2 and an AND2x2)
+and reroutes seven nets on M1 to M6; no cell is added, removed, moved or
+sized. Sign-off's ``frozen`` check compares each changed top with 1.0's:
+ports, clock tree, placement, base layers with the fill, pins, pin order,
+outline, V6 and M7 are unchanged.
+
+It was built by ``make signoff`` from a clean checkout of commit 822e380
+with an empty build folder. That build reproduced version 1.0: its
+netlists of synthesis, and the netlist and SPEF of each top that the change
+started from, have 1.0's checksums (section 5). The commit that carries
+these notes adds to 822e380 documents, records, pictures, CI steps and a
+report line of the change's script, which left the changed layouts as they
+were (same DEF checksums). The table below gives the whole runs of the
+changed tops; the partitions' runs of the same build are those of version
+1.0, figure for figure.
+
++------------------+--------------+-------------+-----------+---------------+------------+
+| Run              | Whole run    | Setup (ps)  | Hold (ps) | Drop (% of    | Release    |
+|                  | (checks)     |             |           | 0.7 V)        | bars       |
++==================+==============+=============+===========+===============+============+
+| mlse_slice_eco-A | PASS (31)    | +52.4       | +11.0     | 1.54          | PASS (32)  |
++------------------+--------------+-------------+-----------+---------------+------------+
+| mlse_slice_eco-B | PASS (31)    | +103.1      | +9.0      | 1.67          | PASS (32)  |
++------------------+--------------+-------------+-----------+---------------+------------+
+
+Setup is the worst functional slack at SS and hold the worst at FF, drop
+the worse rail at the workload. Besides the checks of version 1.0's top,
+each run proved the changed netlist equal to the patched RTL synthesized
+again (``equiv``) and to the patched RTL (``rtl``), ran the patched bench
+(ten runs), its coverage (99.1% of lines, 98.6% of branches) and its
+mutants (30 of 30, and 18 of 20 in control logic) on the patched copy, and
+held the change to its goals: no cell added, removed, moved or sized, and
+7 nets rerouted. Flat timing, clock skew, the scan shift through every
+chain, the four-state reset check on the routed netlists, the floorplan
+check, the revision check and the read-back of the hand-off passed on both
+changed tops (run record 2026-12-23-eco).
+
+The deliverables of version 1.1 are those of 1.0 with the changed tops:
+``make eco-handoff`` (with ``REVISION=B`` for revision B) writes
+build/handoff-eco and build/handoff-eco-B with a MANIFEST each, and ``make
+eco-check-handoff`` reads them back. The manifests of the clean build stand
+in eco/release_1_1_A.manifest and eco/release_1_1_B.manifest. They differ
+from version 1.0's in the top's GDS, netlist, SPEF and Liberty views, and
+in the partitions' GDS files only by the dates in their records; the
+partitions' other views are 1.0's.
+
+2 Version 1.0
 =============
 
 Version 1.0 is the slice at full size in both outlines, signed off at every
@@ -40,7 +100,7 @@ and read back by ``make check-handoff`` (integration notes, section 6). The
 routed databases stay in the build folder and are rebuilt by
 ``make signoff``.
 
-2 Changes since the RTL freeze
+3 Changes since the RTL freeze
 ==============================
 
 The RTL has not changed since its freeze at commit 67ebb6d (specification,
@@ -87,7 +147,7 @@ the checks, in the order in which they were made.
 | checks, scan spare cases                     |                                               |
 +----------------------------------------------+-----------------------------------------------+
 
-3 Known limitations
+4 Known limitations
 ===================
 
 The items below are open or were not run. None of them stands in
@@ -113,8 +173,22 @@ The items below are open or were not run. None of them stands in
   the scan shift check has its own good and bad cases; the one in the
   floorplan check has none.
 * The congestion maps are estimates drawn from the global route's guides.
+* The change's script of version 1.1 finds its gates by the form of the
+  released netlists (an AO21 with a write term that the four ADAPT
+  registers share, an OAI22 at bit 0 of the read register) and stops on
+  any other form, so it serves these databases only.
+* No mutant of the patched copy's draw falls on the ADAPT reset. Copies
+  with the old ``ID``, the old ADAPT reset, an AXI reset wired into the
+  register file, ADAPT ignored and the model's old reset were each run
+  once against the 1.1 bench and failed it; they are not kept as faults.
+* The bench's test that the tables move asks for one level and one
+  crosstalk word a lane; the words' values are compared with the model
+  separately.
+* The bad case of the netlist reset check cuts only a reset that comes
+  from a port (``axi_rst_n`` at ``s_axi_bvalid``). It does not check that
+  the partitions' netlists belong to the top's outline.
 
-4 Checksums of release 1.0
+5 Checksums of release 1.0
 ==========================
 
 The MANIFEST files of release 1.0's hand-off are listed below, as ``make

@@ -102,3 +102,103 @@ through eco_read_id        new, 702.2           new, 58.2            new, 693.6 
 The longest change costs 109.3 ps of setup slack (the write term of
 revision A, which now runs to the spare and back, about 50 um each way).
 The top's worst paths are elsewhere, so its figures did not move.
+
+5 Clean build and sign-off
+==========================
+
+``make -j3 signoff`` ran from a clean checkout of commit 822e380 with an
+empty build folder, from 08:28 to 11:46 UTC, and ended without a failed
+step. Its netlists of synthesis have release 1.0's checksums, and its
+hand-offs of version 1.0 equal release 1.0's manifests in every view but
+the six GDS files, which differ only in the dates of their library and
+cell records (a comparison with those dates zeroed gave equal checksums for
+all six). The changed tops of that build have the same netlists and DEFs
+as those of the change's development build. The eight whole runs, one at a
+time and with ``--record``, all ended SIGNOFF PASS, and the partitions' and
+1.0 tops' figures equal those of runs/signoff.csv before the run, so only
+the rows of mlse_slice_eco-A and -B were added::
+
+    SIGNOFF PASS mlse_group-A: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mlse_window-A: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mlse_slice-A: 31 passed; not applicable: frozen, antenna, record
+    SIGNOFF PASS mlse_slice_eco-A: 31 passed; not applicable: antenna, faults, record
+    SIGNOFF PASS mlse_group-B: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mlse_window-B: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mlse_slice-B: 31 passed; not applicable: frozen, antenna, record
+    SIGNOFF PASS mlse_slice_eco-B: 31 passed; not applicable: antenna, faults, record
+
+Excerpts of mlse_slice_eco-A::
+
+    PASS  frozen       9 of 9 items passed, 114 s
+    PASS  goals        9 of 9 items passed, 0 s
+            cells_added 0 (at most 0), cells_removed 0, cells_moved 0, cells_resized 0
+            nets_rerouted 7 (at most 7)
+    PASS  equiv        6 of 6 items passed, 78 s
+    PASS  rtl          6 of 6 items passed, 157 s
+    PASS  mutants      3 of 3 items passed, 898 s
+            all: 100 % (at least 85), 30 of 30 caught; control: 90 % (at least 70), 18 of 20 caught
+    PASS  ir           2 of 2 items passed, 1031 s
+            drop/VDD 1.3606 % (at most 2); drop/VSS 1.539 % (at most 2)
+    figures: bench_lane_decisions_per_kcycle=6000 bench_latency_cycles=290 setup_slack_ns=0.052391 hold_slack_ns=0.010984
+
+The top's figures are those of version 1.0's top to the last digit, since
+its worst paths do not run through the change. The project's checks of the
+changed tops in the same build are listed below; they all passed.
+
++-------------------------------+------------------------------+------------------------------+
+| Check                         | Revision A                   | Revision B                   |
++===============================+==============================+==============================+
+| Start against 1.0's hand-off  | netlist and SPEF equal       | netlist and SPEF equal       |
++-------------------------------+------------------------------+------------------------------+
+| Flat timing, func             | setup +39.9 ps at SS, hold   | setup +45.4 ps, hold +9.3 ps |
+|                               | +11.0 ps at FF               |                              |
++-------------------------------+------------------------------+------------------------------+
+| Flat timing, shift            | setup +5.40 ns, hold +11.0 ps| setup +5.38 ns, hold +9.3 ps |
++-------------------------------+------------------------------+------------------------------+
+| Clock skew, partition means   | -43.9 to +6.3 ps             | -33.5 to +1.4 ps             |
+| against the top's (54.5 ps)   |                              |                              |
++-------------------------------+------------------------------+------------------------------+
+| Scan shift, top with its      | 44 chains of 86 to 446 flops | the same                     |
+| partitions                    |                              |                              |
++-------------------------------+------------------------------+------------------------------+
+| Four-state reset check on the | 9 outputs known; the cut     | the same                     |
+| routed netlists, bad case     | reset of s_axi_bvalid caught |                              |
++-------------------------------+------------------------------+------------------------------+
+| Hand-off read-back            | PASS                         | PASS                         |
++-------------------------------+------------------------------+------------------------------+
+| Floorplan check of the final  | PASS                         | PASS, and revision B's pins  |
+| top                           |                              | at revision A's places       |
++-------------------------------+------------------------------+------------------------------+
+
+CI (``.ci/run`` with an empty HOME) passed 27 of 27 steps in a clean
+worktree of commit 82359cd; its top netlist of synthesis now equals the
+clean build's.
+
+6 Release runs
+==============
+
+``make release RELEASE_RUNS=mlse_slice_eco`` applied the release bars to
+both changed tops of the same build. Both ended SIGNOFF PASS, the record
+check among them (the main figures within 2% of the ones just recorded)::
+
+    SIGNOFF PASS mlse_slice_eco-A: 32 passed; not applicable: antenna, faults
+    SIGNOFF PASS mlse_slice_eco-B: 32 passed; not applicable: antenna, faults
+
+A command left waiting from earlier in the session started a second
+``make release`` at the same moment, so the two runs went side by side
+instead of one at a time: the second's run of revision A stopped at once
+(its folder was in use) and it went on to revision B while the first ran
+revision A, whose loop was then stopped so that it would not run B again.
+The machine had 26 GB free throughout, and the sampled DRC took 3,566 s
+and 3,407 s against about 2,300 s alone. The partitions and version 1.0's
+tops were not run with the release bars again; their release runs of
+version 1.0's build stand (run record 2026-12-23-release).
+
+7 Not run
+=========
+
+The kit's whole DRC deck on the whole GDS was not run; sign-off's sampled
+deck stands, as for version 1.0. The damaged hand-off cases of
+``check-handoff-bad`` were not run on the changed tops' hand-offs. The
+planted faults of version 1.0's top are not listed in the changed top's
+configuration, since they patch the frozen RTL and not the copy.

@@ -95,3 +95,5 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,384ffc3,mlse_slice,revB-cts,81.1,0,8.7,,,1071
 2026-12-23,384ffc3,mlse_slice,revB-groute,75.6,0,10.3,0,,1171
 2026-12-23,384ffc3,mlse_slice,revB-final,83.3,0,9.3,,0,1191
+2026-12-23,822e380,mlse_slice,eco-final,39.9,0,11.2,,0,1171
+2026-12-23,822e380,mlse_slice,revB-eco-final,83.3,0,9.3,,0,1191
