@@ -149,6 +149,14 @@ $(CHECK_CELL_MODELS): tools/checks.mk
 	  || { tail -20 $(@D)/yosys.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 
+# The same check on the routed netlists of one outline, with its bad case
+.PHONY: reset-check-netlist
+reset_routed_netlists := $(foreach level,mlse_slice mlse_window mlse_group,$(LAYOUT_BUILD)/$(level)/final.v)
+
+reset-check-netlist: $(reset_routed_netlists)
+	$(MAKE) --no-print-directory REVISION=$(REVISION) reset-check RESET_CHECK_NETLISTS="$^"
+	$(MAKE) --no-print-directory REVISION=$(REVISION) reset-check-netlist-bad RESET_CHECK_NETLISTS="$^"
+
 # ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
