@@ -100,8 +100,10 @@ synth: synth-group synth-window synth-top cells
 synth-views: $(BUILD)/mlse_window/mlse_window_slow.lib $(BUILD)/mlse_group/mlse_group_slow.lib
 	@mkdir -p macros/partitions
 	for view in $^; do \
-	  { echo "/* Copy of the revision A layout's slow view of $$(basename $$view _slow.lib), written by make synth-views; the top's synthesis reads it */"; \
-	    cat $$view; } > macros/partitions/$$(basename $$view); done
+	  level=$$(basename $$view _slow.lib); \
+	  { echo "/* Slow view of $$level written from its revision A final database by the views stage of the layout flow and copied by make synth-views for the top's synthesis */"; \
+	    grep -v '^/\* generated-by:' $$view; } > macros/partitions/$$level.lib.tmp && \
+	  mv macros/partitions/$$level.lib.tmp macros/partitions/$$(basename $$view); done
 
 # Cells of each level and of the slice, and the SLVT share of each level
 cells: $(SYNTH_NETLIST_mlse_group) $(SYNTH_NETLIST_mlse_window) $(SYNTH_NETLIST_mlse_slice)
@@ -165,22 +167,20 @@ check:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# Every level of both outlines from synthesis to GDS, with release 1.1's
-# metal-only change of each top, the partitions' views before the tops,
-# then the sign-off command on each level and outline, one at a time, and
-# the project's own checks on each outline. A failing step does not stop
-# the others; the target fails at the end if any did. The runs' figures go
-# to runs/signoff.csv.
-OUTLINE_CHECKS     := handoff check-handoff check-final-group check-final-window check-final-top \
-                      scan-shift-all flat-timing clock-skew
-OUTLINE_ECO_CHECKS := eco-start eco-check-handoff eco-checks eco-reset-check
-SIGNOFF_RUNS       := $(LEVELS) mlse_slice_eco
+# Every level of both outlines from synthesis to GDS, the partitions' views
+# before the tops, then the sign-off command on each level and outline, one
+# at a time, and the project's own checks on each outline. A failing step
+# does not stop the others; the target fails at the end if any did. The
+# runs' figures go to runs/signoff.csv.
+OUTLINE_CHECKS := handoff check-handoff check-final-group check-final-window check-final-top \
+                  scan-shift-all flat-timing clock-skew reset-check-netlist
+SIGNOFF_RUNS   := $(LEVELS)
 
 signoff:
 	@status=0; \
 	for revision in A B; do \
-	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top picture-top \
-	    eco-src eco-synth eco-gds eco-picture || status=1; \
+	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top \
+	    picture-group picture-window picture-top || status=1; \
 	done; \
 	for run in $(SIGNOFF_RUNS); do \
 	  $(SIGNOFF) run signoff/$$run.toml --record || status=1; \
@@ -188,11 +188,11 @@ signoff:
 	for run in $(SIGNOFF_RUNS); do \
 	  $(SIGNOFF) run signoff/$$run.toml -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
 	done; \
-	for target in check-synth-frozen check-revision eco-check-revision reset-check; do \
+	for target in check-revision reset-check; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	for revision in A B; do \
-	  for target in $(OUTLINE_CHECKS) $(OUTLINE_ECO_CHECKS); do \
+	  for target in $(OUTLINE_CHECKS); do \
 	    $(MAKE) REVISION=$$revision $$target || status=1; \
 	  done; \
 	done; \
@@ -200,8 +200,7 @@ signoff:
 
 # The release bars on every level and outline, on the layouts of make
 # signoff and against the figures that it recorded. Each run keeps its
-# reports apart, under build/release. RELEASE_RUNS=mlse_slice_eco limits
-# them to the changed tops.
+# reports apart, under build/release. RELEASE_RUNS names fewer levels.
 RELEASE_RUNS ?= $(SIGNOFF_RUNS)
 
 release:

@@ -61,7 +61,8 @@
       "+test=table_access",
       "+test=startup",
       "+test=registers",
-      "+test=enable"
+      "+test=enable",
+      "+test=reset_adapt"
     ]
   },
   "spec": "doc/specification.rst",

@@ -88,6 +88,10 @@ package mlse_model_pkg;
     return w / 8;
   endfunction
 
+  // Lane configuration after a core reset
+  localparam int RESET_MU    = 6;
+  localparam bit RESET_ADAPT = 1;
+
   // --------------------------------------------------------------------------
   //  Table access given to the engine
   // --------------------------------------------------------------------------
@@ -177,8 +181,8 @@ package mlse_model_pkg;
         thr[l][0] = -64;
         thr[l][1] = 0;
         thr[l][2] = 64;
-        mu[l]     = 6;
-        adapt[l]  = 0;
+        mu[l]     = RESET_MU;
+        adapt[l]  = RESET_ADAPT;
       end
       for (int a = 0; a < 256; a++) ram[a] = default_word(a);
     endfunction

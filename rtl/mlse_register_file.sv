@@ -242,7 +242,7 @@ module mlse_register_file
     always_ff @(posedge gclk_cfg) begin
       if (rst) begin
         mu_q    <= DEFAULT_MU;
-        adapt_q <= 1'b0;
+        adapt_q <= 1'b1;
       end else begin
         if (p_wstrb[0]) mu_q    <= p_wdata[3:0];
         if (p_wstrb[1]) adapt_q <= p_wdata[8];

@@ -48,10 +48,6 @@ for level in mlse_slice mlse_window mlse_group; do
   step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
-# The patched copy of release 1.1: its design description, bench and coverage
-step eco-src make eco-src
-step design-mlse_slice_eco signoff run signoff/mlse_slice_eco.toml --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-mlse_slice_eco"
-
 # Mutants of every level, and the faults planted in the top's own modules
 for level in mlse_group mlse_window mlse_slice; do
   step "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$BUILD/signoff-ci/mutants-$level"
@@ -65,7 +61,6 @@ step scan-shift-bad make scan-shift-bad
 
 # Synthesis of every level, with the cell counts and the SLVT share
 step synth make synth
-step synth-frozen make check-synth-frozen
 
 # Layout of the group through global placement, and its equivalence
 if [ -f tools/layout.mk ]; then

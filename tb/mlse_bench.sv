@@ -16,6 +16,11 @@ package mlse_bench_pkg;
   localparam int DMAX        = 40;     // forwarding delays searched (clk cycles)
   localparam int DRAIN_SLACK = 4;      // STATUS staging at the drain end (clk cycles)
 
+  // Expected register values, written out rather than taken from mlse_pkg so
+  // that an error in the RTL package fails the bench
+  localparam logic [31:0] EXPECTED_ID    = 32'h4D4C_0103;
+  localparam logic [31:0] LANE_CFG_RESET = 32'h0000_0106;   // ADAPT 1, MU 6
+
   // Driven beat and its transmitted symbols
   typedef struct {
     bit           v;
@@ -584,8 +589,8 @@ package mlse_bench_pkg;
     function void shadow_reset();
       for (int a = 0; a < 256; a++) sh_ram[a] = default_word(a);
       for (int l = 0; l < 4; l++) begin
-        sh_mu[l] = 6;
-        sh_adapt[l] = 0;
+        sh_mu[l] = int'(LANE_CFG_RESET[3:0]);
+        sh_adapt[l] = LANE_CFG_RESET[8];
         sh_thr[l][0] = -64;
         sh_thr[l][1] = 0;
         sh_thr[l][2] = 64;
@@ -594,12 +599,26 @@ package mlse_bench_pkg;
       stats_reset();
     endfunction
 
+    // Reset configuration of the model against the shadow
+    function void check_model_reset();
+      mlse_engine e;
+      e = new();
+      for (int l = 0; l < 4; l++)
+        if (e.mu[l] != sh_mu[l] || e.adapt[l] != sh_adapt[l])
+          fail($sformatf("model resets lane %0d to MU %0d ADAPT %0d, LANE_CFG resets to 0x%08x",
+                         l, e.mu[l], e.adapt[l], LANE_CFG_RESET));
+    endfunction
+
     function void stats_reset();
       exp_erasures = 0;
       for (int l = 0; l < 4; l++) begin
         exp_lms[l] = 0;
         for (int v = 0; v < 4; v++) exp_hist[l][v] = 0;
       end
+    endfunction
+
+    function logic [31:0] cfg_reg(int l);
+      return {23'd0, sh_adapt[l], 4'd0, 4'(sh_mu[l])};
     endfunction
 
     function logic [31:0] thr_reg(int l);
@@ -1167,6 +1186,29 @@ package mlse_bench_pkg;
         for (int v = 0; v < 4; v++) rd_expect(REG_HISTOGRAM + 16 * l + 4 * v, exp_hist[l][v]);
     endtask
 
+    // Accumulator words read back after the drain against their start-up
+    // words. Every lane must have moved both tables when adapt is set, and
+    // none may have moved otherwise.
+    function void check_adapted(seg_c s, bit adapt);
+      for (int l = 0; l < 4; l++) begin
+        int nl, nx;
+        nl = 0;
+        nx = 0;
+        for (int e = 0; e < 16; e++) begin
+          if (s.rb[32 * l + e] != s.ram0[128 + 32 * l + e]) nl++;
+          if (s.rb[32 * l + 16 + e] != s.ram0[128 + 32 * l + 16 + e]) nx++;
+        end
+        note($sformatf("segment %0d: lane %0d moved %0d level and %0d crosstalk words from the start-up table",
+                       s.id, l, nl, nx));
+        if (adapt && (nl == 0 || nx == 0))
+          fail($sformatf("segment %0d: lane %0d did not adapt with LANE_CFG 0x%08x, %0d level and %0d crosstalk words moved",
+                         s.id, l, {23'd0, s.adapt[l], 4'd0, 4'(s.mu[l])}, nl, nx));
+        if (!adapt && nl + nx > 0)
+          fail($sformatf("segment %0d: lane %0d adapted with LANE_CFG 0x%08x, %0d level and %0d crosstalk words moved",
+                         s.id, l, {23'd0, s.adapt[l], 4'd0, 4'(s.mu[l])}, nl, nx));
+      end
+    endfunction
+
     // --------------------------------------------------------------------------
     //  Resets
     // --------------------------------------------------------------------------
@@ -1239,6 +1281,7 @@ package mlse_bench_pkg;
       end
       for (int P = 0; P < GRACE + 2; P++) exp_kind[P] = 2;
       shadow_reset();
+      check_model_reset();
       repeat (20) @(negedge vif.clk);
       while (vif.axi_clk !== 1'b1) @(negedge vif.clk);
       vif.rst_n = 1'b1;
@@ -1314,7 +1357,7 @@ package mlse_bench_pkg;
     task check_config();
       rd_expect(REG_CTRL, {31'd0, sh_enable});
       for (int l = 0; l < 4; l++) begin
-        rd_expect(REG_LANE_CFG + 4 * l, {23'd0, sh_adapt[l], 4'd0, 4'(sh_mu[l])});
+        rd_expect(REG_LANE_CFG + 4 * l, cfg_reg(l));
         rd_expect(REG_LANE_THR + 4 * l, thr_reg(l));
       end
     endtask
@@ -1322,16 +1365,22 @@ package mlse_bench_pkg;
     // Reset values of every register but TABLE and STATUS
     task check_reset_values();
       rd_expect(REG_CTRL, 0);
-      rd_expect(REG_ID, ID_VALUE);
+      rd_expect(REG_ID, EXPECTED_ID);
       rd_expect(REG_ERASURES, 0);
       rd_expect(REG_STAT_CLEAR, 0);
       rd_expect(REG_LATENCY, LATENCY);
       for (int l = 0; l < 4; l++) begin
-        rd_expect(REG_LANE_CFG + 4 * l, 32'h0000_0006);
+        rd_expect(REG_LANE_CFG + 4 * l, LANE_CFG_RESET);
         rd_expect(REG_LANE_THR + 4 * l, 32'h0040_00C0);
         rd_expect(REG_LMS_ERROR + 4 * l, 0);
         for (int v = 0; v < 4; v++) rd_expect(REG_HISTOGRAM + 16 * l + 4 * v, 0);
       end
+    endtask
+
+    // ID and LANE_CFG against the shadow
+    task check_id_cfg();
+      rd_expect(REG_ID, EXPECTED_ID);
+      for (int l = 0; l < 4; l++) rd_expect(REG_LANE_CFG + 4 * l, cfg_reg(l));
     endtask
 
     // Level and crosstalk words of frame f
@@ -1500,7 +1549,7 @@ package mlse_bench_pkg;
       clk_wait(10);
       axi_reset(2);
       axi_now = 1;
-      rd_expect(REG_ID, ID_VALUE);               // first axi_clk cycle after it
+      rd_expect(REG_ID, EXPECTED_ID);            // first axi_clk cycle after it
       rd_expect(REG_LATENCY, LATENCY);
       // AXI reset with a table write pending in the initialization
       core_reset(8);
@@ -1509,7 +1558,7 @@ package mlse_bench_pkg;
       axi_reset(3);
       sh_ram[130] = 16'h1234;
       axi_now = 1;
-      rd_expect(REG_ID, ID_VALUE);
+      rd_expect(REG_ID, EXPECTED_ID);
       wait_table_ready();
       rd_expect(REG_TABLE + 4 * 130, 32'h0000_1234);
       rd_expect(REG_TABLE + 4 * 131, default_word(131));
@@ -1520,8 +1569,17 @@ package mlse_bench_pkg;
       axi_now = 1;
       set_lane_thr(3, -48, -16, 48);
       rd_expect(REG_LANE_THR + 12, thr_reg(3));
+      // LANE_CFG with ADAPT 0 kept through AXI resets
+      for (int l = 0; l < 4; l++) set_lane_cfg(l, 9 + 2 * l, 0);
+      axi_reset(1);
+      axi_now = 1;
+      for (int l = 0; l < 4; l++) lane_cfg_kept(l);
+      set_lane_cfg(2, 0, 0);
+      axi_reset(3);
+      for (int l = 0; l < 4; l++) lane_cfg_kept(l);
       // AXI resets in traffic, with RVALID high and with a table read pending
       setup_matched(6, 1);
+      set_lane_cfg(1, 8, 0);
       s = new_segment();
       s.ser_on = 1;
       s.ser_bound = 1.0e-3;
@@ -1543,13 +1601,13 @@ package mlse_bench_pkg;
         axi_reset(1 + i);
         // Access in the first axi_clk cycle after the reset
         axi_now = 1;
-        rd_expect(REG_LANE_CFG + 4 * i, {23'd0, sh_adapt[i], 4'd0, 4'(sh_mu[i])});
+        rd_expect(REG_LANE_CFG + 4 * i, cfg_reg(i));
         clk_wait(200 + rng.below(100));
         // Table read pending at the AXI reset, reply discarded
         ar_send(REG_TABLE + 4 * (32 * i + 5), h);
         axi_reset(1);
         axi_now = (i != 1);
-        rd_expect(REG_ID, ID_VALUE);
+        rd_expect(REG_ID, EXPECTED_ID);
         rd_expect(REG_LANE_THR + 4 * i, thr_reg(i));
         clk_wait(300 + rng.below(100));
       end
@@ -1563,6 +1621,14 @@ package mlse_bench_pkg;
       check_stats();
     endtask
 
+    // LANE_CFG against the value written before an AXI reset
+    task lane_cfg_kept(int l);
+      logic [31:0] d;
+      rd_value(REG_LANE_CFG + 4 * l, d);
+      if (d !== cfg_reg(l))
+        fail($sformatf("LANE_CFG[%0d] 0x%08x after an AXI reset, written 0x%08x", l, d, cfg_reg(l)));
+    endtask
+
     // Reset access run
     task run_reset_access();
       int h, rc;
@@ -1572,16 +1638,16 @@ package mlse_bench_pkg;
       // Access in the first axi_clk cycle after each core reset, released on
       // both clk phases
       for (int ph = 0; ph < 2; ph++)
-        for (int k = 0; k < 4; k++) begin
+        for (int k = 0; k < 8; k++) begin
           core_reset(6 + rng.below(4), ph);
           axi_now = (ph == 1);        // released in a drive slot
           case (k)
-            0: rd_expect(REG_ID, ID_VALUE);
+            0: rd_expect(REG_ID, EXPECTED_ID);
             1: begin
-                 wr_expect(REG_LANE_CFG + 8, 32'h0000_010A);
+                 wr_expect(REG_LANE_CFG + 8, 32'h0000_000A);
                  sh_mu[2] = 10;
-                 sh_adapt[2] = 1;
-                 rd_expect(REG_LANE_CFG + 8, 32'h0000_010A);
+                 sh_adapt[2] = 0;
+                 rd_expect(REG_LANE_CFG + 8, 32'h0000_000A);
                end
             2: rd_expect(REG_TABLE + 4 * (140 + ph), default_word(140 + ph));
             3: begin
@@ -1591,19 +1657,21 @@ package mlse_bench_pkg;
                  rd_expect(REG_TABLE + 4 * (141 + ph), 32'h0000_5A5A + ph);
                  rd_expect(REG_TABLE + 4 * (13 + ph), default_word(13 + ph));
                end
+            default: rd_expect(REG_LANE_CFG + 4 * (k - 4), LANE_CFG_RESET);
           endcase
+          check_id_cfg();
           tbl_slow = 1;
         end
       // Access in the first axi_clk cycle after an AXI reset
       wait_table_ready();
       axi_reset(2);
       axi_now = 1;
-      rd_expect(REG_ID, ID_VALUE);
+      rd_expect(REG_ID, EXPECTED_ID);
       axi_reset(1);
       axi_now = 1;
       wr_expect(REG_LANE_THR, 32'h0050_10B0);
       axi_reset(2);
-      rd_expect(REG_ID, ID_VALUE);
+      rd_expect(REG_ID, EXPECTED_ID);
       sh_thr[0][0] = -80;
       sh_thr[0][1] = 16;
       sh_thr[0][2] = 80;
@@ -1678,7 +1746,7 @@ package mlse_bench_pkg;
         end
       join
       if (r === 2'b10) flushed++;
-      else if (r !== 2'b00 || d !== ID_VALUE)
+      else if (r !== 2'b00 || d !== EXPECTED_ID)
         fail($sformatf("read of ID around a core reset at offset %0d: RRESP %0d, data 0x%08x",
                        offset, r, d));
     endtask
@@ -1809,7 +1877,7 @@ package mlse_bench_pkg;
       readback(s1, 0, 127);
       check_segment(s1);
       check_stats();
-      // Core reset and only CTRL.ENABLE, for the default table
+      // Core reset and only CTRL.ENABLE, so the default table adapts
       core_reset(9, 1);
       ch.isi = 0.0;
       ch.xt = 0.0;
@@ -1821,10 +1889,14 @@ package mlse_bench_pkg;
       clk_wait(2600);
       stop_segment(s2);
       readback(s2, 0, 127);
+      check_adapted(s2, 1);
       check_segment(s2);
       check_stats();
-      // Path metric ties at every window end, default table. The probe
-      // must wait for the new time base, not place its gaps by the old one.
+      // Path metric ties at every window end, default table. The tie needs
+      // the default levels in every window, so adaptation is switched off.
+      // The probe must wait for the new time base, not place its gaps by the
+      // old one.
+      for (int l = 0; l < 4; l++) set_lane_cfg(l, 6, 0);
       seg_P0_now = -1;
       tie_probe = 1;
       s3 = new_segment();
@@ -1876,6 +1948,8 @@ package mlse_bench_pkg;
       for (int l = 0; l < 4; l++) begin
         int a;
         a = REG_LANE_CFG + 4 * l;
+        wr_expect(a, 32'h0000_0000, 4'b0001);
+        rd_expect(a, 32'h0000_0100);
         wr_expect(a, 32'hFFFF_FFFF);
         rd_expect(a, 32'h0000_010F);
         wr_expect(a, 32'h0000_0000, 4'b0001);
@@ -2028,6 +2102,39 @@ package mlse_bench_pkg;
       check_config();
     endtask
 
+    // Reset adaptation run
+    task run_reset_adapt();
+      seg_c s;
+      ch.isi = 0.15;
+      ch.xt = 0.05;
+      ch.set_snr(19.0);
+      for (int pass = 0; pass < 3; pass++) begin
+        bit adapt;
+        // Pass 1 clears ADAPT, pass 2 follows a core reset. LANE_CFG is
+        // otherwise never written.
+        adapt = (pass != 1);
+        if (pass == 1)
+          for (int l = 0; l < 4; l++) set_lane_cfg(l, 3 + 3 * l, 0);
+        if (pass == 2) core_reset(7, rng.below(2));
+        wait_table_ready();
+        if (pass != 1)
+          for (int l = 0; l < 4; l++) rd_expect(REG_LANE_CFG + 4 * l, LANE_CFG_RESET);
+        for (int l = 0; l < 4; l++) set_lane_thr(l, -64 + l, l - 1, 64 - l);
+        program_matched_startup();
+        s = new_segment();
+        s.ser_on = 1;
+        s.ser_bound = 1.0e-3;
+        start_segment(s);
+        clk_wait(2400);
+        stop_segment(s);
+        readback(s, 0, 127);
+        check_adapted(s, adapt);
+        check_segment(s);
+        check_stats();
+        check_config();
+      end
+    endtask
+
     // Dispatch
     task run_test(string t);
       case (t)
@@ -2066,6 +2173,10 @@ package mlse_bench_pkg;
         "enable": begin
           wd_limit = 40000;
           run_enable();
+        end
+        "reset_adapt": begin
+          wd_limit = 40000;
+          run_reset_adapt();
         end
         default: fail($sformatf("unknown test %s", t));
       endcase
