@@ -157,7 +157,14 @@ check-scripts:
 	$(PYTHON) scripts/vt_share.py tests/cases/netlist_small.v
 	! $(PYTHON) scripts/cell_count.py tests/cases/netlist_unmapped.v
 	! $(PYTHON) scripts/vt_share.py tests/cases/netlist_slvt_heavy.v
+	$(PYTHON) scripts/power_units.py tests/cases/power_run > /dev/null
+	! $(PYTHON) scripts/power_units.py tests/cases/power_run_bad
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
+
+# Power of each level's last sign-off run by class, unit and register
+.PHONY: power-units
+power-units:
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/power_units.py $(BUILD)/signoff/$(level)-$(REVISION) &&) true
 
 # Checks of every landing, as CI runs them
 check:
