@@ -260,6 +260,7 @@ module mlse_group
   mlse_survivor_store u_survivors (
     .clk      (clk),
     .reset    (reset),
+    .scan_en  (scan_en),
     .wr_en    (act_q[WR_STAGE]),
     .wr_bank  (bank_q[WR_STAGE]),
     .wr_addr  (j_q[WR_STAGE]),
@@ -308,6 +309,7 @@ module mlse_group
   ) u_reorder (
     .clk        (clk),
     .reset      (reset),
+    .scan_en    (scan_en),
     .group      (group_q),
     .wr_en      (ro_wr_en),
     .wr_addr    (ro_wr_addr),

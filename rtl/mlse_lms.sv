@@ -109,12 +109,13 @@ module mlse_lms
   /* verilator lint_on UNUSEDSIGNAL */
 
   mlse_ram_1p_256x32 u_ram (
-    .clk        (clk),
-    .enable     (ram_ce),
-    .write      (ram_we),
-    .address    (ram_addr),
-    .write_data (ram_wd),
-    .read_data  (ram_rd)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (ram_ce),
+    .write       (ram_we),
+    .address     (ram_addr),
+    .write_data  (ram_wd),
+    .read_data   (ram_rd)
   );
 
   logic [15:0] rd16;

@@ -9,6 +9,7 @@ module mlse_reorder
 )(
   input  logic                      clk,
   input  logic                      reset,        // synchronous, active high
+  input  logic                      scan_en,
   input  logic [1:0]                group,        // cfg_group, registered
 
   // Write port (traceback)
@@ -81,6 +82,7 @@ module mlse_reorder
 
   mlse_ram_2p_64x64 u_ram (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (wr_en),
     .write_address (wr_addr),
     .write_data    (wr_data),

@@ -7,6 +7,7 @@ module mlse_survivor_store
 (
   input  logic        clk,
   input  logic        reset,       // synchronous, active high (assertions)
+  input  logic        scan_en,
 
   // Forward pass
   input  logic        wr_en,
@@ -31,6 +32,7 @@ module mlse_survivor_store
 
     mlse_ram_2p_128x64 u_ram (
       .clk           (clk),
+      .test_enable   (scan_en),
       .write_enable  (we[b]),
       .write_address (wr_addr),
       .write_data    (wr_data),

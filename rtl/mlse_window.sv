@@ -165,6 +165,7 @@ module mlse_window
   mlse_window_buffer u_buffer (
     .clk        (clk),
     .rst_n      (rst_q),
+    .scan_en    (scan_en),
     .tb_start   (tb_start),
     .word_data  (word_data),
     .word_wen   (word_wen),

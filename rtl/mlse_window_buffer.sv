@@ -7,6 +7,7 @@ module mlse_window_buffer
 (
   input  logic                               clk,
   input  logic                               rst_n,
+  input  logic                               scan_en,
   input  logic                               tb_start,   // first time-base cycle
   // Write side (registered in the input stage)
   input  logic [LANES*WORD_BITS-1:0]         word_data,
@@ -29,6 +30,7 @@ module mlse_window_buffer
     for (genvar b = 0; b < SLOTS; b++) begin : g_bank
       mlse_ram_2p_128x64 u_ram (
         .clk           (clk),
+        .test_enable   (scan_en),
         .write_enable  (word_wen[b]),
         .write_address (word_waddr[7*b +: 7]),
         .write_data    (word_data[l*WORD_BITS +: WORD_BITS]),

@@ -6,16 +6,27 @@ source [file join [file dirname [info script]] kit.tcl]
 source $flow_dir/common/pins.tcl
 source $flow_dir/$level/setup.tcl
 
-# Clock pins of the SRAMs, as {instance pin net}
+# Clock pins of the SRAMs, as {instance pin net gate}. A pin behind a
+# clock gate of its own names that gate, whose clock pin then stands for
+# the SRAM's on the tree.
 proc sram_clock_pins {} {
   global sram_masters
   set found {}
   foreach master $sram_masters {
     foreach inst [macros_of $master] {
       foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getName] in {clk rclk wclk} && [$term getNet] ne "NULL"} {
-          lappend found [list $inst [[$term getMTerm] getName] [$term getNet]]
+        if {[[$term getMTerm] getName] ni {clk rclk wclk} || [$term getNet] eq "NULL"} {
+          continue
         }
+        set net  [$term getNet]
+        set gate {}
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+            set net  [[$gate findITerm CLK] getNet]
+          }
+        }
+        lappend found [list $inst [[$term getMTerm] getName] $net $gate]
       }
     }
   }
@@ -64,29 +75,54 @@ proc leaf_buffers {root} {
   return $leaves
 }
 
-# Each SRAM gets a tree buffer of its own beside its clock pins, fed from
-# the net that feeds the leaf buffer nearest to it, so that it is clocked
-# with the flops at the same depth and loads no leaf of theirs
+# Nearest leaf buffer of the tree on a net to a point, as {instance distance}
+proc nearest_leaf {net x y} {
+  set best {}
+  foreach leaf [leaf_buffers $net] {
+    lassign $leaf leaf_buffer leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+      set best [list $leaf_buffer $distance]
+    }
+  }
+  return $best
+}
+
+# Beside an SRAM's pin edge, clear of its keep-out, on the logic's side
+proc beside_pin {inst pin_x pin_y halo} {
+  set units [[ord::get_db_block] getDefUnits]
+  set box   [$inst getBBox]
+  set step  [expr {int(($halo + 1.0) * $units)}]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+  return [list $x $pin_y]
+}
+
+# Each SRAM is fed from the net that feeds the leaf buffer nearest to its
+# clock pins, so that it is clocked with the flops at the same depth and
+# loads no leaf of theirs. An ungated SRAM gets a tree buffer of its own
+# there; a gated pin's clock gate takes that buffer's place, beside the pin.
 proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
   set block [ord::get_db_block]
-  set units [$block getDefUnits]
-  set srams [dict create]
-  foreach entry $sram_clocks {
-    lassign $entry inst pin net
-    dict lappend srams [$inst getName] $entry
-  }
+  set ungated [dict create]
   set index 0
-  dict for {name entries} $srams {
+  foreach entry $sram_clocks {
+    lassign $entry inst pin net gate
+    if {$gate eq {}} {
+      dict lappend ungated [$inst getName] $entry
+      continue
+    }
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+    set best [nearest_leaf $net $pin_x $pin_y]
+    [$gate findITerm CLK] connect [[[lindex $best 0] findITerm A] getNet]
+    $gate swapMaster [[ord::get_db] findMaster $::sram_gate_cell]
+    $gate setLocation {*}[beside_pin $inst $pin_x $pin_y $halo]
+    $gate setPlacementStatus PLACED
+    puts [format "clock: %s %s through %s, fed beside %s" [$inst getName] $pin [$gate getName] [[lindex $best 0] getName]]
+  }
+  dict for {name entries} $ungated {
     lassign [lindex $entries 0] inst pin net
     lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
-    set best {}
-    foreach leaf [leaf_buffers $net] {
-      lassign $leaf leaf_buffer x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} {
-        set best [list $leaf_buffer $distance]
-      }
-    }
+    set best [nearest_leaf $net $pin_x $pin_y]
     set feed [[[lindex $best 0] findITerm A] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] clkbuf_sram_$index]
     set sram_net [odb::dbNet_create $block clknet_sram_$index]
@@ -96,12 +132,7 @@ proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
     foreach entry $entries {
       [$inst findITerm [lindex $entry 1]] connect $sram_net
     }
-
-    # Beside the pin edge, clear of the keep-out, on the logic's side
-    set box  [$inst getBBox]
-    set step [expr {int(($halo + 1.0) * $units)}]
-    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
-    $buffer setLocation $x $pin_y
+    $buffer setLocation {*}[beside_pin $inst $pin_x $pin_y $halo]
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s on %s, fed beside %s" $name [$buffer getName] [[lindex $best 0] getName]]
     incr index
@@ -144,8 +175,12 @@ run_hook settings
 # flops
 set sram_clocks [sram_clock_pins]
 foreach entry $sram_clocks {
-  lassign $entry inst pin net
-  [$inst findITerm $pin] disconnect
+  lassign $entry inst pin net gate
+  if {$gate eq {}} {
+    [$inst findITerm $pin] disconnect
+  } else {
+    [$gate findITerm CLK] disconnect
+  }
 }
 
 # Tree

@@ -6,6 +6,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set vt_tags      {R L SL}
 set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+
+# A clock gate in front of an SRAM clock pin drives the pin's 25 fF. The
+# synthesized ICGx1 takes about 200 ps there at SS, so the tree stage
+# sizes it up.
+set sram_gate_cell ICGx5_ASAP7_75t_R
 set filler_cells [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 
 set level     $::env(LEVEL)
