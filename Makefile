@@ -159,12 +159,21 @@ check-scripts:
 	! $(PYTHON) scripts/vt_share.py tests/cases/netlist_slvt_heavy.v
 	$(PYTHON) scripts/power_units.py tests/cases/power_run > /dev/null
 	! $(PYTHON) scripts/power_units.py tests/cases/power_run_bad
+	$(PYTHON) scripts/lef_pins.py compare tests/cases/pins_small.pins tests/cases/pins_small.lef
+	! $(PYTHON) scripts/lef_pins.py compare tests/cases/pins_small.pins tests/cases/pins_moved.lef
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
 
 # Power of each level's last sign-off run by class, unit and register
 .PHONY: power-units
 power-units:
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/power_units.py $(BUILD)/signoff/$(level)-$(REVISION) &&) true
+
+# Outlines and pins of every level's hand-off abstract against release
+# 1.1's, shape by shape, which also holds the north pins' order
+.PHONY: check-release-pins
+check-release-pins:
+	$(PYTHON) scripts/lef_pins.py compare eco/release_1_1_$(REVISION).pins \
+	  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef)
 
 # Checks of every landing, as CI runs them
 check:
@@ -179,7 +188,7 @@ check:
 # at a time, and the project's own checks on each outline. A failing step
 # does not stop the others; the target fails at the end if any did. The
 # runs' figures go to runs/signoff.csv.
-OUTLINE_CHECKS := handoff check-handoff check-final-group check-final-window check-final-top \
+OUTLINE_CHECKS := handoff check-handoff check-release-pins check-final-group check-final-window check-final-top \
                   scan-shift-all flat-timing clock-skew reset-check-netlist
 SIGNOFF_RUNS   := $(LEVELS)
 
