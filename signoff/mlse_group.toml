@@ -95,3 +95,17 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane group has no logic that test mode changes; the port keeps the partitions' interfaces alike"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 goals
+# ------------------------------------------------------------------------------
+
+# Power at the workload no higher than release 1.1's 26.55 mW
+[[goal]]
+figure = "power_mw"
+max = 26.55
+
+# Setup room that later metal-only changes can spend
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

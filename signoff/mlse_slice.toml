@@ -169,3 +169,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/histogram_miscount.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 goals
+# ------------------------------------------------------------------------------
+
+# Power of the slice at the workload, 10% below release 1.1's 171.0 mW
+[[goal]]
+figure = "power_mw"
+max = 154
+
+# Setup room that later metal-only changes can spend
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020

@@ -101,3 +101,17 @@ reason = "scan flops replace the plain flops after the floorplan and are stitche
 what = "unread_input"
 names = ["test_mode"]
 reason = "the window former has no logic that test mode changes; the port keeps the partitions' interfaces alike"
+
+# ------------------------------------------------------------------------------
+# Release 1.2 goals
+# ------------------------------------------------------------------------------
+
+# Power at the workload no higher than release 1.1's 62.85 mW
+[[goal]]
+figure = "power_mw"
+max = 62.85
+
+# Setup room that later metal-only changes can spend
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
