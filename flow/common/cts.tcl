@@ -100,7 +100,8 @@ proc beside_pin {inst pin_x pin_y halo} {
 # Each SRAM is fed from the net that feeds the leaf buffer nearest to its
 # clock pins, so that it is clocked with the flops at the same depth and
 # loads no leaf of theirs. An ungated SRAM gets a tree buffer of its own
-# there; a gated pin's clock gate takes that buffer's place, beside the pin.
+# beside its pins; a gated pin's clock gate takes that buffer's place and
+# stays where the placer put it, next to the pin it alone drives.
 proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
   set block [ord::get_db_block]
   set ungated [dict create]
@@ -115,8 +116,6 @@ proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
     set best [nearest_leaf $net $pin_x $pin_y]
     [$gate findITerm CLK] connect [[[lindex $best 0] findITerm A] getNet]
     $gate swapMaster [[ord::get_db] findMaster $::sram_gate_cell]
-    $gate setLocation {*}[beside_pin $inst $pin_x $pin_y $halo]
-    $gate setPlacementStatus PLACED
     puts [format "clock: %s %s through %s, fed beside %s" [$inst getName] $pin [$gate getName] [[lindex $best 0] getName]]
   }
   dict for {name entries} $ungated {
