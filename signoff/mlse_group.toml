@@ -100,10 +100,10 @@ reason = "the lane group has no logic that test mode changes; the port keeps the
 # Release 1.2 goals
 # ------------------------------------------------------------------------------
 
-# Power at the workload no higher than release 1.1's 26.55 mW
+# Power at the workload no higher than release 1.1's (runs/signoff.csv of commit 4efc9b6)
 [[goal]]
 figure = "power_mw"
-max = 26.55
+max = 26.537
 
 # Setup room that later metal-only changes can spend
 [[goal]]

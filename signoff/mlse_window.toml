@@ -106,10 +106,10 @@ reason = "the window former has no logic that test mode changes; the port keeps 
 # Release 1.2 goals
 # ------------------------------------------------------------------------------
 
-# Power at the workload no higher than release 1.1's 62.85 mW
+# Power at the workload no higher than release 1.1's (runs/signoff.csv of commit 4efc9b6)
 [[goal]]
 figure = "power_mw"
-max = 62.85
+max = 62.854
 
 # Setup room that later metal-only changes can spend
 [[goal]]
