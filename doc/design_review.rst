@@ -205,3 +205,56 @@ release 1.1, each with the case that shows it.
 |     | passed every run. A copy of the 1.1 RTL with |          | values.                                      | ``reset_adapt`` of the patched  |
 |     | the old ``ID`` passed the 1.0 bench.         |          |                                              | copy                            |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+5 Release 1.2
+=============
+
+Release 1.2 gates the SRAM clock pins to cut the slice's power
+(specification, section 9.2). The plan was reviewed by a reader who had no
+part in it and had the statement of work, the specification and the plan.
+The reader simulated the gated and ungated macro models side by side, ran
+the four-state reset bench with a monitor on the gates, and worked the
+gates' delay, hold and enable timing from the Liberty tables and the routed
+layouts. These cases showed no fault: every enabled cycle gets its gated
+edge and no other (6,714 writes and 6,859 reads in 20,000 random cycles, no
+read data mismatch), no gate enable is unknown after the reset, scan shift
+clocks the macros as release 1.1 did, hold into the macros is at least
++16.5 ps at FF, and the clock-gating setup checks at SS pass with at least
++457 ps. The table below lists the faults that it showed, and those found
+while building the release.
+
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No. | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++=====+==============================================+==========+==============================================+=================================+
+| E1  | The top's power check, run alone on release  | serious  | None needed. In a whole run the top counts   | goal ``power_mw`` of the whole  |
+|     | 1.1's layouts, gave 1.95 mW, the top's own   |          | each partition at its own run's power (its   | runs mlse_slice-A and -B; run   |
+|     | cells only. The slice's goal of 154 mW would |          | notes say so), and release 1.1's whole run   | record 2026-12-23-power         |
+|     | then pass 1.1 itself, and the partitions'    |          | recorded 171.01 mW. ``make signoff`` judges  |                                 |
+|     | goals allow 171 mW.                          |          | the goal only in whole runs.                 |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E2  | The plan gave the reorder macro a read duty  | minor    | The table gives 0.19 and 2.15 mW a clock     | run record 2026-12-23-power     |
+|     | of 1/4 (it reads 24 words in 128 cycles) and |          | pin, and about 50 mW in all.                 |                                 |
+|     | estimated with 4.45 mW a macro, of which     |          |                                              |                                 |
+|     | leakage and data pins (0.14 mW) are not      |          |                                              |                                 |
+|     | gated.                                       |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E3  | The plan put the slice's leakage at 1.9 mW;  | minor    | Corrected to 2.7 mW, nearly all the macros'  | power runs of release 1.1 and   |
+|     | the runs give 2.72 mW, 2.71 of it the 21     |          | own.                                         | 1.2                             |
+|     | macros' views.                               |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E4  | The partitions' goals were 1.1's figures     | minor    | The goals are 1.1's figures as recorded,     | goals of mlse_group and         |
+|     | rounded: 62.85 mW lies below the window      |          | 26.537 and 62.854 mW. The run record of the  | mlse_window; run record         |
+|     | former's own 62.854 mW. The plan cited a run |          | change is committed.                         | 2026-12-23-power                |
+|     | record that did not exist yet.               |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E5  | The synthesized ICGx1 drives a macro clock   | serious  | The tree stage sizes the 41 SRAM gates to    | sign-off runs of every level;   |
+|     | pin of 25 fF in 200 ps at SS, so the macros  |          | ICGx5 (72 ps at SS): 3,277 hold buffers and  | run record 2026-12-23-power     |
+|     | were clocked 175 ps after the flops. The     |          | no marker.                                   |                                 |
+|     | window former took 5,288 hold buffers        |          |                                              |                                 |
+|     | (3,247 in 1.1) and kept 3 router markers.    |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E6  | Moved beside the macro's pin edge, the       | minor    | Each gate stays where the placer put it,     | ``routing`` of mlse_window-B;   |
+|     | larger gates crowded the write data pins:    |          | 2.1 to 2.2 um from the pin edge.             | run record 2026-12-23-power     |
+|     | 3 spacing markers at ``wdata_in`` of a       |          |                                              |                                 |
+|     | window buffer macro in revision B.           |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

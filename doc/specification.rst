@@ -439,7 +439,9 @@ ties its scan outputs low.
 Clock gates are ICGx1 cells behind the ``mlse_clock_gate`` wrapper, with the
 test enable on ``scan_en``. They gate the group table registers (by lane and
 table, forced open in reset), the top's register file and statistics, and
-the LMS estimator.
+the LMS estimator. Since release 1.2 every SRAM clock pin also has a gate
+of its own inside the SRAM wrapper, enabled by that port's enable
+(section 9.2). The layout sizes these 41 gates up to ICGx5.
 
 9 Targets
 =========
@@ -464,6 +466,78 @@ constant and is timed like the other inputs. The window former's sample
 ports are driven by the top's port buffers in the west strip, which take up
 to 72 ps with their wire at SS, so these ports get 560 + 80 = 640 ps of
 input delay.
+
+9.2 Power
+---------
+
+The slice must draw at most 154 mW at the workload (bench run
+``test=workload``, functional mode, TT corner, as the sign-off power check
+measures it), and no partition more than it did in release 1.1: 26.537 mW
+for a group and 62.854 mW for the window former. The specification's memory
+powers (2 mW for each 128x64 and 64x64 macro, 1.5 mW for the 256x32) are
+counted in full on top of what the macros' Liberty views give.
+
+Release 1.1 drew 171.0 mW. The breakdown below was taken from sign-off
+power runs of its layouts (run record 2026-12-23-power). The macros carry
+78% of it, and most of that comes from the macros' views, which charge
+1.345 pJ for every edge of each clock pin, enabled or not: 2.15 mW for
+each clock pin at 800 MHz, so 4.30 mW for a two-port macro and 2.15 mW for
+the 256x32, beside 0.13 mW of leakage for each macro.
+
++------------------+----------+-----------+------------+---------------+--------------+
+| Level (1.1)      | Total mW | Clock mW  | Flops and  | Macros, view  | Macros,      |
+|                  |          |           | logic mW   | mW            | assumed mW   |
++==================+==========+===========+============+===============+==============+
+| mlse_group       | 26.54    | 0.93      | 6.29       | 13.31         | 6.00         |
++------------------+----------+-----------+------------+---------------+--------------+
+| mlse_window      | 62.85    | 1.39      | 6.06       | 37.91         | 17.50        |
++------------------+----------+-----------+------------+---------------+--------------+
+| mlse_slice, own  | 1.95     | 0.73      | 1.22       |               |              |
++------------------+----------+-----------+------------+---------------+--------------+
+
+The logic of the whole slice draws about 38 mW, so the 17 mW saving cannot
+come from logic alone. The plan gates each SRAM clock pin with the enable
+of its port. Both macro models write only when the write enable is high at
+the write clock's edge and read only when the read enable (the chip enable
+of the 256x32) is high at the read clock's edge, and read data holds
+otherwise. An edge in which the enable is low therefore changes nothing,
+and the gate, which samples its enable while the clock is low, passes the
+edge of exactly the cycle in which the enable is high. The enables are
+those of release 1.1, unchanged. The savings in the table below are
+estimated from the duty of each enable in steady traffic.
+
++-----------------------+-----------------------------------+-------------+----------+
+| Change                | Unit                              | Enable duty | Estimate |
++=======================+===================================+=============+==========+
+| Write and read clock  | window buffer, 8 x 128x64         | 1/2, 1/2    | 17.2 mW  |
+| gates                 |                                   |             |          |
++-----------------------+-----------------------------------+-------------+----------+
+| Clock gate            | LMS table memory, 256x32          | 1/2         | 1.1 mW   |
++-----------------------+-----------------------------------+-------------+----------+
+| Write and read clock  | survivor store, 2 x 128x64 a      | 1/2, 0.45   | 4.5 mW   |
+| gates                 | group                             |             | a group  |
++-----------------------+-----------------------------------+-------------+----------+
+| Write and read clock  | reorder buffer, 64x64 a group     | 0.19, 0.19  | 3.5 mW   |
+| gates                 |                                   |             | a group  |
++-----------------------+-----------------------------------+-------------+----------+
+
+In all about 50 mW, or 29% of release 1.1. Each gate stands beside its
+macro's pin edge and is fed from the tree net that feeds the leaf buffer
+nearest to the macro, so the macro is clocked at the depth of the flops.
+An ICGx1 driving a macro clock pin (25 fF) took 200 ps at SS and added
+about 2,000 hold buffers in the window former, so the layout sizes the
+gates to ICGx5. These figures rest on the macros' abstract, typical-only
+views and are estimates.
+
+The breakdown also showed smaller savings, which are not taken because the
+target is met without them. The readers' shift registers (2,048 flops,
+2.4 mW) could hold each word behind a gate and select one sample a cycle,
+for about 1.5 mW, but that changes the register state, so no equivalence
+proof could cover it. The window former's gathered word register is loaded
+in three of four cycles (under 0.1 mW to gain). The table and LMS
+registers are gated already, and the branch metric registers (1,024 flops
+and 1.4 mW a group) take new data every cycle. Leakage is 2.7 mW over the
+slice at TT, nearly all of it the macros' own.
 
 10 Size
 =======
