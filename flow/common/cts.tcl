@@ -138,6 +138,56 @@ proc hang_srams_on_tree {sram_clocks buffer_cell halo} {
   }
 }
 
+# Mean insertion of a partition's registers at SS by its slow view: the
+# middle of its shortest and longest clock tree paths at a 40 ps slew
+proc view_insertion {master} {
+  set file [open [file dirname $::build_dir]/$master/${master}_slow.lib]
+  set text [read $file]
+  close $file
+  set ends {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(\\w+\\) .\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> values]} {
+      error "view of $master has no $type"
+    }
+    lappend ends [lindex [split $values ,] 4]
+  }
+  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
+}
+
+# The tree builder takes a partition's clock pin as one sink, so a
+# partition whose own tree is shorter than the others' has its registers
+# clocked early. A partition whose registers' mean arrival at SS, its
+# pin's arrival and its view's insertion, lies more than half a buffer
+# before the mean of the top's own registers gets delay buffers in front of
+# its clock pin.
+proc balance_partitions {clock masters buffer_cell} {
+  set partitions {}
+  foreach master $masters {
+    set insertion [view_insertion $master]
+    foreach inst [macros_of $master] {
+      dict set partitions [$inst getName] $insertion
+    }
+  }
+  estimate_parasitics -placement
+  set target [mean_clock_arrival $clock ss]
+  set stage_delay 30.0
+  dict for {name insertion} $partitions {
+    set stages 0
+    set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+    puts [format "clock: %s registers at %.1f ps, the top's at %.1f ps" $name $arrival $target]
+    while {$target - $arrival > $stage_delay / 2 && $stages < 8} {
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $buffer_cell \
+        -buffer_name ${name}_clk_delay -net_name ${name}_clk_delay
+      incr stages
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
+      set stage_delay [expr {$arrival - $previous}]
+    }
+    puts [format "clock: %s delayed by %d buffers, %.1f ps from the top's registers" $name $stages [expr {$arrival - $target}]]
+  }
+}
+
 # A clock that runs in step with another gets a chain of buffers at its
 # root, until the mean arrival at its registers at SS meets the other's
 proc follow_clock {clock reference buffer_cell} {
@@ -191,6 +241,13 @@ detailed_placement
 
 # Port budgets from the built tree
 tree_constraints
+
+# Partitions with shorter trees of their own than the others'
+if {[info exists cts_balanced_partitions]} {
+  balance_partitions clk $cts_balanced_partitions $cts_delay_buffer
+  detailed_placement
+  tree_constraints
+}
 
 # The builder balances each tree alone. A top clock that runs in step with
 # the clock of the partitions, whose own latency that tree waits for, would

@@ -16,3 +16,7 @@ set cts_max_slew 60
 # top waits for the partitions' own latency, so it follows clk
 set cts_followers    {axi_clk clk}
 set cts_delay_buffer BUFx4_ASAP7_75t_R
+
+# The partitions' own trees differ in depth, and the builder sees only
+# their clock pins
+set cts_balanced_partitions $partitions
