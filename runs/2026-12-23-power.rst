@@ -96,15 +96,25 @@ both outlines routes without a marker.
 4 Result
 ========
 
-Whole sign-off runs of release 1.2 (``signoff run ... --record``), revision
-A, against release 1.1 (its recorded runs):
+Whole sign-off runs of the clean ``make signoff`` of commit fdc346e,
+against release 1.1 (its recorded runs):
 
-=============  ==========  ==========  ===========  ===========  =====  ======
-Level          1.1 (mW)    1.2 (mW)    Setup 1.1    Setup 1.2    Hold   Cells
-=============  ==========  ==========  ===========  ===========  =====  ======
-mlse_group     26.54       16.58       +55.0        +59.5        +15.0  22,889
-mlse_window    62.85       37.50       +150.1       +194.2       +13.9  15,906
-=============  ==========  ==========  ===========  ===========  =====  ======
+=============  ===  ==========  ==========  ===========  ===========  =====  ======
+Level          Rev  1.1 (mW)    1.2 (mW)    Setup 1.1    Setup 1.2    Hold   Cells
+=============  ===  ==========  ==========  ===========  ===========  =====  ======
+mlse_group     A    26.54       16.58       +55.0        +59.5        +15.0  22,889
+mlse_window    A    62.85       37.50       +150.1       +194.2       +13.9  15,906
+mlse_slice     A    171.01      105.80      +52.4        +110.4       +12.4  8,550
+mlse_group     B    26.55       16.56       +60.4        +55.5        +13.3  22,822
+mlse_window    B    62.77       37.35       +202.8       +186.7       +14.0  15,762
+mlse_slice     B    170.91      105.53      +103.1       +51.5        +12.7  7,955
+=============  ===  ==========  ==========  ===========  ===========  =====  ======
+
+The slice's figure counts each partition at its own run's power. By
+class, revision A's group went from 19.31 to 9.38 mW of macro power and the
+window former's from 55.41 to 30.15 mW, while clock, sequential and
+combinational power moved by 0.13 mW at most. The top's own cells draw
+1.97 mW (A).
 
 Setup and hold are in ps. The macros' view power fell from 4.45 to 1.38 mW
 for a survivor macro, from 4.44 to 0.62 mW for the reorder macro, from 4.45
@@ -113,6 +123,28 @@ to 1.47 mW for a window buffer bank and from 2.29 to 0.93 mW for the
 at the workload (about 65 mW in the slice) is larger than the plan's
 estimate for steady traffic (about 50 mW), because the detector runs in
 only 60% of the workload and the macros are idle in the rest.
+
+The flat clock skew check then failed on revision B: the window former's
+registers were clocked 60.2 ps before the top's at SS (bound 54.5 ps),
+against -33.4 ps in release 1.1. Its own tree had come out shallower (clock
+tree paths of 162 to 248 ps in its slow view, against 239 to 298 ps in
+revision A), and the top's tree builder takes a partition's clock pin as
+one sink. The top's tree stage now estimates each partition's mean
+register arrival as its pin's arrival plus the middle of its view's
+shortest and longest clock tree paths, and puts BUFx4 delay buffers in
+front of a partition's clock pin while that lies more than half a buffer
+before the top's own registers. Revision B's window former got one buffer:
+
+==========  ===========  ===========  ===========  ===========  ===========  =======
+Revision B  u_group0     u_group1     u_group2     u_group3     u_window     Check
+==========  ===========  ===========  ===========  ===========  ===========  =======
+Before      -15.6        -11.9        -1.9         -13.1        -60.2        FAIL
+After       -16.7        -13.1        -5.7         -13.2        -14.4        PASS
+==========  ===========  ===========  ===========  ===========  ===========  =======
+
+These are the mean skews at SS in ps (``make clock-skew``). In revision A
+no partition was early by half a buffer, and the top's layout came out
+byte for byte as before.
 
 5 Equivalence
 =============

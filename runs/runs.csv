@@ -97,3 +97,11 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,384ffc3,mlse_slice,revB-final,83.3,0,9.3,,0,1191
 2026-12-23,822e380,mlse_slice,eco-final,39.9,0,11.2,,0,1171
 2026-12-23,822e380,mlse_slice,revB-eco-final,83.3,0,9.3,,0,1191
+2026-12-23,909ff96,mlse_window,revB-final,235.6,0,15.3,0,3,
+2026-12-23,89d048e,mlse_slice,revB-final,41.3,0,12.8,0,0,
+2026-12-23,fdc346e,mlse_group,final,48.5,0,15.2,0,0,3203
+2026-12-23,fdc346e,mlse_window,final,178.6,0,12.9,0,0,2309
+2026-12-23,fdc346e,mlse_slice,final,101.4,0,13.5,0,0,1175
+2026-12-23,fdc346e,mlse_group,revB-final,42.7,0,13.8,0,0,3197
+2026-12-23,fdc346e,mlse_window,revB-final,176.3,0,16.4,0,0,2298
+2026-12-23,fdc346e,mlse_slice,revB-final,42.3,0,13.0,0,0,1127
