@@ -258,3 +258,10 @@ while building the release.
 |     | 3 spacing markers at ``wdata_in`` of a       |          |                                              |                                 |
 |     | window buffer macro in revision B.           |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E7  | Revision B's window former, whose own tree   | serious  | The top's tree stage delays a partition's    | ``make clock-skew`` of both     |
+|     | came out 75 ps shorter than in 1.1, had its  |          | clock pin by buffers while its registers'    | outlines; run record            |
+|     | registers clocked 60.2 ps before the top's   |          | mean arrival (pin arrival plus the view's    | 2026-12-23-power                |
+|     | at SS, beyond the 54.5 ps bound of the clock |          | insertion) lies more than half a buffer      |                                 |
+|     | skew check. The tree builder sees only the   |          | before the top's registers: one BUFx4 in B,  |                                 |
+|     | partitions' clock pins.                      |          | -14.4 ps; none in A.                         |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

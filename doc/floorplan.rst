@@ -336,25 +336,35 @@ is not given for these layouts. The tree's nets get no non-default rule.
 
 The SRAMs' clock pins come off before the tree is built, so that the
 builder does not clock them on a macro tree of their own, far ahead of the
-flops. Each SRAM then gets a BUFx12 of its own beside its clock pins, fed
-from the net that feeds the leaf buffer nearest to it. It is clocked at the
-depth of the flops and loads no leaf of theirs (run
-2026-12-22-mlse_window-cts).
+flops. Since release 1.2 each SRAM clock pin is driven by a clock gate of
+its own (specification, section 9.2), whose clock pin comes off instead.
+After the tree each gate is fed from the net that feeds the leaf buffer
+nearest to its macro and is sized to ICGx5, so the macro is clocked at the
+depth of the flops and loads no leaf of theirs (runs
+2026-12-22-mlse_window-cts and 2026-12-23-power). The gates stay where the
+placer put them, about 2 um from the macro's pin edge.
 
-At the top the clk tree waits for the latency inside the partitions, which
+At the top the builder takes each partition's clock pin as one sink. A
+partition whose registers it clocks more than half a buffer before the
+top's own, by the pin's arrival and the middle of the view's shortest and
+longest clock tree paths at SS, gets BUFx4 delay buffers in front of its
+clock pin. In release 1.2 revision B's window former, whose own tree is
+about 75 ps shorter than revision A's, takes one (run 2026-12-23-power).
+
+The clk tree waits for the latency inside the partitions, which
 their timing views give (about 260 ps at SS), so the top's own registers
-are clocked at a mean of 609.0 ps at SS in revision A and 592.9 ps in
+are clocked at a mean of 597.6 ps at SS in revision A and 539.1 ps in
 revision B (clock skew check on the extracted layouts). axi_clk
 runs in step with clk (specification, section 7.1), and its tree, which
 drives top registers alone, would end near 128 ps. After the tree, a chain
 of BUFx4 cells goes in at the root of axi_clk, one at a time, until the
 mean arrival at its registers at SS meets that of clk (run
-2026-12-22-mlse_slice-cts). In the layouts of commit 384ffc3 the chain
-closed a gap of 537.5 ps with 17 buffers in revision A, to within 3.3 ps,
-and one of 541.1 ps with 17 buffers in revision B, to within 6.9 ps.
+2026-12-22-mlse_slice-cts). In the layouts of commit fdc346e the chain
+closed a gap of 535.3 ps with 17 buffers in revision A, to within 1.1 ps,
+and one of 487.0 ps with 15 buffers in revision B, to within 15.7 ps.
 
-The table gives the builder's figures for every tree. The sinks include
-the four spare flops of each level.
+The table gives the builder's figures for every tree in the layouts of
+release 1.0. The sinks include the four spare flops of each level.
 
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 | Level       | Rev | Clock   | Sinks | Tree buffers          | Latency at SS (ps)  | Skew (ps) |

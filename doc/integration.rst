@@ -8,10 +8,9 @@ the east. Revision A is the full outline, and revision B leaves the north of
 it to the equalizer slice while every west, east and south pin stays in
 place. Both are built from the same netlists and signed off at every level.
 Figures are those of ``make signoff`` run from a clean checkout of commit
-384ffc3: its layouts, its sign-off runs and the project's checks on them.
-A clean build of commit 822e380 reproduced them and added version 1.1's
-metal-only change of the top (section 5, and the specification's section
-13), whose figures are the same.
+fdc346e (release 1.2): its layouts, its sign-off runs and the project's
+checks on them. Releases 1.0 and 1.1 are built from commits 5733773 and
+4efc9b6, whose notes hold their figures.
 The tools of each step are listed in tools/README.rst.
 
 1 Outline and pins
@@ -117,25 +116,27 @@ the registers' clock pins (ps). The groups row takes all four instances.
 ======  =======  =============  ======  =====================  =====================
 Corner  Clock    Registers      Count   A: min / mean / max    B: min / mean / max
 ======  =======  =============  ======  =====================  =====================
-SS      clk      top            1,342   579.4 / 609.0 / 625.5  572.9 / 592.9 / 608.3
-SS      clk      groups         12,852  583.5 / 596.3 / 620.0  550.2 / 571.5 / 614.7
-SS      clk      window former  3,434   556.4 / 565.1 / 591.7  563.5 / 572.5 / 595.8
-SS      axi_clk  top            86      648.3 / 650.4 / 651.9  650.6 / 652.0 / 653.8
-TT      clk      top            1,342   422.6 / 442.2 / 452.1  414.6 / 430.1 / 442.8
-TT      clk      groups         12,852  428.7 / 440.0 / 459.3  404.4 / 418.2 / 447.0
-TT      clk      window former  3,434   409.3 / 418.3 / 439.1  415.1 / 421.9 / 439.7
-TT      axi_clk  top            86      449.0 / 451.0 / 452.9  451.2 / 452.9 / 454.8
-FF      clk      top            1,342   328.7 / 344.9 / 353.3  322.8 / 335.6 / 346.4
-FF      clk      groups         12,852  337.1 / 348.2 / 365.6  318.7 / 328.7 / 349.1
-FF      clk      window former  3,434   323.6 / 332.6 / 349.4  327.8 / 334.0 / 348.8
-FF      axi_clk  top            86      334.7 / 337.2 / 339.2  337.2 / 338.9 / 340.9
+SS      clk      top            1,342   575.5 / 597.6 / 619.5  524.5 / 539.1 / 564.3
+SS      clk      groups         12,852  581.2 / 589.7 / 614.7  503.9 / 526.9 / 549.7
+SS      clk      window former  3,434   562.6 / 569.1 / 593.4  503.5 / 524.6 / 561.6
+SS      axi_clk  top            86      644.7 / 645.8 / 647.3  575.5 / 577.7 / 579.0
+TT      clk      top            1,342   417.9 / 434.0 / 452.9  373.7 / 383.0 / 403.3
+TT      clk      groups         12,852  421.4 / 429.8 / 449.4  361.4 / 379.5 / 393.8
+TT      clk      window former  3,434   407.5 / 415.9 / 432.1  356.6 / 372.6 / 400.0
+TT      axi_clk  top            86      447.4 / 448.1 / 449.3  399.3 / 401.3 / 402.6
+FF      clk      top            1,342   325.5 / 338.4 / 355.2  283.8 / 293.8 / 312.7
+FF      clk      groups         12,852  328.7 / 337.2 / 354.0  280.2 / 295.0 / 309.3
+FF      clk      window former  3,434   318.4 / 327.4 / 339.4  270.4 / 287.0 / 309.2
+FF      axi_clk  top            86      334.4 / 335.2 / 336.2  298.6 / 300.4 / 301.7
 ======  =======  =============  ======  =====================  =====================
 
 The check holds each partition's mean within 54.5 ps of the top's, and
-passes with differences from -43.9 to +6.3 ps (A) and -33.4 to +1.4 ps (B).
-The top's ``axi_clk`` mean lies 41.4, 8.8 and -7.7 ps after its ``clk``
-mean at SS, TT and FF in revision A, and 59.1, 22.8 and 3.3 ps after it in
-revision B. The revisions' means differ by up to 24.8 ps (the groups at SS,
+passes with differences from -28.5 to +1.5 ps (A) and -16.7 to +8.2 ps (B).
+Revision B's window former has a delay buffer in front of its clock pin,
+since its own tree is shorter (floorplan description, section 7). The
+top's ``axi_clk`` mean lies 48.2, 14.1 and -3.2 ps after its ``clk`` mean
+at SS, TT and FF in revision A, and 38.6, 18.3 and 6.6 ps after it in
+revision B. The revisions' means differ by up to 62.8 ps (the groups at SS,
 earlier in B), so the chip's tree should be balanced on the figures of the
 revision it carries.
 
@@ -168,21 +169,19 @@ at least 500 ps before the next ``clk`` edge at the slice's registers,
 which leaves those 500 ps to the recombiner. Inputs must hold until the
 edge (a -min of 0).
 
-The sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3 report
-the mean arrival that the budgets counted from (ps).
+The sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e report
+the mean arrival at the port registers, which the budgets count from (ps).
 
 ============  =======  =================  =================  =================
 Run           Clock    SS                 TT                 FF
 ============  =======  =================  =================  =================
-mlse_slice-A  clk      620.6              452.4              354.2
-mlse_slice-A  axi_clk  651.3              451.9              337.8
-mlse_slice-B  clk      608.0              443.5              347.3
-mlse_slice-B  axi_clk  653.6              454.1              339.9
+mlse_slice-A  clk      611.9              446.2              349.2
+mlse_slice-A  axi_clk  646.9              448.9              335.8
+mlse_slice-B  clk      548.5              391.1              301.2
+mlse_slice-B  axi_clk  578.1              401.6              300.7
 ============  =======  =================  =================  =================
 
-These lie 0.6 to 15.1 ps above the clock skew check's means for the top's
-registers, each session having its own extraction. The port skew
-(port_skew_ns) is 17.5 ps (A) and 18.5 ps (B).
+The port skew (port_skew_ns) is 16.3 ps (A) and 23.2 ps (B).
 
 3 Power
 =======
@@ -209,29 +208,31 @@ top.
 3.2 Drop and power
 ------------------
 
-Figures from the sign-off runs of commit 384ffc3 named below. Power is that
+Figures from the sign-off runs of commit fdc346e named below. Power is that
 of the run test=workload in functional mode at TT (power_mw rows of
 runs/signoff.csv). Drop is static, as a share of the 0.7 V supply.
 
 =============  =================  =================  =================  =====
 Run            Power (mW)         VDD drop           VSS drop           Limit
 =============  =================  =================  =================  =====
-mlse_group-A   26.54              0.50%              0.50%              1%
-mlse_group-B   26.55              0.49%              0.50%              1%
-mlse_window-A  62.85              0.28%              0.29%              1%
-mlse_window-B  62.77              0.29%              0.28%              1%
-mlse_slice-A   171.01             1.36%              1.54%              2%
-mlse_slice-B   170.91             1.49%              1.67%              2%
+mlse_group-A   16.58              0.20%              0.20%              1%
+mlse_group-B   16.56              0.20%              0.20%              1%
+mlse_window-A  37.50              0.15%              0.14%              1%
+mlse_window-B  37.35              0.15%              0.15%              1%
+mlse_slice-A   105.80             0.85%              0.96%              2%
+mlse_slice-B   105.53             0.93%              1.04%              2%
 =============  =================  =================  =================  =====
 
 The top's power is the whole slice's and counts each partition at its own
-run's power (169.00 of 171.01 mW in A, 168.96 of 170.91 mW in B). Its worst
-drop lies at the middle of u_group2's M6 pins on VDD and of u_group3's on
-VSS, 10.8 mV (A) and 11.7 mV (B) on VSS. A group and the top add up to at
-most 2.17% (VSS, revision B), against the specification's 3% per rail
-(section 9). The memories are stand-in models whose power is only what
-their Liberty views state, and activity comes from a run without cell
-delays, so these figures are estimates without glitch power.
+run's power (103.82 of 105.80 mW in A, 103.59 of 105.53 mW in B). Release
+1.1 drew 171.0 and 170.9 mW; the SRAM clock gates of release 1.2 make the
+difference (specification, section 9.2). The top's worst drop lies at the
+middle of u_group2's M6 pins on VDD and of u_group3's on VSS, 6.7 mV (A)
+and 7.3 mV (B) on VSS. A group and the top add up to at most 1.25% (VSS,
+revision B), against the specification's 3% per rail (section 9). The
+memories are stand-in models whose power is only what their Liberty views
+state, and activity comes from a run without cell delays, so these figures
+are estimates without glitch power.
 
 4 Resets and test
 =================
@@ -294,10 +295,10 @@ The scan shift check (``make scan-shift-all``), which traces the chains of
 each level's final netlist and shifts a pattern through them in a bench,
 passes at every level of both revisions with the lengths and polarities of
 section 4.2. The flat timing check (``make flat-timing``) meets shift setup
-by 5.40 ns (A) and 5.38 ns (B) at SS and hold by 10.9 ps (A) and 9.3 ps (B)
-at FF. The sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3
-report a shift setup slack of 5.45 ns (A) and 5.46 ns (B) at SS and a hold
-slack of 10.9 ps (A) and 9.0 ps (B) at FF.
+by 5.43 ns (A) and 5.36 ns (B) at SS and hold by 13.2 ps in both at FF.
+The sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e report a
+shift setup slack of 5.47 ns (A) and 5.41 ns (B) at SS and a hold slack of
+12.4 ps (A) and 12.7 ps (B) at FF.
 
 5 Operation and spare cells
 ===========================
@@ -309,7 +310,7 @@ The slice accepts a beat in every ``clk`` cycle while it runs, returns no
 ready signal and drops beats in reset, idle, start-up and drain.
 ``out_valid`` in cycle n + 290 equals the ``in_valid`` of accepted beat n
 on every lane in both outlines (specification, section 3.2). The testbench
-of the sign-off runs mlse_slice-A and mlse_slice-B of commit 384ffc3
+of the sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e
 measured 290 cycles as both the smallest and the largest latency.
 
 After a core reset, software writes the start-up tables (``TABLE`` words
@@ -337,16 +338,16 @@ from the final DEFs, in the level's own um.
 ===========  ======  =================  =================  =========================
 Level        Region  Revision A         Revision B         Band
 ===========  ======  =================  =================  =========================
-mlse_group   0       (18.9, 24.3)       (18.792, 21.87)    trellises
-mlse_group   1       (53.082, 24.3)     (52.542, 21.87)    trellises
-mlse_group   2       (88.182, 24.3)     (88.344, 21.87)    traceback
-mlse_group   3       (154.278, 24.03)   (154.386, 21.87)   decision channel
-mlse_window  0 to 3  (19.98, 18.09),    (19.98, 18.09),    lane logic of lanes
-                     (19.98, 55.62),    (19.926, 55.89),   0 to 3, beside the
-                     (20.034, 154.17),  (19.98, 136.35),   lane's banks
-                     (19.98, 191.7)     (19.926, 173.88)
+mlse_group   0       (19.116, 24.3)     (18.63, 21.87)     trellises
+mlse_group   1       (52.92, 24.3)      (53.082, 21.87)    trellises
+mlse_group   2       (88.128, 24.3)     (88.344, 21.87)    traceback
+mlse_group   3       (154.224, 24.3)    (154.602, 21.87)   decision channel
+mlse_window  0 to 3  (19.926, 17.82),   (19.98, 18.36),    lane logic of lanes
+                     (19.98, 55.62),    (19.98, 55.62),    0 to 3, beside the
+                     (20.034, 154.17),  (19.926, 136.35),  lane's banks
+                     (20.034, 191.7)    (19.872, 174.15)
 mlse_slice   0       (59.994, 222.48)   (59.994, 202.77)   north (register) strip
-mlse_slice   1       (179.982, 222.48)  (179.982, 202.77)  north (register) strip
+mlse_slice   1       (179.982, 222.21)  (179.982, 202.77)  north (register) strip
 mlse_slice   2       (242.514, 51.57)   (240.516, 46.71)   east (merge) strip
 mlse_slice   3       (242.514, 154.71)  (240.516, 140.4)   east (merge) strip
 ===========  ======  =================  =================  =========================
@@ -357,12 +358,9 @@ top. The layout's repairs were not allowed to size or remove the spares. A
 spare flop needs no new clock wire but stays off the chains unless the
 change stitches it. A change inside mlse_group reaches all four groups.
 
-Release 1.1 uses two gates of the top's region 0, in both outlines: the
-OR2x2 spare_0_8 drives the four ADAPT registers' shared write term with the
-core reset, and the AND2x2 spare_0_7 clears the read term of bit 0 when
-``ID`` is read. The change moved wires and vias on M1 to M6 only; V6 and
-M7 are as released. The other 54 spare gates and
-flops of the top, and every spare of the partitions, are still free.
+Release 1.2 is built from RTL, so every spare gate and flop of every
+level is free. (Release 1.1's metal-only change had used two gates of the
+top's region 0.)
 
 6 Hand-off views
 ================
@@ -386,15 +384,6 @@ LEVEL.spef                                 parasitics extracted from the final d
 LEVEL_slow.lib, _typical.lib, _fast.lib    timing views at SS, TT and FF
 LEVEL_func.sdc, _shift.sdc                 constraints of both modes, as in constraints/
 =========================================  ===============================================================
-
-Version 1.1's views come from ``make eco-handoff`` (with ``REVISION=B``
-for revision B), which writes the same files into build/handoff-eco and
-build/handoff-eco-B from the changed tops and the partitions of version
-1.0. The changed top's LEF, pins, outline and clock tree are those of 1.0,
-so an integration of 1.0 takes 1.1's views in their place without any other
-change. Their read-back (``make eco-check-handoff``) passed on both
-outlines in the clean build of commit 822e380, with the clk insertions of
-the table in section 6.3.
 
 ``HANDOFF_DIR/MANIFEST`` names the revision, the commit (marked "with
 local changes" when the design files differ from it) and the layouts, and
@@ -440,12 +429,12 @@ shapes are the LEF pin shapes checked against the GDS.
 ===========  ===  ===========  ===========  ==========================  =======  ======
 Level        Rev  LEF (um)     Signal pins  clk insertion (ps)          GDS=LEF  Shapes
 ===========  ===  ===========  ===========  ==========================  =======  ======
-mlse_group   A    170 x 48.6   153          286.03 / 208.78 / 163.84    yes      175
-mlse_group   B    170 x 43.8   153          257.67 / 184.66 / 141.62    yes      173
-mlse_window  A    48 x 210     666          269.88 / 200.56 / 158.77    yes      764
-mlse_window  B    48 x 192     666          259.8 / 191.46 / 150.85     yes      754
-mlse_slice   A    249 x 226.4  448          638.18 / 472.32 / 377.19    yes      2,366
-mlse_slice   B    249 x 208.2  448          629.67 / 461.88 / 362.42    yes      2,224
+mlse_group   A    170 x 48.6   153          285.62 / 207.81 / 162.59    yes      175
+mlse_group   B    170 x 43.8   153          236.58 / 171.0 / 132.35     yes      173
+mlse_window  A    48 x 210     666          298.07 / 217.24 / 170.56    yes      764
+mlse_window  B    48 x 192     666          247.89 / 181.64 / 143.07    yes      754
+mlse_slice   A    249 x 226.4  448          634.74 / 467.42 / 367.48    yes      2,366
+mlse_slice   B    249 x 208.2  448          563.09 / 407.57 / 317.1     yes      2,224
 ===========  ===  ===========  ===========  ==========================  =======  ======
 
 The SRAM cells (fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64)
@@ -457,8 +446,8 @@ meets every check with no violation (worst slack in ps, A / B).
 =====  =================  ===========  ==========
 Mode   Setup, slow        Hold, slow   Hold, fast
 =====  =================  ===========  ==========
-func   39.9 / 83.3        36.9 / 17.5  10.9 / 9.3
-shift  5,406.6 / 5,400.1  36.9 / 20.1  10.9 / 9.3
+func   101.4 / 42.3       42.4 / 40.3  13.2 / 13.2
+shift  5,413.2 / 5,364.4  42.4 / 40.3  13.2 / 13.2
 =====  =================  ===========  ==========
 
 Before commit 67c4e33 the top's M7 strap pins reached 9 nm below the south
@@ -466,5 +455,6 @@ edge, past the LEF size, which the check reports as a fault. The target
 ``make check-handoff-bad`` reads back four damaged copies (a LEF pin
 removed, the fast view replaced by the slow one, the Liberty cell renamed,
 the GDS moved 1 um), each of which must fail and name its fault. It is not
-part of ``make signoff``. Run on the hand-offs of both outlines of this
-build, every damaged copy failed with its fault named.
+part of ``make signoff``, and was run on release 1.0's hand-offs, where
+every damaged copy failed with its fault named; it was not run on release
+1.2's.

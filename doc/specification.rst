@@ -521,7 +521,10 @@ estimated from the duty of each enable in steady traffic.
 | gates                 |                                   |             | a group  |
 +-----------------------+-----------------------------------+-------------+----------+
 
-In all about 50 mW, or 29% of release 1.1. Each gate stands beside its
+In all about 50 mW, or 29% of release 1.1. At the workload the detector
+runs in 60% of the cycles and the macros idle in the rest, so the measured
+saving is larger: release 1.2 draws 105.8 mW in revision A and 105.5 mW in
+revision B (run record 2026-12-23-power). Each gate stands beside its
 macro's pin edge and is fed from the tree net that feeds the leaf buffer
 nearest to the macro, so the macro is clocked at the depth of the flops.
 An ICGx1 driving a macro clock pin (25 fF) took 200 ps at SS and added
@@ -660,16 +663,18 @@ current of a partition, which the drop analysis takes at the middle of its
 M6 pins, is shared by several straps, also at the bottom group, which
 has feeds on one side only. Each partition is fed at the points where the
 top's M7 straps cross its M6 pins. With these feeds the static drop at the
-workload is 0.50% in a group, 0.29% in the window former and 1.54% at the
-top of revision A, on the worse rail (run record 2026-12-22-closure-revA),
-against shares of 1%, 1% and 2%.
+workload is 0.20% in a group, 0.15% in the window former and 0.96% at the
+top of revision A, and 1.04% at the top of revision B, on the worse rail
+(release 1.2's sign-off runs), against shares of 1%, 1% and 2%.
 
 12 RTL freeze
 =============
 
 The RTL is frozen at commit 67ebb6d, after the first whole sign-off runs of
 every level. From there on an RTL change needs a reason from a report, a
-review or a failing test, and is recorded in the run records.
+review or a failing test, and is recorded in the run records. Release 1.2
+changes the SRAM wrappers and the units that instantiate them, for the
+reason given in section 9.2 (run record 2026-12-23-power).
 
 13 Revisions
 ============
@@ -682,3 +687,8 @@ through the top's spare cells (integration notes, section 5.2). The frozen
 RTL of release 1.0 stays as it is, and the RTL, model and testbench of 1.1
 are a patch on a copy of it. Latency, throughput and every port are
 unchanged.
+
+Release 1.2 keeps the registers, ports, pins, outlines and latency of
+release 1.1 and carries its change in the RTL. It adds a clock gate in
+front of every SRAM clock pin (section 9.2), which brings the slice from
+171.0 to about 106 mW at the workload.
