@@ -265,3 +265,9 @@ while building the release.
 |     | skew check. The tree builder sees only the   |          | before the top's registers: one BUFx4 in B,  |                                 |
 |     | partitions' clock pins.                      |          | -14.4 ps; none in A.                         |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| E8  | The breakdown behind the plan: in release    | serious  | Every SRAM clock pin is gated by its port's  | goals ``power_mw`` of every     |
+|     | 1.1 every SRAM clock pin toggles in every    |          | enable in the SRAM wrappers (41 gates). The  | level; locked bench, coverage   |
+|     | cycle, and the macros' views charge each     |          | units changed are the three SRAM wrappers    | and mutants of every level; run |
+|     | edge, enabled or not: 91 of the slice's      |          | and the units that pass ``scan_en`` to them. | record 2026-12-23-power         |
+|     | 171.0 mW, against a target of 154 mW.        |          | 105.8 mW (A) and 105.5 mW (B).               |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
