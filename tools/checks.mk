@@ -19,6 +19,7 @@ VERILATOR      ?= verilator
 CHECK_THREADS  ?= 3
 CHECK_TIMEOUT  ?= 1800
 REVISION       ?= A
+CHECK_GRADE    ?= 900mhz
 revision_tag   := $(if $(filter A,$(REVISION)),,-$(REVISION))
 CHECKS_DIR     ?= $(BUILD)/checks$(revision_tag)
 
@@ -243,16 +244,18 @@ scan-shift-bad: $(CHECK_CELL_MODELS)
 # ------------------------------------------------------------------------------
 
 # Setup at SS and hold at SS and FF, in func and shift modes, on the whole
-# hierarchy. A level whose layout is final is timed on the hand-off's
-# netlist and SPEF, which make brings up to date first.
-FLAT_DIR     := $(CHECKS_DIR)/flat_timing
+# hierarchy, at the speed grade CHECK_GRADE. A level whose layout is final
+# is timed on the hand-off's netlist and SPEF, which make brings up to
+# date first.
+FLAT_DIR     := $(CHECKS_DIR)/flat_timing_$(CHECK_GRADE)
 FLAT_STAGES  ?= final routed cts placed
 HANDOFF_DIR  ?= $(BUILD)/handoff$(revision_tag)
 FLAT_LEVELS  := mlse_slice mlse_group mlse_window
 flat_handoff := $(foreach level,$(FLAT_LEVELS),$(if $(wildcard $(LAYOUT_BUILD)/$(level)/final.odb),\
   $(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef))
 
-flat_session = echo "flat-timing: $(2) (log in $(FLAT_DIR)/$(2).log)"; FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) \
+flat_session = echo "flat-timing: $(2) (log in $(FLAT_DIR)/$(2).log)"; SPEED_GRADE=$(CHECK_GRADE) \
+  FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) \
   FLAT_STAGES="$(FLAT_STAGES)" FLAT_HANDOFF=$(HANDOFF_DIR) FLAT_THREADS=$(CHECK_THREADS) $(1) \
   timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl \
   > $(FLAT_DIR)/$(2).log 2>&1 || { tail -30 $(FLAT_DIR)/$(2).log; \
@@ -265,7 +268,7 @@ flat-timing: $(flat_handoff)
 	@grep "^flat-timing:" $(FLAT_DIR)/plan.log
 	$(foreach level,$(FLAT_LEVELS),@$(call flat_session,FLAT_TASK=estimate FLAT_LEVEL=$(level),estimate_$(level))$(newline))
 	$(foreach mode,func shift,$(foreach corner,ss ff,@$(call flat_session,FLAT_TASK=time FLAT_MODE=$(mode) FLAT_CORNER=$(corner),$(mode)_$(corner))$(newline)))
-	@FLAT_TASK=summary FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) timeout $(CHECK_TIMEOUT) \
+	@SPEED_GRADE=$(CHECK_GRADE) FLAT_TASK=summary FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_DIR) timeout $(CHECK_TIMEOUT) \
 	  $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/summary.log 2>&1; status=$$?; \
 	  sed -n '/^Flat timing of/,$$p' $(FLAT_DIR)/summary.log; \
 	  grep -q "^FLAT TIMING" $(FLAT_DIR)/summary.log || { tail -20 $(FLAT_DIR)/summary.log; echo "FLAT TIMING FAIL"; }; \
@@ -277,15 +280,15 @@ flat-timing: $(flat_handoff)
 
 # Insertion delay of clk and axi_clk at the registers of each level, on the
 # flat hand-off at the sign-off corners, and the skew of each partition's
-# registers against the top's. An empty SKEW_BOUND_PS keeps the script's
-# bound.
-SKEW_DIR      := $(CHECKS_DIR)/clock_skew
+# registers against the top's, under the constraints of CHECK_GRADE. An
+# empty SKEW_BOUND_PS derives the bound from their clk period.
+SKEW_DIR      := $(CHECKS_DIR)/clock_skew_$(CHECK_GRADE)
 SKEW_CORNERS  ?= ss tt ff
 SKEW_BOUND_PS ?=
 skew_inputs   := $(foreach level,$(FLAT_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v $(HANDOFF_DIR)/$(level)/$(level).spef)
 
 # One session: $(1) variables, $(2) folder, $(3) log name
-skew_session = SKEW_HANDOFF=$(HANDOFF_DIR) SKEW_OUT=$(2) SKEW_CORNERS="$(SKEW_CORNERS)" \
+skew_session = SPEED_GRADE=$(CHECK_GRADE) SKEW_HANDOFF=$(HANDOFF_DIR) SKEW_OUT=$(2) SKEW_CORNERS="$(SKEW_CORNERS)" \
   SKEW_BOUND_PS=$(SKEW_BOUND_PS) SKEW_THREADS=$(CHECK_THREADS) $(1) \
   timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/clock_skew.tcl > $(2)/$(3).log 2>&1
 
@@ -326,6 +329,22 @@ clock-skew-bad: $(skew_inputs)
 	@grep "missing SPEF of mlse_window" $(SKEW_BAD)/missing/ss.log || $(call expect_skew_fault,the name of the missing file)
 	@grep -h "^CLOCK SKEW" $(SKEW_BAD)/bound/summary.log $(SKEW_BAD)/missing/ss.log
 	@echo "clock-skew-bad: the 1 ps bound and the missing SPEF both fail"
+
+# A window former clocked 50 ps before the top, at SS: the summary must
+# fail it at 1111 ps, where the bound is 47.6 ps, and pass it at 1250 ps,
+# where the bound of 54.5 ps holds it
+SKEW_CASE := $(CHECKS_DIR)/clock_skew_case
+
+.PHONY: clock-skew-case
+clock-skew-case:
+	@rm -rf $(SKEW_CASE) && mkdir -p $(SKEW_CASE) && cp -r tests/cases/clock_skew_early/* $(SKEW_CASE)/
+	@! $(call skew_session,SKEW_TASK=summary SKEW_CORNERS=ss,$(SKEW_CASE)/900mhz,summary) \
+	  || $(call expect_skew_fault,the window former 50 ps early at 1111 ps)
+	@grep "beyond the bound of 47.6 ps" $(SKEW_CASE)/900mhz/summary.log || $(call expect_skew_fault,the bound at 1111 ps)
+	@$(call skew_session,SKEW_TASK=summary SKEW_CORNERS=ss,$(SKEW_CASE)/800mhz,summary) \
+	  || { tail -20 $(SKEW_CASE)/800mhz/summary.log; echo "clock-skew-case: the 1250 ps case did not pass"; exit 1; }
+	@grep -h "^clock-skew:\|^CLOCK SKEW" $(SKEW_CASE)/900mhz/summary.log $(SKEW_CASE)/800mhz/summary.log
+	@echo "clock-skew-case: 50 ps early fails the 47.6 ps bound of 1111 ps and passes the 54.5 ps bound of 1250 ps"
 
 define newline
 

@@ -61,9 +61,12 @@ $(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_LAYOUT)/$(1)/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+# The constraints of the layout's grade, with the grade table in line so
+# that the file stands alone
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/speed_grades.tcl
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	{ sed -n '1,3p' $$<; echo; echo "set speed_grade $(SPEED_GRADE)"; \
+	  sed '1,3d' constraints/speed_grades.tcl; sed '1,3d; /^source constraints\/speed_grades.tcl$$$$/d' $$<; } > $$@
 
 $(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_LAYOUT)/$(1)/final.odb flow/handoff/parasitics.tcl flow/common/kit.tcl
 	$$(call handoff_run,$(1),parasitics,parasitics)

@@ -51,6 +51,14 @@ set_design_rules -same_polarity -keep_macros
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A failing line of the constraints is only a warning here, so a clock
+# that they did not make stops the run.
+set clock [get_clocks -quiet clk]
+if {[llength $clock] != 1} {
+  error "the constraints of $top made no clock clk (speed grade $::env(SPEED_GRADE))"
+}
+puts "synthesis: clk period [get_property $clock period] at speed grade $::env(SPEED_GRADE)"
+
 # Synthesis keeps no margin of its own and spends spare time on area, so a
 # late derate 5% above the sign-off one leaves room for what placement and
 # the clock tree lose.
