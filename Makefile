@@ -13,6 +13,20 @@ SIGNOFF ?= signoff
 LEVELS  := mlse_group mlse_window mlse_slice
 MODES   := func shift
 
+# Speed grades (constraints/speed_grades.tcl). Synthesis and layout close
+# at the faster one, and the same layouts are signed off at both. Checks
+# that depend on the clock take CHECK_GRADE (make flat-timing
+# CHECK_GRADE=800mhz).
+GRADES       := 900mhz 800mhz
+LAYOUT_GRADE := 900mhz
+CHECK_GRADE  ?= $(LAYOUT_GRADE)
+export SPEED_GRADE := $(LAYOUT_GRADE)
+
+# Sign-off configuration of level L at grade G, and the same in a recipe's
+# shell for $$run and $$grade
+config_of    = signoff/$(1)$(if $(filter 800mhz,$(2)),,_$(2)).toml
+grade_config = config=signoff/$$run.toml; [ $$grade = 800mhz ] || config=signoff/$${run}_$$grade.toml
+
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
@@ -135,15 +149,15 @@ equiv-top-synth: $(SYNTH_NETLIST_mlse_slice)
 signoff-design:
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench &&) true
 
-# Constraints of every level, on the placed group where it exists and on
-# the synthesized netlists otherwise
+# Constraints of every level at CHECK_GRADE, on the placed group where it
+# exists and on the synthesized netlists otherwise
 early_input = $(if $(wildcard $(PLACED_DEF_$(1))),$(PLACED_DEF_$(1)),$(SYNTH_NETLIST_$(1)))
 
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
 define early_rule
 signoff-early-$(1): $(SYNTH_NETLIST_$(1))
-	$(SIGNOFF) run signoff/$(1).toml --early $$(call early_input,$(1))
+	$(SIGNOFF) run $(call config_of,$(1),$(CHECK_GRADE)) --early $$(call early_input,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
@@ -161,7 +175,17 @@ check-scripts:
 	! $(PYTHON) scripts/power_units.py tests/cases/power_run_bad
 	$(PYTHON) scripts/lef_pins.py compare tests/cases/pins_small.pins tests/cases/pins_small.lef
 	! $(PYTHON) scripts/lef_pins.py compare tests/cases/pins_small.pins tests/cases/pins_moved.lef
+	$(PYTHON) scripts/timing_classes.py tests/cases/timing_run --level mlse_group > /dev/null
+	! $(PYTHON) scripts/timing_classes.py tests/cases/timing_run_bad --level mlse_group
+	$(PYTHON) scripts/design_grade.py --check
+	! $(PYTHON) scripts/design_grade.py --check --root tests/cases/design_grade_bad
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
+
+# Endpoint slack of each level's last sign-off run at CHECK_GRADE by path class
+.PHONY: timing-classes
+timing-classes:
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/timing_classes.py \
+	  $(BUILD)/signoff/$(basename $(notdir $(call config_of,$(level),$(CHECK_GRADE))))-$(REVISION) --level $(level) &&) true
 
 # Power of each level's last sign-off run by class, unit and register
 .PHONY: power-units
@@ -184,12 +208,14 @@ check:
 # ------------------------------------------------------------------------------
 
 # Every level of both outlines from synthesis to GDS, the partitions' views
-# before the tops, then the sign-off command on each level and outline, one
-# at a time, and the project's own checks on each outline. A failing step
-# does not stop the others; the target fails at the end if any did. The
-# runs' figures go to runs/signoff.csv.
+# before the tops, then the sign-off command on each level, outline and
+# grade, one at a time, and the project's own checks on each outline, at
+# both grades where they depend on the clock. A failing step does not stop
+# the others; the target fails at the end if any did. The runs' figures go
+# to runs/signoff.csv.
 OUTLINE_CHECKS := handoff check-handoff check-release-pins check-final-group check-final-window check-final-top \
-                  scan-shift-all flat-timing clock-skew reset-check-netlist
+                  scan-shift-all reset-check-netlist
+GRADE_CHECKS   := flat-timing clock-skew
 SIGNOFF_RUNS   := $(LEVELS)
 
 signoff:
@@ -198,11 +224,13 @@ signoff:
 	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top \
 	    picture-group picture-window picture-top || status=1; \
 	done; \
-	for run in $(SIGNOFF_RUNS); do \
-	  $(SIGNOFF) run signoff/$$run.toml --record || status=1; \
-	done; \
-	for run in $(SIGNOFF_RUNS); do \
-	  $(SIGNOFF) run signoff/$$run.toml -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
+	for grade in $(GRADES); do \
+	  for run in $(SIGNOFF_RUNS); do \
+	    $(grade_config); $(SIGNOFF) run $$config --record || status=1; \
+	  done; \
+	  for run in $(SIGNOFF_RUNS); do \
+	    $(grade_config); $(SIGNOFF) run $$config -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
+	  done; \
 	done; \
 	for target in check-revision reset-check; do \
 	  $(MAKE) $$target || status=1; \
@@ -211,22 +239,31 @@ signoff:
 	  for target in $(OUTLINE_CHECKS); do \
 	    $(MAKE) REVISION=$$revision $$target || status=1; \
 	  done; \
+	  for grade in $(GRADES); do \
+	    for target in $(GRADE_CHECKS); do \
+	      $(MAKE) REVISION=$$revision CHECK_GRADE=$$grade $$target || status=1; \
+	    done; \
+	  done; \
 	done; \
 	exit $$status
 
-# The release bars on every level and outline, on the layouts of make
-# signoff and against the figures that it recorded. Each run keeps its
-# reports apart, under build/release. RELEASE_RUNS names fewer levels.
+# The release bars on every level, outline and grade, on the layouts of
+# make signoff and against the figures that it recorded. Each run keeps
+# its reports apart, under build/release. RELEASE_RUNS names fewer levels.
 RELEASE_RUNS ?= $(SIGNOFF_RUNS)
 
 release:
 	@status=0; \
-	for run in $(RELEASE_RUNS); do \
-	  $(SIGNOFF) run signoff/$$run.toml --release --out $(BUILD)/release/$$run-A || status=1; \
-	done; \
-	for run in $(RELEASE_RUNS); do \
-	  $(SIGNOFF) run signoff/$$run.toml -D outline=B -D layout=$(BUILD)/revB --release \
-	    --out $(BUILD)/release/$$run-B || status=1; \
+	for grade in $(GRADES); do \
+	  for run in $(RELEASE_RUNS); do \
+	    $(grade_config); name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config --release --out $(BUILD)/release/$$name-A || status=1; \
+	  done; \
+	  for run in $(RELEASE_RUNS); do \
+	    $(grade_config); name=$$(basename $$config .toml); \
+	    $(SIGNOFF) run $$config -D outline=B -D layout=$(BUILD)/revB --release \
+	      --out $(BUILD)/release/$$name-B || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

@@ -4,11 +4,13 @@
 
 # Times in ps, capacitances in fF (units of the ASAP7 libraries).
 
+source constraints/speed_grades.tcl
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -48,18 +50,17 @@ source /opt/signoff/sdc.tcl
 
 set core_clock [at_mean_arrival clk]
 
-# Every port is registered on both sides of the boundary. Of the 1250 ps
-# period the sender gets 550 ps and the top's wire 150 ps, so each side
-# sees 700 ps outside. The strap cfg_group and the synchronous reset are
-# timed alike.
+# Every port is registered on both sides of the boundary and gets the
+# grade's channel budget outside. The strap cfg_group and the synchronous
+# reset are timed alike.
 set channel_inputs [get_ports {rst_n cfg_group* smp_* tbl_*}]
-set_input_delay  {*}$core_clock -max 700 $channel_inputs
-set_input_delay  {*}$core_clock -min 0   $channel_inputs
-set_output_delay {*}$core_clock -max 700 [get_ports dec_*]
-set_output_delay {*}$core_clock -min 0   [get_ports dec_*]
+set_input_delay  {*}$core_clock -max $channel_delay $channel_inputs
+set_input_delay  {*}$core_clock -min 0              $channel_inputs
+set_output_delay {*}$core_clock -max $channel_delay [get_ports dec_*]
+set_output_delay {*}$core_clock -min 0              [get_ports dec_*]
 
 # Scan pins get the channel budgets here, and the shift mode holds their own.
-set_input_delay  {*}$core_clock -max 700 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 700 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+set_input_delay  {*}$core_clock -max $channel_delay [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0              [get_ports scan_in*]
+set_output_delay {*}$core_clock -max $channel_delay [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0              [get_ports scan_out*]

@@ -4,11 +4,13 @@
 
 # Times in ps, capacitances in fF (units of the ASAP7 libraries).
 
+source constraints/speed_grades.tcl
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -52,14 +54,14 @@ set core_clock [at_mean_arrival clk]
 
 # Scan pins have the slice's 4 ns shift budget. Each chain runs straight
 # from the slice's pins, and its wire through the top fits in the rest.
-set_input_delay  {*}$core_clock -max 4000 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 4000 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0    [get_ports scan_out*]
+set_input_delay  {*}$core_clock -max $scan_port_delay [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0                [get_ports scan_in*]
+set_output_delay {*}$core_clock -max $scan_port_delay [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0                [get_ports scan_out*]
 
 # Channel ports keep their functional budgets against the shift clock
 set channel_inputs [get_ports {cfg_group* smp_* tbl_*}]
-set_input_delay  {*}$core_clock -max 700 $channel_inputs
-set_input_delay  {*}$core_clock -min 0   $channel_inputs
-set_output_delay {*}$core_clock -max 700 [get_ports dec_*]
-set_output_delay {*}$core_clock -min 0   [get_ports dec_*]
+set_input_delay  {*}$core_clock -max $channel_delay $channel_inputs
+set_input_delay  {*}$core_clock -min 0              $channel_inputs
+set_output_delay {*}$core_clock -max $channel_delay [get_ports dec_*]
+set_output_delay {*}$core_clock -min 0              [get_ports dec_*]

@@ -4,14 +4,16 @@
 
 # Times in ps, capacitances in fF (units of the ASAP7 libraries).
 
+source constraints/speed_grades.tcl
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
 # In test mode the chip's clock unit bypasses its divider, so both pins
 # carry the 100 MHz shift clock.
-create_clock -name clk     -period 10000 -waveform {0 5000} [get_ports clk]
-create_clock -name axi_clk -period 10000 -waveform {0 5000} [get_ports axi_clk]
+create_clock -name clk     -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports clk]
+create_clock -name axi_clk -period $shift_period -waveform [list 0 [expr {$shift_period / 2}]] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 35 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk axi_clk}]
@@ -64,24 +66,24 @@ for {set chain 0} {$chain < 43} {incr chain} {
   lappend core_scan_in  scan_in\[$chain\]
   lappend core_scan_out scan_out\[$chain\]
 }
-set_input_delay  {*}$core_clock -max 4000 [get_ports $core_scan_in]
-set_input_delay  {*}$core_clock -min 0    [get_ports $core_scan_in]
-set_output_delay {*}$core_clock -max 4000 [get_ports $core_scan_out]
-set_output_delay {*}$core_clock -min 0    [get_ports $core_scan_out]
-set_input_delay  {*}$axi_clock  -max 4000 [get_ports {scan_in[43]}]
-set_input_delay  {*}$axi_clock  -min 0    [get_ports {scan_in[43]}]
-set_output_delay {*}$axi_clock  -max 4000 [get_ports {scan_out[43]}]
-set_output_delay {*}$axi_clock  -min 0    [get_ports {scan_out[43]}]
+set_input_delay  {*}$core_clock -max $scan_port_delay [get_ports $core_scan_in]
+set_input_delay  {*}$core_clock -min 0                [get_ports $core_scan_in]
+set_output_delay {*}$core_clock -max $scan_port_delay [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0                [get_ports $core_scan_out]
+set_input_delay  {*}$axi_clock  -max $scan_port_delay [get_ports {scan_in[43]}]
+set_input_delay  {*}$axi_clock  -min 0                [get_ports {scan_in[43]}]
+set_output_delay {*}$axi_clock  -max $scan_port_delay [get_ports {scan_out[43]}]
+set_output_delay {*}$axi_clock  -min 0                [get_ports {scan_out[43]}]
 
 # Data ports keep their functional budgets against the shift clock
-set_input_delay  {*}$core_clock -max 560 [get_ports in_*]
-set_input_delay  {*}$core_clock -min 0   [get_ports in_*]
-set_output_delay {*}$core_clock -max 500 [get_ports out_*]
-set_output_delay {*}$core_clock -min 0   [get_ports out_*]
+set_input_delay  {*}$core_clock -max $west_input_delay [get_ports in_*]
+set_input_delay  {*}$core_clock -min 0                 [get_ports in_*]
+set_output_delay {*}$core_clock -max $east_output_delay [get_ports out_*]
+set_output_delay {*}$core_clock -min 0                  [get_ports out_*]
 
 set axi_inputs  [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay  {*}$axi_clock -max 1250 $axi_inputs
-set_input_delay  {*}$axi_clock -min 0    $axi_inputs
-set_output_delay {*}$axi_clock -max 1250 $axi_outputs
-set_output_delay {*}$axi_clock -min 0    $axi_outputs
+set_input_delay  {*}$axi_clock -max $axi_port_delay $axi_inputs
+set_input_delay  {*}$axi_clock -min 0               $axi_inputs
+set_output_delay {*}$axi_clock -max $axi_port_delay $axi_outputs
+set_output_delay {*}$axi_clock -min 0               $axi_outputs

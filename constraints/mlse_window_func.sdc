@@ -4,11 +4,13 @@
 
 # Times in ps, capacitances in fF (units of the ASAP7 libraries).
 
+source constraints/speed_grades.tcl
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 1250 -waveform {0 625} [get_ports clk]
+create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2.0}]] [get_ports clk]
 
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -49,24 +51,22 @@ source /opt/signoff/sdc.tcl
 
 set core_clock [at_mean_arrival clk]
 
-# West samples come straight from the slice's pins, which have 560 ps
-# outside. The top adds its port buffer in the 3 um west strip and a few
-# micrometres of wire, up to 72 ps at SS, for which 80 ps are kept.
-set_input_delay {*}$core_clock -max 640 [get_ports in_*]
-set_input_delay {*}$core_clock -min 0   [get_ports in_*]
+# West samples come straight from the slice's pins, with the top's port
+# buffer and wire on top of the slice's own budget.
+set_input_delay {*}$core_clock -max $window_west_input_delay [get_ports in_*]
+set_input_delay {*}$core_clock -min 0                        [get_ports in_*]
 
-# Every other port is registered on both sides of the boundary. Of the
-# 1250 ps period the sender gets 550 ps and the top's wire 150 ps, so each
-# side sees 700 ps outside. The synchronous reset is timed alike.
+# Every other port is registered on both sides of the boundary and gets
+# the grade's channel budget outside. The synchronous reset is timed alike.
 set channel_inputs  [get_ports {rst_n cfg_*}]
 set channel_outputs [get_ports {smp_* tbl_* sts_*}]
-set_input_delay  {*}$core_clock -max 700 $channel_inputs
-set_input_delay  {*}$core_clock -min 0   $channel_inputs
-set_output_delay {*}$core_clock -max 700 $channel_outputs
-set_output_delay {*}$core_clock -min 0   $channel_outputs
+set_input_delay  {*}$core_clock -max $channel_delay $channel_inputs
+set_input_delay  {*}$core_clock -min 0              $channel_inputs
+set_output_delay {*}$core_clock -max $channel_delay $channel_outputs
+set_output_delay {*}$core_clock -min 0              $channel_outputs
 
 # Scan pins get the channel budgets here, and the shift mode holds their own.
-set_input_delay  {*}$core_clock -max 700 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 700 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+set_input_delay  {*}$core_clock -max $channel_delay [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0              [get_ports scan_in*]
+set_output_delay {*}$core_clock -max $channel_delay [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0              [get_ports scan_out*]

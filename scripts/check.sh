@@ -48,6 +48,11 @@ for level in mlse_slice mlse_window mlse_group; do
   step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
+# Bench of every level at the 900 MHz grade's period
+for level in mlse_slice mlse_window mlse_group; do
+  step "design-${level}_900mhz" signoff run "signoff/${level}_900mhz.toml" --only lock,design,bench --out "$BUILD/signoff-ci/design-${level}_900mhz"
+done
+
 # Mutants of every level, and the faults planted in the top's own modules
 for level in mlse_group mlse_window mlse_slice; do
   step "mutants-$level" signoff run "signoff/$level.toml" --only mutants --out "$BUILD/signoff-ci/mutants-$level"
@@ -58,6 +63,7 @@ step faults-mlse_slice signoff run signoff/mlse_slice.toml --only faults --out "
 step reset-check make reset-check
 step reset-check-bad make reset-check-bad
 step scan-shift-bad make scan-shift-bad
+step clock-skew-case make clock-skew-case
 
 # Synthesis of every level, with the cell counts and the SLVT share
 step synth make synth
@@ -79,9 +85,11 @@ fi
 step equiv-window-synth make equiv-window-synth
 step equiv-top-synth make equiv-top-synth
 
-# Constraints of every level
-for level in mlse_group mlse_window mlse_slice; do
-  step "early-$level" make "signoff-early-$level"
+# Constraints of every level at both grades
+for grade in 900mhz 800mhz; do
+  for level in mlse_group mlse_window mlse_slice; do
+    step "early-$level-$grade" make "signoff-early-$level" CHECK_GRADE=$grade
+  done
 done
 
 echo "ci: $passed passed, $failed failed, $skipped skipped"

@@ -36,12 +36,16 @@ set lib_dir [env_or SKEW_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 # Bound on the skew between levels, the mean clock arrival at a partition's
 # registers less that at the top's. Each level times its ports against the
 # mean arrival at its own registers, and sign-off keeps a register on a port
-# path within 62.5 ps of that mean at ASAP7 (5% of the 1250 ps period, which
-# is more than the 30 ps floor). A path across a boundary carries the skew
+# path within 5% of the clk period of that mean at ASAP7 (more than the
+# 30 ps floor at either grade). A path across a boundary carries the skew
 # between the levels on top of the 8 ps of hold uncertainty that the
-# constraints already give the clock edges, so the levels may differ by
-# 62.5 - 8 = 54.5 ps.
-set bound [env_or SKEW_BOUND_PS 54.5]
+# constraints already give the clock edges, so the levels may differ by 5%
+# of the period less 8 ps: 54.5 ps at 1250 ps and 47.6 ps at 1111 ps. The
+# measure task records the period of the constraints that it read, and
+# SKEW_BOUND_PS overrides the bound.
+set bound_share 0.05
+set hold_uncertainty 8
+set bound [env_or SKEW_BOUND_PS ""]
 
 # Liberty of one corner: the kit's cells in the three flavours, then the
 # macros, whose single (typical) view serves every corner
@@ -151,6 +155,7 @@ proc task_measure {} {
   }
 
   set channel [open $out/$corner.result w]
+  puts $channel [list set period [get_property [get_clocks clk] period]]
   puts $channel [list set figures $figures]
   close $channel
   dict for {key value} $figures {
@@ -165,12 +170,31 @@ proc task_measure {} {
 # ------------------------------------------------------------------------------
 
 proc task_summary {} {
-  global out corners partitions bound
+  global out corners partitions bound bound_share hold_uncertainty
   set failures {}
   set insertion {}
   set skew {}
+  set periods {}
   foreach corner $corners {
     source [need_file $out/$corner.result "result of corner $corner (run SKEW_TASK=measure first)"]
+    if {![info exists period] || ![string is double -strict $period] || $period <= 0} {
+      fail "$corner: the result holds no clk period"
+    }
+    lappend periods $period
+    unset period
+  }
+  if {[llength [lsort -unique -real $periods]] != 1} {
+    fail "the corners were measured at different clk periods: $periods"
+  }
+  set period [lindex $periods 0]
+  if {$bound eq ""} {
+    set bound [format %.1f [expr {$bound_share * $period - $hold_uncertainty}]]
+  }
+  if {![string is double -strict $bound] || $bound < 0} {
+    fail "the bound SKEW_BOUND_PS is $bound, not a time in ps"
+  }
+  foreach corner $corners {
+    source $out/$corner.result
 
     # Insertion delay by level, partition instance and overall
     set clk_sets [dict filter $figures key {clk *}]
@@ -223,7 +247,7 @@ proc task_summary {} {
     puts [format "  %-6s %-8s %-12s %9d %8.1f %8.1f %8.1f" $corner $clock $name $count $low [mean $figures] $high]
   }
   puts ""
-  puts "Skew of each partition's clk registers against the top's (ps), bound $bound ps on the means"
+  puts "Skew of each partition's clk registers against the top's (ps), clk period $period ps, bound $bound ps on the means"
   puts ""
   puts [format "  %-6s %-10s %10s %10s  %s" corner against "mean skew" "widest" verdict]
   foreach row $skew {
@@ -249,9 +273,6 @@ proc task_summary {} {
 
 if {![info exists ::env(SKEW_TASK)]} {
   fail "SKEW_TASK is not set"
-}
-if {![string is double -strict $bound] || $bound < 0} {
-  fail "the bound SKEW_BOUND_PS is $bound, not a time in ps"
 }
 if {[catch {
   switch -- $::env(SKEW_TASK) {

@@ -27,13 +27,17 @@ gds = "$layout/mlse_slice/final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The 800 MHz grade's clocks and budgets (constraints/speed_grades.tcl)
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_slice_func.sdc"]
+vars = { SPEED_GRADE = "800mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlse_slice_shift.sdc"]
+vars = { SPEED_GRADE = "800mhz" }
 
 # ------------------------------------------------------------------------------
 # Port budgets

@@ -23,13 +23,17 @@ gds = "$layout/mlse_window/final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The 800 MHz grade's clocks and budgets (constraints/speed_grades.tcl)
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mlse_window_func.sdc"]
+vars = { SPEED_GRADE = "800mhz" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mlse_window_shift.sdc"]
+vars = { SPEED_GRADE = "800mhz" }
 
 # ------------------------------------------------------------------------------
 # Port budgets

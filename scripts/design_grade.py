@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# ==============================================================================
+#  design_grade.py  Design descriptions of the 900 MHz grade
+# ==============================================================================
+
+"""Write each level's 900 MHz design description from its 800 MHz one, or
+with --check fail where a committed one differs from what it would write.
+Only the clock periods differ between the grades."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+LEVELS = {
+    "design.json": "designs/mlse_slice_900mhz.json",
+    "designs/mlse_window.json": "designs/mlse_window_900mhz.json",
+    "designs/mlse_group.json": "designs/mlse_group_900mhz.json",
+}
+
+PERIODS_NS = {"clk": 1.111, "axi_clk": 2.222}
+
+
+def graded(text):
+    design = json.loads(text)
+    ports = [clock["port"] for clock in design["clocks"]]
+    missing = [port for port in ports if port not in PERIODS_NS]
+    if missing:
+        raise ValueError(f"no 900 MHz period for clock {', '.join(missing)}")
+    for clock in design["clocks"]:
+        clock["period_ns"] = PERIODS_NS[clock["port"]]
+        clock["target_ns"] = PERIODS_NS[clock["port"]]
+    indent = len(text.split("\n")[1]) - len(text.split("\n")[1].lstrip())
+    return json.dumps(design, indent=indent) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="compare, write nothing")
+    parser.add_argument("--root", default=".", help="project folder")
+    args = parser.parse_args()
+    root = Path(args.root)
+
+    stale = []
+    for source, target in LEVELS.items():
+        try:
+            text = graded((root / source).read_text())
+        except (OSError, ValueError, KeyError) as error:
+            print(f"design-grade: {source}: {error}")
+            return 1
+        path = root / target
+        if args.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(target)
+        else:
+            path.write_text(text)
+            print(f"design-grade: wrote {target}")
+    for target in stale:
+        print(f"design-grade: {target} differs from its 800 MHz description")
+    if args.check:
+        print("design-grade: " + ("FAIL" if stale else "PASS"))
+    return 1 if stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
