@@ -24,7 +24,9 @@ the four 53 GBd lanes. One slice delivers 4.8 GBd per lane, so twelve slices
 carry 57.6 GBd and the input stream has gaps (``in_valid`` low) in about 8%
 of cycles. A gap carries no symbol.
 
-The slice is built as three levels in ASAP7 at 800 MHz. The table below
+The slice is built as three levels in ASAP7, and from release 2.0 one
+layout of each outline is signed off at two speed grades, 800 and 900 MHz
+(section 9.3). The table below
 lists them with the size measured at the first synthesis (section 10).
 
 +-------------+-------------------+------------------------------------------+
@@ -159,7 +161,8 @@ would need is already present.
 
 Each window yields 96 decisions per lane for every 16 beats of the stream,
 and eight windows are in flight per lane, so the slice delivers 6 decisions
-per lane per cycle (6,000 per 1,000 cycles, 4.8 GBd per lane at 800 MHz).
+per lane per cycle (6,000 per 1,000 cycles), which is 4.8 GBd per lane at
+800 MHz and 5.4 GBd per lane at 900 MHz.
 
 4 Trellis
 =========
@@ -378,7 +381,8 @@ progress. The next start-up restarts the time base at 0.
 7.1 Clocks
 ----------
 
-``clk`` is the 800 MHz core clock. ``axi_clk`` is ``clk`` divided by two
+``clk`` is the core clock, 800 or 900 MHz by speed grade (section 9.3).
+``axi_clk`` is ``clk`` divided by two
 outside the slice, with its rising edges on rising edges of ``clk``. The
 slice receives ``axi_clk`` at its north edge, and the two are timed as one
 synchronous pair. The skew between the two clock pins at the slice boundary
@@ -431,7 +435,9 @@ ties its scan outputs low.
 +-------+---------+---------+--------------------------------------------+
 | Mode  | clk     | axi_clk | Held by case analysis                      |
 +=======+=========+=========+============================================+
-| func  | 1.25 ns | 2.5 ns  | scan_en = 0, test_mode = 0                 |
+| func  | 1.25 ns | 2.5 ns  | scan_en = 0, test_mode = 0 (800 MHz grade) |
++-------+---------+---------+--------------------------------------------+
+| func  | 1.111 ns| 2.222 ns| scan_en = 0, test_mode = 0 (900 MHz grade) |
 +-------+---------+---------+--------------------------------------------+
 | shift | 10 ns   | 10 ns   | scan_en = 1, test_mode = 1, resets inactive|
 +-------+---------+---------+--------------------------------------------+
@@ -456,12 +462,14 @@ for the top and 1% inside each partition.
 9.1 Partition port budgets
 --------------------------
 
-Every partition port is registered on both sides of the boundary. Of the
-1.25 ns period, 0.55 ns is given to the sending partition (clock to its
-output pin), 0.15 ns to the top's wire between the pins, and 0.55 ns less
-setup and uncertainty to the receiving partition. Each partition is
-therefore constrained with 0.70 ns of input delay and 0.70 ns of output
-delay on its data ports, against ``clk``. The ``cfg_group`` strap is
+Every partition port is registered on both sides of the boundary. The
+top's buffers and wire between the pins keep 0.15 ns at every grade, and
+the sending partition (clock to its output pin) and the receiving one
+(less setup and uncertainty) share the rest of the period equally. Each
+partition is therefore constrained with (*T* + 0.15) / 2 of input delay
+and of output delay on its data ports, against ``clk``: 0.70 ns at 1.25 ns
+and 0.631 ns at 1.111 ns (rounded up, so that the two sides and the wire
+fit in the period). The ``cfg_group`` strap is
 constant and is timed like the other inputs. The window former's sample
 ports are driven by the top's port buffers in the west strip, which take up
 to 72 ps with their wire at SS, so these ports get 560 + 80 = 640 ps of
