@@ -63,40 +63,6 @@ mlse_slice-B,setup_slack_ns,0.051527
 mlse_slice-B,synth_cells,5311
 mlse_slice-B,timed_endpoints,7419
 mlse_slice-B,wire_length_um,73807.1
-mlse_slice_eco-A,bench_cycles,14729
-mlse_slice_eco-A,bench_lane_decisions_per_kcycle,6000
-mlse_slice_eco-A,bench_latency_cycles,290
-mlse_slice_eco-A,cell_area_um2,1171.12
-mlse_slice_eco-A,core_area_um2,56202.9
-mlse_slice_eco-A,die_area_um2,56373.6
-mlse_slice_eco-A,excepted_endpoints,2
-mlse_slice_eco-A,exceptions,8
-mlse_slice_eco-A,hold_slack_ns,0.010984
-mlse_slice_eco-A,latency_spread_cycles,0
-mlse_slice_eco-A,max_delays_ns,1.25
-mlse_slice_eco-A,period_ns,1.25
-mlse_slice_eco-A,power_mw,171.01
-mlse_slice_eco-A,setup_slack_ns,0.052391
-mlse_slice_eco-A,synth_cells,5252
-mlse_slice_eco-A,timed_endpoints,7419
-mlse_slice_eco-A,wire_length_um,81138.3
-mlse_slice_eco-B,bench_cycles,14729
-mlse_slice_eco-B,bench_lane_decisions_per_kcycle,6000
-mlse_slice_eco-B,bench_latency_cycles,290
-mlse_slice_eco-B,cell_area_um2,1190.94
-mlse_slice_eco-B,core_area_um2,51698.6
-mlse_slice_eco-B,die_area_um2,51841.8
-mlse_slice_eco-B,excepted_endpoints,2
-mlse_slice_eco-B,exceptions,8
-mlse_slice_eco-B,hold_slack_ns,0.009003
-mlse_slice_eco-B,latency_spread_cycles,0
-mlse_slice_eco-B,max_delays_ns,1.25
-mlse_slice_eco-B,period_ns,1.25
-mlse_slice_eco-B,power_mw,170.908
-mlse_slice_eco-B,setup_slack_ns,0.103096
-mlse_slice_eco-B,synth_cells,5252
-mlse_slice_eco-B,timed_endpoints,7419
-mlse_slice_eco-B,wire_length_um,77347
 mlse_window-A,bench_cycles,14729
 mlse_window-A,bench_lane_decisions_per_kcycle,6000
 mlse_window-A,bench_latency_cycles,290
