@@ -242,6 +242,62 @@ proc cross_paths {check count} {
   return [lsort -real -index 0 [dict values $worst]]
 }
 
+# The slice's port budgets count from the mean clock arrival at the top's
+# own registers, as in the top's sign-off run, where the partitions are
+# views without registers. In the flat netlist the sign-off helper would
+# take the mean over every level's registers, so the constraints are read
+# with its source line left out and the reference register chosen here
+# from the top's registers alone.
+proc top_port_constraints {sdc copy} {
+  set source [open $sdc]
+  set target [open $copy w]
+  set dropped 0
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+      incr dropped
+      continue
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {$dropped != 1} {
+    fail "$sdc: expected one line that sources the port budget helper, found $dropped"
+  }
+  return $copy
+}
+
+proc at_mean_arrival {clock} {
+  if {!$::propagated} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set pattern "([get_name [get_clocks $clock]] ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] in $::partitions} {
+      continue
+    }
+    with_output_to_variable report [list report_arrival -digits 4 $pin]
+    set at [string first $pattern $report]
+    if {$at < 0 || [scan [string range $report [expr {$at + [string length $pattern]}] end] \
+          %f:%f early late] != 2} {
+      fail "no arrival of the rising edge of $clock at $name"
+    }
+    lappend arrivals [list $pin $name [expr {($early + $late) / 2}]]
+  }
+  if {[llength $arrivals] == 0} {
+    fail "$clock reaches no register of the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 2}]] / [llength $arrivals]}]
+  set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 2] - $mean)}] [lindex $entry 1] [lindex $entry 0]}]
+  set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  puts [format "flat-timing: %s budgets count from %s, %.1f ps from the mean of %d top registers" \
+    $clock [lindex $chosen 1] [lindex $chosen 0] [llength $arrivals]]
+  return [list -clock $clock -reference_pin [lindex $chosen 2]]
+}
+
 proc task_time {} {
   global plan threads out sdc_dir cross_n
   read_plan
@@ -278,7 +334,7 @@ proc task_time {} {
   if {$::propagated} {
     set ::clock_tree_built 1
   }
-  read_sdc [need_file $sdc_dir/mlse_slice_$mode.sdc "constraints"]
+  read_sdc [top_port_constraints [need_file $sdc_dir/mlse_slice_$mode.sdc "constraints"] $out/constraints_$mode.sdc]
   if {$::propagated} {
     set_propagated_clock [all_clocks]
   }
