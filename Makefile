@@ -177,6 +177,7 @@ check-scripts:
 	! $(PYTHON) scripts/lef_pins.py compare tests/cases/pins_small.pins tests/cases/pins_moved.lef
 	$(PYTHON) scripts/timing_classes.py tests/cases/timing_run --level mlse_group > /dev/null
 	! $(PYTHON) scripts/timing_classes.py tests/cases/timing_run_bad --level mlse_group
+	! $(PYTHON) scripts/report_figure.py tests/cases/timing_run power_mw
 	$(PYTHON) scripts/design_grade.py --check
 	! $(PYTHON) scripts/design_grade.py --check --root tests/cases/design_grade_bad
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
@@ -191,6 +192,31 @@ timing-classes:
 .PHONY: power-units
 power-units:
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/power_units.py $(BUILD)/signoff/$(level)-$(REVISION) &&) true
+
+# Power of each level of REVISION at sustained traffic, at both grades: the
+# workload's steady stretch alone, as records beside the sign-off, whose
+# goals stay on the whole workload. The partitions run lvs as well, since
+# the top counts a partition at its own run's power only if that run's
+# report holds the partition's GDS, which the power check alone does not read.
+SUSTAINED_DIR := $(BUILD)/sustained
+
+.PHONY: power-sustained
+power-sustained:
+	@for grade in $(GRADES); do \
+	  for run in $(LEVELS); do \
+	    $(grade_config); name=$$(basename $$config .toml); \
+	    checks=power,lvs; [ $$run != mlse_slice ] || checks=power; \
+	    $(SIGNOFF) run signoff/$${name}_sustained.toml --only $$checks \
+	      -D outline=$(REVISION) -D layout=$(LAYOUT) --out $(SUSTAINED_DIR)/$$name-$(REVISION) && \
+	    $(PYTHON) scripts/report_figure.py $(SUSTAINED_DIR)/$$name-$(REVISION) power_mw > /dev/null || exit 1; \
+	  done; \
+	done; \
+	for grade in $(GRADES); do \
+	  for run in $(LEVELS); do \
+	    $(grade_config); name=$$(basename $$config .toml); \
+	    $(PYTHON) scripts/report_figure.py $(SUSTAINED_DIR)/$$name-$(REVISION) power_mw || exit 1; \
+	  done; \
+	done
 
 # Outlines and pins of every level's hand-off abstract against release
 # 1.1's, shape by shape, which also holds the north pins' order

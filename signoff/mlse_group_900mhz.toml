@@ -39,7 +39,7 @@ vars = { SPEED_GRADE = "900mhz" }
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# The partition's own budgets (specification section 9.1): 0.70 ns outside
+# The partition's own budgets (specification section 9.1): 0.631 ns outside
 # on every port in functional mode, and the slice's 4 ns on scan ports in
 # shift.
 

@@ -39,7 +39,7 @@ vars = { SPEED_GRADE = "900mhz" }
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# The partition's own budgets: 0.70 ns outside on the channel ports in
+# The partition's own budgets: 0.631 ns outside on the channel ports in
 # functional mode, and the slice's 4 ns on scan ports in shift. The west
 # samples have 0.56 ns outside the slice and 0.08 ns for the top's port
 # buffer in the west strip and its wire.
