@@ -271,3 +271,97 @@ while building the release.
 |     | edge, enabled or not: 91 of the slice's      |          | and the units that pass ``scan_en`` to them. | record 2026-12-23-power         |
 |     | 171.0 mW, against a target of 154 mW.        |          | 105.8 mW (A) and 105.5 mW (B).               |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+6 Release 2.0
+=============
+
+Release 2.0 closes each outline's layout at 900 MHz and signs it off at
+800 and 900 MHz (specification, section 9.3). The grade's plan was
+reviewed twice by readers who had no part in it. The first had the
+statement of work, the plan of the grade and release 1.2's figures, and
+recomputed the gap (rows G1 to G3). The second had the statement of work,
+the specification and the constraints, and worked hold at FF with more
+SLVT cells, the skew bound at the new period, the clock gate enables, the
+AXI crossing, the channel budgets, and power and drop at 900 MHz from the
+sign-off reports of release 1.2's layouts timed at 900 MHz and of the
+trial layouts of 2.0 (rows V1 to V8). These cases showed no fault: the
+grade table's periods and absolute port budgets, the channel sum of
+480 + 150 + 480 ps within 1111 ps, no multicycle path on the AXI crossing
+(the ``clk`` side changes and samples on every edge), the power goals
+against the way sign-off counts the memories, and drop at 1.125 times the
+current within each level's share. The table below lists the faults that
+they showed.
+
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No. | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++=====+==============================================+==========+==============================================+=================================+
+| G1  | The period falls by 139 ps, so every path    | serious  | Measure first. Release 1.2's layouts timed   | 900 MHz timing of 1.2's         |
+|     | between registers loses 139 ps. From release |          | at 900 MHz gave -79.5 ps (group A), -83.5 ps | layouts, then the whole 900 MHz |
+|     | 1.2's figures the group's add-compare-select |          | (group B), -28.6 ps (top A) and -97.0 ps in  | runs of 2.0; run record         |
+|     | loop lands near -80 ps, revision B's top     |          | flat timing (A). Synthesis at 1.111 ns       | 2026-12-23-speed-grade          |
+|     | near -88 ps and flat timing near -100 ps,    |          | closed every class with the RTL unchanged    |                                 |
+|     | and the loop cannot be pipelined.            |          | (specification, section 9.3).                |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| G2  | Port budgets scaled with the period (498 and | serious  | The grade keeps 0.56, 0.5 and 1.25 ns, the   | port budget items of the sdc    |
+|     | 444 ps) let the slice use time that the      |          | neighbours' own delays, in the one grade     | check of every 900 MHz whole    |
+|     | equalizer and the recombiner spend, so a     |          | table that every level's constraints read.   | run                             |
+|     | chip path fails by 62 ps on the west and 56  |          |                                              |                                 |
+|     | ps on the east.                              |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| G3  | The project's skew bound of 54.5 ps is 5% of | minor    | The clock skew check derives its bound from  | make clock-skew at both grades; |
+|     | 1250 ps less 8 ps. Left as it is, it passes  |          | the period of the constraints it read.       | make clock-skew-case fails a    |
+|     | a partition clocked 50 ps early at 1111 ps,  |          |                                              | partition 50 ps early at 1111   |
+|     | where the same rule gives 47.6 ps.           |          |                                              | ps and passes it at 1250 ps     |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V1  | The window former's 640 ps on in_* counts    | serious  | None in release 2.0, since the slice's in_*  | in_* paths of the top's whole   |
+|     | from its own registers' mean, the slice's    |          | paths are timed whole in the top's runs      | runs at both grades; make flat- |
+|     | 560 ps from the top's. In revision A the     |          | through the window former's view (+114.7 ps  | timing                          |
+|     | window former is clocked 43.7 ps before the  |          | in A) and in flat timing, and a new budget   |                                 |
+|     | top at SS, so the top's part of in_data[64]  |          | would need a new layout of both outlines.    |                                 |
+|     | is 80 + 137.6 - 114.7 = 102.9 ps (in_valid   |          | The window former keeps over 130 ps on in_*  |                                 |
+|     | 121.4 ps) against the 80 ps kept. A window   |          | alone. The next layout change raises its     |                                 |
+|     | former closed exactly to its budget would    |          | budget by the lead that the skew check       |                                 |
+|     | fail at the slice's pins.                    |          | allows.                                      |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V2  | The skew bound is derived from sign-off's    | minor    | The specification names flat timing as the   | make flat-timing of both        |
+|     | rule for registers within one level, which   |          | proof of every boundary path and the skew    | outlines at both grades         |
+|     | says nothing about two levels' means. The    |          | check as a guard on the levels' means. No    |                                 |
+|     | check compares each partition with the top,  |          | check between partitions was added.          |                                 |
+|     | so two partitions at +47 and -47 ps both     |          |                                              |                                 |
+|     | pass and differ by 94 ps on a sample         |          |                                              |                                 |
+|     | channel.                                     |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V3  | With both sides of a channel at 631 ps, the  | minor    | None in release 2.0: every channel is timed  | make flat-timing; port paths of |
+|     | top keeps 2 x 631 + 35 - 1111 = 186 ps, but  |          | whole in flat timing (over 55 ps) and the    | the partitions' whole runs      |
+|     | its buffers, wire, load and tree variation   |          | partitions keep over 148 ps on their ports.  |                                 |
+|     | take 191 ps from the window former to group3 |          | The specification states the measured share. |                                 |
+|     | (tbl_lane[1]). The same held at 800 MHz.     |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V4  | The plan claimed 10 ps of hold in the        | minor    | The specification gives sign-off's range,    | hold items of every whole run   |
+|     | partitions. Sign-off reads 8.6 ps in the     |          | 8.6 to 15 ps. Every hold slack is positive.  |                                 |
+|     | window former A (scan_in[5] to               |          |                                              |                                 |
+|     | u_lms.xacc_q[3]) after its own extraction.   |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V5  | Flat timing took the port budgets' reference | minor    | The flat timing script chooses the reference | make flat-timing at both grades |
+|     | from the mean over all 17,628 clk registers, |          | register from the top's registers alone      |                                 |
+|     | 16.5 ps later at FF than the top's own       |          | (+9.6 ps at FF in revision A).               |                                 |
+|     | 1,342. scan_in[41] hold read +3.9 ps flat    |          |                                              |                                 |
+|     | against +19.8 ps in the top's run.           |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V6  | The plan said the clock gates sample their   | minor    | Text corrected. The SRAM gates keep 448 to   | setup items of every whole run  |
+|     | enables with half a period. The kit's ICG    |          | 507 ps, the table and top gates over 300 ps. |                                 |
+|     | cells time ENA as setup to the rising edge   |          |                                              |                                 |
+|     | over a full period: every ENA endpoint lost  |          |                                              |                                 |
+|     | exactly 139 ps from 800 to 900 MHz.          |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V7  | The thin AXI crossing in flat timing (13.8   | minor    | Text corrected. The buffers stay in release  | make flat-timing                |
+|     | ps) was put down to the axi_clk tree. It     |          | 2.0, since the path meets timing; removing   |                                 |
+|     | comes from 19 hold buffers on u_axi.addr_q   |          | six would give back about 170 ps at SS.      |                                 |
+|     | to u_regs.d_mapped, whose hold keeps 104.6   |          |                                              |                                 |
+|     | ps at FF.                                    |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| V8  | The specification cited a run record that    | minor    | Record committed with the release's figures; | runs/2026-12-23-speed-grade.rst |
+|     | did not exist yet, and two 900 MHz           |          | comments corrected.                          |                                 |
+|     | configurations still said 0.70 ns in a       |          |                                              |                                 |
+|     | comment.                                     |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

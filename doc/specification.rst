@@ -550,6 +550,139 @@ registers are gated already, and the branch metric registers (1,024 flops
 and 1.4 mW a group) take new data every cycle. Leakage is 2.7 mW over the
 slice at TT, nearly all of it the macros' own.
 
+9.3 Speed grades
+----------------
+
+From release 2.0 each outline has one layout, closed at 900 MHz and signed
+off at two grades. The 800 MHz grade is held to the targets above, and the
+900 MHz grade to its own limits, with the same corners, uncertainty, OCV,
+SLVT share, utilization, channels, outlines and pins. Function, registers,
+latency (290 cycles) and throughput per cycle are the same at both grades.
+Every level's constraints take the figures below from one grade table,
+which the environment variable ``SPEED_GRADE`` selects.
+
+The port budgets of the slice are the neighbours' own delays, so they keep
+their absolute values and the slice's port paths get 139 ps less at
+900 MHz. The budgets that the project derives from the period follow it.
+
++-----------------------------------------+------------+------------+
+| Item                                    | 800 MHz    | 900 MHz    |
++=========================================+============+============+
+| ``clk`` period (functional)             | 1.25 ns    | 1.111 ns   |
++-----------------------------------------+------------+------------+
+| ``axi_clk`` period (``clk`` / 2)        | 2.5 ns     | 2.222 ns   |
++-----------------------------------------+------------+------------+
+| Scan shift clock                        | 10 ns      | 10 ns      |
++-----------------------------------------+------------+------------+
+| ``in_*`` input delay                    | 0.56 ns    | 0.56 ns    |
++-----------------------------------------+------------+------------+
+| ``out_*`` output delay                  | 0.5 ns     | 0.5 ns     |
++-----------------------------------------+------------+------------+
+| ``s_axi_*`` and ``axi_rst_n`` delay     | 1.25 ns    | 1.25 ns    |
++-----------------------------------------+------------+------------+
+| ``rst_n`` maximum delay                 | 1.25 ns    | 1.111 ns   |
++-----------------------------------------+------------+------------+
+| Partition channel delay (section 9.1)   | 0.70 ns    | 0.631 ns   |
++-----------------------------------------+------------+------------+
+| Window former ``in_*`` input delay      | 0.64 ns    | 0.64 ns    |
++-----------------------------------------+------------+------------+
+| 128x64 and 64x64 power for IR drop      | 2.0 mW     | 2.25 mW    |
++-----------------------------------------+------------+------------+
+| 256x32 power for IR drop                | 1.5 mW     | 1.69 mW    |
++-----------------------------------------+------------+------------+
+| Skew bound, partitions to top           | 54.5 ps    | 47.6 ps    |
++-----------------------------------------+------------+------------+
+
+The skew bound is 5% of the period, which sign-off allows between a
+register on a port path and the mean arrival of its level, less the 8 ps
+of hold uncertainty that the constraints already give every edge.
+
+The timing plan started from release 1.2's layouts of revision A timed at
+900 MHz (run record 2026-12-23-speed-grade). The table below groups their
+endpoints by path class at SS and gives what limited each class and the
+fix that the plan chose. The fixes were to be taken in this order:
+synthesis at the new clock with SLVT where it pays, useful skew where a
+loop leaves room, placement, sizing and buffering, and RTL restructuring
+only for a class that closes no other way.
+
++--------------+----------------------------+-------------+----------------------------+
+| Level        | Path class                 | 1.2 at      | Limit and fix              |
+|              |                            | 900 MHz     |                            |
++==============+============================+=============+============================+
+| mlse_group   | Add-compare-select loop    | -79.5 ps,   | Logic depth. Synthesis had |
+|              |                            | 319 of 598  | met 1.25 ns with ripple    |
+|              |                            | endpoints   | adders of RVT cells.       |
+|              |                            |             | Synthesis at 1.111 ns.     |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_group   | Branch metrics and         | -65.0 ps,   | As above                   |
+|              | neighbour decisions        | 264 of 1926 |                            |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_group   | Table fan-out to the       | -70.7 ps,   | Fan-out and depth.         |
+|              | trellises                  | 124 of 541  | Synthesis at 1.111 ns.     |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_group   | Survivor store, traceback, | +134.5 ps   | None needed                |
+|              | reorder, SRAM clock gates  |             |                            |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_group   | Channel ports at 0.631 ns  | +180.3 ps   | None needed                |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_window  | LMS update and table       | +63.9 ps    | None needed                |
+|              | memory                     |             |                            |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_window  | West input stage (0.64 ns) | +93.7 ps    | None needed                |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_window  | Readers, sample channels   | +199.4 ps   | None needed                |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_slice   | Register file reads of the | -28.6 ps,   | Logic depth of the read    |
+|              | statistics                 | 2 of 589    | multiplexer. Synthesis at  |
+|              |                            |             | 1.111 ns.                  |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_slice   | Histogram counters         | -23.2 ps,   | Carry of the upper count   |
+|              |                            | 11 of 1586  | half. Synthesis at         |
+|              |                            |             | 1.111 ns.                  |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_slice   | Partition boundaries       | +42.1 ps    | None needed                |
++--------------+----------------------------+-------------+----------------------------+
+| mlse_slice   | AXI slave, east outputs    | +163.8 ps   | None needed                |
++--------------+----------------------------+-------------+----------------------------+
+
+Hold at FF read +15.0 ps in the group, +13.9 ps in the window former and
++12.4 ps at the top. Synthesis keeps a late derate 5% above sign-off's, so
+that what placement and the tree lose stays covered, and it spends any
+spare time on area. At 1.25 ns it had built the add-compare-select
+adders as ripple chains. Synthesized at 1.111 ns it chose faster
+structures and SLVT cells where they paid, for 1.1% more cells in a group.
+No level needed useful skew, resizing beyond the flow's own repair, or a
+change of RTL, so the RTL, the bench and the equivalence proofs of the
+netlists against the RTL are those of release 1.2.
+
+The SLVT share is whatever synthesis chooses at 1.111 ns, at most 32% of
+each level's cells. Hold is repaired by the layout flow after the tree
+and again after global routing, with a margin of 10 ps in the partitions.
+Sign-off's extraction reads a few picoseconds less than the flow's, so the
+partitions end with 8.6 to 15 ps of hold at FF. The kit's clock gate
+cells time their enables as setup to the rising clock edge, a full period
+like a register path, so the SRAM gates' enables lose the same 139 ps as
+every other path. They keep over 400 ps in the group and over 300 ps in
+the window former and at the top.
+
+The thinnest margin of the slice is the crossing from ``axi_clk`` to
+``clk`` in flat timing (13.8 ps in revision A). Hold repair at the top
+strung 19 buffers on the path from ``u_axi.addr_q`` to
+``u_regs.d_mapped``, although that endpoint keeps over 100 ps of hold at
+FF, and setup at SS pays for them. They stay in release 2.0, because the
+path meets timing and a change of the routed top would need a new
+sign-off of both grades. The run record 2026-12-23-speed-grade gives the
+margins that resulted.
+
+Three budgets were found to rest on spare slack rather than on their
+derivation (design review, section 6). The window former's 80 ps for the
+top's west port buffers must also cover its clock's lead over the top's
+registers (up to 43.7 ps at SS in revision A), and the top's wire between
+two partitions takes up to 191 ps against the 150 ps of section 9.1. The
+slice's ports and every channel are timed whole in the top's sign-off
+runs and in flat timing, which are the proof. The clock skew check
+guards the means of the levels against the bound above.
+
 10 Size
 =======
 
