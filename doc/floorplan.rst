@@ -330,9 +330,10 @@ Every tree is built of BUFx12_ASAP7_75t_R cells, with clock wires estimated
 on M5, whose resistance is under half that of the kit's default clock wire.
 The skew is bounded to 40 ps, well inside the 5% of the period around the
 mean arrival from which the port budgets count, and the slew at register
-clock pins to 60 ps, the sign-off's limit at TT. The builder reports at
-most 60.8 ps. The slew on extracted wires at SS, which is slower than TT,
-is not given for these layouts. The tree's nets get no non-default rule.
+clock pins to 60 ps, the sign-off's limit at TT. In the layouts of release
+2.0 the builder reports at most 61.5 ps, on the top's clk tree in revision
+A. The slew on extracted wires at SS, which is slower than TT, is not given
+for these layouts. The tree's nets get no non-default rule.
 
 The SRAMs' clock pins come off before the tree is built, so that the
 builder does not clock them on a macro tree of their own, far ahead of the
@@ -348,44 +349,50 @@ At the top the builder takes each partition's clock pin as one sink. A
 partition whose registers it clocks more than half a buffer before the
 top's own, by the pin's arrival and the middle of the view's shortest and
 longest clock tree paths at SS, gets BUFx4 delay buffers in front of its
-clock pin. In release 1.2 revision B's window former, whose own tree is
-about 75 ps shorter than revision A's, takes one (run 2026-12-23-power).
+clock pin. In the layouts of release 2.0 no partition takes one in either
+revision. The earliest partition, the window former of revision B, has its
+registers clocked 13.4 ps before the top's.
 
-The clk tree waits for the latency inside the partitions, which
-their timing views give (about 260 ps at SS), so the top's own registers
-are clocked at a mean of 597.6 ps at SS in revision A and 539.1 ps in
-revision B (clock skew check on the extracted layouts). axi_clk
-runs in step with clk (specification, section 7.1), and its tree, which
-drives top registers alone, would end near 128 ps. After the tree, a chain
-of BUFx4 cells goes in at the root of axi_clk, one at a time, until the
-mean arrival at its registers at SS meets that of clk (run
-2026-12-22-mlse_slice-cts). In the layouts of commit fdc346e the chain
-closed a gap of 535.3 ps with 17 buffers in revision A, to within 1.1 ps,
-and one of 487.0 ps with 15 buffers in revision B, to within 15.7 ps.
+The clk tree waits for the latency inside the partitions, which their
+timing views give (about 260 ps at SS). In the layouts of release 2.0 the
+top's own registers are therefore clocked at a mean of 702.7 ps at SS in
+revision A and 641.4 ps in revision B, as the flow reads them on estimated
+wires after the tree. axi_clk runs in step with clk (specification, section
+7.1), and its tree, which drives top registers alone, would end near
+130 ps. After the tree, a chain of BUFx4 cells goes in at the root of
+axi_clk, one at a time, until the mean arrival at its registers at SS meets
+that of clk (run 2026-12-22-mlse_slice-cts). In the layouts of release 2.0
+the chain closed a gap of 574.6 ps with 18 buffers in revision A, to within
+9.0 ps, and one of 513.2 ps with 16 buffers in revision B, to within
+10.4 ps.
 
 The table gives the builder's figures for every tree in the layouts of
-release 1.0. The sinks include the four spare flops of each level.
+release 2.0 (commit 71430c7). The sinks include the four spare flops of each
+level. The tree buffers are those that the builder created, and the SRAM
+clock gates hung on the tree after it are counted beside them.
 
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 | Level       | Rev | Clock   | Sinks | Tree buffers          | Latency at SS (ps)  | Skew (ps) |
 +=============+=====+=========+=======+=======================+=====================+===========+
-| mlse_group  | A   | clk     | 3,210 | 94, 3 for the SRAMs   | 264 to 293          | 29        |
+| mlse_group  | A   | clk     | 3,210 | 102, 6 SRAM gates     | 258.6 to 285.1      | 26.5      |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_group  | B   | clk     | 3,210 | 96, 3 for the SRAMs   | 268 to 289          | 22        |
+| mlse_group  | B   | clk     | 3,210 | 101, 6 SRAM gates     | 277.2 to 295.6      | 18.4      |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_window | A   | clk     | 3,425 | 79, 9 for the SRAMs   | 269 to 286          | 17        |
+| mlse_window | A   | clk     | 3,425 | 72, 17 SRAM gates     | 263.2 to 282.0      | 18.7      |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_window | B   | clk     | 3,425 | 75, 9 for the SRAMs   | 275 to 284          | 9         |
+| mlse_window | B   | clk     | 3,425 | 67, 17 SRAM gates     | 245.3 to 255.7      | 10.4      |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | clk     | 1,347 | 119                   | 383 to 686          |           |
+| mlse_slice  | A   | clk     | 1,347 | 90                    | 415.0 to 730.8      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | clk     | 1,347 | 98                    | 392 to 690          |           |
+| mlse_slice  | B   | clk     | 1,347 | 113                   | 369.5 to 669.4      |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | A   | axi_clk | 86    | 7, 17 in the root     | 127 to 130, before  | 3         |
-|             |     |         |       | chain                 | the root chain      |           |
+| mlse_slice  | A   | axi_clk | 86    | 6, 18 in the root     | 129.3 to 132.4,     | 3.1       |
+|             |     |         |       | chain                 | before the root     |           |
+|             |     |         |       |                       | chain               |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
-| mlse_slice  | B   | axi_clk | 86    | 8, 17 in the root     | 127 to 129, before  | 3         |
-|             |     |         |       | chain                 | the root chain      |           |
+| mlse_slice  | B   | axi_clk | 86    | 8, 16 in the root     | 129.7 to 131.7,     | 2.0       |
+|             |     |         |       | chain                 | before the root     |           |
+|             |     |         |       |                       | chain               |           |
 +-------------+-----+---------+-------+-----------------------+---------------------+-----------+
 
 The top's clk latency runs from the partitions' clock pins, which the tree
@@ -427,7 +434,7 @@ alone, and the top meets its hold margin at both corners (section 12).
 The global route must end without overflow, or the flow stops with the
 congestion report and the database of the failed route. After the repair
 on its wires, the detailed route starts only if setup is within 25 ps (2%
-of the period) and hold within 5 ps at both corners. The detailed route
+of the 1.25 ns period, 2.3% of 1.111 ns) and hold within 5 ps at both corners. The detailed route
 follows the global route's guides, which the database keeps.
 
 After the detailed route the flow repairs setup and hold on extracted
@@ -464,7 +471,8 @@ Each stage of a level reads the database of the stage before and writes
 its own database, DEF and netlist, a timing report and its figures. Make
 restarts from the first stage whose scripts, settings or constraints
 changed. Every run uses a fixed thread count, 4 unless make is given
-another, and the layouts of commit ff10238 were run with 6. Each target
+another, and the layouts of release 2.0 were run with 5
+(``PNR_THREADS=5``), with synthesis on 4. Each target
 lays out revision A, or revision B with ``REVISION=B`` (for instance
 ``make REVISION=B final-top``, which builds the partitions of revision B
 first).
@@ -518,50 +526,50 @@ refuse.
 12 Results
 ==========
 
-The figures below are from the layouts of commit 384ffc3, built by
-``make signoff`` from a clean checkout, on the netlists of MD5 1f4c0f7c for
-the group, 9a5c37cf for the window former and ab1314a6 for the top, which
-both revisions share. The partitions' layouts are those of commit 56b57ba,
-and the top was synthesized anew. Utilization counts standard cells, taps
-and macros over the core. Cells leave out taps and fillers. Timing is that
-of the flow, on estimated wires after the tree and the global route and on
-extracted wires after the detailed route, with the functional constraints
-and the scan enable free.
+The figures below are from the layouts of release 2.0 (commit 71430c7),
+built by ``make signoff`` from a clean checkout with clk at 1111 ps
+(900 MHz), on the netlists of MD5 358714a7 for the group, de0b740b for the
+window former and f06d5892 for the top, which both revisions share.
+Utilization counts standard cells, taps and macros over the core. Cells
+leave out taps and fillers. Timing is that of the flow, on estimated wires
+after the tree and the global route and on extracted wires after the
+detailed route, with the functional constraints and the scan enable free.
 
 12.1 Revision A
 ---------------
 
 All three levels of revision A went through routing and GDS with the
-figures below.
+figures below. The detailed route of the group met its hold margin and took
+no hold buffers.
 
 +--------------------------------+--------------+--------------+--------------+
 | Figure                         | mlse_group   | mlse_window  | mlse_slice   |
 +================================+==============+==============+==============+
-| Utilization, placed            | 48.0%        | 46.8%        | 78.6%        |
+| Utilization, placed            | 48.2%        | 46.8%        | 78.6%        |
 +--------------------------------+--------------+--------------+--------------+
-| Utilization, final             | 49.5%        | 49.7%        | 79.0%        |
+| Utilization, final             | 49.3%        | 49.3%        | 79.1%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,927       | 15,963       | 8,598        |
+| Cells, final                   | 22,771       | 15,268       | 9,084        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,198.0      | 2,311.5      | 1,171.1      |
+| Cell area, final (um2)         | 3,183.5      | 2,273.1      | 1,213.6      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +43.8        | +68.3        | +44.5        |
+| Setup WNS at SS, tree (ps)     | +31.7        | +131.4       | +20.8        |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +27.2 / +9.7 | +25.3 / +10.1| +22.4 / +7.5 |
+| Hold WNS at SS / FF, tree (ps) | +30.2 / +10.1| +31.5 / +9.5 | +24.4 / +8.9 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +40.0        | +114.5       | +30.7        |
+| Setup WNS at SS, global route  | +12.7        | +137.5       | +24.1        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +26.6 / +10.9| +24.3 / +11.8| +32.5 / +8.2 |
+| Hold WNS at SS / FF, global    | +29.3 / +12.1| +27.0 / +11.3| +36.1 / +8.2 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +47.7        | +138.8       | +39.9        |
+| Setup WNS at SS, detailed      | +20.8        | +138.0       | +13.8        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +347.3       | +315.4       | +401.1       |
+| Setup WNS at FF, detailed      | +289.6       | +277.5       | +300.7       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +37.6 / +13.7| +40.9 / +14.8| +36.7 / +11.0|
+| Hold WNS at SS / FF, detailed  | +28.2 / +10.3| +16.2 / +9.4 | +38.9 / +9.6 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -572,60 +580,61 @@ figures below.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 755, 180,    | 2,587, 351,  | 646, 1,162,  |
-| route, detailed route)         | 190          | 359          | 198          |
+| Hold buffers (tree, global     | 610, 204, 0  | 2,325, 335,  | 855, 1,538,  |
+| route, detailed route)         |              | 369          | 156          |
 +--------------------------------+--------------+--------------+--------------+
 
-The hold buffers left in the final DEF were traced to the ends of their
-paths. Of the window former's 3,246, 2,026 sit on its input ports and 648
-in front of its SRAM inputs, which ask for about 50 ps of hold at every
-corner. In a top of commit ff10238, with its M7 straps every 10.8 um, about half
-of the 1,857 hold buffers sat on paths from the partitions' outputs, most
-of them to the top's clk registers, and about a quarter on paths that
-start or end on axi_clk, which shares no clock
-path with clk and so carries the full OCV of both trees beside 28 ps of
-hold uncertainty.
+In the layouts of release 1.0 the hold buffers left in the final DEF were
+traced to the ends of their paths. Of the window former's 3,246, 2,026 sit
+on its input ports and 648 in front of its SRAM inputs, which ask for about
+50 ps of hold at every corner. In a top of commit ff10238, with its M7
+straps every 10.8 um, about half of the 1,857 hold buffers sat on paths
+from the partitions' outputs, most of them to the top's clk registers, and
+about a quarter on paths that start or end on axi_clk, which shares no
+clock path with clk and so carries the full OCV of both trees beside 28 ps
+of hold uncertainty.
 
-The sign-off's figures of these layouts are in the run record
+The sign-off's figures of the layouts of release 1.0 are in the run record
 2026-12-23-release (section 2).
 
 12.2 Revision B
 ---------------
 
 Revision B went through routing and GDS on all three levels. Both
-partitions end under its utilization limit of 56%, and ``check-revision``
-passed on the final layouts, with all 334 west, east and south pins of the
-slice kept and its 114 north pins in order. The detailed route of the group
-met its hold margin, and its repair changed nothing.
+partitions end under its utilization limit of 56%, and as in revision A the
+detailed route of the group met its hold margin and took no hold buffers.
+In release 1.0 ``check-revision`` passed on the final layouts, with all 334
+west, east and south pins of the slice kept and its 114 north pins in
+order.
 
 +--------------------------------+--------------+--------------+--------------+
 | Figure                         | mlse_group   | mlse_window  | mlse_slice   |
 +================================+==============+==============+==============+
-| Utilization, placed            | 53.4%        | 51.0%        | 77.5%        |
+| Utilization, placed            | 53.6%        | 51.1%        | 77.5%        |
 +--------------------------------+--------------+--------------+--------------+
-| Utilization, final             | 54.7%        | 54.0%        | 77.9%        |
+| Utilization, final             | 54.8%        | 54.1%        | 77.9%        |
 +--------------------------------+--------------+--------------+--------------+
-| Cells, final                   | 22,639       | 15,648       | 8,674        |
+| Cells, final                   | 22,787       | 15,711       | 8,918        |
 +--------------------------------+--------------+--------------+--------------+
-| Cell area, final (um2)         | 3,180.8      | 2,285.9      | 1,190.9      |
+| Cell area, final (um2)         | 3,188.6      | 2,295.1      | 1,204.9      |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, tree (ps)     | +38.3        | +128.4       | +81.1        |
+| Setup WNS at SS, tree (ps)     | +38.1        | +141.1       | +39.5        |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, tree (ps) | +31.5 / +10.1| +26.3 / +10.1| +16.9 / +8.7 |
+| Hold WNS at SS / FF, tree (ps) | +32.0 / +10.2| +28.7 / +10.2| +20.7 / +7.4 |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, global route  | +37.0        | +162.7       | +75.6        |
+| Setup WNS at SS, global route  | +29.7        | +154.1       | +36.5        |
 | (ps)                           |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, global    | +25.5 / +11.5| +22.7 / +10.6| +34.5 / +10.3|
+| Hold WNS at SS / FF, global    | +35.7 / +12.5| +35.5 / +11.3| +29.6 / +8.5 |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at SS, detailed      | +45.4        | +199.1       | +83.3        |
+| Setup WNS at SS, detailed      | +31.3        | +153.0       | +44.5        |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Setup WNS at FF, detailed      | +353.6       | +373.0       | +420.8       |
+| Setup WNS at FF, detailed      | +273.3       | +294.0       | +298.6       |
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
-| Hold WNS at SS / FF, detailed  | +25.1 / +10.2| +42.9 / +15.3| +17.5 / +9.3 |
+| Hold WNS at SS / FF, detailed  | +27.2 / +12.3| +41.7 / +15.0| +27.1 / +12.6|
 | route (ps)                     |              |              |              |
 +--------------------------------+--------------+--------------+--------------+
 | Setup TNS at SS (ns)           | 0            | 0            | 0            |
@@ -636,19 +645,18 @@ met its hold margin, and its repair changed nothing.
 +--------------------------------+--------------+--------------+--------------+
 | Antenna violations             | 0            | 0            | 0            |
 +--------------------------------+--------------+--------------+--------------+
-| Hold buffers (tree, global     | 654, 212, 0  | 2,276, 429,  | 821, 1,142,  |
-| route, detailed route)         |              | 286          | 242          |
+| Hold buffers (tree, global     | 622, 199, 0  | 2,395, 364,  | 749, 1,460,  |
+| route, detailed route)         |              | 362          | 231          |
 +--------------------------------+--------------+--------------+--------------+
 
-The sign-off's figures of revision B are in the run record
+The sign-off's figures of revision B in release 1.0 are in the run record
 2026-12-23-release (section 2).
 
 12.3 Pictures
 -------------
 
-The pictures of these layouts stand in doc/layout/, one set for each
-revision (REV is A or B). The top's are those of release 1.1, whose change
-is metal only.
+The pictures stand in doc/layout/, one set for each revision (REV is A or
+B). They are drawn from the layouts of release 2.0 (commit 71430c7).
 
 +-------------------------------+----------------------------------------------+
 | Picture                       | Shows                                        |
@@ -664,8 +672,9 @@ is metal only.
 | mlse_slice-REV-cells.png      | The top's own cells in green and its clock   |
 |                               | tree in yellow, each at least a pixel, over  |
 |                               | the partitions drawn light. Spare cells are  |
-|                               | cyan markers drawn enlarged, and the spares  |
-|                               | that release 1.1 uses are red.               |
+|                               | cyan markers drawn enlarged, and spares that |
+|                               | a metal-only change uses are red (none in    |
+|                               | release 2.0).                                |
 +-------------------------------+----------------------------------------------+
 | mlse_group-REV-congestion.png | For each gcell of 0.57 um, the share of the  |
 |                               | M2 to M6 tracks that the global route's      |
@@ -675,6 +684,6 @@ is metal only.
 
 The congestion map leaves out the supply grid and the macros'
 obstructions, so it reads low over the macros. Its script gives a median
-of 35%, a 99th percentile of 92% and a highest gcell of 128% in revision A,
-and 38%, 93% and 127% in revision B. The global route itself ended without
+of 35%, a 99th percentile of 93% and a highest gcell of 138% in revision A,
+and 38%, 93% and 133% in revision B (release 2.0). The global route itself ended without
 overflow in both revisions.
