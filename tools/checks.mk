@@ -274,6 +274,25 @@ flat-timing: $(flat_handoff)
 	  grep -q "^FLAT TIMING" $(FLAT_DIR)/summary.log || { tail -20 $(FLAT_DIR)/summary.log; echo "FLAT TIMING FAIL"; }; \
 	  exit $$status
 
+# Constraints that do not source the port budget helper, whose reference
+# register the flat session replaces: the functional session at SS must
+# fail and say so
+FLAT_CASE := $(CHECKS_DIR)/flat_timing_case
+
+.PHONY: flat-timing-case
+flat-timing-case: $(flat_handoff)
+	@rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)
+	@SPEED_GRADE=$(CHECK_GRADE) FLAT_TASK=plan FLAT_BUILD=$(LAYOUT_BUILD) FLAT_OUT=$(FLAT_CASE) FLAT_STAGES="$(FLAT_STAGES)" \
+	  FLAT_HANDOFF=$(HANDOFF_DIR) timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_CASE)/plan.log 2>&1 \
+	  || { tail -20 $(FLAT_CASE)/plan.log; exit 1; }
+	@! SPEED_GRADE=$(CHECK_GRADE) FLAT_TASK=time FLAT_MODE=func FLAT_CORNER=ss FLAT_BUILD=$(LAYOUT_BUILD) \
+	  FLAT_OUT=$(FLAT_CASE) FLAT_HANDOFF=$(HANDOFF_DIR) FLAT_SDC_DIR=tests/cases/flat_sdc_bad FLAT_THREADS=$(CHECK_THREADS) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -exit scripts/flat_timing.tcl > $(FLAT_CASE)/func_ss.log 2>&1 \
+	  || { echo "flat-timing-case: constraints without the helper were not refused"; exit 1; }
+	@grep "expected one line that sources the port budget helper" $(FLAT_CASE)/func_ss.log \
+	  || { echo "flat-timing-case: the failure does not name its cause"; tail -5 $(FLAT_CASE)/func_ss.log; exit 1; }
+	@echo "flat-timing-case: constraints without the helper fail"
+
 # ------------------------------------------------------------------------------
 # Clock skew across the levels
 # ------------------------------------------------------------------------------
