@@ -815,7 +815,8 @@ The RTL is frozen at commit 67ebb6d, after the first whole sign-off runs of
 every level. From there on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded in the run records. Release 1.2
 changes the SRAM wrappers and the units that instantiate them, for the
-reason given in section 9.2 (run record 2026-12-23-power).
+reason given in section 9.2 (run record 2026-12-23-power). Release 2.0
+changes no RTL.
 
 13 Revisions
 ============
@@ -833,3 +834,7 @@ Release 1.2 keeps the registers, ports, pins, outlines and latency of
 release 1.1 and carries its change in the RTL. It adds a clock gate in
 front of every SRAM clock pin (section 9.2), which brings the slice from
 171.0 to about 106 mW at the workload.
+
+Release 2.0 keeps the RTL, registers, ports, pins, outlines and latency of
+release 1.2. Every level is synthesized and laid out again at 1.111 ns, and
+the same layouts are signed off at 800 and at 900 MHz (section 9.3).
