@@ -7,10 +7,12 @@ section 1). It abuts the equalizer on the west and the slice recombiner on
 the east. Revision A is the full outline, and revision B leaves the north of
 it to the equalizer slice while every west, east and south pin stays in
 place. Both are built from the same netlists and signed off at every level.
+From release 2.0 each outline has one layout, closed at 900 MHz and signed
+off at both speed grades, 800 and 900 MHz (specification, section 9.3).
 Figures are those of ``make signoff`` run from a clean checkout of commit
-fdc346e (release 1.2): its layouts, its sign-off runs and the project's
-checks on them. Releases 1.0 and 1.1 are built from commits 5733773 and
-4efc9b6, whose notes hold their figures.
+71430c7 (release 2.0): its layouts, its sign-off runs and the project's
+checks on them. Releases 1.0, 1.1 and 1.2 are built from commits 5733773,
+4efc9b6 and fdc346e, whose notes hold their figures.
 The tools of each step are listed in tools/README.rst.
 
 1 Outline and pins
@@ -100,7 +102,8 @@ layer and track from outside.
 --------------
 
 ``clk`` enters on the south edge at x = 51.516 um and ``axi_clk`` on the
-north edge at x = 61.02 um. ``axi_clk`` must be ``clk`` divided by two, with
+north edge at x = 61.02 um. ``clk`` runs at 800 or 900 MHz, by the grade
+of the chip. ``axi_clk`` must be ``clk`` divided by two, with
 its rising edges on rising edges of ``clk`` (specification, section 7.1).
 The slice assumes at most 20 ps of skew between the two pins, either way,
 which the constraints add to the uncertainty of every path between the
@@ -111,34 +114,42 @@ clocks (55 ps for setup and 28 ps for hold, against 35 and 8 ps).
 
 The clock skew check (``make clock-skew``) times the flat slice on the
 hand-off netlists and SPEF with propagated clocks, from the clock pin to
-the registers' clock pins (ps). The groups row takes all four instances.
+the registers' clock pins. It runs at each grade, and its runs at 900 and
+800 MHz (clock_skew_900mhz and clock_skew_800mhz under build/checks, and
+under build/checks-B for revision B) report the same insertion delays,
+since both grades time the one layout. The table below gives those of the
+900 MHz runs (ps). The groups row takes all four instances.
 
 ======  =======  =============  ======  =====================  =====================
 Corner  Clock    Registers      Count   A: min / mean / max    B: min / mean / max
 ======  =======  =============  ======  =====================  =====================
-SS      clk      top            1,342   575.5 / 597.6 / 619.5  524.5 / 539.1 / 564.3
-SS      clk      groups         12,852  581.2 / 589.7 / 614.7  503.9 / 526.9 / 549.7
-SS      clk      window former  3,434   562.6 / 569.1 / 593.4  503.5 / 524.6 / 561.6
-SS      axi_clk  top            86      644.7 / 645.8 / 647.3  575.5 / 577.7 / 579.0
-TT      clk      top            1,342   417.9 / 434.0 / 452.9  373.7 / 383.0 / 403.3
-TT      clk      groups         12,852  421.4 / 429.8 / 449.4  361.4 / 379.5 / 393.8
-TT      clk      window former  3,434   407.5 / 415.9 / 432.1  356.6 / 372.6 / 400.0
-TT      axi_clk  top            86      447.4 / 448.1 / 449.3  399.3 / 401.3 / 402.6
-FF      clk      top            1,342   325.5 / 338.4 / 355.2  283.8 / 293.8 / 312.7
-FF      clk      groups         12,852  328.7 / 337.2 / 354.0  280.2 / 295.0 / 309.3
-FF      clk      window former  3,434   318.4 / 327.4 / 339.4  270.4 / 287.0 / 309.2
-FF      axi_clk  top            86      334.4 / 335.2 / 336.2  298.6 / 300.4 / 301.7
+SS      clk      top            1,342   618.2 / 640.4 / 652.8  558.5 / 579.3 / 594.4
+SS      clk      groups         12,852  597.8 / 612.2 / 648.3  550.7 / 572.6 / 600.5
+SS      clk      window former  3,434   582.9 / 596.6 / 626.7  537.9 / 547.0 / 574.0
+SS      axi_clk  top            86      683.8 / 685.2 / 686.2  619.0 / 620.6 / 621.9
+TT      clk      top            1,342   454.0 / 470.6 / 485.3  404.5 / 420.1 / 432.3
+TT      clk      groups         12,852  437.0 / 449.2 / 475.6  399.5 / 417.7 / 436.9
+TT      clk      window former  3,434   431.2 / 442.0 / 463.5  391.4 / 399.8 / 418.4
+TT      axi_clk  top            86      474.6 / 475.7 / 476.7  429.4 / 430.7 / 431.3
+FF      clk      top            1,342   357.0 / 370.8 / 386.8  315.5 / 328.1 / 342.5
+FF      clk      groups         12,852  342.3 / 353.3 / 374.4  311.4 / 327.5 / 342.4
+FF      clk      window former  3,434   338.8 / 351.3 / 368.2  306.9 / 314.9 / 329.1
+FF      axi_clk  top            86      354.6 / 355.9 / 356.9  320.8 / 322.1 / 322.9
 ======  =======  =============  ======  =====================  =====================
 
-The check holds each partition's mean within 54.5 ps of the top's, and
-passes with differences from -28.5 to +1.5 ps (A) and -16.7 to +8.2 ps (B).
-Revision B's window former has a delay buffer in front of its clock pin,
-since its own tree is shorter (floorplan description, section 7). The
-top's ``axi_clk`` mean lies 48.2, 14.1 and -3.2 ps after its ``clk`` mean
-at SS, TT and FF in revision A, and 38.6, 18.3 and 6.6 ps after it in
-revision B. The revisions' means differ by up to 62.8 ps (the groups at SS,
-earlier in B), so the chip's tree should be balanced on the figures of the
-revision it carries.
+The check holds each partition's mean within a bound that it derives from
+the ``clk`` period, 47.6 ps at 900 MHz and 54.5 ps at 800 MHz. It passes
+at both grades in both outlines, with differences from -43.7 to -10.5 ps
+(A) and -32.3 to +5.5 ps (B). The closest to the bound is revision A's
+window former at SS, at -43.7 ps. In release 2.0 no partition has a delay
+buffer in front of its clock pin in either outline, as the top's tree
+builder logs (build/mlse_slice/logs/cts.log and
+build/revB/mlse_slice/logs/cts.log) report 0 buffers for every partition.
+The top's ``axi_clk`` mean lies 44.8, 5.1 and -14.8 ps after its ``clk``
+mean at SS, TT and FF in revision A, and 41.3, 10.6 and -6.0 ps after it
+in revision B. The revisions' means differ by up to 64.6 ps (the top's
+``axi_clk`` registers at SS, earlier in B), so the chip's tree should be
+balanced on the figures of the revision it carries.
 
 2.3 Port budgets
 ----------------
@@ -150,6 +161,9 @@ the mean at every corner, and the sign-off reads them again on its own
 extraction. All ports are timed to the rising edge of their clock, and
 every input is driven by a BUFx4_ASAP7_75t_R.
 
+The budgets are the neighbours' own delays and are the same at both
+grades, except the bound on ``rst_n``, which is one ``clk`` period.
+
 =============================  =======  ==========================================  ========  =========
 Ports                          Clock    Max (ps)                                    Min (ps)  Load (fF)
 =============================  =======  ==========================================  ========  =========
@@ -159,7 +173,8 @@ s_axi_* inputs, axi_rst_n      axi_clk  input 1250                              
 s_axi_* outputs                axi_clk  output 1250                                 0         10
 scan_in[0:42], scan_out[0:42]  clk      560 in, 500 out (func), 4000 (shift)        0         10
 scan_in[43], scan_out[43]      axi_clk  560 in, 500 out (func), 4000 (shift)        0         10
-rst_n                          none     1250 to the synchronizer                    no hold
+rst_n                          none     1250 (800 MHz) or 1111 (900 MHz) to the     no hold
+                                        synchronizer
 =============================  =======  ==========================================  ========  =========
 
 When the chip's tree brings the clock to the equalizer's registers at the
@@ -169,19 +184,23 @@ at least 500 ps before the next ``clk`` edge at the slice's registers,
 which leaves those 500 ps to the recombiner. Inputs must hold until the
 edge (a -min of 0).
 
-The sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e report
-the mean arrival at the port registers, which the budgets count from (ps).
+The sign-off runs mlse_slice_900mhz-A, mlse_slice-A, mlse_slice_900mhz-B
+and mlse_slice-B of commit 71430c7 report the mean arrival at the port
+registers, which the budgets count from (ps). The two runs of each outline
+report the same arrivals, since both grades time the one layout.
 
-============  =======  =================  =================  =================
-Run           Clock    SS                 TT                 FF
-============  =======  =================  =================  =================
-mlse_slice-A  clk      611.9              446.2              349.2
-mlse_slice-A  axi_clk  646.9              448.9              335.8
-mlse_slice-B  clk      548.5              391.1              301.2
-mlse_slice-B  axi_clk  578.1              401.6              300.7
-============  =======  =================  =================  =================
+=================================  =======  =================  =================  =================
+Runs                               Clock    SS                 TT                 FF
+=================================  =======  =================  =================  =================
+mlse_slice_900mhz-A, mlse_slice-A  clk      654.0              482.8              381.6
+mlse_slice_900mhz-A, mlse_slice-A  axi_clk  683.6              475.0              355.6
+mlse_slice_900mhz-B, mlse_slice-B  clk      585.3              425.7              333.3
+mlse_slice_900mhz-B, mlse_slice-B  axi_clk  623.3              432.7              323.6
+=================================  =======  =================  =================  =================
 
-The port skew (port_skew_ns) is 16.3 ps (A) and 23.2 ps (B).
+The port skew (port_skew_ns) is 20.8 ps (A) and 15.9 ps (B) at both
+grades. The runs allow at most 55.55 ps on ``clk`` at 900 MHz and 62.5 ps
+at 800 MHz.
 
 3 Power
 =======
@@ -208,31 +227,44 @@ top.
 3.2 Drop and power
 ------------------
 
-Figures from the sign-off runs of commit fdc346e named below. Power is that
-of the run test=workload in functional mode at TT (power_mw rows of
-runs/signoff.csv). Drop is static, as a share of the 0.7 V supply.
+The table gives the figures of the sign-off runs of commit 71430c7 at
+both grades, those named _900mhz at 900 MHz and the others at 800 MHz.
+Power is that of the run test=workload in functional mode at TT, with
+``clk`` at the grade's period (power_mw rows of runs/signoff.csv), against
+the goal of the level at that grade. Drop is static, as a share of the
+0.7 V supply.
 
-=============  =================  =================  =================  =====
-Run            Power (mW)         VDD drop           VSS drop           Limit
-=============  =================  =================  =================  =====
-mlse_group-A   16.58              0.20%              0.20%              1%
-mlse_group-B   16.56              0.20%              0.20%              1%
-mlse_window-A  37.50              0.15%              0.14%              1%
-mlse_window-B  37.35              0.15%              0.15%              1%
-mlse_slice-A   105.80             0.85%              0.96%              2%
-mlse_slice-B   105.53             0.93%              1.04%              2%
-=============  =================  =================  =================  =====
+====================  =================  =================  =================  =================  =====
+Run                   Power (mW)         Goal (mW)          VDD drop           VSS drop           Limit
+====================  =================  =================  =================  =================  =====
+mlse_group_900mhz-A   18.69              19.6               0.23%              0.23%              1%
+mlse_group_900mhz-B   18.76              19.6               0.22%              0.23%              1%
+mlse_window_900mhz-A  41.86              44.3               0.17%              0.16%              1%
+mlse_window_900mhz-B  41.80              44.3               0.17%              0.17%              1%
+mlse_slice_900mhz-A   118.81             125                0.96%              1.08%              2%
+mlse_slice_900mhz-B   119.10             125                1.05%              1.18%              2%
+mlse_group-A          16.67              26.537             0.20%              0.20%              1%
+mlse_group-B          16.73              26.537             0.20%              0.20%              1%
+mlse_window-A         37.35              62.854             0.15%              0.14%              1%
+mlse_window-B         37.30              62.854             0.15%              0.15%              1%
+mlse_slice-A          105.96             154                0.85%              0.97%              2%
+mlse_slice-B          106.22             154                0.94%              1.05%              2%
+====================  =================  =================  =================  =================  =====
 
-The top's power is the whole slice's and counts each partition at its own
-run's power (103.82 of 105.80 mW in A, 103.59 of 105.53 mW in B). Release
-1.1 drew 171.0 and 170.9 mW; the SRAM clock gates of release 1.2 make the
-difference (specification, section 9.2). The top's worst drop lies at the
-middle of u_group2's M6 pins on VDD and of u_group3's on VSS, 6.7 mV (A)
-and 7.3 mV (B) on VSS. A group and the top add up to at most 1.25% (VSS,
-revision B), against the specification's 3% per rail (section 9). The
-memories are stand-in models whose power is only what their Liberty views
-state, and activity comes from a run without cell delays, so these figures
-are estimates without glitch power.
+Every run meets its power goal and its drop limit. The top's power is the
+whole slice's and counts each partition at its own run's power of the same
+grade and outline (116.62 of 118.81 mW in A and 116.84 of 119.10 mW in B
+at 900 MHz, 104.01 of 105.96 mW in A and 104.21 of 106.22 mW in B at
+800 MHz). At 800 MHz release 1.2 drew 105.80 mW (A) and 105.53 mW (B). The
+top's worst drop lies over u_group2 on VDD and over u_group3 on VSS, at
+(144.996, 76.366) and (144.996, 23.374) um in A and at (144.996, 69.406)
+and (144.996, 21.214) um in B, at both grades. On VSS it is 7.59 mV (A)
+and 8.28 mV (B) at 900 MHz, and 6.77 mV (A) and 7.38 mV (B) at 800 MHz. A
+group and the top add up to at most 1.41% (VSS, revision B, 900 MHz),
+against the specification's 3% per rail (section 9). The memories are
+stand-in models whose power is only what their Liberty views state, and
+activity comes from a run without cell delays, so these figures are
+estimates without glitch power.
 
 4 Resets and test
 =================
@@ -310,8 +342,9 @@ The slice accepts a beat in every ``clk`` cycle while it runs, returns no
 ready signal and drops beats in reset, idle, start-up and drain.
 ``out_valid`` in cycle n + 290 equals the ``in_valid`` of accepted beat n
 on every lane in both outlines (specification, section 3.2). The testbench
-of the sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e
-measured 290 cycles as both the smallest and the largest latency.
+of the sign-off runs mlse_slice_900mhz-A, mlse_slice_900mhz-B, mlse_slice-A
+and mlse_slice-B of commit 71430c7 measured 290 cycles as both the smallest
+and the largest latency at both grades.
 
 After a core reset, software writes the start-up tables (``TABLE`` words
 128 to 255), the thresholds and the step sizes and sets ``CTRL.ENABLE``.
@@ -333,21 +366,21 @@ gate input is on the region's tie net (spare_N_low) and the outputs are
 open. The flop's D, SI and SE are tied low, its QN is open and its clock is
 on a leaf of the level's ``clk`` tree, at the top too. The spare flops join
 no scan chain. Their tie cell places (the west end of each region) are read
-from the final DEFs, in the level's own um.
+from the final DEFs of commit 71430c7, in the level's own um.
 
 ===========  ======  =================  =================  =========================
 Level        Region  Revision A         Revision B         Band
 ===========  ======  =================  =================  =========================
-mlse_group   0       (19.116, 24.3)     (18.63, 21.87)     trellises
-mlse_group   1       (52.92, 24.3)      (53.082, 21.87)    trellises
-mlse_group   2       (88.128, 24.3)     (88.344, 21.87)    traceback
-mlse_group   3       (154.224, 24.3)    (154.602, 21.87)   decision channel
-mlse_window  0 to 3  (19.926, 17.82),   (19.98, 18.36),    lane logic of lanes
-                     (19.98, 55.62),    (19.98, 55.62),    0 to 3, beside the
-                     (20.034, 154.17),  (19.926, 136.35),  lane's banks
-                     (20.034, 191.7)    (19.872, 174.15)
+mlse_group   0       (18.684, 24.3)     (18.9, 21.87)      trellises
+mlse_group   1       (52.758, 24.57)    (52.326, 21.87)    trellises
+mlse_group   2       (88.128, 24.3)     (88.398, 21.87)    traceback
+mlse_group   3       (154.278, 24.3)    (154.008, 21.87)   decision channel
+mlse_window  0 to 3  (19.98, 18.09),    (20.034, 18.09),   lane logic of lanes
+                     (19.926, 55.89),   (19.656, 55.62),   0 to 3, beside the
+                     (19.98, 154.17),   (19.818, 136.35),  lane's banks
+                     (19.98, 191.7)     (20.25, 173.88)
 mlse_slice   0       (59.994, 222.48)   (59.994, 202.77)   north (register) strip
-mlse_slice   1       (179.982, 222.21)  (179.982, 202.77)  north (register) strip
+mlse_slice   1       (179.982, 222.48)  (179.982, 202.77)  north (register) strip
 mlse_slice   2       (242.514, 51.57)   (240.516, 46.71)   east (merge) strip
 mlse_slice   3       (242.514, 154.71)  (240.516, 140.4)   east (merge) strip
 ===========  ======  =================  =================  =========================
@@ -358,7 +391,7 @@ top. The layout's repairs were not allowed to size or remove the spares. A
 spare flop needs no new clock wire but stays off the chains unless the
 change stitches it. A change inside mlse_group reaches all four groups.
 
-Release 1.2 is built from RTL, so every spare gate and flop of every
+Release 2.0 is built from RTL, so every spare gate and flop of every
 level is free. (Release 1.1's metal-only change had used two gates of the
 top's region 0.)
 
@@ -382,8 +415,14 @@ LEVEL.lef                                  abstract with size, pins and straps, 
 LEVEL.v                                    final netlist, without fillers
 LEVEL.spef                                 parasitics extracted from the final database
 LEVEL_slow.lib, _typical.lib, _fast.lib    timing views at SS, TT and FF
-LEVEL_func.sdc, _shift.sdc                 constraints of both modes, as in constraints/
+LEVEL_func.sdc, _shift.sdc                 constraints of both modes at the layout grade, 900 MHz, with
+                                           the grade table written in line, so that each file stands alone
 =========================================  ===============================================================
+
+The Liberty views are written from the same 900 MHz constraints, the
+partitions' by the layout flow and the top's by the hand-off (section
+6.2). A view's timing arcs do not depend on the clock period, so the views
+serve both grades.
 
 ``HANDOFF_DIR/MANIFEST`` names the revision, the commit (marked "with
 local changes" when the design files differ from it) and the layouts, and
@@ -419,35 +458,38 @@ ports without a timed path at the top.
 ``make check-handoff`` (with ``REVISION=B`` for revision B) compares each
 level's LEF with its Liberty views and its GDS, times each level's model
 alone and times the top's netlist on the partitions' LEF and Liberty views.
-It passes on both hand-offs. Every LEF holds the Liberty views' signal pins
-with the same directions, plus VDD and VSS. The slow, typical and fast views
-state a nom_voltage of 0.63, 0.7 and 0.77 V, and every LEF pin shape is
-drawn and labelled in the GDS. Below, the clk insertion (slow / typical /
-fast) is each view's clock tree arc at the middle of its table, and the
-shapes are the LEF pin shapes checked against the GDS.
+It passes on both hand-offs of commit 71430c7 (build/handoff and
+build/handoff-B, logs in their work/readback folders). Every LEF holds the
+Liberty views' signal pins with the same directions, plus VDD and VSS. The
+slow, typical and fast views state a nom_voltage of 0.63, 0.7 and 0.77 V,
+and every LEF pin shape is drawn and labelled in the GDS. Below, the clk
+insertion (slow / typical / fast) is each view's clock tree arc at the
+middle of its table, and the shapes are the LEF pin shapes checked against
+the GDS.
 
 ===========  ===  ===========  ===========  ==========================  =======  ======
 Level        Rev  LEF (um)     Signal pins  clk insertion (ps)          GDS=LEF  Shapes
 ===========  ===  ===========  ===========  ==========================  =======  ======
-mlse_group   A    170 x 48.6   153          285.62 / 207.81 / 162.59    yes      175
-mlse_group   B    170 x 43.8   153          236.58 / 171.0 / 132.35     yes      173
-mlse_window  A    48 x 210     666          298.07 / 217.24 / 170.56    yes      764
-mlse_window  B    48 x 192     666          247.89 / 181.64 / 143.07    yes      754
-mlse_slice   A    249 x 226.4  448          634.74 / 467.42 / 367.48    yes      2,366
-mlse_slice   B    249 x 208.2  448          563.09 / 407.57 / 317.1     yes      2,224
+mlse_group   A    170 x 48.6   153          290.14 / 207.85 / 159.58    yes      175
+mlse_group   B    170 x 43.8   153          273.95 / 195.55 / 149.99    yes      173
+mlse_window  A    48 x 210     666          294.09 / 214.39 / 168.63    yes      764
+mlse_window  B    48 x 192     666          249.99 / 183.3 / 144.33     yes      754
+mlse_slice   A    249 x 226.4  448          666.1 / 498.3 / 398.32      yes      2,366
+mlse_slice   B    249 x 208.2  448          616.46 / 452.38 / 355.68    yes      2,224
 ===========  ===  ===========  ===========  ==========================  =======  ======
 
 The SRAM cells (fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64)
 are empty in the GDS, because the kit's SRAMs are abstract models without
 layout. Each model, timed alone, has a timed path at every port except the
-unread ones of section 6.2. The top's netlist on its partitions' views
-meets every check with no violation (worst slack in ps, A / B).
+unread ones of section 6.2. The top's netlist on its partitions' views,
+under the hand-off's 900 MHz constraints, meets every check with no
+violation (worst slack in ps, A / B).
 
 =====  =================  ===========  ==========
 Mode   Setup, slow        Hold, slow   Hold, fast
 =====  =================  ===========  ==========
-func   101.4 / 42.3       42.4 / 40.3  13.2 / 13.2
-shift  5,413.2 / 5,364.4  42.4 / 40.3  13.2 / 13.2
+func   13.8 / 44.5        39.0 / 27.1  9.6 / 12.8
+shift  5,466.6 / 5,487.7  39.0 / 29.7  9.6 / 12.8
 =====  =================  ===========  ==========
 
 Before commit 67c4e33 the top's M7 strap pins reached 9 nm below the south
@@ -455,6 +497,6 @@ edge, past the LEF size, which the check reports as a fault. The target
 ``make check-handoff-bad`` reads back four damaged copies (a LEF pin
 removed, the fast view replaced by the slow one, the Liberty cell renamed,
 the GDS moved 1 um), each of which must fail and name its fault. It is not
-part of ``make signoff``, and was run on release 1.0's hand-offs, where
-every damaged copy failed with its fault named; it was not run on release
-1.2's.
+part of ``make signoff``. It was run on release 1.0's hand-offs, where
+every damaged copy failed with its fault named, and its result on release
+2.0's hand-offs is given in the release notes.

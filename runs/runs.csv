@@ -105,3 +105,10 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,fdc346e,mlse_group,revB-final,42.7,0,13.8,0,0,3197
 2026-12-23,fdc346e,mlse_window,revB-final,176.3,0,16.4,0,0,2298
 2026-12-23,fdc346e,mlse_slice,revB-final,42.3,0,13.0,0,0,1127
+2026-12-23,fdc346e,mlse_group,final-timed-at-900mhz,-79.5,,15.0,,,
+2026-12-23,71430c7,mlse_group,final-900mhz,32.2,0,10.5,0,0,3184
+2026-12-23,71430c7,mlse_window,final-900mhz,137.6,0,8.6,0,0,2273
+2026-12-23,71430c7,mlse_slice,final-900mhz,45.2,0,9.7,0,0,1214
+2026-12-23,71430c7,mlse_group,revB-final-900mhz,41.8,0,12.2,0,0,3189
+2026-12-23,71430c7,mlse_window,revB-final-900mhz,153.4,0,14.9,0,0,2295
+2026-12-23,71430c7,mlse_slice,revB-final-900mhz,63.0,0,12.4,0,0,1205
