@@ -266,6 +266,17 @@ stand-in models whose power is only what their Liberty views state, and
 activity comes from a run without cell delays, so these figures are
 estimates without glitch power.
 
+The workload idles the detector in about 38% of its cycles. At sustained
+traffic, over the workload's steady stretch alone (rising edges 2791 to
+11331 of ``clk``, ``make power-sustained``), the slice draws 145.68 mW at
+900 MHz and 129.86 mW at 800 MHz, a group 22.78 and 20.30 mW and the
+window former 51.76 and 46.16 mW. These runs were made on the revision A
+layouts of the working build, whose whole-workload power equals the
+release build's (118.81 and 105.96 mW), with the configurations
+signoff/NAME_sustained.toml and NAME_900mhz_sustained.toml. Revision B was
+not run. They are records beside the sign-off, and the power goals stay on
+the whole workload.
+
 4 Resets and test
 =================
 

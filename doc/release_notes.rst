@@ -2,7 +2,79 @@
  release_notes.rst  Releases of the MLSE detector slice
 ==============================================================================
 
-1 Version 1.2
+1 Version 2.0
+=============
+
+Version 2.0 gives each outline one layout, closed at 900 MHz, and signs it
+off at two speed grades: 900 MHz against the faster grade's limits and
+800 MHz against the specification's targets (specification, section 9.3).
+Function, registers, ports, pins, outlines, latency (290 cycles) and
+throughput per cycle are those of version 1.2, and the RTL, model and
+bench are unchanged.
+
+Every level's constraints take the grade's periods and budgets from one
+grade table. The port budgets are the neighbours' own delays at both
+grades, the partitions' channel budgets follow the period ((T + 0.15 ns) /
+2), and the project's clock skew bound is 5% of the period less 8 ps
+(47.6 ps at 900 MHz). Every level is synthesized and laid out at 1.111 ns.
+Release 1.2's layouts timed at 900 MHz missed by up to 83.5 ps in the
+group's add-compare-select loop and 87.5 ps in the top's counters;
+synthesis at the new clock closed every class without an RTL change (run
+record 2026-12-23-speed-grade). Flat timing now counts the slice's port
+budgets from the top's own registers.
+
+Version 2.0 was built by ``make signoff`` from a clean checkout of commit
+71430c7 with an empty build folder, and ``make release`` applied the
+release bars to the same layouts. The commits after it add documents,
+records, pictures, the sustained-power runs, a corrected flat timing
+script and its bad case, none of which changes a layout input. The table
+below gives each whole run (grade in MHz, worst functional setup slack at
+SS, hold at FF, power at the workload, worse rail's drop as a share of
+0.7 V).
+
+===========  =====  ===  =========  ==========  =========  ==========  ========  =========
+Level        Grade  Rev  Whole run  Setup (ps)  Hold (ps)  Power (mW)  Drop (%)  Release
+===========  =====  ===  =========  ==========  =========  ==========  ========  =========
+mlse_group   900    A    PASS (27)  +32.2       +10.5      18.69       0.23      PASS (28)
+mlse_window  900    A    PASS (27)  +137.6      +8.6       41.86       0.17      PASS (28)
+mlse_slice   900    A    PASS (30)  +45.2       +9.7       118.81      1.08      PASS (31)
+mlse_group   900    B    PASS (27)  +41.8       +12.2      18.76       0.23      PASS (28)
+mlse_window  900    B    PASS (27)  +153.4      +14.9      41.80       0.17      PASS (28)
+mlse_slice   900    B    PASS (30)  +63.0       +12.4      119.10      1.18      PASS (31)
+mlse_group   800    A    PASS (27)  +171.2      +10.5      16.67       0.21      PASS (28)
+mlse_window  800    A    PASS (27)  +256.4      +8.6       37.35       0.15      PASS (28)
+mlse_slice   800    A    PASS (30)  +184.2      +9.7       105.96      0.97      PASS (31)
+mlse_group   800    B    PASS (27)  +180.8      +12.2      16.72       0.20      PASS (28)
+mlse_window  800    B    PASS (27)  +254.6      +14.9      37.30       0.15      PASS (28)
+mlse_slice   800    B    PASS (30)  +202.0      +12.4      106.22      1.05      PASS (31)
+===========  =====  ===  =========  ==========  =========  ==========  ========  =========
+
+Every goal passed: setup at least +20 ps at every level and grade, power
+at most 19.6, 44.3 and 125 mW at 900 MHz and at most 26.537, 62.854 and
+154 mW at 800 MHz. The lock check had nothing to compare in the clean
+checkout and passed in the working copy. Every project check of ``make
+signoff`` passed on both outlines, flat timing and the clock skew check
+at both grades. The SLVT share is 2.6% (group), 0.7% (window former) and
+0.8% (top) in revision A and 5.1%, 1.1% and 3.3% in B. The slice has
+115,436 placed cells in A and 115,777 in B.
+
+What stays open or unchecked in version 2.0, beside section 6:
+
+* The window former's west input budget, the top's share of a channel and
+  the clock skew bound rest on spare slack rather than their derivation
+  (design review, rows V1 to V3). The slice's ports and channels are timed
+  whole in the top's runs and in flat timing.
+* 19 hold buffers on the ``axi_clk`` to ``clk`` path into
+  ``u_regs.d_mapped`` leave that path 13.8 ps of setup in flat timing at
+  900 MHz (revision A), the slice's thinnest margin (design review, row V7).
+* Flat timing in ``make signoff`` ran with the script of 71430c7. The
+  corrected script was run on revision A at 900 MHz only (+13.8 ps setup,
+  +9.6 ps hold at FF).
+* ``make check-handoff-bad`` was not run on version 2.0's hand-offs.
+* Power at sustained traffic was measured on revision A only (145.7 mW at
+  900 MHz, 129.9 mW at 800 MHz; integration notes, section 3.2).
+
+2 Version 1.2
 =============
 
 Version 1.2 cuts the slice's power at the workload from 171.0 to
@@ -74,7 +146,7 @@ shapes (eco/release_1_1_A.pins and _B.pins), stay as references. The tags
 v1.0 and v1.1 are conveniences of the repository they were made in and do
 not travel with a clone, so each release is named by its commit.
 
-2 Version 1.1
+3 Version 1.1
 =============
 
 Version 1.1 is version 1.0 with two reset values changed by a metal-only
@@ -134,7 +206,7 @@ from version 1.0's in the top's GDS, netlist, SPEF and Liberty views, and
 in the partitions' GDS files only by the dates in their records; the
 partitions' other views are 1.0's.
 
-3 Version 1.0
+4 Version 1.0
 =============
 
 Version 1.0 is the slice at full size in both outlines, signed off at every
@@ -172,7 +244,7 @@ and read back by ``make check-handoff`` (integration notes, section 6). The
 routed databases stay in the build folder and are rebuilt by
 ``make signoff``.
 
-4 Changes since the RTL freeze
+5 Changes since the RTL freeze
 ==============================
 
 The RTL has not changed since its freeze at commit 67ebb6d (specification,
@@ -219,7 +291,7 @@ the checks, in the order in which they were made.
 | checks, scan spare cases                     |                                               |
 +----------------------------------------------+-----------------------------------------------+
 
-5 Known limitations
+6 Known limitations
 ===================
 
 The items below are open or were not run. None of them stands in
@@ -266,7 +338,7 @@ The items below are open or were not run. None of them stands in
   also keeps the detector idle for 40% of its cycles, so its saving (about
   65 mW) is larger than in steady traffic (about 50 mW).
 * The gated SRAM wrappers of version 1.2 are not proved equal to version
-  1.1's by the equivalence tool (section 1).
+  1.1's by the equivalence tool (section 2).
 * The readers' shift registers and the other logic savings of the
   specification's section 9.2 were not tried.
 
@@ -277,151 +349,80 @@ The items below are open or were not run. None of them stands in
   used. The group's survivors 25 and 27 (traceback read phase and reorder
   write enable) are those of version 1.1. All levels pass the mutant bars.
 
-6 Checksums of release 1.2
+7 Checksums of release 2.0
 ==========================
 
-The MANIFEST files of release 1.2's hand-off are listed below, as ``make
-handoff`` wrote them in the clean build of commit fdc346e. The same lists
-stand in eco/release_1_2_A.manifest and eco/release_1_2_B.manifest. The
-group's LEF is byte for byte release 1.1's in both outlines.
+The MANIFEST files of release 2.0's hand-off are listed below, as ``make
+handoff`` wrote them in the clean build of commit 71430c7. The same lists
+stand in eco/release_2_0_A.manifest and eco/release_2_0_B.manifest, beside
+those of earlier releases. The SDC files carry the 900 MHz grade's
+constraints with the grade table in line, and the Liberty views were
+written from them; a view's arcs do not depend on the period, so the same
+views serve the 800 MHz grade with the constraints of constraints/ and
+``SPEED_GRADE=800mhz``.
 
 Revision A::
 
   revision A
-  commit fdc346e7f33841f773bfebc90f0638590270ba23
-  layouts /var/cache/rel12/build
-  1e70ffc394396fd150de1d28b42091d4eab65ad9a3fb771478b86d08e123dbf3  mlse_group/mlse_group.gds
+  commit 71430c70e4aee1e77a2c5ffa1481c8752d1ca135
+  layouts /var/cache/rel20/build
+  37c8c596bd0cd288f118753467f6d678ed99f16902cd0af0c2d7ba5e18dabed7  mlse_group/mlse_group.gds
   d3bb468b6b83e875c7b484a2686d88fbb62e6629f7838c43f656fc790780ed65  mlse_group/mlse_group.lef
-  59179ba26e215c20d3925e46b0314d92c61f0739400066e46156dc09f5d8e67a  mlse_group/mlse_group.v
-  830fd7863b42a9cd287e8d31c6cef0b4716b24a9506a9037d22635e25e52cdf7  mlse_group/mlse_group.spef
-  ae4d3711c79eaed92f3ffc53cb852848924fc9fe5dc90c88bede16d4b7cf60c1  mlse_group/mlse_group_slow.lib
-  5ceb8a9c4767e737c9e05c04151ee639e17d7060b395d61039b470b43311f451  mlse_group/mlse_group_typical.lib
-  a0c2d7d4beb676b98231797425c30be8951ae8790075c334ec13be3505f0c511  mlse_group/mlse_group_fast.lib
-  47db7ed5647e53d3b6190a6ab6050ad61c2e3c4ffa6902266088f34e86d3515b  mlse_group/mlse_group_func.sdc
-  966bc4503a1c42198b32fd8fcc7b506c38e87c1a71f02bdf88e4123eefcac375  mlse_group/mlse_group_shift.sdc
-  35fdd38a63d995271bb90c9994748508a3c3d2c84605168a18fa042e58e8c613  mlse_window/mlse_window.gds
+  31881673a1d13e0fbafe942de99240831df17e88952bddf6ac53900e5e6d7eb3  mlse_group/mlse_group.v
+  0dd877b7924e8b44f122397d09b80e9994dd444e558a76b06b7e71829bab6489  mlse_group/mlse_group.spef
+  f14cf7ffd9aece5a290c2813eca2824d2b0e9a9c848eb7dd98e48c9de36c9d1c  mlse_group/mlse_group_slow.lib
+  5219e057b9c846c9614ddc9a37803c2395a82f2884b361d6f733a2d7859c00a2  mlse_group/mlse_group_typical.lib
+  0842ea8558bf5a7441a1e25a290fe4825ee7db136f25a0124bd5035d8f39b128  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  91532569fb1554585071273a66147d82709c54a6d7374f12c51e716fd31bf08c  mlse_window/mlse_window.gds
   d5a01001f94fb74454945cacf47f1fc5ac1d6002d359ecd4b9181bfb84a8f564  mlse_window/mlse_window.lef
-  6bfb5fbee3ca4b171cd7b2eb87522a863fba4fe38b20c58ebd1b47a4ba4b3d00  mlse_window/mlse_window.v
-  750430a78e94b71995f6a29efe5c7ba47d43526a6c618efc58f859d4670d3015  mlse_window/mlse_window.spef
-  5a4fe94fb80a19c6763613f1d2c21996ff742ba33ff17a27ea5839d7abe6d55f  mlse_window/mlse_window_slow.lib
-  c46cbe8c1ea52e5fe347fa791a216477a03227f0a2c88e10cfa9e33664063d5c  mlse_window/mlse_window_typical.lib
-  fcce6feec0faa48b9cb84f66379b57be3b967482aa9d87533322b1cd9ccc6c3b  mlse_window/mlse_window_fast.lib
-  8f28e679350b02d1b5bcac47ead283b820394a11eb5b2ffbf4b45a1642cff211  mlse_window/mlse_window_func.sdc
-  78243203bf5b7c00bc5d9c470b67857c4dea48dc1d7a92f5ed6e019d4e66d39e  mlse_window/mlse_window_shift.sdc
-  a7898c8319aa2846c8d1de73bbb8198c4e4fa256b94f0f133f4c2a90a5ee838b  mlse_slice/mlse_slice.gds
+  2d3788e4371cdb3cdb9b176d6a7b80576eb3d87460e09d33343cd10283fe59e5  mlse_window/mlse_window.v
+  1c28a54b489841954531add5d0e8735c01d6bcc08a761ab3e23fd7d5f8968d5b  mlse_window/mlse_window.spef
+  2df3e7caac671ab738fb78c925d95e6c4872dc7a4181940d425e53fe2fa8a2c4  mlse_window/mlse_window_slow.lib
+  fd46caf7bda4887751af65bd8615752a4dae4cf48cd122c76c4d7b326d033455  mlse_window/mlse_window_typical.lib
+  47145f466f21e5d9a23eac12ee2f1c1d796d143159b78edfbfba741796d82298  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  f33e003cd5642c1c961f3b3d92bdaf19d08c1e170b2aace8ff6ebf2734f479f7  mlse_slice/mlse_slice.gds
   63b408c1b0f519c3d5eb9b59508ee0147a66db8123216aadf20ab0b6fc070d41  mlse_slice/mlse_slice.lef
-  c5a0e6cd2185ca442eb2c9179abcf1c38d189a6242d78fc8ea5d4f9c51b3d420  mlse_slice/mlse_slice.v
-  aca58c3e996f7fdfe295e960a121b9cac8da3184cd682e45a8c2dc03231418ce  mlse_slice/mlse_slice.spef
-  56fdf668338dc35ce9241bd65a693feaa50afc9c1c8b8f03764440977f894abe  mlse_slice/mlse_slice_slow.lib
-  aa6f00efaf2bc5f88fea8b5fa4d2c01653bb5d279cefa4109d4729ec51f5acfd  mlse_slice/mlse_slice_typical.lib
-  c1441ce8605930589bb645a6959cc444bf66343b67f65fff2f376ea3baa1cace  mlse_slice/mlse_slice_fast.lib
-  1649c0855da2f22e15dac51d8a000e951015a9156c3c11b6e31c9afb9317df59  mlse_slice/mlse_slice_func.sdc
-  b8c002286473a12b1851fdd3c97a68f849cf0910211476fdc5a835f1e22224ec  mlse_slice/mlse_slice_shift.sdc
+  1d1b2720e516ed53305bfd29e3b7da48629eb1d6eb17b93f4878c0764ca8de39  mlse_slice/mlse_slice.v
+  74fe8682e9b8fb64250eed28a7bf1e626aa68673834f0f7f4e391c1442957de5  mlse_slice/mlse_slice.spef
+  e47c883c7f096b2a1a6bea9decd7fde0a7253b17f2b6b6c1f8a3edf7c9d912cb  mlse_slice/mlse_slice_slow.lib
+  ac6027707893fefcc5d68cb7da47270a61bfd57db6711a98d20c4e07a0c9793c  mlse_slice/mlse_slice_typical.lib
+  ce4c29e2e1ed8a2df5859fa9ef38790858b3b21850ad5770eb7f026712b2d0a5  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
 
 Revision B::
 
   revision B
-  commit fdc346e7f33841f773bfebc90f0638590270ba23
-  layouts /var/cache/rel12/build/revB
-  4ee948153fb07470a75bf233fb574e0f1e4be1cf555f64c770a69b5b17d92565  mlse_group/mlse_group.gds
+  commit 71430c70e4aee1e77a2c5ffa1481c8752d1ca135
+  layouts /var/cache/rel20/build/revB
+  904f97b665d11a78f1ff7cf0cdd547e594b25ebb889586783bdf7e9ebff06d3a  mlse_group/mlse_group.gds
   303e29c0dacf3297b7bbb130d04430333dbd081f8a97ba1309d1278edd94780c  mlse_group/mlse_group.lef
-  0b8c464d37668facd83ed415a76350c8179fe574b4b25b3e8144605e7000596a  mlse_group/mlse_group.v
-  470c1df76fc74ef97b77e61de5f345d3d74ef676e4340832c634551378355461  mlse_group/mlse_group.spef
-  616f8059e1ca15da2576519ef8e3b9824241ff48332c556f8261b1c636f343c7  mlse_group/mlse_group_slow.lib
-  ea58710d64f9b7273ee1444ea87841c7f8c5fd7eb03a09dea72223f6dec0aaa3  mlse_group/mlse_group_typical.lib
-  db0e4c055301d6f35d9060eb7df729d47e8cf7172c6e24195da33948a348f4a2  mlse_group/mlse_group_fast.lib
-  47db7ed5647e53d3b6190a6ab6050ad61c2e3c4ffa6902266088f34e86d3515b  mlse_group/mlse_group_func.sdc
-  966bc4503a1c42198b32fd8fcc7b506c38e87c1a71f02bdf88e4123eefcac375  mlse_group/mlse_group_shift.sdc
-  8fafedb13d0fb581d66b5be9683651b8de4e99efa3508d523d25ade03c5b7fa4  mlse_window/mlse_window.gds
+  b0052f423ca381c00c40a10ca22b2e8895511cda051dfcbf7c3dfd4f38f473cb  mlse_group/mlse_group.v
+  fcdf72b20aa3693352cc41581efd198ba374647d094f3700de653b553b70bbd4  mlse_group/mlse_group.spef
+  fcc4ae71c259abf9c243b971873e589c150c882bd73e76dea5b91cd1d7fe8333  mlse_group/mlse_group_slow.lib
+  6f37f59f3e7286e916abb5221cad20b9bb9b525ab1a920d369aa7346cd8cd522  mlse_group/mlse_group_typical.lib
+  80e6d1a40d88488c27ace394424436983230d4933f53c3d7e5a3b7d57414ce91  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  fb2193060f2fd79750c26e80e9ca65a036a9cb2e40865c1e470360a8d33f47e1  mlse_window/mlse_window.gds
   d05b44f03a758b1f89c2e154ca663dc90a1f7caae1e114daf63dceb5b9809540  mlse_window/mlse_window.lef
-  ccb4ba1bea785f8a9261185721485d26a577c8acc40be94ff744cf742f0b73e6  mlse_window/mlse_window.v
-  9af7d78d16d64db0ed4c4101573b04cc7d6cc678039a25419d963dbe4c71cdbd  mlse_window/mlse_window.spef
-  9557d5f55bba910a74c38480ba881ed1fbba30a28e4fd51ddcc6cd0c32b93697  mlse_window/mlse_window_slow.lib
-  0b7887f0387d7aed4dc2bcc7ab58b80582e04cd43f816dde1b11798e510aa139  mlse_window/mlse_window_typical.lib
-  927c2ed3f88fc4d435eb67240879ff2b48a480737dd0ab5d9cb75cc51010c4a4  mlse_window/mlse_window_fast.lib
-  8f28e679350b02d1b5bcac47ead283b820394a11eb5b2ffbf4b45a1642cff211  mlse_window/mlse_window_func.sdc
-  78243203bf5b7c00bc5d9c470b67857c4dea48dc1d7a92f5ed6e019d4e66d39e  mlse_window/mlse_window_shift.sdc
-  5086f016ffa263adc959ac924b0ed5fde49229e667ca4ad37e52b6c388bd89be  mlse_slice/mlse_slice.gds
+  1d34d1039f597975cdcf8f4c9b3168e212c1f527f71c8c44a9d57ad731493e28  mlse_window/mlse_window.v
+  6a7ad8d82bb0be7e05a3a4d75329cf992bb5b01bdc73dc188aed28bdf1d59682  mlse_window/mlse_window.spef
+  12a154ae7b2e6dc10d88f3f1839a56eb8c49a08415821a21865e635eb898f4d7  mlse_window/mlse_window_slow.lib
+  68097baa6ef5a5efd6e2ec67a4fc82d407cfdff3f9f418d35793ca1438142c4b  mlse_window/mlse_window_typical.lib
+  207da2b84af301b7e11f34004b2bcf51619e008363cbce8e32458363b048246b  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  322ddb235e55a7bc606275e49180e0be0eaf0633ad9e649978494dc2c928dcce  mlse_slice/mlse_slice.gds
   cad503dd8721ef3e37be1fc2c50a83a5449d28028e640e1f034e7383d715d8f4  mlse_slice/mlse_slice.lef
-  61f4ca4928f4fcad25f8c1068680a6a0f504b4e8683c2be9daa5713ca8419e08  mlse_slice/mlse_slice.v
-  628a7b4a219aef696c568d81efac0cf411331d863715e59f187ec5214842319d  mlse_slice/mlse_slice.spef
-  40dd059e0b3d6a97434543ce9b31f18e78bba84c33ecbda9d8446783a000f3ad  mlse_slice/mlse_slice_slow.lib
-  29d60b2ce1ce28725d818fa5e0b97a04cdc0feaa9434ac9b209799ddf2394263  mlse_slice/mlse_slice_typical.lib
-  4e1416c6e143d125dac772796c1a5123cd71ffd4e72600bee7e28a7b4d5d3165  mlse_slice/mlse_slice_fast.lib
-  1649c0855da2f22e15dac51d8a000e951015a9156c3c11b6e31c9afb9317df59  mlse_slice/mlse_slice_func.sdc
-  b8c002286473a12b1851fdd3c97a68f849cf0910211476fdc5a835f1e22224ec  mlse_slice/mlse_slice_shift.sdc
-
-7 Checksums of release 1.0
-==========================
-
-The MANIFEST files of release 1.0's hand-off are listed below, as ``make
-handoff`` wrote them in the clean build of commit 384ffc3. The same lists
-stand in eco/release_1_0_A.manifest and eco/release_1_0_B.manifest, against
-which ``make eco-start`` of commit 4efc9b6 checks the start of release 1.1's change, so a
-later rebuild can be compared with what was handed off.
-
-Revision A::
-
-    revision A
-    commit 384ffc33058de25974fb67e0ad9683d1d4e32401
-    layouts /work/rel/build
-    7a33f5d2bff7b2516ae848c062b4c44ccabc829bb34093101361df3a55c48b9d  mlse_group/mlse_group.gds
-    d3bb468b6b83e875c7b484a2686d88fbb62e6629f7838c43f656fc790780ed65  mlse_group/mlse_group.lef
-    a8fe7dc8653eb763c055b3699ac2ee8946dc7dd45d10b141c4d5b937ebf77176  mlse_group/mlse_group.v
-    96a71923154a26cd3bd15abb824a3a0b8e4f82b987e57cd52489750cc12ae15e  mlse_group/mlse_group.spef
-    2bca84af092ef7fb538ab20687ceaf2e2afc6775623728e337ac82c79a78b84d  mlse_group/mlse_group_slow.lib
-    c677f12d3d80bc885733b809b989b759905f78848a9185aeabc342fa80d365b2  mlse_group/mlse_group_typical.lib
-    f6dc86910ecf8678126f6b7ab5609e5be2160d76df2dacbe62df0770e44aee3b  mlse_group/mlse_group_fast.lib
-    47db7ed5647e53d3b6190a6ab6050ad61c2e3c4ffa6902266088f34e86d3515b  mlse_group/mlse_group_func.sdc
-    966bc4503a1c42198b32fd8fcc7b506c38e87c1a71f02bdf88e4123eefcac375  mlse_group/mlse_group_shift.sdc
-    746bb769217ecbf1fea4f4032ceb1054e1f8efa1f63967fc81f200b90ccbcef7  mlse_window/mlse_window.gds
-    d5a01001f94fb74454945cacf47f1fc5ac1d6002d359ecd4b9181bfb84a8f564  mlse_window/mlse_window.lef
-    77512589d462595ef68f5f774cdb2cec2e1c62f7e551cfb1776b85c5bb752260  mlse_window/mlse_window.v
-    493010b9a06759196690e6dabf59210f38245ebb3cc6f4fac9aee540701e021b  mlse_window/mlse_window.spef
-    dba47c7e59fd5c870ff939a161ede0b528ca142a0989b272cc3c6df2d1016586  mlse_window/mlse_window_slow.lib
-    203f09802afdc58240fdb838f5de5466b4a461dce1dba500e53f3656c652cb12  mlse_window/mlse_window_typical.lib
-    51e3a08e9f82793caf0bba71c6c1b540ba786326720bed7de142b9c3985966ef  mlse_window/mlse_window_fast.lib
-    8f28e679350b02d1b5bcac47ead283b820394a11eb5b2ffbf4b45a1642cff211  mlse_window/mlse_window_func.sdc
-    78243203bf5b7c00bc5d9c470b67857c4dea48dc1d7a92f5ed6e019d4e66d39e  mlse_window/mlse_window_shift.sdc
-    054950d6f53e62b9c278a5ab0dcbc29ac7d76e623d476bb88d6e2134f0c7dc4b  mlse_slice/mlse_slice.gds
-    63b408c1b0f519c3d5eb9b59508ee0147a66db8123216aadf20ab0b6fc070d41  mlse_slice/mlse_slice.lef
-    e146afddc23660ea2a57f307398188acc002acb9ea656f6f22d99fa4f5e3d984  mlse_slice/mlse_slice.v
-    8a2ca17f3bcd8298abe10ba158fbcf8c190eab7f6d68282aa7100266ff883d6c  mlse_slice/mlse_slice.spef
-    1c025bb6676802da1ea223992cbb349bd808ef4a54916ee1364af3d7e4ef1dc9  mlse_slice/mlse_slice_slow.lib
-    2d7bfb13fbbcdb1cb0291044b25a0eb27538127deff95e86871b6e6babd45e94  mlse_slice/mlse_slice_typical.lib
-    8f795f8068689e187ae476ee2a0c79d65f7d1d5ecf180647bd4bf7a20f0ea633  mlse_slice/mlse_slice_fast.lib
-    1649c0855da2f22e15dac51d8a000e951015a9156c3c11b6e31c9afb9317df59  mlse_slice/mlse_slice_func.sdc
-    b8c002286473a12b1851fdd3c97a68f849cf0910211476fdc5a835f1e22224ec  mlse_slice/mlse_slice_shift.sdc
-
-Revision B::
-
-    revision B
-    commit 384ffc33058de25974fb67e0ad9683d1d4e32401
-    layouts /work/rel/build/revB
-    42fdbe29b535abde8a23a7ac0ce335fd7691c87105fcadfeca161b9b170591b6  mlse_group/mlse_group.gds
-    303e29c0dacf3297b7bbb130d04430333dbd081f8a97ba1309d1278edd94780c  mlse_group/mlse_group.lef
-    db3f45130a492b8950c27976cee2de1e44da14fa23fd1cbf83fc5efb13aa2ccd  mlse_group/mlse_group.v
-    e6eb21995594acfb0919bb669b3478ab08f8862e2929d897d84ab589dce9341a  mlse_group/mlse_group.spef
-    c48fee366c1cd128aa3f3164407633ce56f28e0a85421a5e27fa01bf0b9a1686  mlse_group/mlse_group_slow.lib
-    5e8f1ca55d17c40a71f40dfb9ec8b0088eabb66469e3b4fc232e4e849f5b61a6  mlse_group/mlse_group_typical.lib
-    97757456e1f469df163aacbf066e0956a7a68dbee295746a8b2f9713d174cd87  mlse_group/mlse_group_fast.lib
-    47db7ed5647e53d3b6190a6ab6050ad61c2e3c4ffa6902266088f34e86d3515b  mlse_group/mlse_group_func.sdc
-    966bc4503a1c42198b32fd8fcc7b506c38e87c1a71f02bdf88e4123eefcac375  mlse_group/mlse_group_shift.sdc
-    ab5f1222cb7d95832dc0d454a08b7c3f38c8c1828ac0c90f0fffff7eecc98839  mlse_window/mlse_window.gds
-    d05b44f03a758b1f89c2e154ca663dc90a1f7caae1e114daf63dceb5b9809540  mlse_window/mlse_window.lef
-    d5fb2c8cc669f253be7bbec625ed07fbf9cd0d0aca1da34342e48a501f85e045  mlse_window/mlse_window.v
-    beb7fb793a6c2f1fcc78e707049fd739812f4b34986683bbd998cdd0c9e75dde  mlse_window/mlse_window.spef
-    7a13d5a56ce852ac5b375ee0a6f297a13c9a0b117ce2e10e8bde374ca08149cb  mlse_window/mlse_window_slow.lib
-    c5bc584b96b239bc2a78a1c8d77368f4b7fd39755cdeebe93e4dec01899a2a32  mlse_window/mlse_window_typical.lib
-    acd28d42762449153a7c1227c23a4b6b1e30c3e29f2b1666c939b69075beb31e  mlse_window/mlse_window_fast.lib
-    8f28e679350b02d1b5bcac47ead283b820394a11eb5b2ffbf4b45a1642cff211  mlse_window/mlse_window_func.sdc
-    78243203bf5b7c00bc5d9c470b67857c4dea48dc1d7a92f5ed6e019d4e66d39e  mlse_window/mlse_window_shift.sdc
-    fdb70171e851cbc58c0a8dcb318f9df26b755a92fa7bbdd197121c7b9f2b2ba9  mlse_slice/mlse_slice.gds
-    cad503dd8721ef3e37be1fc2c50a83a5449d28028e640e1f034e7383d715d8f4  mlse_slice/mlse_slice.lef
-    b6f2cf4dae8c53c6c633681096de3d406d325f0f845ea9cb6a8fc184a59df85c  mlse_slice/mlse_slice.v
-    ec2e723e04216d6aafcc76038e31391d5d03a2b6b281ce5c0076968b83807a7b  mlse_slice/mlse_slice.spef
-    9cd3326345d63eb1d4bd2cb028eb3a75de42ca47715f4bb4b3cbd93ca48bed2e  mlse_slice/mlse_slice_slow.lib
-    3ae2bafdaa71811261d7e8a1578f6159329f5fc16551f6f871dd27c669dc6cf4  mlse_slice/mlse_slice_typical.lib
-    2a81e806228a4b2c033b85da03e8dba65fc8f5577bfd64e751ffb760310378ce  mlse_slice/mlse_slice_fast.lib
-    1649c0855da2f22e15dac51d8a000e951015a9156c3c11b6e31c9afb9317df59  mlse_slice/mlse_slice_func.sdc
-    b8c002286473a12b1851fdd3c97a68f849cf0910211476fdc5a835f1e22224ec  mlse_slice/mlse_slice_shift.sdc
+  b37391fd66777c74a9834bc090afedff13a7ce98a9d7dd6f7630d7f5387dce95  mlse_slice/mlse_slice.v
+  79a33649638be6c93c8808fbe99eab2cc2ac4eca8fcd7b55d25096ed05809c49  mlse_slice/mlse_slice.spef
+  9a7ffc16ee260d79cf56fbf9b7e12ff543185b77a139d51b87af8477eada1445  mlse_slice/mlse_slice_slow.lib
+  7419d1e201e5a108328cd0998aaff0b61fcde44b74cfd6aff0f4e2ef71fafa56  mlse_slice/mlse_slice_typical.lib
+  c3fff691b98a017865850505d6e2ee38ed64d5f39206019db548f589eb75800d  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
