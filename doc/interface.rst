@@ -215,7 +215,7 @@ value across an AXI reset.
 | 0x004         | STATUS            | RO     | 0           | [0] RUNNING, [1] STARTING,          |
 |               |                   |        |             | [2] DRAINING, [3] TABLE_READY       |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x008         | ID                | RO     | 0x4D4C0103  | constant                            |
+| 0x008         | ID                | RO     | 0x4D4C0104  | constant                            |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x00C         | ERASURES          | RO     | 0           | accepted erased beats, wraps        |
 +---------------+-------------------+--------+-------------+-------------------------------------+
@@ -223,7 +223,7 @@ value across an AXI reset.
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x014         | LATENCY           | RO     | 290         | latency in cycles                   |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x020 + 4l    | LANE_CFG[l]       | RW     | 0x00000106  | [3:0] MU, [8] ADAPT                 |
+| 0x020 + 4l    | LANE_CFG[l]       | RW     | 0x00000106  | [3:0] MU, [8] ADAPT, [9] GRAY       |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x030 + 4l    | LANE_THR[l]       | RW     | 0x004000C0  | [7:0] T0, [15:8] T1, [23:16] T2     |
 +---------------+-------------------+--------+-------------+-------------------------------------+
@@ -239,9 +239,10 @@ value across an AXI reset.
 --------------
 
 ``ERASURES`` counts beats accepted with ``in_valid`` low. Beats of the
-drain are not counted. ``HISTOGRAM[l][v]`` counts the decisions equal to
-*v* on lane *l* in every beat delivered with ``out_valid`` high, six per
-beat. ``LMS_ERROR[l]`` adds ``sts_error_mag`` for every LMS update of lane
+drain are not counted. ``HISTOGRAM[l][v]`` counts the symbols equal to *v*
+on lane *l* in every beat delivered with ``out_valid`` high, six per beat.
+It counts the codes as delivered on ``out_data``, so with ``GRAY`` set bin 2
+counts level 3 and bin 3 counts level 2 (section 3.4). ``LMS_ERROR[l]`` adds ``sts_error_mag`` for every LMS update of lane
 *l* whose sample is not erased, whether or not ``ADAPT`` is set. A write of
 1 to ``STAT_CLEAR[0]`` clears all statistics, and an event in the same
 cycle as the clear is not counted.
@@ -272,6 +273,39 @@ handshake to the response valid. It is at most 8 for a register and, while
 the detector runs, 16 for a table word. During table initialization or a
 start-up copy a table access waits for it to end, which takes under 300
 ``clk`` cycles.
+
+3.4 Gray coding
+---------------
+
+With ``LANE_CFG[l].GRAY`` clear, each symbol of lane *l* leaves as its
+level index *d* (0 to 3, the lowest level 0). With ``GRAY`` set, symbol *i*
+of lane *l* on ``out_data[(6l+i)*2 +: 2]`` carries *d[1]* in bit 1 and
+*d[1]* XOR *d[0]* in bit 0, as the table below shows. Latency, throughput
+and ``out_valid`` do not depend on ``GRAY``.
+
++-------+------------------+-----------------+
+| Level | ``GRAY`` = 0     | ``GRAY`` = 1    |
++=======+==================+=================+
+| 0     | 00               | 00              |
++-------+------------------+-----------------+
+| 1     | 01               | 01              |
++-------+------------------+-----------------+
+| 2     | 10               | 11              |
++-------+------------------+-----------------+
+| 3     | 11               | 10              |
++-------+------------------+-----------------+
+
+The register file executes a write in one ``clk`` cycle, cycle *x*, at the
+end of which ``LANE_CFG`` is loaded. When the core side holds no access, as
+it does whenever the slave passes a write to it, cycle *x* begins at the second ``clk``
+rising edge after the ``axi_clk`` rising edge at which the later of the
+write's address and data handshakes takes place. The beat on ``out_data``
+in cycle *x* + 1 still carries the old coding of the lane, and every beat
+from cycle *x* + 2 on carries the new one. ``BVALID`` rises at the start of
+cycle *x* + 4, so two beats with the new coding leave before the write's
+response. ``GRAY`` is loaded only when ``WSTRB[1]`` is set, like ``ADAPT``.
+A write that a core reset flushed, which is answered with SLVERR, is not
+executed and loads nothing.
 
 4 Ordering rules
 ================
@@ -311,8 +345,12 @@ below.
 +-------------------------------------------+-----------------------------------------+
 | ``LANE_THR`` written while running        | Used from the next start-up.            |
 +-------------------------------------------+-----------------------------------------+
-| ``LANE_CFG`` written while running        | Used from a frame that begins within 16 |
-|                                           | ``clk`` cycles of the write's response. |
+| ``LANE_CFG`` written while running        | ``MU`` and ``ADAPT`` are used from a    |
+|                                           | frame that begins within 16 ``clk``     |
+|                                           | cycles of the write's response.         |
+|                                           | ``GRAY`` applies from cycle *x* + 2 of  |
+|                                           | section 3.4, about two beats before the |
+|                                           | response.                               |
 +-------------------------------------------+-----------------------------------------+
 | Access in the first ``axi_clk`` cycle     | Accepted. A table access then waits for |
 | after a core reset ends                   | the table initialization.               |
@@ -324,23 +362,35 @@ below.
 | Core reset while an access is pending     | SLVERR for that access; ready signals   |
 |                                           | low until the core reset ends.          |
 +-------------------------------------------+-----------------------------------------+
+| AXI reset after a write's handshakes and  | The core executes the write and loads   |
+| before its response                       | ``LANE_CFG``, ``GRAY`` included, at the |
+|                                           | cycle of section 3.4. No response is    |
+|                                           | given.                                  |
++-------------------------------------------+-----------------------------------------+
 
 5 Revisions
 ===========
 
 Release 1.1 changes two reset values of release 1.0 by a metal-only change
+of the top, and release 2.1 adds ``LANE_CFG[l].GRAY`` by a functional change
 of the top. The partitions, the ports and every other register are
-unchanged, and software tells the two apart by ``ID``. The table below
-lists the values that differ.
+unchanged, and software tells the releases apart by ``ID``. The table below
+lists what differs.
 
 +---------+-------------+----------------------+-------------------------------------+
-| Release | ``ID``      | ``LANE_CFG[l]`` reset| Behaviour after a core reset        |
+| Release | ``ID``      | ``LANE_CFG[l]`` reset| Difference                          |
 +=========+=============+======================+=====================================+
 | 1.0     | 0x4D4C0102  | 0x00000006           | The estimator holds its tables      |
-|         |             |                      | until software sets ``ADAPT``.      |
+|         |             |                      | after a core reset until software   |
+|         |             |                      | sets ``ADAPT``.                     |
 +---------+-------------+----------------------+-------------------------------------+
-| 1.1     | 0x4D4C0103  | 0x00000106           | The estimator adapts every lane     |
-|         |             |                      | from the first start-up.            |
+| 1.1,    | 0x4D4C0103  | 0x00000106           | The estimator adapts every lane     |
+| 1.2,    |             |                      | from the first start-up. Bit 9 of   |
+| 2.0     |             |                      | ``LANE_CFG`` reads 0 and ignores    |
+|         |             |                      | writes.                             |
++---------+-------------+----------------------+-------------------------------------+
+| 2.1     | 0x4D4C0104  | 0x00000106           | ``GRAY`` (bit 9) selects Gray-coded |
+|         |             |                      | symbols per lane (section 3.4).     |
 +---------+-------------+----------------------+-------------------------------------+
 
-An AXI reset alone leaves ``LANE_CFG`` as written in both releases.
+An AXI reset alone leaves ``LANE_CFG`` as written in every release.

@@ -403,7 +403,8 @@ configuration registers to their reset values (interface description,
 section 3) and so clears ``CTRL.ENABLE``, clears the statistics, restarts
 the table initialization and returns every group's tables to the default.
 ``LANE_CFG[l].ADAPT`` resets to 1 on every lane, so the estimator adapts
-from the first start-up after a core reset without a configuration write.
+from the first start-up after a core reset without a configuration write,
+and ``LANE_CFG[l].GRAY`` resets to 0, so every lane delivers level indices.
 
 While the core is in reset, the AXI slave holds its ready signals low. An
 access that it accepted before it saw the reset is answered with SLVERR, so
@@ -816,7 +817,8 @@ every level. From there on an RTL change needs a reason from a report, a
 review or a failing test, and is recorded in the run records. Release 1.2
 changes the SRAM wrappers and the units that instantiate them, for the
 reason given in section 9.2 (run record 2026-12-23-power). Release 2.0
-changes no RTL.
+changes no RTL. Release 2.1 changes the register file, the merge and the
+package as a patch on a copy of release 2.0's RTL (section 13).
 
 13 Revisions
 ============
@@ -838,3 +840,16 @@ front of every SRAM clock pin (section 9.2), which brings the slice from
 Release 2.0 keeps the RTL, registers, ports, pins, outlines and latency of
 release 1.2. Every level is synthesized and laid out again at 1.111 ns, and
 the same layouts are signed off at 800 and at 900 MHz (section 9.3).
+
+Release 2.1 adds ``LANE_CFG[l].GRAY``, which Gray-codes the decisions of
+lane *l* on ``out_data``, and reads 0x4D4C0104 from ``ID`` (interface
+description, sections 3.4 and 5). The mapping is one XOR a symbol between
+the merge and the east output register, so latency stays 290 cycles and
+throughput 6,000 lane decisions per 1,000 cycles. The change is made on
+release 2.0's routed top of each outline by a functional change script,
+which places about 90 new cells in free sites and leaves the partitions,
+pins, outline and every other cell where they are (integration notes,
+section 5.3). The same script removes two of the eight hold buffers in
+front of ``u_regs.d_mapped``, which the AXI crossing did not need (design
+review, section 7). Release 2.0's RTL, bench and model stay as they are,
+and those of 2.1 are a patch on a copy of them.
