@@ -167,6 +167,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # The scripts pass a good netlist and must fail on each bad one.
 check-scripts:
+	@mkdir -p $(BUILD)/check-scripts
 	$(PYTHON) scripts/cell_count.py tests/cases/netlist_small.v
 	$(PYTHON) scripts/vt_share.py tests/cases/netlist_small.v
 	! $(PYTHON) scripts/cell_count.py tests/cases/netlist_unmapped.v
@@ -180,6 +181,11 @@ check-scripts:
 	! $(PYTHON) scripts/report_figure.py tests/cases/timing_run power_mw
 	$(PYTHON) scripts/design_grade.py --check
 	! $(PYTHON) scripts/design_grade.py --check --root tests/cases/design_grade_bad
+	! $(PYTHON) scripts/design_grade.py --one tests/cases/design_unknown_clock.json $(BUILD)/check-scripts/design_900mhz.json
+	$(PYTHON) scripts/eco_cones.py --netlist tests/cases/netlist_small.v --registers 'q_reg[0]*' --out $(BUILD)/check-scripts/cones.tcl
+	! $(PYTHON) scripts/eco_cones.py --netlist tests/cases/netlist_small.v --registers 'data_reg*' --out $(BUILD)/check-scripts/cones.tcl
+	$(PYTHON) scripts/hold_census.py --netlist tests/cases/netlist_hold.v --out $(BUILD)/check-scripts/census.txt > /dev/null
+	! $(PYTHON) scripts/hold_census.py --netlist tests/cases/netlist_small.v --out $(BUILD)/check-scripts/census.txt
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
 
 # Endpoint slack of each level's last sign-off run at CHECK_GRADE by path class
@@ -198,21 +204,22 @@ power-units:
 # goals stay on the whole workload. The partitions run lvs as well, since
 # the top counts a partition at its own run's power only if that run's
 # report holds the partition's GDS, which the power check alone does not read.
-SUSTAINED_DIR := $(BUILD)/sustained
+SUSTAINED_DIR  := $(BUILD)/sustained
+SUSTAINED_RUNS := mlse_group mlse_window mlse_slice_eco
 
 .PHONY: power-sustained
 power-sustained:
 	@for grade in $(GRADES); do \
-	  for run in $(LEVELS); do \
+	  for run in $(SUSTAINED_RUNS); do \
 	    $(grade_config); name=$$(basename $$config .toml); \
-	    checks=power,lvs; [ $$run != mlse_slice ] || checks=power; \
+	    checks=power,lvs; case $$run in mlse_slice*) checks=power;; esac; \
 	    $(SIGNOFF) run signoff/$${name}_sustained.toml --only $$checks \
 	      -D outline=$(REVISION) -D layout=$(LAYOUT) --out $(SUSTAINED_DIR)/$$name-$(REVISION) && \
 	    $(PYTHON) scripts/report_figure.py $(SUSTAINED_DIR)/$$name-$(REVISION) power_mw > /dev/null || exit 1; \
 	  done; \
 	done; \
 	for grade in $(GRADES); do \
-	  for run in $(LEVELS); do \
+	  for run in $(SUSTAINED_RUNS); do \
 	    $(grade_config); name=$$(basename $$config .toml); \
 	    $(PYTHON) scripts/report_figure.py $(SUSTAINED_DIR)/$$name-$(REVISION) power_mw || exit 1; \
 	  done; \
@@ -239,16 +246,21 @@ check:
 # both grades where they depend on the clock. A failing step does not stop
 # the others; the target fails at the end if any did. The runs' figures go
 # to runs/signoff.csv.
-OUTLINE_CHECKS := handoff check-handoff check-release-pins check-final-group check-final-window check-final-top \
-                  scan-shift-all reset-check-netlist
-GRADE_CHECKS   := flat-timing clock-skew
-SIGNOFF_RUNS   := $(LEVELS)
+#
+# Release 2.1 ships each outline's top as changed by eco/release_2_1.tcl,
+# so the top's whole runs and the checks of the hand-off are those of the
+# changed top. Release 2.0's tops are still built, since the change starts
+# from them, but their own whole runs are left out.
+OUTLINE_CHECKS := eco-start eco-handoff eco-check-handoff eco-check-handoff-bad eco-check-partitions eco-check-release-pins \
+                  check-final-group check-final-window eco-checks eco-reset-check eco-census
+GRADE_CHECKS   := eco-grade-checks
+SIGNOFF_RUNS   := mlse_group mlse_window mlse_slice_eco
 
 signoff:
 	@status=0; \
 	for revision in A B; do \
 	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top \
-	    picture-group picture-window picture-top || status=1; \
+	    picture-group picture-window picture-top eco-gds eco-picture || status=1; \
 	done; \
 	for grade in $(GRADES); do \
 	  for run in $(SIGNOFF_RUNS); do \
@@ -258,7 +270,7 @@ signoff:
 	    $(grade_config); $(SIGNOFF) run $$config -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
 	  done; \
 	done; \
-	for target in check-revision reset-check; do \
+	for target in check-revision eco-check-revision reset-check flat-timing-margin-case; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	for revision in A B; do \

@@ -404,7 +404,39 @@ change stitches it. A change inside mlse_group reaches all four groups.
 
 Release 2.0 is built from RTL, so every spare gate and flop of every
 level is free. (Release 1.1's metal-only change had used two gates of the
-top's region 0.)
+top's region 0.) Release 2.1's change places new cells and leaves every
+spare free.
+
+5.3 Gray coding (release 2.1)
+-----------------------------
+
+Setting ``LANE_CFG[l].GRAY`` makes lane *l* deliver Gray codes, so levels
+0 to 3 leave as 00, 01, 11 and 10 (interface description, section 3.4).
+GRAY is cleared by a core reset and kept over an AXI reset, and software
+must write it with ``WSTRB[1]`` set. A write applies to ``out_data`` from
+cycle *x* + 2, where *x* is the ``clk`` cycle in which the register file
+executes it, two beats before ``BVALID``. A chip that switches the coding
+while traffic runs therefore sees the new coding before the response, and
+the recombiner must take it from that beat or switch with traffic stopped.
+``HISTOGRAM`` counts the codes as delivered, so with GRAY set bin 2 counts
+level 3 and bin 3 counts level 2. ``ID`` reads 0x4D4C0104.
+
+The change is made on each outline's routed top, so only the top's views
+change. The table below lists the hand-off views of release 2.1 against
+those of 2.0 (make handoff on the changed layouts, build/handoff-eco and
+build/handoff-eco-B).
+
+==========================  ========================================================
+View                        Release 2.1 against 2.0
+==========================  ========================================================
+mlse_slice GDS, DEF, SPEF   new cells in the north and east strips, new wires
+mlse_slice netlist          4 GRAY registers, the copied read and GRAY cones, 52
+                            mapping cells, dead gates and 2 hold buffers removed
+mlse_slice LEF              outline and pins unchanged (make check-release-pins)
+mlse_slice Liberty          timing of the top's ports, written again
+mlse_slice SDC              unchanged
+mlse_group, mlse_window     every view byte for byte as in release 2.0
+==========================  ========================================================
 
 6 Hand-off views
 ================

@@ -38,8 +38,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare, write nothing")
     parser.add_argument("--root", default=".", help="project folder")
+    parser.add_argument("--one", nargs=2, metavar=("SOURCE", "TARGET"),
+                        help="write the 900 MHz description of one file, such as a patched copy's")
     args = parser.parse_args()
     root = Path(args.root)
+
+    if args.one:
+        source, target = (Path(name) for name in args.one)
+        try:
+            target.write_text(graded(source.read_text()))
+        except (OSError, ValueError, KeyError) as error:
+            print(f"design-grade: {source}: {error}")
+            return 1
+        print(f"design-grade: wrote {target}")
+        return 0
 
     stale = []
     for source, target in LEVELS.items():

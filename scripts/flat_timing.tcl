@@ -36,6 +36,10 @@ set handoff   [env_or FLAT_HANDOFF build/handoff]
 set sdc_dir   [env_or FLAT_SDC_DIR constraints]
 set threads   [env_or FLAT_THREADS 3]
 set cross_n   [env_or FLAT_CROSS_PATHS 200]
+
+# Setup must keep the levels' 20 ps goal, the room that later changes of
+# the layout can spend; hold must be met
+set setup_margin [env_or FLAT_SETUP_MARGIN 0.020]
 set lib_dir   [env_or FLAT_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set platform  [env_or FLAT_PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 
@@ -403,6 +407,7 @@ proc task_summary {} {
   }
   puts "  clocks [expr {$::propagated ? {propagated} : {ideal: the levels are before their clock trees}}]"
   puts "  SRAMs timed with their typical view at every corner, derated by 10%"
+  puts "  setup must keep $::setup_margin ns, hold must be met"
   puts ""
   puts [format "  %-5s %-6s %-5s %10s %11s %6s" mode corner check "WNS (ns)" "TNS (ns)" ends]
   set cross_lines {}
@@ -424,6 +429,8 @@ proc task_summary {} {
           [dict get $figures tns] [dict get $figures violations]]
         if {[dict get $figures wns] < 0} {
           lappend failures "$mode $name at $corner: worst slack [dict get $figures wns] ns, TNS [dict get $figures tns] ns, [dict get $figures violations] endpoints"
+        } elseif {$check eq "max" && [dict get $figures wns] < $::setup_margin} {
+          lappend failures "$mode $name at $corner: worst slack [dict get $figures wns] ns, below the setup margin of $::setup_margin ns"
         }
         lappend cross_lines "  $mode $name at $corner:"
         foreach record [dict get $figures cross] {

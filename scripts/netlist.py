@@ -93,3 +93,55 @@ def kind_of(cell, levels=()):
 def flavour_of(cell):
     match = KIT_CELL.match(cell)
     return FLAVOURS[match["flavour"]] if match else None
+
+
+# Output pins of the kit's cells; every other pin of a kit cell is an input
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+
+
+def strip_name(name):
+    """A Verilog name without the escape and its closing blank."""
+    name = name.strip()
+    return name[1:] if name.startswith("\\") else name
+
+
+def connections(path):
+    """Ports {name: direction} and instances [(cell, name, {pin: net})] of a flat netlist's one module."""
+    text = Path(path).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    ports, instances = {}, []
+    for statement in re.split(r";|\bendmodule\b", text):
+        statement = statement.strip()
+        if not statement or statement.startswith("module"):
+            continue
+        declaration = re.match(r"(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", statement, re.S)
+        if declaration:
+            for name in declaration[5].split(","):
+                name = strip_name(name)
+                if declaration[2]:
+                    high, low = int(declaration[3]), int(declaration[4])
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        ports[f"{name}[{bit}]"] = declaration[1]
+                else:
+                    ports[name] = declaration[1]
+            continue
+        if re.match(r"(wire|reg|assign|supply0|supply1|tri)\b", statement):
+            if statement.startswith("assign"):
+                raise NetlistError(f"{path}: assign statements are not read ({statement[:60]})")
+            continue
+        instance = re.match(r"(\\\S+|[\w$]+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)\s*$", statement, re.S)
+        if not instance:
+            raise NetlistError(f"{path}: unread statement: {statement[:80]}")
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", instance[3]):
+            if net.strip().startswith("{"):
+                # A concatenation lists the bus from its highest bit down
+                parts = [part for part in re.findall(r"\\\S+\s|[^,{}\s]+", net)]
+                for index, part in enumerate(parts):
+                    pins[f"{pin}[{len(parts) - 1 - index}]"] = strip_name(part)
+            else:
+                pins[pin] = strip_name(net) if net.strip() else None
+        instances.append((instance[1], strip_name(instance[2]), pins))
+    return ports, instances
