@@ -369,3 +369,17 @@ define newline
 
 
 endef
+
+# Flat setup below the margin must fail: release 2.0's top of the outline,
+# whose AXI crossing keeps 13.8 ps at 900 MHz in revision A
+FLAT_MARGIN_CASE := $(CHECKS_DIR)/flat_timing_margin_case
+
+.PHONY: flat-timing-margin-case
+flat-timing-margin-case: $(flat_handoff)
+	@rm -rf $(FLAT_MARGIN_CASE) && mkdir -p $(FLAT_MARGIN_CASE)
+	@! $(MAKE) --no-print-directory flat-timing CHECK_GRADE=900mhz FLAT_DIR=$(FLAT_MARGIN_CASE)/run \
+	  > $(FLAT_MARGIN_CASE)/flat_timing.log 2>&1 \
+	  || { echo "flat-timing-margin-case: setup below the margin was not refused"; exit 1; }
+	@grep "below the setup margin" $(FLAT_MARGIN_CASE)/flat_timing.log \
+	  || { echo "flat-timing-margin-case: the failure does not name its cause"; tail -5 $(FLAT_MARGIN_CASE)/flat_timing.log; exit 1; }
+	@echo "flat-timing-margin-case: setup below the margin fails"
