@@ -142,11 +142,12 @@ eco-check-handoff: $(ECO_TOP)/final.gds
 	$(eco_make) check-handoff
 
 # The partitions' views of the change's hand-off are release 2.0's, byte
-# for byte
+# for byte. The GDS files are left out, since each holds the time at which
+# it was written; they are merged from the same final DEFs.
 eco-check-partitions: $(ECO_TOP)/final.gds
 	$(eco_make) handoff
-	grep " mlse_\(group\|window\)/" $(ECO_BASE) > $(ECO_HANDOFF)/partitions_2_0.sha256
-	test $$(wc -l < $(ECO_HANDOFF)/partitions_2_0.sha256) = 18
+	grep " mlse_\(group\|window\)/" $(ECO_BASE) | grep -v "\.gds$$" > $(ECO_HANDOFF)/partitions_2_0.sha256
+	test $$(wc -l < $(ECO_HANDOFF)/partitions_2_0.sha256) = 16
 	cd $(ECO_HANDOFF) && sha256sum -c partitions_2_0.sha256
 
 eco-check-handoff-bad: $(ECO_TOP)/final.gds
