@@ -365,3 +365,106 @@ they showed.
 |     | configurations still said 0.70 ns in a       |          |                                              |                                 |
 |     | comment.                                     |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+7 Release 2.1
+=============
+
+Release 2.1 adds ``LANE_CFG[l].GRAY`` to release 2.0's routed tops as a
+functional change (specification, section 13). The plan of the change
+carried four known faults, rows H1 to H4 below. One reader who had no part
+in the change then had the statement of work, the change's requirements,
+its plan, the specification change, the RTL change and the change script
+in progress, and worked the beat of a GRAY write cycle by cycle through the
+RTL, the reset of the low ``out_data`` bit through the new gates for both
+polarities of the D nets, the scan chains, equivalence, the hold trim, the
+frozen table and goals against the sign-off's own rules, and the new
+paths' transition (rows R1 to R10). These cases showed no fault: the beat
+at *x* + 2 with the address and data handshakes apart, the stranded write,
+the reset value through the mapping gates, ``HISTOGRAM`` under GRAY, the
+new registers' names and clocks, the trim's margins and the timing of the
+GRAY paths. The hold of the new registers' D paths and scan links was not
+worked by the reader; the sign-off runs time it. The table below lists the
+faults.
+
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No. | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++=====+==============================================+==========+==============================================+=================================+
+| H1  | Copying the fan-in cone of an out_data       | minor    | The script puts the mapping gates on each    | cells_added goal (98) and       |
+|     | register to add the mapping brings the whole |          | low out_data register's D net, with the high | equivalence of the ECO top's    |
+|     | merge with it, because a cone can only be    |          | bit's D net as its level bit, and copies     | whole runs                      |
+|     | cut at registers: about 9 cells a bit, 216   |          | cones only for the GRAY registers and read   |                                 |
+|     | cells and some 200 nets, against a change of |          | data bits 0, 1, 2 and 9 (38 cells).          |                                 |
+|     | 60 to 100 cells.                             |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| H2  | GRAY loads at the end of the write's         | minor    | Interface section 3.4 states cycle x + 2     | bench runs gray (20 writes in   |
+|     | execution cycle x and the first coded beat   |          | counted from the handshake edge, and section | traffic, each at x + 2 exactly) |
+|     | leaves in cycle x + 2, while BVALID rises in |          | 4 states the stranded write.                 | and gray_reset (3 stranded      |
+|     | cycle x + 4. A rule counted from the         |          |                                              | writes)                         |
+|     | response, like the one for MU and ADAPT, is  |          |                                              |                                 |
+|     | false by two beats.                          |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| H3  | A new cell placed under the east strip's     | minor    | On such a stop the script takes up the wires | nets_rerouted goal and the      |
+|     | wiring can leave the router without access   |          | of the nets on the cells within 2 um of the  | routing and drc checks of the   |
+|     | to a pin of an untouched net, which then     |          | new ones, clock nets excepted, and routes    | ECO top's runs                  |
+|     | stops the detailed route.                    |          | them again, counted with the changed nets.   |                                 |
+|     |                                              |          | In both outlines the router did not stop.    |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| H4  | The ECO top's own run read +45.2 ps at 900   | minor    | Flat timing fails when setup is below +20 ps | make flat-timing on both ECO    |
+|     | MHz in revision A before the change, so a    |          | at either grade.                             | tops at both grades; make flat- |
+|     | release bar on the runs alone passes while   |          |                                              | timing-margin-case fails on     |
+|     | flat setup on the AXI crossing stays at      |          |                                              | 2.0's revision A top at 900 MHz |
+|     | +13.8 ps.                                    |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R1  | The exceptions listed FILLER_* for the       | serious  | FILLER_* dropped, and the configurations say | frozen check of the ECO top's   |
+|     | fillers that make way for new cells. The     |          | that fillers are not compared.               | runs                            |
+|     | frozen check does not compare fillers, so    |          |                                              |                                 |
+|     | the entry matches no change and the check    |          |                                              |                                 |
+|     | fails.                                       |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R2  | The nets goal of 200 lies below the plan's   | serious  | The goal is the trial's figure, 249 in       | goals of the ECO top's runs     |
+|     | own count of new, removed and rewired nets   |          | revision A and 250 in B, and cells_added is  |                                 |
+|     | (at least 217).                              |          | the trial's 98.                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | none (listed in the release     |
+|     | data handshake completes later with SLVERR   |          | loads nothing. No bench run makes a flushed  | notes)                          |
+|     | and loads nothing, while section 3.4         |          | LANE_CFG write, so the bench's expectation   |                                 |
+|     | predicted the coded beat for every accepted  |          | for that case stays unchecked; it is listed  |                                 |
+|     | write. The bench would expect GRAY set after |          | as a weakness.                               |                                 |
+|     | such a write.                                |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R4  | Each GRAY register joins a top clk chain.    | minor    | The integration notes give each top chain's  | make eco-checks (scan shift     |
+|     | SDFH flops invert, so a chain that gains an  |          | length after the change, from the scan shift | through every chain)            |
+|     | odd number of flops returns its pattern      |          | trace of the ECO netlists.                   |                                 |
+|     | inverted, and 2.0's test patterns would      |          |                                              |                                 |
+|     | fail.                                        |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R5  | Each lane's GRAY runs about 200 um from the  | minor    | A driver beside each GRAY register and a     | electrical check of the ECO     |
+|     | register strip to six gates. An INVx4 alone  |          | repeater where the register strip meets the  | top's runs                      |
+|     | gives about 325 ps of transition on M2, over |          | merge strip.                                 |                                 |
+|     | the 320 ps limit. The first trial read 408   |          |                                              |                                 |
+|     | ps at SS on eco_gray_nor_24/A.               |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R6  | The plan said the mapping adds one XOR2      | minor    | Text corrected. Run record 2026-12-24-gray   | timing of the ECO top's runs    |
+|     | level (25 ps). The path through the high     |          | gives the measured slack of both bits before |                                 |
+|     | bit's D net gets an AND2 (or NOR2) and an    |          | and after.                                   |                                 |
+|     | XOR2.                                        |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R7  | The partitions' views are said to stay byte  | minor    | make eco-check-partitions compares the       | make eco-check-partitions on    |
+|     | for byte as in 2.0, but no target compared   |          | partitions' 18 hand-off files with release   | both outlines                   |
+|     | them.                                        |          | 2.0's manifest.                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R8  | The frozen table named no routing layer, so  | minor    | The GRAY trunks run on M7, so no signal      | frozen check of the ECO top's   |
+|     | routing was bounded by the nets goal alone.  |          | layer holds. The supply grid's V7 to M9 is   | runs                            |
+|     |                                              |          | kept.                                        |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R9  | A spare flop on the clk root loads every     | minor    | The change uses new registers named as in    | equiv check of the ECO top's    |
+|     | cycle and carries a spare's name, while the  |          | the patched netlist, on their lanes' gated   | runs                            |
+|     | patched netlist's GRAY register loads        |          | clocks.                                      |                                 |
+|     | through its lane's clock gate. Equivalence   |          |                                              |                                 |
+|     | would fail.                                  |          |                                              |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| R10 | The trim's start of +13.8 ps is the flat     | minor    | The change's session reads the same +13.8 ps | make flat-timing at both grades |
+|     | figure, while the top's own run read +45.2   |          | on u_regs.d_mapped as flat timing did. The   |                                 |
+|     | ps WNS, so the rule's 50 ps target had no    |          | run record gives the session's and flat      |                                 |
+|     | stated relation to the +20 ps flat goal.     |          | timing's figures before and after.           |                                 |
++-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

@@ -430,8 +430,8 @@ build/handoff-eco-B).
 View                        Release 2.1 against 2.0
 ==========================  ========================================================
 mlse_slice GDS, DEF, SPEF   new cells in the north and east strips, new wires
-mlse_slice netlist          4 GRAY registers, the copied read and GRAY cones, 52
-                            mapping cells, dead gates and 2 hold buffers removed
+mlse_slice netlist          4 GRAY registers, 38 copied cone cells, 56 mapping
+                            cells; 19 dead gates removed, and 2 hold buffers in A
 mlse_slice LEF              outline and pins unchanged (make check-release-pins)
 mlse_slice Liberty          timing of the top's ports, written again
 mlse_slice SDC              unchanged

@@ -843,13 +843,14 @@ the same layouts are signed off at 800 and at 900 MHz (section 9.3).
 
 Release 2.1 adds ``LANE_CFG[l].GRAY``, which Gray-codes the decisions of
 lane *l* on ``out_data``, and reads 0x4D4C0104 from ``ID`` (interface
-description, sections 3.4 and 5). The mapping is one XOR a symbol between
-the merge and the east output register, so latency stays 290 cycles and
-throughput 6,000 lane decisions per 1,000 cycles. The change is made on
-release 2.0's routed top of each outline by a functional change script,
-which places about 90 new cells in free sites and leaves the partitions,
-pins, outline and every other cell where they are (integration notes,
-section 5.3). The same script removes two of the eight hold buffers in
-front of ``u_regs.d_mapped``, which the AXI crossing did not need (design
-review, section 7). Release 2.0's RTL, bench and model stay as they are,
-and those of 2.1 are a patch on a copy of them.
+description, sections 3.4 and 5). The mapping is a gate and an XOR a
+symbol between the merge and the east output register, so latency stays
+290 cycles and throughput 6,000 lane decisions per 1,000 cycles. The
+change is made on release 2.0's routed top of each outline by a functional
+change script, which places 98 new cells in free sites and leaves the
+partitions, pins, outline and every other cell where they are (integration
+notes, section 5.3). In revision A the same script removes two of the
+eight hold buffers in front of ``u_regs.d_mapped``, which the AXI crossing
+did not need, and in revision B, where that path already kept its setup
+room, it removes none (design review, section 7). Release 2.0's RTL, bench
+and model stay as they are, and those of 2.1 are a patch on a copy of them.
