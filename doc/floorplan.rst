@@ -682,6 +682,15 @@ B). They are drawn from the layouts of release 2.0 (commit 71430c7).
 |                               | green at 50% to red at 100% and above.       |
 +-------------------------------+----------------------------------------------+
 
+Release 2.1's change of each top is drawn in mlse_slice-REV-eco.png
+(``make eco-picture``), from the changed layout of the release build.
+Each new cell is an enlarged marker over the top's outline: red for the
+Gray mapping gates, lane drivers and repeaters, yellow for the GRAY
+registers and the copied cones. The mapping gates sit beside the
+``out_data`` registers in the east strip, the registers and cones in the
+north strip beside the lanes' ``LANE_CFG`` registers, and one repeater a
+lane where the two strips meet.
+
 The congestion map leaves out the supply grid and the macros'
 obstructions, so it reads low over the macros. Its script gives a median
 of 35%, a 99th percentile of 93% and a highest gcell of 138% in revision A,

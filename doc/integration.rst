@@ -9,10 +9,15 @@ it to the equalizer slice while every west, east and south pin stays in
 place. Both are built from the same netlists and signed off at every level.
 From release 2.0 each outline has one layout, closed at 900 MHz and signed
 off at both speed grades, 800 and 900 MHz (specification, section 9.3).
-Figures are those of ``make signoff`` run from a clean checkout of commit
-71430c7 (release 2.0): its layouts, its sign-off runs and the project's
-checks on them. Releases 1.0, 1.1 and 1.2 are built from commits 5733773,
-4efc9b6 and fdc346e, whose notes hold their figures.
+Release 2.1 changes the top of both outlines' release 2.0 layouts
+(section 5.3). Sections 2, 3 and 6 give the figures of ``make signoff``
+run from a clean checkout of commit 71430c7 (release 2.0), and section 5
+and the scan chains those of commit f7b3d81 (release 2.1). The change
+moved the top's figures by little: power at the workload by 0.01 mW, the
+clock skew means by up to 0.8 ps and hold by up to 0.2 ps, and it gave
+revision A's top 14.2 ps more setup (run record 2026-12-24-gray).
+Releases 1.0, 1.1, 1.2 and 2.0 are built from commits 5733773, 4efc9b6,
+fdc346e and 71430c7, whose notes hold their figures.
 The tools of each step are listed in tools/README.rst.
 
 1 Outline and pins
@@ -141,7 +146,8 @@ The check holds each partition's mean within a bound that it derives from
 the ``clk`` period, 47.6 ps at 900 MHz and 54.5 ps at 800 MHz. It passes
 at both grades in both outlines, with differences from -43.7 to -10.5 ps
 (A) and -32.3 to +5.5 ps (B). The closest to the bound is revision A's
-window former at SS, at -43.7 ps. In release 2.0 no partition has a delay
+window former at SS, at -43.7 ps, and -44.5 ps on release 2.1's changed
+top, whose four new registers moved the top's mean. In release 2.0 no partition has a delay
 buffer in front of its clock pin in either outline, as the top's tree
 builder logs (build/mlse_slice/logs/cts.log and
 build/revB/mlse_slice/logs/cts.log) report 0 buffers for every partition.
@@ -307,20 +313,23 @@ axi_rst_n  north  Synchronous to ``axi_clk``, active low, by the AXI rule for AR
 Scan flops are stitched by place within each level, and no chain mixes the
 clocks (specification, section 8). SDFH flops have only an inverted output,
 so the data inverts at every stage and a chain of odd length returns its
-pattern inverted at ``scan_out``. Lengths are those reported by the
-placement stage and are the same in both revisions.
+pattern inverted at ``scan_out``. Lengths are those that the scan shift
+check traced in the final netlists of release 2.1 and are the same in both
+revisions. Release 2.1's change put its four GRAY registers in the top's
+first ``clk`` chain, ahead of each lane's ``mu_q[0]``, which took that chain
+from 446 to 450 flops and kept its polarity.
 
-=========  =======  ========================  ======  ==================================
+=========  =======  ========================  ======  ===================================
 Level      Clock    Slice ports               Chains  Flops per chain
-=========  =======  ========================  ======  ==================================
+=========  =======  ========================  ======  ===================================
 u_group g  clk      scan_in/out[8g to 8g+7]   8 each  400 (chains 0, 4), 401 others
 u_window   clk      scan_in/out[32 to 39]     8       427 (chains 0, 2, 5), 428 others
-top        clk      scan_in/out[40 to 42]     3       446
+top        clk      scan_in/out[40 to 42]     3       450 (chain 40), 446 others
 top        axi_clk  scan_in/out[43]           1       86
-=========  =======  ========================  ======  ==================================
+=========  =======  ========================  ======  ===================================
 
 Chain c of group g is on ``scan_in[8g + c]`` and ``scan_out[8g + c]``. The
-longest chain holds 446 flops, against the specification's 600.
+longest chain holds 450 flops, against the specification's 600.
 
 4.3 Shift mode
 --------------
@@ -353,15 +362,17 @@ The slice accepts a beat in every ``clk`` cycle while it runs, returns no
 ready signal and drops beats in reset, idle, start-up and drain.
 ``out_valid`` in cycle n + 290 equals the ``in_valid`` of accepted beat n
 on every lane in both outlines (specification, section 3.2). The testbench
-of the sign-off runs mlse_slice_900mhz-A, mlse_slice_900mhz-B, mlse_slice-A
-and mlse_slice-B of commit 71430c7 measured 290 cycles as both the smallest
-and the largest latency at both grades.
+of the sign-off runs mlse_slice_eco_900mhz-A, mlse_slice_eco_900mhz-B,
+mlse_slice_eco-A and mlse_slice_eco-B of commit f7b3d81 measured 290 cycles
+as both the smallest and the largest latency at both grades, with GRAY
+set and clear.
 
 After a core reset, software writes the start-up tables (``TABLE`` words
 128 to 255), the thresholds and the step sizes and sets ``CTRL.ENABLE``.
 From release 1.1 ``ADAPT`` is set on every lane by the core reset, so the
-estimator adapts from the first start-up unless software clears it, and
-``ID`` reads 0x4D4C0103 (0x4D4C0102 in release 1.0).
+estimator adapts from the first start-up unless software clears it.
+``ID`` reads 0x4D4C0104 in release 2.1 (0x4D4C0103 from 1.1 to 2.0 and
+0x4D4C0102 in 1.0).
 The start-up copy takes under 300 cycles. The register map, responses and
 ordering rules are those of the interface description (Ports, registers and
 ordering rules of the slice), sections 3 and 4, and ``LATENCY`` reads 290.

@@ -112,3 +112,7 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-23,71430c7,mlse_group,revB-final-900mhz,41.8,0,12.2,0,0,3189
 2026-12-23,71430c7,mlse_window,revB-final-900mhz,153.4,0,14.9,0,0,2295
 2026-12-23,71430c7,mlse_slice,revB-final-900mhz,63.0,0,12.4,0,0,1205
+2026-12-24,f7b3d81,mlse_slice,eco-final-900mhz,59.4,0,9.7,0,0,1223
+2026-12-24,f7b3d81,mlse_slice,revB-eco-final-900mhz,63.0,0,12.2,0,0,1215
+2026-12-24,f7b3d81,mlse_slice,eco-final,198.4,0,9.7,0,0,1223
+2026-12-24,f7b3d81,mlse_slice,revB-eco-final,202.0,0,12.2,0,0,1215

@@ -127,6 +127,74 @@ mlse_slice_900mhz-B,setup_slack_ns,0.063035
 mlse_slice_900mhz-B,synth_cells,5319
 mlse_slice_900mhz-B,timed_endpoints,7419
 mlse_slice_900mhz-B,wire_length_um,76736.3
+mlse_slice_eco-A,bench_cycles,14729
+mlse_slice_eco-A,bench_lane_decisions_per_kcycle,6000
+mlse_slice_eco-A,bench_latency_cycles,290
+mlse_slice_eco-A,cell_area_um2,1223.28
+mlse_slice_eco-A,core_area_um2,56202.9
+mlse_slice_eco-A,die_area_um2,56373.6
+mlse_slice_eco-A,excepted_endpoints,2
+mlse_slice_eco-A,exceptions,8
+mlse_slice_eco-A,hold_slack_ns,0.009651
+mlse_slice_eco-A,latency_spread_cycles,0
+mlse_slice_eco-A,max_delays_ns,1.25
+mlse_slice_eco-A,period_ns,1.25
+mlse_slice_eco-A,power_mw,105.972
+mlse_slice_eco-A,setup_slack_ns,0.198419
+mlse_slice_eco-A,synth_cells,5363
+mlse_slice_eco-A,timed_endpoints,7435
+mlse_slice_eco-A,wire_length_um,82990.5
+mlse_slice_eco-B,bench_cycles,14729
+mlse_slice_eco-B,bench_lane_decisions_per_kcycle,6000
+mlse_slice_eco-B,bench_latency_cycles,290
+mlse_slice_eco-B,cell_area_um2,1214.76
+mlse_slice_eco-B,core_area_um2,51698.6
+mlse_slice_eco-B,die_area_um2,51841.8
+mlse_slice_eco-B,excepted_endpoints,2
+mlse_slice_eco-B,exceptions,8
+mlse_slice_eco-B,hold_slack_ns,0.012163
+mlse_slice_eco-B,latency_spread_cycles,0
+mlse_slice_eco-B,max_delays_ns,1.25
+mlse_slice_eco-B,period_ns,1.25
+mlse_slice_eco-B,power_mw,106.231
+mlse_slice_eco-B,setup_slack_ns,0.202014
+mlse_slice_eco-B,synth_cells,5363
+mlse_slice_eco-B,timed_endpoints,7435
+mlse_slice_eco-B,wire_length_um,79361.7
+mlse_slice_eco_900mhz-A,bench_cycles,14729
+mlse_slice_eco_900mhz-A,bench_lane_decisions_per_kcycle,6000
+mlse_slice_eco_900mhz-A,bench_latency_cycles,290
+mlse_slice_eco_900mhz-A,cell_area_um2,1223.28
+mlse_slice_eco_900mhz-A,core_area_um2,56202.9
+mlse_slice_eco_900mhz-A,die_area_um2,56373.6
+mlse_slice_eco_900mhz-A,excepted_endpoints,2
+mlse_slice_eco_900mhz-A,exceptions,8
+mlse_slice_eco_900mhz-A,hold_slack_ns,0.009651
+mlse_slice_eco_900mhz-A,latency_spread_cycles,0
+mlse_slice_eco_900mhz-A,max_delays_ns,1.111
+mlse_slice_eco_900mhz-A,period_ns,1.111
+mlse_slice_eco_900mhz-A,power_mw,118.822
+mlse_slice_eco_900mhz-A,setup_slack_ns,0.059419
+mlse_slice_eco_900mhz-A,synth_cells,5363
+mlse_slice_eco_900mhz-A,timed_endpoints,7435
+mlse_slice_eco_900mhz-A,wire_length_um,82990.5
+mlse_slice_eco_900mhz-B,bench_cycles,14729
+mlse_slice_eco_900mhz-B,bench_lane_decisions_per_kcycle,6000
+mlse_slice_eco_900mhz-B,bench_latency_cycles,290
+mlse_slice_eco_900mhz-B,cell_area_um2,1214.76
+mlse_slice_eco_900mhz-B,core_area_um2,51698.6
+mlse_slice_eco_900mhz-B,die_area_um2,51841.8
+mlse_slice_eco_900mhz-B,excepted_endpoints,2
+mlse_slice_eco_900mhz-B,exceptions,8
+mlse_slice_eco_900mhz-B,hold_slack_ns,0.012163
+mlse_slice_eco_900mhz-B,latency_spread_cycles,0
+mlse_slice_eco_900mhz-B,max_delays_ns,1.111
+mlse_slice_eco_900mhz-B,period_ns,1.111
+mlse_slice_eco_900mhz-B,power_mw,119.111
+mlse_slice_eco_900mhz-B,setup_slack_ns,0.063014
+mlse_slice_eco_900mhz-B,synth_cells,5363
+mlse_slice_eco_900mhz-B,timed_endpoints,7435
+mlse_slice_eco_900mhz-B,wire_length_um,79361.7
 mlse_window-A,bench_cycles,14729
 mlse_window-A,bench_lane_decisions_per_kcycle,6000
 mlse_window-A,bench_latency_cycles,290
