@@ -274,14 +274,22 @@ estimates without glitch power.
 
 The workload idles the detector in about 38% of its cycles. At sustained
 traffic, over the workload's steady stretch alone (rising edges 2791 to
-11331 of ``clk``, ``make power-sustained``), the slice draws 145.68 mW at
-900 MHz and 129.86 mW at 800 MHz, a group 22.78 and 20.30 mW and the
-window former 51.76 and 46.16 mW. These runs were made on the revision A
-layouts of the working build, whose whole-workload power equals the
-release build's (118.81 and 105.96 mW), with the configurations
-signoff/NAME_sustained.toml and NAME_900mhz_sustained.toml. Revision B was
-not run. They are records beside the sign-off, and the power goals stay on
-the whole workload.
+11331 of ``clk``, ``make power-sustained``), release 2.1's slice draws the
+figures below (mW, with the slice's power over the whole workload for
+comparison), from the release build of commit f7b3d81 with the
+configurations signoff/NAME_sustained.toml and NAME_900mhz_sustained.toml
+(the top's as mlse_slice_eco). Release 2.0's slice drew 145.68 and 129.86
+mW in revision A. These runs are records beside the sign-off, and the
+power goals stay on the whole workload.
+
+=====  ========  ==============  ========  =============  ========
+Grade  Revision  Slice           Group     Window former  Workload
+=====  ========  ==============  ========  =============  ========
+900    A         145.69          22.78     51.76          118.82
+900    B         146.10          22.88     51.68          119.11
+800    A         129.87          20.30     46.16          105.97
+800    B         130.24          20.39     46.09          106.23
+=====  ========  ==============  ========  =============  ========
 
 4 Resets and test
 =================

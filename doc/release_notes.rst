@@ -2,7 +2,100 @@
  release_notes.rst  Releases of the MLSE detector slice
 ==============================================================================
 
-1 Version 2.0
+1 Version 2.1
+=============
+
+Version 2.1 adds ``LANE_CFG[l].GRAY``, which makes lane *l* deliver Gray
+codes, and reads 0x4D4C0104 from ``ID`` (interface description, sections
+3.4 and 5). The change is made on version 2.0's routed top of each outline
+by one script, which copies the new registers' and read bits' cones from
+the patched top's netlist, puts an AND2 and an XOR2 on the D net of each
+low ``out_data`` register, places the 98 new cells with every other cell
+locked and routes the changed nets (run record 2026-12-24-gray). The
+partitions, pins, outlines, latency (290 cycles) and throughput (6,000
+lane decisions per 1,000 cycles) are those of version 2.0. In revision A
+the same script removes two surplus hold buffers in front of
+``u_regs.d_mapped``, which gives the AXI crossing back 58.3 ps of setup
+(design review, row V7). The RTL, model and bench of 2.1 are a patch on a
+copy of version 2.0's, which stay as they are.
+
+Version 2.1 was built by ``make signoff`` from a clean checkout of commit
+f7b3d81 with an empty build folder, and ``make release`` applied the
+release bars to the same layouts: both outlines' 2.0 layouts rebuilt,
+the change on each, the partitions' and the changed tops' whole runs at
+both grades, and every project check on the changed tops. Release 2.0's
+tops were built, since the change starts from them, but their own whole
+runs were left out, because version 2.1 ships the changed tops. The
+commits after f7b3d81 add documents, records and pictures and take the
+changed top's mutants out of CI, none of which changes a layout input. The
+table below gives each whole run (grade in MHz, worst functional setup
+slack at SS, hold at FF, power at the workload, worse rail's drop as a
+share of 0.7 V).
+
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+Level            Grade  Rev  Whole run  Setup (ps)  Hold (ps)  Power (mW)  Drop (%)  Release
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+mlse_group       900    A    PASS (28)  +32.2       +10.5      18.69       0.23      PASS (29)
+mlse_window      900    A    PASS (28)  +137.6      +8.6       41.86       0.17      PASS (29)
+mlse_slice_eco   900    A    PASS (31)  +59.4       +9.7       118.82      1.08      PASS (32)
+mlse_group       900    B    PASS (28)  +41.8       +12.2      18.76       0.23      PASS (29)
+mlse_window      900    B    PASS (28)  +153.4      +14.9      41.80       0.17      PASS (29)
+mlse_slice_eco   900    B    PASS (31)  +63.0       +12.2      119.11      1.18      PASS (32)
+mlse_group       800    A    PASS (28)  +171.2      +10.5      16.67       0.20      PASS (29)
+mlse_window      800    A    PASS (28)  +256.4      +8.6       37.35       0.15      PASS (29)
+mlse_slice_eco   800    A    PASS (31)  +198.4      +9.7       105.97      0.97      PASS (32)
+mlse_group       800    B    PASS (28)  +180.8      +12.2      16.73       0.20      PASS (29)
+mlse_window      800    B    PASS (28)  +254.6      +14.9      37.30       0.15      PASS (29)
+mlse_slice_eco   800    B    PASS (31)  +202.0      +12.2      106.23      1.05      PASS (32)
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+
+Every goal of the changed tops passed: 98 cells added, none moved or
+resized, 249 nets rerouted in revision A and 250 in B, setup at least +20
+ps, power at most 125 mW (900 MHz) and 154 mW (800 MHz). Equivalence
+proved each changed top against the patched netlist, and the frozen check
+found every other cell, the clock tree, pins and outline as in version
+2.0. The partitions' figures equal version 2.0's, and 16 of their 18
+hand-off views match version 2.0's checksums byte for byte; the GDS files
+hold the time of their writing. Every project check of ``make signoff``
+passed on both changed tops: flat timing at both grades (setup at SS +20.8
+and +159.8 ps in revision A, +31.3 and +170.3 ps in B, hold met at SS and
+FF), the clock skew check at both grades, scan shift through every chain,
+the reset check on the changed netlists, the floorplan and pin checks, and
+the hand-off read-back with its bad case (``make eco-check-handoff-bad``,
+which was run on neither 1.2's nor 2.0's hand-offs). Flat timing fails
+below +20 ps of setup, and failed release 2.0's revision A top at +13.8 ps
+(``make flat-timing-margin-case``). The patched bench's runs ``gray`` and
+``gray_reset`` passed on the RTL and on the changed netlists of both
+outlines. The SLVT share of the changed tops is 0.8% (A) and 3.3% (B), and
+the slice has 115,513 placed cells in A and 115,856 in B. At sustained
+traffic (``make power-sustained``, both outlines now) the slice draws
+145.69 and 146.10 mW at 900 MHz and 129.87 and 130.24 mW at 800 MHz (A and
+B; integration notes, section 3.2).
+
+What stays open or unchecked in version 2.1, beside section 7:
+
+* Revision A's flat setup at 900 MHz is +20.8 ps, 0.8 ps above the
+  margin, on a path inside the groups' add-compare-select loop that a
+  change of the top cannot reach. The AXI crossing, release 2.0's thinnest
+  path, now keeps +72.1 ps in the change's session.
+* The window former's west input budget (design review, row V1), the
+  top's share of a channel and the skew bound (V2, V3) still rest on spare
+  slack and wait for the next layout of the partitions. Revision A's window
+  former is 44.5 ps before the top at SS, against the 47.6 ps bound.
+* No bench run makes a ``LANE_CFG`` write that a core reset flushes, and
+  the bench would expect such a write to load GRAY, while the
+  specification says it loads nothing (design review, row R3).
+* The change finds its objects by name (the ``out_data``, LANE_CFG and read
+  data registers) and serves release 2.0's databases only. The hold trim's
+  thresholds (+50 ps of setup, 30 ps of FF hold) were not varied.
+* The GDS files of the partitions are not compared with release 2.0's,
+  since each holds its write time; the other 16 views of each outline are.
+* CI (35 steps) ran beside the sign-off runs and took 38 minutes, over its
+  20-minute aim; its step for the changed top's mutants (15 minutes) has
+  since moved to the whole runs alone, and CI was not timed again.
+
+
+2 Version 2.0
 =============
 
 Version 2.0 gives each outline one layout, closed at 900 MHz, and signs it
@@ -58,7 +151,7 @@ at both grades. The SLVT share is 2.6% (group), 0.7% (window former) and
 0.8% (top) in revision A and 5.1%, 1.1% and 3.3% in B. The slice has
 115,436 placed cells in A and 115,777 in B.
 
-What stays open or unchecked in version 2.0, beside section 6:
+What stays open or unchecked in version 2.0, beside section 7:
 
 * The window former's west input budget, the top's share of a channel and
   the clock skew bound rest on spare slack rather than their derivation
@@ -74,7 +167,7 @@ What stays open or unchecked in version 2.0, beside section 6:
 * Power at sustained traffic was measured on revision A only (145.7 mW at
   900 MHz, 129.9 mW at 800 MHz; integration notes, section 3.2).
 
-2 Version 1.2
+3 Version 1.2
 =============
 
 Version 1.2 cuts the slice's power at the workload from 171.0 to
@@ -146,7 +239,7 @@ shapes (eco/release_1_1_A.pins and _B.pins), stay as references. The tags
 v1.0 and v1.1 are conveniences of the repository they were made in and do
 not travel with a clone, so each release is named by its commit.
 
-3 Version 1.1
+4 Version 1.1
 =============
 
 Version 1.1 is version 1.0 with two reset values changed by a metal-only
@@ -206,7 +299,7 @@ from version 1.0's in the top's GDS, netlist, SPEF and Liberty views, and
 in the partitions' GDS files only by the dates in their records; the
 partitions' other views are 1.0's.
 
-4 Version 1.0
+5 Version 1.0
 =============
 
 Version 1.0 is the slice at full size in both outlines, signed off at every
@@ -244,7 +337,7 @@ and read back by ``make check-handoff`` (integration notes, section 6). The
 routed databases stay in the build folder and are rebuilt by
 ``make signoff``.
 
-5 Changes since the RTL freeze
+6 Changes since the RTL freeze
 ==============================
 
 The RTL has not changed since its freeze at commit 67ebb6d (specification,
@@ -290,8 +383,15 @@ the checks, in the order in which they were made.
 | read-back, flat timing and clock skew        |                                               |
 | checks, scan spare cases                     |                                               |
 +----------------------------------------------+-----------------------------------------------+
+| Release 2.1's patch (GRAY, ID) and change of | The recombiner's Gray-coded inputs; the main  |
+| both tops, with two hold buffers removed in  | line's RTL stays that of the freeze, and the  |
+| revision A                                   | patch applies to a copy.                      |
++----------------------------------------------+-----------------------------------------------+
+| Flat timing fails below +20 ps of setup      | The levels' setup goal had no check across    |
+|                                              | the hierarchy (design review, row H4).        |
++----------------------------------------------+-----------------------------------------------+
 
-6 Known limitations
+7 Known limitations
 ===================
 
 The items below are open or were not run. None of them stands in
@@ -349,7 +449,84 @@ The items below are open or were not run. None of them stands in
   used. The group's survivors 25 and 27 (traceback read phase and reorder
   write enable) are those of version 1.1. All levels pass the mutant bars.
 
-7 Checksums of release 2.0
+8 Checksums of release 2.1
+==========================
+
+The MANIFEST files of release 2.1's hand-off are listed below, as ``make
+eco-handoff`` wrote them in the clean build of commit f7b3d81, from the
+changed tops with the partitions of release 2.0 beside them. The same
+lists stand in eco/release_2_1_A.manifest and eco/release_2_1_B.manifest.
+The top's views are new. The partitions' views equal release 2.0's but for
+the GDS files, which hold the time at which they were written. The SDC
+files carry the 900 MHz grade's constraints, as in release 2.0.
+
+Revision A::
+
+  revision A
+  commit f7b3d8131795314bf50c318c9f0ad1b6071ddee5
+  layouts /var/cache/rel21/build/eco
+  218af83c8ec8276ad2a3cc273b133ca10ee7dbf9b71a8ca3082329ef11e15d12  mlse_group/mlse_group.gds
+  d3bb468b6b83e875c7b484a2686d88fbb62e6629f7838c43f656fc790780ed65  mlse_group/mlse_group.lef
+  31881673a1d13e0fbafe942de99240831df17e88952bddf6ac53900e5e6d7eb3  mlse_group/mlse_group.v
+  0dd877b7924e8b44f122397d09b80e9994dd444e558a76b06b7e71829bab6489  mlse_group/mlse_group.spef
+  f14cf7ffd9aece5a290c2813eca2824d2b0e9a9c848eb7dd98e48c9de36c9d1c  mlse_group/mlse_group_slow.lib
+  5219e057b9c846c9614ddc9a37803c2395a82f2884b361d6f733a2d7859c00a2  mlse_group/mlse_group_typical.lib
+  0842ea8558bf5a7441a1e25a290fe4825ee7db136f25a0124bd5035d8f39b128  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  77b3b22f97c27a509c0866177e6e5884bfe920c3f1e123ac32867495baec4840  mlse_window/mlse_window.gds
+  d5a01001f94fb74454945cacf47f1fc5ac1d6002d359ecd4b9181bfb84a8f564  mlse_window/mlse_window.lef
+  2d3788e4371cdb3cdb9b176d6a7b80576eb3d87460e09d33343cd10283fe59e5  mlse_window/mlse_window.v
+  1c28a54b489841954531add5d0e8735c01d6bcc08a761ab3e23fd7d5f8968d5b  mlse_window/mlse_window.spef
+  2df3e7caac671ab738fb78c925d95e6c4872dc7a4181940d425e53fe2fa8a2c4  mlse_window/mlse_window_slow.lib
+  fd46caf7bda4887751af65bd8615752a4dae4cf48cd122c76c4d7b326d033455  mlse_window/mlse_window_typical.lib
+  47145f466f21e5d9a23eac12ee2f1c1d796d143159b78edfbfba741796d82298  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  4b2edd4bbd670e4f0cd4e817de7ce9d9e6e3f606befd9f8e48088c2e27a31449  mlse_slice/mlse_slice.gds
+  63b408c1b0f519c3d5eb9b59508ee0147a66db8123216aadf20ab0b6fc070d41  mlse_slice/mlse_slice.lef
+  cf747f068f6dca376c8485f574cdb96317d337f1fd9ee7f3c62c0b9d6e98771a  mlse_slice/mlse_slice.v
+  bbb8ee7a5d8982a8f42d0eb8e75577dfa3e6ad4bbc68f38386dc00a75f1bff7b  mlse_slice/mlse_slice.spef
+  fae072d776374e6e51b1c544ee69a266585bee9f9544ac5325463f541e9e531d  mlse_slice/mlse_slice_slow.lib
+  cb7976c25339ca535aee3ff13e512c18043f21001ea85c5f72bd0f9ab0c38c49  mlse_slice/mlse_slice_typical.lib
+  ee8cc2c4c361f6ffec77ca827b96601d5f6f2737ab8491d1615d135a5725f000  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
+
+Revision B::
+
+  revision B
+  commit f7b3d8131795314bf50c318c9f0ad1b6071ddee5
+  layouts /var/cache/rel21/build/revB/eco
+  b678a2a8f90e79aa24d9192f7f39ad929816c2ab81f0b6a57a3ff4977cb5f6cd  mlse_group/mlse_group.gds
+  303e29c0dacf3297b7bbb130d04430333dbd081f8a97ba1309d1278edd94780c  mlse_group/mlse_group.lef
+  b0052f423ca381c00c40a10ca22b2e8895511cda051dfcbf7c3dfd4f38f473cb  mlse_group/mlse_group.v
+  fcdf72b20aa3693352cc41581efd198ba374647d094f3700de653b553b70bbd4  mlse_group/mlse_group.spef
+  fcc4ae71c259abf9c243b971873e589c150c882bd73e76dea5b91cd1d7fe8333  mlse_group/mlse_group_slow.lib
+  6f37f59f3e7286e916abb5221cad20b9bb9b525ab1a920d369aa7346cd8cd522  mlse_group/mlse_group_typical.lib
+  80e6d1a40d88488c27ace394424436983230d4933f53c3d7e5a3b7d57414ce91  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  871dd0ab85269e5cb1c66e15a286dbec64a0849743646ea0d2fec8db5d2ff9c6  mlse_window/mlse_window.gds
+  d05b44f03a758b1f89c2e154ca663dc90a1f7caae1e114daf63dceb5b9809540  mlse_window/mlse_window.lef
+  1d34d1039f597975cdcf8f4c9b3168e212c1f527f71c8c44a9d57ad731493e28  mlse_window/mlse_window.v
+  6a7ad8d82bb0be7e05a3a4d75329cf992bb5b01bdc73dc188aed28bdf1d59682  mlse_window/mlse_window.spef
+  12a154ae7b2e6dc10d88f3f1839a56eb8c49a08415821a21865e635eb898f4d7  mlse_window/mlse_window_slow.lib
+  68097baa6ef5a5efd6e2ec67a4fc82d407cfdff3f9f418d35793ca1438142c4b  mlse_window/mlse_window_typical.lib
+  207da2b84af301b7e11f34004b2bcf51619e008363cbce8e32458363b048246b  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  033070226149fb079bfcc8818aaf19fb3ef5a3066a14168df7a73603540be1be  mlse_slice/mlse_slice.gds
+  cad503dd8721ef3e37be1fc2c50a83a5449d28028e640e1f034e7383d715d8f4  mlse_slice/mlse_slice.lef
+  1c5fae2145dd86c0fa1faa760905884197d2032b67f3cc21fb5bbf975555f8e4  mlse_slice/mlse_slice.v
+  671be31fa4936dbc1fffd39e1d6f5b3f98acea9a6216820dc4831fc410076cdd  mlse_slice/mlse_slice.spef
+  ae4a1c118b57460fbce527b69a83ce552017734c52b59188274886328989bb3c  mlse_slice/mlse_slice_slow.lib
+  8cb28bbb9a2ac668a8541cad0e55c56d22fb11c117e21c713aeac7c542295b6e  mlse_slice/mlse_slice_typical.lib
+  890bf529f19f4b126cb498b79ddca8ecd27ef07c7e1dff0a20b584746fcc18b0  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
+
+9 Checksums of release 2.0
 ==========================
 
 The MANIFEST files of release 2.0's hand-off are listed below, as ``make
