@@ -62,7 +62,9 @@
       "+test=startup",
       "+test=registers",
       "+test=enable",
-      "+test=reset_adapt"
+      "+test=reset_adapt",
+      "+test=gray",
+      "+test=gray_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -91,6 +91,17 @@ package mlse_model_pkg;
   // Lane configuration after a core reset
   localparam int RESET_MU    = 6;
   localparam bit RESET_ADAPT = 1;
+  localparam bit RESET_GRAY  = 0;
+
+  // Beat as delivered, lane l Gray coded where gray[l] is set. The 2-bit
+  // code is its own inverse, so it also turns delivered codes into levels.
+  function automatic logic [47:0] gray_beat(logic [47:0] d, logic [3:0] gray);
+    logic [47:0] v;
+    v = d;
+    for (int q = 0; q < 24; q++)
+      if (gray[q / 6]) v[2 * q] = d[2 * q + 1] ^ d[2 * q];
+    return v;
+  endfunction
 
   // --------------------------------------------------------------------------
   //  Table access given to the engine
@@ -111,6 +122,12 @@ package mlse_model_pkg;
     int value;     // signed integer part
   } bcast_t;
 
+  typedef struct {
+    int c;         // first time-base cycle whose output beat uses it
+    int lane;
+    bit gray;
+  } gray_t;
+
   // --------------------------------------------------------------------------
   //  The engine
   // --------------------------------------------------------------------------
@@ -122,6 +139,12 @@ package mlse_model_pkg;
     int  mu [4];
     bit  adapt [4];
     int  ram [256];           // 256x32 words [15:0] before the start-up copy
+
+    // GRAY at time-base cycle 0 and its later loads, in cycle order. GRAY
+    // acts on the output register, so it is given by output cycle and not
+    // by beat.
+    bit    gray [4];
+    gray_t gray_changes [$];
 
     // Input beats by time-base cycle
     int  nbeats;              // beats recorded
@@ -144,7 +167,8 @@ package mlse_model_pkg;
 
     // Results
     bit   exp_vld [];
-    logic [47:0] exp_dat [];
+    logic [47:0] exp_dat [];    // as delivered
+    logic [47:0] exp_lvl [];    // level indices
     int   dec_ready [];         // cycle in which beat's decisions were complete
     int   write_land [$];       // landing cycle of each write
     bit   write_waited [$];     // write waited for phase 6 (same word as LMS)
@@ -183,6 +207,7 @@ package mlse_model_pkg;
         thr[l][2] = 64;
         mu[l]     = RESET_MU;
         adapt[l]  = RESET_ADAPT;
+        gray[l]   = RESET_GRAY;
       end
       for (int a = 0; a < 256; a++) ram[a] = default_word(a);
     endfunction
@@ -410,6 +435,7 @@ package mlse_model_pkg;
       prepare();
       exp_vld   = new[nbeats];
       exp_dat   = new[nbeats];
+      exp_lvl   = new[nbeats];
       dec_ready = new[nbeats];
       dsym      = new[nbeats * 24];
       for (int n = 0; n < nbeats; n++) begin
@@ -512,12 +538,24 @@ package mlse_model_pkg;
           end
         end
       end
-      for (int n = 0; n < nbeats; n++) begin
-        logic [47:0] v;
-        v = '0;
-        if (exp_vld[n])
-          for (int q = 0; q < 24; q++) v[2 * q +: 2] = dsym[n * 24 + q];
-        exp_dat[n] = v;
+      // Output coding, beat n leaves in time-base cycle n + LATENCY
+      begin
+        logic [3:0] gm;
+        int gi;
+        for (int l = 0; l < 4; l++) gm[l] = gray[l];
+        gi = 0;
+        for (int n = 0; n < nbeats; n++) begin
+          logic [47:0] v;
+          while (gi < gray_changes.size() && gray_changes[gi].c <= n + LATENCY) begin
+            gm[gray_changes[gi].lane] = gray_changes[gi].gray;
+            gi++;
+          end
+          v = '0;
+          if (exp_vld[n])
+            for (int q = 0; q < 24; q++) v[2 * q +: 2] = dsym[n * 24 + q];
+          exp_lvl[n] = v;
+          exp_dat[n] = gray_beat(v, gm);
+        end
       end
     endfunction
 

@@ -71,6 +71,6 @@ package mlse_pkg;
   localparam logic [11:0] REG_LMS_ERROR   = 12'h040;
   localparam logic [11:0] REG_HISTOGRAM   = 12'h100;
   localparam logic [11:0] REG_TABLE       = 12'h400;
-  localparam logic [31:0] ID_VALUE        = 32'h4D4C_0103;
+  localparam logic [31:0] ID_VALUE        = 32'h4D4C_0104;
 
 endpackage

@@ -26,6 +26,7 @@ module mlse_register_file
   output logic        cfg_enable,
   output logic [15:0] cfg_mu,
   output logic [3:0]  cfg_adapt,
+  output logic [3:0]  cfg_gray,             // lane l at bit l
   output logic [95:0] cfg_threshold,
   output logic        cfg_table_req,
   output logic        cfg_table_write,
@@ -217,12 +218,14 @@ module mlse_register_file
   // LANE_CFG and LANE_THR
   logic [LANES-1:0][3:0]      lane_mu;
   logic [LANES-1:0]           lane_adapt;
+  logic [LANES-1:0]           lane_gray;
   logic [LANES-1:0][2:0][7:0] lane_thr;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic            gclk_cfg, gclk_thr;
     logic [3:0]      mu_q;
     logic            adapt_q;
+    logic            gray_q;
     logic [2:0][7:0] thr_q;
 
     mlse_clock_gate u_cg_cfg (
@@ -243,9 +246,11 @@ module mlse_register_file
       if (rst) begin
         mu_q    <= DEFAULT_MU;
         adapt_q <= 1'b1;
+        gray_q  <= 1'b0;
       end else begin
         if (p_wstrb[0]) mu_q    <= p_wdata[3:0];
         if (p_wstrb[1]) adapt_q <= p_wdata[8];
+        if (p_wstrb[1]) gray_q  <= p_wdata[9];
       end
     end
 
@@ -261,12 +266,14 @@ module mlse_register_file
 
     assign lane_mu[l]    = mu_q;
     assign lane_adapt[l] = adapt_q;
+    assign lane_gray[l]  = gray_q;
     assign lane_thr[l]   = thr_q;
   end
 
   // Lane l at [4l +: 4], bit l, and entry i at [(3l+i)*8 +: 8]
   assign cfg_mu        = lane_mu;
   assign cfg_adapt     = lane_adapt;
+  assign cfg_gray      = lane_gray;
   assign cfg_threshold = lane_thr;
 
   // --------------------------------------------------------------------------
@@ -320,7 +327,7 @@ module mlse_register_file
     if (d_id)       local_rdata |= ID_VALUE;
     if (d_latency)  local_rdata |= LATENCY_VALUE;
     for (int l = 0; l < LANES; l++) begin
-      if (d_lane_cfg[l]) local_rdata |= {23'b0, lane_adapt[l], 4'b0, lane_mu[l]};
+      if (d_lane_cfg[l]) local_rdata |= {22'b0, lane_gray[l], lane_adapt[l], 4'b0, lane_mu[l]};
       if (d_lane_thr[l]) local_rdata |= {8'b0, lane_thr[l][2], lane_thr[l][1], lane_thr[l][0]};
     end
   end

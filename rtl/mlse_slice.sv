@@ -117,6 +117,7 @@ module mlse_slice
   logic        cfg_enable;
   logic [15:0] cfg_mu;
   logic [3:0]  cfg_adapt;
+  logic [3:0]  cfg_gray;
   logic [95:0] cfg_threshold;
   logic        cfg_table_req, cfg_table_write;
   logic [7:0]  cfg_table_addr;
@@ -150,6 +151,7 @@ module mlse_slice
     .cfg_enable      (cfg_enable),
     .cfg_mu          (cfg_mu),
     .cfg_adapt       (cfg_adapt),
+    .cfg_gray        (cfg_gray),
     .cfg_threshold   (cfg_threshold),
     .cfg_table_req   (cfg_table_req),
     .cfg_table_write (cfg_table_write),
@@ -331,6 +333,7 @@ module mlse_slice
     .rst       (rst_merge),
     .dec_valid (dec_valid),
     .dec_data  (dec_data),
+    .gray      (cfg_gray),
     .out_valid (out_valid),
     .out_data  (out_data)
   );

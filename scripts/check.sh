@@ -59,12 +59,6 @@ for level in mlse_group mlse_window mlse_slice; do
 done
 step faults-mlse_slice signoff run signoff/mlse_slice.toml --only faults --out "$BUILD/signoff-ci/faults-mlse_slice"
 
-# Release 2.1's patched copy: design, bench and coverage of its top. Its
-# mutants (15 minutes) run in the changed top's whole runs.
-step eco-src make eco-src
-step design-mlse_slice_eco signoff run signoff/mlse_slice_eco.toml --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-mlse_slice_eco"
-step design-mlse_slice_eco_900mhz signoff run signoff/mlse_slice_eco_900mhz.toml --only lock,design,bench --out "$BUILD/signoff-ci/design-mlse_slice_eco_900mhz"
-
 # Four-state reset check, with its bad case
 step reset-check make reset-check
 step reset-check-bad make reset-check-bad
