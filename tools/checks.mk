@@ -383,3 +383,11 @@ flat-timing-margin-case: $(flat_handoff)
 	@grep "below the setup margin" $(FLAT_MARGIN_CASE)/flat_timing.log \
 	  || { echo "flat-timing-margin-case: the failure does not name its cause"; tail -5 $(FLAT_MARGIN_CASE)/flat_timing.log; exit 1; }
 	@echo "flat-timing-margin-case: setup below the margin fails"
+
+# ------------------------------------------------------------------------------
+# Hold buffers of the final top by cause
+# ------------------------------------------------------------------------------
+
+.PHONY: census
+census: $(LAYOUT_BUILD)/mlse_slice/final.v
+	$(PYTHON) scripts/hold_census.py --netlist $< --out $(CHECKS_DIR)/census/census_final.txt

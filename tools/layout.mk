@@ -60,8 +60,13 @@ layout_shared := flow/common/kit.tcl flow/common/pins.tcl flow/common/outline.tc
 stage_extra_floorplan := flow/common/pdn.tcl flow/common/scan.tcl flow/LEVEL/floorplan.tcl
 stage_extra_placed    := flow/common/scan.tcl flow/common/spares.tcl flow/LEVEL/eco.tcl flow/LEVEL/clock.tcl
 stage_extra_cts       := flow/LEVEL/clock.tcl
-stage_scripts = flow/common/$(script_$(2)).tcl flow/$(1)/setup.tcl $(layout_shared) \
+stage_scripts = $(call stage_script,$(1),$(script_$(2))) flow/$(1)/setup.tcl $(layout_shared) \
                 $(subst LEVEL,$(1),$(stage_extra_$(2)))
+
+# Script of a stage: the shared one, unless the level has its own. The
+# top builds its clock structure by a script of its own.
+stage_script = $(or $(stage_script_$(1)_$(2)),flow/common/$(2).tcl)
+stage_script_mlse_slice_cts := flow/mlse_slice/clock_tree.tcl
 
 # One stage a session: LEVEL, BUILD_DIR and SDC_FILE select the level,
 # REVISION the outline and NETLIST the synthesized netlist, and the thread
@@ -70,7 +75,7 @@ pnr_run = cd $(CURDIR) && mkdir -p $(LAYOUT)/$(1)/logs && \
   LEVEL=$(1) BUILD_DIR=$(LAYOUT)/$(1) SDC_FILE=$(call layout_sdc,$(1)) \
   REVISION=$(REVISION) NETLIST=$(BUILD)/$(1)/synth.v \
   PNR_THREADS=$(PNR_THREADS) PNR_HOOKS=$(PNR_HOOKS) $(3) \
-  $(PNR) -exit flow/common/$(2).tcl > $(LAYOUT)/$(1)/logs/$(2)$(4).log 2>&1 \
+  $(PNR) -exit $(call stage_script,$(1),$(2)) > $(LAYOUT)/$(1)/logs/$(2)$(4).log 2>&1 \
   || (tail -n 40 $(LAYOUT)/$(1)/logs/$(2)$(4).log; exit 1)
 
 # ----------------------------------------------------------------------------
