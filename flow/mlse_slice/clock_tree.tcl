@@ -1,0 +1,529 @@
+# ============================================================================
+#  clock_tree.tcl  mlse_slice clock trunk, branches and repair
+# ============================================================================
+
+source [file join [file dirname [file dirname [info script]]] common kit.tcl]
+source $flow_dir/common/pins.tcl
+source $flow_dir/$level/setup.tcl
+
+load_stage placed
+source $flow_dir/$level/clock.tcl
+run_hook settings
+
+set block  [ord::get_db_block]
+set units  [$block getDefUnits]
+set buffer [[ord::get_db] findMaster $cts_buffer]
+
+# ----------------------------------------------------------------------------
+# Partitions and their views
+# ----------------------------------------------------------------------------
+
+proc microns {value} {
+  return [expr {$value / double($::units)}]
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# Mean internal latency of a partition's registers by its view at one
+# corner, the middle of its shortest and longest clock tree path at the
+# transition seen on its clock pin
+proc view_latency {master corner transition} {
+  set file [open [file dirname $::build_dir]/$master/${master}_[dict get $::corner_names $corner].lib]
+  set text [read $file]
+  close $file
+  set ends {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
+      error "view of $master has no $type"
+    }
+    if {![regexp "lu_table_template\\($template\\) .\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+      error "view of $master has no template $template"
+    }
+    lappend ends [interpolate [split $index ,] [split $values ,] $transition]
+  }
+  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
+}
+
+proc interpolate {index values x} {
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Rising arrival at a pin at one corner, midway between early and late,
+# and the pin's transition there
+proc arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  foreach clock {clk axi_clk} {
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no rising clock arrival at [get_full_name $pin] at $corner"
+}
+
+proc transition_at {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "no rising transition at [get_full_name $pin] at $corner"
+  }
+  return $slew
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+# Each group's branch leaves the trunk in the east channel beside the
+# group's clock pin and clocks the east strip's registers that face that
+# group. The north strip's registers (register file, statistics, AXI
+# side) exchange most of their data with the window former, so their
+# branch leaves the trunk beside its clock pin and climbs the west channel.
+set groups  [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} [macros_of mlse_group]]
+set window  [lindex [macros_of mlse_window] 0]
+set column_top 0.0
+set east_edge  0.0
+foreach group $groups {
+  set box [$group getBBox]
+  set column_top [expr {max($column_top, [microns [$box yMax]])}]
+  set east_edge  [expr {max($east_edge, [microns [$box xMax]])}]
+}
+
+proc branch_of {x y} {
+  global groups column_top east_edge group_gap
+  if {$y > $column_top + $group_gap / 2 || $x < $east_edge} {
+    return north
+  }
+  foreach group $groups {
+    set box [$group getBBox]
+    if {$y >= [microns [$box yMin]] - $group_gap / 2 && $y <= [microns [$box yMax]] + $group_gap / 2} {
+      return [$group getName]
+    }
+  }
+  return north
+}
+
+# Registers that capture a partition's outputs, through logic but no
+# register, as instance names
+proc registers_fed_by {partition} {
+  set found {}
+  set front {}
+  foreach term [$partition getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      lappend front [$term getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    if {[dict exists $seen [$net getName]] || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$term isOutputSignal] || [$master isBlock]} {
+        continue
+      }
+      if {[$master findMTerm CLK] ne "NULL"} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A register that captures a group's outputs is on that group's branch
+# wherever it is placed, the rest by place
+set captured [dict create]
+foreach group $groups {
+  foreach name [registers_fed_by $group] {
+    dict set captured $name [$group getName]
+  }
+}
+
+set branch_places [dict create]
+foreach group $groups {
+  lassign [pin_place [$group findITerm clk]] x y
+  dict set branch_places [$group getName] [list [expr {$east_edge + $macro_halo + 1.0}] $y]
+}
+lassign [pin_place [$window findITerm clk]] x y
+dict set branch_places north [list [expr {$x + $strip_gap + 1.0}] $y]
+
+# Sinks of the top on clk: registers and clock gates
+set clock_net [[$block findBTerm clk] getNet]
+set sinks [dict create]
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock] || [$term isOutputSignal]} {
+    continue
+  }
+  if {[dict exists $captured [$inst getName]]} {
+    dict lappend sinks [dict get $captured [$inst getName]] $term
+    continue
+  }
+  lassign [pin_place $term] x y
+  dict lappend sinks [branch_of $x $y] $term
+}
+
+# Clock buffer at a place, driving the given pins on a net of its own
+proc clock_buffer {name place loads} {
+  global block buffer units
+  set inst [odb::dbInst_create $block $buffer $name]
+  set net  [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  foreach term $loads {
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $net
+  }
+  [$inst findITerm Y] connect $net
+  $inst setLocation {*}[lmap value $place {expr {round($value * $units)}}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A branch root at each tap, driving the branch's sinks
+set branch_roots [dict create]
+set branch_nets {}
+dict for {branch place} $branch_places {
+  if {![dict exists $sinks $branch]} {
+    error "clock: no register of the top on branch $branch"
+  }
+  set root [clock_buffer clk_branch_$branch $place [dict get $sinks $branch]]
+  dict set branch_roots $branch $root
+  lappend branch_nets clk_branch_$branch
+  puts [format "clock: branch %-8s %4d sinks, root at (%.1f, %.1f)" $branch [llength [dict get $sinks $branch]] {*}$place]
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# The clk pin is in the south of the west channel, beside the window
+# former's clock pin. The west tap feeds the window former and the north
+# branch. The east trunk crosses in the gap between u_group1 and u_group2
+# to the middle of the east channel, from where a tap beside each group's
+# pin feeds the group and its branch.
+set west_x [expr {[microns [[$window getBBox] xMax]] + $strip_gap + 2.5}]
+set tap_x  [expr {$east_edge + $macro_halo + 1.0}]
+set middle [expr {([microns [[[lindex $groups 1] getBBox] yMin]] + [microns [[[lindex $groups 2] getBBox] yMax]]) / 2}]
+
+set trunk_taps {}
+foreach group $groups {
+  set tap [clock_buffer clk_tap_[$group getName] [list $tap_x [lindex [dict get $branch_places [$group getName]] 1]] \
+    [list [$group findITerm clk] [[dict get $branch_roots [$group getName]] findITerm A]]]
+  lappend trunk_taps [$tap findITerm A]
+}
+set east [clock_buffer clk_trunk_east [list $tap_x $middle] $trunk_taps]
+set crossing [clock_buffer clk_trunk_crossing [list $west_x $middle] [list [$east findITerm A]]]
+set west [clock_buffer clk_tap_u_window [list $west_x [lindex [dict get $branch_places north] 1]] \
+  [list [$window findITerm clk] [[dict get $branch_roots north] findITerm A]]]
+set root [clock_buffer clk_trunk_root [list $west_x 2.0] [list [$crossing findITerm A] [$west findITerm A]]]
+[$root findITerm A] connect $clock_net
+
+# The trunk's long wires (up to 180 um, across u_group1 and u_group2 where
+# no buffer can stand) go on M6 and M7 at twice the width and spacing,
+# which takes their resistance to about a third of the estimate on M5
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets [concat [$clock_net getName] [lmap inst [$block getInsts] {
+  expr {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]] ?
+    [[[$inst findITerm Y] getNet] getName] : [continue]}
+}]]
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+
+# Clock gates on the branches, whose own nets need a tree too, and the
+# branch of every register
+set gated_nets {}
+set register_branch [dict create]
+foreach name $branch_nets {
+  foreach term [[$block findNet $name] getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend gated_nets [$gated getName]
+      foreach load [$gated getITerms] {
+        if {![$load isOutputSignal]} {
+          dict set register_branch [[$load getInst] getName] $name
+        }
+      }
+    } else {
+      dict set register_branch [$inst getName] $name
+    }
+  }
+}
+set axi_net [[[$block findBTerm axi_clk] getNet] getName]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The trunk stays as placed. The builder makes the trees below the clock
+# gates first, and then those below each branch root and of axi_clk, which
+# take the gates' trees as the delay behind their pins. Built in one call,
+# the registers behind a gate came about 140 ps after the others of the
+# north branch.
+foreach nets [list $gated_nets [concat $branch_nets $axi_net]] {
+  clock_tree_synthesis -clk_nets $nets -buf_list $cts_buffer -root_buf $cts_buffer \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+}
+global_connect
+detailed_placement
+tree_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Mean register arrival of each partition (pin and view) and branch at
+# one corner
+proc register_means {corner} {
+  global groups window
+  set means [dict create]
+  foreach partition [concat $groups $window] {
+    set pin [get_pins [$partition getName]/clk]
+    set arrival [arrival_at $pin $corner]
+    set inside [view_latency [[$partition getMaster] getName] $corner [transition_at $pin $corner]]
+    dict set means [$partition getName] [expr {$arrival + $inside}]
+  }
+  set times [dict create]
+  dict for {inst name} $::register_branch {
+    dict lappend times $name [arrival_at [get_pins $inst/CLK] $corner]
+  }
+  dict for {name values} $times {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc report_means {title channel} {
+  foreach corner {ss ff} {
+    set means [register_means $corner]
+    dict set means axi_clk [axi_mean $corner]
+    dict for {name mean} $means {
+      puts $channel [format "%-14s %-3s %-20s registers at %6.1f ps" $title $corner $name $mean]
+    }
+  }
+}
+
+# Clock path from the port to a pin, as the buffers it passes
+proc clock_path {term} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver "NULL"
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [pin_place $driver] x y
+    set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set path [linsert $path 0 [format "%s (%.0f, %.0f) %.0f/%.0f ps" [$inst getName] $x $y \
+      [arrival_at $output ss] [arrival_at $output ff]]]
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm CLK]
+    }
+  }
+  return $path
+}
+
+proc report_trunk {channel} {
+  global groups window block
+  foreach partition [concat $groups $window] {
+    puts $channel "trunk to [$partition getName]/clk: [join [clock_path [$partition findITerm clk]] { > }]"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_branch_* [$inst getName]]} {
+      puts $channel "trunk to [$inst getName]: [join [clock_path [$inst findITerm A]] { > }]"
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Every partition's and branch's registers are brought to the latest mean
+# at SS by buffers of the tree's cell in front of its pin or root. The
+# window former's registers lead by window_lead, which its west inputs and
+# its channels to the groups share between them.
+set window_lead 15.0
+
+proc lead_of {name} {
+  if {$name eq [$::window getName]} {
+    return $::window_lead
+  }
+  return 0.0
+}
+
+# Pin in front of which each partition's or branch's delay goes, and the
+# place of its buffers beside the trunk's tap
+set delay_points [dict create]
+foreach partition [concat $groups $window] {
+  set tap [$block findInst clk_tap_[$partition getName]]
+  dict set delay_points [$partition getName] [list [$partition getName]/clk [pin_place [$tap findITerm Y]]]
+}
+dict for {branch root} $branch_roots {
+  dict set delay_points clk_branch_$branch [list [$root getName]/A [pin_place [$root findITerm A]]]
+}
+
+# Each round adds the stages that the last measured stage delay fits into
+# the gap, and one more where the rest exceeds half a stage. The first
+# round adds one stage to each that lies more than 30 ps early, to measure
+# it. Stages are whole BUFx12, about 29 ps at SS, so a mean can end up to
+# half a stage either side of the target.
+proc balance {rounds} {
+  global cts_buffer delay_points
+  set means  [register_means ss]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set stage_delay [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    dict for {name mean} $means {
+      set gap [expr {$target - [lead_of $name] - $mean}]
+      if {$round == 0} {
+        set stages [expr {$gap > 30.0 ? 1 : 0}]
+      } elseif {[dict exists $stage_delay $name]} {
+        set delay [dict get $stage_delay $name]
+        set stages [expr {int(floor($gap / $delay))}]
+        if {$stages == 0 && $gap > $delay / 2} {
+          set stages 1
+        }
+      } else {
+        set stages 0
+      }
+      lassign [dict get $delay_points $name] pin place
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_buffer -location $place \
+          -buffer_name clk_delay_$name -net_name clk_delay_$name
+        incr added
+      }
+      dict set added_stages $name $stages
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $means
+    set means [register_means ss]
+    dict for {name stages} $added_stages {
+      if {$stages > 0} {
+        dict set stage_delay $name [expr {max(5.0, ([dict get $means $name] - [dict get $previous $name]) / $stages)}]
+      }
+    }
+  }
+  dict for {name mean} $means {
+    puts [format "clock: %-20s %6.1f ps from the target at SS" $name [expr {$mean + [lead_of $name] - $target}]]
+  }
+}
+
+
+# axi_clk shares no clock cell with clk in the slice. Its tree is brought
+# to the mean of the north branch, whose registers it exchanges data
+# with, by the same buffers strung along the north channel from its pin,
+# each 8 um on, so that the delay is cells and wire as on the branches.
+proc axi_mean {corner} {
+  set times {}
+  foreach pin [all_registers -clock axi_clk -clock_pins -edge_triggered] {
+    lappend times [arrival_at $pin $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc follow_north {} {
+  global block cts_buffer column_top macro_halo
+  set port [$block findBTerm axi_clk]
+  lassign [pin_place [lindex [[$port getNet] getITerms] 0]] x y
+  set box [$port getBBox]
+  set x [microns [$box xMin]]
+  set y [expr {$column_top + $macro_halo + 1.0}]
+  set target [dict get [register_means ss] clk_branch_north]
+  set stage_delay 0.0
+  set stages 0
+  set gap [expr {$target - [axi_mean ss]}]
+  puts [format "clock: axi_clk %.1f ps before the north branch at SS" $gap]
+  while {$gap > $stage_delay / 2 && $stages < 48} {
+    set count 4
+    if {$stage_delay > 0} {
+      set count [expr {max(1, int(floor($gap / $stage_delay)))}]
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      incr stages
+      insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_buffer -location [list [expr {$x + 8.0 * $stages}] $y] \
+        -buffer_name axi_clk_delay -net_name axi_clk_delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $gap
+    set gap [expr {$target - [axi_mean ss]}]
+    set stage_delay [expr {max(5.0, ($previous - $gap) / $count)}]
+  }
+  foreach corner {ss ff} {
+    puts [format "clock: axi_clk %d stages, registers at %.1f ps, north branch at %.1f ps at %s" $stages \
+      [axi_mean $corner] [dict get [register_means $corner] clk_branch_north] $corner]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Structure, repair and reports
+# ----------------------------------------------------------------------------
+
+file mkdir $build_dir/reports
+set structure [open $build_dir/reports/clock_structure.rpt w]
+report_means "tree built" $structure
+balance 6
+follow_north
+detailed_placement
+estimate_parasitics -placement
+report_trunk $structure
+report_means "balanced" $structure
+
+# Setup and hold at SS and FF
+settle_timing estimate_parasitics -placement
+report_clock_skew > $build_dir/reports/cts_skew.rpt
+write_metrics cts_before_repair
+tighten_port_holds
+repair_timing -setup -hold -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement
+global_connect
+write_stage cts
+
+# Timing at SS and FF, by the level's own constraints
+settle_timing estimate_parasitics -placement
+report_means "repaired" $structure
+close $structure
+report_clock_skew >> $build_dir/reports/cts_skew.rpt
+report_stage_timing cts
+write_metrics cts
