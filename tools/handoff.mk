@@ -181,3 +181,12 @@ check-handoff-bad: handoff
 	    || { echo "check-handoff-bad: $$case failed without naming '$$message'"; exit 1; }; \
 	done
 	@echo "check-handoff-bad: every damaged view fails"
+
+# The partitions' views of the hand-off are release 2.0's, byte for byte.
+# The GDS files are left out, since each holds the time at which it was
+# written; they are merged from the same final DEFs.
+.PHONY: check-partitions
+check-partitions: handoff
+	grep " mlse_\(group\|window\)/" eco/release_2_0_$(REVISION).manifest | grep -v "\.gds$$" > $(HANDOFF_DIR)/partitions_2_0.sha256
+	test $$(wc -l < $(HANDOFF_DIR)/partitions_2_0.sha256) = 16
+	cd $(HANDOFF_DIR) && sha256sum -c partitions_2_0.sha256
