@@ -205,7 +205,7 @@ power-units:
 # the top counts a partition at its own run's power only if that run's
 # report holds the partition's GDS, which the power check alone does not read.
 SUSTAINED_DIR  := $(BUILD)/sustained
-SUSTAINED_RUNS := mlse_group mlse_window mlse_slice_eco
+SUSTAINED_RUNS := mlse_group mlse_window mlse_slice
 
 .PHONY: power-sustained
 power-sustained:
@@ -247,20 +247,16 @@ check:
 # the others; the target fails at the end if any did. The runs' figures go
 # to runs/signoff.csv.
 #
-# Release 2.1 ships each outline's top as changed by eco/release_2_1.tcl,
-# so the top's whole runs and the checks of the hand-off are those of the
-# changed top. Release 2.0's tops are still built, since the change starts
-# from them, but their own whole runs are left out.
-OUTLINE_CHECKS := eco-start eco-handoff eco-check-handoff eco-check-handoff-bad eco-check-partitions eco-check-release-pins \
-                  check-final-group check-final-window eco-checks eco-reset-check eco-census
-GRADE_CHECKS   := eco-grade-checks
-SIGNOFF_RUNS   := mlse_group mlse_window mlse_slice_eco
+OUTLINE_CHECKS := handoff check-handoff check-handoff-bad check-partitions check-release-pins \
+                  check-final-group check-final-window check-final-top scan-shift-all reset-check-netlist census
+GRADE_CHECKS   := flat-timing clock-skew
+SIGNOFF_RUNS   := $(LEVELS)
 
 signoff:
 	@status=0; \
 	for revision in A B; do \
 	  $(MAKE) REVISION=$$revision gds-group gds-window views-group views-window gds-top \
-	    picture-group picture-window picture-top eco-gds eco-picture || status=1; \
+	    picture-group picture-window picture-top || status=1; \
 	done; \
 	for grade in $(GRADES); do \
 	  for run in $(SIGNOFF_RUNS); do \
@@ -270,7 +266,7 @@ signoff:
 	    $(grade_config); $(SIGNOFF) run $$config -D outline=B -D layout=$(BUILD)/revB --record || status=1; \
 	  done; \
 	done; \
-	for target in check-revision eco-check-revision reset-check flat-timing-margin-case; do \
+	for target in check-revision reset-check; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	for revision in A B; do \

@@ -4,7 +4,8 @@
 
 # Feed points of the supplies, generated from the routed top of each
 # revision (make power-sources)
-include = ["signoff/mlse_slice_900mhz.limits.toml", "signoff/power/mlse_slice-$outline.toml"]
+include = ["signoff/mlse_slice_900mhz.limits.toml", "signoff/power/mlse_slice-$outline.toml",
+           "signoff/goals/mlse_slice_900mhz-$outline.toml"]
 design = "designs/mlse_slice_900mhz.json"
 name = "mlse_slice_900mhz-$outline"
 
