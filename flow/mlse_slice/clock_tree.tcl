@@ -183,10 +183,12 @@ foreach term [$clock_net getITerms] {
   dict lappend sinks [branch_of $x $y] $term
 }
 
-# Clock buffer at a place, driving the given pins on a net of its own
+# Clock buffer at a place, driving the given pins on a net of its own.
+# The net takes the name and the cell the name with _buffer, since a
+# netlist reader refuses a cell named like a wire.
 proc clock_buffer {name place loads} {
   global block buffer units
-  set inst [odb::dbInst_create $block $buffer $name]
+  set inst [odb::dbInst_create $block $buffer ${name}_buffer]
   set net  [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   foreach term $loads {
@@ -390,7 +392,7 @@ proc lead_of {name} {
 # place of its buffers beside the trunk's tap
 set delay_points [dict create]
 foreach partition [concat $groups $window] {
-  set tap [$block findInst clk_tap_[$partition getName]]
+  set tap [$block findInst clk_tap_[$partition getName]_buffer]
   dict set delay_points [$partition getName] [list [$partition getName]/clk [pin_place [$tap findITerm Y]]]
 }
 dict for {branch root} $branch_roots {
@@ -425,7 +427,7 @@ proc balance {rounds} {
       lassign [dict get $delay_points $name] pin place
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_buffer -location $place \
-          -buffer_name clk_delay_$name -net_name clk_delay_$name
+          -buffer_name clk_delay_$name -net_name clknet_delay_$name
         incr added
       }
       dict set added_stages $name $stages
@@ -481,7 +483,7 @@ proc follow_north {} {
     for {set step 0} {$step < $count} {incr step} {
       incr stages
       insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_buffer -location [list [expr {$x + 8.0 * $stages}] $y] \
-        -buffer_name axi_clk_delay -net_name axi_clk_delay
+        -buffer_name axi_clk_delay -net_name axi_clknet_delay
     }
     detailed_placement
     estimate_parasitics -placement
