@@ -468,3 +468,105 @@ faults.
 |     | ps WNS, so the rule's 50 ps target had no    |          | run record gives the session's and flat      |                                 |
 |     | stated relation to the +20 ps flat goal.     |          | timing's figures before and after.           |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+
+8 Release 2.2
+=============
+
+Release 2.2 replaces the top's stock clock tree with a designed trunk and
+branches (floorplan description, section 7) to recover the top's hold
+buffers. The plan of the change carried five known faults, rows I1 to I5
+below. One reader who had no part in the change then had the statement of
+work, the plan, those rows, the clock stage's script and settings, its
+reports of both outlines and the hold buffer census at the clock stage,
+and worked the balance rounds, the window former's lead, the trunk's
+wires, axi_clk against the north branch at SS and FF, the hold of paths
+between branches and the scan junctions through them (rows C1 to C8). The
+reader did not have the route stages, the port constraints or the scan
+chain order, and did not check the view lookups against the views, power,
+cell counts or the deepest latency. The table below lists the faults.
+Rows whose fix reads open were not mended in this release's trial build,
+and their figures are in run 2026-12-24-clock-tree.
+
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++======+==============================================+==========+==============================================+=================================+
+| I1   | axi_clk enters at the north pin and clk at   | serious  | The crossing keeps both trees. axi_clk is    | census of the final tops; flat  |
+|      | the south, so a crossing path shares no      |          | strung with the branches' BUFx12 and         | hold at FF (not yet run on 2.2) |
+|      | clock cell in the slice and OCV acts on both |          | balanced to the north branch, whose          |                                 |
+|      | whole trees. A top at 520 ps needs about 58  |          | registers it exchanges data with. Targets    |                                 |
+|      | ps of hold at FF against 69 ps in 2.1, a     |          | are set per census class.                    |                                 |
+|      | sixth fewer buffers. A BUFx4 chain scales    |          |                                              |                                 |
+|      | 1.93 from FF to SS against 1.73 for the clk  |          |                                              |                                 |
+|      | trunk.                                       |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| I2   | In B a group's internal tree is 277.2 to     | serious  | The clock stage balances each partition's    | clock_structure report of the   |
+|      | 295.6 ps and the window former's 245.3 to    |          | pin arrival plus its view's mean internal    | clock stage; make clock-skew    |
+|      | 255.7 ps at SS. Pins reached together leave  |          | latency at the pin's transition, not the pin | (not yet run on 2.2)            |
+|      | the partitions about 38 ps apart.            |          | arrival.                                     |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| I3   | The top's part of in_valid is 121.4 ps at a  | serious  | The lead is a setting of the clock stage (15 | make flat-timing (not yet run   |
+|      | 43.7 ps lead, so V1 closes only below a lead |          | ps), to be chosen from flat timing of both   | on 2.2)                         |
+|      | of 2.3 ps, while the window-to-group         |          | path sets. V1 stays listed.                  |                                 |
+|      | channels need a lead of about 9 ps to keep   |          |                                              |                                 |
+|      | +20 ps.                                      |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| I4   | A group's add-compare-select loop reads      | serious  | Cause to be found by timing the loop flat    | run record 2026-12-24-clock-    |
+|      | +20.8 ps flat against +32.2 ps in the        |          | with the view's pin transition and under the | tree (measurement not complete) |
+|      | group's own run (A, 900 MHz), and both ends  |          | group's own constraints.                     |                                 |
+|      | hang from one group pin.                     |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| I5   | Three top clk chains cannot each stay in one | minor    | Chains stay stitched by place. Each crossing | scan shift and hold in shift    |
+|      | branch. The east strip's registers lie on    |          | between branches is a junction whose shift   | mode of the whole runs (not yet |
+|      | four group branches and the chain crosses    |          | hold is to be counted.                       | run on 2.2)                     |
+|      | between them.                                |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C1   | Balance stages are whole BUFx12 (about 29 ps | serious  | Open. A trim below one stage (a smaller last | clock_structure report; make    |
+|      | at SS, 15.5 ps at FF), and a stage is added  |          | cell or the last stage's wire) and a stage   | clock-skew                      |
+|      | where the rest exceeds half a stage. Means   |          | that fails above 20 ps at either corner.     |                                 |
+|      | end up to 14 ps over the target and the      |          |                                              |                                 |
+|      | spread of the clk register means at the      |          |                                              |                                 |
+|      | clock stage is 24.8 ps at SS in A and 25.5   |          |                                              |                                 |
+|      | ps in B.                                     |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C2   | The window former's lead is fixed at 15 ps   | serious  | Open. The lead is to be taken from flat      | make flat-timing                |
+|      | and is delivered as 8.7 ps in A and 1.2 ps   |          | timing and trimmed as in C1.                 |                                 |
+|      | in B, since the coarse stages of C1 decide   |          |                                              |                                 |
+|      | it.                                          |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C3   | The clock stage balances on placement        | serious  | Open. Balance again on global-route or       | census at the clock stage and   |
+|      | estimates of every clock wire as single-     |          | extracted wires in the route stages, ahead   | at the final top; run record    |
+|      | width M5, while the trunk is routed double-  |          | of hold repair.                              |                                 |
+|      | width on M6 and M7. Routing then moves the   |          |                                              |                                 |
+|      | groups and their branches against the window |          |                                              |                                 |
+|      | former and the north branch, and no later    |          |                                              |                                 |
+|      | stage balances again. At the final top of A  |          |                                              |                                 |
+|      | the partition-output class rose from 16      |          |                                              |                                 |
+|      | buffers at the clock stage to 401.           |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Open. A tree whose top repeats the north     | census (AXI crossing 172 in A,  |
+|      | at SS and 18.6 ps early at FF in A against   |          | branch's cells and wire, balanced at SS and  | 227 in B at the final tops)     |
+|      | the north branch. About 11 to 13 BUFx12      |          | FF.                                          |                                 |
+|      | stand in series at its root, the form that   |          |                                              |                                 |
+|      | I1 asked to avoid.                           |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 139 in A, |
+|      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 249 in B at the final tops)     |
+|      | root, so about 25 ps of OCV acts on their    |          | branches on the one that shortens their      |                                 |
+|      | hold at FF.                                  |          | unshared clock.                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C6   | The scan class is 174 buffers in A at the    | serious  | Open. Order the chains by branch arrival at  | census; scan shift              |
+|      | clock stage against the target of 170, and   |          | FF and count each junction's shift hold.     |                                 |
+|      | 478 at the final top; junctions between      |          |                                              |                                 |
+|      | group branches need up to 36 ps at FF.       |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C7   | The trunk's slew is not bounded: the stage   | minor    | Open. Report and bound the slew at the east  | clock_structure report          |
+|      | across the 178 um crossing wire takes 84 ps  |          | buffer and each tap, and size the crossing   |                                 |
+|      | against 29 ps for a short stage.             |          | driver.                                      |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| C8   | The trunk's middle took the groups in        | minor    | The groups are sorted north to south by      | clock stage of both outlines    |
+|      | database order, and clock gates behind       |          | place. Gates behind a gate are not traced    |                                 |
+|      | another gate are not traced.                 |          | yet, and the netlist was not searched for    |                                 |
+|      |                                              |          | them.                                        |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+

@@ -398,6 +398,39 @@ clock gates hung on the tree after it are counted beside them.
 The top's clk latency runs from the partitions' clock pins, which the tree
 reaches first, to the top's own registers.
 
+From release 2.2 the top's clock structure is designed rather than left to
+the builder. The clk trunk is placed by the clock stage of the top, since
+the builder clustered all four group branches on one leaf and reached the
+southern group through the south (run 2026-12-24-clock-tree). A root
+buffer stands beside the clk pin. A west tap beside the window former's
+clock pin feeds that pin and the north branch. A crossing buffer at mid
+height of the west channel drives a wire through the gap between
+``u_group1`` and ``u_group2`` to a buffer in the east channel, which feeds
+a tap beside each group's clock pin. No cell can stand in the 4 um gaps
+between the groups, which the keep-outs fill, so the crossing wire is
+unbuffered for about 180 um and the trunk's nets are routed on M6 and M7
+at twice the width and spacing.
+
+Each tap feeds its partition and one branch of the top's registers. A
+register that captures a group's outputs is on that group's branch, the
+east strip's other registers on the branch of the group beside them, and
+the north strip's registers on the north branch, which leaves the trunk
+at the window former's tap because most of their partition traffic is with
+the window former. The unshared clock of a path between a partition and
+the registers of its branch is then the partition's own tree and the
+branch, about 265 ps a side at SS in place of 330 ps and more. Every
+partition's register mean (pin arrival plus the middle of the view's
+clock tree paths at the pin's transition) and every branch's mean are
+brought to the latest at SS with BUFx12 stages in front of the pin or the
+branch root. The window former is given a lead of 15 ps, which its west
+inputs and its channels to the groups share (design review, row I3).
+axi_clk gets BUFx12 stages strung 8 um apart along the north channel until
+its registers meet the north branch at SS. The register means that this
+gives are in run 2026-12-24-clock-tree, about 485 to 510 ps at SS against
+about 640 ps in release 2.1. The balance rests on placement estimates and
+whole stages of about 29 ps, and is not measured again after routing
+(design review, rows C1 to C4).
+
 8 Timing repair
 ===============
 

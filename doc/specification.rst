@@ -392,6 +392,16 @@ uncertainty of every path between the clocks, for setup and for hold.
 In scan shift both pins carry the 100 MHz shift clock, since the chip's
 clock unit bypasses its divider in test mode.
 
+Inside the slice one trunk carries ``clk`` from its pin to the five
+partitions' clock pins, and every register of the top hangs on a branch
+that leaves the trunk at the partition it exchanges data with, so that the
+clock paths of a partition-to-top path part only at that partition's tap.
+Every partition's registers and every branch are balanced to one mean
+insertion delay at SS, about 490 to 510 ps from the pin in release 2.2
+(floorplan description, section 7). ``axi_clk`` shares no clock cell with
+``clk`` inside the slice and is balanced to the registers of the north
+branch, with which it exchanges data.
+
 7.2 Core reset
 --------------
 

@@ -1,0 +1,186 @@
+==============================================================================
+ 2026-12-24-clock-tree.rst  Designed clock structure of the top, release 2.2
+==============================================================================
+
+1 Before the change
+===================
+
+Release 2.1's final top of each outline (build of f7b3d81) was read at SS
+and FF with the 900 MHz constraints and extracted parasitics. Arrivals are
+the middle of early and late, in ps, as the clock stage and make
+clock-skew take them.
+
+==========================  ===============  ===============
+Sink (revision A)           SS               FF
+==========================  ===============  ===============
+u_group0 to 3 clock pins    363.4 to 373.4   215.8 to 226.8
+u_window clock pin          349.5            212.4
+top clk registers, north    619.1 to 653.7   357.9 to 380.4
+(1,003), mean               638.8            368.4
+top clk registers, east     637.5 to 652.8   364.1 to 387.8
+(343), mean                 648.3            379.6
+axi_clk registers (86)      683.8 to 686.2   354.6 to 356.9
+==========================  ===============  ===============
+
+The stock tree reached the partitions through six BUFx12 levels that wander
+over the die (the clk pin at (51.5, 0) um, the first branch point at
+(53.8, 139.7) um, the next in the north strip), and then held the top's
+registers back by the partitions' own depth. The views give a group
+237.0 to 290.1 ps of internal latency at SS at a 40 ps pin transition
+(132.3 to 159.6 ps at FF), the window former 237.0 to 294.1 ps (132.6 to
+168.6 ps). The merge's capture registers of ``dec_data`` share the clock
+path with their group up to ``clkbuf_4_1__f_clk`` (311.5 ps at SS), so the
+unshared parts are the group's tree and the last 334 ps of the top's, and
+they lie 15 to 20 ps after the group's register mean at FF. The hold
+buffer census of release 2.1 is in the table of section 4.
+
+The other measurements that the plan asks for (the hold need of each
+census class before repair with the unshared clock of its worst paths,
+each partition pin's transition against the views' index, and the cause of
+the 11.4 ps gap on a group's add-compare-select loop) were started on
+copies of 2.1's databases and had not finished when this record was
+written. They are listed in section 6.
+
+2 Structure
+===========
+
+The clock stage of the top is flow/mlse_slice/clock_tree.tcl. It takes
+the sinks of ``clk`` by query and puts each on a branch.
+
+* A register that captures a group's outputs through logic but no
+  register is on that group's branch wherever it is placed (49 per group,
+  the merge's ``dec_*`` registers, which the placer puts at y = 87 to
+  137 um).
+* Other registers in the east strip are on the branch of the group beside
+  them.
+* The north strip's registers (register file, statistics, AXI side of the
+  crossing) are on the north branch, which leaves the trunk beside the
+  window former's pin, since most of their partition traffic is with the
+  window former (144 registers drive its inputs and 33 capture its
+  outputs, against one per group).
+
+The trunk is placed by the script. A root buffer stands beside the clk
+pin, a west tap beside the window former's pin feeds that pin and the
+north branch, a crossing buffer at mid height in the west channel drives
+a wire through the gap between ``u_group1`` and ``u_group2`` to a buffer in
+the east channel, and a tap beside each group's pin feeds the pin and the
+group's branch. The trunk's nets are routed on M6 and M7 at twice the
+width and spacing. The tree builder then makes the trees below the clock
+gates, and after them those below each branch root and of axi_clk, so that
+the gates' trees count as delay behind their pins. Each partition's
+register mean (pin arrival plus the middle of the view's clock tree paths
+at the pin's own transition) and each branch's register mean is then
+brought to the latest at SS by BUFx12 stages in front of its pin or root,
+and axi_clk by BUFx12 stages strung 8 um apart along the north channel
+until its registers meet the north branch at SS.
+
+3 Trials
+========
+
+Every trial ran the clock stage on revision A's placed top of the folded
+RTL (synthesis of commit 50e8bf1), which takes about 10 s.
+
+1. The builder built the trunk, with a branch root placed beside each
+   group's pin as a sink. It clustered the four group branch roots on one
+   leaf at (233, 151) um and reached ``u_group3`` through the south, so a
+   group and its branch shared the clock only up to the second level. The
+   trunk was placed by hand from then on.
+2. The first balance rounded every gap to whole stages against a target
+   that each round raised. The stages were 29 ps, not the assumed 12 ps,
+   and the means ran away to 864 to 896 ps at SS. The balance now keeps
+   the first target and adds the stages that the measured delay fits.
+3. With the gated nets built in the same call as the branches, the
+   registers behind the clock gates of the north branch came about 140 ps
+   after the others. Before repair, hold at FF inside the north branch
+   missed on 78 scan endpoints by up to 85.2 ps and on 62 data endpoints
+   by up to 21.8 ps, at a mean skew of 42.7 and 89.3 ps. Building the gated
+   trees first left 2 scan endpoints there, short by 2.5 ps.
+4. The trunk's long wires on M6 and M7 at double width changed the
+   placement estimate little (the east buffer at 186 ps against 212 ps on
+   single-width M5), since the estimate prices every clock wire on M5.
+5. Gate-level simulation of the first netlist failed, because a branch
+   root and its net were both named ``clk_branch_north``. Cells are now
+   named apart from their nets.
+
+4 Results
+=========
+
+The clock stage's report (reports/clock_structure.rpt of each build)
+gives the register means after the stage's hold repair, in ps:
+
+============================  ==============  ==============
+Partition or branch           A: SS / FF      B: SS / FF
+============================  ==============  ==============
+u_group0                      495.7 / 273.7   486.3 / 268.4
+u_group1                      493.5 / 271.6   484.4 / 266.6
+u_group2                      488.3 / 266.2   480.6 / 262.4
+u_group3                      490.3 / 268.4   481.8 / 264.0
+u_window                      486.9 / 263.8   485.0 / 264.3
+branch of u_group0            509.7 / 282.1   474.4 / 259.7
+branch of u_group1            501.7 / 274.0   472.9 / 257.3
+branch of u_group2            484.9 / 262.0   487.9 / 262.8
+branch of u_group3            489.6 / 266.7   495.4 / 268.9
+north branch                  505.9 / 285.8   498.3 / 280.2
+axi_clk                       501.5 / 267.2   506.7 / 270.8
+============================  ==============  ==============
+
+The groups' pins are reached at 232 to 239 ps at SS in A (2.1: 363 to
+373 ps), and the top's registers sit at about 500 ps against 638.8 to
+648.3 ps. These are placement estimates; the means were not measured on
+extracted wires of these layouts.
+
+The hold buffer census (make census) before and after, by the census
+script of release 2.1, on the clock stage's netlist and on the final top:
+
+===================  ==========  ==========  ==========  ==========  ==========
+Cause                2.1 A       2.2 A cts   2.2 A final 2.2 B cts   2.2 B final
+===================  ==========  ==========  ==========  ==========  ==========
+scan                 339         174         478         103         235
+partition outputs    1,433       16          401         2           272
+ports                285         87          173         109         130
+AXI crossing         471         90          172         72          227
+top registers        18          47          139         22          249
+all                  2,546       414         1,363       308         1,113
+===================  ==========  ==========  ==========  ==========  ==========
+
+Release 2.1's B census was 2,440 in all. The final tops of this trial
+build hold 8,118 cells in A (2.1: 9,161) and 7,744 in B (2.1: 8,997), with
+1,131.5 and 1,108.8 um2 of cells, setup +97.0 and +112.7 ps at SS by the
+flow's own timing at 900 MHz, hold +9.6 and +5.5 ps at FF, no DRC marker
+and no antenna fault.
+
+Most of the rise from the clock stage to the final top comes in the global
+route stage's repair (A: 7,164 to 8,075 cells), whose timing before repair
+read hold at -8.7 ps at FF. The global route prices the trunk's wires on
+their own layers and width, which the clock stage's balance did not see,
+so the groups' side moves against the window former's and the north
+branch (design review, row C3).
+
+5 Against the targets
+=====================
+
+==================================  ==============  ==============  ==============
+Target                              Limit A / B     Trial A         Trial B
+==================================  ==============  ==============  ==============
+partition outputs                   358 / 342       401, missed     272, met
+scan                                170 / 164       478, missed     235, missed
+all hold buffers                    1,528 / 1,464   1,363, met      1,113, met
+top cells lower than 2.1            9,161 / 8,997   8,118           7,744
+deepest register at SS              aim 550         not measured    not measured
+==================================  ==============  ==============  ==============
+
+6 Not run or not finished
+=========================
+
+* No clean make signoff of release 2.2. One whole run of the top at
+  900 MHz in revision A was started on this trial build; its result is in
+  runs/signoff.csv only if it completed.
+* Flat timing, make clock-skew, scan shift, the reset check on the routed
+  netlists and the power runs were not run on these layouts.
+* The hold need before repair per class, the pin transitions against the
+  views and the cause of the group loop's 11.4 ps (row I4) were not
+  finished.
+* The balance is made at the clock stage on placement estimates and is not
+  measured again on extracted wires, and the window former's lead is a
+  fixed 15 ps that the coarse stages deliver as 8.7 ps in A and 1.2 ps in B
+  (rows C1 to C3).
