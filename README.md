@@ -17,9 +17,22 @@ former (`mlse_window`, 9 macros) and four copies of the lane group
 
 ![Routed slice, revision A](doc/slice_layout.png)
 
-The picture is the routed top of revision A in version 2.1, made by `make eco-picture`.
+The picture is the routed top of revision A in version 2.1, made by `make eco-picture` in the build of commit f7b3d81.
 
 ## Status
+
+The main line is working towards version 2.2, which keeps version 2.1's
+function, partitions, pins and outline and lays the top out again with a
+designed clock trunk and branches, to recover most of its 2,546 (A) and
+2,440 (B) hold buffers (design review, section 8; run record
+runs/2026-12-24-clock-tree.rst). Version 2.1's Gray coding is folded into
+the sources, and its bench and model are those of 2.1. In a trial build of
+the main line the final tops hold 1,363 (A) and 1,113 (B) hold buffers
+with no DRC marker, but the scan class (478 and 235) and, in A, the
+partition-output class (401) miss their targets, the balance is made on
+placement estimates only, and no clean `make signoff` of version 2.2 has
+run. **Version 2.2 is not signed off**, and signoff/pending lists what
+stands open. Version 2.1, below, is the last signed-off release.
 
 Version 2.1, built from commit f7b3d81 (release notes in doc/release_notes.rst).
 It adds `LANE_CFG[l].GRAY`, which makes a lane deliver Gray codes, and
@@ -29,8 +42,9 @@ is made on version 2.0's routed top of each outline by one script
 revision A, two surplus hold buffers on the AXI crossing, and leaves the
 partitions, pins, outline, clock tree and every other cell as they were
 (run record runs/2026-12-24-gray.rst). Latency (290 cycles) and throughput
-are those of version 2.0. The RTL, model and bench of 2.1 are the patch
-eco/release_2_1.patch on a copy of version 2.0's.
+are those of version 2.0. In commit f7b3d81 the RTL, model and bench of 2.1
+are the patch eco/release_2_1.patch on a copy of version 2.0's; the main
+line holds them in the sources.
 
 Both outlines are **signed off** at every level and both grades. `make
 signoff`, run from a clean checkout of commit f7b3d81 with an empty build
