@@ -12,3 +12,13 @@ set_wire_rc -clock -layer M5
 set cts_buffer   BUFx12_ASAP7_75t_R
 set cts_max_skew 40
 set cts_max_slew 60
+
+# The window former's registers lead the others by this much, which its
+# west inputs and its channels to the groups share between them
+set window_lead 15.0
+
+# The groups' branches clock the merge's capture registers of dec_data,
+# which a group register drives through a wire alone. They lead by this
+# much, because routing adds 10 to 20 ps at FF to their trees over the
+# clock stage's estimate, and those paths have setup to spare.
+set capture_lead 15.0

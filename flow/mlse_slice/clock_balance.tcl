@@ -1,0 +1,248 @@
+# ============================================================================
+#  clock_balance.tcl  mlse_slice clock means and balance stages
+# ============================================================================
+
+proc microns {value} {
+  return [expr {$value / double($::units)}]
+}
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
+}
+
+# Mean internal latency of a partition's registers by its view at one
+# corner, the middle of its shortest and longest clock tree path at the
+# transition seen on its clock pin
+proc view_latency {master corner transition} {
+  set file [open [file dirname $::build_dir]/$master/${master}_[dict get $::corner_names $corner].lib]
+  set text [read $file]
+  close $file
+  set ends {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
+      error "view of $master has no $type"
+    }
+    if {![regexp "lu_table_template\\($template\\) .\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+      error "view of $master has no template $template"
+    }
+    lappend ends [interpolate [split $index ,] [split $values ,] $transition]
+  }
+  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
+}
+
+proc interpolate {index values x} {
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Rising arrival at a pin at one corner, midway between early and late,
+# and the pin's transition there
+proc arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  foreach clock {clk axi_clk} {
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no rising clock arrival at [get_full_name $pin] at $corner"
+}
+
+proc transition_at {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "no rising transition at [get_full_name $pin] at $corner"
+  }
+  return $slew
+}
+
+# Partitions, branch registers and the pins that take each one's balance
+# stages, by query of the built structure: the registers below each branch
+# root through buffers, inverters and clock gates
+proc map_branches {} {
+  set block [ord::get_db_block]
+  set ::groups [lsort -command {apply {{a b} {expr {[[$b getBBox] yMax] - [[$a getBBox] yMax]}}}} [macros_of mlse_group]]
+  set ::window [lindex [macros_of mlse_window] 0]
+  set ::register_branch [dict create]
+  set ::delay_points [dict create]
+  foreach partition [concat $::groups $::window] {
+    set tap [$block findInst clk_tap_[$partition getName]_buffer]
+    dict set ::delay_points [$partition getName] [list [$partition getName]/clk [pin_place [$tap findITerm Y]]]
+  }
+  foreach root [$block getInsts] {
+    if {![regexp {^clk_branch_(.*)_buffer$} [$root getName] -> branch]} {
+      continue
+    }
+    set name clk_branch_$branch
+    dict set ::delay_points $name [list [$root getName]/A [pin_place [$root findITerm A]]]
+    set queue [list [[$root findITerm Y] getNet]]
+    while {[llength $queue] > 0} {
+      set net [lindex $queue end]
+      set queue [lrange $queue 0 end-1]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          dict set ::register_branch [$inst getName] $name
+        }
+      }
+    }
+  }
+}
+
+# Mean register arrival of each partition (pin and view) and branch at
+# one corner
+proc register_means {corner} {
+  global groups window
+  set means [dict create]
+  foreach partition [concat $groups $window] {
+    set pin [get_pins [$partition getName]/clk]
+    set arrival [arrival_at $pin $corner]
+    set inside [view_latency [[$partition getMaster] getName] $corner [transition_at $pin $corner]]
+    dict set means [$partition getName] [expr {$arrival + $inside}]
+  }
+  set times [dict create]
+  dict for {inst name} $::register_branch {
+    dict lappend times $name [arrival_at [get_pins $inst/CLK] $corner]
+  }
+  dict for {name values} $times {
+    dict set means $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc report_means {title channel} {
+  foreach corner {ss ff} {
+    set means [register_means $corner]
+    dict set means axi_clk [axi_mean $corner]
+    dict for {name mean} $means {
+      puts $channel [format "%-14s %-3s %-20s registers at %6.1f ps" $title $corner $name $mean]
+    }
+  }
+}
+
+# Clock path from the port to a pin, as the buffers it passes
+proc clock_path {term} {
+  set path {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver "NULL"
+    foreach other [[$term getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lassign [pin_place $driver] x y
+    set output [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set path [linsert $path 0 [format "%s (%.0f, %.0f) %.0f/%.0f ps" [$inst getName] $x $y \
+      [arrival_at $output ss] [arrival_at $output ff]]]
+    set term [$inst findITerm A]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm CLK]
+    }
+  }
+  return $path
+}
+
+proc report_trunk {channel} {
+  global groups window block
+  foreach partition [concat $groups $window] {
+    puts $channel "trunk to [$partition getName]/clk: [join [clock_path [$partition findITerm clk]] { > }]"
+  }
+  foreach inst [$block getInsts] {
+    if {[string match clk_branch_* [$inst getName]]} {
+      puts $channel "trunk to [$inst getName]: [join [clock_path [$inst findITerm A]] { > }]"
+    }
+  }
+}
+
+# Every partition's and branch's registers are brought to the latest mean
+# at SS by buffers of the tree's cell in front of its pin or root. The
+# window former's registers lead by window_lead (clock.tcl).
+proc lead_of {name} {
+  if {$name eq [$::window getName]} {
+    return $::window_lead
+  }
+  if {[string match clk_branch_u_group* $name]} {
+    return $::capture_lead
+  }
+  return 0.0
+}
+
+# Each round adds the stages that the last measured stage delay fits into
+# the gap, and one more where the rest exceeds half a stage. The first
+# round adds one stage to each that lies more than 30 ps early, to measure
+# it. Stages are whole BUFx12, about 29 ps at SS, so a mean can end up to
+# half a stage either side of the target.
+proc balance {rounds} {
+  global cts_buffer delay_points
+  set means  [register_means ss]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set stage_delay [dict create]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set added 0
+    dict for {name mean} $means {
+      set gap [expr {$target - [lead_of $name] - $mean}]
+      if {$round == 0} {
+        set stages [expr {$gap > 30.0 ? 1 : 0}]
+      } elseif {[dict exists $stage_delay $name]} {
+        set delay [dict get $stage_delay $name]
+        set stages [expr {int(floor($gap / $delay))}]
+        if {$stages == 0 && $gap > $delay / 2} {
+          set stages 1
+        }
+      } else {
+        set stages 0
+      }
+      lassign [dict get $delay_points $name] pin place
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_buffer -location $place \
+          -buffer_name clk_delay_$name -net_name clknet_delay_$name
+        incr added
+      }
+      dict set added_stages $name $stages
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $means
+    set means [register_means ss]
+    dict for {name stages} $added_stages {
+      if {$stages > 0} {
+        dict set stage_delay $name [expr {max(5.0, ([dict get $means $name] - [dict get $previous $name]) / $stages)}]
+      }
+    }
+  }
+  dict for {name mean} $means {
+    puts [format "clock: %-20s %6.1f ps from the target at SS" $name [expr {$mean + [lead_of $name] - $target}]]
+  }
+}
+
+proc axi_mean {corner} {
+  set times {}
+  foreach pin [all_registers -clock axi_clk -clock_pins -edge_triggered] {
+    lappend times [arrival_at $pin $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
