@@ -59,7 +59,7 @@ layout_sdc    = $(or $(LAYOUT_SDC_$(1)),$(SDC_$(1)_func),constraints/$(1)_func.s
 layout_shared := flow/common/kit.tcl flow/common/pins.tcl flow/common/outline.tcl $(wildcard $(PNR_HOOKS))
 stage_extra_floorplan := flow/common/pdn.tcl flow/common/scan.tcl flow/LEVEL/floorplan.tcl
 stage_extra_placed    := flow/common/scan.tcl flow/common/spares.tcl flow/LEVEL/eco.tcl flow/LEVEL/clock.tcl
-stage_extra_cts       := flow/LEVEL/clock.tcl
+stage_extra_cts       := flow/LEVEL/clock.tcl $(wildcard flow/LEVEL/clock_balance.tcl)
 stage_scripts = $(call stage_script,$(1),$(script_$(2))) flow/$(1)/setup.tcl $(layout_shared) \
                 $(subst LEVEL,$(1),$(stage_extra_$(2)))
 
