@@ -101,6 +101,18 @@ RTL (synthesis of commit 50e8bf1), which takes about 10 s.
 5. Gate-level simulation of the first netlist failed, because a branch
    root and its net were both named ``clk_branch_north``. Cells are now
    named apart from their nets.
+6. On extracted wires of the final top (A), the groups' branches came
+   2 to 21 ps after their groups at FF, since routing adds to their trees
+   over the clock stage's estimate, and the partition-output class rose
+   from 16 buffers at the clock stage to 401. The groups' branches now
+   lead by 15 ps at the clock stage (``capture_lead``), which took the
+   class to 258 in A and 190 in B; those paths run from a group register
+   through a wire alone and keep over 100 ps of setup.
+7. Within the north branch 1,015 scan links carried 265 of A's scan hold
+   buffers, against the builder's skew of 49.7 ps on that tree. A skew
+   bound of 20 ps in place of 40 ps left the tree at 38.0 ps (A) and
+   41.1 ps (B), took A's scan class from 439 to 420 and B's from 210 to
+   329, and was not kept.
 
 4 Results
 =========
@@ -124,50 +136,80 @@ north branch                  505.9 / 285.8   498.3 / 280.2
 axi_clk                       501.5 / 267.2   506.7 / 270.8
 ============================  ==============  ==============
 
-The groups' pins are reached at 232 to 239 ps at SS in A (2.1: 363 to
-373 ps), and the top's registers sit at about 500 ps against 638.8 to
-648.3 ps. These are placement estimates; the means were not measured on
-extracted wires of these layouts.
+These are the placement estimates of trial 5, before the groups'
+branches were given their lead. The groups' pins are reached at 232 to
+239 ps at SS in A (2.1: 363 to 373 ps), and the top's registers sit at
+about 500 ps against 638.8 to 648.3 ps.
+
+On extracted wires of the final tops of trial 6 (the build that the census
+below counts), the register means are, in ps:
+
+============================  ==============  ==============
+Partition or branch           A: SS / FF      B: SS / FF
+============================  ==============  ==============
+u_group0                      497.5 / 282.9   482.5 / 273.2
+u_group1                      494.6 / 279.8   478.7 / 269.5
+u_group2                      484.1 / 269.4   472.0 / 262.3
+u_group3                      488.6 / 273.9   473.3 / 264.5
+u_window                      487.0 / 265.2   483.1 / 264.4
+branch of u_group0            488.2 / 280.4   442.9 / 250.4
+branch of u_group1            475.0 / 268.1   469.5 / 261.7
+branch of u_group2            481.4 / 265.7   452.1 / 248.6
+branch of u_group3            490.5 / 274.3   460.4 / 255.9
+north branch                  480.7 / 271.4   473.2 / 265.9
+axi_clk                       469.4 / 249.9   472.5 / 252.2
+============================  ==============  ==============
+
+In B the window former's registers come after two of the groups' at SS,
+the lag that costs its channels to the groups (design review, row I3),
+and axi_clk is about 20 ps before the north branch at FF in both outlines
+(row C4).
 
 The hold buffer census (make census) before and after, by the census
-script of release 2.1, on the clock stage's netlist and on the final top:
+script of release 2.1, on the clock stage's netlist of trial 5 and on the
+final tops of trial 6:
 
 ===================  ==========  ==========  ==========  ==========  ==========
 Cause                2.1 A       2.2 A cts   2.2 A final 2.2 B cts   2.2 B final
 ===================  ==========  ==========  ==========  ==========  ==========
-scan                 339         174         478         103         235
-partition outputs    1,433       16          401         2           272
-ports                285         87          173         109         130
-AXI crossing         471         90          172         72          227
-top registers        18          47          139         22          249
-all                  2,546       414         1,363       308         1,113
+scan                 339         174         439         103         210
+partition outputs    1,433       16          258         2           190
+ports                285         87          167         109         135
+AXI crossing         471         90          181         72          240
+top registers        18          47          159         22          301
+all                  2,546       414         1,204       308         1,076
 ===================  ==========  ==========  ==========  ==========  ==========
 
-Release 2.1's B census was 2,440 in all. The final tops of this trial
-build hold 8,118 cells in A (2.1: 9,161) and 7,744 in B (2.1: 8,997), with
-1,131.5 and 1,108.8 um2 of cells, setup +97.0 and +112.7 ps at SS by the
-flow's own timing at 900 MHz, hold +9.6 and +5.5 ps at FF, no DRC marker
-and no antenna fault.
+Release 2.1's B census was 2,440 in all. The final tops of trial 6 hold
+7,957 cells in A (2.1: 9,161) and 7,701 in B (2.1: 8,997), with setup
++102.6 and +101.7 ps at SS by the flow's own timing at 900 MHz, hold +8.6
+and +8.3 ps at FF, no DRC marker and no antenna fault.
 
 Most of the rise from the clock stage to the final top comes in the global
-route stage's repair (A: 7,164 to 8,075 cells), whose timing before repair
-read hold at -8.7 ps at FF. The global route prices the trunk's wires on
-their own layers and width, which the clock stage's balance did not see,
-so the groups' side moves against the window former's and the north
-branch (design review, row C3).
+route stage's repair (trial 5, A: 7,164 to 8,075 cells), whose timing
+before repair read hold at -8.7 ps at FF. The global route prices the
+trunk's and the branches' wires on their own layers, which the clock
+stage's balance did not see (design review, row C3).
 
 5 Against the targets
 =====================
 
 ==================================  ==============  ==============  ==============
-Target                              Limit A / B     Trial A         Trial B
+Target                              Limit A / B     Trial 6 A       Trial 6 B
 ==================================  ==============  ==============  ==============
-partition outputs                   358 / 342       401, missed     272, met
-scan                                170 / 164       478, missed     235, missed
-all hold buffers                    1,528 / 1,464   1,363, met      1,113, met
-top cells lower than 2.1            9,161 / 8,997   8,118           7,744
+partition outputs                   358 / 342       258, met        190, met
+scan                                170 / 164       439, missed     210, missed
+all hold buffers                    1,528 / 1,464   1,204, met      1,076, met
+top cells lower than 2.1            9,161 / 8,997   7,957           7,701
+spread of all means at SS          (20 ps)         22.5 ps         40.2 ps
+(table above)
 deepest register at SS              aim 550         not measured    not measured
 ==================================  ==============  ==============  ==============
+
+The spread is between any two partition or branch means, a harder reading
+than the target's, which make clock-skew takes as each partition against
+the mean of all the top's registers. make clock-skew was not run on these
+layouts.
 
 6 Not run or not finished
 =========================
