@@ -534,39 +534,41 @@ and their figures are in run 2026-12-24-clock-tree.
 |      | in B, since the coarse stages of C1 decide   |          |                                              |                                 |
 |      | it.                                          |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C3   | The clock stage balances on placement        | serious  | Open. Balance again on global-route or       | census at the clock stage and   |
-|      | estimates of every clock wire as single-     |          | extracted wires in the route stages, ahead   | at the final top; run record    |
-|      | width M5, while the trunk is routed double-  |          | of hold repair.                              |                                 |
-|      | width on M6 and M7. Routing then moves the   |          |                                              |                                 |
-|      | groups and their branches against the window |          |                                              |                                 |
-|      | former and the north branch, and no later    |          |                                              |                                 |
-|      | stage balances again. At the final top of A  |          |                                              |                                 |
-|      | the partition-output class rose from 16      |          |                                              |                                 |
-|      | buffers at the clock stage to 401.           |          |                                              |                                 |
+| C3   | The clock stage balances on placement        | serious  | Partly mended: the groups' branches lead by  | census at the clock stage and   |
+|      | estimates of every clock wire as single-     |          | 15 ps at the clock stage, which took the     | the final top; run              |
+|      | width M5, while the trunk is routed double-  |          | class to 258 (A) and 190 (B). A balance on   | 2026-12-24-clock-tree, trial 6  |
+|      | width on M6 and M7. Routing then moves the   |          | global-route or extracted wires is still     |                                 |
+|      | groups' branches against their groups, and   |          | open.                                        |                                 |
+|      | no later stage balances again. At the final  |          |                                              |                                 |
+|      | top of A the partition-output class rose     |          |                                              |                                 |
+|      | from 16 buffers at the clock stage to 401.   |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Open. A tree whose top repeats the north     | census (AXI crossing 172 in A,  |
-|      | at SS and 18.6 ps early at FF in A against   |          | branch's cells and wire, balanced at SS and  | 227 in B at the final tops)     |
+| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Open. A tree whose top repeats the north     | census (AXI crossing 181 in A,  |
+|      | at SS and 18.6 ps early at FF in A against   |          | branch's cells and wire, balanced at SS and  | 240 in B at the final tops)     |
 |      | the north branch. About 11 to 13 BUFx12      |          | FF.                                          |                                 |
 |      | stand in series at its root, the form that   |          |                                              |                                 |
 |      | I1 asked to avoid.                           |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 139 in A, |
-|      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 249 in B at the final tops)     |
+| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 159 in A, |
+|      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 301 in B at the final tops)     |
 |      | root, so about 25 ps of OCV acts on their    |          | branches on the one that shortens their      |                                 |
 |      | hold at FF.                                  |          | unshared clock.                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | C6   | The scan class is 174 buffers in A at the    | serious  | Open. Order the chains by branch arrival at  | census; scan shift              |
 |      | clock stage against the target of 170, and   |          | FF and count each junction's shift hold.     |                                 |
-|      | 478 at the final top; junctions between      |          |                                              |                                 |
-|      | group branches need up to 36 ps at FF.       |          |                                              |                                 |
+|      | 439 at the final top, 265 of them on 1,015   |          |                                              |                                 |
+|      | links inside the north branch, whose tree    |          |                                              |                                 |
+|      | has 49.7 ps of skew. Junctions between group |          |                                              |                                 |
+|      | branches need up to 36 ps at FF.             |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | C7   | The trunk's slew is not bounded: the stage   | minor    | Open. Report and bound the slew at the east  | clock_structure report          |
 |      | across the 178 um crossing wire takes 84 ps  |          | buffer and each tap, and size the crossing   |                                 |
 |      | against 29 ps for a short stage.             |          | driver.                                      |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | C8   | The trunk's middle took the groups in        | minor    | The groups are sorted north to south by      | clock stage of both outlines    |
-|      | database order, and clock gates behind       |          | place. Gates behind a gate are not traced    |                                 |
-|      | another gate are not traced.                 |          | yet, and the netlist was not searched for    |                                 |
-|      |                                              |          | them.                                        |                                 |
+|      | database order, and clock gates behind       |          | place, and registers are found below each    |                                 |
+|      | another gate are not traced.                 |          | branch root through buffers, inverters and   |                                 |
+|      |                                              |          | clock gates. Gates behind a gate get no tree |                                 |
+|      |                                              |          | of their own yet.                            |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 

@@ -27,11 +27,11 @@ designed clock trunk and branches, to recover most of its 2,546 (A) and
 2,440 (B) hold buffers (design review, section 8; run record
 runs/2026-12-24-clock-tree.rst). Version 2.1's Gray coding is folded into
 the sources, and its bench and model are those of 2.1. In a trial build of
-the main line the final tops hold 1,363 (A) and 1,113 (B) hold buffers
-with no DRC marker, but the scan class (478 and 235) and, in A, the
-partition-output class (401) miss their targets, the balance is made on
-placement estimates only, and no clean `make signoff` of version 2.2 has
-run. **Version 2.2 is not signed off**, and signoff/pending lists what
+the main line the final tops hold 1,204 (A) and 1,076 (B) hold buffers
+(targets at most 1,528 and 1,464) with no DRC marker, and 7,957 and 7,701
+cells against 9,161 and 8,997. The scan class (439 and 210, targets 170
+and 164) misses its target, the balance is made on placement estimates
+only, and no clean `make signoff` of version 2.2 has run. **Version 2.2 is not signed off**, and signoff/pending lists what
 stands open. Version 2.1, below, is the last signed-off release.
 
 Version 2.1, built from commit f7b3d81 (release notes in doc/release_notes.rst).
