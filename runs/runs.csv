@@ -116,3 +116,7 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,f7b3d81,mlse_slice,revB-eco-final-900mhz,63.0,0,12.2,0,0,1215
 2026-12-24,f7b3d81,mlse_slice,eco-final,198.4,0,9.7,0,0,1223
 2026-12-24,f7b3d81,mlse_slice,revB-eco-final,202.0,0,12.2,0,0,1215
+2026-12-24,1b487c0,mlse_slice,groute-900mhz,30.5,0,11.9,0,,1118
+2026-12-24,1b487c0,mlse_slice,final-900mhz,102.6,0,8.6,0,0,1118
+2026-12-24,1b487c0,mlse_slice,revB-groute-900mhz,54.4,0,12.1,0,,1107
+2026-12-24,1b487c0,mlse_slice,revB-final-900mhz,101.7,0,8.3,0,0,1107
