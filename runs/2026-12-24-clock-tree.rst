@@ -34,12 +34,46 @@ unshared parts are the group's tree and the last 334 ps of the top's, and
 they lie 15 to 20 ps after the group's register mean at FF. The hold
 buffer census of release 2.1 is in the table of section 4.
 
-The other measurements that the plan asks for (the hold need of each
-census class before repair with the unshared clock of its worst paths,
-each partition pin's transition against the views' index, and the cause of
-the 11.4 ps gap on a group's add-compare-select loop) were started on
-copies of 2.1's databases and had not finished when this record was
-written. They are listed in section 6.
+The clock stage of release 2.1's top (the same as 2.0's) was run again on
+copies of its placed databases with the timing repair left out, and hold
+was timed at FF with the sign-off's uncertainties on placement estimates.
+Endpoints short of hold, and the worst and total shortfall, in ps:
+
+===================  =========================  =========================
+Class                A: count, worst, total     B: count, worst, total
+===================  =========================  =========================
+scan                 5, -7.6, -19.7             22, -16.7, -114.8
+partition outputs    114, -24.7, -1,731.6       100, -21.9, -823.3
+ports                34, -23.0, -282.6          18, -11.9, -66.8
+AXI crossing         54, -65.6, -2,331.9        52, -53.1, -1,687.1
+top registers        0                          0
+===================  =========================  =========================
+
+On the worst partition-output path of A (``u_group2/dec_data[22]`` into
+``u_merge.data_q[2][22]``) the clock paths part at ``clkbuf_4_1__f_clk``,
+29.6 ps before the group's pin and 209.7 ps before the merge register, at
+FF. On the worst AXI crossing path they share nothing, 340.9 ps of axi_clk
+against 436.5 ps of clk, with 28 ps of uncertainty. Most of 2.1's 2,546
+buffers came later, in the repairs on global-route and extracted wires.
+
+Each partition's clock pin had a transition of 14.8 to 19.6 ps at SS and
+7.9 to 11.2 ps at FF in A's final top, while release 2.1's balance read the
+views at their 40 ps index. At the measured transition the views' mean
+internal latency is 8.0 to 9.5 ps shorter at SS and 8.1 to 9.0 ps shorter
+at FF. Release 2.2's clock stage reads the views at each pin's own
+transition.
+
+The gap on a group's loop (row I4) lies in the parasitics, not in the top.
+The worst group path in flat timing at 900 MHz (A, func, SS) reads
++20.79 ps, and the group timed alone with the hand-off's SPEF under its own
+constraints reads the same +20.79 ps, with the same common point and a
+clock pin transition of 15.3 ps. Setting that transition to the view's
+40 ps moved the clock arrivals by about 10 ps but not the slack. With the
+SPEF that the group's own sign-off run extracts, the same path reads
++28.20 ps, and the add-compare-select loop +32.24 ps against +24.15 ps with
+the hand-off's SPEF. Flat timing reads the hand-off's SPEF, which the flow
+extracts with its own rules, and those rules give the data path 7 to 8 ps
+more delay than the sign-off's extraction.
 
 2 Structure
 ===========
@@ -219,9 +253,8 @@ layouts.
   runs/signoff.csv only if it completed.
 * Flat timing, make clock-skew, scan shift, the reset check on the routed
   netlists and the power runs were not run on these layouts.
-* The hold need before repair per class, the pin transitions against the
-  views and the cause of the group loop's 11.4 ps (row I4) were not
-  finished.
+* Revision B's part of the loop measurement was not made; the hold need
+  before repair is given on placement estimates only.
 * The balance is made at the clock stage on placement estimates and is not
   measured again on extracted wires, and the window former's lead is a
   fixed 15 ps that the coarse stages deliver as 8.7 ps in A and 1.2 ps in B
