@@ -511,10 +511,13 @@ and their figures are in run 2026-12-24-clock-tree.
 |      | channels need a lead of about 9 ps to keep   |          |                                              |                                 |
 |      | +20 ps.                                      |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| I4   | A group's add-compare-select loop reads      | serious  | Cause to be found by timing the loop flat    | run record 2026-12-24-clock-    |
-|      | +20.8 ps flat against +32.2 ps in the        |          | with the view's pin transition and under the | tree (measurement not complete) |
-|      | group's own run (A, 900 MHz), and both ends  |          | group's own constraints.                     |                                 |
-|      | hang from one group pin.                     |          |                                              |                                 |
+| I4   | A group's add-compare-select loop reads      | serious  | The cause was found in the parasitics: the   | run 2026-12-24-clock-tree,      |
+|      | +20.8 ps flat against +32.2 ps in the        |          | group alone under its own constraints with   | section 1                       |
+|      | group's own run (A, 900 MHz), and both ends  |          | the hand-off's SPEF reads the same +20.79 ps |                                 |
+|      | hang from one group pin.                     |          | as flat timing, and +28.20 ps with the sign- |                                 |
+|      |                                              |          | off's own extraction. The view's pin         |                                 |
+|      |                                              |          | transition moves the arrivals, not the       |                                 |
+|      |                                              |          | slack. Nothing in the top mends it.          |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | I5   | Three top clk chains cannot each stay in one | minor    | Chains stay stitched by place. Each crossing | scan shift and hold in shift    |
 |      | branch. The east strip's registers lie on    |          | between branches is a junction whose shift   | mode of the whole runs (not yet |
