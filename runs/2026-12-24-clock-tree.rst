@@ -63,17 +63,28 @@ internal latency is 8.0 to 9.5 ps shorter at SS and 8.1 to 9.0 ps shorter
 at FF. Release 2.2's clock stage reads the views at each pin's own
 transition.
 
-The gap on a group's loop (row I4) lies in the parasitics, not in the top.
-The worst group path in flat timing at 900 MHz (A, func, SS) reads
-+20.79 ps, and the group timed alone with the hand-off's SPEF under its own
-constraints reads the same +20.79 ps, with the same common point and a
-clock pin transition of 15.3 ps. Setting that transition to the view's
+The gap on a group's loop (row I4) lies in the parasitics and in the
+choice of path, not in the top. The worst group path in flat timing at
+900 MHz (A, func, SS) is a branch-metric path (``z2[1]`` to ``bm3[10][5]``,
++20.79 ps in all four groups), not the add-compare-select loop, which the
+release notes of 2.1 (section 1) named wrongly; the loop itself reads
++24.15 ps flat. The group timed alone with the hand-off's SPEF under its
+own constraints reads the same +20.79 and +24.15 ps, with the same common
+point and a clock pin transition of 15.3 ps. Setting that transition to the view's
 40 ps moved the clock arrivals by about 10 ps but not the slack. With the
 SPEF that the group's own sign-off run extracts, the same path reads
 +28.20 ps, and the add-compare-select loop +32.24 ps against +24.15 ps with
-the hand-off's SPEF. Flat timing reads the hand-off's SPEF, which the flow
-extracts with its own rules, and those rules give the data path 7 to 8 ps
-more delay than the sign-off's extraction.
+the hand-off's SPEF. Flat timing reads the hand-off's SPEF, which carries
+10.3% more net capacitance than the sign-off's own extraction and makes
+the loop's data path 7.8 ps slower. Of the 11.4 ps, 8.1 ps is that
+extraction and 3.4 ps the change of path. On the branch-metric path the
+group's own run reads +46.64 ps, 18.4 ps more than its own SPEF gives in
+an OpenROAD session, 18.2 ps of it at one OA33x2 stage; the cause of that
+difference between the two timers was not found.
+
+In revision B the groups' pins see 20 to 26 ps at SS and the window
+former's 38 ps, so the views' insertion there is 5.3 to 7.5 ps (groups)
+and 0.6 ps (window former) shorter than at 40 ps.
 
 2 Structure
 ===========
