@@ -256,12 +256,36 @@ than the target's, which make clock-skew takes as each partition against
 the mean of all the top's registers. make clock-skew was not run on these
 layouts.
 
-6 Not run or not finished
+6 Sign-off runs of the trial build
+==================================
+
+The whole runs of revision A at 900 MHz were made on the trial build of
+commit 1b487c0 without ``--record``. mlse_window_900mhz-A and
+mlse_group_900mhz-A ended SIGNOFF PASS (29 checks each) on the partitions,
+which are release 2.0's. mlse_slice_900mhz-A passed 30 checks and failed
+two:
+
+::
+
+    FAIL  goals        7 of 8 items passed
+            fail power_mw: 118.97 (at most 118.82)
+    FAIL  record       17 of 19 items passed
+            fail cell_area_um2: 1118.4, recorded as 1213.6 (within 24.3)
+            fail setup_slack_ns: 0.12475, recorded as 0.045191 (within 0.0222)
+
+Setup reads +124.8 ps at SS (release 2.1's top: +59.4 ps) and hold +8.2 ps
+at FF. The record check compares with runs/signoff.csv, which holds release
+2.1's runs until a clean make signoff records release 2.2's. The power goal
+misses by 0.15 mW: the trunk's and branches' BUFx12 balance stages (about
+30 cells switching every cycle) cost more than the removed hold buffers,
+which switch with data, save. The top's clock power was not split out with
+make power-units.
+
+7 Not run or not finished
 =========================
 
-* No clean make signoff of release 2.2. One whole run of the top at
-  900 MHz in revision A was started on this trial build; its result is in
-  runs/signoff.csv only if it completed.
+* No clean make signoff of release 2.2 and no make release. Revision B and
+  the 800 MHz grade had no whole run.
 * Flat timing, make clock-skew, scan shift, the reset check on the routed
   netlists and the power runs were not run on these layouts.
 * Revision B's part of the loop measurement was not made; the hold need

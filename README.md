@@ -29,9 +29,12 @@ runs/2026-12-24-clock-tree.rst). Version 2.1's Gray coding is folded into
 the sources, and its bench and model are those of 2.1. In a trial build of
 the main line the final tops hold 1,204 (A) and 1,076 (B) hold buffers
 (targets at most 1,528 and 1,464) with no DRC marker, and 7,957 and 7,701
-cells against 9,161 and 8,997. The scan class (439 and 210, targets 170
-and 164) misses its target, the balance is made on placement estimates
-only, and no clean `make signoff` of version 2.2 has run. **Version 2.2 is not signed off**, and signoff/pending lists what
+cells against 9,161 and 8,997. A whole run of the trial top of revision A
+at 900 MHz passed 30 checks with setup at +124.8 ps (2.1: +59.4 ps), and
+missed the power goal by 0.15 mW (118.97 mW against 2.1's 118.82 mW). The
+scan class (439 and 210, targets 170 and 164) misses its target, the
+balance is made on placement estimates only, and no clean `make signoff`
+of version 2.2 has run. **Version 2.2 is not signed off**, and signoff/pending lists what
 stands open. Version 2.1, below, is the last signed-off release.
 
 Version 2.1, built from commit f7b3d81 (release notes in doc/release_notes.rst).
