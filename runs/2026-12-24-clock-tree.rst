@@ -276,10 +276,11 @@ two:
 Setup reads +124.8 ps at SS (release 2.1's top: +59.4 ps) and hold +8.2 ps
 at FF. The record check compares with runs/signoff.csv, which holds release
 2.1's runs until a clean make signoff records release 2.2's. The power goal
-misses by 0.15 mW: the trunk's and branches' BUFx12 balance stages (about
-30 cells switching every cycle) cost more than the removed hold buffers,
-which switch with data, save. The top's clock power was not split out with
-make power-units.
+misses by 0.15 mW. The final top of A holds 13 BUFx12 of the trunk and
+branch roots, 25 BUFx12 balance stages on clk and 11 on axi_clk, which
+switch every cycle, against about 1,340 fewer hold buffers, which switch
+with data. The top's clock power was not split out with make power-units,
+so how the two compare was not measured.
 
 7 Not run or not finished
 =========================
