@@ -59,9 +59,15 @@ layout_sdc    = $(or $(LAYOUT_SDC_$(1)),$(SDC_$(1)_func),constraints/$(1)_func.s
 layout_shared := flow/common/kit.tcl flow/common/pins.tcl flow/common/outline.tcl $(wildcard $(PNR_HOOKS))
 stage_extra_floorplan := flow/common/pdn.tcl flow/common/scan.tcl flow/LEVEL/floorplan.tcl
 stage_extra_placed    := flow/common/scan.tcl flow/common/spares.tcl flow/LEVEL/eco.tcl flow/LEVEL/clock.tcl
-stage_extra_cts       := flow/LEVEL/clock.tcl $(wildcard flow/LEVEL/clock_balance.tcl)
+stage_extra_cts       := flow/common/scan.tcl flow/LEVEL/clock.tcl
+stage_extra_routed    := flow/LEVEL/clock.tcl
+
+# Scripts that only some levels have
+stage_optional_cts    := flow/LEVEL/clock_balance.tcl
+stage_optional_routed := flow/LEVEL/route_step.tcl flow/LEVEL/clock_balance.tcl
+
 stage_scripts = $(call stage_script,$(1),$(script_$(2))) flow/$(1)/setup.tcl $(layout_shared) \
-                $(subst LEVEL,$(1),$(stage_extra_$(2)))
+                $(subst LEVEL,$(1),$(stage_extra_$(2))) $(wildcard $(subst LEVEL,$(1),$(stage_optional_$(2))))
 
 # Script of a stage: the shared one, unless the level has its own. The
 # top builds its clock structure by a script of its own.
