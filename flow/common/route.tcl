@@ -19,6 +19,12 @@ settle_timing extract_parasitics -ext_model_file $rules -for_timing
 report_stage_timing routed_before_repair
 write_metrics routed_before_repair
 
+# A level's own step on the extracted wires
+set level_step $flow_dir/$level/route_step.tcl
+if {[file exists $level_step]} {
+  source $level_step
+}
+
 # Repair on extracted wires, where the router has a step for it
 tighten_port_holds
 run_hook routed_repair $hold_margin $rules

@@ -13,6 +13,15 @@ set cts_buffer   BUFx12_ASAP7_75t_R
 set cts_max_skew 40
 set cts_max_slew 60
 
+# Balance stages drive one cell input each, so the smallest buffer serves.
+# BUFx2 gives the most delay for its internal power (as BUFx12 the stages
+# took 0.18 mW of the slice's power at 900 MHz). They are placed in LVT,
+# so that a trim can swap each one to SLVT or RVT, a few ps faster or
+# slower at SS, on the same footprint and wires.
+set delay_buffer  BUFx2_ASAP7_75t_L
+set delay_flavors {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set trim_window   3.0
+
 # The window former's registers lead the others by this much, which its
 # west inputs and its channels to the groups share between them
 set window_lead 15.0

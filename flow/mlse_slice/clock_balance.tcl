@@ -176,8 +176,9 @@ proc report_trunk {channel} {
 }
 
 # Every partition's and branch's registers are brought to the latest mean
-# at SS by buffers of the tree's cell in front of its pin or root. The
-# window former's registers lead by window_lead (clock.tcl).
+# at SS by delay stages in front of its pin or root. The window former's
+# registers lead by window_lead, the groups' branches by capture_lead
+# (clock.tcl).
 proc lead_of {name} {
   if {$name eq [$::window getName]} {
     return $::window_lead
@@ -188,51 +189,47 @@ proc lead_of {name} {
   return 0.0
 }
 
-# Each round adds the stages that the last measured stage delay fits into
-# the gap, and one more where the rest exceeds half a stage. The first
-# round adds one stage to each that lies more than 30 ps early, to measure
-# it. Stages are whole BUFx12, about 29 ps at SS, so a mean can end up to
-# half a stage either side of the target.
+# One stage a round on each partition pin or branch root that is more
+# than half a stage before the target, the latest mean at SS less its
+# lead. A stage's delay is measured on the name that took it; names that
+# took none yet use the mean of those measured.
 proc balance {rounds} {
-  global cts_buffer delay_points
+  global delay_buffer delay_points
   set means  [register_means ss]
   set target [tcl::mathfunc::max {*}[dict values $means]]
   set stage_delay [dict create]
+  set typical 20.0
   for {set round 0} {$round < $rounds} {incr round} {
-    set added 0
+    set added {}
     dict for {name mean} $means {
-      set gap [expr {$target - [lead_of $name] - $mean}]
-      if {$round == 0} {
-        set stages [expr {$gap > 30.0 ? 1 : 0}]
-      } elseif {[dict exists $stage_delay $name]} {
+      set delay $typical
+      if {[dict exists $stage_delay $name]} {
         set delay [dict get $stage_delay $name]
-        set stages [expr {int(floor($gap / $delay))}]
-        if {$stages == 0 && $gap > $delay / 2} {
-          set stages 1
-        }
-      } else {
-        set stages 0
       }
-      lassign [dict get $delay_points $name] pin place
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cts_buffer -location $place \
+      if {$target - [lead_of $name] - $mean > $delay / 2} {
+        lassign [dict get $delay_points $name] pin place
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_buffer -location $place \
           -buffer_name clk_delay_$name -net_name clknet_delay_$name
-        incr added
+        lappend added $name
       }
-      dict set added_stages $name $stages
     }
-    if {$added == 0} {
+    if {[llength $added] == 0} {
       break
     }
     detailed_placement
     estimate_parasitics -placement
     set previous $means
     set means [register_means ss]
-    dict for {name stages} $added_stages {
-      if {$stages > 0} {
-        dict set stage_delay $name [expr {max(5.0, ([dict get $means $name] - [dict get $previous $name]) / $stages)}]
+    foreach name $added {
+      set step [expr {[dict get $means $name] - [dict get $previous $name]}]
+      if {$step > 5.0} {
+        dict set stage_delay $name $step
       }
     }
+    if {[dict size $stage_delay] > 0} {
+      set typical [expr {[tcl::mathop::+ {*}[dict values $stage_delay]] / [dict size $stage_delay]}]
+    }
+    puts [format "clock: balance round %d, %d stages, %.1f ps a stage" $round [llength $added] $typical]
   }
   dict for {name mean} $means {
     puts [format "clock: %-20s %6.1f ps from the target at SS" $name [expr {$mean + [lead_of $name] - $target}]]
@@ -245,4 +242,122 @@ proc axi_mean {corner} {
     lappend times [arrival_at $pin $corner]
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# ----------------------------------------------------------------------------
+# Trim by threshold voltage
+# ----------------------------------------------------------------------------
+
+# Delay stages in front of a pin, nearest first
+proc stages_before {pin_name} {
+  set stages {}
+  set net [[get_pin_iterm $pin_name] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL" || [lsearch -exact $::delay_flavors [[$driver getMaster] getName]] < 0} {
+      break
+    }
+    lappend stages $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $stages
+}
+
+proc get_pin_iterm {pin_name} {
+  set block [ord::get_db_block]
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  return [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+}
+
+# One flavor step on one stage: faster (-1) or slower (+1). Returns the
+# stage and its former master, or nothing where every stage is at the end.
+proc step_flavor {stages direction} {
+  set db [ord::get_db]
+  foreach inst $stages {
+    set master [[$inst getMaster] getName]
+    set index [expr {[lsearch -exact $::delay_flavors $master] + $direction}]
+    if {$index >= 0 && $index < [llength $::delay_flavors]} {
+      $inst swapMaster [$db findMaster [lindex $::delay_flavors $index]]
+      return [list $inst $master]
+    }
+  }
+  return {}
+}
+
+# Errors against the target at SS: each partition pin and branch against
+# the latest group's mean less its lead, axi_clk against the north branch
+proc trim_errors {} {
+  set means [register_means ss]
+  set target [tcl::mathfunc::max {*}[lmap group $::groups {dict get $means [$group getName]}]]
+  set errors [dict create]
+  dict for {name mean} $means {
+    dict set errors $name [expr {$mean + [lead_of $name] - $target}]
+  }
+  dict set errors axi_clk [expr {[axi_mean ss] - [dict get $means clk_branch_north]}]
+  return $errors
+}
+
+# Flavor steps, one stage a round on each name outside the window, kept
+# only where the name's error shrinks. axi_clk follows the north branch,
+# so it is trimmed once the clk names are done.
+proc trim {rounds channel} {
+  trim_names $rounds {axi_clk}
+  set errors [trim_names $rounds {}]
+  dict for {name error} $errors {
+    set flavors [lmap inst [stages_of $name] {lindex [split [[$inst getMaster] getName] _] end}]
+    puts $channel [format "trim: %-20s %6.1f ps from the target at SS, stages %s" $name $error [join $flavors ,]]
+  }
+}
+
+proc stages_of {name} {
+  if {$name ne "axi_clk"} {
+    return [stages_before [lindex [dict get $::delay_points $name] 0]]
+  }
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match axi_clk_delay* [$inst getName]]} {
+      lappend stages $inst
+    }
+  }
+  return $stages
+}
+
+proc trim_names {rounds skipped} {
+  global trim_window
+  set done $skipped
+  set errors [trim_errors]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set steps [dict create]
+    dict for {name error} $errors {
+      if {$name in $done || abs($error) <= $trim_window} {
+        continue
+      }
+      set step [step_flavor [stages_of $name] [expr {$error > 0 ? -1 : 1}]]
+      if {$step eq {}} {
+        lappend done $name
+      } else {
+        dict set steps $name $step
+      }
+    }
+    if {[dict size $steps] == 0} {
+      break
+    }
+    set previous $errors
+    set errors [trim_errors]
+    dict for {name step} $steps {
+      if {abs([dict get $errors $name]) >= abs([dict get $previous $name])} {
+        lassign $step inst master
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend done $name
+      }
+    }
+    set errors [trim_errors]
+  }
+  return $errors
 }

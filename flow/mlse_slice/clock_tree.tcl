@@ -4,6 +4,7 @@
 
 source [file join [file dirname [file dirname [info script]]] common kit.tcl]
 source $flow_dir/common/pins.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock_balance.tcl
 
@@ -214,7 +215,17 @@ set axi_net [[[$block findBTerm axi_clk] getNet] getName]
 # north branch.
 foreach nets [list $gated_nets [concat $branch_nets $axi_net]] {
   clock_tree_synthesis -clk_nets $nets -buf_list $cts_buffer -root_buf $cts_buffer \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+    -sink_clustering_buffer $cts_buffer -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none
+}
+
+# The builder sizes the one buffer behind each clock gate from the whole
+# library and takes BUFx12f or BUFx6f in SLVT, which cost 0.07 mW at 900
+# MHz over the tree's own cell. They are set back to it before the balance.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match clkbuf* [$inst getName]] && [$master getName] ne $cts_buffer} {
+    $inst swapMaster $buffer
+  }
 }
 global_connect
 detailed_placement
@@ -231,7 +242,7 @@ map_branches
 # with, by the same buffers strung along the north channel from its pin,
 # each 8 um on, so that the delay is cells and wire as on the branches.
 proc follow_north {} {
-  global block cts_buffer column_top macro_halo
+  global block delay_buffer column_top macro_halo
   set port [$block findBTerm axi_clk]
   lassign [pin_place [lindex [[$port getNet] getITerms] 0]] x y
   set box [$port getBBox]
@@ -249,7 +260,7 @@ proc follow_north {} {
     }
     for {set step 0} {$step < $count} {incr step} {
       incr stages
-      insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_buffer -location [list [expr {$x + 8.0 * $stages}] $y] \
+      insert_buffer -net [[$port getNet] getName] -buffer_cell $delay_buffer -location [list [expr {$x + 8.0 * $stages}] $y] \
         -buffer_name axi_clk_delay -net_name axi_clknet_delay
     }
     detailed_placement
@@ -265,18 +276,196 @@ proc follow_north {} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains in clock order
+# ----------------------------------------------------------------------------
+
+# The placement stage stitched the chains by location before the tree
+# existed, so that many links joined two leaves whose clocks differ by tens
+# of ps, with the capture leaf as often the later one.
+# Each domain is stitched again by branch and by leaf, the latest first,
+# so that a link's capture clock comes no later than its launch clock
+# except where a chain passes from one branch to the next. Flops of one
+# leaf keep their order by location.
+proc leaf_arrivals {flops corner} {
+  set times [dict create]
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend times $leaf [arrival_at [get_pins [$inst getName]/CLK] $corner]
+  }
+  set means [dict create]
+  dict for {leaf values} $times {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc clock_order {flops} {
+  set leaf_time [leaf_arrivals $flops ff]
+  set by_branch [dict create]
+  foreach inst $flops {
+    set branch axi_clk
+    if {[dict exists $::register_branch [$inst getName]]} {
+      set branch [dict get $::register_branch [$inst getName]]
+    }
+    dict lappend by_branch $branch $inst
+  }
+  set branches {}
+  dict for {branch insts} $by_branch {
+    set times [lmap inst $insts {dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]}]
+    lappend branches [list $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $insts]
+  }
+  set ordered {}
+  foreach entry [lsort -real -decreasing -index 1 $branches] {
+    set by_leaf [dict create]
+    foreach inst [lindex $entry 2] {
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set leaves [lmap leaf [dict keys $by_leaf] {list $leaf [dict get $leaf_time $leaf]}]
+    foreach leaf [lsort -real -decreasing -index 1 [lsort -index 0 $leaves]] {
+      lappend ordered {*}[serpentine_order [dict get $by_leaf [lindex $leaf 0]] 4.0]
+    }
+  }
+  return [list $ordered $leaf_time]
+}
+
+# Repair cells left without a load once their scan input moved
+proc remove_unloaded_repair_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)} [$inst getName]]} {
+        continue
+      }
+      set net NULL
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set net [$term getNet]
+        }
+      }
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# The net behind an input port's buffer, and the input of the buffer
+# that drives an output port, where the placement stage put them
+proc behind_port_buffer {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    set inst [[lindex $loads 0] getInst]
+    return [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+proc port_buffer_input {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] && [string match output* [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+  }
+  return NULL
+}
+
+proc stitch_in_clock_order {domains max_length sync_pattern channel} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net ne "NULL" && [$scan_net isDoNotTouch]} {
+      continue
+    }
+    dict lappend by_clock [clock_port_of [$inst findITerm CLK]] $inst
+  }
+  foreach domain $domains {
+    lassign $domain clock first chains
+    lassign [clock_order [dict get $by_clock $clock]] flops leaf_time
+    set count [llength $flops]
+    if {$count > $chains * $max_length} {
+      error "scan: $count flops on $clock need more than $chains chains of $max_length"
+    }
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set members [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+      while {[llength $members] > 1 && [string match $sync_pattern [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+      }
+
+      # Junctions: links whose capture leaf is later than the launch leaf
+      set port_index [expr {$first + $chain}]
+      set previous [behind_port_buffer [port_net $block "scan_in\[$port_index\]"]]
+      set previous_time {}
+      set junctions 0
+      set worst 0.0
+      foreach inst $members {
+        set time [dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]]
+        if {$previous_time ne {} && $time > $previous_time} {
+          incr junctions
+          set worst [expr {max($worst, $time - $previous_time)}]
+        }
+        set previous_time $time
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $output connect $previous
+        }
+      }
+      set out_port [$block findBTerm "scan_out\[$port_index\]"]
+      set out_input [port_buffer_input [$out_port getNet]]
+      if {$out_input eq "NULL"} {
+        $out_port disconnect
+        $out_port connect $previous
+      } else {
+        $out_input disconnect
+        $out_input connect $previous
+      }
+      puts $channel [format "scan: chain %2d  %-8s %4d flops, %3d links to a later leaf, latest by %5.1f ps at FF" \
+        $port_index $clock [llength $members] $junctions $worst]
+    }
+  }
+  puts $channel "scan: [remove_unloaded_repair_cells] repair cells without a load removed"
+}
+
+# ----------------------------------------------------------------------------
 # Structure, repair and reports
 # ----------------------------------------------------------------------------
 
 file mkdir $build_dir/reports
 set structure [open $build_dir/reports/clock_structure.rpt w]
 report_means "tree built" $structure
-balance 6
+balance 12
 follow_north
 detailed_placement
 estimate_parasitics -placement
+trim 24 $structure
 report_trunk $structure
 report_means "balanced" $structure
+
+# Chains again, then the electrical repair of their new wires
+stitch_in_clock_order $scan_domains $scan_max $sync_pattern $structure
+repair_design
+detailed_placement
 
 # Setup and hold at SS and FF
 settle_timing estimate_parasitics -placement
