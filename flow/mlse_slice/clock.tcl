@@ -15,7 +15,7 @@ set cts_max_slew 60
 
 # Balance stages drive one cell input each, so the smallest buffer serves.
 # BUFx2 gives the most delay for its internal power (as BUFx12 the stages
-# took 0.18 mW of the slice's power at 900 MHz). They are placed in LVT,
+# took 0.16 mW of the slice's power at 900 MHz). They are placed in LVT,
 # so that a trim can swap each one to SLVT or RVT, a few ps faster or
 # slower at SS, on the same footprint and wires.
 set delay_buffer  BUFx2_ASAP7_75t_L
