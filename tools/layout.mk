@@ -248,3 +248,14 @@ check-floorplan-case:
 
 check-revision-case:
 	$(PYTHON) scripts/check_floorplan.py --expect-fail --revision B --case tests/cases/revision_bad
+
+# Picture of the top's clock trunk and branches on its final layout
+.PHONY: clock-picture-top
+clock-picture-top: $(LAYOUT)/mlse_slice/mlse_slice_clock.png
+
+$(LAYOUT)/mlse_slice/mlse_slice_clock.png: $(LAYOUT)/mlse_slice/final.def flow/mlse_slice/clock_picture.tcl \
+    flow/mlse_slice/setup.tcl
+	cd $(CURDIR) && LEVEL=mlse_slice BUILD_DIR=$(LAYOUT)/mlse_slice REVISION=$(REVISION) \
+	  PNR_THREADS=$(PNR_THREADS) QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -threads $(PNR_THREADS) \
+	  -exit flow/mlse_slice/clock_picture.tcl > $(LAYOUT)/mlse_slice/logs/picture_clock.log 2>&1 \
+	  || (tail -n 20 $(LAYOUT)/mlse_slice/logs/picture_clock.log; exit 1)
