@@ -22,9 +22,11 @@ set delay_buffer  BUFx2_ASAP7_75t_L
 set delay_flavors {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set trim_window   3.0
 
-# The window former's registers lead the others by this much, which its
-# west inputs and its channels to the groups share between them
-set window_lead 15.0
+# The window former's registers take no lead. Flat timing of the trial
+# layouts with a lead of 15 ps kept over 480 ps of setup on the channels to
+# the groups but only 33 ps of hold at FF in B, and the slice's west inputs
+# need the window former no earlier than the top.
+set window_lead 0.0
 
 # The groups' branches clock the merge's capture registers of dec_data,
 # which a group register drives through a wire alone. They lead by this
