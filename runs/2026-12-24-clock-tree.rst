@@ -112,12 +112,18 @@ the east channel, and a tap beside each group's pin feeds the pin and the
 group's branch. The trunk's nets are routed on M6 and M7 at twice the
 width and spacing. The tree builder then makes the trees below the clock
 gates, and after them those below each branch root and of axi_clk, so that
-the gates' trees count as delay behind their pins. Each partition's
+the gates' trees count as delay behind their pins, and the leaves behind
+the gates are set back to BUFx12 in RVT (trial 8). Each partition's
 register mean (pin arrival plus the middle of the view's clock tree paths
 at the pin's own transition) and each branch's register mean is then
-brought to the latest at SS by BUFx12 stages in front of its pin or root,
-and axi_clk by BUFx12 stages strung 8 um apart along the north channel
-until its registers meet the north branch at SS.
+brought to the latest group's at SS, less its lead, by BUFx2 stages in LVT
+in front of its pin or root, one a round, and axi_clk by the same stages
+strung 8 um apart along the north channel until its registers meet the
+north branch at SS. The stages are then trimmed by swapping them to SLVT
+or RVT, on the placement estimate and again in the route stage on the
+extracted wires, ahead of the repair there. The top's scan chains are
+stitched again after the tree, by branch and by leaf with the latest leaf
+first (trial 9), and each chain's links to a later leaf are reported.
 
 3 Trials
 ========
@@ -159,139 +165,200 @@ RTL (synthesis of commit 50e8bf1), which takes about 10 s.
    41.1 ps (B), took A's scan class from 439 to 420 and B's from 210 to
    329, and was not kept.
 
-4 Results
-=========
+The whole run of revision A at 900 MHz on trial 7's build (commit 1b487c0,
+without ``--record``) passed 30 checks, with setup at +124.8 ps, and
+missed the power goal: 118.97 mW against release 2.1's 118.82 mW. The
+trials below ran the clock stage to the final top of both outlines, about
+three minutes a pass, and the power check alone (``signoff run --only
+power``) on the result.
 
-The clock stage's report (reports/clock_structure.rpt of each build)
-gives the register means after the stage's hold repair, in ps:
+8. make power-units on that whole run split the top's part. The clock
+   tree took 0.922 mW against 0.735 mW in release 2.1, and the hold buffers
+   0.064 mW against 0.090 mW, so the 1,340 buffers saved gave back far
+   less than the new clock cells cost. The 48 leaves behind the clock
+   gates were BUFx12f in SLVT, which the builder picks from the whole
+   library for a tree of one buffer (0.287 mW, against 0.212 mW for 47
+   BUFx12 in RVT in 2.1), and the 36 BUFx12 balance stages on clk and
+   axi_clk took 0.160 mW. The leaves are now set back to BUFx12 in RVT
+   and the stages are BUFx4, which took the slice to 118.77 mW in A.
+9. The chains were stitched again after the tree, by branch and by leaf
+   with the latest leaf first (section 2). The scan class fell from 439
+   to 5 in A and from 210 to 4 in B, and 20 (A) and 16 (B) repair buffers
+   that had driven only the old scan links were removed.
+10. With BUFx4 stages (32 ps at SS) the balance's first round, which added
+    a stage only where the gap exceeded 30 ps, left B's branch of
+    ``u_group0`` 25.7 ps early, and the whole stages took the north branch
+    21.4 ps past the target. The balance now adds one stage a round
+    wherever the gap exceeds half the measured stage.
+11. On extracted wires the north branch came 26 ps and axi_clk 37 ps
+    earlier at SS than the clock stage's estimate in A (23 and 40 ps in
+    B), while the partitions moved by under 7 ps. set_wire_rc -clock with
+    M2, M5, M6, M7 or a near-zero resistance and capacitance gave the same
+    estimate to 0.1 ps, so the estimate cannot be corrected that way. A
+    fixed lag of 25 ps on the north branch took A's skew within 20 ps but
+    left B's window former 34.8 ps before the top's registers at SS, and
+    raised the hold buffers from 683 to 841 (A) and from 847 to 1,011 (B).
+    It was dropped.
+12. The stages were placed in LVT and trimmed by threshold voltage, at the
+    clock stage on the estimate and again in the route stage on the
+    extracted wires (section 2). In the first version axi_clk was trimmed
+    together with the north branch that it follows, so every step on it
+    was judged against a moving target and it ended 33.5 ps early. It is
+    now trimmed after the clk names.
+13. With BUFx2 stages in place of BUFx4 (17.9 ps a stage at SS, half the
+    internal energy for about 70% of the delay) the slice took 118.77 mW
+    in A and 119.07 mW in B at 900 MHz, against 118.81 and 119.08 mW with
+    BUFx4 in LVT, and the hold buffers fell from 778 to 618 (A) and from
+    911 to 871 (B).
+
+4 Release build
+===============
+
+``make signoff`` ran on a clean checkout of commit a13f087 with an empty
+build folder, which laid out both outlines from synthesis, ran the twelve
+whole runs with ``--record`` and every project check. The figures below
+come from that build. The trial builds of section 3 gave the same top
+(662 and 916 hold buffers, the same trim), and the partitions' figures
+equal release 2.0's.
+
+The route stage's trim (reports/clock_trim.rpt) left these register means
+on the extracted wires, in ps. The groups take no stages and are the
+target; the others lie within 5 ps of it less their lead (15 ps for the
+groups' branches), but the north branch of A, whose four stages reached
+RVT at 4.1 ps before it.
 
 ============================  ==============  ==============
 Partition or branch           A: SS / FF      B: SS / FF
 ============================  ==============  ==============
-u_group0                      495.7 / 273.7   486.3 / 268.4
-u_group1                      493.5 / 271.6   484.4 / 266.6
-u_group2                      488.3 / 266.2   480.6 / 262.4
-u_group3                      490.3 / 268.4   481.8 / 264.0
-u_window                      486.9 / 263.8   485.0 / 264.3
-branch of u_group0            509.7 / 282.1   474.4 / 259.7
-branch of u_group1            501.7 / 274.0   472.9 / 257.3
-branch of u_group2            484.9 / 262.0   487.9 / 262.8
-branch of u_group3            489.6 / 266.7   495.4 / 268.9
-north branch                  505.9 / 285.8   498.3 / 280.2
-axi_clk                       501.5 / 267.2   506.7 / 270.8
+u_group0                      495.0 / 281.3   483.4 / 274.2
+u_group1                      490.8 / 277.3   479.0 / 270.2
+u_group2                      481.3 / 267.6   471.0 / 262.0
+u_group3                      484.8 / 271.3   473.3 / 264.8
+u_window                      497.0 / 272.6   488.0 / 265.2
+branch of u_group0            480.9 / 279.0   470.4 / 265.1
+branch of u_group1            480.2 / 273.9   467.5 / 262.8
+branch of u_group2            479.1 / 268.4   468.4 / 259.3
+branch of u_group3            482.8 / 274.7   467.0 / 263.6
+north branch                  490.9 / 268.3   485.7 / 265.5
+axi_clk                       488.7 / 249.5   485.6 / 249.0
 ============================  ==============  ==============
 
-These are the placement estimates of trial 5, before the groups'
-branches were given their lead. The groups' pins are reached at 232 to
-239 ps at SS in A (2.1: 363 to 373 ps), and the top's registers sit at
-about 500 ps against 638.8 to 648.3 ps.
+The stages track the partitions' trees from SS to FF to within about 10
+ps, but the string of 13 stages on axi_clk, which has little wire, scales
+more and comes about 19 ps before the north branch at FF (design review,
+row C4). Each chain of the top has at most two links into a later leaf
+(15.5 ps in A, 6.5 ps in B at FF), against hundreds before.
 
-On extracted wires of the final tops of trial 6 (the build that the census
-below counts), the register means are, in ps:
+The table below compares release 2.1 with release 2.2 on each outline.
+Hold buffers are counted by release 2.1's census script on the final
+tops, latencies and skews come from make clock-skew, flat timing from
+make flat-timing, and slack and power from the whole runs, all at 900
+MHz.
 
-============================  ==============  ==============
-Partition or branch           A: SS / FF      B: SS / FF
-============================  ==============  ==============
-u_group0                      497.5 / 282.9   482.5 / 273.2
-u_group1                      494.6 / 279.8   478.7 / 269.5
-u_group2                      484.1 / 269.4   472.0 / 262.3
-u_group3                      488.6 / 273.9   473.3 / 264.5
-u_window                      487.0 / 265.2   483.1 / 264.4
-branch of u_group0            488.2 / 280.4   442.9 / 250.4
-branch of u_group1            475.0 / 268.1   469.5 / 261.7
-branch of u_group2            481.4 / 265.7   452.1 / 248.6
-branch of u_group3            490.5 / 274.3   460.4 / 255.9
-north branch                  480.7 / 271.4   473.2 / 265.9
-axi_clk                       469.4 / 249.9   472.5 / 252.2
-============================  ==============  ==============
+=======================================  ==============  ==============  ==============  ==============
+Figure                                   2.1 A           2.2 A           2.1 B           2.2 B
+=======================================  ==============  ==============  ==============  ==============
+hold buffers, all                        2,546           662             2,440           916
+on partition outputs                     1,433           279             1,367           235
+on scan                                  339             10              327             6
+on ports                                 285             149             305             132
+on the AXI crossing                      471             131             393             197
+between top registers                    18              93              48              346
+top cells (placed)                       9,161           7,417           8,997           7,605
+top clk registers at SS, min to max      618.2 to 652.8  452.1 to 522.2  558.5 to 594.4  448.2 to 515.0
+top clk registers at FF, min to max      357.0 to 386.8  247.0 to 291.1  315.5 to 342.5  246.7 to 284.5
+partitions against the top (ps)          -44.5 to -10.9  -16.9 to +8.4   -32.5 to +5.4   -13.5 to +9.2
+flat setup at SS / hold at FF (ps)       +20.8 / +9.6    +20.8 / +9.4    +31.3 / +12.3   +31.3 / +7.4
+top's whole run, setup / hold (ps)       +59.4 / +9.7    +87.2 / +7.7    +63.0 / +12.2   +115.7 / +7.0
+slice power at the workload (mW)         118.82          118.78          119.11          119.08
+top's clock tree power (mW)              0.735           0.777           0.831           0.814
+=======================================  ==============  ==============  ==============  ==============
 
-In B the window former's registers come after two of the groups' at SS,
-the lag that costs its channels to the groups (design review, row I3),
-and axi_clk is about 20 ps before the north branch at FF in both outlines
-(row C4).
+At 800 MHz the top's clock tree takes 0.692 mW (A) and 0.724 mW (B),
+against 0.654 and 0.739 mW in release 2.1, and the slice 105.93 and
+106.21 mW against 105.97 and 106.23 mW. The clock tree of A costs about
+0.04 mW more than release 2.1's (trunk, taps and 54 delay stages against
+a deeper stock tree), which the saved hold buffers and repair cells give
+back. The deepest top register sits at 522.2 ps at SS in A and 515.0 ps in
+B (release 2.1: 652.8 and 594.4 ps).
 
-The hold buffer census (make census) before and after, by the census
-script of release 2.1, on the clock stage's netlist of trial 5 and on the
-final tops of trial 6:
-
-===================  ==========  ==========  ==========  ==========  ==========
-Cause                2.1 A       2.2 A cts   2.2 A final 2.2 B cts   2.2 B final
-===================  ==========  ==========  ==========  ==========  ==========
-scan                 339         174         439         103         210
-partition outputs    1,433       16          258         2           190
-ports                285         87          167         109         135
-AXI crossing         471         90          181         72          240
-top registers        18          47          159         22          301
-all                  2,546       414         1,204       308         1,076
-===================  ==========  ==========  ==========  ==========  ==========
-
-Release 2.1's B census was 2,440 in all. The final tops of trial 6 hold
-7,957 cells in A (2.1: 9,161) and 7,701 in B (2.1: 8,997), with setup
-+102.6 and +101.7 ps at SS by the flow's own timing at 900 MHz, hold +8.6
-and +8.3 ps at FF, no DRC marker and no antenna fault.
-
-Most of the rise from the clock stage to the final top comes in the global
-route stage's repair (trial 5, A: 7,164 to 8,075 cells), whose timing
-before repair read hold at -8.7 ps at FF. The global route prices the
-trunk's and the branches' wires on their own layers, which the clock
-stage's balance did not see (design review, row C3).
+The window former's west inputs (design review, row V1) keep the top's
+part of every in_* path within the 80 ps that the window former's budget
+leaves it. Taken as 80 ps plus the window former's own slack on the port
+less the top's whole-run slack on it, at 900 MHz, the worst is
+``in_valid`` at 59.3 ps in A and 69.2 ps in B (release 2.1: 123.6 and
+86.2 ps on the same reading).
 
 5 Against the targets
 =====================
 
-==================================  ==============  ==============  ==============
-Target                              Limit A / B     Trial 6 A       Trial 6 B
-==================================  ==============  ==============  ==============
-partition outputs                   358 / 342       258, met        190, met
-scan                                170 / 164       439, missed     210, missed
-all hold buffers                    1,528 / 1,464   1,204, met      1,076, met
-top cells lower than 2.1            9,161 / 8,997   7,957           7,701
-spread of all means at SS          (20 ps)         22.5 ps         40.2 ps
-(table above)
-deepest register at SS              aim 550         not measured    not measured
-==================================  ==============  ==============  ==============
+The table below holds release 2.2's figures against the job's targets.
 
-The spread is between any two partition or branch means, a harder reading
-than the target's, which make clock-skew takes as each partition against
-the mean of all the top's registers. make clock-skew was not run on these
-layouts.
+===========================================  ===================  ==================  ==================
+Target                                       Limit (A / B)        Release 2.2 A       Release 2.2 B
+===========================================  ===================  ==================  ==================
+hold buffers on partition outputs            358 / 342            279, met            235, met
+hold buffers on scan                         170 / 164            10, met             6, met
+hold buffers in all                          1,528 / 1,464        662, met            916, met
+partitions' means against the top's, SS, FF  within 20 ps         -16.9 to +8.4, met  -13.5 to +9.2, met
+flat setup at SS, both grades                at least +20 ps      +20.8, +159.8       +31.3, +170.3
+flat hold at SS and FF                       met                  +28.2, +9.4         +5.7, +7.4
+whole runs' setup, every level and grade     at least +20 ps      lowest +32.2        lowest +41.8
+slice power at 900 and 800 MHz (mW)          2.1's figures        118.78, 105.93      119.08, 106.21
+top cells                                    below 9,161 / 8,997  7,417               7,605
+deepest top register at SS                   aim below 550 ps     522.2 ps            515.0 ps
+SLVT share of the top                        at most 32%          2.3%                5.7%
+===========================================  ===================  ==================  ==================
 
-6 Sign-off runs of the trial build
-==================================
+The slice holds 113,769 placed cells in A (4 x 22,771 + 15,268 + 7,417)
+and 114,464 in B (4 x 22,787 + 15,711 + 7,605), against the plan's
+116,000. The AXI crossing keeps 131 (A) and 197 (B) hold buffers, since
+axi_clk and clk share no clock cell in the slice and OCV acts on both
+trees (row I1), and axi_clk comes 16 to 20 ps before the top's clk
+registers at FF (row C4). The ports keep 149 and 132, on inputs whose
+minimum delay is 0 ps against a reference register of the top. The top
+registers' class rose from 18 and 48 to 93 and 346, on paths between the
+north branch and the groups' branches, which share only the trunk (row
+C5).
 
-The whole runs of revision A at 900 MHz were made on the trial build of
-commit 1b487c0 without ``--record``. mlse_window_900mhz-A and
-mlse_group_900mhz-A ended SIGNOFF PASS (29 checks each) on the partitions,
-which are release 2.0's. mlse_slice_900mhz-A passed 30 checks and failed
-two:
+6 Sign-off runs
+===============
+
+``make signoff`` gave SIGNOFF PASS in ten of its twelve whole runs, and
+every project check passed on both outlines at both grades. The 800 MHz
+tops, mlse_slice-A and mlse_slice-B, passed 30 checks each and failed
+goals and record on two rows of signoff/pending alone, which the trial
+builds had needed and which nothing failed under any more:
 
 ::
 
-    FAIL  goals        7 of 8 items passed
-            fail power_mw: 118.97 (at most 118.82)
-    FAIL  record       17 of 19 items passed
-            fail cell_area_um2: 1118.4, recorded as 1213.6 (within 24.3)
-            fail setup_slack_ns: 0.12475, recorded as 0.045191 (within 0.0222)
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail pending/power_mw: nothing fails under the pending row mlse_slice:goals:power_mw: remove the row
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row mlse_slice:record: remove the row
 
-Setup reads +124.8 ps at SS (release 2.1's top: +59.4 ps) and hold +8.2 ps
-at FF. The record check compares with runs/signoff.csv, which holds release
-2.1's runs until a clean make signoff records release 2.2's. The power goal
-misses by 0.15 mW. The final top of A holds 13 BUFx12 of the trunk and
-branch roots, 25 BUFx12 balance stages on clk and 11 on axi_clk, which
-switch every cycle, against about 1,340 fewer hold buffers, which switch
-with data. The top's clock power was not split out with make power-units,
-so how the two compare was not measured.
+The 900 MHz configurations carry their own names, so the rows did not
+reach them. The rows were removed (commit 0080dee), which changes no
+layout input, and ``make release`` then ran on the same layouts and
+figures.
 
-7 Not run or not finished
-=========================
+7 Not run or open
+=================
 
-* No clean make signoff of release 2.2 and no make release. Revision B and
-  the 800 MHz grade had no whole run.
-* Flat timing, make clock-skew, scan shift, the reset check on the routed
-  netlists and the power runs were not run on these layouts.
-* Revision B's part of the loop measurement was not made; the hold need
-  before repair is given on placement estimates only.
-* The balance is made at the clock stage on placement estimates and is not
-  measured again on extracted wires, and the window former's lead is a
-  fixed 15 ps that the coarse stages deliver as 8.7 ps in A and 1.2 ps in B
-  (rows C1 to C3).
+* axi_clk's string of delay stages scales more from FF to SS than the
+  branches, so it comes 16 to 20 ps before the top's clk registers at FF
+  while it meets the north branch at SS (row C4).
+* Paths between the north branch and the groups' branches share only the
+  trunk root, and the hold buffers between top registers rose (row C5).
+  The hold need per pair of branches was not reported.
+* The trunk's slew at the crossing wire is not bounded (row C7), and gates
+  behind a gate get no tree of their own (row C8).
+* The balance takes each partition's register mean as the middle of its
+  view's shortest and longest clock path at the pin's transition. At SS
+  that reads the partitions 9 to 13 ps later than the flat means of their
+  registers, so the top's registers come that much after the groups in
+  make clock-skew (-1.0 to -16.9 ps at SS).
+* Revision A's flat setup at 900 MHz is +20.8 ps, on the groups'
+  branch-metric path (section 1), which the top cannot reach.
+* The route stage's trim swaps threshold voltage only. Where a name's
+  stages all reach RVT, as the north branch of A did, the rest stays.

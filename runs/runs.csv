@@ -120,3 +120,7 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,1b487c0,mlse_slice,final-900mhz,102.6,0,8.6,0,0,1118
 2026-12-24,1b487c0,mlse_slice,revB-groute-900mhz,54.4,0,12.1,0,,1107
 2026-12-24,1b487c0,mlse_slice,revB-final-900mhz,101.7,0,8.3,0,0,1107
+2026-12-24,a13f087,mlse_slice,groute-900mhz,75.9,0,7.3,0,,1050
+2026-12-24,a13f087,mlse_slice,final-900mhz,82.7,0,9.4,0,0,1071
+2026-12-24,a13f087,mlse_slice,revB-groute-900mhz,29.9,0,12.1,0,,1095
+2026-12-24,a13f087,mlse_slice,revB-final-900mhz,115.7,0,4.6,0,0,1095
