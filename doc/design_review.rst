@@ -316,12 +316,12 @@ they showed.
 | V1  | The window former's 640 ps on in_* counts    | serious  | None in release 2.0, since the slice's in_*  | in_* paths of the top's whole   |
 |     | from its own registers' mean, the slice's    |          | paths are timed whole in the top's runs      | runs at both grades; make flat- |
 |     | 560 ps from the top's. In revision A the     |          | through the window former's view (+114.7 ps  | timing                          |
-|     | window former is clocked 43.7 ps before the  |          | in A) and in flat timing, and a new budget   |                                 |
-|     | top at SS, so the top's part of in_data[64]  |          | would need a new layout of both outlines.    |                                 |
-|     | is 80 + 137.6 - 114.7 = 102.9 ps (in_valid   |          | The window former keeps over 130 ps on in_*  |                                 |
-|     | 121.4 ps) against the 80 ps kept. A window   |          | alone. The next layout change raises its     |                                 |
-|     | former closed exactly to its budget would    |          | budget by the lead that the skew check       |                                 |
-|     | fail at the slice's pins.                    |          | allows.                                      |                                 |
+|     | window former is clocked 43.7 ps before the  |          | in A) and in flat timing. Closed in release  |                                 |
+|     | top at SS, so the top's part of in_data[64]  |          | 2.2: the window former takes no lead (row    |                                 |
+|     | is 80 + 137.6 - 114.7 = 102.9 ps (in_valid   |          | I3), and the top's part of every in_* path   |                                 |
+|     | 121.4 ps) against the 80 ps kept. A window   |          | is at most 59.3 ps in A and 69.2 ps in B at  |                                 |
+|     | former closed exactly to its budget would    |          | 900 MHz.                                     |                                 |
+|     | fail at the slice's pins.                    |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | V2  | The skew bound is derived from sign-off's    | minor    | The specification names flat timing as the   | make flat-timing of both        |
 |     | rule for registers within one level, which   |          | proof of every boundary path and the skew    | outlines at both grades         |
@@ -484,32 +484,39 @@ wires, axi_clk against the north branch at SS and FF, the hold of paths
 between branches and the scan junctions through them (rows C1 to C8). The
 reader did not have the route stages, the port constraints or the scan
 chain order, and did not check the view lookups against the views, power,
-cell counts or the deepest latency. The table below lists the faults.
-Rows whose fix reads open were not mended in this release's trial build,
-and their figures are in run 2026-12-24-clock-tree.
+cell counts or the deepest latency. The table below lists the faults with
+the fix that release 2.2 carries, and the figures are those of the
+release build (run 2026-12-24-clock-tree, section 4).
 
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
 +======+==============================================+==========+==============================================+=================================+
-| I1   | axi_clk enters at the north pin and clk at   | serious  | The crossing keeps both trees. axi_clk is    | census of the final tops; flat  |
-|      | the south, so a crossing path shares no      |          | strung with the branches' BUFx12 and         | hold at FF (not yet run on 2.2) |
-|      | clock cell in the slice and OCV acts on both |          | balanced to the north branch, whose          |                                 |
-|      | whole trees. A top at 520 ps needs about 58  |          | registers it exchanges data with. Targets    |                                 |
-|      | ps of hold at FF against 69 ps in 2.1, a     |          | are set per census class.                    |                                 |
-|      | sixth fewer buffers. A BUFx4 chain scales    |          |                                              |                                 |
+| I1   | axi_clk enters at the north pin and clk at   | serious  | The crossing keeps both trees. axi_clk is    | census of the final tops; make  |
+|      | the south, so a crossing path shares no      |          | strung with the branches' balance stages     | flat-timing, hold at FF         |
+|      | clock cell in the slice and OCV acts on both |          | along the north channel, balanced to the     |                                 |
+|      | whole trees. A top at 520 ps needs about 58  |          | north branch at SS and trimmed again on      |                                 |
+|      | ps of hold at FF against 69 ps in 2.1, a     |          | extracted wires. Targets are set per census  |                                 |
+|      | sixth fewer buffers. A BUFx4 chain scales    |          | class.                                       |                                 |
 |      | 1.93 from FF to SS against 1.73 for the clk  |          |                                              |                                 |
 |      | trunk.                                       |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| I2   | In B a group's internal tree is 277.2 to     | serious  | The clock stage balances each partition's    | clock_structure report of the   |
-|      | 295.6 ps and the window former's 245.3 to    |          | pin arrival plus its view's mean internal    | clock stage; make clock-skew    |
-|      | 255.7 ps at SS. Pins reached together leave  |          | latency at the pin's transition, not the pin | (not yet run on 2.2)            |
+| I2   | In B a group's internal tree is 277.2 to     | serious  | The clock stage balances each partition's    | clock_structure and clock_trim  |
+|      | 295.6 ps and the window former's 245.3 to    |          | pin arrival plus its view's mean internal    | reports; make clock-skew at     |
+|      | 255.7 ps at SS. Pins reached together leave  |          | latency at the pin's transition, not the pin | both grades                     |
 |      | the partitions about 38 ps apart.            |          | arrival.                                     |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| I3   | The top's part of in_valid is 121.4 ps at a  | serious  | The lead is a setting of the clock stage (15 | make flat-timing (not yet run   |
-|      | 43.7 ps lead, so V1 closes only below a lead |          | ps), to be chosen from flat timing of both   | on 2.2)                         |
-|      | of 2.3 ps, while the window-to-group         |          | path sets. V1 stays listed.                  |                                 |
-|      | channels need a lead of about 9 ps to keep   |          |                                              |                                 |
-|      | +20 ps.                                      |          |                                              |                                 |
+| I3   | The top's part of in_valid is 121.4 ps at a  | serious  | The window former takes no lead. With a lead | make flat-timing; in_* paths of |
+|      | 43.7 ps lead, so V1 closes only below a lead |          | of 15 ps its channels to the groups kept     | the top's whole runs            |
+|      | of 2.3 ps, while the window-to-group         |          | over 470 ps of setup but only 33 ps of hold  |                                 |
+|      | channels need a lead of about 9 ps to keep   |          | at FF in B, and the skew check read it 26.8  |                                 |
+|      | +20 ps.                                      |          | ps before the top. With none, flat timing    |                                 |
+|      |                                              |          | keeps over 145 ps of setup on the west       |                                 |
+|      |                                              |          | inputs and over 470 ps on the channels, and  |                                 |
+|      |                                              |          | over 44 ps of hold at FF on the channels, at |                                 |
+|      |                                              |          | 900 MHz. The top's part of every in_* path   |                                 |
+|      |                                              |          | is within the 80 ps kept (59.3 ps in A, 69.2 |                                 |
+|      |                                              |          | ps in B), so V1 closes (run                  |                                 |
+|      |                                              |          | 2026-12-24-clock-tree, section 4).           |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | I4   | A group's add-compare-select loop reads      | serious  | The cause was found in the parasitics: the   | run 2026-12-24-clock-tree,      |
 |      | +20.8 ps flat against +32.2 ps in the        |          | group alone under its own constraints with   | section 1                       |
@@ -519,48 +526,51 @@ and their figures are in run 2026-12-24-clock-tree.
 |      |                                              |          | transition moves the arrivals, not the       |                                 |
 |      |                                              |          | slack. Nothing in the top mends it.          |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| I5   | Three top clk chains cannot each stay in one | minor    | Chains stay stitched by place. Each crossing | scan shift and hold in shift    |
-|      | branch. The east strip's registers lie on    |          | between branches is a junction whose shift   | mode of the whole runs (not yet |
-|      | four group branches and the chain crosses    |          | hold is to be counted.                       | run on 2.2)                     |
-|      | between them.                                |          |                                              |                                 |
+| I5   | Three top clk chains cannot each stay in one | minor    | The chains are stitched again after the tree | clock_structure report; census; |
+|      | branch. The east strip's registers lie on    |          | by branch and by leaf, the latest leaf       | make scan-shift-all; hold in    |
+|      | four group branches and the chain crosses    |          | first, and the clock stage reports each      | shift mode of the whole runs    |
+|      | between them.                                |          | chain's links to a later leaf: one in A      |                                 |
+|      |                                              |          | (15.5 ps at FF) and two in B (6.5 ps at      |                                 |
+|      |                                              |          | most), against hundreds before.              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C1   | Balance stages are whole BUFx12 (about 29 ps | serious  | Open. A trim below one stage (a smaller last | clock_structure report; make    |
-|      | at SS, 15.5 ps at FF), and a stage is added  |          | cell or the last stage's wire) and a stage   | clock-skew                      |
-|      | where the rest exceeds half a stage. Means   |          | that fails above 20 ps at either corner.     |                                 |
-|      | end up to 14 ps over the target and the      |          |                                              |                                 |
-|      | spread of the clk register means at the      |          |                                              |                                 |
+| C1   | Balance stages are whole BUFx12 (about 29 ps | serious  | Mended. The stages are BUFx2 in LVT (about   | clock_structure and clock_trim  |
+|      | at SS, 15.5 ps at FF), and a stage is added  |          | 18 ps at SS), added one a round, and trimmed | reports; make clock-skew        |
+|      | where the rest exceeds half a stage. Means   |          | by swaps to SLVT or RVT to within 3 ps of    |                                 |
+|      | end up to 14 ps over the target and the      |          | the target where the stages allow, within 5  |                                 |
+|      | spread of the clk register means at the      |          | ps after the route stage.                    |                                 |
 |      | clock stage is 24.8 ps at SS in A and 25.5   |          |                                              |                                 |
 |      | ps in B.                                     |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C2   | The window former's lead is fixed at 15 ps   | serious  | Open. The lead is to be taken from flat      | make flat-timing                |
-|      | and is delivered as 8.7 ps in A and 1.2 ps   |          | timing and trimmed as in C1.                 |                                 |
-|      | in B, since the coarse stages of C1 decide   |          |                                              |                                 |
+| C2   | The window former's lead is fixed at 15 ps   | serious  | Mended: the lead is now none (I3), and the   | clock_trim report; make         |
+|      | and is delivered as 8.7 ps in A and 1.2 ps   |          | route stage's trim brings the window former  | flat-timing; make clock-skew    |
+|      | in B, since the coarse stages of C1 decide   |          | within 5 ps of the target in both outlines.  |                                 |
 |      | it.                                          |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C3   | The clock stage balances on placement        | serious  | Partly mended: the groups' branches lead by  | census at the clock stage and   |
-|      | estimates of every clock wire as single-     |          | 15 ps at the clock stage, which took the     | the final top; run              |
-|      | width M5, while the trunk is routed double-  |          | class to 258 (A) and 190 (B). A balance on   | 2026-12-24-clock-tree, trial 6  |
-|      | width on M6 and M7. Routing then moves the   |          | global-route or extracted wires is still     |                                 |
-|      | groups' branches against their groups, and   |          | open.                                        |                                 |
-|      | no later stage balances again. At the final  |          |                                              |                                 |
-|      | top of A the partition-output class rose     |          |                                              |                                 |
+| C3   | The clock stage balances on placement        | serious  | Mended. The route stage measures the means   | clock_trim report of the route  |
+|      | estimates of every clock wire as single-     |          | on extracted wires and trims the stages      | stage; census; make clock-skew  |
+|      | width M5, while the trunk is routed double-  |          | again by flavor swaps, which move no cell    |                                 |
+|      | width on M6 and M7. Routing then moves the   |          | and no wire, ahead of the repair on those    |                                 |
+|      | groups' branches against their groups, and   |          | wires. The estimate differed by up to 40 ps  |                                 |
+|      | no later stage balances again. At the final  |          | on the north branch and axi_clk, and         |                                 |
+|      | top of A the partition-output class rose     |          | set_wire_rc could not correct it.            |                                 |
 |      | from 16 buffers at the clock stage to 401.   |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Open. A tree whose top repeats the north     | census (AXI crossing 181 in A,  |
-|      | at SS and 18.6 ps early at FF in A against   |          | branch's cells and wire, balanced at SS and  | 240 in B at the final tops)     |
-|      | the north branch. About 11 to 13 BUFx12      |          | FF.                                          |                                 |
-|      | stand in series at its root, the form that   |          |                                              |                                 |
-|      | I1 asked to avoid.                           |          |                                              |                                 |
+| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Partly mended. axi_clk's stages are trimmed  | make clock-skew (axi_clk line); |
+|      | at SS and 18.6 ps early at FF in A against   |          | on extracted wires to within 3 ps of the     | census (AXI crossing)           |
+|      | the north branch. About 11 to 13 BUFx12      |          | north branch at SS, but the string of small  |                                 |
+|      | stand in series at its root, the form that   |          | stages scales more from FF to SS than the    |                                 |
+|      | I1 asked to avoid.                           |          | branches, so axi_clk comes 16 to 20 ps       |                                 |
+|      |                                              |          | before the top's clk registers at FF.        |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 159 in A, |
-|      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 301 in B at the final tops)     |
-|      | root, so about 25 ps of OCV acts on their    |          | branches on the one that shortens their      |                                 |
+| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 93 in A,  |
+|      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 346 in B at the final tops of   |
+|      | root, so about 25 ps of OCV acts on their    |          | branches on the one that shortens their      | release 2.2)                    |
 |      | hold at FF.                                  |          | unshared clock.                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C6   | The scan class is 174 buffers in A at the    | serious  | Open. Order the chains by branch arrival at  | census; scan shift              |
-|      | clock stage against the target of 170, and   |          | FF and count each junction's shift hold.     |                                 |
-|      | 439 at the final top, 265 of them on 1,015   |          |                                              |                                 |
-|      | links inside the north branch, whose tree    |          |                                              |                                 |
+| C6   | The scan class is 174 buffers in A at the    | serious  | Mended. The chains are stitched again in     | census; make scan-shift-all     |
+|      | clock stage against the target of 170, and   |          | clock order (I5), which took the class to 10 |                                 |
+|      | 439 at the final top, 265 of them on 1,015   |          | in A and 6 in B at the final tops of release |                                 |
+|      | links inside the north branch, whose tree    |          | 2.2 (2.1: 339 and 327).                      |                                 |
 |      | has 49.7 ps of skew. Junctions between group |          |                                              |                                 |
 |      | branches need up to 36 ps at FF.             |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

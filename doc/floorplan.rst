@@ -418,18 +418,37 @@ the north strip's registers on the north branch, which leaves the trunk
 at the window former's tap because most of their partition traffic is with
 the window former. The unshared clock of a path between a partition and
 the registers of its branch is then the partition's own tree and the
-branch, about 265 ps a side at SS in place of 330 ps and more. Every
-partition's register mean (pin arrival plus the middle of the view's
+branch, about 265 ps a side at SS in place of 330 ps and more.
+
+Every partition's register mean (pin arrival plus the middle of the view's
 clock tree paths at the pin's transition) and every branch's mean are
-brought to the latest at SS with BUFx12 stages in front of the pin or the
-branch root. The window former is given a lead of 15 ps, which its west
-inputs and its channels to the groups share (design review, row I3).
-axi_clk gets BUFx12 stages strung 8 um apart along the north channel until
-its registers meet the north branch at SS. The register means that this
-gives are in run 2026-12-24-clock-tree, about 485 to 510 ps at SS against
-about 640 ps in release 2.1. The balance rests on placement estimates and
-whole stages of about 29 ps, and is not measured again after routing
-(design review, rows C1 to C4).
+brought to the latest group's mean at SS by delay stages in front of the
+pin or the branch root, one stage a round until the rest is under half a
+stage. The window former takes no lead (design review, row I3), and the
+groups' branches lead by 15 ps, because their capture registers take
+``dec_data`` through a wire alone. axi_clk gets stages strung 8 um apart along the
+north channel until its registers meet the north branch. The stages are
+BUFx2, which gives the most delay for its internal power, in LVT. Each
+can be swapped to SLVT or RVT on the same footprint, 3 to 4 ps faster or
+6 to 7 ps slower at SS, and the clock stage trims every mean by such swaps
+to within 3 ps of its target where the stages allow. The leaves behind the
+clock gates are set back to the tree's BUFx12 in RVT, since the builder
+picked BUFx12f in SLVT for them, which cost 0.07 mW. The top's chains are
+then stitched again by branch and by leaf, the latest leaf first, so that
+a link's capture clock is never later than its launch clock but at the
+junctions between branches.
+
+The route stage measures the means again on the extracted wires and trims
+them once more by the same swaps, before the repair on those wires. No
+cell moves and no wire changes. The trim is needed because the placement
+estimate of the long leaf wires of the north strip and of the axi_clk
+string differed from extraction by up to 35 ps in the trial layouts (run
+2026-12-24-clock-tree). After the trim every branch and the window former
+lie within 5 ps of their targets at SS in both outlines, axi_clk within 3
+ps of the north branch, and the four groups, which take no stages, within
+14 ps of each other. The levels' mean insertion delays come to 472 to 489
+ps at SS in flat timing (make clock-skew), against about 600 to 690 ps in
+release 2.1.
 
 8 Timing repair
 ===============

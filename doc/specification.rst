@@ -397,7 +397,7 @@ partitions' clock pins, and every register of the top hangs on a branch
 that leaves the trunk at the partition it exchanges data with, so that the
 clock paths of a partition-to-top path part only at that partition's tap.
 Every partition's registers and every branch are balanced to one mean
-insertion delay at SS, about 490 to 510 ps from the pin in release 2.2
+insertion delay at SS, about 470 to 490 ps from the pin in release 2.2
 (floorplan description, section 7). ``axi_clk`` shares no clock cell with
 ``clk`` inside the slice and is balanced to the registers of the north
 branch, with which it exchanges data.
@@ -688,8 +688,11 @@ margins that resulted.
 Three budgets were found to rest on spare slack rather than on their
 derivation (design review, section 6). The window former's 80 ps for the
 top's west port buffers must also cover its clock's lead over the top's
-registers (up to 43.7 ps at SS in revision A), and the top's wire between
-two partitions takes up to 191 ps against the 150 ps of section 9.1. The
+registers (up to 43.7 ps at SS in revision A, release 2.0), and the top's
+wire between two partitions takes up to 191 ps against the 150 ps of
+section 9.1. From release 2.2 the window former takes no lead, and the
+top's part of every in_* path is 59.3 ps (A) and 69.2 ps (B) at most, within
+the 80 ps (run record 2026-12-24-clock-tree, section 4). The
 slice's ports and every channel are timed whole in the top's sign-off
 runs and in flat timing, which are the proof. The clock skew check
 guards the means of the levels against the bound above.
