@@ -62,71 +62,71 @@ mlse_group_900mhz-B,wire_length_um,109653
 mlse_slice-A,bench_cycles,14729
 mlse_slice-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice-A,bench_latency_cycles,290
-mlse_slice-A,cell_area_um2,1213.57
+mlse_slice-A,cell_area_um2,1070.96
 mlse_slice-A,core_area_um2,56202.9
 mlse_slice-A,die_area_um2,56373.6
 mlse_slice-A,excepted_endpoints,2
 mlse_slice-A,exceptions,8
-mlse_slice-A,hold_slack_ns,0.009656
+mlse_slice-A,hold_slack_ns,0.007705
 mlse_slice-A,latency_spread_cycles,0
 mlse_slice-A,max_delays_ns,1.25
 mlse_slice-A,period_ns,1.25
-mlse_slice-A,power_mw,105.963
-mlse_slice-A,setup_slack_ns,0.184191
-mlse_slice-A,synth_cells,5319
-mlse_slice-A,timed_endpoints,7419
-mlse_slice-A,wire_length_um,80681.2
+mlse_slice-A,power_mw,105.934
+mlse_slice-A,setup_slack_ns,0.226185
+mlse_slice-A,synth_cells,5363
+mlse_slice-A,timed_endpoints,7435
+mlse_slice-A,wire_length_um,85999.9
 mlse_slice-B,bench_cycles,14729
 mlse_slice-B,bench_lane_decisions_per_kcycle,6000
 mlse_slice-B,bench_latency_cycles,290
-mlse_slice-B,cell_area_um2,1204.91
+mlse_slice-B,cell_area_um2,1094.99
 mlse_slice-B,core_area_um2,51698.6
 mlse_slice-B,die_area_um2,51841.8
 mlse_slice-B,excepted_endpoints,2
 mlse_slice-B,exceptions,8
-mlse_slice-B,hold_slack_ns,0.012376
+mlse_slice-B,hold_slack_ns,0.007033
 mlse_slice-B,latency_spread_cycles,0
 mlse_slice-B,max_delays_ns,1.25
 mlse_slice-B,period_ns,1.25
-mlse_slice-B,power_mw,106.223
-mlse_slice-B,setup_slack_ns,0.202035
-mlse_slice-B,synth_cells,5319
-mlse_slice-B,timed_endpoints,7419
-mlse_slice-B,wire_length_um,76736.3
+mlse_slice-B,power_mw,106.205
+mlse_slice-B,setup_slack_ns,0.254705
+mlse_slice-B,synth_cells,5363
+mlse_slice-B,timed_endpoints,7435
+mlse_slice-B,wire_length_um,82323.9
 mlse_slice_900mhz-A,bench_cycles,14729
 mlse_slice_900mhz-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice_900mhz-A,bench_latency_cycles,290
-mlse_slice_900mhz-A,cell_area_um2,1213.57
+mlse_slice_900mhz-A,cell_area_um2,1070.96
 mlse_slice_900mhz-A,core_area_um2,56202.9
 mlse_slice_900mhz-A,die_area_um2,56373.6
 mlse_slice_900mhz-A,excepted_endpoints,2
 mlse_slice_900mhz-A,exceptions,8
-mlse_slice_900mhz-A,hold_slack_ns,0.009656
+mlse_slice_900mhz-A,hold_slack_ns,0.007705
 mlse_slice_900mhz-A,latency_spread_cycles,0
 mlse_slice_900mhz-A,max_delays_ns,1.111
 mlse_slice_900mhz-A,period_ns,1.111
-mlse_slice_900mhz-A,power_mw,118.813
-mlse_slice_900mhz-A,setup_slack_ns,0.045191
-mlse_slice_900mhz-A,synth_cells,5319
-mlse_slice_900mhz-A,timed_endpoints,7419
-mlse_slice_900mhz-A,wire_length_um,80681.2
+mlse_slice_900mhz-A,power_mw,118.779
+mlse_slice_900mhz-A,setup_slack_ns,0.087184
+mlse_slice_900mhz-A,synth_cells,5363
+mlse_slice_900mhz-A,timed_endpoints,7435
+mlse_slice_900mhz-A,wire_length_um,85999.9
 mlse_slice_900mhz-B,bench_cycles,14729
 mlse_slice_900mhz-B,bench_lane_decisions_per_kcycle,6000
 mlse_slice_900mhz-B,bench_latency_cycles,290
-mlse_slice_900mhz-B,cell_area_um2,1204.91
+mlse_slice_900mhz-B,cell_area_um2,1094.99
 mlse_slice_900mhz-B,core_area_um2,51698.6
 mlse_slice_900mhz-B,die_area_um2,51841.8
 mlse_slice_900mhz-B,excepted_endpoints,2
 mlse_slice_900mhz-B,exceptions,8
-mlse_slice_900mhz-B,hold_slack_ns,0.012376
+mlse_slice_900mhz-B,hold_slack_ns,0.007033
 mlse_slice_900mhz-B,latency_spread_cycles,0
 mlse_slice_900mhz-B,max_delays_ns,1.111
 mlse_slice_900mhz-B,period_ns,1.111
-mlse_slice_900mhz-B,power_mw,119.102
-mlse_slice_900mhz-B,setup_slack_ns,0.063035
-mlse_slice_900mhz-B,synth_cells,5319
-mlse_slice_900mhz-B,timed_endpoints,7419
-mlse_slice_900mhz-B,wire_length_um,76736.3
+mlse_slice_900mhz-B,power_mw,119.082
+mlse_slice_900mhz-B,setup_slack_ns,0.115705
+mlse_slice_900mhz-B,synth_cells,5363
+mlse_slice_900mhz-B,timed_endpoints,7435
+mlse_slice_900mhz-B,wire_length_um,82323.9
 mlse_slice_eco-A,bench_cycles,14729
 mlse_slice_eco-A,bench_lane_decisions_per_kcycle,6000
 mlse_slice_eco-A,bench_latency_cycles,290
