@@ -122,40 +122,43 @@ hand-off netlists and SPEF with propagated clocks, from the clock pin to
 the registers' clock pins. It runs at each grade, and its runs at 900 and
 800 MHz (clock_skew_900mhz and clock_skew_800mhz under build/checks, and
 under build/checks-B for revision B) report the same insertion delays,
-since both grades time the one layout. The table below gives those of the
-900 MHz runs (ps). The groups row takes all four instances.
+since both grades time the one layout. The table below gives those of
+release 2.2's 900 MHz runs (ps). The groups row takes all four instances.
 
 ======  =======  =============  ======  =====================  =====================
 Corner  Clock    Registers      Count   A: min / mean / max    B: min / mean / max
 ======  =======  =============  ======  =====================  =====================
-SS      clk      top            1,342   618.2 / 640.4 / 652.8  558.5 / 579.3 / 594.4
-SS      clk      groups         12,852  597.8 / 612.2 / 648.3  550.7 / 572.6 / 600.5
-SS      clk      window former  3,434   582.9 / 596.6 / 626.7  537.9 / 547.0 / 574.0
-SS      axi_clk  top            86      683.8 / 685.2 / 686.2  619.0 / 620.6 / 621.9
-TT      clk      top            1,342   454.0 / 470.6 / 485.3  404.5 / 420.1 / 432.3
-TT      clk      groups         12,852  437.0 / 449.2 / 475.6  399.5 / 417.7 / 436.9
-TT      clk      window former  3,434   431.2 / 442.0 / 463.5  391.4 / 399.8 / 418.4
-TT      axi_clk  top            86      474.6 / 475.7 / 476.7  429.4 / 430.7 / 431.3
-FF      clk      top            1,342   357.0 / 370.8 / 386.8  315.5 / 328.1 / 342.5
-FF      clk      groups         12,852  342.3 / 353.3 / 374.4  311.4 / 327.5 / 342.4
-FF      clk      window former  3,434   338.8 / 351.3 / 368.2  306.9 / 314.9 / 329.1
-FF      axi_clk  top            86      354.6 / 355.9 / 356.9  320.8 / 322.1 / 322.9
+SS      clk      top            1,346   452.1 / 488.6 / 522.2  448.2 / 481.7 / 515.0
+SS      clk      groups         12,852  460.4 / 478.4 / 516.0  452.9 / 473.9 / 502.3
+SS      clk      window former  3,434   474.0 / 487.7 / 517.8  465.9 / 475.0 / 501.9
+SS      axi_clk  top            86      486.8 / 488.7 / 489.6  483.5 / 485.6 / 486.3
+TT      clk      top            1,346   322.2 / 349.6 / 375.4  320.9 / 344.5 / 369.6
+TT      clk      groups         12,852  331.3 / 347.1 / 374.0  326.2 / 343.3 / 362.7
+TT      clk      window former  3,434   338.1 / 348.9 / 370.4  328.4 / 336.8 / 355.4
+TT      axi_clk  top            86      334.4 / 336.2 / 337.2  333.1 / 334.9 / 335.7
+FF      clk      top            1,346   247.0 / 269.5 / 291.1  246.7 / 264.8 / 284.5
+FF      clk      groups         12,852  256.5 / 270.9 / 292.0  252.8 / 267.7 / 282.9
+FF      clk      window former  3,434   256.9 / 269.4 / 286.4  250.2 / 258.1 / 272.4
+FF      axi_clk  top            86      247.6 / 249.5 / 250.5  247.3 / 249.0 / 249.9
 ======  =======  =============  ======  =====================  =====================
+
+The chip's tree should balance the slices on these figures at the
+``clk`` and ``axi_clk`` pins, by the revision that it carries. The two
+X (the window former at SS),
+against 64.6 ps in release 2.1, whose top was about 150 ps deeper. Inside
+the slice one trunk carries ``clk`` to the five partitions and to branches
+of the top's registers beside them, balanced by delay stages that the
+route stage trims on extracted wires (floorplan description, section 7).
 
 The check holds each partition's mean within a bound that it derives from
 the ``clk`` period, 47.6 ps at 900 MHz and 54.5 ps at 800 MHz. It passes
-at both grades in both outlines, with differences from -43.7 to -10.5 ps
-(A) and -32.3 to +5.5 ps (B). The closest to the bound is revision A's
-window former at SS, at -43.7 ps, and -44.5 ps on release 2.1's changed
-top, whose four new registers moved the top's mean. In release 2.0 no partition has a delay
-buffer in front of its clock pin in either outline, as the top's tree
-builder logs (build/mlse_slice/logs/cts.log and
-build/revB/mlse_slice/logs/cts.log) report 0 buffers for every partition.
-The top's ``axi_clk`` mean lies 44.8, 5.1 and -14.8 ps after its ``clk``
-mean at SS, TT and FF in revision A, and 41.3, 10.6 and -6.0 ps after it
-in revision B. The revisions' means differ by up to 64.6 ps (the top's
-``axi_clk`` registers at SS, earlier in B), so the chip's tree should be
-balanced on the figures of the revision it carries.
+at both grades in both outlines, with differences from -16.9 to +8.4 ps
+(A) and -13.5 to +9.2 ps (B) over the three corners, within the 20 ps
+that release 2.2 set itself. The top's ``axi_clk`` mean lies 0.1, -13.4
+and -20.0 ps after its ``clk`` mean at SS, TT and FF in revision A, and
+3.9, -9.6 and -15.8 ps after it in revision B, since the string of small
+delay stages on ``axi_clk`` scales more from FF to SS than the ``clk``
+branches (design review, row C4).
 
 2.3 Port budgets
 ----------------
@@ -233,8 +236,8 @@ top.
 3.2 Drop and power
 ------------------
 
-The table gives the figures of the sign-off runs of commit 71430c7 at
-both grades, those named _900mhz at 900 MHz and the others at 800 MHz.
+The table gives the figures of release 2.2's sign-off runs (build of
+commit a13f087) at both grades, those named _900mhz at 900 MHz and the others at 800 MHz.
 Power is that of the run test=workload in functional mode at TT, with
 ``clk`` at the grade's period (power_mw rows of runs/signoff.csv), against
 the goal of the level at that grade. Drop is static, as a share of the
@@ -247,20 +250,20 @@ mlse_group_900mhz-A   18.69              19.6               0.23%              0
 mlse_group_900mhz-B   18.76              19.6               0.22%              0.23%              1%
 mlse_window_900mhz-A  41.86              44.3               0.17%              0.16%              1%
 mlse_window_900mhz-B  41.80              44.3               0.17%              0.17%              1%
-mlse_slice_900mhz-A   118.81             125                0.96%              1.08%              2%
-mlse_slice_900mhz-B   119.10             125                1.05%              1.18%              2%
+mlse_slice_900mhz-A   118.78             125                0.96%              1.08%              2%
+mlse_slice_900mhz-B   119.08             125                1.05%              1.18%              2%
 mlse_group-A          16.67              26.537             0.20%              0.20%              1%
 mlse_group-B          16.73              26.537             0.20%              0.20%              1%
 mlse_window-A         37.35              62.854             0.15%              0.14%              1%
 mlse_window-B         37.30              62.854             0.15%              0.15%              1%
-mlse_slice-A          105.96             154                0.85%              0.97%              2%
-mlse_slice-B          106.22             154                0.94%              1.05%              2%
+mlse_slice-A          105.93             154                0.85%              0.97%              2%
+mlse_slice-B          106.21             154                0.94%              1.05%              2%
 ====================  =================  =================  =================  =================  =====
 
 Every run meets its power goal and its drop limit. The top's power is the
 whole slice's and counts each partition at its own run's power of the same
-grade and outline (116.62 of 118.81 mW in A and 116.84 of 119.10 mW in B
-at 900 MHz, 104.01 of 105.96 mW in A and 104.21 of 106.22 mW in B at
+grade and outline (116.62 of 118.78 mW in A and 116.84 of 119.08 mW in B
+at 900 MHz, 104.01 of 105.93 mW in A and 104.21 of 106.21 mW in B at
 800 MHz). At 800 MHz release 1.2 drew 105.80 mW (A) and 105.53 mW (B). The
 top's worst drop lies over u_group2 on VDD and over u_group3 on VSS, at
 (144.996, 76.366) and (144.996, 23.374) um in A and at (144.996, 69.406)
@@ -273,22 +276,22 @@ activity comes from a run without cell delays, so these figures are
 estimates without glitch power.
 
 The workload idles the detector in about 38% of its cycles. At sustained
-traffic, over the workload's steady stretch alone (rising edges 2791 to
-11331 of ``clk``, ``make power-sustained``), release 2.1's slice draws the
-figures below (mW, with the slice's power over the whole workload for
-comparison), from the release build of commit f7b3d81 with the
-configurations signoff/NAME_sustained.toml and NAME_900mhz_sustained.toml
-(the top's as mlse_slice_eco). Release 2.0's slice drew 145.68 and 129.86
-mW in revision A. These runs are records beside the sign-off, and the
-power goals stay on the whole workload.
+traffic, over the workload's steady stretch alone (``make
+power-sustained``, configurations signoff/NAME_sustained.toml and
+NAME_900mhz_sustained.toml), release 2.2's slice draws the figures below
+(mW, with the slice's power over the whole workload for comparison), from
+the release build of commit a13f087. Release 2.1's slice drew 145.69 and
+129.87 mW in revision A and 146.10 and 130.24 mW in B. These runs are
+records beside the sign-off, and the power goals stay on the whole
+workload.
 
 =====  ========  ==============  ========  =============  ========
 Grade  Revision  Slice           Group     Window former  Workload
 =====  ========  ==============  ========  =============  ========
-900    A         145.69          22.78     51.76          118.82
-900    B         146.10          22.88     51.68          119.11
-800    A         129.87          20.30     46.16          105.97
-800    B         130.24          20.39     46.09          106.23
+900    A         145.60          22.78     51.76          118.78
+900    B         146.03          22.88     51.68          119.08
+800    A         129.80          20.30     46.16          105.93
+800    B         130.18          20.39     46.09          106.21
 =====  ========  ==============  ========  =============  ========
 
 4 Resets and test
@@ -318,26 +321,28 @@ axi_rst_n  north  Synchronous to ``axi_clk``, active low, by the AXI rule for AR
 4.2 Scan chains
 ---------------
 
-Scan flops are stitched by place within each level, and no chain mixes the
-clocks (specification, section 8). SDFH flops have only an inverted output,
-so the data inverts at every stage and a chain of odd length returns its
-pattern inverted at ``scan_out``. Lengths are those that the scan shift
-check traced in the final netlists of release 2.1 and are the same in both
-revisions. Release 2.1's change put its four GRAY registers in the top's
-first ``clk`` chain, ahead of each lane's ``mu_q[0]``, which took that chain
-from 446 to 450 flops and kept its polarity.
+Scan flops are stitched by place within each partition, and no chain mixes
+the clocks (specification, section 8). From release 2.2 the top's chains
+are stitched again after its clock tree, by branch and by leaf with the
+latest leaf first, so that a link's capture clock is not later than its
+launch clock except at one or two junctions a chain (floorplan
+description, section 7). SDFH flops have only an inverted output, so the
+data inverts at every stage and a chain of odd length returns its pattern
+inverted at ``scan_out``. Lengths are those that the scan shift check
+traced in the final netlists of release 2.2 and are the same in both
+revisions.
 
 =========  =======  ========================  ======  ===================================
 Level      Clock    Slice ports               Chains  Flops per chain
 =========  =======  ========================  ======  ===================================
 u_group g  clk      scan_in/out[8g to 8g+7]   8 each  400 (chains 0, 4), 401 others
 u_window   clk      scan_in/out[32 to 39]     8       427 (chains 0, 2, 5), 428 others
-top        clk      scan_in/out[40 to 42]     3       450 (chain 40), 446 others
+top        clk      scan_in/out[40 to 42]     3       447 (chains 40, 41), 448 (chain 42)
 top        axi_clk  scan_in/out[43]           1       86
 =========  =======  ========================  ======  ===================================
 
 Chain c of group g is on ``scan_in[8g + c]`` and ``scan_out[8g + c]``. The
-longest chain holds 450 flops, against the specification's 600.
+longest chain holds 448 flops, against the specification's 600.
 
 4.3 Shift mode
 --------------
@@ -354,11 +359,11 @@ on ``scan_en``. Capture is not timed as a mode of its own.
 The scan shift check (``make scan-shift-all``), which traces the chains of
 each level's final netlist and shifts a pattern through them in a bench,
 passes at every level of both revisions with the lengths and polarities of
-section 4.2. The flat timing check (``make flat-timing``) meets shift setup
-by 5.43 ns (A) and 5.36 ns (B) at SS and hold by 13.2 ps in both at FF.
-The sign-off runs mlse_slice-A and mlse_slice-B of commit fdc346e report a
-shift setup slack of 5.47 ns (A) and 5.41 ns (B) at SS and a hold slack of
-12.4 ps (A) and 12.7 ps (B) at FF.
+section 4.2. In release 2.2 the flat timing check (``make flat-timing``)
+meets shift setup by 5.47 ns (A) and 5.51 ns (B) at SS and hold by 9.4 ps
+(A) and 7.4 ps (B) at FF. The sign-off runs mlse_slice-A and mlse_slice-B
+of the release build report a shift setup slack of 5.53 ns (A) and 5.55
+ns (B) at SS and a hold slack of 7.7 ps (A) and 7.0 ps (B) at FF.
 
 5 Operation and spare cells
 ===========================
