@@ -2,7 +2,112 @@
  release_notes.rst  Releases of the MLSE detector slice
 ==============================================================================
 
-1 Version 2.1
+1 Version 2.2
+=============
+
+Version 2.2 lays the top out again with a designed clock structure and
+recovers most of the top's hold buffers: 662 in revision A and 916 in B,
+against 2,546 and 2,440 in version 2.1. Function, registers, ports, pins,
+outlines, floorplan, latency (290 cycles) and throughput (6,000 lane
+decisions per 1,000 cycles) are those of version 2.1, whose Gray coding is
+now part of the sources (RTL, model, bench and every level's design
+description). The partitions are version 2.0's layouts, rebuilt from the
+same sources, and their 16 hand-off views other than GDS equal version
+2.0's checksums in both outlines (``make check-partitions``).
+
+The top's ``clk`` enters a placed trunk that reaches the five partitions'
+clock pins and a branch of the top's registers beside each of them. Every
+partition's register mean and every branch is brought to the latest
+group's by BUFx2 delay stages in LVT, which the clock stage and again the
+route stage, on extracted wires, trim by threshold voltage without moving
+a cell. ``axi_clk`` follows the north branch by the same stages. The top's
+scan chains are stitched again after the tree in clock order. The
+floorplan description (section 7) and the run record 2026-12-24-clock-tree
+give the structure, its trials and the figures below.
+
+Version 2.2 was built by ``make signoff`` from a clean checkout of commit
+a13f087 with an empty build folder: both outlines from synthesis to GDS,
+the twelve whole runs with their figures recorded, and every project check
+on both outlines at both grades. Ten runs ended SIGNOFF PASS. The two 800
+MHz tops passed 30 checks each and failed goals and record on two rows of
+signoff/pending alone, which nothing failed under any more (``nothing
+fails under the pending row``). The rows were removed in commit 0080dee,
+which changes no layout input, and ``make release`` then applied the
+release bars to the same layouts and recorded figures, and all twelve
+runs passed. The table below
+gives each whole run (grade in MHz, worst functional setup slack at SS,
+hold at FF, power at the workload, worse rail's drop as a share of 0.7 V).
+
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+Level            Grade  Rev  Whole run  Setup (ps)  Hold (ps)  Power (mW)  Drop (%)  Release
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+mlse_group       900    A    PASS (28)  +32.2       +10.5      18.69       0.23      PASS (29)
+mlse_window      900    A    PASS (28)  +137.6      +8.6       41.86       0.17      PASS (29)
+mlse_slice       900    A    PASS (31)  +87.2       +7.7       118.78      1.08      PASS (32)
+mlse_group       900    B    PASS (28)  +41.8       +12.2      18.76       0.23      PASS (29)
+mlse_window      900    B    PASS (28)  +153.4      +14.9      41.80       0.17      PASS (29)
+mlse_slice       900    B    PASS (31)  +115.7      +7.0       119.08      1.18      PASS (32)
+mlse_group       800    A    PASS (28)  +171.2      +10.5      16.67       0.20      PASS (29)
+mlse_window      800    A    PASS (28)  +256.4      +8.6       37.35       0.15      PASS (29)
+mlse_slice       800    A    see above  +226.2      +7.7       105.93      0.97      PASS (32)
+mlse_group       800    B    PASS (28)  +180.8      +12.2      16.73       0.20      PASS (29)
+mlse_window      800    B    PASS (28)  +254.6      +14.9      37.30       0.15      PASS (29)
+mlse_slice       800    B    see above  +254.7      +7.0       106.21      1.05      PASS (32)
+===============  =====  ===  =========  ==========  =========  ==========  ========  =========
+
+Every goal of the tops passed at 900 MHz and, but for the pending rows, at
+800 MHz: setup at least +20 ps, power no higher than version 2.1's (118.82
+and 105.97 mW in A, 119.11 and 106.23 mW in B), latency, throughput and
+die area. Every project check of ``make signoff`` passed on both outlines:
+flat timing at both grades (setup at SS +20.8 and +159.8 ps in A, +31.3
+and +170.3 ps in B, hold met at SS and FF), the clock skew check at both
+grades (partitions within -16.9 to +9.2 ps of the top's registers), scan
+shift through every chain, the reset check on the routed netlists, the
+floorplan, pin and revision checks, the hand-off read-back with its bad
+case, the partitions' views against version 2.0's manifest and the hold
+buffer census. The top holds 7,417 cells in A and 7,605 in B (2.1: 9,161
+and 8,997), and the slice 113,769 and 114,464. The SLVT share of the top
+is 2.3% (A) and 5.7% (B). The window former's west inputs (design review,
+row V1) now keep the top's part of every in_* path within the 80 ps of
+its budget. At sustained traffic (``make power-sustained``) the slice
+draws 145.60 and 146.03 mW at 900 MHz and 129.80 and 130.18 mW at 800 MHz (A and B;
+integration notes, section 3.2).
+
+Targets of the job against release 2.1's top, by release 2.1's census:
+
+=========================  ==============  ==============  ==============  ==============
+Hold buffers               2.1 A           2.2 A           2.1 B           2.2 B
+=========================  ==============  ==============  ==============  ==============
+on partition outputs       1,433           279             1,367           235
+on scan                    339             10              327             6
+on ports                   285             149             305             132
+on the AXI crossing        471             131             393             197
+between top registers      18              93              48              346
+all                        2,546           662             2,440           916
+=========================  ==============  ==============  ==============  ==============
+
+What stays open or unchecked in version 2.2, beside section 8:
+
+* ``axi_clk`` comes 16 to 20 ps before the top's ``clk`` registers at FF,
+  since its string of small delay stages scales more from FF to SS than
+  the branches (design review, row C4). The AXI crossing keeps 131 and 197
+  hold buffers.
+* Hold buffers between top registers rose to 93 (A) and 346 (B), on paths
+  between the north branch and the groups' branches, which share only the
+  trunk (row C5). The trunk's slew is not bounded (C7), and gates behind a
+  gate get no tree of their own (C8).
+* The top's clock tree takes 0.777 mW in A at 900 MHz against 0.735 mW in
+  version 2.1 (0.814 against 0.831 mW in B). The slice's power is below
+  version 2.1's by 0.03 to 0.04 mW, a thin margin for the power goals.
+* Revision A's flat setup at 900 MHz stays +20.8 ps on the groups'
+  branch-metric path, which the top cannot reach.
+* No bench run makes a ``LANE_CFG`` write that a core reset flushes (design
+  review, row R3); the bench is held fixed during this release.
+* CI (31 steps) passed on commit a13f087 in 20 minutes beside the sign-off
+  runs and on commit 5c90627 in 30 minutes beside the release runs; it was
+  not timed on an idle machine.
+
+2 Version 2.1
 =============
 
 Version 2.1 adds ``LANE_CFG[l].GRAY``, which makes lane *l* deliver Gray
@@ -72,12 +177,14 @@ traffic (``make power-sustained``, both outlines now) the slice draws
 145.69 and 146.10 mW at 900 MHz and 129.87 and 130.24 mW at 800 MHz (A and
 B; integration notes, section 3.2).
 
-What stays open or unchecked in version 2.1, beside section 7:
+What stays open or unchecked in version 2.1, beside section 8:
 
 * Revision A's flat setup at 900 MHz is +20.8 ps, 0.8 ps above the
-  margin, on a path inside the groups' add-compare-select loop that a
-  change of the top cannot reach. The AXI crossing, release 2.0's thinnest
-  path, now keeps +72.1 ps in the change's session.
+  margin, on a branch-metric path inside a group (``z2[1]`` to
+  ``bm3[10][5]``) that a change of the top cannot reach. An earlier issue
+  of these notes called it a path of the add-compare-select loop; the run
+  record 2026-12-24-clock-tree (section 1) traced it. The AXI crossing,
+  release 2.0's thinnest path, now keeps +72.1 ps in the change's session.
 * The window former's west input budget (design review, row V1), the
   top's share of a channel and the skew bound (V2, V3) still rest on spare
   slack and wait for the next layout of the partitions. Revision A's window
@@ -95,7 +202,7 @@ What stays open or unchecked in version 2.1, beside section 7:
   since moved to the whole runs alone, and CI was not timed again.
 
 
-2 Version 2.0
+3 Version 2.0
 =============
 
 Version 2.0 gives each outline one layout, closed at 900 MHz, and signs it
@@ -151,7 +258,7 @@ at both grades. The SLVT share is 2.6% (group), 0.7% (window former) and
 0.8% (top) in revision A and 5.1%, 1.1% and 3.3% in B. The slice has
 115,436 placed cells in A and 115,777 in B.
 
-What stays open or unchecked in version 2.0, beside section 7:
+What stays open or unchecked in version 2.0, beside section 8:
 
 * The window former's west input budget, the top's share of a channel and
   the clock skew bound rest on spare slack rather than their derivation
@@ -167,7 +274,7 @@ What stays open or unchecked in version 2.0, beside section 7:
 * Power at sustained traffic was measured on revision A only (145.7 mW at
   900 MHz, 129.9 mW at 800 MHz; integration notes, section 3.2).
 
-3 Version 1.2
+4 Version 1.2
 =============
 
 Version 1.2 cuts the slice's power at the workload from 171.0 to
@@ -239,7 +346,7 @@ shapes (eco/release_1_1_A.pins and _B.pins), stay as references. The tags
 v1.0 and v1.1 are conveniences of the repository they were made in and do
 not travel with a clone, so each release is named by its commit.
 
-4 Version 1.1
+5 Version 1.1
 =============
 
 Version 1.1 is version 1.0 with two reset values changed by a metal-only
@@ -299,7 +406,7 @@ from version 1.0's in the top's GDS, netlist, SPEF and Liberty views, and
 in the partitions' GDS files only by the dates in their records; the
 partitions' other views are 1.0's.
 
-5 Version 1.0
+6 Version 1.0
 =============
 
 Version 1.0 is the slice at full size in both outlines, signed off at every
@@ -337,7 +444,7 @@ and read back by ``make check-handoff`` (integration notes, section 6). The
 routed databases stay in the build folder and are rebuilt by
 ``make signoff``.
 
-6 Changes since the RTL freeze
+7 Changes since the RTL freeze
 ==============================
 
 The RTL has not changed since its freeze at commit 67ebb6d (specification,
@@ -391,7 +498,7 @@ the checks, in the order in which they were made.
 |                                              | the hierarchy (design review, row H4).        |
 +----------------------------------------------+-----------------------------------------------+
 
-7 Known limitations
+8 Known limitations
 ===================
 
 The items below are open or were not run. None of them stands in
@@ -449,8 +556,84 @@ The items below are open or were not run. None of them stands in
   used. The group's survivors 25 and 27 (traceback read phase and reorder
   write enable) are those of version 1.1. All levels pass the mutant bars.
 
-8 Checksums of release 2.1
+9 Checksums of release 2.2
 ==========================
+
+The MANIFEST files of release 2.2's hand-off are listed below, as ``make
+handoff`` wrote them in the clean build of commit a13f087. The same lists
+stand in eco/release_2_2_A.manifest and eco/release_2_2_B.manifest. The
+top's views are new. The partitions' views equal release 2.0's but for the
+GDS files, which hold the time at which they were written. The SDC files
+carry the 900 MHz grade's constraints.
+
+Revision A::
+
+  revision A
+  commit a13f0878bb07cb839ec0904963ce3a257572b20b
+  layouts /work/rel22/build
+  1658b42e1eef1d9e8973fc5219449c6f0ede3c1217933c0e42fcbe898cfe2b55  mlse_group/mlse_group.gds
+  d3bb468b6b83e875c7b484a2686d88fbb62e6629f7838c43f656fc790780ed65  mlse_group/mlse_group.lef
+  31881673a1d13e0fbafe942de99240831df17e88952bddf6ac53900e5e6d7eb3  mlse_group/mlse_group.v
+  0dd877b7924e8b44f122397d09b80e9994dd444e558a76b06b7e71829bab6489  mlse_group/mlse_group.spef
+  f14cf7ffd9aece5a290c2813eca2824d2b0e9a9c848eb7dd98e48c9de36c9d1c  mlse_group/mlse_group_slow.lib
+  5219e057b9c846c9614ddc9a37803c2395a82f2884b361d6f733a2d7859c00a2  mlse_group/mlse_group_typical.lib
+  0842ea8558bf5a7441a1e25a290fe4825ee7db136f25a0124bd5035d8f39b128  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  7d3a380d43438414b5334c27bc95eb3bc9774307e43b649ad29b14f10d885831  mlse_window/mlse_window.gds
+  d5a01001f94fb74454945cacf47f1fc5ac1d6002d359ecd4b9181bfb84a8f564  mlse_window/mlse_window.lef
+  2d3788e4371cdb3cdb9b176d6a7b80576eb3d87460e09d33343cd10283fe59e5  mlse_window/mlse_window.v
+  1c28a54b489841954531add5d0e8735c01d6bcc08a761ab3e23fd7d5f8968d5b  mlse_window/mlse_window.spef
+  2df3e7caac671ab738fb78c925d95e6c4872dc7a4181940d425e53fe2fa8a2c4  mlse_window/mlse_window_slow.lib
+  fd46caf7bda4887751af65bd8615752a4dae4cf48cd122c76c4d7b326d033455  mlse_window/mlse_window_typical.lib
+  47145f466f21e5d9a23eac12ee2f1c1d796d143159b78edfbfba741796d82298  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  d4bb6c7f3ff2e64537f2ee9ef00e3edfab6926d0e1ee9882205de00eac067b27  mlse_slice/mlse_slice.gds
+  63b408c1b0f519c3d5eb9b59508ee0147a66db8123216aadf20ab0b6fc070d41  mlse_slice/mlse_slice.lef
+  8be442a5deb31a892fa237c6dbea4d05bfad6ab0802302ff14b06b4b0e3cf898  mlse_slice/mlse_slice.v
+  59270621f6d6a013ad307dc85453666565330dcd30351e745431603511b16e06  mlse_slice/mlse_slice.spef
+  38eda3ee2fa29452aa4f05b3a0300713c21aaa24b60e2aaa992a1a981451dbd7  mlse_slice/mlse_slice_slow.lib
+  2d94ac60b296e3be9f246702f79c4ab900d8e7d7540d22962c0019aaa36c0a7e  mlse_slice/mlse_slice_typical.lib
+  1351e3472ff400b720a93af50f349a905517933a67f432055fd3225119ed1055  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
+
+Revision B::
+
+  revision B
+  commit a13f0878bb07cb839ec0904963ce3a257572b20b
+  layouts /work/rel22/build/revB
+  893923aef66511745b579e41cf04719ff1d120a2c22ebc002071aef4cd7951a9  mlse_group/mlse_group.gds
+  303e29c0dacf3297b7bbb130d04430333dbd081f8a97ba1309d1278edd94780c  mlse_group/mlse_group.lef
+  b0052f423ca381c00c40a10ca22b2e8895511cda051dfcbf7c3dfd4f38f473cb  mlse_group/mlse_group.v
+  fcdf72b20aa3693352cc41581efd198ba374647d094f3700de653b553b70bbd4  mlse_group/mlse_group.spef
+  fcc4ae71c259abf9c243b971873e589c150c882bd73e76dea5b91cd1d7fe8333  mlse_group/mlse_group_slow.lib
+  6f37f59f3e7286e916abb5221cad20b9bb9b525ab1a920d369aa7346cd8cd522  mlse_group/mlse_group_typical.lib
+  80e6d1a40d88488c27ace394424436983230d4933f53c3d7e5a3b7d57414ce91  mlse_group/mlse_group_fast.lib
+  fb58d2e5e9c1eae8c5069bed9c3250825fa20d434f48b3db99e3d4db044b1f0f  mlse_group/mlse_group_func.sdc
+  7de0826512fc6e50be20b2f16a0e2ccfac37ab533d97d71ad6acfdac132549de  mlse_group/mlse_group_shift.sdc
+  71c31ddd24054188c8aee1f6552915c5d98ca5cd4365e34c63987fe96f0c9a7d  mlse_window/mlse_window.gds
+  d05b44f03a758b1f89c2e154ca663dc90a1f7caae1e114daf63dceb5b9809540  mlse_window/mlse_window.lef
+  1d34d1039f597975cdcf8f4c9b3168e212c1f527f71c8c44a9d57ad731493e28  mlse_window/mlse_window.v
+  6a7ad8d82bb0be7e05a3a4d75329cf992bb5b01bdc73dc188aed28bdf1d59682  mlse_window/mlse_window.spef
+  12a154ae7b2e6dc10d88f3f1839a56eb8c49a08415821a21865e635eb898f4d7  mlse_window/mlse_window_slow.lib
+  68097baa6ef5a5efd6e2ec67a4fc82d407cfdff3f9f418d35793ca1438142c4b  mlse_window/mlse_window_typical.lib
+  207da2b84af301b7e11f34004b2bcf51619e008363cbce8e32458363b048246b  mlse_window/mlse_window_fast.lib
+  08e557d6228b53af5fbd0feac253533caee158055d5b2740e17bb2f2bae29464  mlse_window/mlse_window_func.sdc
+  de134be9e4e3d4c047f2af3c125c49d8a62f85a7d5e09b503d79762ec3264486  mlse_window/mlse_window_shift.sdc
+  6a4056665717fda89f74617495b4d5aedc449788d1d895391fd5e3a9915b16a7  mlse_slice/mlse_slice.gds
+  cad503dd8721ef3e37be1fc2c50a83a5449d28028e640e1f034e7383d715d8f4  mlse_slice/mlse_slice.lef
+  686a04e5831e0370ae31421ce2299c8dbf1088aa3a3e8a17302edf88e3daafe3  mlse_slice/mlse_slice.v
+  5d30aa08be237c1849b14511feb6c5b60b21ce1b97f3ae06a66fc16fb42190d1  mlse_slice/mlse_slice.spef
+  7b0baed0bfa99ca191a88499f80aef6bc67d7cf4948b70c3212f1fda09106379  mlse_slice/mlse_slice_slow.lib
+  6f851f29f3023d34dc05bae8ffcfe92f5a25760afc926907a3f9c155f618b56c  mlse_slice/mlse_slice_typical.lib
+  81397052fbb4163211a06ac1132f3b142c131473e4a193e65d838b8478f9853b  mlse_slice/mlse_slice_fast.lib
+  34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
+  4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
+
+10 Checksums of release 2.1
+===========================
 
 The MANIFEST files of release 2.1's hand-off are listed below, as ``make
 eco-handoff`` wrote them in the clean build of commit f7b3d81, from the
@@ -526,8 +709,8 @@ Revision B::
   34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
   4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
 
-9 Checksums of release 2.0
-==========================
+11 Checksums of release 2.0
+===========================
 
 The MANIFEST files of release 2.0's hand-off are listed below, as ``make
 handoff`` wrote them in the clean build of commit 71430c7. The same lists

@@ -340,7 +340,9 @@ builds had needed and which nothing failed under any more:
 The 900 MHz configurations carry their own names, so the rows did not
 reach them. The rows were removed (commit 0080dee), which changes no
 layout input, and ``make release`` then ran on the same layouts and
-figures.
+figures. All twelve release runs passed (29 checks for each partition, 32
+for each top), among them the two 800 MHz tops. ``make power-sustained``
+ran on both outlines at both grades (integration notes, section 3.2).
 
 7 Not run or open
 =================
