@@ -181,7 +181,7 @@ What stays open or unchecked in version 2.1, beside section 8:
 
 * Revision A's flat setup at 900 MHz is +20.8 ps, 0.8 ps above the
   margin, on a branch-metric path inside a group (``z2[1]`` to
-  ``bm3[10][5]``) that a change of the top cannot reach. An earlier issue
+  ``bm3[10][5]``) that a change of the top cannot reach. An earlier text
   of these notes called it a path of the add-compare-select loop; the run
   record 2026-12-24-clock-tree (section 1) traced it. The AXI crossing,
   release 2.0's thinnest path, now keeps +72.1 ps in the change's session.
