@@ -14,11 +14,11 @@ LEVELS  := mlse_group mlse_window mlse_slice
 MODES   := func shift
 
 # Speed grades (constraints/speed_grades.tcl). Synthesis and layout close
-# at the faster one, and the same layouts are signed off at both. Checks
-# that depend on the clock take CHECK_GRADE (make flat-timing
+# at the fastest one, and the same layouts are signed off at every grade.
+# Checks that depend on the clock take CHECK_GRADE (make flat-timing
 # CHECK_GRADE=800mhz).
-GRADES       := 900mhz 800mhz
-LAYOUT_GRADE := 900mhz
+GRADES       := 1000mhz 900mhz 800mhz
+LAYOUT_GRADE := 1000mhz
 CHECK_GRADE  ?= $(LAYOUT_GRADE)
 export SPEED_GRADE := $(LAYOUT_GRADE)
 
@@ -199,7 +199,7 @@ timing-classes:
 power-units:
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/power_units.py $(BUILD)/signoff/$(level)-$(REVISION) &&) true
 
-# Power of each level of REVISION at sustained traffic, at both grades: the
+# Power of each level of REVISION at sustained traffic, at every grade: the
 # workload's steady stretch alone, as records beside the sign-off, whose
 # goals stay on the whole workload. The partitions run lvs as well, since
 # the top counts a partition at its own run's power only if that run's
@@ -243,7 +243,7 @@ check:
 # Every level of both outlines from synthesis to GDS, the partitions' views
 # before the tops, then the sign-off command on each level, outline and
 # grade, one at a time, and the project's own checks on each outline, at
-# both grades where they depend on the clock. A failing step does not stop
+# every grade where they depend on the clock. A failing step does not stop
 # the others; the target fails at the end if any did. The runs' figures go
 # to runs/signoff.csv.
 #

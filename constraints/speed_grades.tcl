@@ -2,9 +2,10 @@
 #  speed_grades.tcl  Clock periods and port budgets of each speed grade
 # ==============================================================================
 
-# Times in ps. Every level's constraints source this file, so both grades
-# take their figures from here. SPEED_GRADE (800mhz or 900mhz) selects the
-# grade, unless the constraints that source the file set speed_grade first.
+# Times in ps. Every level's constraints source this file, so every grade
+# takes its figures from here. SPEED_GRADE (800mhz, 900mhz or 1000mhz)
+# selects the grade, unless the constraints that source the file set
+# speed_grade first.
 
 if {![info exists speed_grade]} {
   set speed_grade $::env(SPEED_GRADE)
@@ -15,8 +16,9 @@ if {![info exists speed_grade]} {
 # ------------------------------------------------------------------------------
 
 set grade_clocks {
-  800mhz {clk 1250 axi_clk 2500}
-  900mhz {clk 1111 axi_clk 2222}
+  800mhz  {clk 1250 axi_clk 2500}
+  900mhz  {clk 1111 axi_clk 2222}
+  1000mhz {clk 1000 axi_clk 2000}
 }
 if {![dict exists $grade_clocks $speed_grade]} {
   error "speed grade '$speed_grade' is not one of [dict keys $grade_clocks]"
@@ -42,7 +44,8 @@ set scan_port_delay   4000
 # A channel between two partitions is registered on both sides. The top's
 # buffers and wire between them keep 150 ps at every grade, and the sender
 # and receiver share the rest of the period equally, so each side sees
-# half the period plus 150 ps outside (700 ps at 1250, 631 ps at 1111).
+# half the period plus 150 ps outside (700 ps at 1250, 631 ps at 1111,
+# 575 ps at 1000).
 set channel_wire  150
 set channel_delay [expr {int(ceil(($clk_period + $channel_wire) / 2.0))}]
 

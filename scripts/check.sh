@@ -48,9 +48,11 @@ for level in mlse_slice mlse_window mlse_group; do
   step "design-$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage --out "$BUILD/signoff-ci/design-$level"
 done
 
-# Bench of every level at the 900 MHz grade's period
+# Bench of every level at the layout grade's period. The 900 MHz
+# descriptions differ from the 800 MHz ones in their periods alone, which
+# check-scripts holds (design_grade.py --check).
 for level in mlse_slice mlse_window mlse_group; do
-  step "design-${level}_900mhz" signoff run "signoff/${level}_900mhz.toml" --only lock,design,bench --out "$BUILD/signoff-ci/design-${level}_900mhz"
+  step "design-${level}_1000mhz" signoff run "signoff/${level}_1000mhz.toml" --only lock,design,bench --out "$BUILD/signoff-ci/design-${level}_1000mhz"
 done
 
 # Mutants of every level, and the faults planted in the top's own modules
@@ -85,8 +87,8 @@ fi
 step equiv-window-synth make equiv-window-synth
 step equiv-top-synth make equiv-top-synth
 
-# Constraints of every level at both grades
-for grade in 900mhz 800mhz; do
+# Constraints of every level at every grade
+for grade in 1000mhz 900mhz 800mhz; do
   for level in mlse_group mlse_window mlse_slice; do
     step "early-$level-$grade" make "signoff-early-$level" CHECK_GRADE=$grade
   done
