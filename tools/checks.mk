@@ -19,7 +19,7 @@ VERILATOR      ?= verilator
 CHECK_THREADS  ?= 3
 CHECK_TIMEOUT  ?= 1800
 REVISION       ?= A
-CHECK_GRADE    ?= 900mhz
+CHECK_GRADE    ?= 1000mhz
 revision_tag   := $(if $(filter A,$(REVISION)),,-$(REVISION))
 CHECKS_DIR     ?= $(BUILD)/checks$(revision_tag)
 
@@ -351,7 +351,8 @@ clock-skew-bad: $(skew_inputs)
 
 # A window former clocked 50 ps before the top, at SS: the summary must
 # fail it at 1111 ps, where the bound is 47.6 ps, and pass it at 1250 ps,
-# where the bound of 54.5 ps holds it
+# where the bound of 54.5 ps holds it. At 1000 ps one clocked 45 ps early
+# must fail the bound of 42.0 ps.
 SKEW_CASE := $(CHECKS_DIR)/clock_skew_case
 
 .PHONY: clock-skew-case
@@ -362,8 +363,11 @@ clock-skew-case:
 	@grep "beyond the bound of 47.6 ps" $(SKEW_CASE)/900mhz/summary.log || $(call expect_skew_fault,the bound at 1111 ps)
 	@$(call skew_session,SKEW_TASK=summary SKEW_CORNERS=ss,$(SKEW_CASE)/800mhz,summary) \
 	  || { tail -20 $(SKEW_CASE)/800mhz/summary.log; echo "clock-skew-case: the 1250 ps case did not pass"; exit 1; }
-	@grep -h "^clock-skew:\|^CLOCK SKEW" $(SKEW_CASE)/900mhz/summary.log $(SKEW_CASE)/800mhz/summary.log
-	@echo "clock-skew-case: 50 ps early fails the 47.6 ps bound of 1111 ps and passes the 54.5 ps bound of 1250 ps"
+	@! $(call skew_session,SKEW_TASK=summary SKEW_CORNERS=ss,$(SKEW_CASE)/1000mhz,summary) \
+	  || $(call expect_skew_fault,the window former 45 ps early at 1000 ps)
+	@grep "beyond the bound of 42.0 ps" $(SKEW_CASE)/1000mhz/summary.log || $(call expect_skew_fault,the bound at 1000 ps)
+	@grep -h "^clock-skew:\|^CLOCK SKEW" $(SKEW_CASE)/900mhz/summary.log $(SKEW_CASE)/800mhz/summary.log $(SKEW_CASE)/1000mhz/summary.log
+	@echo "clock-skew-case: 50 ps early fails the 47.6 ps bound of 1111 ps and passes the 54.5 ps bound of 1250 ps; 45 ps early fails the 42.0 ps bound of 1000 ps"
 
 define newline
 
