@@ -110,13 +110,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_corner,$(corner)))
 # Manifest
 # ------------------------------------------------------------------------------
 
-# The commit and outline that the views come from, and a checksum of each
+# The commit and outline that the views come from, the layouts' folder
+# relative to the checkout, and a checksum of each
 handoff: $(HANDOFF_DIR)/MANIFEST
 
 $(HANDOFF_DIR)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 	@{ echo "revision $(HANDOFF_REVISION)"; \
 	   echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl constraints flow tools designs design.json macros || echo ' with local changes')"; \
-	   echo "layouts $(HANDOFF_LAYOUT)"; \
+	   echo "layouts $(patsubst $(CURDIR)/%,%,$(HANDOFF_LAYOUT))"; \
 	   cd $(HANDOFF_DIR) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(patsubst $(HANDOFF_DIR)/%,%,$(call handoff_files,$(level)))); } > $@.tmp
 	mv $@.tmp $@
 	@head -3 $@
@@ -182,11 +183,17 @@ check-handoff-bad: handoff
 	done
 	@echo "check-handoff-bad: every damaged view fails"
 
-# The partitions' views of the hand-off are release 2.0's, byte for byte.
-# The GDS files are left out, since each holds the time at which it was
-# written; they are merged from the same final DEFs.
+# The partitions' views of the hand-off are those of the release named by
+# PARTITIONS_RELEASE, byte for byte. The GDS files are left out, since each
+# holds the time at which it was written; they are merged from the same
+# final DEFs. Release 3.0 rebuilds the partitions, so their views are held
+# to 3.0's own manifest once it is committed.
+PARTITIONS_RELEASE ?= 3_0
+
 .PHONY: check-partitions
 check-partitions: handoff
-	grep " mlse_\(group\|window\)/" eco/release_2_0_$(REVISION).manifest | grep -v "\.gds$$" > $(HANDOFF_DIR)/partitions_2_0.sha256
-	test $$(wc -l < $(HANDOFF_DIR)/partitions_2_0.sha256) = 16
-	cd $(HANDOFF_DIR) && sha256sum -c partitions_2_0.sha256
+	test -f eco/release_$(PARTITIONS_RELEASE)_$(REVISION).manifest
+	grep " mlse_\(group\|window\)/" eco/release_$(PARTITIONS_RELEASE)_$(REVISION).manifest | grep -v "\.gds$$" \
+	  > $(HANDOFF_DIR)/partitions_$(PARTITIONS_RELEASE).sha256
+	test $$(wc -l < $(HANDOFF_DIR)/partitions_$(PARTITIONS_RELEASE).sha256) = 16
+	cd $(HANDOFF_DIR) && sha256sum -c partitions_$(PARTITIONS_RELEASE).sha256
