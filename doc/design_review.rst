@@ -378,7 +378,7 @@ in progress, and worked the beat of a GRAY write cycle by cycle through the
 RTL, the reset of the low ``out_data`` bit through the new gates for both
 polarities of the D nets, the scan chains, equivalence, the hold trim, the
 frozen table and goals against the sign-off's own rules, and the new
-paths' transition (rows R1 to R10). These cases showed no fault: the beat
+paths' transition (rows Q1 to Q10). These cases showed no fault: the beat
 at *x* + 2 with the address and data handshakes apart, the stranded write,
 the reset value through the mapping gates, ``HISTOGRAM`` under GRAY, the
 new registers' names and clocks, the trim's margins and the timing of the
@@ -415,55 +415,55 @@ faults.
 |     | flat setup on the AXI crossing stays at      |          |                                              | 2.0's revision A top at 900 MHz |
 |     | +13.8 ps.                                    |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R1  | The exceptions listed FILLER_* for the       | serious  | FILLER_* dropped, and the configurations say | frozen check of the ECO top's   |
+| Q1  | The exceptions listed FILLER_* for the       | serious  | FILLER_* dropped, and the configurations say | frozen check of the ECO top's   |
 |     | fillers that make way for new cells. The     |          | that fillers are not compared.               | runs                            |
 |     | frozen check does not compare fillers, so    |          |                                              |                                 |
 |     | the entry matches no change and the check    |          |                                              |                                 |
 |     | fails.                                       |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R2  | The nets goal of 200 lies below the plan's   | serious  | The goal is the trial's figure, 249 in       | goals of the ECO top's runs     |
+| Q2  | The nets goal of 200 lies below the plan's   | serious  | The goal is the trial's figure, 249 in       | goals of the ECO top's runs     |
 |     | own count of new, removed and rewired nets   |          | revision A and 250 in B, and cells_added is  |                                 |
 |     | (at least 217).                              |          | the trial's 98.                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | none (listed in the release     |
+| Q3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | none (listed in the release     |
 |     | data handshake completes later with SLVERR   |          | loads nothing. No bench run makes a flushed  | notes)                          |
 |     | and loads nothing, while section 3.4         |          | LANE_CFG write, so the bench's expectation   |                                 |
 |     | predicted the coded beat for every accepted  |          | for that case stays unchecked; it is listed  |                                 |
 |     | write. The bench would expect GRAY set after |          | as a weakness.                               |                                 |
 |     | such a write.                                |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R4  | Each GRAY register joins a top clk chain.    | minor    | The integration notes give each top chain's  | make eco-checks (scan shift     |
+| Q4  | Each GRAY register joins a top clk chain.    | minor    | The integration notes give each top chain's  | make eco-checks (scan shift     |
 |     | SDFH flops invert, so a chain that gains an  |          | length after the change, from the scan shift | through every chain)            |
 |     | odd number of flops returns its pattern      |          | trace of the ECO netlists.                   |                                 |
 |     | inverted, and 2.0's test patterns would      |          |                                              |                                 |
 |     | fail.                                        |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R5  | Each lane's GRAY runs about 200 um from the  | minor    | A driver beside each GRAY register and a     | electrical check of the ECO     |
+| Q5  | Each lane's GRAY runs about 200 um from the  | minor    | A driver beside each GRAY register and a     | electrical check of the ECO     |
 |     | register strip to six gates. An INVx4 alone  |          | repeater where the register strip meets the  | top's runs                      |
 |     | gives about 325 ps of transition on M2, over |          | merge strip.                                 |                                 |
 |     | the 320 ps limit. The first trial read 408   |          |                                              |                                 |
 |     | ps at SS on eco_gray_nor_24/A.               |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R6  | The plan said the mapping adds one XOR2      | minor    | Text corrected. Run record 2026-12-24-gray   | timing of the ECO top's runs    |
+| Q6  | The plan said the mapping adds one XOR2      | minor    | Text corrected. Run record 2026-12-24-gray   | timing of the ECO top's runs    |
 |     | level (25 ps). The path through the high     |          | gives the measured slack of both bits before |                                 |
 |     | bit's D net gets an AND2 (or NOR2) and an    |          | and after.                                   |                                 |
 |     | XOR2.                                        |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R7  | The partitions' views are said to stay byte  | minor    | make eco-check-partitions compares the       | make eco-check-partitions on    |
+| Q7  | The partitions' views are said to stay byte  | minor    | make eco-check-partitions compares the       | make eco-check-partitions on    |
 |     | for byte as in 2.0, but no target compared   |          | partitions' 18 hand-off files with release   | both outlines                   |
 |     | them.                                        |          | 2.0's manifest.                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R8  | The frozen table named no routing layer, so  | minor    | The GRAY trunks run on M7, so no signal      | frozen check of the ECO top's   |
+| Q8  | The frozen table named no routing layer, so  | minor    | The GRAY trunks run on M7, so no signal      | frozen check of the ECO top's   |
 |     | routing was bounded by the nets goal alone.  |          | layer holds. The supply grid's V7 to M9 is   | runs                            |
 |     |                                              |          | kept.                                        |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R9  | A spare flop on the clk root loads every     | minor    | The change uses new registers named as in    | equiv check of the ECO top's    |
+| Q9  | A spare flop on the clk root loads every     | minor    | The change uses new registers named as in    | equiv check of the ECO top's    |
 |     | cycle and carries a spare's name, while the  |          | the patched netlist, on their lanes' gated   | runs                            |
 |     | patched netlist's GRAY register loads        |          | clocks.                                      |                                 |
 |     | through its lane's clock gate. Equivalence   |          |                                              |                                 |
 |     | would fail.                                  |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| R10 | The trim's start of +13.8 ps is the flat     | minor    | The change's session reads the same +13.8 ps | make flat-timing at both grades |
+| Q10 | The trim's start of +13.8 ps is the flat     | minor    | The change's session reads the same +13.8 ps | make flat-timing at both grades |
 |     | figure, while the top's own run read +45.2   |          | on u_regs.d_mapped as flat timing did. The   |                                 |
 |     | ps WNS, so the rule's 50 ps target had no    |          | run record gives the session's and flat      |                                 |
 |     | stated relation to the +20 ps flat goal.     |          | timing's figures before and after.           |                                 |
@@ -481,7 +481,7 @@ work, the plan, those rows, the clock stage's script and settings, its
 reports of both outlines and the hold buffer census at the clock stage,
 and worked the balance rounds, the window former's lead, the trunk's
 wires, axi_clk against the north branch at SS and FF, the hold of paths
-between branches and the scan junctions through them (rows C1 to C8). The
+between branches and the scan junctions through them (rows K1 to K8). The
 reader did not have the route stages, the port constraints or the scan
 chain order, and did not check the view lookups against the views, power,
 cell counts or the deepest latency. The table below lists the faults with
@@ -533,7 +533,7 @@ release build (run 2026-12-24-clock-tree, section 4).
 |      |                                              |          | (15.5 ps at FF) and two in B (6.5 ps at      |                                 |
 |      |                                              |          | most), against hundreds before.              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C1   | Balance stages are whole BUFx12 (about 29 ps | serious  | Mended. The stages are BUFx2 in LVT (about   | clock_structure and clock_trim  |
+| K1   | Balance stages are whole BUFx12 (about 29 ps | serious  | Mended. The stages are BUFx2 in LVT (about   | clock_structure and clock_trim  |
 |      | at SS, 15.5 ps at FF), and a stage is added  |          | 18 ps at SS), added one a round, and trimmed | reports; make clock-skew        |
 |      | where the rest exceeds half a stage. Means   |          | by swaps to SLVT or RVT to within 3 ps of    |                                 |
 |      | end up to 14 ps over the target and the      |          | the target where the stages allow, within 5  |                                 |
@@ -541,12 +541,12 @@ release build (run 2026-12-24-clock-tree, section 4).
 |      | clock stage is 24.8 ps at SS in A and 25.5   |          |                                              |                                 |
 |      | ps in B.                                     |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C2   | The window former's lead is fixed at 15 ps   | serious  | Mended: the lead is now none (I3), and the   | clock_trim report; make         |
+| K2   | The window former's lead is fixed at 15 ps   | serious  | Mended: the lead is now none (I3), and the   | clock_trim report; make         |
 |      | and is delivered as 8.7 ps in A and 1.2 ps   |          | route stage's trim brings the window former  | flat-timing; make clock-skew    |
-|      | in B, since the coarse stages of C1 decide   |          | within 5 ps of the target in both outlines.  |                                 |
+|      | in B, since the coarse stages of K1 decide   |          | within 5 ps of the target in both outlines.  |                                 |
 |      | it.                                          |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C3   | The clock stage balances on placement        | serious  | Mended. The route stage measures the means   | clock_trim report of the route  |
+| K3   | The clock stage balances on placement        | serious  | Mended. The route stage measures the means   | clock_trim report of the route  |
 |      | estimates of every clock wire as single-     |          | on extracted wires and trims the stages      | stage; census; make clock-skew  |
 |      | width M5, while the trunk is routed double-  |          | again by flavor swaps, which move no cell    |                                 |
 |      | width on M6 and M7. Routing then moves the   |          | and no wire, ahead of the repair on those    |                                 |
@@ -555,30 +555,30 @@ release build (run 2026-12-24-clock-tree, section 4).
 |      | top of A the partition-output class rose     |          | set_wire_rc could not correct it.            |                                 |
 |      | from 16 buffers at the clock stage to 401.   |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Partly mended. axi_clk's stages are trimmed  | make clock-skew (axi_clk line); |
+| K4   | axi_clk is balanced at SS only: 4.4 ps early | serious  | Partly mended. axi_clk's stages are trimmed  | make clock-skew (axi_clk line); |
 |      | at SS and 18.6 ps early at FF in A against   |          | on extracted wires to within 3 ps of the     | census (AXI crossing)           |
 |      | the north branch. About 11 to 13 BUFx12      |          | north branch at SS, but the string of small  |                                 |
 |      | stand in series at its root, the form that   |          | stages scales more from FF to SS than the    |                                 |
 |      | I1 asked to avoid.                           |          | branches, so axi_clk comes 16 to 20 ps       |                                 |
 |      |                                              |          | before the top's clk registers at FF.        |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 93 in A,  |
+| K5   | Top-to-top paths between the north branch    | minor    | Open. Report the hold need per pair of       | census (top registers 93 in A,  |
 |      | and a group branch share only the trunk      |          | branches and put registers fed from several  | 346 in B at the final tops of   |
 |      | root, so about 25 ps of OCV acts on their    |          | branches on the one that shortens their      | release 2.2)                    |
 |      | hold at FF.                                  |          | unshared clock.                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C6   | The scan class is 174 buffers in A at the    | serious  | Mended. The chains are stitched again in     | census; make scan-shift-all     |
+| K6   | The scan class is 174 buffers in A at the    | serious  | Mended. The chains are stitched again in     | census; make scan-shift-all     |
 |      | clock stage against the target of 170, and   |          | clock order (I5), which took the class to 10 |                                 |
 |      | 439 at the final top, 265 of them on 1,015   |          | in A and 6 in B at the final tops of release |                                 |
 |      | links inside the north branch, whose tree    |          | 2.2 (2.1: 339 and 327).                      |                                 |
 |      | has 49.7 ps of skew. Junctions between group |          |                                              |                                 |
 |      | branches need up to 36 ps at FF.             |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C7   | The trunk's slew is not bounded: the stage   | minor    | Open. Report and bound the slew at the east  | clock_structure report          |
+| K7   | The trunk's slew is not bounded: the stage   | minor    | Open. Report and bound the slew at the east  | clock_structure report          |
 |      | across the 178 um crossing wire takes 84 ps  |          | buffer and each tap, and size the crossing   |                                 |
 |      | against 29 ps for a short stage.             |          | driver.                                      |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| C8   | The trunk's middle took the groups in        | minor    | The groups are sorted north to south by      | clock stage of both outlines    |
+| K8   | The trunk's middle took the groups in        | minor    | The groups are sorted north to south by      | clock stage of both outlines    |
 |      | database order, and clock gates behind       |          | place, and registers are found below each    |                                 |
 |      | another gate are not traced.                 |          | branch root through buffers, inverters and   |                                 |
 |      |                                              |          | clock gates. Gates behind a gate get no tree |                                 |

@@ -158,7 +158,7 @@ that release 2.2 set itself. The top's ``axi_clk`` mean lies 0.1, -13.4
 and -20.0 ps after its ``clk`` mean at SS, TT and FF in revision A, and
 3.9, -9.6 and -15.8 ps after it in revision B, since the string of small
 delay stages on ``axi_clk`` scales more from FF to SS than the ``clk``
-branches (design review, row C4).
+branches (design review, section 8, row K4).
 
 2.3 Port budgets
 ----------------

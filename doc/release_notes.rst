@@ -90,19 +90,19 @@ What stays open or unchecked in version 2.2, beside section 8:
 
 * ``axi_clk`` comes 16 to 20 ps before the top's ``clk`` registers at FF,
   since its string of small delay stages scales more from FF to SS than
-  the branches (design review, row C4). The AXI crossing keeps 131 and 197
+  the branches (design review, section 8, row K4). The AXI crossing keeps 131 and 197
   hold buffers.
 * Hold buffers between top registers rose to 93 (A) and 346 (B), on paths
   between the north branch and the groups' branches, which share only the
-  trunk (row C5). The trunk's slew is not bounded (C7), and gates behind a
-  gate get no tree of their own (C8).
+  trunk (section 8, row K5). The trunk's slew is not bounded (row K7), and
+  gates behind a gate get no tree of their own (row K8).
 * The top's clock tree takes 0.777 mW in A at 900 MHz against 0.735 mW in
   version 2.1 (0.814 against 0.831 mW in B). The slice's power is below
   version 2.1's by 0.03 to 0.04 mW, a thin margin for the power goals.
 * Revision A's flat setup at 900 MHz stays +20.8 ps on the groups'
   branch-metric path, which the top cannot reach.
 * No bench run makes a ``LANE_CFG`` write that a core reset flushes (design
-  review, row R3); the bench is held fixed during this release.
+  review, section 7, row Q3); the bench is held fixed during this release.
 * CI (31 steps) passed on commit a13f087 in 20 minutes beside the sign-off
   runs and on commit 5c90627 in 30 minutes beside the release runs; it was
   not timed on an idle machine.
@@ -191,7 +191,7 @@ What stays open or unchecked in version 2.1, beside section 8:
   former is 44.5 ps before the top at SS, against the 47.6 ps bound.
 * No bench run makes a ``LANE_CFG`` write that a core reset flushes, and
   the bench would expect such a write to load GRAY, while the
-  specification says it loads nothing (design review, row R3).
+  specification says it loads nothing (design review, section 7, row Q3).
 * The change finds its objects by name (the ``out_data``, LANE_CFG and read
   data registers) and serves release 2.0's databases only. The hold trim's
   thresholds (+50 ps of setup, 30 ps of FF hold) were not varied.

@@ -246,7 +246,7 @@ axi_clk                       488.7 / 249.5   485.6 / 249.0
 The stages track the partitions' trees from SS to FF to within about 10
 ps, but the string of 13 stages on axi_clk, which has little wire, scales
 more and comes about 19 ps before the north branch at FF (design review,
-row C4). Each chain of the top has at most two links into a later leaf
+section 8, row K4). Each chain of the top has at most two links into a later leaf
 (15.5 ps in A, 6.5 ps in B at FF), against hundreds before.
 
 The table below compares release 2.1 with release 2.2 on each outline.
@@ -315,11 +315,11 @@ and 114,464 in B (4 x 22,787 + 15,711 + 7,605), against the plan's
 116,000. The AXI crossing keeps 131 (A) and 197 (B) hold buffers, since
 axi_clk and clk share no clock cell in the slice and OCV acts on both
 trees (row I1), and axi_clk comes 16 to 20 ps before the top's clk
-registers at FF (row C4). The ports keep 149 and 132, on inputs whose
+registers at FF (row K4). The ports keep 149 and 132, on inputs whose
 minimum delay is 0 ps against a reference register of the top. The top
 registers' class rose from 18 and 48 to 93 and 346, on paths between the
 north branch and the groups' branches, which share only the trunk (row
-C5).
+K5).
 
 6 Sign-off runs
 ===============
@@ -349,12 +349,12 @@ ran on both outlines at both grades (integration notes, section 3.2).
 
 * axi_clk's string of delay stages scales more from FF to SS than the
   branches, so it comes 16 to 20 ps before the top's clk registers at FF
-  while it meets the north branch at SS (row C4).
+  while it meets the north branch at SS (row K4).
 * Paths between the north branch and the groups' branches share only the
-  trunk root, and the hold buffers between top registers rose (row C5).
+  trunk root, and the hold buffers between top registers rose (row K5).
   The hold need per pair of branches was not reported.
-* The trunk's slew at the crossing wire is not bounded (row C7), and gates
-  behind a gate get no tree of their own (row C8).
+* The trunk's slew at the crossing wire is not bounded (row K7), and gates
+  behind a gate get no tree of their own (row K8).
 * The balance takes each partition's register mean as the middle of its
   view's shortest and longest clock path at the pin's transition. At SS
   that reads the partitions 9 to 13 ps later than the flat means of their

@@ -155,7 +155,7 @@ top at SS, against 43.7 ps in 2.0.
 
 Not run or not checked: the change's trial runs before the third were
 judged only as far as section 2 says; a ``LANE_CFG`` write flushed by a
-core reset is not made by any bench run (design review, row R3); the
+core reset is not made by any bench run (design review, section 7, row Q3); the
 hold trim's rule was not tried on other thresholds.
 
 4 Hold buffers of the top by cause

@@ -84,7 +84,7 @@ What is open: no sign-off item, and signoff/pending is empty. The limits
 of the work are listed in the release notes (sections 1 and 8): `axi_clk`
 comes 16 to 20 ps before the top's `clk` registers at FF and the top
 registers' hold buffers rose on paths between branches (design review,
-rows C4 and C5); the slice's power is below version 2.1's by only 0.03 to
+section 8, rows K4 and K5); the slice's power is below version 2.1's by only 0.03 to
 0.04 mW; flat setup at 900 MHz in revision A is +20.8 ps, on a
 branch-metric path inside the groups that the top cannot reach; the top's
 share of a channel and the skew bound rest on spare slack (V2, V3); every
@@ -92,7 +92,7 @@ figure that involves the SRAMs' abstract, typical-only views is an
 estimate; two top mutants survive the bench without changing any port;
 sign-off's DRC samples each level's GDS; capture mode is not timed as a
 mode of its own; no bench run makes a `LANE_CFG` write that a core reset
-flushes (R3).
+flushes (design review, section 7, row Q3).
 
 Earlier releases are built from their own commits: version 1.0 from
 5733773, version 1.1 from 4efc9b6, version 1.2 from fdc346e, version 2.0
