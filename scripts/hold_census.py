@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-#  hold_census.py  Hold buffers of the top by cause
+#  hold_census.py  Hold buffers of a level by cause
 # ==============================================================================
 
 import argparse
@@ -16,7 +16,8 @@ HOLD = re.compile(r"^hold\d+$")
 PARTITIONS = re.compile(r"^(mlse_window|mlse_group)$")
 PARTITION_OUTPUTS = {"mlse_window": ("smp_", "tbl_", "sts_", "scan_out"), "mlse_group": ("dec_", "scan_out")}
 CLOCK_PORTS = ("clk", "axi_clk")
-CAUSES = ["scan", "partition outputs", "ports", "AXI crossing", "partition inputs", "top registers"]
+CAUSES = ["scan", "partition outputs", "ports", "AXI crossing", "partition inputs", "memory inputs", "top registers"]
+PARTITION_CAUSES = ["scan", "ports", "memory inputs", "registers"]
 
 
 class Design:
@@ -26,10 +27,16 @@ class Design:
         self.driver, self.loads = {}, {}
         for name, (cell, pins) in self.cells.items():
             block = PARTITIONS.match(cell)
+            memory = netlist.kind_of(cell) == "macro"
             for pin, net in pins.items():
                 if net is None:
                     continue
-                output = pin.startswith(PARTITION_OUTPUTS[cell]) if block else pin in netlist.OUTPUT_PINS
+                if block:
+                    output = pin.startswith(PARTITION_OUTPUTS[cell])
+                elif memory:
+                    output = pin.startswith(("rdata_out", "rd_out"))
+                else:
+                    output = pin in netlist.OUTPUT_PINS
                 if output:
                     self.driver[net] = (name, pin)
                 else:
@@ -79,8 +86,8 @@ class Design:
             kind = self.kind(name)
             if kind == "port":
                 found.add("port " + ("clock" if name in CLOCK_PORTS else "data"))
-            elif kind == "partition":
-                found.add("partition")
+            elif kind in ("partition", "macro"):
+                found.add(kind)
             elif kind == "flop":
                 found.add("flop " + self.domain(name))
             elif kind in ("logic", "buffer", "tie"):
@@ -101,6 +108,8 @@ class Design:
                     found.add("port")
                 elif kind == "partition":
                     found.add("partition")
+                elif kind == "macro":
+                    found.add("memory")
                 elif kind == "flop":
                     found.add("scan" if pin == "SI" else "flop " + self.domain(name))
                 elif kind in ("logic", "buffer"):
@@ -121,11 +130,13 @@ def cause_of(sources, sinks):
         return "AXI crossing"
     if "partition" in sinks:
         return "partition inputs"
-    return "top registers"
+    if sinks == {"memory"}:
+        return "memory inputs"
+    return "registers"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Counts the top's hold buffers by the cause of the paths they delay.")
+    parser = argparse.ArgumentParser(description="Counts a level's hold buffers by the cause of the paths they delay.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -166,12 +177,16 @@ def main():
         for buffer in chain:
             cells[design.cells[buffer][0]] += 1
 
+    # A top names its own registers apart from its partitions'
+    top = any(PARTITIONS.match(cell) for cell, _ in design.cells.values())
+    if top:
+        counts["top registers"], chains["top registers"] = counts.pop("registers", 0), chains.pop("registers", 0)
     total = sum(counts.values())
     lines = [f"# Hold buffers of {args.netlist} by cause (scripts/hold_census.py)",
              f"# {total} buffers in {sum(chains.values())} chains; "
              + ", ".join(f"{count} {cell}" for cell, count in sorted(cells.items())), "",
              f"{'cause':20s} {'buffers':>8s} {'chains':>7s} {'share':>7s}"]
-    for cause in CAUSES:
+    for cause in CAUSES if top else PARTITION_CAUSES:
         lines.append(f"{cause:20s} {counts[cause]:8d} {chains[cause]:7d} {100.0 * counts[cause] / total:6.1f}%")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")

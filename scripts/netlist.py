@@ -111,7 +111,7 @@ def connections(path):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    ports, instances = {}, []
+    ports, instances, aliases = {}, [], {}
     for statement in re.split(r";|\bendmodule\b", text):
         statement = statement.strip()
         if not statement or statement.startswith("module"):
@@ -129,7 +129,13 @@ def connections(path):
             continue
         if re.match(r"(wire|reg|assign|supply0|supply1|tri)\b", statement):
             if statement.startswith("assign"):
-                raise NetlistError(f"{path}: assign statements are not read ({statement[:60]})")
+                # A port driven straight from an inner net takes that net's
+                # name; a constant is a tie with no cell
+                alias = re.match(r"assign\s+(\\\S+\s|[\w$]+(?:\s*\[\d+\])?)\s*=\s*(\\\S+\s|[\w$]+(?:\s*\[\d+\])?|\d*'[bhd]\w+)\s*$", statement)
+                if not alias:
+                    raise NetlistError(f"{path}: assign statement not read ({statement[:60]})")
+                if "'" not in alias[2]:
+                    aliases[strip_name(alias[2]).replace(" ", "")] = strip_name(alias[1]).replace(" ", "")
             continue
         instance = re.match(r"(\\\S+|[\w$]+)\s+(\\\S+\s|[\w$]+)\s*\((.*)\)\s*$", statement, re.S)
         if not instance:
@@ -144,4 +150,8 @@ def connections(path):
             else:
                 pins[pin] = strip_name(net) if net.strip() else None
         instances.append((instance[1], strip_name(instance[2]), pins))
+    for _, _, pins in instances:
+        for pin, net in pins.items():
+            if net in aliases:
+                pins[pin] = aliases[net]
     return ports, instances
