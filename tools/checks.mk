@@ -389,9 +389,11 @@ flat-timing-margin-case: $(flat_handoff)
 	@echo "flat-timing-margin-case: setup below the margin fails"
 
 # ------------------------------------------------------------------------------
-# Hold buffers of the final top by cause
+# Hold buffers of each final level by cause
 # ------------------------------------------------------------------------------
 
 .PHONY: census
-census: $(LAYOUT_BUILD)/mlse_slice/final.v
-	$(PYTHON) scripts/hold_census.py --netlist $< --out $(CHECKS_DIR)/census/census_final.txt
+census: $(foreach level,mlse_slice mlse_group mlse_window,$(LAYOUT_BUILD)/$(level)/final.v)
+	$(PYTHON) scripts/hold_census.py --netlist $(LAYOUT_BUILD)/mlse_slice/final.v --out $(CHECKS_DIR)/census/census_final.txt
+	$(PYTHON) scripts/hold_census.py --netlist $(LAYOUT_BUILD)/mlse_group/final.v --out $(CHECKS_DIR)/census/census_mlse_group.txt
+	$(PYTHON) scripts/hold_census.py --netlist $(LAYOUT_BUILD)/mlse_window/final.v --out $(CHECKS_DIR)/census/census_mlse_window.txt
