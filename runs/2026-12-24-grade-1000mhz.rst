@@ -1,0 +1,165 @@
+==============================================================================
+ 2026-12-24-grade-1000mhz.rst  Release 3.0, the 1 GHz speed grade
+==============================================================================
+
+1 Release 2.2 timed at 1 GHz
+============================
+
+Release 2.2's layouts of both outlines (build of a13f087) were timed at the
+1000 MHz grade before any change: the sign-off command's timing checks
+alone on each level (``signoff run signoff/NAME_1000mhz.toml --only
+timing``, each with its own output folder) and make flat-timing
+CHECK_GRADE=1000mhz on the hand-off of the same build. The endpoint slacks
+were grouped by make timing-classes' path classes, and the worst path of
+each class was reported again from the sign-off run's own database,
+parasitics and constraints.
+
+1.1 Setup by class
+------------------
+
+The table below gives the worst setup slack of each class at SS in
+functional mode, with the number of endpoints that miss.
+
+==========  ========================================  ================  ================
+Level       Class                                     A (ps, missing)   B (ps, missing)
+==========  ========================================  ================  ================
+group       add-compare-select loop                   -78.8 (320)       -69.2 (317)
+group       branch metrics and neighbour decisions    -64.4 (76)        -22.8 (9)
+group       table fan-out to trellises                -27.2 (8)         -32.1 (8)
+group       survivor store and traceback              +98.1             +66.9
+group       reorder buffer                            +115.3            +132.4
+group       ports (0.575 ns outside)                  +116.0            +93.8
+window      input stage and window buffer (in_*)      +26.6             +42.4
+window      LMS update and table memory               +37.8             +64.0
+window      readers and sample channels               +131.4            +159.2
+top         partition boundaries                      -23.8 (1)         +4.7
+top         register file reads                       -1.1 (1)          +108.1
+top         statistics counters                       +15.2             +69.5
+top         merge and east outputs                    +151.9            +135.0
+top         AXI slave and crossing                    +193.0            +154.6
+==========  ========================================  ================  ================
+
+The tops also fail the minimum period of each group's clock pin (-38.4 ps
+in A, -23.9 ps in B), which the groups' views carry from their own worst
+loop. Hold at FF is met at every level: +10.5 ps (group A), +12.2 ps
+(group B), +8.6 and +14.9 ps (window former), +7.7 and +7.0 ps (top, on
+the AXI crossing).
+
+Flat timing at SS reads -90.2 ps in A (1,661 endpoints) and -79.7 ps in
+B (1,438), inside the groups. Across the boundaries its worst paths are
+the scan pins in functional mode: ``scan_in[3]`` into group 0 at -33.2 ps
+and group 0's ``scan_out[4]`` at -27.9 ps in A. A scan input of a group
+in functional mode has the channel budget of 0.575 ns outside, while the
+slice's own scan pin has 0.56 ns, so the top keeps 15 ps for the port
+buffer and the wire to the group; the scan output keeps 75 ps against
+0.5 ns. Hold is met flat (+9.4 ps in A, +7.4 ps in B at FF).
+
+1.2 Worst paths
+---------------
+
+The worst path of each failing class, stage by stage (A, SS):
+
+* Add-compare-select loop, ``pm_q[1][0]`` to ``pm_q[1][3]``: clock to
+  output 100 ps, an OR2 and NOR2, one FAx1 whose sum output takes 153 ps
+  at a 172 ps slew, an AO221 and OAI21, a ripple comparison of six MAJx2
+  (45 ps each, 272 ps), XNOR2, NOR2, AND3 and the AO222 and AO221 of the
+  select. 19 stages, 17 RVT and 2 LVT, none SLVT; data path 998 ps.
+* Branch metrics, ``z2[1]`` to ``bm3[10][5]``: clock to output 103 ps,
+  two buffers of a fan-out of ten, a ripple of eight FAx1 carry outputs
+  (45 to 67 ps each, 454 ps), the last in LVT driving ten loads at 117 ps
+  of slew, then one OA33x2 (96 ps), three AO21, XNOR2 and AO221. 18
+  stages, 15 RVT, 3 LVT.
+* Table fan-out, ``level_q[32]`` to ``bm3[4][6]``: the same subtraction
+  from the level table's register, eight FAx1 carries (441 ps), then the
+  same tail. 18 stages, all RVT.
+* Window former input stage, ``in_data[64]`` to ``in_data_q[64]``: seven
+  hold buffers (about 200 ps) between the pin and the register, put there
+  by the 30 ps hold margin of the in_* ports.
+* Top register file read, ``rd_pend_q`` to ``core_rdata[31]``: the read
+  multiplexer (-1.1 ps in A).
+
+1.3 Hold buffers
+----------------
+
+The table below counts the hold buffers of each final level by the cause
+of the paths they delay (make census, extended to the partitions).
+
+==========================  =========  =========  =========  =========  =========  =========
+Cause                       group A    window A   top A      group B    window B   top B
+==========================  =========  =========  =========  =========  =========  =========
+scan                        78         150        10         154        301        6
+ports                       333        1,667      149        307        2,008      132
+memory inputs               351        826                   301        783
+partition outputs                                 279                              235
+AXI crossing                                      131                              197
+registers                   54         35         93         59         30         346
+all                         816        2,678      662        821        3,122      916
+==========================  =========  =========  =========  =========  =========  =========
+
+The window former's port class is the margin of its in_* ports (30 ps
+below the mean clock arrival in the repairs), 1,667 and 2,008 buffers on
+337 chains, 11% and 13% of the window former's 15,268 and 15,711 cells.
+
+2 Flat timing against the group's own run
+=========================================
+
+(Measured before the group is budgeted; see section 3, step 1.)
+
+3 Closure plan
+==============
+
+The plan fixes each class at its cause, in this order: the budgets
+between the levels, synthesis at 1.0 ns, the flow's repair with SLVT
+within the 32% share, placement, and the RTL only where a report shows
+that the others cannot close the class. Constraints keep their
+uncertainty, derates, OCV and port budgets, and no timing exception is
+added. Each idea is judged at placement and global route on both
+outlines before detailed routing.
+
+1. The gap of flat timing. The group's own run and flat timing disagree
+   on the same paths (+46.6 and +20.8 ps on the branch metrics at
+   900 MHz in A). The hand-off's extraction and the flat session's
+   reading of the OA33x2 stage are compared with the sign-off's own,
+   cause by cause, and mended where they lie in the project's flow. The
+   group is then closed in its own run to +20 ps plus whatever gap
+   remains on each class.
+2. Group, add-compare-select loop, branch metrics and table fan-out
+   (-78.8, -64.4 and -27.2 ps in A). Synthesis at 1.0 ns alone gives
+   21,339 cells (+1.6%), 5.8% SLVT and an estimate met by 4 ps under its
+   10% late derate, so the first trial is that netlist through the
+   unchanged flow to global route on both outlines. If a class stays
+   short, the next step is the SLVT share of its cells: the ripple
+   carries and the comparison chain in SLVT cost little area, since the
+   group has 5.8% against 32%. Placement of each trellis's loop comes
+   after that, and an RTL change to the comparison or the subtraction
+   only with the report that shows the class short after both.
+   Utilization stays at most 50.0% in A, where 2.2's group stands at
+   49.3%, so growth is paid by the hold buffers that step 4 frees and by
+   sizing, not by area.
+3. Top, partition boundaries (-23.8 ps, A). A group's scan pins in
+   functional mode have the channel budget (0.575 ns), which leaves the
+   top 15 ps between its scan pin (0.56 ns outside) and the group. The
+   partitions' scan pins get the west and east ports' budgets in
+   functional mode: 0.56 + 0.08 = 0.64 ns outside on ``scan_in*`` as the
+   window former's ``in_*`` have, and 0.5 + 0.08 = 0.58 ns on
+   ``scan_out*``. In shift mode they keep 4 ns.
+4. Window former, input stage (+26.6 ps, A) and its 1,667 and 2,008 port
+   hold buffers. The 30 ps margin of the in_* ports was set for release
+   2.1's deep top tree. Its need is measured on 2.2's layouts: the
+   in_* hold at FF of the window former alone against the same endpoints
+   in flat timing. The margin keeps only that difference plus the 10 ps
+   that every partition keeps.
+5. Top, register file reads and statistics counters (-1.1 and +15.2 ps,
+   A). Synthesis of the top at 1.0 ns on the new partitions' views.
+6. Top clock structure. Release 2.2's clock stage is run again on the new
+   views. Three of its open rows are closed: the trunk's slew at every
+   trunk buffer and tap input at most 60 ps at SS, with the crossing
+   driver sized for it (section 8, row K7); the hold need reported per
+   pair of branches, and a register fed from several branches put on the
+   branch that shortens its unshared clock (row K5); axi_clk against the
+   north branch reported at SS and FF (row K4). The balance's reading of
+   the partitions' means is compared with flat means of their registers
+   and corrected or stated.
+7. Power. The goals are 139, 125 and 154 mW at the three grades. The
+   2.2 slice read 118.78 mW at 900 MHz, about 132 mW scaled to 1 GHz,
+   so SLVT and sizing may add about 7 mW at most.
