@@ -186,6 +186,13 @@ check-scripts:
 	! $(PYTHON) scripts/eco_cones.py --netlist tests/cases/netlist_small.v --registers 'data_reg*' --out $(BUILD)/check-scripts/cones.tcl
 	$(PYTHON) scripts/hold_census.py --netlist tests/cases/netlist_hold.v --out $(BUILD)/check-scripts/census.txt > /dev/null
 	! $(PYTHON) scripts/hold_census.py --netlist tests/cases/netlist_small.v --out $(BUILD)/check-scripts/census.txt
+	cp tests/cases/netlist_tied.v $(BUILD)/check-scripts/netlist_tied.v
+	$(PYTHON) scripts/untie_inputs.py $(BUILD)/check-scripts/netlist_tied.v $(foreach library,$(KIT_LIBS_SS),--lib $(library)) \
+	  --dont-use "$(DONT_USE)" --report $(BUILD)/check-scripts/untie.txt > /dev/null
+	grep -q "AO22x1_ASAP7_75t_R joined0" $(BUILD)/check-scripts/netlist_tied.v
+	grep -q "OA31x2_ASAP7_75t_L joined1" $(BUILD)/check-scripts/netlist_tied.v
+	! $(PYTHON) scripts/untie_inputs.py $(BUILD)/check-scripts/netlist_tied.v --lib tests/cases/netlist_small.v \
+	  --report $(BUILD)/check-scripts/untie.txt
 	@echo "check-scripts: the scripts pass the good netlist and fail the bad ones"
 
 # Endpoint slack of each level's last sign-off run at CHECK_GRADE by path class
