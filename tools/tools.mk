@@ -47,7 +47,10 @@ CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .SECONDEXPANSION:
 
-$(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) $$(SYNTH_VIEWS_$$*) tools/synth.tcl
+# Cells whose inputs synthesis joined on one net are mapped to smaller
+# cells afterwards (scripts/untie_inputs.py); the equivalence proofs take
+# the netlist as rewritten.
+$(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) $$(SYNTH_VIEWS_$$*) tools/synth.tcl scripts/untie_inputs.py
 	@mkdir -p $(@D)
 	@echo "synthesis of $* (log in $(@D)/synth.log)"
 	SYNTH_TOP=$* \
@@ -60,6 +63,10 @@ $(BUILD)/%/synth.v: $$(FILES_$$*) $$(SDC_$$*_func) $$(SYNTH_VIEWS_$$*) tools/syn
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -h "FLOW-040\|FLOW-042" $(@D)/synth.log || true
+	$(PYTHON) scripts/untie_inputs.py $@ $(foreach library,$(KIT_LIBS_SS),--lib $(library)) \
+	  --dont-use "$(DONT_USE) ICG*" --report $(@D)/synth_untie.txt > $(@D)/untie.log 2>&1 \
+	  || (cat $(@D)/untie.log; rm -f $@; exit 1)
+	@sed -n 2p $(@D)/untie.log
 
 # ------------------------------------------------------------------------------
 # RTL checks
