@@ -9,6 +9,7 @@
 
 BUILD            ?= build
 PNR              ?= laypnr
+OPENROAD         ?= openroad
 HANDOFF_THREADS  ?= 4
 REVISION         ?= A
 HANDOFF_DIR      ?= $(BUILD)/handoff$(if $(filter A,$(REVISION)),,-$(REVISION))
@@ -32,11 +33,12 @@ handoff_corner_fast    := ff
 
 handoff_shared := flow/common/kit.tcl flow/common/pins.tcl flow/common/outline.tcl
 
-# One router session: $(1) level, $(2) script, $(3) log name, $(4) variables
+# One router session: $(1) level, $(2) script, $(3) log name, $(4) variables,
+# $(5) the program where it is not the router
 handoff_run = mkdir -p $(HANDOFF_WORK)/$(1) && \
   LEVEL=$(1) BUILD_DIR=$(HANDOFF_LAYOUT)/$(1) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
   HANDOFF_WORK=$(HANDOFF_WORK)/$(1) REVISION=$(HANDOFF_REVISION) PNR_THREADS=$(HANDOFF_THREADS) $(4) \
-  $(PNR) -exit flow/handoff/$(2).tcl > $(HANDOFF_WORK)/$(1)/$(3).log 2>&1 \
+  $(or $(5),$(PNR)) -exit flow/handoff/$(2).tcl > $(HANDOFF_WORK)/$(1)/$(3).log 2>&1 \
   || (tail -n 30 $(HANDOFF_WORK)/$(1)/$(3).log; exit 1)
 
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef \
@@ -68,8 +70,13 @@ $(HANDOFF_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc constraints/speed_grades.
 	{ sed -n '1,3p' $$<; echo; echo "set speed_grade $(SPEED_GRADE)"; \
 	  sed '1,3d' constraints/speed_grades.tcl; sed '1,3d; /^source constraints\/speed_grades.tcl$$$$/d' $$<; } > $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_LAYOUT)/$(1)/final.odb flow/handoff/parasitics.tcl flow/common/kit.tcl
-	$$(call handoff_run,$(1),parasitics,parasitics)
+# The open extractor that the sign-off uses writes the SPEF from the final
+# DEF, since the router's own reads 10.3% more capacitance (run record
+# 2026-12-24-grade-1000mhz, section 2). The top's DEF needs its
+# partitions' abstracts.
+$(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_LAYOUT)/$(1)/final.def flow/handoff/parasitics.tcl flow/common/kit.tcl \
+    $(if $(filter mlse_slice,$(1)),$(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF_LAYOUT)/$(partition)/$(partition).lef))
+	$$(call handoff_run,$(1),parasitics,parasitics,,$(OPENROAD))
 endef
 
 # ------------------------------------------------------------------------------
