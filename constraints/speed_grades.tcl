@@ -49,6 +49,13 @@ set scan_port_delay   4000
 set channel_wire  150
 set channel_delay [expr {int(ceil(($clk_period + $channel_wire) / 2.0))}]
 
+# A partition's scan pins in functional mode carry the slice's own scan
+# pin budgets (those of the data ports) and the top's route between the
+# south edge and the partition's pin, which takes up to about 200 ps at SS.
+set scan_route        200
+set scan_input_delay  [expr {$west_input_delay + $scan_route}]
+set scan_output_delay [expr {$east_output_delay + $scan_route}]
+
 # The window former's west samples come straight from the slice's pins.
 # The top's port buffer in the west strip and its wire take up to 72 ps at
 # SS, for which 80 ps are kept.

@@ -55,6 +55,20 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 10
 
+# In functional mode the scan pins carry the slice's scan budgets and
+# the top's 0.2 ns route from the south edge (constraints/speed_grades.tcl).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.76]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.70]
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.70]

@@ -191,6 +191,30 @@ proc free_output_port {block port} {
   return $bterm
 }
 
+# Centre of a port's pin shape, in database units
+proc port_location {block port} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The member nearest a point, moved to the front (end 0) or the back (end 1)
+proc move_nearest {members point end} {
+  lassign $point px py
+  set best -1
+  set best_distance 0
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set box [[lindex $members $index] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  set inst [lindex $members $best]
+  set members [lreplace $members $best $best]
+  return [expr {$end ? [linsert $members end $inst] : [linsert $members 0 $inst]}]
+}
+
 # Stitch by location. Each entry of domains is {clock first_port chains}.
 proc scan_stitch {domains max_length sync_pattern} {
   set block [ord::get_db_block]
@@ -225,12 +249,21 @@ proc scan_stitch {domains max_length sync_pattern} {
       set end   [expr {($chain + 1) * $count / $chains - 1}]
       set members [lrange $flops $begin $end]
 
+      # The chain starts and ends at the flops nearest its scan pins. In
+      # functional mode the pins have the channel budgets, so the wire from
+      # a pin to a flop far inside would be timed against the clock.
+      set port_index [expr {$first + $chain}]
+      if {[llength $members] > 2} {
+        set members [move_nearest $members [port_location $block "scan_in\[$port_index\]"] 0]
+        set members [linsert [move_nearest [lrange $members 1 end] \
+          [port_location $block "scan_out\[$port_index\]"] 1] 0 [lindex $members 0]]
+      }
+
       # A synchronizer's first stage may not end a chain
       while {[llength $members] > 1 && [string match $sync_pattern [[lindex $members end] getName]]} {
         set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
       }
 
-      set port_index [expr {$first + $chain}]
       set previous [port_net $block "scan_in\[$port_index\]"]
       foreach inst $members {
         set scan_input [$inst findITerm SI]
