@@ -83,14 +83,14 @@ set sync_pattern {*sync*stage?0?*}
 
 # Placement and repair. Hold is repaired with a margin for the partition's
 # paths, which flat timing reads a few picoseconds worse than the block
-# alone. The slice's deeper clock tree reads the hold of the sample inputs
-# about 25 ps worse at FF than the window alone does. They get 30 ps here,
-# so that the slice's port buffers in its narrow west strip need no hold
-# cells behind them.
+# alone. On release 2.2's top tree the slice reads the hold of the sample
+# inputs at FF 0 to 23 ps better than the window former alone, on every
+# in_* port. They keep 5 ps of their own, the tolerance of the top's trim
+# of the window former's clock.
 set place_density     0.62
 set port_buffers      0
 set hold_margin       10
-set port_hold_margins {clk in_* 30}
+set port_hold_margins {clk in_* 5}
 
 # Picture
 set picture_width 240
