@@ -585,3 +585,90 @@ release build (run 2026-12-24-clock-tree, section 4).
 |      |                                              |          | of their own yet.                            |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 
+
+9 Release 3.0
+=============
+
+Release 3.0 closes each outline's one layout at 1 GHz and signs it off at
+1000, 900 and 800 MHz (specification, section 9.4). The grade's plan
+carried four known faults, rows J1 to J4 below. One reader who had no part
+in the work then had the statement of work, the plan, the measurements of
+release 2.2 at 1 GHz and the closure plan by class (run
+2026-12-24-grade-1000mhz, sections 1 and 3), and worked the budgets across
+the boundaries and corners, the scan port budgets, the window former's
+hold margin, the groups' area and power headroom, the SLVT share, the
+clock structure's slew bound and the two-cycle neighbour rule (rows L1 to
+L5). The reader found no fault in the grade's arithmetic, the register
+means, shift mode or the SLVT share, and did not check the causes of the
+flat-timing gap, RTL options for the loop, routing, IR drop or revision
+B's channels after growth. The table below lists the faults with the fix
+that release 3.0 takes.
+
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++======+==============================================+==========+==============================================+=================================+
+| J1   | A group closed to +20 ps in its own run      | serious  | Found and mended in the flow. The layout     | run 2026-12-24-grade-1000mhz,   |
+|      | reads less flat: at 900 MHz in A the branch- |          | flow's extraction prices the metal on the    | section 2; make flat-timing at  |
+|      | metric path reads +46.6 ps in the group's    |          | layers above and below a wire higher than    | the three grades; the group's   |
+|      | run and +20.8 ps flat, the add-compare-      |          | the sign-off's and reads 10.3% more          | whole runs                      |
+|      | select loop +32.2 and +24.2 ps. Closed to    |          | capacitance (8.1 ps on the loop); the hand-  |                                 |
+|      | +20 ps at 1 GHz, the branch metrics would    |          | off's SPEF now comes from the extraction     |                                 |
+|      | read about -6 ps flat.                       |          | that the sign-off times and equals it net    |                                 |
+|      |                                              |          | for net. The layout's timer adds 17.4 ps to  |                                 |
+|      |                                              |          | an OA33x2 whose three inputs share one net,  |                                 |
+|      |                                              |          | which the sign-off's timer reads by the      |                                 |
+|      |                                              |          | library arc; synthesis now maps cells with   |                                 |
+|      |                                              |          | joined inputs to smaller cells of the same   |                                 |
+|      |                                              |          | function (1,358 in a group).                 |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| J2   | The starting point quoted release 2.0's top  | minor    | Release 2.2's layouts of both outlines were  | run 2026-12-24-grade-1000mhz,   |
+|      | and left out revision B, whose top reads     |          | timed at 1 GHz by class before any change.   | section 1                       |
+|      | about +5 ps and group about -69 ps at 1 GHz. |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| J3   | Not every port budget loses 111 ps: the AXI  | minor    | The grade table gives the inside figures of  | port paths of the 1000 MHz      |
+|      | ports lose 222 ps (937 ps inside becomes 715 |          | every port class (specification, section     | whole runs                      |
+|      | ps) and each side of a channel 55.5 ps.      |          | 9.4).                                        |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| J4   | The grade table left out the reset bound,    | minor    | Row of the rst_n maximum delay added; the    | max-delay item of the top's     |
+|      | and the window former's 30 ps margin was     |          | in_* margin measured against release 2.2's   | 1000 MHz runs; the window       |
+|      | read as one on clk, while it is on the in_*  |          | tree (row L2).                               | former's hold repair report     |
+|      | ports against clk.                           |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| L1   | Budgets of 0.64 and 0.58 ns on a partition's | serious  | Each chain starts and ends at the flops      | scan paths of the top's whole   |
+|      | scan pins change no path that the top or     |          | nearest its scan pins, which shortens the    | runs at 1000 MHz; make flat-    |
+|      | flat timing measures: the top's route from   |          | partition's side of the path, and the        | timing                          |
+|      | its south scan pin to a group's scan pin     |          | partitions' scan pins take 0.56 + 0.2 ns and |                                 |
+|      | takes 193.1 ps (A) and 195.0 ps (B), and the |          | 0.5 + 0.2 ns outside in functional mode, the |                                 |
+|      | group's own scan paths keep over +90 ps      |          | measured share of the top.                   |                                 |
+|      | under either budget. The top's -23.8 ps      |          |                                              |                                 |
+|      | stays.                                       |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| L2   | The in_* margin was to be set from 2.2's     | serious  | The measured difference is floored at zero   | make flat-timing at FF; census  |
+|      | top, which the new clock stage replaces. In  |          | and the trim's tolerance of 5 ps added, so   | of the final top                |
+|      | B the window former may land 11.7 ps later   |          | the in_* ports keep a margin of 5 ps beyond  |                                 |
+|      | than measured, leaving about -1.7 ps of flat |          | the 10 ps of every partition path. Their     |                                 |
+|      | hold at FF on up to 193 ports, and the top   |          | hold is timed flat at FF again on the        |                                 |
+|      | has room for only 66 (A) and 92 (B) more     |          | rebuilt top, and any hold cell behind the    |                                 |
+|      | hold buffers. The count was also overstated: |          | west port buffers is counted in the top's    |                                 |
+|      | the in_* ports hold 1,078 and 1,177 of the   |          | census.                                      |                                 |
+|      | port class, the cfg_* inputs the rest.       |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| L3   | The group's growth has no source of area:    | serious  | SLVT comes first, since a swap costs no      | utilisation of the group's      |
+|      | the hold buffers that the in_* margin frees  |          | area, and sizing stays within about 77 um2   | whole runs; make check-final-   |
+|      | are in the window former. Group A has 100.3  |          | in A. The mapping of joined-input cells to   | group                           |
+|      | um2 below 50.0%, and synthesis at 1.0 ns     |          | smaller cells gives area back.               |                                 |
+|      | already takes 23.5 um2 of it; B has 122.8    |          |                                              |                                 |
+|      | um2 below 56%.                               |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| L4   | The groups' own power goals bind before the  | serious  | Each trial is judged against the levels' own | power goals of every level's    |
+|      | slice's: 2.2's groups read 18.69 and 18.76   |          | goals: about 0.84 mW a group and 2.4 mW for  | whole runs at the three grades  |
+|      | mW at 900 MHz against 19.6 mW, about 1 mW of |          | the window former over release 2.2.          |                                 |
+|      | room a group at 1 GHz, while the plan        |          |                                              |                                 |
+|      | allowed the slice 7 mW.                      |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| L5   | A bound of 60 ps on the trunk buffers and    | minor    | The bound covers every clock net of the top  | clock_structure report of the   |
+|      | taps misses clock nets that exceed it: the   |          | up to the partitions' pins, balance stages   | top's clock stage               |
+|      | window former's pin in B reads 73.7 ps       |          | included; the last stage before each pin is  |                                 |
+|      | behind a small balance stage, and group 0's  |          | sized for it.                                |                                 |
+|      | tap 63.2 ps behind the east trunk buffer.    |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

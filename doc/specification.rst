@@ -697,6 +697,80 @@ slice's ports and every channel are timed whole in the top's sign-off
 runs and in flat timing, which are the proof. The clock skew check
 guards the means of the levels against the bound above.
 
+9.4 The 1 GHz grade
+-------------------
+
+From release 3.0 each outline's one layout is closed at 1000 MHz and
+signed off at 1000, 900 and 800 MHz, so that nine slices carry the four
+53 GBd lanes (6.0 GBd a slice). The function, latency in cycles,
+throughput per cycle, registers, pins, outlines and partition footprints
+are those of release 2.2. The 1000 MHz grade has its own limits, with the
+corners, uncertainty, OCV, SLVT share, IR limits and cell ceilings of the
+other grades.
+
+The table below gives the budgets of the three grades. The slice's port
+budgets are the neighbours' own delays and keep their values, so the
+slice's west and east port paths lose the whole 111 ps against 900 MHz,
+and the AXI ports, on a clock of twice the period, 222 ps.
+
++------------------------------------------+------------+------------+------------+
+| Item                                     | 800 MHz    | 900 MHz    | 1000 MHz   |
++==========================================+============+============+============+
+| ``clk`` period (functional)              | 1.25 ns    | 1.111 ns   | 1.0 ns     |
++------------------------------------------+------------+------------+------------+
+| ``axi_clk`` period (``clk`` / 2)         | 2.5 ns     | 2.222 ns   | 2.0 ns     |
++------------------------------------------+------------+------------+------------+
+| ``in_*``, ``out_*``, ``s_axi_*`` delays  | 0.56, 0.5 and 1.25 ns at every grade |
++------------------------------------------+------------+------------+------------+
+| ``rst_n`` maximum delay                  | 1.25 ns    | 1.111 ns   | 1.0 ns     |
++------------------------------------------+------------+------------+------------+
+| Partition channel side, (*T* + 0.15) / 2 | 0.70 ns    | 0.631 ns   | 0.575 ns   |
++------------------------------------------+------------+------------+------------+
+| Window former ``in_*`` outside           | 0.64 ns    | 0.64 ns    | 0.64 ns    |
++------------------------------------------+------------+------------+------------+
+| Window former ``in_*`` inside            | 575 ps     | 436 ps     | 325 ps     |
++------------------------------------------+------------+------------+------------+
+| Top's AXI inputs inside                  | 1,215 ps   | 937 ps     | 715 ps     |
++------------------------------------------+------------+------------+------------+
+| Partition ``scan_in*`` outside (func)    | 0.76 ns    | 0.76 ns    | 0.76 ns    |
++------------------------------------------+------------+------------+------------+
+| Partition ``scan_out*`` outside (func)   | 0.70 ns    | 0.70 ns    | 0.70 ns    |
++------------------------------------------+------------+------------+------------+
+| 128x64 and 64x64 power for IR drop       | 2.0 mW     | 2.25 mW    | 2.5 mW     |
++------------------------------------------+------------+------------+------------+
+| 256x32 power for IR drop                 | 1.5 mW     | 1.69 mW    | 1.875 mW   |
++------------------------------------------+------------+------------+------------+
+| Skew bound, partitions to top            | 54.5 ps    | 47.6 ps    | 42.0 ps    |
++------------------------------------------+------------+------------+------------+
+| Slice power at the workload              | 154 mW     | 125 mW     | 139 mW     |
++------------------------------------------+------------+------------+------------+
+
+The inside figures are the period less the outside delay and the 35 ps of
+setup uncertainty. Each side of a channel loses 55.5 ps against 900 MHz.
+The memory powers taken for IR drop and the 1 GHz power goal are 900 MHz's
+scaled with the clock, and the skew bound is 5% of the period less the
+8 ps of hold uncertainty (section 9.3).
+
+A partition's scan pins are not read in functional mode, since scan_en is
+low, but their paths are timed there like any other. The slice gives its
+own scan pins the data ports' budgets in that mode, and the top's route
+from its south edge to a partition's scan pin takes up to 193 ps at SS
+(group 0 of revision A, release 2.2). Each partition therefore takes
+0.56 + 0.2 ns outside on ``scan_in*`` and 0.5 + 0.2 ns on ``scan_out*`` in
+functional mode, at every grade, and the layout starts and ends each chain
+at the flops nearest its scan pins. With the channel budget the top kept
+15 ps for that route at 1 GHz, and release 2.2's tops failed by 23.8 ps
+(sign-off) and 33.2 ps (flat timing). Shift mode keeps 4 ns on the scan
+pins.
+
+The window former's sample inputs keep a hold margin of 5 ps of their own
+in its repairs, beyond the 10 ps of every partition path, in place of
+release 2.1's 30 ps. On release 2.2's top tree the slice reads their hold
+at FF 0 to 23 ps better than the window former alone, on every ``in_*``
+port, and the 5 ps cover the tolerance with which the top's clock stage
+places the window former's clock. The 30 ps had put 1,078 (A) and 1,177
+(B) hold buffers on them (run record 2026-12-24-grade-1000mhz, section 1).
+
 10 Size
 =======
 

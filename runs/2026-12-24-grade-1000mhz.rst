@@ -103,7 +103,53 @@ below the mean clock arrival in the repairs), 1,667 and 2,008 buffers on
 2 Flat timing against the group's own run
 =========================================
 
-(Measured before the group is budgeted; see section 3, step 1.)
+Release 2.2's group of revision A was timed at 900 MHz (func, SS) on its
+final database with each timer and each extraction, on the two paths of
+design review row J1. The table below gives the setup slack in ps.
+
+==============================================  ================  =====================
+Timer and parasitics                            branch metrics    add-compare-select
+==============================================  ================  =====================
+sign-off timer, sign-off extraction (its run)   +46.64            +32.24
+layout timer, sign-off extraction               +28.20            +32.24
+layout timer, hand-off extraction (flat)        +20.79            +24.15
+sign-off timer, hand-off extraction             +39.34            +24.12
+==============================================  ================  =====================
+
+Two causes add up, and the timers agree to 0.04 ps once both are removed.
+
+* Extraction, 7.3 ps on the branch metrics and the whole 8.1 ps on the
+  loop. The layout flow's extraction, which wrote the hand-off's SPEF,
+  reads 10.3% more net capacitance than the sign-off's (per net 5% to 23%
+  more, p10 to p90; M2 +17%, M3 +7%, M4 +6%, M5 +8%, M6 -7%), while the
+  resistance agrees to 1%. With no layer above or below counted the two
+  agree to 4%; the first neighbouring layer adds 17% in one and 7.5% in
+  the other. None of its settings (effort, corner, coupling threshold and
+  reach, context depth, widenings) brought it within 2% per net. The
+  hand-off's SPEF is now written by the extraction that the sign-off
+  times, with the kit's rules and via resistances, from the final DEF; on
+  release 2.2's group, window former and top it equals the sign-off's
+  SPEF net for net, in capacitance and resistance.
+* Joined inputs, 18.2 ps at one stage. The netlist drives A1, A2 and A3
+  of the OA33x2 ``_39311_`` from one net. The layout's timer adds 17.38 ps
+  to the A3 arc for three series transistors that switch together
+  ((91.33 + 17.38) x 1.05 = 114.15 ps); the sign-off's timer takes the
+  library arc, characterized with A1 and A2 held low, which this cell can
+  never see (95.91 ps). Library, arc, input slew (117.1 ps), effective
+  load (1.758 fF) and derate are the same in both. Synthesis left about
+  2,000 such cells in the group. They are now mapped after synthesis to
+  the smaller cell of the same function and threshold voltage where the
+  kit has one (OA33x2 with its A inputs joined is OA31x2, AO32x1 with two
+  inputs joined AO22x1): 1,358 of 1,426 in the group and 2,300 of 2,355
+  in the window former at 1.0 ns, the rest kept. The netlist as rewritten
+  is proved equal to the RTL.
+
+Which extraction is nearer the silicon was not determined (no field
+solver was run), nor was the size of the joined-input term checked
+against a circuit simulation. The flow's own extraction stays in the
+layout's repairs, where it reads setup about 7 ps worse than the sign-off.
+With both mends the group's own run and flat timing read the same
+paths alike, so the group is closed to +20 ps in its own run.
 
 3 Closure plan
 ==============
@@ -134,21 +180,28 @@ outlines before detailed routing.
    after that, and an RTL change to the comparison or the subtraction
    only with the report that shows the class short after both.
    Utilization stays at most 50.0% in A, where 2.2's group stands at
-   49.3%, so growth is paid by the hold buffers that step 4 frees and by
-   sizing, not by area.
+   49.3% with 100.3 um2 to spare, and 56% in B (122.8 um2). Synthesis at
+   1.0 ns takes 23.5 um2 of it, so SLVT comes before sizing, and sizing
+   stays within about 77 um2 in A (review row L3).
 3. Top, partition boundaries (-23.8 ps, A). A group's scan pins in
    functional mode have the channel budget (0.575 ns), which leaves the
-   top 15 ps between its scan pin (0.56 ns outside) and the group. The
-   partitions' scan pins get the west and east ports' budgets in
-   functional mode: 0.56 + 0.08 = 0.64 ns outside on ``scan_in*`` as the
-   window former's ``in_*`` have, and 0.5 + 0.08 = 0.58 ns on
-   ``scan_out*``. In shift mode they keep 4 ns.
-4. Window former, input stage (+26.6 ps, A) and its 1,667 and 2,008 port
-   hold buffers. The 30 ps margin of the in_* ports was set for release
-   2.1's deep top tree. Its need is measured on 2.2's layouts: the
-   in_* hold at FF of the window former alone against the same endpoints
-   in flat timing. The margin keeps only that difference plus the 10 ps
-   that every partition keeps.
+   top 15 ps between its scan pin (0.56 ns outside) and the group, while
+   its route takes 193.1 ps (A) and 195.0 ps (B). Each chain now starts
+   and ends at the flops nearest its scan pins, which shortens the
+   partition's side, and the partitions' scan pins take the slice's
+   budgets plus the top's measured share in functional mode: 0.56 + 0.2 =
+   0.76 ns on ``scan_in*`` and 0.5 + 0.2 = 0.70 ns on ``scan_out*``
+   (review row L1). In shift mode they keep 4 ns.
+4. Window former, input stage (+26.6 ps, A) and the hold buffers of its
+   in_* ports (1,078 in A and 1,177 in B; the rest of the port class is on
+   the cfg_* inputs). The 30 ps margin was set for release 2.1's deep top
+   tree. On 2.2's top, the top's run reads the in_* hold at FF 0 to
+   13.0 ps better than the window former alone in A and 0 to 23.2 ps
+   better in B, on all 193 ports, and flat timing 1.2 and 6.8 ps better on
+   the worst. The difference is floored at zero and the 5 ps tolerance of
+   the top's trim added: the in_* ports keep 5 ps beyond the 10 ps of
+   every path, and their hold is timed flat at FF again on the rebuilt
+   top (review row L2).
 5. Top, register file reads and statistics counters (-1.1 and +15.2 ps,
    A). Synthesis of the top at 1.0 ns on the new partitions' views.
 6. Top clock structure. Release 2.2's clock stage is run again on the new
@@ -160,6 +213,16 @@ outlines before detailed routing.
    north branch reported at SS and FF (row K4). The balance's reading of
    the partitions' means is compared with flat means of their registers
    and corrected or stated.
-7. Power. The goals are 139, 125 and 154 mW at the three grades. The
-   2.2 slice read 118.78 mW at 900 MHz, about 132 mW scaled to 1 GHz,
-   so SLVT and sizing may add about 7 mW at most.
+7. Power. The slice's goals are 139, 125 and 154 mW at the three
+   grades, and 2.2's slice read 118.78 mW at 900 MHz, about 132 mW scaled
+   to 1 GHz. The levels' own goals bind first: a group has 21.8 mW at
+   1 GHz and 19.6 mW at 900 MHz against 2.2's 18.69 mW (A) and 18.76 mW
+   (B) at 900 MHz, so each trial is judged against about 0.84 mW more a
+   group and 2.4 mW more for the window former (review row L4).
+8. Clock slew. The 60 ps bound at SS covers every clock net of the top up
+   to the partitions' pins, balance stages included, and the last stage
+   before each pin is sized for it (review row L5).
+
+One reader who had no part in the plan worked it through before any
+layout was run; its five faults and the fixes above are rows L1 to L5 of
+the design review, section 9.
