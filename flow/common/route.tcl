@@ -27,7 +27,7 @@ if {[file exists $level_step]} {
 
 # Repair on extracted wires, where the router has a step for it
 tighten_port_holds
-run_hook routed_repair $hold_margin $rules
+run_hook routed_repair $setup_margin $hold_margin $rules
 
 # Checks
 set drc_report $build_dir/reports/routed_drc.rpt

@@ -215,6 +215,21 @@ proc move_nearest {members point end} {
   return [expr {$end ? [linsert $members end $inst] : [linsert $members 0 $inst]}]
 }
 
+# Each scan output of a level without port buffers gets a buffer of its
+# own beside the chain's last flop, which also drives logic, since a port
+# that switches needs one
+proc buffer_scan_output {block port net inst} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set name "[string map {[ _ ] _} $port]_buffer"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  return $out_net
+}
+
 # Stitch by location. Each entry of domains is {clock first_port chains}.
 proc scan_stitch {domains max_length sync_pattern} {
   set block [ord::get_db_block]
@@ -279,7 +294,11 @@ proc scan_stitch {domains max_length sync_pattern} {
         }
       }
       set out_port [free_output_port $block "scan_out\[$port_index\]"]
-      $out_port connect $previous
+      if {$::port_buffers} {
+        $out_port connect $previous
+      } else {
+        $out_port connect [buffer_scan_output $block "scan_out\[$port_index\]" $previous [lindex $members end]]
+      }
       lappend report [list $port_index $clock [llength $members]]
     }
   }

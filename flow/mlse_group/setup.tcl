@@ -70,11 +70,12 @@ set scan_domains {{clk 0 8}}
 set scan_max     600
 set sync_pattern {*sync*stage?0?*}
 
-# Placement and repair. Hold is repaired with a margin for the partition's
-# paths, which flat timing reads a few picoseconds worse than the block
-# alone.
+# Placement and repair. Setup is repaired to the 20 ps that every level
+# keeps, and hold with a margin for the partition's paths, which flat
+# timing reads a few picoseconds worse than the block alone.
 set place_density     0.62
 set port_buffers      0
+set setup_margin      20
 set hold_margin       10
 set port_hold_margins {}
 

@@ -82,10 +82,12 @@ set scan_domains {{clk 40 3} {axi_clk 43 1}}
 set scan_max     600
 set sync_pattern {*sync*stage?0?*}
 
-# Placement and repair. Every port that switches gets a buffer of its own,
-# the sample inputs in the west strip.
+# Placement and repair. Setup is repaired to the 20 ps that every level
+# keeps. Every port that switches gets a buffer of its own, the sample
+# inputs in the west strip.
 set place_density     0.62
 set port_buffers      1
+set setup_margin      20
 set hold_margin       5
 set port_hold_margins {}
 
