@@ -13,7 +13,8 @@ proc hook_settings {} {
 # Setup and hold repair on extracted wires after the detailed route, with
 # the rerouting of what it changed. Logic keeps its form, as in the other
 # repairs.
-proc hook_routed_repair {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+proc hook_routed_repair {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
     -repair_args -skip_pin_swap
 }
