@@ -62,6 +62,6 @@ set_output_delay {*}$core_clock -min 0              [get_ports dec_*]
 # Scan pins get the slice's scan budgets and the top's route to them
 # here, and the shift mode holds their own.
 set_input_delay  {*}$core_clock -max $scan_input_delay  [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0                  [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min $scan_route_min    [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_output_delay [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0                  [get_ports scan_out*]
+set_output_delay {*}$core_clock -min -$scan_route_min   [get_ports scan_out*]

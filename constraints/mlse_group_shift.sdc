@@ -53,11 +53,12 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Scan pins have the slice's 4 ns shift budget. Each chain runs straight
-# from the slice's pins, and its wire through the top fits in the rest.
+# from the slice's pins, and its wire through the top fits in the rest and
+# takes at least 25 ps at FF.
 set_input_delay  {*}$core_clock -max $scan_port_delay [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0                [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min $scan_route_min   [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_port_delay [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0                [get_ports scan_out*]
+set_output_delay {*}$core_clock -min -$scan_route_min  [get_ports scan_out*]
 
 # Channel ports keep their functional budgets against the shift clock
 set channel_inputs [get_ports {cfg_group* smp_* tbl_*}]

@@ -52,7 +52,10 @@ set channel_delay [expr {int(ceil(($clk_period + $channel_wire) / 2.0))}]
 # A partition's scan pins in functional mode carry the slice's own scan
 # pin budgets (those of the data ports) and the top's route between the
 # south edge and the partition's pin, which takes up to about 200 ps at SS.
+# The same route takes at least 28.8 ps at FF (release 2.2), of which
+# 25 ps count for hold in both modes.
 set scan_route        200
+set scan_route_min    25
 set scan_input_delay  [expr {$west_input_delay + $scan_route}]
 set scan_output_delay [expr {$east_output_delay + $scan_route}]
 

@@ -52,7 +52,7 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.025, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -62,11 +62,12 @@ output_ns = [0.0, 4.0]
 load_ff = 10
 
 # In functional mode the scan pins carry the slice's scan budgets and
-# the top's 0.2 ns route from the south edge (constraints/speed_grades.tcl).
+# the top's 0.2 ns route from the south edge, and in both modes at least
+# 25 ps of that route at FF (constraints/speed_grades.tcl).
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.76]
+input_ns = [0.025, 0.76]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source $flow_dir/common/pins.tcl
+source $flow_dir/common/scan.tcl
 source $flow_dir/$level/setup.tcl
 
 # Clock pins of the SRAMs, as {instance pin net gate}. A pin behind a
@@ -257,6 +258,11 @@ foreach {clock reference} $cts_followers {
   detailed_placement
   tree_constraints
 }
+
+# Chains in the order of the tree's leaves
+estimate_parasitics -placement
+stitch_in_leaf_order $scan_domains $scan_max $sync_pattern
+detailed_placement
 
 # Setup and hold at SS and FF
 settle_timing estimate_parasitics -placement

@@ -74,7 +74,13 @@ proc read_constraints {sdc} {
   set_timing_derate -late 1.05
   read_sdc $sdc
   source $platform_dir/setRC.tcl
+  set_max_transition $::repair_max_transition [current_design]
 }
+
+# The repairs keep a tenth of the kit's 320 ps transition limit in hand,
+# since the sign-off's extraction can read a weak hold cell's slew a little
+# higher than the flow's
+set repair_max_transition 288
 
 # Stage outputs. The netlist leaves out the fillers, which have no logic.
 proc write_stage {stage} {
@@ -99,6 +105,9 @@ proc load_stage {stage} {
     tree_constraints
   }
   set_dont_use $dont_use_cells
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -206,6 +215,22 @@ proc violation_count {report} {
   return $count
 }
 
+# Signal nets named in a router check's report, the supplies left out
+proc violation_nets {report} {
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set name [string map {\\ {}} $name]
+      if {$name ni {VDD VSS} && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $channel
+  return $nets
+}
+
 # Figures of a stage for the checks, the run records and the datasheet.
 # extra holds further pairs, such as overflow or DRC counts.
 proc write_metrics {stage {extra {}}} {
@@ -296,4 +321,17 @@ proc report_stage_timing {stage} {
   report_checks -path_delay min -corner ss -group_path_count 20 -format end -digits 1 >> $report
   report_checks -path_delay min -corner ff -group_path_count 20 -format end -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Rising arrival at a pin at one corner, midway between early and late
+proc arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  foreach clock {clk axi_clk} {
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no rising clock arrival at [get_full_name $pin] at $corner"
 }

@@ -29,10 +29,16 @@ if {[file exists $level_step]} {
 tighten_port_holds
 run_hook routed_repair $setup_margin $hold_margin $rules
 
-# Checks
+# Checks. Nets that the router left in violation are routed again ahead
+# of all others, once.
 set drc_report $build_dir/reports/routed_drc.rpt
 drt::check_drc -output_file $drc_report
 set drc_count [violation_count $drc_report]
+if {$drc_count > 0} {
+  detailed_route -first_nets [violation_nets $drc_report] -output_drc $build_dir/reports/route_again_drc.rpt
+  drt::check_drc -output_file $drc_report
+  set drc_count [violation_count $drc_report]
+}
 set antennas [check_antennas -report_file $build_dir/reports/routed_antenna.rpt]
 
 # The database and DEF are written ahead of extraction, which drops the

@@ -218,10 +218,10 @@ proc move_nearest {members point end} {
 # Each scan output of a level without port buffers gets a buffer of its
 # own beside the chain's last flop, which also drives logic, since a port
 # that switches needs one
-proc buffer_scan_output {block port net inst} {
+proc buffer_scan_output {block index net inst} {
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  set name "[string map {[ _ ] _} $port]_buffer"
-  set buffer [odb::dbInst_create $block $master $name]
+  set name scan_out_${index}_head
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
   $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
   $buffer setPlacementStatus PLACED
   set out_net [odb::dbNet_create $block $name]
@@ -297,7 +297,7 @@ proc scan_stitch {domains max_length sync_pattern} {
       if {$::port_buffers} {
         $out_port connect $previous
       } else {
-        $out_port connect [buffer_scan_output $block "scan_out\[$port_index\]" $previous [lindex $members end]]
+        $out_port connect [buffer_scan_output $block $port_index $previous [lindex $members end]]
       }
       lappend report [list $port_index $clock [llength $members]]
     }
@@ -305,4 +305,136 @@ proc scan_stitch {domains max_length sync_pattern} {
   foreach line $report {
     puts [format "scan: chain %2d  %-8s %4d flops" {*}$line]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Chains in clock order
+# ----------------------------------------------------------------------------
+
+# Mean clock arrival of each leaf net at one corner, over its flops
+proc leaf_arrivals {flops corner} {
+  set times [dict create]
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend times $leaf [arrival_at [get_pins [$inst getName]/CLK] $corner]
+  }
+  set means [dict create]
+  dict for {leaf values} $times {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Repair cells left without a load once their scan input moved
+proc remove_unloaded_repair_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout|scan_out_\d+_head_buffer)} [$inst getName]]} {
+        continue
+      }
+      set net NULL
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set net [$term getNet]
+        }
+      }
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# A partition's chains, stitched again once its tree is built. Stitched by
+# location, many links join two leaves whose clocks differ by tens of ps,
+# and each needs hold cells in shift mode. Again in order of leaves, the
+# latest first, a link's capture clock comes no later than its launch
+# clock but where a chain starts or ends at the flop nearest its pin.
+# Flops of one leaf keep their order by location.
+proc stitch_in_leaf_order {domains max_length sync_pattern} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [scan_flops] {
+    set scan_net [[$inst findITerm SI] getNet]
+    if {$scan_net ne "NULL" && [$scan_net isDoNotTouch]} {
+      continue
+    }
+    dict lappend by_clock [clock_port_of [$inst findITerm CLK]] $inst
+  }
+  foreach domain $domains {
+    lassign $domain clock first chains
+    set flops [dict get $by_clock $clock]
+    set leaf_time [leaf_arrivals $flops ff]
+    set by_leaf [dict create]
+    foreach inst $flops {
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set leaves [lmap leaf [dict keys $by_leaf] {list $leaf [dict get $leaf_time $leaf]}]
+    set ordered {}
+    foreach leaf [lsort -real -decreasing -index 1 [lsort -index 0 $leaves]] {
+      lappend ordered {*}[serpentine_order [dict get $by_leaf [lindex $leaf 0]] 4.0]
+    }
+    set count [llength $ordered]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set members [lrange $ordered [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+      set port_index [expr {$first + $chain}]
+      set members [move_nearest $members [port_location $block "scan_in\[$port_index\]"] 0]
+      set members [linsert [move_nearest [lrange $members 1 end] \
+        [port_location $block "scan_out\[$port_index\]"] 1] 0 [lindex $members 0]]
+      while {[llength $members] > 1 && [string match $sync_pattern [[lindex $members end] getName]]} {
+        set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
+      }
+
+      set previous [port_net $block "scan_in\[$port_index\]"]
+      set previous_time {}
+      set junctions 0
+      foreach inst $members {
+        set time [dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]]
+        if {$previous_time ne {} && $time > $previous_time} {
+          incr junctions
+        }
+        set previous_time $time
+        set scan_input [$inst findITerm SI]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect $previous
+        set output [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+          $output connect $previous
+        }
+      }
+
+      # The output gets a new buffer beside the new last flop. Placement's
+      # repair may have given the old one loads of the logic, so it stays
+      # where it has them.
+      set last [lindex $members end]
+      set out_port [$block findBTerm "scan_out\[$port_index\]"]
+      $out_port disconnect
+      set name scan_out_${port_index}_tail
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+      $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+      $buffer setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $out_net
+      $out_port connect $out_net
+      puts [format "scan: chain %2d  %-8s %4d flops, %3d links to a later leaf" \
+        $port_index $clock [llength $members] $junctions]
+    }
+  }
+  puts "scan: [remove_unloaded_repair_cells] repair cells without a load removed"
 }
