@@ -19,8 +19,16 @@ set cts_max_slew 60
 # so that a trim can swap each one to SLVT or RVT, a few ps faster or
 # slower at SS, on the same footprint and wires.
 set delay_buffer  BUFx2_ASAP7_75t_L
-set delay_flavors {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set delay_flavors {SL L R}
 set trim_window   3.0
+
+# Every clock net of the top up to the partitions' pins keeps its
+# transition at SS within 60 ps (2.2's crossing wire of 178 um gave 84 ps
+# behind a BUFx12). A trunk cell over it takes the next of the trunk's
+# sizes, and a balance stage in front of a pin becomes the stage driver.
+set slew_bound   60.0
+set trunk_sizes  {BUFx12 BUFx16f BUFx24}
+set stage_driver BUFx4
 
 # The window former's registers take no lead. Flat timing of the trial
 # layouts with a lead of 15 ps kept over 480 ps of setup on the channels to

@@ -41,20 +41,7 @@ proc interpolate {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-# Rising arrival at a pin at one corner, midway between early and late,
-# and the pin's transition there
-proc arrival_at {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-  foreach clock {clk axi_clk} {
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  error "no rising clock arrival at [get_full_name $pin] at $corner"
-}
-
+# A pin's transition at one corner
 proc transition_at {pin corner} {
   with_output_to_variable text [list report_slews -scenes $corner -digits 4 $pin]
   if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
@@ -259,13 +246,20 @@ proc stages_before {pin_name} {
         set driver [$term getInst]
       }
     }
-    if {$driver eq "NULL" || [lsearch -exact $::delay_flavors [[$driver getMaster] getName]] < 0} {
+    if {$driver eq "NULL" || ![is_delay_stage $driver]} {
       break
     }
     lappend stages $driver
     set net [[$driver findITerm A] getNet]
   }
   return $stages
+}
+
+# A balance stage: the delay buffer in any flavor, or in the larger size
+# that the slew bound gives the last stage before a pin
+proc is_delay_stage {inst} {
+  set base [lindex [split $::delay_buffer _] 0]
+  return [regexp "^(${base}|$::stage_driver)_ASAP7_75t_(SL|L|R)\$" [[$inst getMaster] getName]]
 }
 
 proc get_pin_iterm {pin_name} {
@@ -281,9 +275,10 @@ proc step_flavor {stages direction} {
   set db [ord::get_db]
   foreach inst $stages {
     set master [[$inst getMaster] getName]
-    set index [expr {[lsearch -exact $::delay_flavors $master] + $direction}]
+    regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor
+    set index [expr {[lsearch -exact $::delay_flavors $flavor] + $direction}]
     if {$index >= 0 && $index < [llength $::delay_flavors]} {
-      $inst swapMaster [$db findMaster [lindex $::delay_flavors $index]]
+      $inst swapMaster [$db findMaster $stem[lindex $::delay_flavors $index]]
       return [list $inst $master]
     }
   }
@@ -360,4 +355,73 @@ proc trim_names {rounds skipped} {
     set errors [trim_errors]
   }
   return $errors
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The top's own clock cells up to the partitions' pins and the branch
+# roots: trunk, taps, branch roots, balance stages and axi_clk's stages
+proc top_clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clk_trunk_|clk_tap_|clk_branch_|clk_delay_|axi_clk_delay)} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Worst transition at SS on the loads of a cell's output
+proc load_slew {inst} {
+  set worst 0.0
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set worst [expr {max($worst, [transition_at $pin ss])}]
+    }
+  }
+  return $worst
+}
+
+# A cell whose loads see more than the bound at SS takes the next size of
+# its kind, in its flavor: a trunk cell up the trunk's sizes, a balance
+# stage from the delay buffer to the stage driver
+proc bound_slew {bound rounds channel} {
+  set db [ord::get_db]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set sized 0
+    foreach inst [top_clock_cells] {
+      set slew [load_slew $inst]
+      if {$slew <= $bound} {
+        continue
+      }
+      regexp {^(\w+?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size flavor
+      set sizes [expr {[string match clk_delay_* [$inst getName]] || [string match axi_clk_delay* [$inst getName]] ?
+        [list [lindex [split $::delay_buffer _] 0] $::stage_driver] : $::trunk_sizes}]
+      set index [lsearch -exact $sizes $size]
+      if {$index < 0 || $index + 1 >= [llength $sizes]} {
+        puts $channel [format "slew: %-28s %5.1f ps at SS, no larger size" [$inst getName] $slew]
+        continue
+      }
+      set master [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
+      $inst swapMaster [$db findMaster $master]
+      puts $channel [format "slew: %-28s %5.1f ps at SS, now %s" [$inst getName] $slew $master]
+      incr sized
+    }
+    if {$sized == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# Every top clock cell's worst load transition at SS and FF
+proc report_slew {title channel} {
+  foreach inst [top_clock_cells] {
+    puts $channel [format "%-14s slew %-28s %-22s %5.1f ps at SS" $title [$inst getName] \
+      [[$inst getMaster] getName] [load_slew $inst]]
+  }
 }

@@ -286,19 +286,6 @@ proc follow_north {} {
 # so that a link's capture clock comes no later than its launch clock
 # except where a chain passes from one branch to the next. Flops of one
 # leaf keep their order by location.
-proc leaf_arrivals {flops corner} {
-  set times [dict create]
-  foreach inst $flops {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend times $leaf [arrival_at [get_pins [$inst getName]/CLK] $corner]
-  }
-  set means [dict create]
-  dict for {leaf values} $times {
-    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  }
-  return $means
-}
-
 proc clock_order {flops} {
   set leaf_time [leaf_arrivals $flops ff]
   set by_branch [dict create]
@@ -326,37 +313,6 @@ proc clock_order {flops} {
     }
   }
   return [list $ordered $leaf_time]
-}
-
-# Repair cells left without a load once their scan input moved
-proc remove_unloaded_repair_cells {} {
-  set block [ord::get_db_block]
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![regexp {^(rebuffer|load_slew|split|wire|max_length|max_cap|fanout)} [$inst getName]]} {
-        continue
-      }
-      set net NULL
-      foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-          set net [$term getNet]
-        }
-      }
-      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
-        continue
-      }
-      odb::dbInst_destroy $inst
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      incr removed
-      set found 1
-    }
-  }
-  return $removed
 }
 
 # The net behind an input port's buffer, and the input of the buffer
@@ -454,11 +410,14 @@ proc stitch_in_clock_order {domains max_length sync_pattern channel} {
 file mkdir $build_dir/reports
 set structure [open $build_dir/reports/clock_structure.rpt w]
 report_means "tree built" $structure
+bound_slew $slew_bound 4 $structure
 balance 12
 follow_north
 detailed_placement
 estimate_parasitics -placement
+bound_slew $slew_bound 4 $structure
 trim 24 $structure
+report_slew "balanced" $structure
 report_trunk $structure
 report_means "balanced" $structure
 

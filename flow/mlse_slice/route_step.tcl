@@ -13,4 +13,5 @@ map_branches
 set trim_report [open $build_dir/reports/clock_trim.rpt w]
 trim 24 $trim_report
 report_means "trimmed" $trim_report
+report_slew "extracted" $trim_report
 close $trim_report
