@@ -25,10 +25,13 @@ set trim_window   3.0
 # Every clock net of the top up to the partitions' pins keeps its
 # transition at SS within 60 ps (2.2's crossing wire of 178 um gave 84 ps
 # behind a BUFx12). A trunk cell over it takes the next of the trunk's
-# sizes, and a balance stage in front of a pin becomes the stage driver.
+# sizes, and a balance stage the next of the stages' sizes. The clock
+# stage sizes to 48 ps, since the extracted wires of the first trials read
+# the clock nets up to 12 ps above the estimate.
 set slew_bound   60.0
+set slew_sizing  48.0
 set trunk_sizes  {BUFx12 BUFx16f BUFx24}
-set stage_driver BUFx4
+set stage_sizes  {BUFx2 BUFx4 BUFx6f}
 
 # The window former's registers take no lead. Flat timing of the trial
 # layouts with a lead of 15 ps kept over 480 ps of setup on the channels to

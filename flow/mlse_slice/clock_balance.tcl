@@ -258,8 +258,8 @@ proc stages_before {pin_name} {
 # A balance stage: the delay buffer in any flavor, or in the larger size
 # that the slew bound gives the last stage before a pin
 proc is_delay_stage {inst} {
-  set base [lindex [split $::delay_buffer _] 0]
-  return [regexp "^(${base}|$::stage_driver)_ASAP7_75t_(SL|L|R)\$" [[$inst getMaster] getName]]
+  regexp {^(\w+?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size
+  return [expr {[info exists size] && $size in $::stage_sizes}]
 }
 
 proc get_pin_iterm {pin_name} {
@@ -366,7 +366,8 @@ proc trim_names {rounds skipped} {
 proc top_clock_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clk_trunk_|clk_tap_|clk_branch_|clk_delay_|axi_clk_delay)} [$inst getName]]} {
+    if {[regexp {^(clk_trunk_|clk_tap_|clk_branch_|clk_delay_|axi_clk_delay)} [$inst getName]] &&
+        [[$inst getMaster] findMTerm Y] ne "NULL"} {
       lappend cells $inst
     }
   }
@@ -387,22 +388,32 @@ proc load_slew {inst} {
 
 # A cell whose loads see more than the bound at SS takes the next size of
 # its kind, in its flavor: a trunk cell up the trunk's sizes, a balance
-# stage from the delay buffer to the stage driver
-proc bound_slew {bound rounds channel} {
+# stage up the stages' sizes. A pattern limits it to some of the cells.
+proc bound_slew {bound rounds channel {pattern *}} {
   set db [ord::get_db]
   for {set round 0} {$round < $rounds} {incr round} {
     set sized 0
     foreach inst [top_clock_cells] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
       set slew [load_slew $inst]
       if {$slew <= $bound} {
         continue
       }
       regexp {^(\w+?)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> size flavor
       set sizes [expr {[string match clk_delay_* [$inst getName]] || [string match axi_clk_delay* [$inst getName]] ?
-        [list [lindex [split $::delay_buffer _] 0] $::stage_driver] : $::trunk_sizes}]
+        $::stage_sizes : $::trunk_sizes}]
       set index [lsearch -exact $sizes $size]
       if {$index < 0 || $index + 1 >= [llength $sizes]} {
-        puts $channel [format "slew: %-28s %5.1f ps at SS, no larger size" [$inst getName] $slew]
+        if {[string match clk_branch_* [$inst getName]]} {
+          set repeater [repeat_half_way $inst]
+          puts $channel [format "slew: %-28s %5.1f ps at SS at its largest size, repeated by %s" \
+            [$inst getName] $slew $repeater]
+          incr sized
+        } else {
+          puts $channel [format "slew: %-28s %5.1f ps at SS, no larger size" [$inst getName] $slew]
+        }
         continue
       }
       set master [lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavor
@@ -418,7 +429,31 @@ proc bound_slew {bound rounds channel} {
   }
 }
 
-# Every top clock cell's worst load transition at SS and FF
+# A branch root whose wire to the builder's first cells is too long for
+# its largest size gets a repeater half way to its farthest load, which
+# the placer then puts on the nearest free site
+proc repeat_half_way {inst} {
+  set net [[$inst findITerm Y] getNet]
+  lassign [pin_place [$inst findITerm Y]] x y
+  set far {}
+  set distance -1.0
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lassign [pin_place $term] lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $distance} {
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        set far [list $lx $ly]
+      }
+    }
+  }
+  set name [string map {_buffer {}} [$inst getName]]_repeater
+  insert_buffer -net [$net getName] -buffer_cell $::cts_buffer \
+    -location [list [expr {($x + [lindex $far 0]) / 2}] [expr {($y + [lindex $far 1]) / 2}]] \
+    -buffer_name $name -net_name ${name}_net
+  return $name
+}
+
+# Every top clock cell's worst load transition at SS
 proc report_slew {title channel} {
   foreach inst [top_clock_cells] {
     puts $channel [format "%-14s slew %-28s %-22s %5.1f ps at SS" $title [$inst getName] \

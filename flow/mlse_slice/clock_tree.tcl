@@ -180,8 +180,10 @@ set root [clock_buffer clk_trunk_root [list $west_x 2.0] [list [$crossing findIT
 [$root findITerm A] connect $clock_net
 
 # The trunk's long wires (up to 180 um, across u_group1 and u_group2 where
-# no buffer can stand) go on M6 and M7 at twice the width and spacing,
-# which takes their resistance to about a third of the estimate on M5
+# no buffer can stand) go on M6 and M7 at twice the spacing. The router
+# keeps them at the layer's own width, tapered end to end, whatever width
+# the rule gives, so the rule's width is left at twice, where the
+# estimate of the clock stage matched the extracted crossing.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets [concat [$clock_net getName] [lmap inst [$block getInsts] {
   expr {[string match clk_trunk_* [$inst getName]] || [string match clk_tap_* [$inst getName]] ?
@@ -410,12 +412,15 @@ proc stitch_in_clock_order {domains max_length sync_pattern channel} {
 file mkdir $build_dir/reports
 set structure [open $build_dir/reports/clock_structure.rpt w]
 report_means "tree built" $structure
-bound_slew $slew_bound 4 $structure
+
+# The trunk is sized before the balance, its stages after it, and the trim
+# takes up what their sizes changed
+bound_slew $slew_sizing 4 $structure
 balance 12
 follow_north
 detailed_placement
 estimate_parasitics -placement
-bound_slew $slew_bound 4 $structure
+bound_slew $slew_sizing 4 $structure *_delay*
 trim 24 $structure
 report_slew "balanced" $structure
 report_trunk $structure
