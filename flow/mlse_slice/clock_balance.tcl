@@ -460,3 +460,28 @@ proc report_slew {title channel} {
       [[$inst getMaster] getName] [load_slew $inst]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold between branches
+# ----------------------------------------------------------------------------
+
+# Worst hold at FF of the paths between the registers of each pair of
+# branches, axi_clk's registers as one more
+proc report_branch_holds {title channel} {
+  set by [dict create]
+  dict for {inst name} $::register_branch {
+    dict lappend by $name $inst
+  }
+  dict set by axi_clk [lmap pin [all_registers -clock axi_clk -clock_pins -edge_triggered] {
+    get_full_name [get_cells -of_objects $pin]
+  }]
+  foreach launch [lsort [dict keys $by]] {
+    foreach capture [lsort [dict keys $by]] {
+      with_output_to_variable text [list report_checks -path_delay min -from [get_cells [dict get $by $launch]] \
+        -to [get_cells [dict get $by $capture]] -scenes ff -format end -digits 1]
+      if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $text -> slack]} {
+        puts $channel [format "%-14s hold at FF %-20s to %-20s %7.1f ps" $title $launch $capture $slack]
+      }
+    }
+  }
+}

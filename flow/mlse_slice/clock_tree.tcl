@@ -433,6 +433,7 @@ detailed_placement
 
 # Setup and hold at SS and FF
 settle_timing estimate_parasitics -placement
+report_branch_holds "before repair" $structure
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 write_metrics cts_before_repair
 tighten_port_holds
@@ -445,6 +446,7 @@ write_stage cts
 # Timing at SS and FF, by the level's own constraints
 settle_timing estimate_parasitics -placement
 report_means "repaired" $structure
+report_branch_holds "repaired" $structure
 close $structure
 report_clock_skew >> $build_dir/reports/cts_skew.rpt
 report_stage_timing cts
