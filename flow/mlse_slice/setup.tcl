@@ -30,6 +30,10 @@ set grid_m7_offset 3.0
 # Cells and partitions
 set tap_cell       TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# The kit's delay cells, which the bar on the smallest cells takes out too,
+# give hold repair more delay for their area than buffers
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set partitions     {mlse_group mlse_window}
 set block_lefs     {}
 foreach partition $partitions {
