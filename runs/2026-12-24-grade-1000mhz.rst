@@ -226,3 +226,125 @@ outlines before detailed routing.
 One reader who had no part in the plan worked it through before any
 layout was run; its five faults and the fixes above are rows L1 to L5 of
 the design review, section 9.
+
+4 Partitions at 1 GHz
+=====================
+
+Each trial below ran both partitions of both outlines through the layout
+flow at 1000 MHz, and the sign-off command's timing and placement checks
+alone on the result (``--only timing,placement``). Slacks are the
+sign-off's, at SS for setup and FF for hold, in ps; utilization is the
+sign-off figure.
+
+1. Synthesis at 1.0 ns with the joined-input cells mapped, the scan pins'
+   new budgets and chain ends, and the window former's 5 ps in_* margin,
+   through the unchanged flow. Group A: ports +11.9, add-compare-select
+   loop +18.0, branch metrics +31.1; group B: ports +9.9, loop +23.2;
+   window former A: LMS +6.7; B: readers +7.0. The group of A stood at
+   50.23% against 50.0% and drew 20.85 mW at 1 GHz. Group B failed the
+   electrical check: its last scan flop drove ``scan_out[7]`` and logic
+   with no buffer between.
+2. The repairs aimed for 20 ps of setup (they had aimed for none). The
+   flow read +20 to +27 ps at global route, but group A still stood at
+   50.1%: its scan class held 287 hold cells against 78 in release 2.2,
+   on links between leaves of its tree whose clocks differ.
+3. The chains were stitched again after the clock stage, in the order of
+   the tree's leaves, the latest first, keeping the ends at the pins (287
+   scan hold cells to 21), and the kit's delay cells (HB1xp67 to HB4xp67),
+   which the bar on the smallest cells had kept out, were freed for hold
+   repair: group A's hold cells fell from 836 to 393 and its utilization
+   to 49.3% at global route. Group B stopped at global route with -10.1 ps
+   of hold from ``scan_in[1]`` to the chain's first flop: that path has
+   0.76 ns outside for setup and 0 for hold, and an HB4xp67 that gives its
+   hold takes 110 ps at SS.
+4. The scan pins' hold budget counts 25 ps of the top's route from the
+   slice's scan pins, which takes at least 28.8 ps at FF on release 2.2's
+   tops. All four layouts then routed, at +34.8 ps setup and +12.6 ps hold
+   or better, but the window former of A kept three router violations at
+   an SRAM pin, and the parasitics check failed on the scan outputs: the
+   buffer's net took the name of its cell, which the SPEF reader confuses,
+   and the stitch after the tree had reconnected a buffer that placement's
+   repair had given loads of the logic.
+5. A new output buffer at the end of each chain after the stitch, nets
+   and cells named apart, and the nets that the router leaves in violation
+   routed again ahead of the others: every check passed except one slew
+   in the window former of B, an HB1xp67 driving two SRAM write-data pins
+   at 320.6 ps against 320 ps.
+6. The repairs keep their transitions within 288 ps, a tenth under the
+   kit's limit. Every timing and placement item passed.
+
+The table below compares release 2.2's partitions timed at 1 GHz with
+trial 6.
+
+================================  =================  =================  =================  =================
+Figure                            group A            group B            window A           window B
+================================  =================  =================  =================  =================
+setup at SS, 2.2 at 1 GHz         -78.8              -69.2              +26.6              +42.4
+setup at SS, trial 6              +42.8              +43.9              +47.8              +43.7
+hold at FF, 2.2 / trial 6         +10.5 / +10.3      +12.2 / +9.9       +8.6 / +13.6       +14.9 / +16.9
+utilization, 2.2 / trial 6 (%)    49.3 / 49.66       54.8 / 55.11       49.3 / 48.77       54.1 / 53.36
+placed cells, 2.2 / trial 6       22,771 / 22,982    22,787 / 22,879    15,268 / 14,718    15,711 / 14,899
+================================  =================  =================  =================  =================
+
+5 Top at 1 GHz
+==============
+
+The top was synthesized at 1.0 ns on the views of trial 6's partitions
+(5,420 cells, 0.4% SLVT, met by the estimate with no time to spare) and
+laid out in both outlines. Its clock stage now sizes every clock cell of
+the top up to the partitions' pins and branch roots until their loads see
+at most 60 ps at SS (design review, section 9, row L5), and reports the
+worst hold at FF between each pair of branches before and after repair
+(row K5 of section 8). The trials below changed the clock stage alone;
+slews are those of the route stage on extracted wires.
+
+1. Trunk cells sized up to BUFx24 and balance stages to BUFx4 at the
+   clock stage's estimate. The crossing driver reached BUFx24 and its load
+   read 63.6 ps (A) and 63.7 ps (B), the east trunk net 65.0 ps in A, the
+   window former's last stage in B 63.6 ps and the north branch root in B
+   81.0 ps, whose first load the builder put about 210 um away.
+2. The trunk rule's width raised from twice to three times the layer's,
+   sizing to 52 ps at the clock stage, stages up to BUFx6f, and a branch
+   root that stays over the bound at BUFx24 repeated half way to its
+   farthest load. The crossing read 63.4 and 63.7 ps: the router had kept
+   the crossing at the layer's own width, marked TAPER from end to end,
+   as it had in release 2.2 (its final DEF shows the same), so no rule
+   width reaches the wire. The north branch of B met the bound behind two
+   repeaters.
+3. The crossing alone on M7: 75.1 ps, since the router left its ends on
+   M6 and below.
+4. Back to M6 and M7 and sizing to 48 ps: the east trunk net met the bound
+   at BUFx16f (55.8 and 50.8 ps), whose larger input took the crossing to
+   68.9 and 69.1 ps. In B the sizing after the balance sped the trunk up
+   and left the window former 18.0 ps and axi_clk 29.3 ps early after
+   routing.
+5. The trunk sized before the balance and only the stages after it. A:
+   unchanged from trial 4; B: crossing 68.6 ps, the window former 15.9 ps
+   and the north branch 17.0 ps early at SS after the route stage's trim.
+
+The crossing of 179 um between u_group1 and u_group2 cannot take a
+repeater, since the partitions' keep-outs fill the 4 um gap, and its
+driver is the kit's largest buffer. Three attempts, a larger driver, a
+wider rule and a single upper layer, left it at 63.4 ps or more, so the
+bound of 60 ps on the crossing's load is listed as missed with its best
+figure of 63.4 ps (A) and 63.7 ps (B) in trial 2, where the east net read
+62.1 and 58.6 ps; with the east net sized to meet the bound the crossing
+reads 68.9 and 69.1 ps.
+
+The checks on trial 5's layouts, hand-off and all (make flat-timing and
+clock-skew at 1000 MHz), read as follows.
+
+==========================================  ==================  ==================
+Check at 1000 MHz                           A                   B
+==========================================  ==================  ==================
+flat setup at SS / hold at FF (ps)          +44.1 / +10.3       +47.4 / +3.5
+partition means against the top at SS       -13.5 to +5.2       -15.1 to +13.6
+partition means against the top at FF       -3.7 to +17.9       -17.8 to +17.5
+axi_clk registers against the top at SS/FF  +11.4 / -12.0       +0.6 / -18.2
+top hold buffers (make census)              826                 981
+==========================================  ==================  ==================
+
+The top of A held 826 hold buffers against the target of 728 (release
+2.2's 662 plus 10%): 308 on partition outputs, 202 on ports, 130 on the
+AXI crossing and 181 between top registers. The top's hold repair now
+takes the kit's delay cells as the partitions' does.
