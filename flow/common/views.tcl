@@ -44,6 +44,22 @@ proc write_corner_view {corner} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   write_timing_model -corner $corner -library_name ${level}_$name -cell_name $level \
     $build_dir/${level}_$name.lib
+  write_clock_offset $corner $build_dir/${level}_$name.clock
+}
+
+# The view gives the shortest and longest clock path inside the partition,
+# and the top balances on their middle. The registers' mean lies below it,
+# since most leaves come early in the tree, so the mean's offset from the
+# middle is written beside the view at the same corner.
+proc write_clock_offset {corner file} {
+  set times [lmap pin [all_registers -clock clk -clock_pins -edge_triggered] {arrival_at $pin $corner}]
+  set low  [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set channel [open $file w]
+  puts $channel [format "registers %d min %.2f mean %.2f max %.2f" [llength $times] $low $mean $high]
+  puts $channel [format "mean_offset_ps %.2f" [expr {$mean - ($low + $high) / 2.0}]]
+  close $channel
 }
 
 if {$view eq "abstract"} {

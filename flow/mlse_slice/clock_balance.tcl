@@ -12,10 +12,17 @@ proc pin_place {iterm} {
 }
 
 # Mean internal latency of a partition's registers by its view at one
-# corner, the middle of its shortest and longest clock tree path at the
-# transition seen on its clock pin
+# corner: the middle of its shortest and longest clock tree path at the
+# transition seen on its clock pin, and the offset of the registers' mean
+# from that middle, which the views stage writes beside the view
 proc view_latency {master corner transition} {
-  set file [open [file dirname $::build_dir]/$master/${master}_[dict get $::corner_names $corner].lib]
+  set view [file dirname $::build_dir]/$master/${master}_[dict get $::corner_names $corner]
+  set file [open $view.clock]
+  if {![regexp {mean_offset_ps ([-0-9.]+)} [read $file] -> offset]} {
+    error "no mean offset in $view.clock"
+  }
+  close $file
+  set file [open $view.lib]
   set text [read $file]
   close $file
   set ends {}
@@ -28,7 +35,7 @@ proc view_latency {master corner transition} {
     }
     lappend ends [interpolate [split $index ,] [split $values ,] $transition]
   }
-  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
+  return [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0 + $offset}]
 }
 
 proc interpolate {index values x} {
