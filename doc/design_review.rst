@@ -608,9 +608,9 @@ that release 3.0 takes.
 | No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
 +======+==============================================+==========+==============================================+=================================+
 | J1   | A group closed to +20 ps in its own run      | serious  | Found and mended in the flow. The layout     | run 2026-12-24-grade-1000mhz,   |
-|      | reads less flat: at 900 MHz in A the branch- |          | flow's extraction prices the metal on the    | section 2; make flat-timing at  |
-|      | metric path reads +46.6 ps in the group's    |          | layers above and below a wire higher than    | the three grades; the group's   |
-|      | run and +20.8 ps flat, the add-compare-      |          | the sign-off's and reads 10.3% more          | whole runs                      |
+|      | reads less flat: at 900 MHz in A the branch- |          | flow's extraction prices the metal on the    | sections 2 and 5; make flat-    |
+|      | metric path reads +46.6 ps in the group's    |          | layers above and below a wire higher than    | timing at the three grades; the |
+|      | run and +20.8 ps flat, the add-compare-      |          | the sign-off's and reads 10.3% more          | group's whole runs              |
 |      | select loop +32.2 and +24.2 ps. Closed to    |          | capacitance (8.1 ps on the loop); the hand-  |                                 |
 |      | +20 ps at 1 GHz, the branch metrics would    |          | off's SPEF now comes from the extraction     |                                 |
 |      | read about -6 ps flat.                       |          | that the sign-off times and equals it net    |                                 |
@@ -619,7 +619,9 @@ that release 3.0 takes.
 |      |                                              |          | which the sign-off's timer reads by the      |                                 |
 |      |                                              |          | library arc; synthesis now maps cells with   |                                 |
 |      |                                              |          | joined inputs to smaller cells of the same   |                                 |
-|      |                                              |          | function (1,358 in a group).                 |                                 |
+|      |                                              |          | function (1,358 in a group). The trial       |                                 |
+|      |                                              |          | layouts read +44.1 ps (A) and +47.4 ps (B)   |                                 |
+|      |                                              |          | flat at 1 GHz.                               |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | J2   | The starting point quoted release 2.0's top  | minor    | Release 2.2's layouts of both outlines were  | run 2026-12-24-grade-1000mhz,   |
 |      | and left out revision B, whose top reads     |          | timed at 1 GHz by class before any change.   | section 1                       |
@@ -639,9 +641,9 @@ that release 3.0 takes.
 |      | flat timing measures: the top's route from   |          | partition's side of the path, and the        | timing                          |
 |      | its south scan pin to a group's scan pin     |          | partitions' scan pins take 0.56 + 0.2 ns and |                                 |
 |      | takes 193.1 ps (A) and 195.0 ps (B), and the |          | 0.5 + 0.2 ns outside in functional mode, the |                                 |
-|      | group's own scan paths keep over +90 ps      |          | measured share of the top.                   |                                 |
-|      | under either budget. The top's -23.8 ps      |          |                                              |                                 |
-|      | stays.                                       |          |                                              |                                 |
+|      | group's own scan paths keep over +90 ps      |          | measured share of the top, and 25 ps of it   |                                 |
+|      | under either budget. The top's -23.8 ps      |          | for hold. The scan paths of the trial tops   |                                 |
+|      | stays.                                       |          | keep over +64.8 ps flat.                     |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | L2   | The in_* margin was to be set from 2.2's     | serious  | The measured difference is floored at zero   | make flat-timing at FF; census  |
 |      | top, which the new clock stage replaces. In  |          | and the trim's tolerance of 5 ps added, so   | of the final top                |
@@ -653,22 +655,25 @@ that release 3.0 takes.
 |      | the in_* ports hold 1,078 and 1,177 of the   |          | census.                                      |                                 |
 |      | port class, the cfg_* inputs the rest.       |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| L3   | The group's growth has no source of area:    | serious  | SLVT comes first, since a swap costs no      | utilisation of the group's      |
-|      | the hold buffers that the in_* margin frees  |          | area, and sizing stays within about 77 um2   | whole runs; make check-final-   |
-|      | are in the window former. Group A has 100.3  |          | in A. The mapping of joined-input cells to   | group                           |
-|      | um2 below 50.0%, and synthesis at 1.0 ns     |          | smaller cells gives area back.               |                                 |
-|      | already takes 23.5 um2 of it; B has 122.8    |          |                                              |                                 |
-|      | um2 below 56%.                               |          |                                              |                                 |
+| L3   | The group's growth has no source of area:    | serious  | The group's hold cells are cut instead:      | utilisation of the group's      |
+|      | the hold buffers that the in_* margin frees  |          | chains stitched again in the order of the    | whole runs; make check-final-   |
+|      | are in the window former. Group A has 100.3  |          | tree's leaves (287 scan hold cells to 21)    | group                           |
+|      | um2 below 50.0%, and synthesis at 1.0 ns     |          | and the kit's delay cells freed for hold     |                                 |
+|      | already takes 23.5 um2 of it; B has 122.8    |          | repair (836 hold cells to 393). The trial    |                                 |
+|      | um2 below 56%.                               |          | group of A stands at 49.66%, B at 55.11%.    |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | L4   | The groups' own power goals bind before the  | serious  | Each trial is judged against the levels' own | power goals of every level's    |
-|      | slice's: 2.2's groups read 18.69 and 18.76   |          | goals: about 0.84 mW a group and 2.4 mW for  | whole runs at the three grades  |
-|      | mW at 900 MHz against 19.6 mW, about 1 mW of |          | the window former over release 2.2.          |                                 |
-|      | room a group at 1 GHz, while the plan        |          |                                              |                                 |
+|      | slice's: 2.2's groups read 18.69 and 18.76   |          | goals. The trial groups draw 20.74 and 20.79 | whole runs at the three grades  |
+|      | mW at 900 MHz against 19.6 mW, about 1 mW of |          | mW at 1 GHz against 21.8 mW, the window      |                                 |
+|      | room a group at 1 GHz, while the plan        |          | formers 45.93 and 45.95 mW against 49.2 mW.  |                                 |
 |      | allowed the slice 7 mW.                      |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| L5   | A bound of 60 ps on the trunk buffers and    | minor    | The bound covers every clock net of the top  | clock_structure report of the   |
-|      | taps misses clock nets that exceed it: the   |          | up to the partitions' pins, balance stages   | top's clock stage               |
-|      | window former's pin in B reads 73.7 ps       |          | included; the last stage before each pin is  |                                 |
-|      | behind a small balance stage, and group 0's  |          | sized for it.                                |                                 |
-|      | tap 63.2 ps behind the east trunk buffer.    |          |                                              |                                 |
+| L5   | A bound of 60 ps on the trunk buffers and    | minor    | The clock stage sizes every clock cell of    | clock_structure and clock_trim  |
+|      | taps misses clock nets that exceed it: the   |          | the top up to the partitions' pins, balance  | reports of the top              |
+|      | window former's pin in B reads 73.7 ps       |          | stages included, and repeats a branch root   |                                 |
+|      | behind a small balance stage, and group 0's  |          | that its largest size cannot bring within    |                                 |
+|      | tap 63.2 ps behind the east trunk buffer.    |          | the bound. The crossing between the groups,  |                                 |
+|      |                                              |          | which no cell can stand under, stays over    |                                 |
+|      |                                              |          | the bound (63.4 ps in A and 63.7 ps in B at  |                                 |
+|      |                                              |          | best) and is listed.                         |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
