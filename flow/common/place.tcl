@@ -17,9 +17,27 @@ global_placement -skip_io -density $place_density
 scan_stitch $scan_domains $scan_max $sync_pattern
 global_connect
 
-# Port buffers, where the level asks for them
+# Port buffers, where the level asks for them. An input that the command
+# passes over, such as the asynchronous core reset, gets one of its own,
+# held against the repairs' buffer removal.
 if {$port_buffers} {
   buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}
+        || [$bterm getName] in {clk axi_clk}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name input_$name -net_name ${name}_buffered
+    set_dont_touch [get_cells input_$name*]
+    puts "place: input [$bterm getName] buffered apart"
+  }
 }
 
 # Timing-driven placement. Its electrical repair also buffers the scan

@@ -341,6 +341,23 @@ proc port_buffer_input {net} {
   return NULL
 }
 
+# The member whose leaf comes nearest to a time, moved to the front (end 0)
+# or the back (end 1)
+proc move_to_mean {members leaf_time mean end} {
+  set best 0
+  set best_error {}
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set time [dict get $leaf_time [[[[lindex $members $index] findITerm CLK] getNet] getName]]
+    if {$best_error eq {} || abs($time - $mean) < $best_error} {
+      set best $index
+      set best_error [expr {abs($time - $mean)}]
+    }
+  }
+  set inst [lindex $members $best]
+  set members [lreplace $members $best $best]
+  return [expr {$end ? [linsert $members end $inst] : [linsert $members 0 $inst]}]
+}
+
 proc stitch_in_clock_order {domains max_length sync_pattern channel} {
   set block [ord::get_db_block]
   set by_clock [dict create]
@@ -358,8 +375,15 @@ proc stitch_in_clock_order {domains max_length sync_pattern channel} {
     if {$count > $chains * $max_length} {
       error "scan: $count flops on $clock need more than $chains chains of $max_length"
     }
+    set mean [expr {[tcl::mathop::+ {*}[lmap inst $flops {dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]}]] / $count}]
     for {set chain 0} {$chain < $chains} {incr chain} {
       set members [lrange $flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+
+      # A chain's first and last flops are on port paths, which sign-off
+      # holds within 5% of the period of the registers' mean: they are the
+      # members whose leaves come nearest to the mean
+      set members [move_to_mean $members $leaf_time $mean 0]
+      set members [linsert [move_to_mean [lrange $members 1 end] $leaf_time $mean 1] 0 [lindex $members 0]]
       while {[llength $members] > 1 && [string match $sync_pattern [[lindex $members end] getName]]} {
         set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
       }
