@@ -17,26 +17,17 @@ global_placement -skip_io -density $place_density
 scan_stitch $scan_domains $scan_max $sync_pattern
 global_connect
 
-# Port buffers, where the level asks for them. An input that the command
-# passes over, such as the asynchronous core reset, gets one of its own,
-# held against the repairs' buffer removal.
+# Port buffers, where the level asks for them. The buffers of the inputs
+# named in held_port_buffers are held against the repairs' removal of
+# buffers.
 if {$port_buffers} {
   buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}
-        || [$bterm getName] in {clk axi_clk}} {
-      continue
+  foreach port $held_port_buffers {
+    foreach term [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+      if {[string match input* [[$term getInst] getName]]} {
+        set_dont_touch [get_cells [[$term getInst] getName]]
+      }
     }
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-      continue
-    }
-    set name [string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name input_$name -net_name ${name}_buffered
-    set_dont_touch [get_cells input_$name*]
-    puts "place: input [$bterm getName] buffered apart"
   }
 }
 

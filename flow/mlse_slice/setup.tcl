@@ -91,6 +91,9 @@ set sync_pattern {*sync*stage?0?*}
 # inputs in the west strip.
 set place_density     0.62
 set port_buffers      1
+# The asynchronous resets have no hold check, and the repairs took the core
+# reset's buffer away in one trial, leaving its pin on the synchronizer
+set held_port_buffers {rst_n axi_rst_n}
 set setup_margin      20
 set hold_margin       5
 set port_hold_margins {}
