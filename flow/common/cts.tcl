@@ -269,7 +269,7 @@ settle_timing estimate_parasitics -placement
 report_clock_skew > $build_dir/reports/cts_skew.rpt
 write_metrics cts_before_repair
 tighten_port_holds
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
+repair_setup_and_hold
 detailed_placement
 check_placement
 global_connect

@@ -26,7 +26,7 @@ write_metrics groute_before_repair
 
 global_route -start_incremental
 tighten_port_holds
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
+repair_setup_and_hold
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -105,9 +105,6 @@ proc load_stage {stage} {
     tree_constraints
   }
   set_dont_use $dont_use_cells
-  if {[info exists ::hold_cells]} {
-    unset_dont_use $::hold_cells
-  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -334,4 +331,25 @@ proc arrival_at {pin corner} {
     }
   }
   error "no rising clock arrival at [get_full_name $pin] at $corner"
+}
+
+# Setup, then hold repair. The level's hold cells (the kit's delay cells,
+# which the bar on the smallest cells takes out) serve the hold repair
+# alone: freed for every repair, they were also taken as buffers for slew
+# and setup, where an HB1xp67 at a port took 139 ps.
+proc repair_setup_and_hold {args} {
+  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap {*}$args
+  with_hold_cells repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -skip_pin_swap {*}$args
+}
+
+proc with_hold_cells {args} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  set status [catch {uplevel 1 $args} result]
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
+  return -code $status $result
 }

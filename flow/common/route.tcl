@@ -27,7 +27,8 @@ if {[file exists $level_step]} {
 
 # Repair on extracted wires, where the router has a step for it
 tighten_port_holds
-run_hook routed_repair $setup_margin $hold_margin $rules
+run_hook routed_repair $setup_margin $hold_margin $rules setup
+with_hold_cells run_hook routed_repair $setup_margin $hold_margin $rules hold
 
 # Checks. Nets that the router left in violation are routed again ahead
 # of all others, once.
