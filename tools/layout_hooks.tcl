@@ -10,11 +10,12 @@ proc hook_settings {} {
   set_signoff_parts -noise_cures 0
 }
 
-# Setup and hold repair on extracted wires after the detailed route, with
-# the rerouting of what it changed. Logic keeps its form, as in the other
-# repairs.
-proc hook_routed_repair {setup_margin hold_margin rules} {
+# Setup repair (kind setup) or setup and hold repair (kind hold) on
+# extracted wires after the detailed route, with the rerouting of what it
+# changed. Logic keeps its form, as in the other repairs.
+proc hook_routed_repair {setup_margin hold_margin rules kind} {
+  set skip [expr {$kind eq "setup" ? "-skip_hold" : ""}]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
-    -repair_args -skip_pin_swap
+    -repair_args -skip_pin_swap {*}$skip
 }
