@@ -30,15 +30,24 @@ tighten_port_holds
 run_hook routed_repair $setup_margin $hold_margin $rules setup
 with_hold_cells run_hook routed_repair $setup_margin $hold_margin $rules hold
 
-# Checks. Nets that the router left in violation are routed again ahead
-# of all others, once.
+# Checks. Nets that the router left in violation lose their wires and are
+# routed again ahead of all others, with other random choices, up to
+# three times.
 set drc_report $build_dir/reports/routed_drc.rpt
 drt::check_drc -output_file $drc_report
 set drc_count [violation_count $drc_report]
-if {$drc_count > 0} {
-  detailed_route -first_nets [violation_nets $drc_report] -output_drc $build_dir/reports/route_again_drc.rpt
+for {set again 1} {$drc_count > 0 && $again <= 3} {incr again} {
+  set stuck [violation_nets $drc_report]
+  foreach name $stuck {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -first_nets $stuck -or_seed $again -output_drc $build_dir/reports/route_again_drc.rpt
   drt::check_drc -output_file $drc_report
   set drc_count [violation_count $drc_report]
+  puts "route: again $again, [llength $stuck] nets, $drc_count violations left"
 }
 set antennas [check_antennas -report_file $build_dir/reports/routed_antenna.rpt]
 
