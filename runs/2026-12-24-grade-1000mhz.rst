@@ -348,3 +348,66 @@ The top of A held 826 hold buffers against the target of 728 (release
 2.2's 662 plus 10%): 308 on partition outputs, 202 on ports, 130 on the
 AXI crossing and 181 between top registers. The top's hold repair now
 takes the kit's delay cells as the partitions' does.
+
+6 Whole runs of the trial layouts
+=================================
+
+The sign-off command ran whole at 1000 MHz, one run at a time and without
+``--record``, on trial 6's partitions and on the tops of section 5. Each
+partition run passed 28 of 29 checks and failed only ``record``, since
+runs/signoff.csv holds no row of the new grade yet. The table below gives
+their figures.
+
+==============  ============  ============  ============  ============
+Run             setup (ps)    hold (ps)     power (mW)    time (s)
+==============  ============  ============  ============  ============
+group A         +42.8         +10.3         20.74         397
+window A        +47.8         +13.6         45.93         302
+group B         +43.9         +9.9          20.79         362
+window B        +43.7         +16.9         45.95         234
+top A           +92.5         +10.8         131.45        1,263
+top B           +99.4         +7.2          131.73        1,071
+==============  ============  ============  ============  ============
+
+The tops failed ``levels`` and ``record`` for the partitions' missing rows,
+and each one check of its own: in A the core reset pin drove its
+synchronizer with no buffer, since the repairs had removed the port
+buffer, and in B one top register on a scan port path was clocked 55.1 ps
+from the mean against 5% of the period (50 ps), being the first flop of a
+chain in leaf order. The reset buffers are now held, and each top chain
+starts and ends at the members whose leaves come nearest to the mean.
+A second top of A then passed every check but ``levels`` and ``record``
+(+34.4 ps setup, +12.0 ps hold), while flat timing read +17.8 ps on the
+scan input of group 0: placement's repair had taken an HB1xp67 as that
+input's port buffer (139 ps at a 253 ps slew), since the delay cells were
+freed for every repair. They now serve hold repair alone: every repair
+runs setup first with them barred and hold after with them freed.
+
+Rebuilt so, the window former of A keeps three router violations at one
+output pin of an SRAM (``rdata_out[58]`` of lane 3, bank 1), where the
+router's via enclosure reaches the macro's supply shape; three more
+routes of the net alone, with other random choices and with the via kept
+in the pin, left them. Release 2.2's layout and trials 5 and 6 routed the
+same pin clean. That layout is not signed off.
+
+The tops were laid out again on those partitions (views renewed), and the
+project's checks ran on them at 1000 MHz; no whole run was made of this
+round. The table below gives the figures.
+
+==========================================  ==================  ==================
+Check at 1000 MHz, last round               A                   B
+==========================================  ==================  ==================
+flat setup at SS / hold at FF (ps)          +49.1 / +6.8        +43.4 / +8.3
+partition means against the top at SS       +3.2 to +18.8       -4.4 to +10.1
+partition means against the top at FF       +4.2 to +22.4       -7.2 to +16.3
+axi_clk registers against the top at SS/FF  +4.7 / -15.5        -1.7 / -17.9
+top hold buffers (make census)              585                 712
+crossing's load at SS, extracted (ps)       69.2                69.1
+==========================================  ==================  ==================
+
+The hold buffers are within the targets (728 and 1,008) and the skew
+within the bound of 42.0 ps, but group 0 of A comes 22.4 ps after the
+top's registers at FF against the aim of 20 ps. Not run in this round:
+the whole runs of any level, the 900 and 800 MHz grades, power at those
+grades, the scan shift and reset checks on the netlists, and the hand-off
+read-back.

@@ -124,3 +124,9 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,a13f087,mlse_slice,final-900mhz,82.7,0,9.4,0,0,1071
 2026-12-24,a13f087,mlse_slice,revB-groute-900mhz,29.9,0,12.1,0,,1095
 2026-12-24,a13f087,mlse_slice,revB-final-900mhz,115.7,0,4.6,0,0,1095
+2026-12-24,e141935,mlse_group,final-1000mhz,42.8,0,10.3,0,0,3215
+2026-12-24,e141935,mlse_group,revB-final-1000mhz,43.9,0,9.9,0,0,3208
+2026-12-24,e141935,mlse_window,final-1000mhz,47.8,0,13.6,0,0,2218
+2026-12-24,e141935,mlse_window,revB-final-1000mhz,43.7,0,16.9,0,0,2226
+2026-12-24,480356c,mlse_slice,final-1000mhz,92.5,0,10.8,0,0,1100
+2026-12-24,480356c,mlse_slice,revB-final-1000mhz,99.4,0,7.2,0,0,1118
