@@ -23,14 +23,20 @@ The picture is the routed top of revision A in version 2.2, made by `make pictur
 
 The main line is working towards version 3.0, which closes each outline's
 one layout at 1 GHz and signs it off at 1000, 900 and 800 MHz
-(specification, section 9.4; run record runs/2026-12-24-grade-1000mhz.rst).
-Its layouts are not signed off yet: the trial layouts of both outlines meet
-timing at 1000 MHz in the partitions' own sign-off timing and in flat
-timing of revision A, and the whole runs are in progress. Version 3.0
-rebuilds the partitions, so `make check-partitions` no longer compares
-their views with version 2.0's manifest; from version 3.0 on it holds them
-to 3.0's own manifest, and it stays out of `make signoff` until that
-manifest is committed. The released version is 2.2, described below.
+(specification, section 9.4; design review, section 9; run record
+runs/2026-12-24-grade-1000mhz.rst). It is not signed off yet. The trial
+layouts of both outlines meet timing at 1000 MHz in flat timing (setup
++49.1 and +43.4 ps, hold met at FF). In earlier rounds the partitions'
+whole runs at 1000 MHz passed every check but the record of the new
+grade, and a top of revision A every check but those that wait on that
+record. Open: the last round's window former of revision A keeps three
+router violations at one SRAM pin; the top's clock crossing between the
+groups reads 63 to 69 ps at SS against the aim of 60 ps; the 900 and
+800 MHz grades were not run on the new layouts. Version 3.0 rebuilds the
+partitions, so `make check-partitions` no longer compares their views with
+version 2.0's manifest; from version 3.0 on it holds them to 3.0's own
+manifest, and it stays out of `make signoff` until that manifest is
+committed. The released version is 2.2, described below.
 
 Version 2.2, built from commit a13f087 (release notes in doc/release_notes.rst).
 It keeps version 2.1's function, partitions, pins, outline and floorplan,
