@@ -279,20 +279,7 @@ proc scan_stitch {domains max_length sync_pattern} {
         set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
       }
 
-      set previous [port_net $block "scan_in\[$port_index\]"]
-      foreach inst $members {
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} {
-          $scan_input disconnect
-        }
-        $scan_input connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-          $output connect $previous
-        }
-      }
+      set previous [link_flops $block [port_net $block "scan_in\[$port_index\]"] $members]
       set out_port [free_output_port $block "scan_out\[$port_index\]"]
       if {$::port_buffers} {
         $out_port connect $previous
@@ -356,14 +343,9 @@ proc remove_unloaded_repair_cells {} {
   return $removed
 }
 
-# A partition's chains, stitched again once its tree is built. Stitched by
-# location, many links join two leaves whose clocks differ by tens of ps,
-# and each needs hold cells in shift mode. Again in order of leaves, the
-# latest first, a link's capture clock comes no later than its launch
-# clock but where a chain starts or ends at the flop nearest its pin.
-# Flops of one leaf keep their order by location.
-proc stitch_in_leaf_order {domains max_length sync_pattern} {
-  set block [ord::get_db_block]
+# Scan flops by the clock port behind them, but the spares, whose scan
+# inputs are held
+proc scan_flops_by_clock {} {
   set by_clock [dict create]
   foreach inst [scan_flops] {
     set scan_net [[$inst findITerm SI] getNet]
@@ -372,6 +354,53 @@ proc stitch_in_leaf_order {domains max_length sync_pattern} {
     }
     dict lappend by_clock [clock_port_of [$inst findITerm CLK]] $inst
   }
+  return $by_clock
+}
+
+# Flops linked in order from a net, and the net of the last one's output
+proc link_flops {block previous members} {
+  foreach inst $members {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set output [$inst findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      $output connect $previous
+    }
+  }
+  return $previous
+}
+
+# Links of a chain whose capture leaf comes later than its launch leaf,
+# and the latest by how much
+proc later_links {members leaf_time} {
+  set previous {}
+  set count 0
+  set worst 0.0
+  foreach inst $members {
+    set time [dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]]
+    if {$previous ne {} && $time > $previous} {
+      incr count
+      set worst [expr {max($worst, $time - $previous)}]
+    }
+    set previous $time
+  }
+  return [list $count $worst]
+}
+
+# A partition's chains, stitched again once its tree is built. Stitched by
+# location, many links join two leaves whose clocks differ by tens of ps,
+# and each needs hold cells in shift mode. Again in order of leaves, the
+# latest first, a link's capture clock comes no later than its launch
+# clock but where a chain starts or ends at the flop nearest its pin.
+# Flops of one leaf keep their order by location.
+proc stitch_in_leaf_order {domains max_length sync_pattern} {
+  set block [ord::get_db_block]
+  set by_clock [scan_flops_by_clock]
   foreach domain $domains {
     lassign $domain clock first chains
     set flops [dict get $by_clock $clock]
@@ -396,27 +425,8 @@ proc stitch_in_leaf_order {domains max_length sync_pattern} {
         set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
       }
 
-      set previous [port_net $block "scan_in\[$port_index\]"]
-      set previous_time {}
-      set junctions 0
-      foreach inst $members {
-        set time [dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]]
-        if {$previous_time ne {} && $time > $previous_time} {
-          incr junctions
-        }
-        set previous_time $time
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} {
-          $scan_input disconnect
-        }
-        $scan_input connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-          $output connect $previous
-        }
-      }
+      lassign [later_links $members $leaf_time] junctions worst
+      set previous [link_flops $block [port_net $block "scan_in\[$port_index\]"] $members]
 
       # The output gets a new buffer beside the new last flop. Placement's
       # repair may have given the old one loads of the logic, so it stays

@@ -360,14 +360,7 @@ proc move_to_mean {members leaf_time mean end} {
 
 proc stitch_in_clock_order {domains max_length sync_pattern channel} {
   set block [ord::get_db_block]
-  set by_clock [dict create]
-  foreach inst [scan_flops] {
-    set scan_net [[$inst findITerm SI] getNet]
-    if {$scan_net ne "NULL" && [$scan_net isDoNotTouch]} {
-      continue
-    }
-    dict lappend by_clock [clock_port_of [$inst findITerm CLK]] $inst
-  }
+  set by_clock [scan_flops_by_clock]
   foreach domain $domains {
     lassign $domain clock first chains
     lassign [clock_order [dict get $by_clock $clock]] flops leaf_time
@@ -390,29 +383,8 @@ proc stitch_in_clock_order {domains max_length sync_pattern channel} {
 
       # Junctions: links whose capture leaf is later than the launch leaf
       set port_index [expr {$first + $chain}]
-      set previous [behind_port_buffer [port_net $block "scan_in\[$port_index\]"]]
-      set previous_time {}
-      set junctions 0
-      set worst 0.0
-      foreach inst $members {
-        set time [dict get $leaf_time [[[$inst findITerm CLK] getNet] getName]]
-        if {$previous_time ne {} && $time > $previous_time} {
-          incr junctions
-          set worst [expr {max($worst, $time - $previous_time)}]
-        }
-        set previous_time $time
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} {
-          $scan_input disconnect
-        }
-        $scan_input connect $previous
-        set output [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-          set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
-          $output connect $previous
-        }
-      }
+      lassign [later_links $members $leaf_time] junctions worst
+      set previous [link_flops $block [behind_port_buffer [port_net $block "scan_in\[$port_index\]"]] $members]
       set out_port [$block findBTerm "scan_out\[$port_index\]"]
       set out_input [port_buffer_input [$out_port getNet]]
       if {$out_input eq "NULL"} {
