@@ -35,7 +35,7 @@ module mlse_axi_slave (
   output logic [3:0]  req_wstrb,
 
   // From the clk domain (clk registers)
-  input  logic        core_rst,          // core reset, stretched
+  input  logic        core_rst,          // core reset coming or in force
   input  logic        core_busy,         // an access is pending on the core side
   input  logic        core_ack,          // response held
   input  logic [31:0] core_rdata,
@@ -46,9 +46,10 @@ module mlse_axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   typedef enum logic [2:0] {
-    S_IDLE,        // no access; write readies up when free
+    S_IDLE,        // no access
     S_RSEL,        // read chosen; ARREADY up
-    S_WCOL,        // part of a write taken; readies up for the rest
+    S_WCOL,        // part of a write taken
+    S_HOLD,        // access taken, core side not free
     S_CORE,        // req up, waiting for core_ack
     S_BRESP,       // BVALID up
     S_RRESP        // RVALID up
@@ -65,7 +66,6 @@ module mlse_axi_slave (
   state_t      state_q,   state_d;
   logic        aw_have_q, aw_have_d;     // write address taken
   logic        w_have_q,  w_have_d;      // write data taken
-  logic        flushed_q, flushed_d;     // core reset seen during the write
   logic        awready_q, awready_d;
   logic        wready_q,  wready_d;
   logic        arready_q, arready_d;
@@ -86,27 +86,25 @@ module mlse_axi_slave (
 
   logic hs_aw, hs_w, hs_ar;
   logic free;
-  logic aw_now, w_now, fl_now;
+  logic aw_now, w_now;
 
   always_comb begin
     hs_aw = s_axi_awvalid & awready_q;
     hs_w  = s_axi_wvalid  & wready_q;
     hs_ar = s_axi_arvalid & arready_q;
 
-    // A new access waits until the core side holds none, also after an AXI
-    // reset that left an access pending there.
+    // A ready signal is set only while the core side is out of reset and
+    // holds no access, also after an AXI reset that left one pending there.
+    // It is set a cycle after its valid is seen, so that an access presented
+    // after rst_n rises is taken only once the core reset has ended.
     free = ~core_rst & ~core_busy;
 
-    // A write that a core reset meets half taken is completed after the
-    // reset and then answered with SLVERR.
     aw_now = aw_have_q | hs_aw;
     w_now  = w_have_q  | hs_w;
-    fl_now = flushed_q | (core_rst & (aw_now | w_now));
 
     state_d   = state_q;
     aw_have_d = aw_have_q;
     w_have_d  = w_have_q;
-    flushed_d = flushed_q;
     awready_d = 1'b0;
     wready_d  = 1'b0;
     arready_d = 1'b0;
@@ -136,32 +134,23 @@ module mlse_axi_slave (
           write_d   = 1'b1;
           aw_have_d = 1'b0;
           w_have_d  = 1'b0;
-          flushed_d = 1'b0;
-          if (fl_now) begin
-            bvalid_d = 1'b1;
-            bresp_d  = RESP_SLVERR;
-            state_d  = S_BRESP;
-          end else begin
-            req_d   = 1'b1;
-            state_d = S_CORE;
-          end
+          req_d     = free;
+          state_d   = free ? S_CORE : S_HOLD;
         end else if (aw_now || w_now) begin
           // Half a write taken
           aw_have_d = aw_now;
           w_have_d  = w_now;
-          flushed_d = fl_now;
           state_d   = S_WCOL;
-          awready_d = ~aw_now & ~core_rst;
-          wready_d  = ~w_now  & ~core_rst;
+          awready_d = ~aw_now & s_axi_awvalid & free;
+          wready_d  = ~w_now  & s_axi_wvalid  & free;
         end else begin
+          // Writes go first
           state_d = S_IDLE;
-          // Writes go first. ARREADY is raised a cycle later, and only for a
-          // read presented alone.
           if (free) begin
-            if (s_axi_awvalid || s_axi_wvalid || !s_axi_arvalid) begin
-              awready_d = 1'b1;
-              wready_d  = 1'b1;
-            end else begin
+            if (s_axi_awvalid || s_axi_wvalid) begin
+              awready_d = s_axi_awvalid;
+              wready_d  = s_axi_wvalid;
+            end else if (s_axi_arvalid) begin
               arready_d = 1'b1;
               state_d   = S_RSEL;
             end
@@ -172,31 +161,34 @@ module mlse_axi_slave (
       S_RSEL: begin
         if (hs_ar) begin
           write_d = 1'b0;
-          if (core_rst) begin
-            rvalid_d = 1'b1;
-            rresp_d  = RESP_SLVERR;
-            rdata_d  = '0;
-            state_d  = S_RRESP;
-          end else begin
-            req_d   = 1'b1;
-            state_d = S_CORE;
-          end
+          req_d   = free;
+          state_d = free ? S_CORE : S_HOLD;
         end else begin
           arready_d = free;
         end
       end
 
+      // An access taken as a core reset began is passed on when it ends
+      S_HOLD: begin
+        if (free) begin
+          req_d   = 1'b1;
+          state_d = S_CORE;
+        end
+      end
+
+      // The core side answers every access, also one that a core reset
+      // flushed, so the response follows core_ack alone.
       S_CORE: begin
-        if (core_rst || core_ack) begin
+        if (core_ack) begin
           req_d = 1'b0;
           if (write_q) begin
             bvalid_d = 1'b1;
-            bresp_d  = (core_rst || core_err) ? RESP_SLVERR : RESP_OKAY;
+            bresp_d  = core_err ? RESP_SLVERR : RESP_OKAY;
             state_d  = S_BRESP;
           end else begin
             rvalid_d = 1'b1;
-            rresp_d  = (core_rst || core_err) ? RESP_SLVERR : RESP_OKAY;
-            rdata_d  = core_rst ? '0 : core_rdata;
+            rresp_d  = core_err ? RESP_SLVERR : RESP_OKAY;
+            rdata_d  = core_rdata;
             state_d  = S_RRESP;
           end
         end
@@ -229,7 +221,6 @@ module mlse_axi_slave (
       state_q   <= S_IDLE;
       aw_have_q <= 1'b0;
       w_have_q  <= 1'b0;
-      flushed_q <= 1'b0;
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
       arready_q <= 1'b0;
@@ -242,7 +233,6 @@ module mlse_axi_slave (
       state_q   <= state_d;
       aw_have_q <= aw_have_d;
       w_have_q  <= w_have_d;
-      flushed_q <= flushed_d;
       awready_q <= awready_d;
       wready_q  <= wready_d;
       arready_q <= arready_d;

@@ -122,13 +122,10 @@ module mlse_register_file
   end
 
   // req is sampled without a synchronizer, because axi_clk and clk are timed
-  // as one synchronous pair.
+  // as one synchronous pair. It is not reset, since the handshake with the
+  // slave runs on through a core reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      req_s <= 1'b0;
-    end else begin
-      req_s <= req;
-    end
+    req_s <= req;
   end
 
   always_ff @(posedge clk) begin
@@ -163,24 +160,31 @@ module mlse_register_file
   cstate_t state_d;
   logic    exec;
   logic    table_ok;                       // table access with valid strobes
+  logic    flush;
 
   assign exec     = (state_q == C_EXEC);
   assign table_ok = d_table & (~p_write | (p_wstrb[1:0] == 2'b11));
+
+  // A core reset completes the handshake of the access that it meets. An
+  // EXEC cycle in reset loads nothing, a read not yet answered loses its
+  // data, and a table access still waiting for its acknowledge is dropped.
+  // Each is answered with the error and data 0.
+  assign flush = rst & (exec | ((state_q == C_RSP) & ~p_write) | ((state_q == C_TBL) & ~tbl_ack_q));
 
   always_comb begin
     state_d = state_q;
     unique case (state_q)
       C_IDLE: if (req_s) state_d = C_EXEC;
-      C_EXEC: state_d = table_ok ? C_TBL : C_RSP;
+      C_EXEC: state_d = rst ? C_DONE : table_ok ? C_TBL : C_RSP;
       C_RSP:  state_d = C_DONE;
-      C_TBL:  if (tbl_ack_q) state_d = C_DONE;
+      C_TBL:  if (tbl_ack_q || rst) state_d = C_DONE;
       C_DONE: if (!req_s) state_d = C_IDLE;
       default: state_d = C_IDLE;
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && !req_s) begin
       state_q   <= C_IDLE;
       core_busy <= 1'b0;
       core_ack  <= 1'b0;
@@ -343,7 +347,10 @@ module mlse_register_file
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (state_q == C_RSP) begin
+    if (flush) begin
+      core_rdata <= '0;
+      core_err   <= 1'b1;
+    end else if (state_q == C_RSP) begin
       core_rdata <= p_write ? '0 : (local_rdata_q | stat_rdata);
       core_err   <= ~d_mapped | d_table;       // a table access here had partial strobes
     end else if (state_q == C_TBL && tbl_ack_q) begin

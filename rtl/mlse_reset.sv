@@ -11,7 +11,7 @@ module mlse_reset (
   output logic       rst_regs,       // register file, active high
   output logic       rst_stats,      // statistics, active high
   output logic       rst_merge,      // decision merge, active high
-  output logic       rst_axi         // level sampled by the AXI slave, active high
+  output logic       rst_axi         // to the AXI slave, reset coming or in force
 );
 
   // --------------------------------------------------------------------------
@@ -45,16 +45,29 @@ module mlse_reset (
   // Distribution registers
   // --------------------------------------------------------------------------
 
-  // Every copy loads on the same edge. rst_axi must stay equal to rst_regs,
-  // because the request handshake with the register file relies on it.
-
   always_ff @(posedge clk) begin
     rst_window_n <= ~stretched;
     rst_group_n  <= {4{~stretched}};
     rst_regs     <= stretched;
     rst_stats    <= stretched;
     rst_merge    <= stretched;
-    rst_axi      <= stretched;
   end
+
+  // --------------------------------------------------------------------------
+  // AXI slave's view
+  // --------------------------------------------------------------------------
+
+  // The slave sets its ready signals an axi_clk cycle ahead, so its view
+  // rises with the synchronizer's output, two cycles before the core reset
+  // takes hold. It falls a cycle after rst_regs, once the partitions'
+  // registered copies of the reset have let go as well.
+
+  logic partition_tail;
+
+  always_ff @(posedge clk) begin
+    partition_tail <= rst_regs;
+  end
+
+  assign rst_axi = ~sync_n | stretched | rst_regs | partition_tail;
 
 endmodule
