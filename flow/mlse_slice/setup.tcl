@@ -91,8 +91,11 @@ set sync_pattern {*sync*stage?0?*}
 # inputs in the west strip.
 set place_density     0.62
 set port_buffers      1
-# The asynchronous resets have no hold check, and the repairs took the core
-# reset's buffer away in one trial, leaving its pin on the synchronizer
+# rst_n is asynchronous and has no hold check, and the repairs took its
+# buffer away in one trial, leaving the pin on the synchronizer. axi_rst_n
+# is synchronous to axi_clk and timed like the other AXI inputs. Its buffer
+# is held as well, so that the pin drives one cell and not the slave's
+# reset fanout.
 set held_port_buffers {rst_n axi_rst_n}
 set setup_margin      20
 set hold_margin       5
