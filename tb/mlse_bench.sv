@@ -155,9 +155,6 @@ package mlse_bench_pkg;
     int     lat_checked  = 0;
     int     lat_clear_at = -1;
 
-    // Core reset bookkeeping
-    int     rst_low_since = 0;
-
     function logic [191:0] junk_beat();
       logic [191:0] d;
       for (int q = 0; q < 6; q++) d[32 * q +: 32] = jrng.next32();
@@ -288,8 +285,6 @@ package mlse_bench_pkg;
         rec_tx[P] = b.t;
         if (b.v && lat_push_en) lat_q.push_back(P);
         if (b.v && lat_push_en && seg_first_P < 0) seg_first_P = P;
-        if (vif.rst_n === 1'b0) rst_low_since++;
-        else rst_low_since = 0;
       end
     endfunction
 
@@ -333,10 +328,9 @@ package mlse_bench_pkg;
           fail("AXI handshake output unknown");
       end
       // Readies low while the core is in reset
-      if (vif.axi_clk === 1'b0 && rst_low_since >= 8) begin
-        if (vif.arready === 1'b1 || vif.awready === 1'b1 || vif.wready === 1'b1)
-          fail("AXI ready high while the core is in reset");
-      end
+      if (core_in_reset(vif.cyc) && (vif.arready === 1'b1 || vif.awready === 1'b1 || vif.wready === 1'b1))
+        fail($sformatf("ready high in cycle %0d of a core reset (S %0d, T %0d): AWREADY %b WREADY %b ARREADY %b",
+                       vif.cyc, rst_fall[$], rst_rise[$], vif.awready, vif.wready, vif.arready));
     endfunction
 
     task ar_send(input int addr, output int h);
@@ -686,6 +680,12 @@ package mlse_bench_pkg;
 
     function logic [31:0] cfg_reg(int l);
       return {22'd0, sh_gray[l], sh_adapt[l], 4'd0, 4'(sh_mu[l])};
+    endfunction
+
+    function void thr_shadow(int l, logic [31:0] value);
+      sh_thr[l][0] = int'($signed(value[7:0]));
+      sh_thr[l][1] = int'($signed(value[15:8]));
+      sh_thr[l][2] = int'($signed(value[23:16]));
     endfunction
 
     function logic [31:0] thr_reg(int l);
@@ -1304,29 +1304,93 @@ package mlse_bench_pkg;
       lat_push_en = 0;
     endfunction
 
+    // Core reset windows by the edges S and T at which the design first
+    // samples rst_n low and high again. The core is in reset from cycle
+    // S + 3 to T + 6, and the ready signals stay low to T + 7.
+    int   rst_fall [$];
+    int   rst_rise [$];
+
+    function bit core_in_reset(int c);
+      foreach (rst_fall[i])
+        if (c >= rst_fall[i] + 3 && (rst_rise[i] < 0 || c <= rst_rise[i] + 7)) return 1;
+      return 0;
+    endfunction
+
+    // rst_n driven low for edge S = cyc + 1
+    function int core_reset_fall();
+      int S;
+      vif.rst_n = 1'b0;
+      S = vif.cyc + 1;
+      rst_fall.push_back(S);
+      rst_rise.push_back(-1);
+      if (cur_seg >= 0) abort_segment(segs[cur_seg], S);
+      reset_marks(S);
+      // GRAY clears with the core reset. Until the grace window ends, a beat
+      // may still leave with the coding from before.
+      for (int l = 0; l < 4; l++) gray_push(S + GRACE, l, LANE_CFG_RESET[9]);
+      tbl_slow = 1;
+      return S;
+    endfunction
+
+    function int core_reset_rise();
+      vif.rst_n = 1'b1;
+      rst_rise[$] = vif.cyc + 1;
+      shadow_reset();
+      return vif.cyc + 1;
+    endfunction
+
     // Core reset, low for 'cycles' clk cycles. Phase 0 releases it so that
     // the first rising edge that sees it high is an axi_clk edge, phase 1 so
     // that it is not.
     task core_reset(int cycles, int phase = 0);
-      int R;
+      int S;
       @(negedge vif.clk);
-      vif.rst_n = 1'b0;
-      R = vif.cyc + 1;
-      if (cur_seg >= 0) abort_segment(segs[cur_seg], R);
-      note($sformatf("core reset low from cycle %0d for %0d cycles", R, cycles));
-      reset_marks(R);
-      // GRAY clears with the core reset. Until the grace window ends, a beat
-      // may still leave with the coding from before.
-      for (int l = 0; l < 4; l++) gray_push(R + GRACE, l, LANE_CFG_RESET[9]);
-      tbl_slow = 1;
+      S = core_reset_fall();
+      note($sformatf("core reset low from cycle %0d for %0d cycles", S, cycles));
       repeat (cycles - 1) @(negedge vif.clk);
       if (cycles > 1)
         while ((phase == 0) ? (vif.axi_clk !== 1'b0) : (vif.axi_clk !== 1'b1)) @(negedge vif.clk);
       else
         @(negedge vif.clk);
-      vif.rst_n = 1'b1;
-      shadow_reset();
+      void'(core_reset_rise());
     endtask
+
+    // Core reset seen low first at edge S and high again at edge T
+    task core_pulse(int S, int T);
+      if (vif.cyc > S - 1) fail($sformatf("core reset for edge %0d requested in cycle %0d", S, vif.cyc));
+      while (vif.cyc < S - 1) @(negedge vif.clk);
+      void'(core_reset_fall());
+      note($sformatf("core reset low at edges %0d to %0d", S, T - 1));
+      while (vif.cyc < T - 1) @(negedge vif.clk);
+      void'(core_reset_rise());
+    endtask
+
+    // Edge S of a core reset of 'cycles' cycles starting at the earliest
+    // from edge 'from', with T an axi_clk edge in phase 0 and not in phase 1
+    function int fall_edge(int from, int cycles, int phase);
+      int S;
+      S = from;
+      if (((S + cycles) % 2 == 1) != (phase == 0)) S++;
+      return S;
+    endfunction
+
+    // First handshake edge of an access whose valid is first sampled at the
+    // axi_clk edge p. Ready rises with the valid seen and never in a cycle
+    // of core reset, so an access seen from S + 2 on is taken once the
+    // reset has ended.
+    function int taken_edge(int p);
+      int h;
+      h = p + 2;
+      foreach (rst_fall[i]) begin
+        int S, T, first;
+        S = rst_fall[i];
+        T = rst_rise[i];
+        if (T < 0 || p < S + 2 || p > T + 7) continue;
+        first = T + 10 + (T % 2 == 0);
+        if (first > h) h = first;
+      end
+      return h;
+    endfunction
 
     // AXI reset for n axi_clk cycles
     task axi_reset(int n);
@@ -1370,9 +1434,11 @@ package mlse_bench_pkg;
       for (int P = 0; P < GRACE + 2; P++) exp_kind[P] = 2;
       shadow_reset();
       check_model_reset();
+      rst_fall.push_back(1);
+      rst_rise.push_back(-1);
       repeat (20) @(negedge vif.clk);
       while (vif.axi_clk !== 1'b1) @(negedge vif.clk);
-      vif.rst_n = 1'b1;
+      void'(core_reset_rise());
       vif.axi_rst_n = 1'b1;
       axi_judge = 1;
       tbl_slow = 1;
@@ -1717,18 +1783,54 @@ package mlse_bench_pkg;
         fail($sformatf("LANE_CFG[%0d] 0x%08x after an AXI reset, written 0x%08x", l, d, cfg_reg(l)));
     endtask
 
+    // Core reset of 'cycles' cycles released on clk phase ph, then the
+    // drive slot e of the first axi_clk cycle after rst_n rises
+    task first_access_reset(int cycles, int ph, output int e);
+      int S;
+      S = fall_edge(vif.cyc + 2, cycles, ph);
+      core_pulse(S, S + cycles);
+      drive_slot();
+      e = vif.cyc;
+      axi_now = 1;
+    endtask
+
+    // An access presented in the drive slot e after a core reset is taken
+    // 5 axi_clk cycles later
+    function void check_taken(acc_t a, int e);
+      string what;
+      what = a.write ? "write" : "read";
+      if (a.h != e + 10)
+        fail($sformatf("%s 0x%03x presented at drive slot %0d after a core reset (S %0d, T %0d): taken at edge %0d, expected %0d",
+                       what, a.addr, e, rst_fall[$], rst_rise[$], a.h, e + 10));
+    endfunction
+
+    task first_thr_write(int l, logic [31:0] value);
+      wr_expect(REG_LANE_THR + 4 * l, value);
+      thr_shadow(l, value);
+      rd_expect(REG_LANE_THR + 4 * l, thr_reg(l));
+    endtask
+
+    // Table write with every strobe, served after the initialization
+    task first_table_write(int a, logic [31:0] value);
+      wr_expect(REG_TABLE + 4 * a, value);
+      sh_ram[a] = value[15:0];
+      wait_table_ready();
+      rd_expect(REG_TABLE + 4 * a, {16'h0000, value[15:0]});
+    endtask
+
     // Reset access run
     task run_reset_access();
       int h, rc;
       logic [31:0] d;
       logic [1:0] r;
       wait_table_ready();
-      // Access in the first axi_clk cycle after each core reset, released on
-      // both clk phases
+      // Access in the first axi_clk cycle after core resets of 1 to 10
+      // cycles, released on both clk phases
       for (int ph = 0; ph < 2; ph++)
-        for (int k = 0; k < 8; k++) begin
-          core_reset(6 + rng.below(4), ph);
-          axi_now = (ph == 1);        // released in a drive slot
+        for (int k = 0; k < 10; k++) begin
+          int idx, e;
+          first_access_reset(1 + (k + 5 * ph) % 10, ph, e);
+          idx = acc_log.size();
           case (k)
             0: rd_expect(REG_ID, EXPECTED_ID);
             1: begin
@@ -1745,11 +1847,28 @@ package mlse_bench_pkg;
                  rd_expect(REG_TABLE + 4 * (141 + ph), 32'h0000_5A5A + ph);
                  rd_expect(REG_TABLE + 4 * (13 + ph), default_word(13 + ph));
                end
-            default: rd_expect(REG_LANE_CFG + 4 * (k - 4), LANE_CFG_RESET);
+            4: first_thr_write(2, 32'hC3_2A_F4_B6 + ph);
+            5: first_table_write(150 + ph, 32'h1234_A987 - ph);
+            6: rd_expect(REG_LANE_THR + 4 * ph, 32'h0040_00C0);
+            default: rd_expect(REG_LANE_CFG + 4 * (k - 7 + ph), LANE_CFG_RESET);
           endcase
+          check_taken(acc_log[idx], e);
           check_id_cfg();
           tbl_slow = 1;
         end
+      // LANE_THR and TABLE writes after core resets of 1 to 3 cycles, the
+      // table initialization done before each
+      for (int cycles = 1; cycles <= 3; cycles++)
+        for (int ph = 0; ph < 2; ph++)
+          for (int k = 0; k < 2; k++) begin
+            int idx, e;
+            wait_table_ready();
+            first_access_reset(cycles, ph, e);
+            idx = acc_log.size();
+            if (k == 0) first_thr_write(cycles, 32'h5A_3C_E0_A0 + 32'(16 * cycles + ph));
+            else first_table_write(160 + 2 * cycles + ph, 32'hFFFF_0000 | 32'(16'h4321 * cycles + ph));
+            check_taken(acc_log[idx], e);
+          end
       // Access in the first axi_clk cycle after an AXI reset
       wait_table_ready();
       axi_reset(2);
@@ -1804,39 +1923,226 @@ package mlse_bench_pkg;
       rd_expect(REG_TABLE + 4 * 20, default_word(20));
       rd_value(REG_STATUS, d);
       if (d !== 32'h8) fail($sformatf("STATUS 0x%08x when idle", d));
-      // Register reads around a core reset edge
+      // Register accesses around a core reset edge
       begin
         int flushed;
         flushed = 0;
-        for (int k = 0; k < 8; k++) read_at_reset_edge(k, flushed);
-        note($sformatf("%0d of 8 reads around a core reset edge flushed with SLVERR", flushed));
+        for (int d = -7; d <= 5; d++) begin
+          access_at_reset_edge(d, 1, 0, flushed);
+          access_at_reset_edge(d, 1 + (d + 7) % 3, 1, flushed);
+        end
+        note($sformatf("%0d of 26 accesses around a core reset edge flushed with SLVERR", flushed));
       end
       wait_table_ready();
       rd_expect(REG_STATUS, 32'h8);
     endtask
 
-    // A one-cycle core reset and a read of ID, driven offset + 1 and 6 clk
-    // cycles after the same drive slot. At offsets 3 and 4 the slave sees the
-    // reset between raising ARREADY and the address handshake. The read is
-    // answered OKAY with ID, or SLVERR when the reset flushed it.
-    task read_at_reset_edge(int offset, inout int flushed);
-      logic [31:0] d;
+    // An access whose valid is first sampled at the axi_clk edge p = S + d
+    // beside a core reset of 'cycles' cycles first seen at edge S. A read
+    // of ID or a write of LANE_THR[1] must be taken at the edge predicted
+    // from S and T and answered SLVERR only when taken at edge S + 1, whose
+    // execution cycle S + 3 falls in the reset. A write loads its value only
+    // when taken after the reset, since one taken before is cleared by it.
+    task access_at_reset_edge(int d, int cycles, bit write, inout int flushed);
+      logic [31:0] data, value, expect_data;
       logic [1:0] r;
+      int p, S, T, h, rc, expect_h;
+      string what, where, answer;
       drive_slot();
+      p = vif.cyc + 8;
+      S = p - d;
+      T = S + cycles;
+      value = {8'h00, 8'(-70 + d), 8'(d), 8'(70 + cycles)};
       fork
+        core_pulse(S, T);
         begin
-          clk_wait(offset);
-          core_reset(1);
-        end
-        begin
-          clk_wait(5);
-          axi_read(REG_ID, d, r);
+          while (vif.cyc < p - 2) @(negedge vif.clk);
+          axi_now = 1;
+          if (write) begin
+            aw_send(REG_LANE_THR + 4, value, 4'hF, h);
+            b_recv(r, rc);
+            check_rt(1, REG_LANE_THR + 4, h, rc);
+            log_acc(1, REG_LANE_THR + 4, value, 4'hF, h, rc, r);
+          end else begin
+            ar_send(REG_ID, h);
+            r_recv(data, r, rc);
+            check_rt(0, REG_ID, h, rc);
+            log_acc(0, REG_ID, data, 0, h, rc, r);
+          end
         end
       join
+      what = write ? "LANE_THR write" : "ID read";
+      where = (d < 0) ? $sformatf("S - %0d", -d) : $sformatf("S + %0d", d);
+      expect_h = taken_edge(p);
+      answer = (expect_h == S + 1) ? "SLVERR" : "OKAY";
       if (r === 2'b10) flushed++;
-      else if (r !== 2'b00 || d !== EXPECTED_ID)
-        fail($sformatf("read of ID around a core reset at offset %0d: RRESP %0d, data 0x%08x",
-                       offset, r, d));
+      if (h != expect_h || r !== ((h == S + 1) ? 2'b10 : 2'b00))
+        fail($sformatf("%s presented at edge %s beside a core reset S %0d T %0d: taken at edge %0d, answered %0d; expected edge %0d, %s",
+                       what, where, S, T, h, r, expect_h, answer));
+      if (!write) begin
+        expect_data = (r === 2'b10) ? 32'h0 : EXPECTED_ID;
+        if (data !== expect_data)
+          fail($sformatf("ID read presented at edge %s, RRESP %0d: data 0x%08x, expected 0x%08x",
+                         where, r, data, expect_data));
+      end else begin
+        if (h >= S + 2) thr_shadow(1, value);
+        rd_value(REG_LANE_THR + 4, data);
+        if (data !== thr_reg(1))
+          fail($sformatf("LANE_THR write presented at edge %s, taken at edge %0d, BRESP %0d: reads 0x%08x, expected 0x%08x",
+                         where, h, r, data, thr_reg(1)));
+      end
+      note($sformatf("%s presented at edge %s (S %0d, T %0d): taken at edge %0d, response %0d",
+                     what, where, S, T, h, r));
+    endtask
+
+    // Gap-free segment on the default table, running long enough that a
+    // valid beat leaves in every cycle
+    task start_gap_free(output seg_c s);
+      wait_table_ready();
+      s = new_segment();
+      s.ser_on = 1;
+      s.ser_bound = 1.0e-3;
+      nogap_from = vif.cyc + 1;
+      nogap_to = nogap_from + 4000;
+      start_segment(s);
+      clk_wait(LATENCY + 80 + rng.below(64));
+    endtask
+
+    // Beats around a core reset first seen at edge S, against the model of
+    // the segment. Cycles up to S + 3 carry the traffic of a gap-free
+    // segment, coded as configured before the reset, and from S + 4 the
+    // outputs are zero. Records are indexed by the edge that ends a cycle.
+    function void check_reset_beats(int S);
+      for (int c = S - 16; c <= S + 3; c++)
+        if (rec_ov[c + 1] !== 1'b1 || exp_ov[c + 1] !== 1'b1 || rec_od[c + 1] !== exp_od[c + 1])
+          fail($sformatf("core reset S %0d: beat of cycle S %s %0d is %b %012x, model %b %012x",
+                         S, c < S ? "-" : "+", c < S ? S - c : c - S, rec_ov[c + 1], rec_od[c + 1],
+                         exp_ov[c + 1], exp_od[c + 1]));
+      for (int c = S + 4; c <= S + 4 + GRACE; c++)
+        if (rec_ov[c + 1] !== 1'b0 || rec_od[c + 1] !== 48'h0)
+          fail($sformatf("core reset S %0d: out_valid %b out_data %012x in cycle S + %0d, expected 0",
+                         S, rec_ov[c + 1], rec_od[c + 1], c - S));
+    endfunction
+
+    // LANE_THR[l] write with WSTRB 0111 whose valid is first sampled at the
+    // axi_clk edge S + 3 or S + 2 of a core reset in gap-free traffic. It
+    // must wait for the reset to end, be answered OKAY, read back and, with
+    // run_after, set the thresholds of the next segment.
+    task thr_write_in_reset(int l, int cycles, bit S_even, bit run_after = 0);
+      seg_c s;
+      logic [31:0] value;
+      logic [1:0] r;
+      int S, T, p, h, rc;
+      start_gap_free(s);
+      S = vif.cyc + 2;
+      if ((S % 2 == 0) != S_even) S++;
+      T = S + cycles;
+      p = S_even ? S + 3 : S + 2;
+      value = {8'hFF, 8'(40 + l), 8'(l - 8), 8'(-40 - l)};
+      fork
+        core_pulse(S, T);
+        begin
+          while (vif.cyc < p - 2) @(negedge vif.clk);
+          axi_now = 1;
+          aw_send(REG_LANE_THR + 4 * l, value, 4'b0111, h);
+          b_recv(r, rc);
+          check_rt(1, REG_LANE_THR + 4 * l, h, rc);
+          log_acc(1, REG_LANE_THR + 4 * l, value, 4'b0111, h, rc, r);
+        end
+      join
+      note($sformatf("LANE_THR[%0d] write presented at edge S + %0d (S %0d, T %0d): taken at edge %0d, response %0d",
+                     l, p - S, S, T, h, r));
+      if (h != taken_edge(p) || r !== 2'b00)
+        fail($sformatf("LANE_THR[%0d] write presented at edge S + %0d of a core reset in traffic (S %0d, T %0d): taken at edge %0d, BRESP %0d; expected edge %0d, OKAY",
+                       l, p - S, S, T, h, r, taken_edge(p)));
+      thr_shadow(l, value);
+      rd_expect(REG_LANE_THR + 4 * l, thr_reg(l));
+      clk_wait(40);
+      tmode = 0;
+      check_segment(s);
+      check_reset_beats(S);
+      if (!run_after) return;
+
+      // Restart on the thresholds of the write
+      start_gap_free(s);
+      clk_wait(1500);
+      stop_segment(s);
+      readback(s, 0, 127);
+      check_segment(s);
+      check_stats();
+      check_config();
+    endtask
+
+    // LANE_CFG[l] written 0x00000306 with WSTRB 0010 (GRAY 1, ADAPT 1) while
+    // every lane sends level 3, with the handshakes at edge h, so x = h + 2,
+    // and rst_n falling in cycle x + off. Level 3 leaves as 11 uncoded and
+    // as 10 coded. The write is answered SLVERR and loads nothing when its
+    // handshake is at S + 1, and is executed otherwise, its new coding
+    // leaving from cycle x + 2 up to S + 3.
+    task gray_write_at_reset(int l, int off, int cycles);
+      seg_c s;
+      logic [1:0] r;
+      int e, h, rc, x, S, coded;
+      bit executed;
+      start_gap_free(s);
+      drive_slot();
+      e = vif.cyc;
+      x = e + 6;
+      S = x + off + 1;
+      fork
+        core_pulse(S, S + cycles);
+        begin
+          axi_now = 1;
+          aw_send(REG_LANE_CFG + 4 * l, 32'h0000_0306, 4'b0010, h);
+          b_recv(r, rc);
+          check_rt(1, REG_LANE_CFG + 4 * l, h, rc);
+          log_acc(1, REG_LANE_CFG + 4 * l, 32'h0000_0306, 4'b0010, h, rc, r);
+        end
+      join
+      if (h != e + 4) fail($sformatf("LANE_CFG[%0d] write presented at drive slot %0d taken at edge %0d, expected %0d",
+                                     l, e, h, e + 4));
+      x = h + 2;
+      executed = (h != S + 1);
+      coded = 0;
+      for (int c = h - 4; c <= S + 3; c++) begin
+        logic [11:0] lane, expect_lane;
+        lane = rec_od[c + 1][12 * l +: 12];
+        expect_lane = (executed && c >= x + 2) ? 12'hAAA : 12'hFFF;
+        if (rec_ov[c + 1] === 1'b1 && lane === 12'hAAA) coded++;
+        if (rec_ov[c + 1] !== 1'b1 || lane !== expect_lane || (rec_od[c + 1] | (48'hFFF << (12 * l))) !== {48{1'b1}})
+          fail($sformatf("GRAY write of lane %0d, x %0d, core reset S %0d: cycle x %s %0d carries %b %012x, lane expected %03x",
+                         l, x, S, c < x ? "-" : "+", c < x ? x - c : c - x, rec_ov[c + 1], rec_od[c + 1], expect_lane));
+      end
+      note($sformatf("GRAY write of lane %0d, handshake edge %0d, x %0d, rst_n falling in cycle x %s %0d (S %0d, T %0d): BRESP %0d, %0d beats Gray coded",
+                     l, h, x, off < 0 ? "-" : "+", off < 0 ? -off : off, S, S + cycles, r, coded));
+      if (r === 2'b10 && coded > 0)
+        fail($sformatf("GRAY write of lane %0d answered SLVERR, but %0d beats from cycle x + 2 = %0d left with the new coding (S %0d)",
+                       l, coded, x + 2, S));
+      if (r !== (executed ? 2'b00 : 2'b10)) begin
+        string answer;
+        answer = executed ? "OKAY" : "SLVERR";
+        fail($sformatf("GRAY write of lane %0d with handshake edge %0d = S %s %0d: BRESP %0d, expected %s",
+                       l, h, h < S ? "-" : "+", h < S ? S - h : h - S, r, answer));
+      end
+      rd_expect(REG_LANE_CFG + 4 * l, LANE_CFG_RESET);
+      clk_wait(40);
+      tmode = 0;
+      check_segment(s);
+      check_reset_beats(S);
+    endtask
+
+    // Reset in traffic run
+    task run_reset_traffic();
+      ch.isi = 0.0;
+      ch.xt = 0.0;
+      ch.set_snr(19.0);
+      for (int i = 0; i < 4; i++) thr_write_in_reset(i, 8 + 2 * i - (i % 2), i % 2 == 0, i == 3);
+      ch.fixed_level = 3;
+      ch.set_snr(30.0);
+      for (int pass = 0; pass < 2; pass++)
+        for (int off = -4; off <= 0; off++)
+          gray_write_at_reset((off + 4 + pass) % 4, off, 4 + (3 * (off + 4) + 4 * pass) % 9);
+      ch.fixed_level = -1;
     endtask
 
     // Table access run
@@ -2603,6 +2909,10 @@ package mlse_bench_pkg;
         "reset_access": begin
           wd_limit = 40000;
           run_reset_access();
+        end
+        "reset_traffic": begin
+          wd_limit = 40000;
+          run_reset_traffic();
         end
         "table_access": begin
           wd_limit = 40000;

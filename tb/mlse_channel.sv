@@ -66,6 +66,7 @@ package mlse_channel_pkg;
     int       lvl [4];
     int       prev [4];
     int       m128_ppm;      // valid samples forced to -128
+    int       fixed_level;   // every symbol at this level, or -1
     mlse_prng rng;
 
     function new(longint unsigned seed);
@@ -78,6 +79,7 @@ package mlse_channel_pkg;
       isi = 0.0;
       xt = 0.0;
       m128_ppm = 0;
+      fixed_level = -1;
       set_snr(30.0);
     endfunction
 
@@ -103,7 +105,7 @@ package mlse_channel_pkg;
       data = '0;
       tx = '0;
       for (int i = 0; i < 6; i++) begin
-        for (int l = 0; l < 4; l++) sym[l] = rng.below(4);
+        for (int l = 0; l < 4; l++) sym[l] = (fixed_level >= 0) ? fixed_level : rng.below(4);
         for (int l = 0; l < 4; l++) begin
           real y;
           int q;
