@@ -166,10 +166,9 @@ module mlse_register_file
   assign table_ok = d_table & (~p_write | (p_wstrb[1:0] == 2'b11));
 
   // A core reset completes the handshake of the access that it meets. An
-  // EXEC cycle in reset loads nothing, a read not yet answered loses its
-  // data, and a table access still waiting for its acknowledge is dropped.
-  // Each is answered with the error and data 0.
-  assign flush = rst & (exec | ((state_q == C_RSP) & ~p_write) | ((state_q == C_TBL) & ~tbl_ack_q));
+  // EXEC cycle in reset loads nothing, and a table access still waiting for
+  // its acknowledge is dropped. Both are answered with the error and data 0.
+  assign flush = rst & (exec | ((state_q == C_TBL) & ~tbl_ack_q));
 
   always_comb begin
     state_d = state_q;
