@@ -348,7 +348,8 @@ module mlse_lms
   assign hazard   = (ph2 | ph3) & lms_on &
                     ((cfg_table_addr == {1'b0, r2_la}) | (cfg_table_addr == {1'b0, r2_xa}));
   assign a_pend   = cfg_table_req | a_pend_q;
-  assign s_axi    = a_pend & axi_slot & ~(cfg_table_write & hazard);
+  // No table access starts in reset, where its acknowledge would be lost
+  assign s_axi    = a_pend & axi_slot & rst_n & ~(cfg_table_write & hazard);
 
   always_comb begin
     ram_ce   = s_init | s_crd | s_cwr | s_lrd | s_xrd | s_lwr | s_xwr | s_axi;

@@ -82,15 +82,14 @@ module mlse_register_file
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tbl_ack_q <= 1'b0;
-      status_q  <= '0;
+      status_q <= '0;
     end else begin
-      tbl_ack_q <= sts_table_ack;
-      status_q  <= {sts_table_ready, sts_draining, sts_starting, sts_running};
+      status_q <= {sts_table_ready, sts_draining, sts_starting, sts_running};
     end
   end
 
   always_ff @(posedge clk) begin
+    tbl_ack_q   <= sts_table_ack;
     tbl_rdata_q <= sts_table_rdata;
   end
 
@@ -168,7 +167,16 @@ module mlse_register_file
   // A core reset completes the handshake of the access that it meets. An
   // EXEC cycle in reset loads nothing, and a table access still waiting for
   // its acknowledge is dropped. Both are answered with the error and data 0.
-  assign flush = rst & (exec | ((state_q == C_TBL) & ~tbl_ack_q));
+  // The window former starts no table access in its own reset, a cycle
+  // after this one, so its last acknowledge reaches tbl_ack_q in the third
+  // cycle of rst, and a table access is dropped only from then on.
+  logic [1:0] rst_history;                 // rst one and two cycles before
+
+  always_ff @(posedge clk) begin
+    rst_history <= {rst_history[0], rst};
+  end
+
+  assign flush = rst & (exec | ((state_q == C_TBL) & ~tbl_ack_q & rst_history[1]));
 
   always_comb begin
     state_d = state_q;
@@ -176,7 +184,7 @@ module mlse_register_file
       C_IDLE: if (req_s) state_d = C_EXEC;
       C_EXEC: state_d = rst ? C_DONE : table_ok ? C_TBL : C_RSP;
       C_RSP:  state_d = C_DONE;
-      C_TBL:  if (tbl_ack_q || rst) state_d = C_DONE;
+      C_TBL:  if (tbl_ack_q || (rst && rst_history[1])) state_d = C_DONE;
       C_DONE: if (!req_s) state_d = C_IDLE;
       default: state_d = C_IDLE;
     endcase
