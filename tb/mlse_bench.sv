@@ -1933,6 +1933,15 @@ package mlse_bench_pkg;
         end
         note($sformatf("%0d of 26 accesses around a core reset edge flushed with SLVERR", flushed));
       end
+      // Table writes around a core reset edge
+      begin
+        int flushed;
+        flushed = 0;
+        for (int d = -7; d <= 5; d++)
+          for (int cycles = 1; cycles <= 3; cycles++)
+            table_write_at_reset_edge(d, cycles, flushed);
+        note($sformatf("%0d of 39 table writes around a core reset edge flushed with SLVERR", flushed));
+      end
       wait_table_ready();
       rd_expect(REG_STATUS, 32'h8);
     endtask
@@ -1993,6 +2002,60 @@ package mlse_bench_pkg;
       end
       note($sformatf("%s presented at edge %s (S %0d, T %0d): taken at edge %0d, response %0d",
                      what, where, S, T, h, r));
+    endtask
+
+    // TABLE[64 + d + 7] write with every strobe whose valid is first
+    // sampled at the axi_clk edge p = S + d beside a core reset of 'cycles'
+    // cycles, the window former idle. The window former serves a write in
+    // cycle h + 4 but starts none in its reset from S + 4, and the register
+    // file drops one still unacknowledged in S + 5. So a write taken up to
+    // edge S - 1 is served, one taken at S or S + 1 is answered SLVERR, and
+    // the initialization restores the default word after both. One taken
+    // after the reset waits for the initialization and is served.
+    task table_write_at_reset_edge(int d, int cycles, inout int flushed);
+      logic [31:0] value, data;
+      logic [1:0] r, expect_r;
+      int a, p, S, T, h, rc, expect_h;
+      string where, answer;
+
+      a = 64 + d + 7;
+      value = 32'h0000_5000 | 32'(256 * cycles + d + 7);
+      wait_table_ready();
+      drive_slot();
+      p = vif.cyc + 8;
+      S = p - d;
+      T = S + cycles;
+      fork
+        core_pulse(S, T);
+        begin
+          while (vif.cyc < p - 2) @(negedge vif.clk);
+          axi_now = 1;
+          aw_send(REG_TABLE + 4 * a, value, 4'hF, h);
+          b_recv(r, rc);
+          check_rt(1, REG_TABLE + 4 * a, h, rc);
+          log_acc(1, REG_TABLE + 4 * a, value, 4'hF, h, rc, r);
+        end
+      join
+
+      // Edge and response
+      where = (d < 0) ? $sformatf("S - %0d", -d) : $sformatf("S + %0d", d);
+      expect_h = taken_edge(p);
+      expect_r = (expect_h == S || expect_h == S + 1) ? 2'b10 : 2'b00;
+      answer = (expect_r == 2'b10) ? "SLVERR" : "OKAY";
+      if (r === 2'b10) flushed++;
+      if (h != expect_h || r !== expect_r)
+        fail($sformatf("TABLE[%0d] write presented at edge %s beside a core reset S %0d T %0d: taken at edge %0d, BRESP %0d; expected edge %0d, %s",
+                       a, where, S, T, h, r, expect_h, answer));
+
+      // Word after the initialization
+      if (expect_h >= S + 2) sh_ram[a] = value[15:0];
+      wait_table_ready();
+      rd_value(REG_TABLE + 4 * a, data);
+      if (data !== 32'(sh_ram[a]))
+        fail($sformatf("TABLE[%0d] written 0x%08x at edge %s (S %0d, T %0d), taken at edge %0d, BRESP %0d: reads 0x%08x, expected 0x%08x",
+                       a, value, where, S, T, h, r, data, 32'(sh_ram[a])));
+      note($sformatf("TABLE[%0d] write presented at edge %s (S %0d, T %0d): taken at edge %0d, response %0d, reads 0x%04x",
+                     a, where, S, T, h, r, data));
     endtask
 
     // Gap-free segment on the default table, running long enough that a
