@@ -10,6 +10,65 @@ load_stage groute
 source $flow_dir/$level/clock.tcl
 run_hook settings
 
+# M5 keep-out behind macro pins. The kit's register files leave M4 free of
+# obstruction for 0.1 um in from their pin edge, while their 96 nm supply
+# rails begin as little as 24 nm behind the pins. An access via on the
+# first M5 track inside the pins puts its M4 enclosure and area patch
+# beside such a rail, which wants 72 nm, and the router takes that track
+# where the one outside the pins is crowded. The keep-out is one wire
+# wide, so that the track outside stays usable, and holds off signal wires
+# only, since M5 supply straps may cross it.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    set west {}
+    set east {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          if {[$box xMax] < [$obstruction xMin]} {
+            lappend west [$box xMax]
+          } elseif {[$box xMin] > [$obstruction xMax]} {
+            lappend east [$box xMin]
+          }
+        }
+      }
+    }
+    if {[llength $west] + [llength $east] == 0} {
+      continue
+    }
+    set above [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set width [$above getWidth]
+    set tracks {}
+    if {[llength $west] > 0} {
+      set edge [tcl::mathfunc::max {*}$west]
+      lappend tracks $edge [expr {$edge + $width}]
+    }
+    if {[llength $east] > 0} {
+      set edge [tcl::mathfunc::min {*}$east]
+      lappend tracks [expr {$edge - $width}] $edge
+    }
+    foreach {low high} $tracks {
+      set keepout [odb::Rect $low [$obstruction yMin] $high [$obstruction yMax]]
+      [$inst getTransform] apply $keepout
+      set blockage [odb::dbObstruction_create $block $above \
+        [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax]]
+      $blockage setExceptPGNetsObstruction
+    }
+  }
+}
+
 # On the guides of the global route, which the database keeps
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 
