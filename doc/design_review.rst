@@ -425,11 +425,11 @@ faults.
 |     | own count of new, removed and rewired nets   |          | revision A and 250 in B, and cells_added is  |                                 |
 |     | (at least 217).                              |          | the trial's 98.                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| Q3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | none (listed in the release     |
-|     | data handshake completes later with SLVERR   |          | loads nothing. No bench run makes a flushed  | notes)                          |
-|     | and loads nothing, while section 3.4         |          | LANE_CFG write, so the bench's expectation   |                                 |
-|     | predicted the coded beat for every accepted  |          | for that case stays unchecked; it is listed  |                                 |
-|     | write. The bench would expect GRAY set after |          | as a weakness.                               |                                 |
+| Q3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | bench run ``reset_traffic``     |
+|     | data handshake completes later with SLVERR   |          | loads nothing, and the bench expects no      | (GRAY writes with ``rst_n``     |
+|     | and loads nothing, while section 3.4         |          | coded beat after a write answered SLVERR     | falling in cycles *x* - 4 to    |
+|     | predicted the coded beat for every accepted  |          | (section 10, row M2).                        | *x*)                            |
+|     | write. The bench would expect GRAY set after |          |                                              |                                 |
 |     | such a write.                                |          |                                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
 | Q4  | Each GRAY register joins a top clk chain.    | minor    | The integration notes give each top chain's  | make eco-checks (scan shift     |
@@ -676,4 +676,71 @@ that release 3.0 takes.
 |      |                                              |          | which no cell can stand under, stays over    |                                 |
 |      |                                              |          | the bound (63.4 ps in A and 63.7 ps in B at  |                                 |
 |      |                                              |          | best) and is listed.                         |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+
+10 Core reset and the AXI slave
+===============================
+
+The AXI slave learned of a core reset later than the logic behind it,
+which gave the faults M1 to M3 at the AXI port, and the bench's reset-edge
+checks could not fail on them (M4). The repair gives the slave its own view
+of the core reset from the synchronizer's output and lets the register file
+answer every access passed to it (specification, section 7.2). One reader
+who had no part in the repair then had the requirements, the reset timing
+of section 7.2 and the RTL, and worked handshakes from S - 4 to S + 4 on
+both clk phases beside core resets of 1 and 3 cycles, AXI resets alone and
+overlapping a core reset, split writes and table accesses through directed
+simulation (rows M5 and M6). The reader found the reset window, the held
+accesses, the first access after a reset, the split write and the request
+handshake without fault, and did not check gate-level simulation, the
+static timing of the slave's view, the synchronizer's metastable case or
+scan mode. The table below lists the faults with their fixes.
+
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
++======+==============================================+==========+==============================================+=================================+
+| M1   | The slave saw the core reset on the same     | serious  | The slave's view of the core reset rises     | ready check of every bench run; |
+|      | edge as the register file and set its ready  |          | with the synchronizer's output in cycle S +  | bench run reset_traffic         |
+|      | signals an axi_clk cycle ahead. With the     |          | 1 and falls a cycle after the partitions'    |                                 |
+|      | slave idle in gap-free traffic and rst_n     |          | reset ends, and a ready signal is set only   |                                 |
+|      | first sampled low at edge S, AWREADY and     |          | while the view is low. Every ready signal is |                                 |
+|      | WREADY stayed high in cycles S + 3 and S +   |          | low from S + 3 to T + 7 (specification,      |                                 |
+|      | 4, and a LANE_THR write presented at S + 3   |          | section 7.2).                                |                                 |
+|      | was taken at S + 5, inside the reset, and    |          |                                              |                                 |
+|      | answered SLVERR.                             |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| M2   | A write whose EXEC cycle x came before the   | serious  | The register file's request handshake runs   | bench run reset_traffic (GRAY   |
+|      | register file's reset, with rst_n falling in |          | on through a core reset and answers every    | writes with rst_n falling in    |
+|      | cycle x - 1 or x - 2, loaded GRAY, two beats |          | access passed to it, OKAY when it executed   | cycles x - 4 to x)              |
+|      | left with the new coding, and the reset then |          | it. The slave's response follows core_ack    |                                 |
+|      | cleared core_ack, so the slave answered      |          | alone.                                       |                                 |
+|      | SLVERR.                                      |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| M3   | After a core reset of 1 to 3 cycles the      | serious  | A ready signal is set a cycle after its      | bench run reset_access (core    |
+|      | register file's reset begins only after      |          | valid is seen and not while the slave's view | resets of 1 to 10 cycles on     |
+|      | rst_n has risen, so a write presented in the |          | of the reset is high, so the access is taken | both clk phases, LANE_THR and   |
+|      | first axi_clk cycle after the rise met it    |          | 5 axi_clk cycles after it is presented and   | table writes)                   |
+|      | and was answered SLVERR, and the register    |          | served. An access taken at edge S + 2 or S + |                                 |
+|      | kept its reset value.                        |          | 3 is held and passed on after the reset.     |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| M4   | The bench's reset-edge read counted SLVERR   | serious  | The sweep predicts the handshake edge, the   | bench run reset_access          |
+|      | as a flushed read at every offset, also for  |          | response, the data and the read-back of an   |                                 |
+|      | reads presented after rst_n had risen, and   |          | ID read, a LANE_THR write and a table write  |                                 |
+|      | its first-access sweep used core resets of 6 |          | from S - 7 to S + 5, with SLVERR only where  |                                 |
+|      | to 9 cycles only, so no outcome could fail   |          | section 7.2 gives it.                        |                                 |
+|      | M3.                                          |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| M5   | Review of the repair: a table write that the | serious  | The window former starts no table access in  | bench run reset_access (table   |
+|      | window former served in the last cycles      |          | its own reset, and the register file drops a | writes beside core resets of 1  |
+|      | before its own reset, with the write taken   |          | waiting table access only from the third     | to 3 cycles)                    |
+|      | at S - 2 or S - 1, had loaded the 256x32 but |          | cycle of the reset, when the last            |                                 |
+|      | was answered SLVERR, since the register file |          | acknowledge has arrived. A table write       |                                 |
+|      | dropped a waiting table access as soon as    |          | answered SLVERR loads nothing.               |                                 |
+|      | its reset rose.                              |          |                                              |                                 |
++------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
+| M6   | Review of the repair: a slice powered up     | minor    | None in the design, since each reset clears  | four-state reset check (both    |
+|      | with one reset alone can start the slave or  |          | its own side of the handshake. The           | resets at power-up)             |
+|      | the register file with half a request        |          | integration notes (section 4.1) require both |                                 |
+|      | handshake, and the slave then never raises a |          | resets at power-up.                          |                                 |
+|      | ready signal.                                |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+

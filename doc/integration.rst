@@ -300,22 +300,34 @@ Grade  Revision  Slice           Group     Window former  Workload
 4.1 Resets
 ----------
 
-Either reset may be applied alone (specification, sections 7.2 and 7.3).
+At power-up both resets must be applied, and they may overlap in any way.
+After that either reset may be applied alone (specification, sections 7.2
+and 7.3). Each reset clears only its own side of the request handshake
+between the AXI slave and the register file, so a slice powered up with
+one of them alone can leave the slave waiting.
 
 =========  =====  =====================================================================
 Port       Edge   Kind and effect
 =========  =====  =====================================================================
-rst_n      south  Asynchronous, active low, any width. Synchronized by two flops on
-                  ``clk`` and stretched to at least 4 cycles. Flushes the datapath,
-                  clears the configuration, ``CTRL.ENABLE`` and the statistics,
-                  restarts the table initialization and returns the group tables to
-                  the default. Samples are dropped. The AXI slave holds its ready
-                  signals low and answers an accepted access with SLVERR.
+rst_n      south  Asynchronous, active low. Must be low across at least one rising
+                  ``clk`` edge with the synchronizer's setup and hold met, which a
+                  low time of two ``clk`` cycles always ensures, and a shorter pulse
+                  may be ignored. Synchronized by two flops on ``clk`` and stretched
+                  to at least 4 cycles. Flushes the datapath, clears the
+                  configuration, ``CTRL.ENABLE`` and the statistics, restarts the
+                  table initialization and returns the group tables to the
+                  default. Samples are dropped. The AXI slave holds its ready
+                  signals low while the core is in reset, holds an access taken as
+                  the reset begins until it has ended, and leaves no access
+                  without a response. The specification, section 7.2, gives the
+                  timing at the pins.
 axi_rst_n  north  Synchronous to ``axi_clk``, active low, by the AXI rule for ARESETn.
                   Returns the AXI slave to idle at the first edge and leaves
                   configuration and traffic untouched. Ready stays low until the
-                  core holds no pending access. A pending read's reply is discarded,
-                  and a write already passed to the core completes.
+                  core holds no pending access, and an access presented in the
+                  first ``axi_clk`` cycle after the reset is taken within the bound
+                  of the specification, section 7.3. A pending read's reply is
+                  discarded, and a write already passed to the core completes.
 =========  =====  =====================================================================
 
 4.2 Scan chains
@@ -372,7 +384,8 @@ ns (B) at SS and a hold slack of 7.7 ps (A) and 7.0 ps (B) at FF.
 ----------------------------------
 
 The slice accepts a beat in every ``clk`` cycle while it runs, returns no
-ready signal and drops beats in reset, idle, start-up and drain.
+ready signal and drops beats in reset, idle, start-up and drain. For n of
+2 or more (beats 0 and 1 are warm-up, specification, section 2.3),
 ``out_valid`` in cycle n + 290 equals the ``in_valid`` of accepted beat n
 on every lane in both outlines (specification, section 3.2). The testbench
 of the sign-off runs mlse_slice_eco_900mhz-A, mlse_slice_eco_900mhz-B,

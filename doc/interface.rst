@@ -212,14 +212,23 @@ value across an AXI reset.
 +===============+===================+========+=============+=====================================+
 | 0x000         | CTRL              | RW     | 0           | [0] ENABLE                          |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x004         | STATUS            | RO     | 0           | [0] RUNNING, [1] STARTING,          |
-|               |                   |        |             | [2] DRAINING, [3] TABLE_READY       |
+| 0x004         | STATUS            | RO     | 0           | [0] RUNNING, set while the input    |
+|               |                   |        |             | stage accepts beats and clear       |
+|               |                   |        |             | during the start-up copy and the    |
+|               |                   |        |             | drain. [1] STARTING, set during the |
+|               |                   |        |             | start-up copy. [2] DRAINING, set    |
+|               |                   |        |             | during the drain. [3] TABLE_READY,  |
+|               |                   |        |             | set from the end of the table       |
+|               |                   |        |             | initialization after a core reset   |
+|               |                   |        |             | until the next core reset, start-up |
+|               |                   |        |             | copies included.                    |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x008         | ID                | RO     | 0x4D4C0104  | constant                            |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x00C         | ERASURES          | RO     | 0           | accepted erased beats, wraps        |
 +---------------+-------------------+--------+-------------+-------------------------------------+
-| 0x010         | STAT_CLEAR        | WO     | 0           | [0] write 1 to clear all statistics |
+| 0x010         | STAT_CLEAR        | WO     | 0           | [0] write 1 to clear all            |
+|               |                   |        |             | statistics, reads 0                 |
 +---------------+-------------------+--------+-------------+-------------------------------------+
 | 0x014         | LATENCY           | RO     | 290         | latency in cycles                   |
 +---------------+-------------------+--------+-------------+-------------------------------------+
@@ -244,8 +253,26 @@ on lane *l* in every beat delivered with ``out_valid`` high, six per beat.
 It counts the codes as delivered on ``out_data``, so with ``GRAY`` set bin 2
 counts level 3 and bin 3 counts level 2 (section 3.4). ``LMS_ERROR[l]`` adds ``sts_error_mag`` for every LMS update of lane
 *l* whose sample is not erased, whether or not ``ADAPT`` is set. A write of
-1 to ``STAT_CLEAR[0]`` clears all statistics, and an event in the same
-cycle as the clear is not counted.
+1 to ``STAT_CLEAR[0]`` clears all statistics.
+
+The table below gives, for each counter, the events that a read includes
+and the events that count after a clear, where the read or the write of
+``STAT_CLEAR`` is executed in cycle *x* (section 3.4). A clear drops every
+earlier event. Frame *f* is the LMS frame of the update (specification,
+section 6.2).
+
++---------------+-----------------------------+-------------------------+-------------------------+
+| Counter       | Event                       | Included in a read of   | Counted after a clear   |
+|               |                             | cycle *x* when          | of cycle *x* when       |
++===============+=============================+=========================+=========================+
+| ``ERASURES``  | Erased beat on ``in_data``  | *n* <= *x* - 4          | *n* >= *x* - 1          |
+|               | in cycle *n*                |                         |                         |
++---------------+-----------------------------+-------------------------+-------------------------+
+| ``HISTOGRAM`` | Valid beat on ``out_data``  | *m* <= *x* - 2          | *m* >= *x* + 2          |
+|               | in cycle *m*                |                         |                         |
++---------------+-----------------------------+-------------------------+-------------------------+
+| ``LMS_ERROR`` | Update of frame *f*         | 8\ *f* + 10 <= *x*      | 8\ *f* + 7 >= *x*       |
++---------------+-----------------------------+-------------------------+-------------------------+
 
 ``ERASURES`` is exact at every read, so a testbench that holds ``in_valid``
 low from the enable until its first valid beat can read the time-base index
@@ -256,23 +283,32 @@ of that beat from it.
 
 ``TABLE[a]`` reads and writes word *a* of the 256x32 through the window
 former (specification section 6.2). Bits [31:16] read 0. A write needs
-``WSTRB[1:0]`` = 11 and takes bits [15:0]. A write with any other strobe
-pattern is answered with SLVERR and has no effect. After a core reset every
-word holds the default table once ``STATUS.TABLE_READY`` is set. Until then
-a table access waits.
+``WSTRB[1:0]`` = 11 and takes bits [15:0], and ``WSTRB[3:2]`` are ignored. A
+write with ``WSTRB[1:0]`` other than 11 is answered with SLVERR and has no
+effect. After a core reset every word holds the default table once
+``STATUS.TABLE_READY`` is set. Until then a table access waits.
 
 3.3 Responses
 -------------
 
 A response is OKAY, except SLVERR for an unmapped address (read data 0), a
-table write with partial strobes, and an access that a core reset flushed.
-A write to a read-only register is ignored and answered OKAY.
+table write with ``WSTRB[1:0]`` other than 11, and an access that a core
+reset flushes (read data 0). A core reset flushes an access that reaches the
+register file inside the reset and a table access that the window former
+has not acknowledged by the third cycle of the reset (specification,
+section 7.2). A write is answered OKAY when it was executed, and a write
+answered with SLVERR loads nothing. A write to a read-only register is
+ignored and answered OKAY.
 
-The response time is measured in ``axi_clk`` cycles from the address
-handshake to the response valid. It is at most 8 for a register and, while
-the detector runs, 16 for a table word. During table initialization or a
-start-up copy a table access waits for it to end, which takes under 300
-``clk`` cycles.
+The slave raises a ready signal one ``axi_clk`` cycle after its valid
+rises, and only while the core side is out of reset and holds no access.
+The response time is measured in ``axi_clk`` cycles from the later of the
+address and data handshakes (the address handshake of a read) to the
+response valid. It is at most 8 for a register and 16 for a table word
+outside the table initialization and the start-up copy, except for an
+access that the slave holds through a core reset (specification, section
+7.2). During the table initialization or a start-up copy a table access
+waits for it to end, which takes under 300 ``clk`` cycles.
 
 3.4 Gray coding
 ---------------
@@ -295,17 +331,19 @@ and ``out_valid`` do not depend on ``GRAY``.
 | 3     | 11               | 10              |
 +-------+------------------+-----------------+
 
-The register file executes a write in one ``clk`` cycle, cycle *x*, at the
-end of which ``LANE_CFG`` is loaded. When the core side holds no access, as
-it does whenever the slave passes a write to it, cycle *x* begins at the second ``clk``
-rising edge after the ``axi_clk`` rising edge at which the later of the
-write's address and data handshakes takes place. The beat on ``out_data``
-in cycle *x* + 1 still carries the old coding of the lane, and every beat
-from cycle *x* + 2 on carries the new one. ``BVALID`` rises at the start of
-cycle *x* + 4, so two beats with the new coding leave before the write's
-response. ``GRAY`` is loaded only when ``WSTRB[1]`` is set, like ``ADAPT``.
-A write that a core reset flushed, which is answered with SLVERR, is not
-executed and loads nothing.
+The register file executes an access in one ``clk`` cycle, cycle *x*, at the
+end of which a write loads its register, here ``LANE_CFG``. The slave passes
+an access to the core side at the ``axi_clk`` rising edge of its last
+handshake, the address handshake of a read or the later of a write's address
+and data handshakes, except an access that it takes as a core reset begins,
+which it holds until the reset has ended (specification, section 7.2). Cycle
+*x* begins at the second ``clk`` rising edge after the edge at which the
+access is passed. The beat on ``out_data`` in cycle *x* + 1 still carries
+the old coding of the lane, and every beat from cycle *x* + 2 on carries the
+new one. ``BVALID`` rises at the start of cycle *x* + 4, so two beats with
+the new coding leave before the write's response. ``GRAY`` is loaded only
+when ``WSTRB[1]`` is set, like ``ADAPT``. A write that a core reset flushes
+is answered with SLVERR and loads nothing.
 
 4 Ordering rules
 ================
@@ -316,9 +354,10 @@ below.
 +-------------------------------------------+-----------------------------------------+
 | Case                                      | Outcome                                 |
 +===========================================+=========================================+
-| AXI read and write presented in the same  | The slave serves one access at a time.  |
-| ``axi_clk`` cycle, to any addresses       | The write is served first, so a read of |
-|                                           | the same register returns the new value.|
+| AXI read and write presented in the same  | The slave serves one access at a time,  |
+| ``axi_clk`` cycle or both waiting when    | in the order of their handshakes. The   |
+| the slave becomes free, to any addresses  | write is taken first, so a read of the  |
+|                                           | same register returns the new value.    |
 +-------------------------------------------+-----------------------------------------+
 | AXI table access and an LMS update of the | The access takes the next AXI phase of  |
 | same word                                 | the 8-cycle frame. A write that falls   |
@@ -352,15 +391,27 @@ below.
 |                                           | section 3.4, about two beats before the |
 |                                           | response.                               |
 +-------------------------------------------+-----------------------------------------+
-| Access in the first ``axi_clk`` cycle     | Accepted. A table access then waits for |
-| after a core reset ends                   | the table initialization.               |
+| Access in the first ``axi_clk`` cycle     | Taken and served within the bound of    |
+| after a core reset ends                   | specification, section 7.2. A table     |
+|                                           | access then waits for the table         |
+|                                           | initialization.                         |
 +-------------------------------------------+-----------------------------------------+
-| Access in the first ``axi_clk`` cycle     | Accepted when no access is pending on   |
-| after an AXI reset ends                   | the core side, otherwise held until it  |
-|                                           | completes.                              |
+| Access in the first ``axi_clk`` cycle     | Taken within the bound of               |
+| after an AXI reset ends                   | specification, section 7.3, after the   |
+|                                           | access pending on the core side, if     |
+|                                           | any, has completed.                     |
 +-------------------------------------------+-----------------------------------------+
-| Core reset while an access is pending     | SLVERR for that access; ready signals   |
-|                                           | low until the core reset ends.          |
+| Core reset while an access is pending     | The access gets one response, which     |
+|                                           | depends on the cycle in which it was    |
+|                                           | taken or executed (specification,       |
+|                                           | section 7.2). Ready signals stay low    |
+|                                           | until the core reset has ended.         |
++-------------------------------------------+-----------------------------------------+
+| Write with one handshake before a core    | The half taken before the reset is      |
+| reset and the other after it              | kept, and the other half is taken after |
+|                                           | the core reset has ended. The write is  |
+|                                           | executed and answered as usual          |
+|                                           | (section 3.3).                          |
 +-------------------------------------------+-----------------------------------------+
 | AXI reset after a write's handshakes and  | The core executes the write and loads   |
 | before its response                       | ``LANE_CFG``, ``GRAY`` included, at the |

@@ -123,7 +123,8 @@ different cycles modulo 8.
 
 Output beat *n* is on ``out_valid`` and ``out_data`` in cycle *n* + 290 for
 every lane, every symbol and every group. ``out_valid`` in cycle *n* + 290
-equals the ``in_valid`` of accepted beat *n*. ``out_data`` is zero whenever
+equals the ``in_valid`` of accepted beat *n* for *n* of 2 or more (beats 0
+and 1 are warm-up, section 2.3). ``out_data`` is zero whenever
 ``out_valid`` is low. The budget below follows the first kept symbol of the
 earlier window of a pair in group 3, which starts latest. Every other window
 is ready earlier and waits in its reorder buffer.
@@ -367,13 +368,17 @@ starts accepting beats at time-base cycle 0. The copy takes under 300
 cycles.
 
 When ``CTRL.ENABLE`` is cleared while running, the input stage stops
-accepting beats, and samples presented from then on are dropped. The time
-base continues with erased beats until every window that holds an accepted
-beat has delivered its output, which is 320 cycles after the last accepted
-beat. Pairs start only while a pair holds an accepted beat. The detector
-then becomes idle. Setting ``CTRL.ENABLE`` during the drain takes effect
-when the drain ends, so a new start-up never changes tables under a pair in
-progress. The next start-up restarts the time base at 0.
+accepting beats. For a clearing write executed in cycle *x* (interface
+description, section 3.4), the beat on ``in_data`` in cycle *x* + 1 is the
+last one accepted, and samples presented later are dropped. The time base
+continues with erased beats until every window that holds an accepted beat
+has delivered its output, which is 320 cycles after the last accepted beat.
+Pairs start only while a pair holds an accepted beat. The detector then
+becomes idle. A start-up follows the drain only if ``CTRL.ENABLE`` is still
+set when the drain ends, so a new start-up never changes tables under a pair
+in progress. When ``CTRL.ENABLE`` is cleared during the start-up copy, the
+copy finishes and the detector becomes idle without accepting a beat. The
+next start-up restarts the time base at 0.
 
 7 Resets and clocks
 ===================
@@ -405,21 +410,78 @@ branch, with which it exchanges data.
 7.2 Core reset
 --------------
 
-``rst_n`` is asynchronous and active low. It is synchronized in the core
-domain, and the synchronized reset is stretched to at least 4 ``clk``
-cycles, so the AXI slave always samples it. All resets inside the slice are
-synchronous. The core reset flushes the datapath, returns the
-configuration registers to their reset values (interface description,
-section 3) and so clears ``CTRL.ENABLE``, clears the statistics, restarts
-the table initialization and returns every group's tables to the default.
-``LANE_CFG[l].ADAPT`` resets to 1 on every lane, so the estimator adapts
-from the first start-up after a core reset without a configuration write,
-and ``LANE_CFG[l].GRAY`` resets to 0, so every lane delivers level indices.
+``rst_n`` is asynchronous and active low. It must be low across at least
+one rising edge of ``clk`` with the synchronizer's setup and hold met, which
+a low time of two ``clk`` cycles always ensures, and a shorter pulse may be
+ignored. It is synchronized by two flops in the core domain, and the
+synchronized reset is stretched to at least 4 ``clk`` cycles. All resets
+inside the slice are synchronous. The core reset flushes the datapath,
+returns the configuration registers to their reset values (interface
+description, section 3) and so clears ``CTRL.ENABLE``, clears the
+statistics, restarts the table initialization and returns every group's
+tables to the default. ``LANE_CFG[l].ADAPT`` resets to 1 on every lane, so
+the estimator adapts from the first start-up after a core reset without a
+configuration write, and ``LANE_CFG[l].GRAY`` resets to 0, so every lane
+delivers level indices. Samples presented during the core reset are
+dropped.
 
-While the core is in reset, the AXI slave holds its ready signals low. An
-access that it accepted before it saw the reset is answered with SLVERR, so
-no access is left without a response. Samples presented during the core
-reset are dropped.
+Edge *S* is the first rising ``clk`` edge that samples ``rst_n`` low, and
+edge *T* the first that samples it high again (*T* >= *S* + 1). Cycle *k*
+begins at edge *k*, and cycle *x* is the cycle in which the register file
+executes an access (interface description, section 3.4). The core reset
+holds the top's register file, statistics and decision merge from cycle
+*S* + 3 to *T* + 5 and the partitions, which register it, from *S* + 4 to
+*T* + 6. The AXI slave sees it from cycle *S* + 1, when the synchronizer's
+output falls, to cycle *T* + 6, and raises no ready signal while it sees
+it. The table below gives the reset at the pins.
+
++-------------------------------------+------------------------------------------------+
+| Cycle or access                     | Behaviour                                      |
++=====================================+================================================+
+| Cycles *S* + 1 to *S* + 3           | Beats on ``out_data`` are normal traffic,      |
+|                                     | coded as configured before the reset.          |
++-------------------------------------+------------------------------------------------+
+| Cycle *S* + 3, 3 ``clk`` cycles     | The core reset takes hold. From this cycle to  |
+| after edge *S*                      | *T* + 6 no access is executed and the datapath |
+|                                     | is flushed.                                    |
++-------------------------------------+------------------------------------------------+
+| Cycles *S* + 3 to *T* + 7           | Every AXI ready signal is low, so edge *S* + 3 |
+|                                     | is the last at which an access is taken before |
+|                                     | the reset ends.                                |
++-------------------------------------+------------------------------------------------+
+| From cycle *S* + 4 until a restart  | ``out_valid`` and ``out_data`` are 0.          |
++-------------------------------------+------------------------------------------------+
+| Access passed to the core side at   | Executed in cycle *x* <= *S* + 2, so *S* + 2   |
+| edge *S* or earlier                 | is the last cycle in which a register write is |
+|                                     | executed, also when an AXI reset then discards |
+|                                     | its response. A register access is answered as |
+|                                     | usual. A table access goes on to the window    |
+|                                     | former, which starts none in its own reset     |
+|                                     | from cycle *S* + 4. One that it has not        |
+|                                     | acknowledged by cycle *S* + 5 is answered with |
+|                                     | SLVERR and read data 0, and a write then loads |
+|                                     | nothing. With the window former idle, a table  |
+|                                     | access executed in cycle *x* <= *S* + 1 is     |
+|                                     | served and one in *x* = *S* + 2 is not.        |
++-------------------------------------+------------------------------------------------+
+| Access whose last handshake is at   | Reaches the register file in cycle             |
+| edge *S* + 1                        | *x* = *S* + 3, inside the reset. Answered with |
+|                                     | SLVERR and read data 0. A write loads nothing. |
++-------------------------------------+------------------------------------------------+
+| Access whose last handshake is at   | Held by the slave, executed after the core     |
+| edge *S* + 2 or *S* + 3             | reset has ended and answered as usual.         |
++-------------------------------------+------------------------------------------------+
+| Access presented in the first       | Taken 5 ``axi_clk`` cycles after it is         |
+| ``axi_clk`` cycle after ``rst_n``   | presented, or 6 when ``rst_n`` rises within    |
+| rises                               | the synchronizer's setup and hold window, and  |
+|                                     | served. A table access then waits for the      |
+|                                     | table initialization.                          |
++-------------------------------------+------------------------------------------------+
+
+A core reset leaves no access without a response, since the register file
+answers every access passed to it, also while it is held in reset. A table
+word written before the reset is rewritten by the table initialization
+that follows it.
 
 7.3 AXI reset
 -------------
@@ -427,9 +489,12 @@ reset are dropped.
 ``axi_rst_n`` is active low and synchronous to ``axi_clk``. It returns the
 slave to idle at the first ``axi_clk`` edge of the reset, and leaves the
 configuration and the traffic untouched. After it ends, the slave keeps its
-ready signals low until the core side holds no pending access. The reply to
-a read that was pending is discarded. A write that had already been passed
-to the core completes.
+ready signals low until the core side holds no pending access. An access
+presented in the first ``axi_clk`` cycle after the reset is taken
+2 ``axi_clk`` cycles after it is presented when no access is pending on the
+core side, and otherwise at most 2 ``axi_clk`` cycles after the core side
+completes that access. The reply to a read that was pending is discarded. A
+write that had already been passed to the core completes.
 
 8 Test
 ======
