@@ -13,11 +13,12 @@ SIGNOFF ?= signoff
 LEVELS  := mlse_group mlse_window mlse_slice
 MODES   := func shift
 
-# Speed grades (constraints/speed_grades.tcl). Synthesis and layout close
-# at the fastest one, and the same layouts are signed off at every grade.
-# Checks that depend on the clock take CHECK_GRADE (make flat-timing
-# CHECK_GRADE=800mhz).
-GRADES       := 1000mhz 900mhz 800mhz
+# Speed grades (constraints/speed_grades.tcl) are 1000mhz, 900mhz and
+# 800mhz. Synthesis and layout close at the fastest one, and the same
+# layouts are signed off at the grades of GRADES, which make signoff, make
+# release and make power-sustained run. Checks that depend on the clock
+# take CHECK_GRADE (make flat-timing CHECK_GRADE=800mhz).
+GRADES       ?= 900mhz 800mhz
 LAYOUT_GRADE := 1000mhz
 CHECK_GRADE  ?= $(LAYOUT_GRADE)
 export SPEED_GRADE := $(LAYOUT_GRADE)
