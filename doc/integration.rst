@@ -7,18 +7,16 @@ section 1). It abuts the equalizer on the west and the slice recombiner on
 the east. Revision A is the full outline, and revision B leaves the north of
 it to the equalizer slice while every west, east and south pin stays in
 place. Both are built from the same netlists and signed off at every level.
-From release 2.0 each outline has one layout, closed at 900 MHz and signed
-off at both speed grades, 800 and 900 MHz (specification, section 9.3).
-Release 2.1 changes the top of both outlines' release 2.0 layouts
-(section 5.3). Sections 2, 3 and 6 give the figures of ``make signoff``
-run from a clean checkout of commit 71430c7 (release 2.0), and section 5
-and the scan chains those of commit f7b3d81 (release 2.1). The change
-moved the top's figures by little: power at the workload by 0.01 mW, the
-clock skew means by up to 0.8 ps and hold by up to 0.2 ps, and it gave
-revision A's top 14.2 ps more setup (run record 2026-12-24-gray).
-Releases 1.0, 1.1, 1.2 and 2.0 are built from commits 5733773, 4efc9b6,
-fdc346e and 71430c7, whose notes hold their figures.
-The tools of each step are listed in tools/README.rst.
+Each outline has one layout of every level, closed at the 1000 MHz layout
+grade and signed off at the two released speed grades, 800 and 900 MHz
+(specification, section 9.3). The 1000 MHz grade is configured but not
+signed off, and the slice is not released for it. Figures read from the
+layouts, the hand-off views and the project's checks are those of release
+2.3 (build of commit 44df755). Figures of whole sign-off runs, in sections
+2.3, 3 and 5.1 and at the end of section 4.3, are those of earlier
+releases' runs. The release notes give the commit and figures of each
+earlier release. The tools of each step are listed in the description of
+the tools (Tools of the slice and the steps that they run).
 
 1 Outline and pins
 ==================
@@ -123,42 +121,46 @@ the registers' clock pins. It runs at each grade, and its runs at 900 and
 800 MHz (clock_skew_900mhz and clock_skew_800mhz under build/checks, and
 under build/checks-B for revision B) report the same insertion delays,
 since both grades time the one layout. The table below gives those of
-release 2.2's 900 MHz runs (ps). The groups row takes all four instances.
+release 2.3's 900 MHz runs (ps). The groups row takes all four instances.
 
 ======  =======  =============  ======  =====================  =====================
 Corner  Clock    Registers      Count   A: min / mean / max    B: min / mean / max
 ======  =======  =============  ======  =====================  =====================
-SS      clk      top            1,346   452.1 / 488.6 / 522.2  448.2 / 481.7 / 515.0
-SS      clk      groups         12,852  460.4 / 478.4 / 516.0  452.9 / 473.9 / 502.3
-SS      clk      window former  3,434   474.0 / 487.7 / 517.8  465.9 / 475.0 / 501.9
-SS      axi_clk  top            86      486.8 / 488.7 / 489.6  483.5 / 485.6 / 486.3
-TT      clk      top            1,346   322.2 / 349.6 / 375.4  320.9 / 344.5 / 369.6
-TT      clk      groups         12,852  331.3 / 347.1 / 374.0  326.2 / 343.3 / 362.7
-TT      clk      window former  3,434   338.1 / 348.9 / 370.4  328.4 / 336.8 / 355.4
-TT      axi_clk  top            86      334.4 / 336.2 / 337.2  333.1 / 334.9 / 335.7
-FF      clk      top            1,346   247.0 / 269.5 / 291.1  246.7 / 264.8 / 284.5
-FF      clk      groups         12,852  256.5 / 270.9 / 292.0  252.8 / 267.7 / 282.9
-FF      clk      window former  3,434   256.9 / 269.4 / 286.4  250.2 / 258.1 / 272.4
-FF      axi_clk  top            86      247.6 / 249.5 / 250.5  247.3 / 249.0 / 249.9
+SS      clk      top            1,348   390.2 / 443.4 / 491.3  393.6 / 443.9 / 489.4
+SS      clk      groups         12,852  434.1 / 455.4 / 489.3  437.6 / 454.2 / 483.3
+SS      clk      window former  3,434   432.8 / 451.5 / 488.2  446.0 / 457.3 / 485.9
+SS      axi_clk  top            85      440.9 / 443.4 / 445.9  443.8 / 446.2 / 447.4
+TT      clk      top            1,348   282.6 / 320.9 / 357.2  282.8 / 319.5 / 352.6
+TT      clk      groups         12,852  315.4 / 333.9 / 359.4  318.7 / 332.8 / 355.5
+TT      clk      window former  3,434   307.9 / 323.6 / 352.1  315.5 / 325.8 / 345.2
+TT      axi_clk  top            85      304.3 / 306.6 / 308.9  308.3 / 310.4 / 312.4
+FF      clk      top            1,348   220.1 / 249.8 / 279.6  216.7 / 247.6 / 274.1
+FF      clk      groups         12,852  247.4 / 263.7 / 286.8  248.2 / 262.7 / 281.5
+FF      clk      window former  3,434   236.3 / 250.1 / 273.3  241.3 / 251.1 / 265.5
+FF      axi_clk  top            85      225.6 / 227.9 / 230.1  229.7 / 232.3 / 234.6
 ======  =======  =============  ======  =====================  =====================
 
 The chip's tree should balance the slices on these figures at the
 ``clk`` and ``axi_clk`` pins, by the revision that it carries. The two
-X (the window former at SS),
-against 64.6 ps in release 2.1, whose top was about 150 ps deeper. Inside
-the slice one trunk carries ``clk`` to the five partitions and to branches
-of the top's registers beside them, balanced by delay stages that the
-route stage trims on extracted wires (floorplan description, section 7).
+revisions' means differ by at most 5.8 ps (the window former at SS, later
+in B). Inside the slice one trunk carries ``clk`` to the five partitions
+and to branches of the top's registers beside them, balanced by delay
+stages that the route stage trims on extracted wires (floorplan
+description, section 7).
 
 The check holds each partition's mean within a bound that it derives from
-the ``clk`` period, 47.6 ps at 900 MHz and 54.5 ps at 800 MHz. It passes
-at both grades in both outlines, with differences from -16.9 to +8.4 ps
-(A) and -13.5 to +9.2 ps (B) over the three corners, within the 20 ps
-that release 2.2 set itself. The top's ``axi_clk`` mean lies 0.1, -13.4
-and -20.0 ps after its ``clk`` mean at SS, TT and FF in revision A, and
-3.9, -9.6 and -15.8 ps after it in revision B, since the string of small
-delay stages on ``axi_clk`` scales more from FF to SS than the ``clk``
-branches (design review, section 8, row K4).
+the ``clk`` period, 47.6 ps at 900 MHz and 54.5 ps at 800 MHz. It passes at
+both grades in both outlines. Over the three corners the partitions' means
+lie from +0.2 to +22.4 ps (A) and from +3.1 to +22.1 ps (B) after the
+top's, the same at both grades. The project's own aim for these differences
+is 20 ps, tighter than the check's bound. Group 0 misses that aim in
+revision A at every corner (+21.1, +22.0 and +22.4 ps at SS, TT and FF) and
+in revision B at TT and FF (+20.6 and +22.1 ps). Every other partition
+meets it. The top's ``axi_clk`` mean lies 0.1, -14.3 and -21.9 ps after its
+``clk`` mean at SS, TT and FF in revision A, and 2.3, -9.1 and -15.3 ps
+after it in revision B, since the string of small delay stages on
+``axi_clk`` scales more from FF to SS than the ``clk`` branches (design
+review, section 8, row K4).
 
 2.3 Port budgets
 ----------------
@@ -334,27 +336,31 @@ axi_rst_n  north  Synchronous to ``axi_clk``, active low, by the AXI rule for AR
 ---------------
 
 Scan flops are stitched by place within each partition, and no chain mixes
-the clocks (specification, section 8). From release 2.2 the top's chains
-are stitched again after its clock tree, by branch and by leaf with the
-latest leaf first, so that a link's capture clock is not later than its
-launch clock except at one or two junctions a chain (floorplan
-description, section 7). SDFH flops have only an inverted output, so the
-data inverts at every stage and a chain of odd length returns its pattern
-inverted at ``scan_out``. Lengths are those that the scan shift check
-traced in the final netlists of release 2.2 and are the same in both
-revisions.
+the clocks (specification, section 8). The top's chains are stitched after
+its clock tree, by branch and by leaf with the latest leaf first, so that a
+link's capture clock is not later than its launch clock (floorplan
+description, section 7). In release 2.3's layouts each of the top's chains
+keeps one to three links to a later leaf, as the top's clock structure
+reports give (clock_structure.rpt under build/mlse_slice/reports and
+build/revB/mlse_slice/reports). SDFH flops have only an inverted output, so
+the data inverts at every stage and a chain of odd length returns its
+pattern inverted at ``scan_out``. Lengths are those that release 2.3's runs
+of the scan shift check traced in the final netlists
+(build/checks/scan_shift for A and build/checks-B/scan_shift for B) and are
+the same in both revisions.
 
 =========  =======  ========================  ======  ===================================
 Level      Clock    Slice ports               Chains  Flops per chain
 =========  =======  ========================  ======  ===================================
 u_group g  clk      scan_in/out[8g to 8g+7]   8 each  400 (chains 0, 4), 401 others
 u_window   clk      scan_in/out[32 to 39]     8       427 (chains 0, 2, 5), 428 others
-top        clk      scan_in/out[40 to 42]     3       447 (chains 40, 41), 448 (chain 42)
-top        axi_clk  scan_in/out[43]           1       86
+top        clk      scan_in/out[40 to 42]     3       448 each
+top        axi_clk  scan_in/out[43]           1       85
 =========  =======  ========================  ======  ===================================
 
 Chain c of group g is on ``scan_in[8g + c]`` and ``scan_out[8g + c]``. The
-longest chain holds 448 flops, against the specification's 600.
+44 chains hold 17,674 flops, and the longest holds 448, against the
+specification's 600.
 
 4.3 Shift mode
 --------------
@@ -371,9 +377,11 @@ on ``scan_en``. Capture is not timed as a mode of its own.
 The scan shift check (``make scan-shift-all``), which traces the chains of
 each level's final netlist and shifts a pattern through them in a bench,
 passes at every level of both revisions with the lengths and polarities of
-section 4.2. In release 2.2 the flat timing check (``make flat-timing``)
-meets shift setup by 5.47 ns (A) and 5.51 ns (B) at SS and hold by 9.4 ps
-(A) and 7.4 ps (B) at FF. The sign-off runs mlse_slice-A and mlse_slice-B
+section 4.2 in release 2.3's runs. Release 2.3's runs of the flat timing
+check (``make flat-timing``, flat_timing_900mhz and flat_timing_800mhz
+under build/checks and build/checks-B) meet shift setup by 5.39 ns (A) and
+5.49 ns (B) at SS and shift hold by 11.9 ps (A) and 10.2 ps (B) at FF, the
+same at both grades. The sign-off runs mlse_slice-A and mlse_slice-B
 of the release build report a shift setup slack of 5.53 ns (A) and 5.55
 ns (B) at SS and a hold slack of 7.7 ps (A) and 7.0 ps (B) at FF.
 
@@ -397,8 +405,8 @@ After a core reset, software writes the start-up tables (``TABLE`` words
 128 to 255), the thresholds and the step sizes and sets ``CTRL.ENABLE``.
 From release 1.1 ``ADAPT`` is set on every lane by the core reset, so the
 estimator adapts from the first start-up unless software clears it.
-``ID`` reads 0x4D4C0104 in release 2.1 (0x4D4C0103 from 1.1 to 2.0 and
-0x4D4C0102 in 1.0).
+``ID`` reads 0x4D4C0104 from release 2.1 on (0x4D4C0103 from 1.1 to 2.0
+and 0x4D4C0102 in 1.0).
 The start-up copy takes under 300 cycles. The register map, responses and
 ordering rules are those of the interface description (Ports, registers and
 ordering rules of the slice), sections 3 and 4, and ``LATENCY`` reads 290.
@@ -414,21 +422,21 @@ gate input is on the region's tie net (spare_N_low) and the outputs are
 open. The flop's D, SI and SE are tied low, its QN is open and its clock is
 on a leaf of the level's ``clk`` tree, at the top too. The spare flops join
 no scan chain. Their tie cell places (the west end of each region) are read
-from the final DEFs of commit 71430c7, in the level's own um.
+from release 2.3's final DEFs, in the level's own um.
 
 ===========  ======  =================  =================  =========================
 Level        Region  Revision A         Revision B         Band
 ===========  ======  =================  =================  =========================
-mlse_group   0       (18.684, 24.3)     (18.9, 21.87)      trellises
-mlse_group   1       (52.758, 24.57)    (52.326, 21.87)    trellises
-mlse_group   2       (88.128, 24.3)     (88.398, 21.87)    traceback
-mlse_group   3       (154.278, 24.3)    (154.008, 21.87)   decision channel
-mlse_window  0 to 3  (19.98, 18.09),    (20.034, 18.09),   lane logic of lanes
-                     (19.926, 55.89),   (19.656, 55.62),   0 to 3, beside the
-                     (19.98, 154.17),   (19.818, 136.35),  lane's banks
-                     (19.98, 191.7)     (20.25, 173.88)
+mlse_group   0       (18.9, 24.03)      (19.062, 21.87)    trellises
+mlse_group   1       (52.596, 24.3)     (52.92, 21.87)     trellises
+mlse_group   2       (88.182, 24.03)    (88.236, 21.87)    traceback
+mlse_group   3       (154.494, 24.3)    (154.17, 21.87)    decision channel
+mlse_window  0 to 3  (19.98, 18.09),    (20.034, 18.36),   lane logic of lanes
+                     (19.98, 55.62),    (19.926, 55.62),   0 to 3, beside the
+                     (19.98, 154.17),   (19.926, 136.35),  lane's banks
+                     (19.872, 191.7)    (20.304, 173.88)
 mlse_slice   0       (59.994, 222.48)   (59.994, 202.77)   north (register) strip
-mlse_slice   1       (179.982, 222.48)  (179.982, 202.77)  north (register) strip
+mlse_slice   1       (180.036, 222.48)  (179.982, 202.77)  north (register) strip
 mlse_slice   2       (242.514, 51.57)   (240.516, 46.71)   east (merge) strip
 mlse_slice   3       (242.514, 154.71)  (240.516, 140.4)   east (merge) strip
 ===========  ======  =================  =================  =========================
@@ -439,13 +447,11 @@ top. The layout's repairs were not allowed to size or remove the spares. A
 spare flop needs no new clock wire but stays off the chains unless the
 change stitches it. A change inside mlse_group reaches all four groups.
 
-Release 2.0 is built from RTL, so every spare gate and flop of every
-level is free. (Release 1.1's metal-only change had used two gates of the
-top's region 0.) Release 2.1's change places new cells and leaves every
-spare free.
+Release 2.3's layouts are built from RTL, and in their final netlists
+every spare gate and flop of every level is free.
 
-5.3 Gray coding (release 2.1)
------------------------------
+5.3 Gray coding
+---------------
 
 Setting ``LANE_CFG[l].GRAY`` makes lane *l* deliver Gray codes, so levels
 0 to 3 leave as 00, 01, 11 and 10 (interface description, section 3.4).
@@ -457,23 +463,6 @@ while traffic runs therefore sees the new coding before the response, and
 the recombiner must take it from that beat or switch with traffic stopped.
 ``HISTOGRAM`` counts the codes as delivered, so with GRAY set bin 2 counts
 level 3 and bin 3 counts level 2. ``ID`` reads 0x4D4C0104.
-
-The change is made on each outline's routed top, so only the top's views
-change. The table below lists the hand-off views of release 2.1 against
-those of 2.0 (make handoff on the changed layouts, build/handoff-eco and
-build/handoff-eco-B).
-
-==========================  ========================================================
-View                        Release 2.1 against 2.0
-==========================  ========================================================
-mlse_slice GDS, DEF, SPEF   new cells in the north and east strips, new wires
-mlse_slice netlist          4 GRAY registers, 38 copied cone cells, 56 mapping
-                            cells; 19 dead gates removed, and 2 hold buffers in A
-mlse_slice LEF              outline and pins unchanged (make check-release-pins)
-mlse_slice Liberty          timing of the top's ports, written again
-mlse_slice SDC              unchanged
-mlse_group, mlse_window     every view byte for byte as in release 2.0
-==========================  ========================================================
 
 6 Hand-off views
 ================
@@ -495,14 +484,16 @@ LEVEL.lef                                  abstract with size, pins and straps, 
 LEVEL.v                                    final netlist, without fillers
 LEVEL.spef                                 parasitics extracted from the final database
 LEVEL_slow.lib, _typical.lib, _fast.lib    timing views at SS, TT and FF
-LEVEL_func.sdc, _shift.sdc                 constraints of both modes at the layout grade, 900 MHz, with
+LEVEL_func.sdc, _shift.sdc                 constraints of both modes at the layout grade, 1000 MHz, with
                                            the grade table written in line, so that each file stands alone
 =========================================  ===============================================================
 
-The Liberty views are written from the same 900 MHz constraints, the
-partitions' by the layout flow and the top's by the hand-off (section
-6.2). A view's timing arcs do not depend on the clock period, so the views
-serve both grades.
+Each constraint file sets ``speed_grade`` to 1000mhz in its first command.
+The chip sets it to 900mhz or 800mhz, by its own grade, to time the slice
+at a released grade. The Liberty views are written from the same 1000 MHz
+constraints, the partitions' by the layout flow and the top's by the
+hand-off (section 6.2). A view's timing arcs do not depend on the clock
+period, so the views serve both released grades.
 
 ``HANDOFF_DIR/MANIFEST`` names the revision, the commit (marked "with
 local changes" when the design files differ from it) and the layouts, and
@@ -538,7 +529,7 @@ ports without a timed path at the top.
 ``make check-handoff`` (with ``REVISION=B`` for revision B) compares each
 level's LEF with its Liberty views and its GDS, times each level's model
 alone and times the top's netlist on the partitions' LEF and Liberty views.
-It passes on both hand-offs of commit 71430c7 (build/handoff and
+It passes on both hand-offs of release 2.3 (build/handoff and
 build/handoff-B, logs in their work/readback folders). Every LEF holds the
 Liberty views' signal pins with the same directions, plus VDD and VSS. The
 slow, typical and fast views state a nom_voltage of 0.63, 0.7 and 0.77 V,
@@ -550,33 +541,32 @@ the GDS.
 ===========  ===  ===========  ===========  ==========================  =======  ======
 Level        Rev  LEF (um)     Signal pins  clk insertion (ps)          GDS=LEF  Shapes
 ===========  ===  ===========  ===========  ==========================  =======  ======
-mlse_group   A    170 x 48.6   153          290.14 / 207.85 / 159.58    yes      175
-mlse_group   B    170 x 43.8   153          273.95 / 195.55 / 149.99    yes      173
-mlse_window  A    48 x 210     666          294.09 / 214.39 / 168.63    yes      764
-mlse_window  B    48 x 192     666          249.99 / 183.3 / 144.33     yes      754
-mlse_slice   A    249 x 226.4  448          666.1 / 498.3 / 398.32      yes      2,366
-mlse_slice   B    249 x 208.2  448          616.46 / 452.38 / 355.68    yes      2,224
+mlse_group   A    170 x 48.6   153          279.15 / 202.11 / 158.59    yes      175
+mlse_group   B    170 x 43.8   153          275.97 / 199.0 / 154.91     yes      173
+mlse_window  A    48 x 210     666          256.94 / 191.54 / 152.63    yes      764
+mlse_window  B    48 x 192     666          249.4 / 182.04 / 142.69     yes      754
+mlse_slice   A    249 x 226.4  448          507.85 / 370.68 / 296.18    yes      2,366
+mlse_slice   B    249 x 208.2  448          506.62 / 367.9 / 292.08     yes      2,224
 ===========  ===  ===========  ===========  ==========================  =======  ======
 
 The SRAM cells (fakeram7_256x32, fakeregfile_128x64, fakeregfile_64x64)
 are empty in the GDS, because the kit's SRAMs are abstract models without
 layout. Each model, timed alone, has a timed path at every port except the
 unread ones of section 6.2. The top's netlist on its partitions' views,
-under the hand-off's 900 MHz constraints, meets every check with no
+under the hand-off's 1000 MHz constraints, meets every check with no
 violation (worst slack in ps, A / B).
 
-=====  =================  ===========  ==========
+=====  =================  ===========  ===========
 Mode   Setup, slow        Hold, slow   Hold, fast
-=====  =================  ===========  ==========
-func   13.8 / 44.5        39.0 / 27.1  9.6 / 12.8
-shift  5,466.6 / 5,487.7  39.0 / 29.7  9.6 / 12.8
-=====  =================  ===========  ==========
+=====  =================  ===========  ===========
+func   55.4 / 72.2        29.0 / 27.6  11.9 / 10.9
+shift  5,389.4 / 5,488.6  29.0 / 27.6  11.9 / 10.9
+=====  =================  ===========  ===========
 
 Before commit 67c4e33 the top's M7 strap pins reached 9 nm below the south
 edge, past the LEF size, which the check reports as a fault. The target
 ``make check-handoff-bad`` reads back four damaged copies (a LEF pin
 removed, the fast view replaced by the slow one, the Liberty cell renamed,
-the GDS moved 1 um), each of which must fail and name its fault. It is not
-part of ``make signoff``. It was run on release 1.0's hand-offs, where
-every damaged copy failed with its fault named, and its result on release
-2.0's hand-offs is given in the release notes.
+the GDS moved 1 um), each of which must fail and name its fault. It is
+part of ``make signoff``. On both hand-offs of release 2.3 every damaged
+copy fails with its fault named (logs in their work/bad folders).

@@ -629,8 +629,9 @@ slice at TT, nearly all of it the macros' own.
 9.3 Speed grades
 ----------------
 
-From release 2.0 each outline has one layout, closed at 900 MHz and signed
-off at two grades. The 800 MHz grade is held to the targets above, and the
+From release 2.0 each outline has one layout, signed off at two grades,
+800 and 900 MHz. It was closed at 900 MHz up to release 2.2 and is closed
+at 1000 MHz from release 2.3 (section 9.4). The 800 MHz grade is held to the targets above, and the
 900 MHz grade to its own limits, with the same corners, uncertainty, OCV,
 SLVT share, utilization, channels, outlines and pins. Function, registers,
 latency (290 cycles) and throughput per cycle are the same at both grades.
@@ -765,13 +766,14 @@ guards the means of the levels against the bound above.
 9.4 The 1 GHz grade
 -------------------
 
-From release 3.0 each outline's one layout is closed at 1000 MHz and
-signed off at 1000, 900 and 800 MHz, so that nine slices carry the four
-53 GBd lanes (6.0 GBd a slice). The function, latency in cycles,
-throughput per cycle, registers, pins, outlines and partition footprints
-are those of release 2.2. The 1000 MHz grade has its own limits, with the
-corners, uncertainty, OCV, SLVT share, IR limits and cell ceilings of the
-other grades.
+From release 2.3 each outline's one layout is closed at 1000 MHz and
+signed off at 900 and 800 MHz. The 1000 MHz grade is configured but not
+yet signed off. Signed off there, nine slices would carry the four 53 GBd
+lanes (6.0 GBd a slice). The function, latency in cycles, throughput per
+cycle, registers, pins, outlines and partition footprints are the same at
+every grade. The 1000 MHz grade has its own limits, with the corners,
+uncertainty, OCV, SLVT share, IR limits and cell ceilings of the other
+grades.
 
 The table below gives the budgets of the three grades. The slice's port
 budgets are the neighbours' own delays and keep their values, so the
@@ -1006,3 +1008,12 @@ eight hold buffers in front of ``u_regs.d_mapped``, which the AXI crossing
 did not need, and in revision B, where that path already kept its setup
 room, it removes none (design review, section 7). Release 2.0's RTL, bench
 and model stay as they are, and those of 2.1 are a patch on a copy of them.
+
+Release 2.3 keeps the function, registers, ports, pins, outlines,
+latency and throughput of release 2.2 and changes how the core reset
+meets the AXI port (section 7.2). The AXI slave sees the core reset from
+the synchronizer's output, raises a ready signal only a cycle after its
+valid and never while the core is in reset, and the register file answers
+every access passed to it, OKAY when it executed it. The window former
+starts no table access in its own reset. Every level of both outlines is
+laid out again at 1000 MHz (section 9.4).
