@@ -69,7 +69,6 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_access",
-      "+test=reset_traffic",
       "+test=table_access",
       "+test=startup",
       "+test=registers",

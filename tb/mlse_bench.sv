@@ -2962,8 +2962,9 @@ package mlse_bench_pkg;
           run_erasures();
         end
         "core_reset": begin
-          wd_limit = 40000;
+          wd_limit = 80000;
           run_core_reset();
+          run_reset_traffic();
         end
         "axi_reset": begin
           wd_limit = 40000;
@@ -2972,10 +2973,6 @@ package mlse_bench_pkg;
         "reset_access": begin
           wd_limit = 40000;
           run_reset_access();
-        end
-        "reset_traffic": begin
-          wd_limit = 40000;
-          run_reset_traffic();
         end
         "table_access": begin
           wd_limit = 40000;
