@@ -425,7 +425,7 @@ faults.
 |     | own count of new, removed and rewired nets   |          | revision A and 250 in B, and cells_added is  |                                 |
 |     | (at least 217).                              |          | the trial's 98.                              |                                 |
 +-----+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| Q3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | bench run ``reset_traffic``     |
+| Q3  | A write that a core reset flushed after its  | minor    | Section 3.4 states that a flushed write      | bench run ``core_reset``        |
 |     | data handshake completes later with SLVERR   |          | loads nothing, and the bench expects no      | (GRAY writes with ``rst_n``     |
 |     | and loads nothing, while section 3.4         |          | coded beat after a write answered SLVERR     | falling in cycles *x* - 4 to    |
 |     | predicted the coded beat for every accepted  |          | (section 10, row M2).                        | *x*)                            |
@@ -700,7 +700,7 @@ scan mode. The table below lists the faults with their fixes.
 | No.  | Failing case                                 | Severity | Fix, or the reason for none                  | Covered by                      |
 +======+==============================================+==========+==============================================+=================================+
 | M1   | The slave saw the core reset on the same     | serious  | The slave's view of the core reset rises     | ready check of every bench run; |
-|      | edge as the register file and set its ready  |          | with the synchronizer's output in cycle S +  | bench run reset_traffic         |
+|      | edge as the register file and set its ready  |          | with the synchronizer's output in cycle S +  | bench run core_reset            |
 |      | signals an axi_clk cycle ahead. With the     |          | 1 and falls a cycle after the partitions'    |                                 |
 |      | slave idle in gap-free traffic and rst_n     |          | reset ends, and a ready signal is set only   |                                 |
 |      | first sampled low at edge S, AWREADY and     |          | while the view is low. Every ready signal is |                                 |
@@ -709,7 +709,7 @@ scan mode. The table below lists the faults with their fixes.
 |      | was taken at S + 5, inside the reset, and    |          |                                              |                                 |
 |      | answered SLVERR.                             |          |                                              |                                 |
 +------+----------------------------------------------+----------+----------------------------------------------+---------------------------------+
-| M2   | A write whose EXEC cycle x came before the   | serious  | The register file's request handshake runs   | bench run reset_traffic (GRAY   |
+| M2   | A write whose EXEC cycle x came before the   | serious  | The register file's request handshake runs   | bench run core_reset (GRAY      |
 |      | register file's reset, with rst_n falling in |          | on through a core reset and answers every    | writes with rst_n falling in    |
 |      | cycle x - 1 or x - 2, loaded GRAY, two beats |          | access passed to it, OKAY when it executed   | cycles x - 4 to x)              |
 |      | left with the new coding, and the reset then |          | it. The slave's response follows core_ack    |                                 |
