@@ -193,9 +193,9 @@ check-handoff-bad: handoff
 # The partitions' views of the hand-off are those of the release named by
 # PARTITIONS_RELEASE, byte for byte. The GDS files are left out, since each
 # holds the time at which it was written; they are merged from the same
-# final DEFs. Release 3.0 rebuilds the partitions, so their views are held
-# to 3.0's own manifest once it is committed.
-PARTITIONS_RELEASE ?= 3_0
+# final DEFs. Release 2.3 rebuilt the partitions, so their views are held
+# to 2.3's manifest.
+PARTITIONS_RELEASE ?= 2_3
 
 .PHONY: check-partitions
 check-partitions: handoff
