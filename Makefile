@@ -254,11 +254,7 @@ check:
 # every grade where they depend on the clock. A failing step does not stop
 # the others; the target fails at the end if any did. The runs' figures go
 # to runs/signoff.csv.
-#
-# Release 3.0 rebuilds the partitions, so make check-partitions, which holds
-# their views to a released manifest, joins these checks again once 3.0's
-# manifests are committed.
-OUTLINE_CHECKS := handoff check-handoff check-handoff-bad check-release-pins \
+OUTLINE_CHECKS := handoff check-handoff check-handoff-bad check-release-pins check-partitions \
                   check-final-group check-final-window check-final-top scan-shift-all reset-check-netlist census
 GRADE_CHECKS   := flat-timing clock-skew
 SIGNOFF_RUNS   := $(LEVELS)
