@@ -196,20 +196,20 @@ which leaves those 500 ps to the recombiner. Inputs must hold until the
 edge (a -min of 0).
 
 The sign-off runs mlse_slice_900mhz-A, mlse_slice-A, mlse_slice_900mhz-B
-and mlse_slice-B of commit 71430c7 report the mean arrival at the port
-registers, which the budgets count from (ps). The two runs of each outline
-report the same arrivals, since both grades time the one layout.
+and mlse_slice-B of release 2.3 (commit 8f3d835) report the mean arrival at
+the port registers, which the budgets count from (ps). The two runs of each
+outline report the same arrivals, since both grades time the one layout.
 
 =================================  =======  =================  =================  =================
 Runs                               Clock    SS                 TT                 FF
 =================================  =======  =================  =================  =================
-mlse_slice_900mhz-A, mlse_slice-A  clk      654.0              482.8              381.6
-mlse_slice_900mhz-A, mlse_slice-A  axi_clk  683.6              475.0              355.6
-mlse_slice_900mhz-B, mlse_slice-B  clk      585.3              425.7              333.3
-mlse_slice_900mhz-B, mlse_slice-B  axi_clk  623.3              432.7              323.6
+mlse_slice_900mhz-A, mlse_slice-A  clk      443.4              320.8              249.8
+mlse_slice_900mhz-A, mlse_slice-A  axi_clk  443.4              306.5              227.9
+mlse_slice_900mhz-B, mlse_slice-B  clk      444.0              319.4              247.5
+mlse_slice_900mhz-B, mlse_slice-B  axi_clk  446.2              310.4              232.3
 =================================  =======  =================  =================  =================
 
-The port skew (port_skew_ns) is 20.8 ps (A) and 15.9 ps (B) at both
+The port skew (port_skew_ns) is 12.0 ps (A) and 16.7 ps (B) at both
 grades. The runs allow at most 55.55 ps on ``clk`` at 900 MHz and 62.5 ps
 at 800 MHz.
 

@@ -130,3 +130,10 @@ date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 2026-12-24,e141935,mlse_window,revB-final-1000mhz,43.7,0,16.9,0,0,2226
 2026-12-24,480356c,mlse_slice,final-1000mhz,92.5,0,10.8,0,0,1100
 2026-12-24,480356c,mlse_slice,revB-final-1000mhz,99.4,0,7.2,0,0,1118
+2026-12-25,2b898fd,mlse_window,final-1000mhz,45.2,0,14.0,0,3,
+2026-12-25,44df755,mlse_group,final-1000mhz,42.1,0,13.2,0,0,3213
+2026-12-25,44df755,mlse_window,final-1000mhz,35.3,0,10.3,0,0,2201
+2026-12-25,44df755,mlse_slice,final-1000mhz,58.2,0,12.3,0,0,1069
+2026-12-25,44df755,mlse_group,revB-final-1000mhz,38.0,0,10.5,0,0,3213
+2026-12-25,44df755,mlse_window,revB-final-1000mhz,47.0,0,15.4,0,0,2209
+2026-12-25,44df755,mlse_slice,revB-final-1000mhz,70.3,0,12.9,0,0,1057
