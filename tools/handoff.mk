@@ -191,16 +191,16 @@ check-handoff-bad: handoff
 	@echo "check-handoff-bad: every damaged view fails"
 
 # The partitions' views of the hand-off are those of the release named by
-# PARTITIONS_RELEASE, byte for byte. The GDS files are left out, since each
-# holds the time at which it was written; they are merged from the same
-# final DEFs. Release 2.3 rebuilt the partitions, so their views are held
-# to 2.3's manifest.
+# PARTITIONS_RELEASE, byte for byte. The GDS and SPEF files are left out,
+# since each holds the time at which it was written (the SPEF in its *DATE
+# line); they come from the same final DEFs. Release 2.3 rebuilt the
+# partitions, so their views are held to 2.3's manifest.
 PARTITIONS_RELEASE ?= 2_3
 
 .PHONY: check-partitions
 check-partitions: handoff
 	test -f eco/release_$(PARTITIONS_RELEASE)_$(REVISION).manifest
-	grep " mlse_\(group\|window\)/" eco/release_$(PARTITIONS_RELEASE)_$(REVISION).manifest | grep -v "\.gds$$" \
+	grep " mlse_\(group\|window\)/" eco/release_$(PARTITIONS_RELEASE)_$(REVISION).manifest | grep -v "\.\(gds\|spef\)$$" \
 	  > $(HANDOFF_DIR)/partitions_$(PARTITIONS_RELEASE).sha256
-	test $$(wc -l < $(HANDOFF_DIR)/partitions_$(PARTITIONS_RELEASE).sha256) = 16
+	test $$(wc -l < $(HANDOFF_DIR)/partitions_$(PARTITIONS_RELEASE).sha256) = 14
 	cd $(HANDOFF_DIR) && sha256sum -c partitions_$(PARTITIONS_RELEASE).sha256
