@@ -238,51 +238,52 @@ top.
 3.2 Drop and power
 ------------------
 
-The table gives the figures of release 2.2's sign-off runs (build of
-commit a13f087) at both grades, those named _900mhz at 900 MHz and the others at 800 MHz.
-Power is that of the run test=workload in functional mode at TT, with
-``clk`` at the grade's period (power_mw rows of runs/signoff.csv), against
-the goal of the level at that grade. Drop is static, as a share of the
-0.7 V supply.
+The table gives the figures of release 2.3's sign-off runs (commit
+8f3d835) at both grades, those named _900mhz at 900 MHz and the others at
+800 MHz. Power is that of the run test=workload in functional mode at TT,
+with ``clk`` at the grade's period (power_mw rows of runs/signoff.csv),
+against the goal of the level at that grade. Drop is static, as a share of
+the 0.7 V supply.
 
 ====================  =================  =================  =================  =================  =====
 Run                   Power (mW)         Goal (mW)          VDD drop           VSS drop           Limit
 ====================  =================  =================  =================  =================  =====
-mlse_group_900mhz-A   18.69              19.6               0.23%              0.23%              1%
-mlse_group_900mhz-B   18.76              19.6               0.22%              0.23%              1%
-mlse_window_900mhz-A  41.86              44.3               0.17%              0.16%              1%
-mlse_window_900mhz-B  41.80              44.3               0.17%              0.17%              1%
-mlse_slice_900mhz-A   118.78             125                0.96%              1.08%              2%
-mlse_slice_900mhz-B   119.08             125                1.05%              1.18%              2%
-mlse_group-A          16.67              26.537             0.20%              0.20%              1%
-mlse_group-B          16.73              26.537             0.20%              0.20%              1%
-mlse_window-A         37.35              62.854             0.15%              0.14%              1%
-mlse_window-B         37.30              62.854             0.15%              0.15%              1%
-mlse_slice-A          105.93             154                0.85%              0.97%              2%
-mlse_slice-B          106.21             154                0.94%              1.05%              2%
+mlse_group_900mhz-A   18.53              19.6               0.23%              0.23%              1%
+mlse_group_900mhz-B   18.54              19.6               0.22%              0.23%              1%
+mlse_window_900mhz-A  41.10              44.3               0.17%              0.16%              1%
+mlse_window_900mhz-B  41.09              44.3               0.17%              0.17%              1%
+mlse_slice_900mhz-A   117.41             125                0.95%              1.07%              2%
+mlse_slice_900mhz-B   117.40             125                1.04%              1.17%              2%
+mlse_group-A          16.52              26.537             0.20%              0.20%              1%
+mlse_group-B          16.53              26.537             0.20%              0.20%              1%
+mlse_window-A         36.67              62.854             0.15%              0.14%              1%
+mlse_window-B         36.67              62.854             0.16%              0.15%              1%
+mlse_slice-A          104.71             154                0.85%              0.96%              2%
+mlse_slice-B          104.71             154                0.93%              1.04%              2%
 ====================  =================  =================  =================  =================  =====
 
 Every run meets its power goal and its drop limit. The top's power is the
 whole slice's and counts each partition at its own run's power of the same
-grade and outline (116.62 of 118.78 mW in A and 116.84 of 119.08 mW in B
-at 900 MHz, 104.01 of 105.93 mW in A and 104.21 of 106.21 mW in B at
-800 MHz). At 800 MHz release 1.2 drew 105.80 mW (A) and 105.53 mW (B). The
-top's worst drop lies over u_group2 on VDD and over u_group3 on VSS, at
-(144.996, 76.366) and (144.996, 23.374) um in A and at (144.996, 69.406)
-and (144.996, 21.214) um in B, at both grades. On VSS it is 7.59 mV (A)
-and 8.28 mV (B) at 900 MHz, and 6.77 mV (A) and 7.38 mV (B) at 800 MHz. A
-group and the top add up to at most 1.41% (VSS, revision B, 900 MHz),
-against the specification's 3% per rail (section 9). The memories are
-stand-in models whose power is only what their Liberty views state, and
-activity comes from a run without cell delays, so these figures are
-estimates without glitch power.
+grade and outline (115.20 of 117.41 mW in A and 115.24 of 117.40 mW in B
+at 900 MHz, 102.75 of 104.71 mW in A and 102.79 of 104.71 mW in B at
+800 MHz). The top's worst drop lies over u_group2 on VDD and over u_group3
+on VSS, at (144.996, 76.366) and (144.996, 23.374) um in A and at
+(144.996, 69.406) and (144.996, 21.214) um in B, at both grades. On VSS it
+is 7.52 mV (A) and 8.18 mV (B) at 900 MHz, and 6.71 mV (A) and 7.29 mV (B)
+at 800 MHz. A group and the top add up to at most 1.40% (VSS, revision B,
+900 MHz), against the specification's 3% per rail (section 9). The
+memories are stand-in models whose power is only what their Liberty views
+state, and activity comes from a run without cell delays, so these figures
+are estimates without glitch power.
 
 The workload idles the detector in about 38% of its cycles. At sustained
 traffic, over the workload's steady stretch alone (``make
 power-sustained``, configurations signoff/NAME_sustained.toml and
-NAME_900mhz_sustained.toml), release 2.2's slice draws the figures below
+NAME_900mhz_sustained.toml), release 2.2's slice drew the figures below
 (mW, with the slice's power over the whole workload for comparison), from
-the release build of commit a13f087. Release 2.1's slice drew 145.69 and
+the release build of commit a13f087. They were not measured on release
+2.3's layouts, whose power over the whole workload lies 1.2 to 1.7 mW
+below release 2.2's. Release 2.1's slice drew 145.69 and
 129.87 mW in revision A and 146.10 and 130.24 mW in B. These runs are
 records beside the sign-off, and the power goals stay on the whole
 workload.

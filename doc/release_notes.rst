@@ -2,7 +2,96 @@
  release_notes.rst  Releases of the MLSE detector slice
 ==============================================================================
 
-1 Version 2.2
+1 Version 2.3
+=============
+
+Version 2.3 repairs how a core reset meets the AXI4-Lite port. The slave
+sees the core reset from the synchronizer's output, two cycles before the
+reset takes hold, and until a cycle after the partitions let go of it. It
+raises a ready signal only a cycle after its valid and never while any part
+of the core is in reset, and holds an access taken as the reset begins
+until the reset ends. The register file answers every access passed to it,
+OKAY when it executed it, and the window former starts no table access in
+its own reset. The specification (section 7.2) gives the reset's timing at
+the pins, and the design review (section 10) the faults and the repair's
+review. Function, registers, ports, pins, outlines, latency (290 cycles)
+and throughput (6,000 lane decisions per 1,000 cycles) are those of
+version 2.2.
+
+Every level of both outlines is laid out again, closed at the 1000 MHz
+layout grade and signed off at 900 and 800 MHz. The 1000 MHz grade is
+configured with its limits but not signed off. The route stage keeps a
+one-track M5 keep-out inside each SRAM's pin column, which clears the
+three router violations that the window former of revision A kept at one
+SRAM output pin (run record 2026-12-25-core-reset, section 3).
+
+Version 2.3 is built from commit 8f3d835. ``make signoff`` of commit
+44df755 laid out both outlines from an empty build folder. Its first top
+run failed on the bench's count of runs (13, at most 12) and on a fault
+patch that no longer applied, which commit ce04ba1 mended without changing
+a layout input. The twelve whole runs with their figures recorded and every
+project check of ``make signoff`` were then made at commit 8f3d835 on the
+same layouts (run record 2026-12-25-core-reset, section 5). All twelve
+runs ended SIGNOFF PASS.
+
+The table below gives each whole run (grade in MHz, worst functional setup
+slack at SS, hold at FF, power at the workload, worse rail's drop as a
+share of 0.7 V, and the checks passed).
+
+===============  =====  ===  =========  ==========  =========  ==========  ========
+Level            Grade  Rev  Whole run  Setup (ps)  Hold (ps)  Power (mW)  Drop (%)
+===============  =====  ===  =========  ==========  =========  ==========  ========
+mlse_group       900    A    PASS (28)  +154.7      +12.9      18.53       0.23
+mlse_window      900    A    PASS (28)  +143.9      +10.5      41.10       0.17
+mlse_slice       900    A    PASS (31)  +194.5      +11.9      117.41      1.07
+mlse_group       900    B    PASS (28)  +150.4      +10.2      18.54       0.23
+mlse_window      900    B    PASS (28)  +155.5      +14.7      41.09       0.17
+mlse_slice       900    B    PASS (31)  +193.9      +10.9      117.40      1.17
+mlse_group       800    A    PASS (28)  +244.3      +12.9      16.52       0.20
+mlse_window      800    A    PASS (28)  +213.9      +10.5      36.67       0.15
+mlse_slice       800    A    PASS (31)  +333.5      +11.9      104.71      0.96
+mlse_group       800    B    PASS (28)  +242.8      +10.2      16.53       0.20
+mlse_window      800    B    PASS (28)  +254.1      +14.7      36.67       0.16
+mlse_slice       800    B    PASS (31)  +332.9      +10.9      104.71      1.04
+===============  =====  ===  =========  ==========  =========  ==========  ========
+
+Every goal of the runs passed: setup at least +20 ps, power within 125
+mW (900 MHz) and 154 mW (800 MHz) for the slice and within each
+partition's goal, latency, throughput and die area. Every project check of
+``make signoff`` passed on both outlines: flat timing at both grades (setup
+at SS +159.6 and +298.6 ps in A, +157.0 and +296.0 ps in B, hold met at SS
+and FF), the clock skew check at both grades, scan shift through every
+chain, the reset check on the routed netlists, the floorplan, pin and
+revision checks, the hand-off read-back with its bad case and the census.
+The partitions' views of the hand-off are new, and ``make
+check-partitions`` holds them to this release's manifests (section 10)
+from now on. CI (34 steps) passed on commit 8f3d835 in 31 minutes beside
+the sign-off runs.
+
+What stays open or unchecked in version 2.3, beside section 9:
+
+* ``make release`` and ``make power-sustained`` were not run on version
+  2.3's layouts. The sustained power figures of the integration notes
+  (section 3.2) are version 2.2's.
+* Group 0's register mean lies up to 22.4 ps (A) and 22.1 ps (B) after the
+  top's at FF, over the project's own aim of 20 ps and within the clock
+  skew check's bound of 47.6 ps (900 MHz) and 54.5 ps (800 MHz).
+* ``axi_clk`` comes 15.3 to 21.9 ps before the top's ``clk`` registers at
+  FF (design review, section 8, row K4).
+* The top holds 747 hold buffers in revision A (version 2.2: 662), of
+  which 211 sit between top registers and 227 on the AXI crossing, and 596
+  in B (version 2.2: 916), by ``make census``.
+* ``make check-partitions`` leaves out the SPEF files beside the GDS,
+  since the hand-off's extraction writes its time into each SPEF's
+  ``*DATE`` line. The 14 other partition views of a second build of the
+  same layouts equal this release's manifests.
+* The 6 ``axi_clk`` cycles of the first access after a core reset, when
+  ``rst_n`` rises within the synchronizer's setup and hold window, are
+  derived and not simulated. A slice powered up with one reset alone can
+  leave the slave waiting (design review, section 10, row M6); both resets
+  are required at power-up.
+
+2 Version 2.2
 =============
 
 Version 2.2 lays the top out again with a designed clock structure and
@@ -86,7 +175,7 @@ between top registers      18              93              48              346
 all                        2,546           662             2,440           916
 =========================  ==============  ==============  ==============  ==============
 
-What stays open or unchecked in version 2.2, beside section 8:
+What stays open or unchecked in version 2.2, beside section 9:
 
 * ``axi_clk`` comes 16 to 20 ps before the top's ``clk`` registers at FF,
   since its string of small delay stages scales more from FF to SS than
@@ -107,7 +196,7 @@ What stays open or unchecked in version 2.2, beside section 8:
   runs and on commit 5c90627 in 30 minutes beside the release runs; it was
   not timed on an idle machine.
 
-2 Version 2.1
+3 Version 2.1
 =============
 
 Version 2.1 adds ``LANE_CFG[l].GRAY``, which makes lane *l* deliver Gray
@@ -177,7 +266,7 @@ traffic (``make power-sustained``, both outlines now) the slice draws
 145.69 and 146.10 mW at 900 MHz and 129.87 and 130.24 mW at 800 MHz (A and
 B; integration notes, section 3.2).
 
-What stays open or unchecked in version 2.1, beside section 8:
+What stays open or unchecked in version 2.1, beside section 9:
 
 * Revision A's flat setup at 900 MHz is +20.8 ps, 0.8 ps above the
   margin, on a branch-metric path inside a group (``z2[1]`` to
@@ -202,7 +291,7 @@ What stays open or unchecked in version 2.1, beside section 8:
   since moved to the whole runs alone, and CI was not timed again.
 
 
-3 Version 2.0
+4 Version 2.0
 =============
 
 Version 2.0 gives each outline one layout, closed at 900 MHz, and signs it
@@ -258,7 +347,7 @@ at both grades. The SLVT share is 2.6% (group), 0.7% (window former) and
 0.8% (top) in revision A and 5.1%, 1.1% and 3.3% in B. The slice has
 115,436 placed cells in A and 115,777 in B.
 
-What stays open or unchecked in version 2.0, beside section 8:
+What stays open or unchecked in version 2.0, beside section 9:
 
 * The window former's west input budget, the top's share of a channel and
   the clock skew bound rest on spare slack rather than their derivation
@@ -274,7 +363,7 @@ What stays open or unchecked in version 2.0, beside section 8:
 * Power at sustained traffic was measured on revision A only (145.7 mW at
   900 MHz, 129.9 mW at 800 MHz; integration notes, section 3.2).
 
-4 Version 1.2
+5 Version 1.2
 =============
 
 Version 1.2 cuts the slice's power at the workload from 171.0 to
@@ -346,7 +435,7 @@ shapes (eco/release_1_1_A.pins and _B.pins), stay as references. The tags
 v1.0 and v1.1 are conveniences of the repository they were made in and do
 not travel with a clone, so each release is named by its commit.
 
-5 Version 1.1
+6 Version 1.1
 =============
 
 Version 1.1 is version 1.0 with two reset values changed by a metal-only
@@ -406,7 +495,7 @@ from version 1.0's in the top's GDS, netlist, SPEF and Liberty views, and
 in the partitions' GDS files only by the dates in their records; the
 partitions' other views are 1.0's.
 
-6 Version 1.0
+7 Version 1.0
 =============
 
 Version 1.0 is the slice at full size in both outlines, signed off at every
@@ -444,7 +533,7 @@ and read back by ``make check-handoff`` (integration notes, section 6). The
 routed databases stay in the build folder and are rebuilt by
 ``make signoff``.
 
-7 Changes since the RTL freeze
+8 Changes since the RTL freeze
 ==============================
 
 The RTL has not changed since its freeze at commit 67ebb6d (specification,
@@ -498,7 +587,7 @@ the checks, in the order in which they were made.
 |                                              | the hierarchy (design review, row H4).        |
 +----------------------------------------------+-----------------------------------------------+
 
-8 Known limitations
+9 Known limitations
 ===================
 
 The items below are open or were not run. None of them stands in
@@ -556,8 +645,84 @@ The items below are open or were not run. None of them stands in
   used. The group's survivors 25 and 27 (traceback read phase and reorder
   write enable) are those of version 1.1. All levels pass the mutant bars.
 
-9 Checksums of release 2.2
-==========================
+10 Checksums of release 2.3
+===========================
+
+The MANIFEST files of release 2.3's hand-off are listed below, as ``make
+handoff`` wrote them in the release build of commit 8f3d835. The same lists
+stand in eco/release_2_3_A.manifest and eco/release_2_3_B.manifest. Every
+view is new, and ``make check-partitions`` holds the partitions' views to
+these lists from this release on. The SDC files carry the 1000 MHz layout
+grade's constraints.
+
+Revision A::
+
+  revision A
+  commit 8f3d835c266e680c7f619e8271eee95c80cbafcd
+  layouts build
+  96f8012f46a04d58ca6e56bf0bb37f3e9cb2ff1701053d7e417c5b3171dafca9  mlse_group/mlse_group.gds
+  d3bb468b6b83e875c7b484a2686d88fbb62e6629f7838c43f656fc790780ed65  mlse_group/mlse_group.lef
+  0f25f9ad0ce03cde998847030c7ae4b18cf2d48ea2122c8a061b14a133a96430  mlse_group/mlse_group.v
+  f620b318fbaaae3e54b8d4f74968aef37322bdc99869fdfb57e71143fc34af71  mlse_group/mlse_group.spef
+  97f5215ecd5dfc147de42f197107d87f4c8b795977aa437c64c9f4d85e1216e6  mlse_group/mlse_group_slow.lib
+  f5a2f00f6ba15b858b28a021a0d64e12f698ed6b4f44aeb621e667c245825755  mlse_group/mlse_group_typical.lib
+  5b0a05c61c4d7474e874fc0b1c519c79987b0b4985a9ac72d527fc00b842ab26  mlse_group/mlse_group_fast.lib
+  e574251cd586dd368bbcb14963afd85327ae0bdade314e2d7749c812d7fb9062  mlse_group/mlse_group_func.sdc
+  417e749e960249ef7672ac6b39c3e42021763022f330bba7dc859c3a9138e538  mlse_group/mlse_group_shift.sdc
+  5edc4d660935ac8fbc7b0b70f751e095ba826d517c8f911a48536761a38ae9d5  mlse_window/mlse_window.gds
+  d5a01001f94fb74454945cacf47f1fc5ac1d6002d359ecd4b9181bfb84a8f564  mlse_window/mlse_window.lef
+  5315aee614b6baa4d5973a9fc30a0254afbe61e9800a9304ebc91f7038e78406  mlse_window/mlse_window.v
+  a5f642df878fe5865034c31c1aed9fa26082ec219470009b254b9d522c1f8ec9  mlse_window/mlse_window.spef
+  37526e3089200b509c6ce473f3876e177cf22540382b98f0bf5156b06213156c  mlse_window/mlse_window_slow.lib
+  f48d82f6c6a9a1096c77e7e8644d13f0f6f755f23f8b6f7a5e109451a1b21657  mlse_window/mlse_window_typical.lib
+  bfc61e32320156d0878e88790e9645bbcac51bad21bc648aa90b0c535914ddeb  mlse_window/mlse_window_fast.lib
+  5a7aaa072521ea665fba000fedc6fd8154135c75a78205a8a15ca7cbf1e46e8a  mlse_window/mlse_window_func.sdc
+  39e035b4e0cc35715ff60c43ad89ef080d27286cfda17cc7d41b15e8f611650b  mlse_window/mlse_window_shift.sdc
+  125baf92ccb10221ecc69b91687ae1aa67c7e05cce9328a1f5b611b1ee71aaf2  mlse_slice/mlse_slice.gds
+  63b408c1b0f519c3d5eb9b59508ee0147a66db8123216aadf20ab0b6fc070d41  mlse_slice/mlse_slice.lef
+  e6bbf5f051760697353e75cf6ec51f9cd1b18ccd6f801c0b004abc07e3f754d7  mlse_slice/mlse_slice.v
+  5e64f66e01fb7d7cbcc9a2fb10526c4588bec7f83f1aa45d2ead2a9a32b8f8d7  mlse_slice/mlse_slice.spef
+  44396b4bd7149e86f7789d387b0ed3d28ada73ef2d38f8fb894474c3291fe66d  mlse_slice/mlse_slice_slow.lib
+  3b72dc6688e197930b1f3f400a4e722470ec962667ec5a233d900aa5058c41c9  mlse_slice/mlse_slice_typical.lib
+  669c439ed4453d5d2a4cf36ce6254a8847608573bef38769c3dbcbd50f6f6b56  mlse_slice/mlse_slice_fast.lib
+  9429c4b1ff3daf9b175982fc50d7fee375f496189198796ba16fb1d13029bc59  mlse_slice/mlse_slice_func.sdc
+  2907febb4afba34a59bd4f91c8f55a59a5fa8c6fada5473a070d68eea4848332  mlse_slice/mlse_slice_shift.sdc
+
+Revision B::
+
+  revision B
+  commit 8f3d835c266e680c7f619e8271eee95c80cbafcd
+  layouts build/revB
+  ab72a11a819ac0c4fae35f62539d995c5fa20d2fca0419c5588b323b1ee44804  mlse_group/mlse_group.gds
+  303e29c0dacf3297b7bbb130d04430333dbd081f8a97ba1309d1278edd94780c  mlse_group/mlse_group.lef
+  05dfaa9fbf4479f46cb3026b5d6c12b3dd0a561e57f1dccc5ec6961e6f9217b1  mlse_group/mlse_group.v
+  24bfad2525641ba849e09f3ae61a974d331346bb2e4562083fbb038e4efdf255  mlse_group/mlse_group.spef
+  83dc5ed5a3a21c86ba3d48b3ff077b8b33c62f165f56e7d3bb440d88b502b35f  mlse_group/mlse_group_slow.lib
+  e628f2ed6b488dfbc98009ba9c1f6412f92378518f3f53c4aa4c3b47c4641c92  mlse_group/mlse_group_typical.lib
+  497eb45ec2fa6baa5aacf48ac35f5d6709de1e1c3c224671ca6ffad7bdf4ee41  mlse_group/mlse_group_fast.lib
+  e574251cd586dd368bbcb14963afd85327ae0bdade314e2d7749c812d7fb9062  mlse_group/mlse_group_func.sdc
+  417e749e960249ef7672ac6b39c3e42021763022f330bba7dc859c3a9138e538  mlse_group/mlse_group_shift.sdc
+  adf56eb24581afa863285b2591c63ac62bb3358270fbda7ab7242ee11d0ebb80  mlse_window/mlse_window.gds
+  d05b44f03a758b1f89c2e154ca663dc90a1f7caae1e114daf63dceb5b9809540  mlse_window/mlse_window.lef
+  39c7eb4a6875ce50b8a4064f2f239d427a7007d5c2c41e9a1de57e2189d54023  mlse_window/mlse_window.v
+  24201babe4e7a6e4b2243e0aab40998f368c9d57edefd13041f2bf300f8556f2  mlse_window/mlse_window.spef
+  4aa77a254c6c4bb89c8a97c33486148c121998159bd4dafdec9fdc93e7863fc3  mlse_window/mlse_window_slow.lib
+  c8c9255ccac2692adb078688846764be61b87c7af5cab8ddadc96dce4309803a  mlse_window/mlse_window_typical.lib
+  559607543c9a564303e799fbdc2ef3b3a95d9185e9ced135850a1877a3c1a732  mlse_window/mlse_window_fast.lib
+  5a7aaa072521ea665fba000fedc6fd8154135c75a78205a8a15ca7cbf1e46e8a  mlse_window/mlse_window_func.sdc
+  39e035b4e0cc35715ff60c43ad89ef080d27286cfda17cc7d41b15e8f611650b  mlse_window/mlse_window_shift.sdc
+  24ee1439c18bdbfa9b4a5c5f3cd3affc9628e3bc15d168ad03eb29946dcb8435  mlse_slice/mlse_slice.gds
+  cad503dd8721ef3e37be1fc2c50a83a5449d28028e640e1f034e7383d715d8f4  mlse_slice/mlse_slice.lef
+  5e89d48a95b363f06b9d148f7e7b256ef9fc50aaebf94479d33deb660ac84247  mlse_slice/mlse_slice.v
+  06889dcef21d3f4e6b603dc1e5af9c0e103c438c77d6b626cd320eda2132fd62  mlse_slice/mlse_slice.spef
+  7028b475f903466f4a02e417435ef4656b51a1f6ffd62e3c9fd8cc11bb118e44  mlse_slice/mlse_slice_slow.lib
+  12344d0c64ebf9385d5deb479917fb50bb5fc20528cb4f6fd34dcaa6a2bf89b1  mlse_slice/mlse_slice_typical.lib
+  33c6ab1e799b4e85c57296176d4e08bec82da46759c49b186012203ef383e589  mlse_slice/mlse_slice_fast.lib
+  9429c4b1ff3daf9b175982fc50d7fee375f496189198796ba16fb1d13029bc59  mlse_slice/mlse_slice_func.sdc
+  2907febb4afba34a59bd4f91c8f55a59a5fa8c6fada5473a070d68eea4848332  mlse_slice/mlse_slice_shift.sdc
+
+11 Checksums of release 2.2
+===========================
 
 The MANIFEST files of release 2.2's hand-off are listed below, as ``make
 handoff`` wrote them in the clean build of commit a13f087. The same lists
@@ -632,7 +797,7 @@ Revision B::
   34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
   4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
 
-10 Checksums of release 2.1
+12 Checksums of release 2.1
 ===========================
 
 The MANIFEST files of release 2.1's hand-off are listed below, as ``make
@@ -709,7 +874,7 @@ Revision B::
   34973476af7451ab4181b4c7ed250325777d4e5cdd7015c580de05147213a543  mlse_slice/mlse_slice_func.sdc
   4f7e42d746f01c6688b10913ffb149ce80abfe5f56b48760440fe991c615c331  mlse_slice/mlse_slice_shift.sdc
 
-11 Checksums of release 2.0
+13 Checksums of release 2.0
 ===========================
 
 The MANIFEST files of release 2.0's hand-off are listed below, as ``make
