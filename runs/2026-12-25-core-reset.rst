@@ -149,8 +149,9 @@ same two causes and passed on commit 8f3d835 (34 steps).
 The build's checkout was moved to commit 8f3d835, which changes no layout
 input, and make found every layout current. The twelve whole runs with
 ``--record`` and the project's checks then ran at that commit on that
-build. The first two runs came from a ``make signoff`` that was stopped
-during the top's run, and the other ten from the same commands in the
+build. The first two runs came from ``make -n signoff``, which still
+executes the recipe, since the recipe calls make, and which was stopped
+during the top's run. The other ten came from the same commands in the
 same order, with the project's checks (the targets of ``make signoff``
 after its runs) run beside them. The table below gives each run (setup at
 SS and hold at FF in ps, power at the workload in mW, the worse rail's
