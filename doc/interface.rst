@@ -416,7 +416,11 @@ below.
 | AXI reset after a write's handshakes and  | The core executes the write and loads   |
 | before its response                       | ``LANE_CFG``, ``GRAY`` included, at the |
 |                                           | cycle of section 3.4. No response is    |
-|                                           | given.                                  |
+|                                           | given. A write that the slave holds     |
+|                                           | through a core reset (specification,    |
+|                                           | section 7.2) is discarded, and loads    |
+|                                           | nothing, when the AXI reset begins      |
+|                                           | before the slave passes it on.          |
 +-------------------------------------------+-----------------------------------------+
 
 5 Revisions
