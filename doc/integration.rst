@@ -279,22 +279,20 @@ are estimates without glitch power.
 The workload idles the detector in about 38% of its cycles. At sustained
 traffic, over the workload's steady stretch alone (``make
 power-sustained``, configurations signoff/NAME_sustained.toml and
-NAME_900mhz_sustained.toml), release 2.2's slice drew the figures below
+NAME_900mhz_sustained.toml), release 2.3's slice draws the figures below
 (mW, with the slice's power over the whole workload for comparison), from
-the release build of commit a13f087. They were not measured on release
-2.3's layouts, whose power over the whole workload lies 1.2 to 1.7 mW
-below release 2.2's. Release 2.1's slice drew 145.69 and
-129.87 mW in revision A and 146.10 and 130.24 mW in B. These runs are
+the release build of commit 8f3d835. Release 2.2's slice drew 145.60 and
+129.80 mW in revision A and 146.03 and 130.18 mW in B. These runs are
 records beside the sign-off, and the power goals stay on the whole
 workload.
 
 =====  ========  ==============  ========  =============  ========
 Grade  Revision  Slice           Group     Window former  Workload
 =====  ========  ==============  ========  =============  ========
-900    A         145.60          22.78     51.76          118.78
-900    B         146.03          22.88     51.68          119.08
-800    A         129.80          20.30     46.16          105.93
-800    B         130.18          20.39     46.09          106.21
+900    A         144.28          22.59     51.16          117.41
+900    B         144.25          22.60     51.15          117.40
+800    A         128.62          20.13     45.62          104.71
+800    B         128.60          20.14     45.61          104.71
 =====  ========  ==============  ========  =============  ========
 
 4 Resets and test

@@ -181,4 +181,17 @@ the three levels, the scan shift through every chain, the reset check on
 the routed netlists, the census, and flat timing and clock skew at 900 and
 800 MHz. Flat timing reads +159.6 ps (A) and +157.0 ps (B) of setup at
 900 MHz and holds at least +10.9 ps (A) and +10.2 ps (B) at FF. Not run:
-``make release``, ``make power-sustained`` and any whole run at 1000 MHz.
+``make release`` and any whole run at 1000 MHz.
+
+``make power-sustained`` ran afterwards at commit 44a5d41, which changes
+documents only, on the same build, for both outlines (about 19 minutes
+each). The figures below are the power check's over the workload's steady
+stretch, in mW, with version 2.2's in parentheses.
+
+=============  ================  ================  ================  ================
+Level          900 MHz, A        900 MHz, B        800 MHz, A        800 MHz, B
+=============  ================  ================  ================  ================
+mlse_group     22.59 (22.78)     22.60 (22.88)     20.13 (20.30)     20.14 (20.39)
+mlse_window    51.16 (51.76)     51.15 (51.68)     45.62 (46.16)     45.61 (46.09)
+mlse_slice     144.28 (145.60)   144.25 (146.03)   128.62 (129.80)   128.60 (130.18)
+=============  ================  ================  ================  ================

@@ -82,7 +82,7 @@ OCV, and drop the worse rail at the workload. Where a row gives two grades,
 | hand-off views read back, and refused when damaged | LEF, Liberty and GDS of every level agree; top on its partitions' views met; every damaged view fails | the same | `make check-handoff`, `check-handoff-bad` |
 
 What is open: no sign-off item, and signoff/pending is empty. `make
-release` and `make power-sustained` were not run on version 2.3. Group 0's
+release` was not run on version 2.3. Group 0's
 register mean lies up to 22.4 ps after the top's at FF, over the project's
 own aim of 20 ps, and `axi_clk` comes 15 to 22 ps before the top's `clk`
 registers at FF (design review, section 8, row K4). The top's hold buffers
