@@ -68,14 +68,17 @@ check-partitions`` holds them to this release's manifests (section 10)
 from now on. CI (34 steps) passed on commit 8f3d835 in 31 minutes beside
 the sign-off runs.
 
-At sustained traffic (``make power-sustained`` of commit 44a5d41 on the
-release build's layouts) the slice draws 144.28 mW (A) and 144.25 mW (B)
+``make release`` of commit 44a5d41, which changes documents only, then
+applied the release bars to the same layouts. All twelve runs ended
+SIGNOFF PASS (29 checks for each partition, 32 for each top), and each
+run's figures equal its recorded run's, simulation times aside. At
+sustained traffic (``make power-sustained`` of the same commit on the same
+layouts) the slice draws 144.28 mW (A) and 144.25 mW (B)
 at 900 MHz and 128.62 and 128.60 mW at 800 MHz, 1.2 to 1.8 mW below
 version 2.2 (integration notes, section 3.2).
 
 What stays open or unchecked in version 2.3, beside section 9:
 
-* ``make release`` was not run on version 2.3's layouts.
 * Group 0's register mean lies up to 22.4 ps (A) and 22.1 ps (B) after the
   top's at FF, over the project's own aim of 20 ps and within the clock
   skew check's bound of 47.6 ps (900 MHz) and 54.5 ps (800 MHz).

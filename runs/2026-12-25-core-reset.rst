@@ -181,11 +181,14 @@ the three levels, the scan shift through every chain, the reset check on
 the routed netlists, the census, and flat timing and clock skew at 900 and
 800 MHz. Flat timing reads +159.6 ps (A) and +157.0 ps (B) of setup at
 900 MHz and holds at least +10.9 ps (A) and +10.2 ps (B) at FF. Not run:
-``make release`` and any whole run at 1000 MHz.
+any whole run at 1000 MHz.
 
-``make power-sustained`` ran afterwards at commit 44a5d41, which changes
-documents only, on the same build, for both outlines (about 19 minutes
-each). The figures below are the power check's over the workload's steady
+``make release`` and ``make power-sustained`` ran afterwards at commit
+44a5d41, which changes documents only, on the same build. The release bars
+passed on all twelve runs (29 checks for each partition, 32 for each top,
+3 hours 23 minutes in all), and every figure of each run's report equals
+that of the recorded run but the simulation time. ``make power-sustained``
+took about 19 minutes for each outline. The figures below are the power check's over the workload's steady
 stretch, in mW, with version 2.2's in parentheses.
 
 =============  ================  ================  ================  ================

@@ -45,9 +45,11 @@ were made by `make signoff` of commit 44df755 from an empty build folder.
 Its first top run failed on the bench's run count and an outdated fault
 patch, which commit ce04ba1 mended without touching a layout input, and
 the runs and checks were then made at commit 8f3d835 on the same layouts
-(run record, section 5). CI (`.ci/run`) passed from a clone of commit
-8f3d835 with an empty HOME (34 steps, 31 minutes beside the sign-off
-runs).
+(run record, section 5). `make release` at commit 44a5d41, which changes
+documents only, then passed the release bars on all twelve runs of the
+same layouts (29 checks for each partition, 32 for each top). CI
+(`.ci/run`) passed from a clone of commit 8f3d835 with an empty HOME (34
+steps, 31 minutes beside the sign-off runs).
 
 The table below compares the targets with both outlines of version 2.3,
 from the runs and checks of that build (figures in `runs/signoff.csv`).
@@ -81,8 +83,7 @@ OCV, and drop the worse rail at the workload. Where a row gives two grades,
 | partitions as released | 14 views other than GDS and SPEF equal release 2.3's manifest, also in a second build of the same layouts | the same | `make check-partitions` |
 | hand-off views read back, and refused when damaged | LEF, Liberty and GDS of every level agree; top on its partitions' views met; every damaged view fails | the same | `make check-handoff`, `check-handoff-bad` |
 
-What is open: no sign-off item, and signoff/pending is empty. `make
-release` was not run on version 2.3. Group 0's
+What is open: no sign-off item, and signoff/pending is empty. Group 0's
 register mean lies up to 22.4 ps after the top's at FF, over the project's
 own aim of 20 ps, and `axi_clk` comes 15 to 22 ps before the top's `clk`
 registers at FF (design review, section 8, row K4). The top's hold buffers
