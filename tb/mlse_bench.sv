@@ -2511,12 +2511,26 @@ package mlse_bench_pkg;
     task run_enable();
       seg_c s1, s2;
       logic [31:0] d;
+      bit ok;
+      int first;
       setup_matched(6, 1);
+
+      // Enable cleared in the start-up copy
+      clear_in_startup(ok);
+      if (!ok) return;
+
+      // Enable set again, a new time base
       s1 = new_segment();
       s1.ser_on = 1;
       s1.ser_bound = 1.0e-3;
+      first = acc_log.size();
       start_segment(s1);
+      if (!s1.starting_seen) fail("STATUS.STARTING not seen after CTRL.ENABLE was set again");
+      if (s1.P0 > acc_log[first].h + 300 + 40)
+        fail($sformatf("time base 0 in cycle %0d, %0d cycles after CTRL.ENABLE was set again",
+                       s1.P0, s1.P0 - acc_log[first].h));
       clk_wait(1200);
+
       // Next start-up's words and thresholds, written while running
       for (int l = 0; l < 4; l++) set_lane_thr(l, -66 + 2 * l, 2 - l, 62 + l);
       for (int i = 0; i < 24; i++) begin
@@ -2557,6 +2571,153 @@ package mlse_bench_pkg;
       check_segment(s2);
       check_stats();
       check_config();
+    endtask
+
+    // CTRL.ENABLE set with the table ready and cleared again while STATUS
+    // shows STARTING, with traffic on the input throughout. The copy must
+    // finish and the detector must become idle without accepting a beat,
+    // then serve table reads within the table bound. ok is 0 when the
+    // detector hangs, since no later access of the run could be served.
+    task clear_in_startup(output bit ok);
+      logic [31:0] status;
+      int from, enable_h, copy_end, reads, changed, valid_beats, erased_beats, bad;
+      bit running_seen, draining_seen;
+      ok = 0;
+
+      // Traffic from before the enable, none of it accepted
+      lat_push_en = 0;
+      tmode = 1;
+      from = vif.cyc + 1;
+      clk_wait(8);
+
+      // Enable and STARTING
+      tbl_slow = 1;
+      wr_expect(REG_CTRL, 32'h1, 4'b0001);
+      sh_enable = 1;
+      enable_h = acc_log[$].h;
+      reads = 0;
+      do begin
+        rd_value(REG_STATUS, status);
+        reads++;
+      end while (status[1] !== 1'b1 && reads < 4);
+      if (status[1] !== 1'b1) begin
+        fail($sformatf("STATUS.STARTING not set after CTRL.ENABLE was written 1 with the table ready, STATUS 0x%08x", status));
+        return;
+      end
+
+      // Enable cleared early in the copy. The delay stays under 128 cycles,
+      // so the next STATUS read falls well inside the copy, which needs at
+      // least 256 cycles on the single port of the 256x32.
+      clk_wait(rng.below(128));
+      wr_expect(REG_CTRL, 32'h0, 4'b0001);
+      sh_enable = 0;
+
+      // STATUS back to back until STARTING falls. The first read is executed
+      // at least 8 cycles after the clearing write, so STARTING set there
+      // places the write inside the copy.
+      reads = 0;
+      running_seen = 0;
+      draining_seen = 0;
+      forever begin
+        rd_value(REG_STATUS, status);
+        if (reads == 0 && status[1] !== 1'b1)
+          fail($sformatf("clearing write of CTRL.ENABLE not executed during the start-up copy, STATUS 0x%08x at the next read", status));
+        reads++;
+        if (status[0] === 1'b1) running_seen = 1;
+        if (status[2] === 1'b1) draining_seen = 1;
+        if (status[3] !== 1'b1) fail($sformatf("STATUS 0x%08x in the start-up copy: TABLE_READY low", status));
+        if (status[1] !== 1'b1) break;
+        if (vif.cyc > enable_h + 300 + 40) begin
+          fail($sformatf("start-up copy not over %0d cycles after CTRL.ENABLE was set, STATUS 0x%08x",
+                         vif.cyc - enable_h, status));
+          return;
+        end
+      end
+      copy_end = acc_log[$].rc;
+      note($sformatf("start-up copy: CTRL.ENABLE cleared at a handshake %0d cycles after the enable, STARTING low at a response %0d cycles after it",
+                     acc_log[acc_log.size() - reads - 1].h - enable_h, copy_end - enable_h));
+      if (running_seen) fail("STATUS.RUNNING seen after CTRL.ENABLE was cleared in the start-up copy");
+      if (draining_seen) fail("STATUS.DRAINING seen after CTRL.ENABLE was cleared in the start-up copy");
+      if (status !== 32'h8)
+        fail($sformatf("STATUS 0x%08x at the end of the start-up copy, expected TABLE_READY alone", status));
+
+      // Copy of the start-up words, read back with the detector idle
+      changed = 0;
+      for (int a = 0; a < 128; a++) begin
+        if (sh_ram[a] != sh_ram[128 + a]) changed++;
+        sh_ram[a] = sh_ram[128 + a];
+      end
+      tbl_slow = 0;
+      for (int a = 0; a < 128; a++) begin
+        table_read_idle(a, ok);
+        if (!ok) return;
+      end
+      for (int a = 128 + rng.below(8); a < 256; a += 8) begin
+        table_read_idle(a, ok);
+        if (!ok) return;
+      end
+      note($sformatf("start-up copy cut short: %0d of words 0 to 127 changed by it and read back", changed));
+
+      // Outputs settled, then no beat accepted
+      while (vif.cyc < copy_end + LATENCY + 40) @(negedge vif.clk);
+      rd_expect(REG_STATUS, 32'h8);
+      tmode = 0;
+      clk_wait(8);
+      valid_beats = 0;
+      erased_beats = 0;
+      bad = 0;
+      for (int P = from; P <= vif.cyc; P++) begin
+        if (rec_iv[P] === 1'b1) valid_beats++;
+        else erased_beats++;
+        if (rec_ov[P] !== 1'b0 || rec_od[P] !== 48'h0) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("output in cycle %0d after a start-up cut short by CTRL.ENABLE: out_valid %b out_data %012x",
+                           P, rec_ov[P], rec_od[P]));
+        end
+      end
+      note($sformatf("%0d valid and %0d erased beats presented around the cut start-up, %0d output cycles not zero",
+                     valid_beats, erased_beats, bad));
+      check_stats();
+      check_config();
+      ok = 1;
+    endtask
+
+    // TABLE[a] against the shadow, the detector idle. RVALID is awaited for
+    // twice the table bound, so that a late response is told from none. A
+    // read left without RVALID stays pending in the slave, so ok is then 0
+    // and the caller must make no further access.
+    task table_read_idle(int a, output bit ok);
+      logic [31:0] d;
+      logic [1:0] r;
+      int h, rc;
+      ok = 0;
+      ar_send(REG_TABLE + 4 * a, h);
+      if (h < 0) return;
+      vif.rready = 1'b1;
+      rc = -1;
+      for (int n = 0; n < 2 * TBL_BOUND && rc < 0; n++) begin
+        sample_slot();
+        if (vif.rvalid === 1'b1) begin
+          d  = vif.rdata;
+          r  = vif.rresp;
+          rc = vif.cyc + 1;
+        end
+      end
+      drive_slot();
+      vif.rready = 1'b0;
+      if (rc < 0) begin
+        fail($sformatf("TABLE[%0d] read with the detector idle: no RVALID within %0d axi_clk cycles of the handshake (bound %0d)",
+                       a, 2 * TBL_BOUND, TBL_BOUND));
+        return;
+      end
+      if (r_out > 0) r_out--;
+      check_rt(0, REG_TABLE + 4 * a, h, rc);
+      log_acc(0, REG_TABLE + 4 * a, d, 0, h, rc, r);
+      ok = 1;
+      if (r !== 2'b00) fail($sformatf("read 0x%03x: RRESP %0d", REG_TABLE + 4 * a, r));
+      else if (d !== 32'(sh_ram[a]))
+        fail($sformatf("TABLE[%0d] after the start-up copy 0x%08x, expected 0x%08x", a, d, 32'(sh_ram[a])));
     endtask
 
     // Reset adaptation run
