@@ -3214,8 +3214,8 @@ package mlse_bench_pkg;
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
-        $error("%0d failures", errors);
         $display("BENCH FAIL");
+        $error("%0d failures", errors);
       end
     endtask
 

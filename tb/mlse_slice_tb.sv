@@ -160,8 +160,8 @@ module mlse_slice_tb;
         if (tif.cyc >= bench.wd_limit) break;
     end
     $display("BENCH ERROR watchdog: %0d cycles", tif.cyc);
-    $error("watchdog");
     $display("BENCH FAIL");
+    $error("watchdog");
     $finish;
   end
 
