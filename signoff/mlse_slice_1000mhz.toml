@@ -158,7 +158,7 @@ module = "mlse_clock_gate"
 reason = "the wrapper holds only the kit's clock gate, whose model needs its timing-check wires, which are lost when the RTL is read for mutation"
 
 # ------------------------------------------------------------------------------
-# Faults of the top's own logic
+# Planted faults
 # ------------------------------------------------------------------------------
 
 # Faults in the top's own modules that the bench must catch
@@ -173,6 +173,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/histogram_miscount.patch"
+fails = "bench"
+
+# A fault of the window former seen at the slice's ports: ENABLE cleared
+# during the start-up copy must leave the detector idle
+[[fault]]
+patch = "tests/faults/startup_cancel_no_idle.patch"
 fails = "bench"
 
 # ------------------------------------------------------------------------------
