@@ -77,6 +77,14 @@ layouts) the slice draws 144.28 mW (A) and 144.25 mW (B)
 at 900 MHz and 128.62 and 128.60 mW at 800 MHz, 1.2 to 1.8 mW below
 version 2.2 (integration notes, section 3.2).
 
+After the release, run ``enable`` of the bench gained the case of
+``CTRL.ENABLE`` cleared during the start-up copy, and the top's sign-off
+plants the window former fault that it catches (section 8). The twelve
+whole runs of commit 794c399 on the same layouts, laid out again from an
+empty build folder, ended SIGNOFF PASS with the figures of the table
+above, the 900 MHz tops at commit e91feb4 (run record
+2026-12-26-startup-cancel).
+
 What stays open or unchecked in version 2.3, beside section 9:
 
 * Group 0's register mean lies up to 22.4 ps (A) and 22.1 ps (B) after the
@@ -592,6 +600,10 @@ the checks, in the order in which they were made.
 | Flat timing fails below +20 ps of setup      | The levels' setup goal had no check across    |
 |                                              | the hierarchy (design review, row H4).        |
 +----------------------------------------------+-----------------------------------------------+
+| Bench case of ``CTRL.ENABLE`` cleared during | A window former left in no state by that case |
+| the start-up copy, and its fault planted at  | passed every bench run.                       |
+| the top                                      |                                               |
++----------------------------------------------+-----------------------------------------------+
 
 9 Known limitations
 ===================
@@ -630,6 +642,14 @@ The items below are open or were not run. None of them stands in
 * The bench's test that the tables move asks for one level and one
   crosstalk word a lane; the words' values are compared with the model
   separately.
+* Run ``enable`` clears ``CTRL.ENABLE`` 0 to 127 cycles into the start-up
+  copy. Setting it again while a cut copy still runs is not simulated.
+  Whether a cut copy still broadcasts the thresholds cannot be seen at the
+  ports, since the next start-up broadcasts them again, and the restart of
+  the time base at 0 is seen only through the model's match of the next
+  segment (run record 2026-12-26-startup-cancel).
+* An access that hangs outside that case ends through the bench's general
+  2,000-cycle AXI waits, whose message does not name the case.
 * The bad case of the netlist reset check cuts only a reset that comes
   from a port (``axi_rst_n`` at ``s_axi_bvalid``). It does not check that
   the partitions' netlists belong to the top's outline.

@@ -51,6 +51,17 @@ same layouts (29 checks for each partition, 32 for each top). CI
 (`.ci/run`) passed from a clone of commit 8f3d835 with an empty HOME (34
 steps, 31 minutes beside the sign-off runs).
 
+Since version 2.3 the bench's run `enable` also clears `CTRL.ENABLE`
+during the start-up copy (specification, section 6.4), and the top's
+sign-off plants a fault of the window former that only this case shows
+(run record runs/2026-12-26-startup-cancel.rst). No layout input changed.
+Both outlines were laid out again by make from an empty build folder at
+commit 794c399, and their views equal version 2.3's manifests. The twelve
+whole runs of commit 794c399 on these layouts, with the two 900 MHz tops
+run again at commit e91feb4 so that they plant the new fault as well,
+ended SIGNOFF PASS with the figures recorded for version 2.3. `make
+check`, the checks of CI, passed at commit 794c399 (34 steps, 21 minutes).
+
 The table below compares the targets with both outlines of version 2.3,
 from the runs and checks of that build (figures in `runs/signoff.csv`).
 Timing is the worst functional slack at SS (setup) and FF (hold) with 5%
