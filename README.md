@@ -59,8 +59,9 @@ Both outlines were laid out again by make from an empty build folder at
 commit 794c399, and their views equal version 2.3's manifests. The twelve
 whole runs of commit 794c399 on these layouts, with the two 900 MHz tops
 run again at commit e91feb4 so that they plant the new fault as well,
-ended SIGNOFF PASS with the figures recorded for version 2.3. `make
-check`, the checks of CI, passed at commit 794c399 (34 steps, 21 minutes).
+ended SIGNOFF PASS with the figures recorded for version 2.3. CI
+(`.ci/run`) passed from a clone of commit 3a974d4 with an empty HOME (34
+steps, 20 minutes).
 
 The table below compares the targets with both outlines of version 2.3,
 from the runs and checks of that build (figures in `runs/signoff.csv`).
